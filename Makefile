@@ -14,7 +14,7 @@ RELEASE_SEEDS := $(SEED) 2 3 4
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
 
 .PHONY: all ci lint synth pack pincheck pincheck-selftest unit tb-smoke tb-long model model-selftest host-loopback host-interop gate-sim fourstate coverage \
-        pnr pnr-seeds bit release hold crossings mutants clean FORCE
+        pnr pnr-seeds routed-selftest bit release hold crossings mutants clean FORCE
 
 all: bit
 
@@ -112,14 +112,19 @@ endef
 $(foreach seed,$(sort $(RELEASE_SEEDS)),$(eval $(call pnr_rule,$(seed))))
 
 pnr: $(BUILD)/pnr/seed$(SEED)/report.json
+	python3 flow/check_routed.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/pnr.log
 	python3 flow/timing_summary.py $(BUILD)/pnr/seed$(SEED)
 	python3 flow/check_hold.py $(BUILD)/pnr/seed$(SEED)/rnic.sdf
 	python3 flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/rnic.sdf $(BUILD)/pnr/seed$(SEED)/report.json
 	python3 flow/plot_placement.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
 
 pnr-seeds: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
+	for seed in $(RELEASE_SEEDS); do python3 flow/check_routed.py $(BUILD)/pnr/seed$$seed/routed.json $(BUILD)/pnr/seed$$seed/pnr.log || true; done
 	python3 flow/timing_summary.py $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)) || true
 	for seed in $(RELEASE_SEEDS); do python3 flow/check_hold.py $(BUILD)/pnr/seed$$seed/rnic.sdf || true; done
+
+routed-selftest:
+	bash flow/check_routed_selftest.sh $(BUILD)/routed_selftest
 
 $(BUILD)/rnic.bit: $(BUILD)/pnr/seed$(SEED)/report.json
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/rnic.config $@

@@ -44,6 +44,7 @@ run_check tb-smoke make tb-smoke
 # IMPLEMENTATION
 run_check synth make synth
 run_check pack make pack
+run_check routed-selftest make routed-selftest
 
 # PLANTED BUGS
 if [ -f flow/mutants.py ]; then

@@ -33,6 +33,7 @@ module clock_reset #(
     // 83.33 MHz engine and 125 MHz SRAM on its own output for its phase.
     wire clkop;
     wire lock;
+    wire clk_sram_pll;
 
     (* FREQUENCY_PIN_CLKI = "125.000000" *)
     (* FREQUENCY_PIN_CLKOP = "250.000000" *)
@@ -86,12 +87,19 @@ module clock_reset #(
         .CLKOP(clkop),
         .CLKOS(clk_core),
         .CLKOS2(clk_engine),
-        .CLKOS3(clk_sram),
+        .CLKOS3(clk_sram_pll),
         .LOCK(lock),
         .INTLOCK(),
         .REFCLK(),
         .CLKINTFB()
     );
+
+    // SRAM CLOCK BUFFER
+    // nextpnr routes the clocks that it buffers itself first, and gives a global
+    // that can reach fabric inputs (0 to 7) to whichever comes first. Eight clocks
+    // drive block RAM clock pins, which count as fabric inputs, so clk_sram, which
+    // drives flops only, is buffered here to be routed last and take global 8.
+    DCCA sram_buffer (.CLKI(clk_sram_pll), .CE(1'b1), .CLKO(clk_sram));
 
     assign eclk_htx_src = clkop;
     assign pll_lock = lock;

@@ -53,6 +53,16 @@ module rnic_top #(
         .soft_reset_engine(soft_rst_engine), .soft_reset_rx(soft_rst_rx)
     );
 
+    // ENGINE RESET REPLICAS
+    // One flop per unit, so that no single reset net spans the device. Every
+    // replica releases exactly one cycle after rst_engine.
+    wire rst_engine_link, rst_engine_cache, rst_engine_queues, rst_engine_regs;
+
+    reset_fanout link_reset   (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_link));
+    reset_fanout cache_reset  (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_cache));
+    reset_fanout queues_reset (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_queues));
+    reset_fanout regs_reset   (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_regs));
+
     assign phy_rst_n = {2{!rst_core}};
 
     // HOST LINK
@@ -70,7 +80,7 @@ module rnic_top #(
     host_link host_link (
         .hrx_clk(hrx_clk), .hrx_data(hrx_data), .htx_clk(htx_clk), .htx_data(htx_data),
         .eclk_htx_src(eclk_htx_src), .rst_link_async(rst_link_async),
-        .clk_engine(clk_engine), .rst_engine(rst_engine),
+        .clk_engine(clk_engine), .rst_engine(rst_engine_link),
         .hl_rx_valid(hl_rx_valid), .hl_rx_ready(hl_rx_ready), .hl_rx_data(hl_rx_data),
         .hl_rx_last(hl_rx_last), .hl_rx_ok(hl_rx_ok),
         .hl_tx_valid(hl_tx_valid), .hl_tx_ready(hl_tx_ready), .hl_tx_data(hl_tx_data),
@@ -107,7 +117,7 @@ module rnic_top #(
     wire          scrub_done;
 
     ctx_cache #(.SCRUB_CONTEXTS(SCRUB_CONTEXTS)) cache (
-        .clk_engine(clk_engine), .rst_engine(rst_engine),
+        .clk_engine(clk_engine), .rst_engine(rst_engine_cache),
         .clk_sram(clk_sram), .rst_sram(rst_sram), .clk_forward(clk_core),
         .op_valid(op_valid), .op_ready(op_ready), .op_code(op_code), .op_target(op_target),
         .op_args(op_args), .op_prio(op_prio),
@@ -159,7 +169,7 @@ module rnic_top #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     work_queues work_queues (
-        .clk_engine(clk_engine), .rst_engine(rst_engine),
+        .clk_engine(clk_engine), .rst_engine(rst_engine_queues),
         .hl_rx_valid(hl_rx_valid), .hl_rx_ready(hl_rx_ready), .hl_rx_data(hl_rx_data),
         .hl_rx_last(hl_rx_last), .hl_rx_ok(hl_rx_ok),
         .hl_tx_valid(hl_tx_valid), .hl_tx_ready(hl_tx_ready), .hl_tx_data(hl_tx_data),
@@ -242,8 +252,15 @@ module rnic_top #(
             wire [10:0]  rxd_len;
             wire [63:0]  rxd_pay_data;
 
+            wire rst_engine_replay, rst_engine_initiator, rst_engine_target, rst_engine_mac;
+
+            reset_fanout replay_reset    (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_replay));
+            reset_fanout initiator_reset (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_initiator));
+            reset_fanout target_reset    (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_target));
+            reset_fanout mac_reset       (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_mac));
+
             replay_buffer #(.PORT(port)) replay (
-                .clk_engine(clk_engine), .rst_engine(rst_engine),
+                .clk_engine(clk_engine), .rst_engine(rst_engine_replay),
                 .alloc_valid(rb_alloc_valid[port]), .alloc_block(rb_alloc_block[7*port +: 7]),
                 .alloc_take(rb_alloc_take[port]),
                 .free_valid(free_valid), .free_block(free_block),
@@ -263,7 +280,7 @@ module rnic_top #(
             );
 
             initiator #(.PORT(port)) initiator (
-                .clk_engine(clk_engine), .rst_engine(rst_engine),
+                .clk_engine(clk_engine), .rst_engine(rst_engine_initiator),
                 .desc_valid(desc_valid[port]), .desc_ready(desc_ready[port]),
                 .desc_target(desc_target[16*port +: 16]), .desc_len(desc_len[15*port +: 15]),
                 .desc_msgid(desc_msgid[32*port +: 32]), .desc_first(desc_first[7*port +: 7]),
@@ -297,7 +314,7 @@ module rnic_top #(
             );
 
             target_engine #(.PORT(port)) target (
-                .clk_engine(clk_engine), .rst_engine(rst_engine),
+                .clk_engine(clk_engine), .rst_engine(rst_engine_target),
                 .rxd_valid(rxd_valid), .rxd_ready(rxd_ready), .rxd_src_mac(rxd_src_mac),
                 .rxd_src_ip(rxd_src_ip), .rxd_src_port(rxd_src_port), .rxd_thdr(rxd_thdr),
                 .rxd_len(rxd_len), .rxd_pay_valid(rxd_pay_valid), .rxd_pay_ready(rxd_pay_ready),
@@ -321,7 +338,7 @@ module rnic_top #(
 
             mac #(.PORT(port)) mac (
                 .clk_core(clk_core), .rst_core(rst_core), .rst_rx(rst_rx[port]),
-                .clk_rx_out(clk_rx[port]), .clk_engine(clk_engine), .rst_engine(rst_engine),
+                .clk_rx_out(clk_rx[port]), .clk_engine(clk_engine), .rst_engine(rst_engine_mac),
                 .rgmii_txc(rgmii_txc[port]), .rgmii_tx_ctl(rgmii_tx_ctl[port]),
                 .rgmii_txd(rgmii_txd[4*port +: 4]), .rgmii_rxc(rgmii_rxc[port]),
                 .rgmii_rx_ctl(rgmii_rx_ctl[port]), .rgmii_rxd(rgmii_rxd[4*port +: 4]),
@@ -356,7 +373,7 @@ module rnic_top #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     regs_cpl registers (
-        .clk_engine(clk_engine), .rst_engine(rst_engine), .rst_config(rst_engine_board),
+        .clk_engine(clk_engine), .rst_engine(rst_engine_regs), .rst_config(rst_engine_board),
         .clk_core(clk_core), .rst_core(rst_core),
         .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_wdata(reg_wdata), .reg_tag(reg_tag),

@@ -35,6 +35,12 @@ module tb_ecp5;
         .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
+    // GLOBAL BUFFER
+    reg  buffer_enable = 1'b1;
+    wire clk_sram_buffered;
+
+    DCCA sram_buffer (.CLKI(clk_sram), .CE(buffer_enable), .CLKO(clk_sram_buffered));
+
     reg  [1:0] probe_select = 2'd0;
     wire       probe_clk = probe_select == 2'd0 ? clk_250 : probe_select == 2'd1 ? clk_core :
                            probe_select == 2'd2 ? clk_engine : clk_sram;
@@ -215,6 +221,16 @@ module tb_ecp5;
         io_rst = 1'b1;
         #0.1 check(!q_dx && q_bx && !i_dx && i_bx, "asynchronous clear and preset");
         io_rst = 1'b0;
+
+        // Global buffer passes the clock and holds it low when disabled
+        @(posedge clk_sram) #0.1;
+        check(clk_sram_buffered === 1'b1, "DCCA passes a high clock");
+        @(negedge clk_sram) #0.1;
+        check(clk_sram_buffered === 1'b0, "DCCA passes a low clock");
+        buffer_enable = 1'b0;
+        @(posedge clk_sram) #0.1;
+        check(clk_sram_buffered === 1'b0, "DCCA held low with CE low");
+        buffer_enable = 1'b1;
 
         // Stopping the reference drops LOCK
         pll_rst = 1'b1;

@@ -1,0 +1,10 @@
+// Global clock buffer with clock enable.
+module DCCA (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule
