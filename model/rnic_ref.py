@@ -11,9 +11,20 @@ BYTE_PS = 8000         # one byte at 1 Gb/s
 FRAME_BLOCKS = 5
 CYCLES_PER_SECOND = 125_000_000
 
+# A frame can reach the wire long after the initiator asked for it, behind a full transmit FIFO
+# (512 entries) and one 1,280-byte frame (169 entries) at up to 80 ns of wire time an entry, and
+# an ack needs about 2 us from the pins to the initiator. Until then a frame may still follow
+# the first unacknowledged byte that a later ack replaced.
+REQUEST_LAG_NS = (512 + 169) * 80 + 2000
+
+# A core reset loses the frames in the transmit FIFOs, so the next frame of a target may start
+# beyond the last one seen
+CORE_RESET_PS = 50_000_000
+
 CONNECT_DATA, DATA, ACK, REJECT = 1, 2, 3, 4
 
 DELIVERED = (0, 0)
+HELD = ("held", None)    # no completion, failed by the controller on error record 7
 REASON_TIMEOUT = 1
 REASON_LINK_DOWN = 2
 REASON_CONTEXT_ERROR = 3
@@ -22,10 +33,15 @@ REASON_BAD_DESCRIPTOR = 5
 
 ERR_ECC_CORRECTED = 1
 ERR_ECC_UNCORRECTABLE = 2
+ERR_SCRUB_DONE = 7
+REG_SOFT_RESET = 0x0002
 REG_TIME_SET = 0x0013
+REG_CTX_DATA = 0x0040
 REG_CTX_INDEX = 0x0048
 REG_CTX_CMD = 0x0049
 CTX_CMD_WRITE = 2
+SOFT_RESET_CORE = 0x1
+SOFT_RESET_ENGINE = 0x4
 
 
 def pattern_byte(msgid, offset):
@@ -56,6 +72,8 @@ def outcome_name(outcome):
     status, reason = outcome
     if outcome == ANY_OUTCOME:
         return "any"
+    if outcome == HELD:
+        return "held"
     if status == 0:
         return "delivered"
     return "failed" if reason is None else "failed:%d" % reason
@@ -66,6 +84,8 @@ def parse_outcome(text):
         return DELIVERED
     if text == "any":
         return ANY_OUTCOME
+    if text == "held":
+        return HELD
     if text in ("failed", "fail"):
         return ANY_FAILURE
     kind, _, reason = text.partition(":")
@@ -76,6 +96,18 @@ def parse_outcome(text):
 
 def outcome_allowed(outcome, allowed):
     return ANY_OUTCOME in allowed or outcome in allowed or (outcome[0] == 1 and ANY_FAILURE in allowed)
+
+
+def held_allowed(allowed):
+    """The controller fails a held message itself, so any expected failure covers it."""
+    return ANY_OUTCOME in allowed or HELD in allowed or any(outcome[0] == 1 for outcome in allowed)
+
+
+def written_context(words):
+    """Port and next byte to send of a context written from CTX_DATA0 to CTX_DATA7."""
+    word1 = words.get(2, 0) | words.get(3, 0) << 32
+    word2 = words.get(4, 0) | words.get(5, 0) << 32
+    return (word1 >> 48) & 0x3, (word2 >> 24) & 0xFFFFFF
 
 
 def require(fields, name, keys):
@@ -92,7 +124,7 @@ class Prediction:
     def __init__(self, case):
         self.case = case
         self.first_window = case.get("first_window", 8)
-        self.ack_grace_ps = case.get("ack_grace_ns", 2000) * 1000
+        self.ack_grace_ps = case.get("ack_grace_ns", REQUEST_LAG_NS) * 1000
         self.faults = case.get("faults", [])
         self.routes = {}
         for pa, ia, pb, ib in case.get("pairs", []):
@@ -166,7 +198,7 @@ class Prediction:
         if any(f["port"] == port and f["target"] == target for f in self._faults("peer_silent")):
             return {(1, REASON_TIMEOUT)}
         if self._faults("engine_reset"):
-            return {DELIVERED, (1, REASON_ENGINE_RESET)}
+            return {DELIVERED, HELD}
         return {DELIVERED}
 
     def _peer_rules(self, message):
@@ -203,10 +235,8 @@ class Prediction:
 # SCENARIO FILES
 
 REG_FIRST_WINDOW = 0x0020
-REG_SOFT_RESET = 0x0002
 REG_COARSE_TICK = 0x0023
 REG_RECV_IDLE_LIMIT = 0x0025
-SOFT_RESET_ENGINE = 0x4
 
 # Commands of the testbench that do not change what the controller must receive. Their own
 # checks (register values, time, latency, pins) are made by the testbench.
@@ -392,8 +422,10 @@ class TargetState:
         self.cursor = None
         self.pending_gen = None
         self.bases = {}
-        self.previous = None
-        self.changed_at = None
+        self.history = []          # (una, window, replaced at) of earlier views
+        self.epoch = 0
+        self.start = None          # first byte of the epoch, when a context write gave it
+        self.jumped_at = None
 
 
 class Checker:
@@ -436,6 +468,8 @@ class Checker:
         error_records = []
         context_index = 0
         configured = set()
+        engine_reset_at = None
+        self.held = set()
 
         for check in ("segments", "received bytes", "completions", "error records"):
             self.ran(check)
@@ -451,6 +485,12 @@ class Checker:
             elif kind == "reg_write":
                 if event["addr"] == REG_TIME_SET:
                     stamp = None
+                elif event["addr"] == REG_SOFT_RESET:
+                    # a core reset starts the time at 0 again
+                    if event["data"] & SOFT_RESET_CORE:
+                        stamp = None
+                    if event["data"] & SOFT_RESET_ENGINE:
+                        engine_reset_at = event["t"]
                 elif event["addr"] == REG_CTX_INDEX:
                     context_index = event["data"]
                 elif event["addr"] == REG_CTX_CMD and event["data"] == CTX_CMD_WRITE:
@@ -466,6 +506,9 @@ class Checker:
             elif kind == "error_record":
                 if not 0 <= event.get("cycles", 0) < CYCLES_PER_SECOND:
                     self.fail("error records", "record code %d has cycles %d" % (event["code"], event["cycles"]))
+                if event["code"] == ERR_SCRUB_DONE and engine_reset_at is not None:
+                    self._fail_held(engine_reset_at, completions, descriptor_time)
+                    engine_reset_at = None
                 if not p.counts_error(event, configured):
                     continue
                 error_codes.add(event["code"])
@@ -497,7 +540,7 @@ class Checker:
                     self.fail("received bytes", "message %r bytes %d.. never reached the controller" % (key, offset))
 
         for key, message in p.host_messages.items():
-            if key not in completions:
+            if key not in completions and key not in self.held:
                 self.fail("completions", "message %r has no completion" % (key,))
 
         for code in p.expected_errors - error_codes:
@@ -578,6 +621,10 @@ class Checker:
         if key in completions:
             self.fail("completions", "message %r completed twice" % (key,))
             return
+        if key in self.held:
+            self.fail("completions", "message %r completed at %d ps after the controller failed it at the engine "
+                      "reset" % (key, event["t"]))
+            return
         completions[key] = event
         outcome = (event["status"], event["reason"] if event["status"] else 0)
         if not outcome_allowed(outcome, message["outcomes"]):
@@ -592,6 +639,19 @@ class Checker:
         if sent is None or sent > event["t"]:
             self.fail("completions", "message %r completed before its descriptor was sent" % (key,))
 
+    def _fail_held(self, reset_at, completions, descriptor_time):
+        """Messages queued before an engine reset and still open are lost without a completion,
+        and the controller fails them when the scrub's error record arrives."""
+        p = self.prediction
+        for key, message in p.host_messages.items():
+            sent = descriptor_time.get(key)
+            if sent is None or sent >= reset_at or key in completions or key in self.held:
+                continue
+            self.held.add(key)
+            if not held_allowed(message["outcomes"]):
+                self.fail("completions", "message %r expected %s but held at the engine reset" % (
+                    key, " or ".join(sorted(outcome_name(o) for o in message["outcomes"]))))
+
     # Network side
 
     def check_network(self, events):
@@ -600,24 +660,67 @@ class Checker:
                       "segment source"):
             self.ran(check)
         targets = {}
-        descriptors = set()
-        finished = set()
+        descriptors = {}
+        finished = {}
+        held = set()
         receive_frames = {}
         local_gen = {}
-        self.engine_reset = bool(p._faults("engine_reset"))
+        words = {}
+        context_index = 0
+        engine_reset_at = None
+        self.engine_resets = 0
+        self.state_resets = 0
+        self.rewrites = {}
+        self.starts = {}
+        self.message_epoch = {}
+        self.core_reset_t = None
 
         for event in events:
             kind = event["ev"]
             src = event.get("src", "host")
             if src == "host" and kind == "descriptor":
-                descriptors.add((event["port"], event["msgid"]))
+                key = (event["port"], event["msgid"])
+                descriptors[key] = event["t"]
+                self.message_epoch[key] = (self.engine_resets, self.rewrites.get((event["port"], event["target"]), 0))
+            elif src == "host" and kind == "reg_write":
+                address, data = event["addr"], event["data"]
+                if REG_CTX_DATA <= address < REG_CTX_DATA + 8:
+                    words[address - REG_CTX_DATA] = data
+                elif address == REG_CTX_INDEX:
+                    context_index = data
+                elif address == REG_CTX_CMD and data == CTX_CMD_WRITE:
+                    # the write closes the send state, so the next message starts at the nxt written
+                    port, start = written_context(words)
+                    target = (port, context_index)
+                    self.rewrites[target] = self.rewrites.get(target, 0) + 1
+                    self.starts[target + ((self.engine_resets, self.rewrites[target]),)] = start
+                    targets.pop(target, None)
+                elif address == REG_SOFT_RESET:
+                    if data & SOFT_RESET_CORE:
+                        self.core_reset_t = event["t"]
+                    if data & SOFT_RESET_ENGINE:
+                        engine_reset_at = event["t"]
+                        self.engine_resets += 1
+            elif src == "host" and kind == "error_record" and event["code"] == ERR_SCRUB_DONE and \
+                    engine_reset_at is not None:
+                # held messages are lost, and the scrub closed every send state
+                for key, sent in descriptors.items():
+                    if sent < engine_reset_at and key not in finished:
+                        held.add(key)
+                targets.clear()
+                self.state_resets = self.engine_resets
+                engine_reset_at = None
             elif src == "net" and kind == "nic_tx":
                 op = event["op"]
                 if op in (CONNECT_DATA, DATA):
-                    state = targets.setdefault((event["port"], event["tx_index"]), TargetState())
-                    if (event["port"], event["msgid"]) in finished:
-                        self.fail("held buffer", "frame of message %r after its completion"
-                                  % ((event["port"], event["msgid"]),))
+                    state = self._state(targets, event["port"], event["tx_index"])
+                    key = (event["port"], event["msgid"])
+                    first_byte_t = event["t"] - (FRAME_OVERHEAD + event["len"]) * BYTE_PS
+                    if key in held:
+                        self.fail("held buffer", "frame of message %r after it was lost at the engine reset" % (key,))
+                    elif key in finished and first_byte_t - finished[key] > p.ack_grace_ps:
+                        self.fail("held buffer", "frame of message %r leaves %d ns after its completion"
+                                  % (key, (first_byte_t - finished[key]) // 1000))
                     self._check_sent_frame(event, state, descriptors)
                 elif op in (ACK, REJECT):
                     local_gen[(event["port"], event["tx_index"])] = event["gen"]
@@ -630,7 +733,7 @@ class Checker:
                 elif op in (CONNECT_DATA, DATA):
                     receive_frames.setdefault((event["port"], event["rx_index"]), []).append(event)
             elif src == "host" and kind == "completion":
-                finished.add((event["port"], event["msgid"]))
+                finished.setdefault((event["port"], event["msgid"]), event["t"])
                 if event["status"] == 0:
                     self._check_acked(event, targets)
                 else:
@@ -638,13 +741,30 @@ class Checker:
             elif src == "host" and kind == "rx_segment":
                 self._check_segment_source(event, receive_frames, local_gen)
 
+    def _state(self, targets, port, target):
+        """Send state of a target as the wire shows it, started afresh by a context write or a scrub."""
+        if (port, target) not in targets:
+            state = TargetState()
+            state.epoch = (self.state_resets, self.rewrites.get((port, target), 0))
+            state.start = self.starts.get((port, target, state.epoch))
+            targets[(port, target)] = state
+        return targets[(port, target)]
+
+    def _epoch_keys(self, port, target, epoch):
+        return [key for key in self.prediction.host_order.get((port, target), [])
+                if self.message_epoch.get(key) == epoch]
+
     def _message_base(self, state, port, target, msgid):
-        """Sequence of a message's first byte, from the bases seen and message order."""
+        """Sequence of a message's first byte, from the bases seen and message order since the
+        last context write or scrub."""
         p = self.prediction
-        keys = p.host_order.get((port, target), [])
         key = (port, msgid)
         if key in state.bases:
             return state.bases[key]
+        epoch = self.message_epoch.get(key)
+        keys = self._epoch_keys(port, target, epoch)
+        if key not in keys:
+            return None
         index = keys.index(key)
         for earlier in range(index - 1, -1, -1):
             if keys[earlier] in state.bases:
@@ -652,13 +772,18 @@ class Checker:
                 for k in range(earlier, index):
                     base = (base + p.host_messages[keys[k]]["len"]) % SEQ_MOD
                 return base
+        if state.start is not None and state.epoch == epoch:
+            base = state.start
+            for k in range(index):
+                base = (base + p.host_messages[keys[k]]["len"]) % SEQ_MOD
+            return base
         return None
 
     def _block_position(self, state, port, target, seq):
         """Index of the block holding seq in the target's chain of held blocks."""
         p = self.prediction
         position = 0
-        for key in p.host_order.get((port, target), []):
+        for key in self._epoch_keys(port, target, state.epoch):
             base = self._message_base(state, port, target, key[1])
             length = p.host_messages[key]["len"]
             if base is not None and (seq - base) % SEQ_MOD < length:
@@ -711,8 +836,7 @@ class Checker:
                 self.fail("replay order", "replay to target %d starts at %d conn %d gen %d, expected CONNECT_DATA "
                           "at %d gen %d" % (target, seq, event["conn"], event["gen"], state.una, state.pending_gen))
             state.conn, state.gen, state.pending_gen = event["conn"], event["gen"], None
-        elif event["op"] == CONNECT_DATA and ((event["conn"] == (state.conn + 1) % 16 and state.una == state.end) or
-                                             (event["conn"] != state.conn and self.engine_reset)):
+        elif event["op"] == CONNECT_DATA and event["conn"] == (state.conn + 1) % 16 and state.una == state.end:
             state.conn, state.gen, state.una, state.window = event["conn"], event["gen"], seq, p.first_window
         elif event["conn"] != state.conn:
             self.fail("replay order", "frame to target %d under connection %d, current %d"
@@ -722,17 +846,21 @@ class Checker:
                       % (target, event["gen"], state.gen))
 
         # A frame that left within the grace time after an ack may still follow the state
-        # before that ack, because the ack had not yet reached the initiator.
+        # before that ack, because it was asked for before the ack reached the initiator.
         # The wire record stamps a frame at its last byte, so the grace is measured from
         # its first byte (preamble, 74 bytes of headers and FCS, then the payload).
         first_byte_t = event["t"] - (FRAME_OVERHEAD + length) * BYTE_PS
         views = [(state.una, state.window)]
-        if state.previous is not None and first_byte_t - state.changed_at < p.ack_grace_ps:
-            views.append(state.previous)
+        views += [(una, window) for una, window, replaced in state.history
+                  if first_byte_t - replaced < p.ack_grace_ps]
 
         if state.cursor is not None and seq != state.cursor and all(seq != una for una, _ in views):
-            self.fail("replay order", "frame to target %d starts at %d, neither the send cursor %d nor the first "
-                      "unacknowledged byte %d" % (target, seq, state.cursor, state.una))
+            if self.core_reset_t is not None and 0 <= first_byte_t - self.core_reset_t < CORE_RESET_PS and \
+                    (state.jumped_at is None or state.jumped_at < self.core_reset_t) and seq_before(state.cursor, seq):
+                state.jumped_at = event["t"]
+            else:
+                self.fail("replay order", "frame to target %d starts at %d, neither the send cursor %d nor the first "
+                          "unacknowledged byte %d" % (target, seq, state.cursor, state.una))
         if all(seq_before(seq, una) for una, _ in views):
             self.fail("replay order", "frame to target %d resends acknowledged byte %d (first unacknowledged %d)"
                       % (target, seq, state.una))
@@ -770,8 +898,7 @@ class Checker:
         ack = event["ack"]
         if (state.end is not None and seq_before(state.una, ack) and seq_not_after(ack, state.end)) or \
                 ack == state.una:
-            state.previous = (state.una, state.window)
-            state.changed_at = event["t"]
+            state.history = state.history[-127:] + [(state.una, state.window, event["t"])]
             state.una = ack
             state.window = event["window"]
 

@@ -64,6 +64,20 @@ class Log:
         return self.add("host", "completion", msgid=msgid, target=target, port=port, status=status, reason=reason,
                         len=length, sec=0, cycles=1000)
 
+    def context_write(self, port, index, nxt=0, peer_index=0):
+        words = [0x4D52_0200_0000_0000 | port, 1 << 62 | port << 48 | peer_index << 32 | 0x0A00_0000,
+                 nxt << 24 | nxt, 0]
+        for word in range(4):
+            self.add("host", "reg_write", addr=0x40 + 2 * word, data=words[word] & 0xFFFF_FFFF)
+            self.add("host", "reg_write", addr=0x41 + 2 * word, data=words[word] >> 32)
+        self.add("host", "reg_write", addr=0x48, data=index)
+        self.add("host", "reg_write", addr=0x49, data=2)
+
+    def engine_reset(self):
+        self.add("host", "reg_write", addr=0x02, data=4)
+        self.add("host", "error_record", code=4, port=0, ctx=0, detail=0, cycles=10, sec=0)
+        return self.add("host", "error_record", code=7, port=0, ctx=0, detail=0, cycles=20, sec=0)
+
     def peer_message(self, port, ctx, msgid, length, conn, gen, seq):
         self.frame("nic_rx", ref.CONNECT_DATA, port, ctx, 50 + ctx, conn, gen, seq=seq, msgid=msgid, length=length,
                    last=1, delivered=True)
@@ -272,15 +286,16 @@ class WrongLogs(unittest.TestCase):
         self.assertFails(clean_log(), "window", dict(CASE, first_window=6))
 
     def test_frame_beyond_zero_window(self):
+        case = dict(CASE, ack_grace_ns=2000)
         events = clean_log()
         index = find(events, "nic_tx", seq=1300)
         zero = dict(events[index], t=events[index]["t"] - 3_000_000, ev="nic_rx", op=ref.ACK, seq=0, ack=1000,
                     window=0, rx_index=9, tx_index=39, msgid=0, len=0, delivered=True)
-        self.assertFails(events[:index] + [zero] + events[index:], "window")
+        self.assertFails(events[:index] + [zero] + events[index:], "window", case)
 
         # within the grace time the frame may still follow the window before the ack
         zero["t"] = events[index]["t"] - 1_000_000
-        errors = run(events[:index] + [zero] + events[index:]).errors
+        errors = run(events[:index] + [zero] + events[index:], case).errors
         self.assertFalse([text for text in errors if "at 1300" in text], errors)
         self.assertTrue([text for text in errors if "at 2580" in text], errors)
 
@@ -328,6 +343,137 @@ class WrongLogs(unittest.TestCase):
     def test_network_log_missing(self):
         events = [event for event in clean_log() if event["src"] == "host"]
         self.assertFails(events, "network log")
+
+
+RESET_CASE = {
+    "first_window": 8,
+    "net_log": True,
+    "faults": [{"kind": "engine_reset"}],
+    "host_messages": [
+        {"port": 0, "target": 9, "msgid": 100, "len": 300},
+        {"port": 0, "target": 9, "msgid": 101, "len": 1500},
+        {"port": 0, "target": 9, "msgid": 102, "len": 512},
+    ],
+}
+
+
+def engine_reset_log(after_reset=None, new_seq=0):
+    """Message 101 is held at an engine reset, and 102 goes out after the context is written again."""
+    log = Log()
+    log.host_message(0, 9, 100, 300)
+    log.host_message(0, 9, 101, 1500)
+    log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, 1000, 100, 0, 300, 1)
+    log.ack(0, 9, 1, 0, 1300)
+    log.completion(0, 9, 100, 300)
+    log.sent(ref.DATA, 0, 9, 1, 0, 1300, 101, 0, 1280, 0)
+    log.engine_reset()
+    if after_reset is not None:
+        after_reset(log)
+    log.context_write(0, 9)
+    log.host_message(0, 9, 102, 512)
+    log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, new_seq, 102, 0, 512, 1)
+    log.ack(0, 9, 1, 0, (new_seq + 512) % ref.SEQ_MOD)
+    log.completion(0, 9, 102, 512)
+    return log.events
+
+
+def timeout_log(resend_after_ack_ns):
+    """Message 100 times out before its ack reaches the initiator, and the resend leaves later."""
+    log = Log()
+    log.host_message(0, 9, 100, 300)
+    log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, 1000, 100, 0, 300, 1)
+    ack = log.ack(0, 9, 1, 0, 1300)
+    log.completion(0, 9, 100, 300)
+    resend = log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, 1000, 100, 0, 300, 1)
+    resend["t"] = ack["t"] + resend_after_ack_ns * 1000 + (ref.FRAME_OVERHEAD + 300) * ref.BYTE_PS
+    log.time = resend["t"]
+    log.host_message(0, 9, 101, 256)
+    log.sent(ref.DATA, 0, 9, 1, 0, 1300, 101, 0, 256, 1)
+    log.ack(0, 9, 1, 0, 1556)
+    log.completion(0, 9, 101, 256)
+    return log.events
+
+
+TIMEOUT_CASE = dict(CASE, host_messages=[{"port": 0, "target": 9, "msgid": 100, "len": 300},
+                                         {"port": 0, "target": 9, "msgid": 101, "len": 256}], peer_messages=[])
+
+
+class EngineResets(unittest.TestCase):
+    def test_held_message_gets_no_completion(self):
+        self.assertEqual(run(engine_reset_log(), RESET_CASE).errors, [])
+
+    def test_held_message_completed_after_scrub(self):
+        def late(log):
+            log.completion(0, 9, 101, 1500)
+        checker = run(engine_reset_log(late), RESET_CASE)
+        self.assertFalse(checker.checks["completions"], checker.errors)
+
+    def test_engine_reset_reason_never_posted(self):
+        events = engine_reset_log()
+        index = find(events, "error_record", code=7)
+        events.insert(index, dict(events[index], ev="completion", msgid=101, target=9, port=0, status=1,
+                                  reason=ref.REASON_ENGINE_RESET, len=1500, cycles=1000, t=events[index]["t"] - 1))
+        checker = run(events, RESET_CASE)
+        self.assertFalse(checker.checks["completions"], checker.errors)
+
+    def test_held_message_expected_to_deliver(self):
+        case = copy.deepcopy(RESET_CASE)
+        case["host_messages"][1]["expect"] = ["delivered"]
+        checker = run(engine_reset_log(), case)
+        self.assertFalse(checker.checks["completions"], checker.errors)
+
+    def test_held_message_sent_after_scrub(self):
+        def resend(log):
+            log.sent(ref.DATA, 0, 9, 1, 0, 2580, 101, 5, 220, 1)
+        checker = run(engine_reset_log(resend), RESET_CASE)
+        self.assertFalse(checker.checks["held buffer"], checker.errors)
+
+    def test_context_write_starts_message_order_at_written_byte(self):
+        events = engine_reset_log()
+        self.assertTrue(run(events, RESET_CASE).checks["replay order"])
+        checker = run(engine_reset_log(new_seq=2800), RESET_CASE)
+        self.assertFalse(checker.checks["replay order"], checker.errors)
+
+    def test_context_write_without_engine_reset(self):
+        log = Log()
+        log.host_message(0, 9, 100, 300)
+        log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, 1000, 100, 0, 300, 1)
+        log.ack(0, 9, 1, 0, 1300)
+        log.completion(0, 9, 100, 300)
+        log.context_write(0, 9, nxt=77)
+        log.host_message(0, 9, 101, 256)
+        frame = log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, 77, 101, 0, 256, 1)
+        log.ack(0, 9, 1, 0, 333)
+        log.completion(0, 9, 101, 256)
+        self.assertEqual(run(log.events, TIMEOUT_CASE).errors, [])
+        frame["seq"] = 1300
+        self.assertFalse(run(log.events, TIMEOUT_CASE).checks["replay order"])
+
+
+class LateFrames(unittest.TestCase):
+    def test_timeout_resend_asked_before_the_ack(self):
+        self.assertEqual(run(timeout_log(20_000), TIMEOUT_CASE).errors, [])
+
+    def test_resend_long_after_the_ack(self):
+        checker = run(timeout_log(ref.REQUEST_LAG_NS + 15_000), TIMEOUT_CASE)
+        self.assertFalse(checker.checks["replay order"], checker.errors)
+        self.assertFalse(checker.checks["held buffer"], checker.errors)
+
+    def test_jump_after_core_reset(self):
+        events = clean_log()
+        index = find(events, "nic_tx", seq=1300)
+        del events[index]
+        self.assertFalse(run(events).checks["replay order"])
+        reset = dict(events[index], ev="reg_write", src="host", addr=0x02, data=1, t=events[index]["t"] - 5_000_000)
+        self.assertEqual(run(events[:index] + [reset] + events[index:]).errors, [])
+
+    def test_core_reset_starts_time_again(self):
+        events = clean_log()
+        index = find(events, "completion", msgid=102)
+        events[index] = dict(events[index], cycles=999)
+        self.assertFalse(run(events).checks["time stamps"])
+        events.insert(index, dict(events[index], t=events[index]["t"] - 1, ev="reg_write", addr=0x02, data=1))
+        self.assertTrue(run(events).checks["time stamps"])
 
 
 SCENARIO = """

@@ -422,6 +422,18 @@ module network
     // kept and a data frame is legal under any of them.
     localparam int CONTEXTS = 4096;
     localparam int HISTORY = 8;
+    localparam int UNA_HISTORY = 64;        // acks at one a block within REQUEST_LAG_NS
+
+    // A frame can reach the wire long after the initiator asked for it, behind a full transmit
+    // FIFO (512 entries) and one 1,280-byte frame (169 entries) at up to 80 ns of wire time an
+    // entry, and an ack needs about 2 us from the pins to the initiator. Within this time a
+    // frame may still follow a first unacknowledged byte that a later ack has replaced.
+    localparam real REQUEST_LAG_NS = (512.0 + 169.0) * 80.0 + 2000.0;
+    localparam real FRAME_OVERHEAD_NS = 78.0 * 8.0;
+
+    // A core reset loses the frames in the transmit FIFOs, so the next frame of a context
+    // may start beyond the last one seen
+    localparam real CORE_RESET_NS = 50000.0;
 
     int        first_window = 8;
     int        violations = 0;
@@ -445,6 +457,15 @@ module network
     realtime   acked_at [0:3][0:CONTEXTS-1];
     bit        sending_seen [0:3][0:CONTEXTS-1];
 
+    bit [23:0] una_seq [0:3][0:CONTEXTS-1][0:UNA_HISTORY-1];
+    realtime   una_until [0:3][0:CONTEXTS-1][0:UNA_HISTORY-1];
+    int        una_count [0:3][0:CONTEXTS-1];
+    bit [11:0] ack_gen [0:3][0:CONTEXTS-1][0:HISTORY-1];
+    realtime   core_reset_at = -1.0;
+    realtime   jumped_at [0:3][0:CONTEXTS-1];
+    bit        written [0:3][0:CONTEXTS-1];
+    bit [23:0] written_nxt [0:3][0:CONTEXTS-1];
+
     bit [23:0] message_end [bit [33:0]];
     bit        forbidden [0:3][0:CONTEXTS-1];
 
@@ -463,8 +484,49 @@ module network
                 target_gen_valid[p][i] = 1'b0;
                 sending_seen[p][i] = 1'b0;
                 forbidden[p][i] = 1'b0;
+                una_count[p][i] = 0;
+                jumped_at[p][i] = -1.0;
+                written[p][i] = 1'b0;
             end
     end
+
+    // A context written by the controller starts again from the words written, and the
+    // write also ends a quarantine. Its send state is stored closed, so the next frame must be
+    // CONNECT_DATA at the nxt written.
+    task automatic context_written(input int port, input int index, input bit [23:0] nxt);
+        index = index % CONTEXTS;
+        ack_count[port][index] = 0;
+        acks_since_connect[port][index] = 0;
+        acked_valid[port][index] = 1'b0;
+        rejected_valid[port][index] = 1'b0;
+        target_gen_valid[port][index] = 1'b0;
+        forbidden[port][index] = 1'b0;
+        una_count[port][index] = 0;
+        sending_seen[port][index] = 1'b0;
+        written[port][index] = 1'b1;
+        written_nxt[port][index] = nxt;
+    endtask
+
+    task automatic core_reset();
+        core_reset_at = $realtime;
+    endtask
+
+    // First unacknowledged byte as the wire shows it, with the time each value was replaced
+    task automatic push_una(input int port, input int index, input bit [23:0] seq);
+        if (una_count[port][index] > 0)
+            una_until[port][index][(una_count[port][index] - 1) % UNA_HISTORY] = $realtime;
+        una_seq[port][index][una_count[port][index] % UNA_HISTORY] = seq;
+        una_count[port][index]++;
+    endtask
+
+    function automatic bit recent_una(input int port, input int index, input bit [23:0] seq, input realtime since);
+        for (int h = 0; h < UNA_HISTORY && h < una_count[port][index]; h++) begin
+            int k;
+            k = (una_count[port][index] - 1 - h) % UNA_HISTORY;
+            if (una_seq[port][index][k] == seq && (h == 0 || una_until[port][index][k] >= since)) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
 
     task automatic violation(input string text);
         violations++;
@@ -495,9 +557,11 @@ module network
             acked_gen[port][index] = info.generation;
             acked_valid[port][index] = 1'b1;
             acked_at[port][index] = $realtime;
+            push_una(port, index, info.ack);
         end
         slot = ack_count[port][index] % HISTORY;
         ack_seq[port][index][slot] = info.ack;
+        ack_gen[port][index][slot] = info.generation;
         ack_window[port][index][slot] = info.window;
         ack_time[port][index][slot] = $realtime;
         ack_count[port][index]++;
@@ -511,6 +575,7 @@ module network
         bit        legal;
         bit        from_ack;
         bit [33:0] key;
+        realtime   first_byte;
 
         if (!info.transport || (info.opcode != OP_CONNECT_DATA && info.opcode != OP_DATA)) return;
         index = info.tx_index % CONTEXTS;
@@ -533,34 +598,52 @@ module network
         key = {port[1:0], info.msgid};
         if (info.last) message_end[key] = frame_end;
 
-        // Bytes acked 20 us ago are freed and must not be sent again
+        // Bytes acked under the frame's generation are freed, and only a frame asked for before
+        // the ack reached the initiator may carry them again
+        first_byte = $realtime - FRAME_OVERHEAD_NS - 8.0 * real'(info.pay_len);
         for (int h = 0; h < HISTORY && h < ack_count[port][index]; h++) begin
-            if ($realtime - ack_time[port][index][h] > 20000.0 && info.pay_len > 0 &&
-                !seq_before(ack_seq[port][index][h], frame_end) && !seq_before(ack_seq[port][index][h] - 24'h400000, info.seq)) begin
-                violation($sformatf("port %0d ctx %0d sends seq %0d to %0d, acked to %0d %0.0f ns ago", port, index,
-                                    info.seq, frame_end, ack_seq[port][index][h], $realtime - ack_time[port][index][h]));
+            if (first_byte - ack_time[port][index][h] > REQUEST_LAG_NS && info.pay_len > 0 &&
+                ack_gen[port][index][h] == info.generation && !seq_before(ack_seq[port][index][h], frame_end) &&
+                seq_before(ack_seq[port][index][h] - 24'h400000, info.seq)) begin
+                violation($sformatf("port %0d ctx %0d sends seq %0d to %0d, acked to %0d %0.0f ns before its %s",
+                                    port, index, info.seq, frame_end, ack_seq[port][index][h],
+                                    first_byte - ack_time[port][index][h], "first byte"));
                 break;
             end
         end
 
-        // Continuation, or a restart from an acknowledged point
+        // Continuation, a resend from a recent first unacknowledged byte (a timeout or a replay
+        // asked for before a later ack was seen), the cursor moved to the new head by an ack,
+        // a probe, or a jump over frames lost at a core reset
         if (sending_seen[port][index] && info.seq != next_seq[port][index]) begin
             legal = 1'b0;
             if (info.opcode == OP_CONNECT_DATA) begin
                 if (!seq_before(info.seq, next_seq[port][index])) legal = 1'b1;
-                if (acked_valid[port][index] && info.seq == acked_seq[port][index]) legal = 1'b1;
-                for (int h = 0; h < HISTORY && h < ack_count[port][index]; h++)
-                    if (info.seq == ack_seq[port][index][h]) legal = 1'b1;
-                if (info.seq == connect_seq[port][index] && acks_since_connect[port][index] == 0) legal = 1'b1;
+                if (recent_una(port, index, info.seq, first_byte - REQUEST_LAG_NS)) legal = 1'b1;
+            end else if (seq_before(next_seq[port][index], info.seq) || info.pay_len == 0) begin
+                if (recent_una(port, index, info.seq, first_byte - REQUEST_LAG_NS)) legal = 1'b1;
+            end
+            if (!legal && core_reset_at >= 0.0 && first_byte - core_reset_at < CORE_RESET_NS &&
+                jumped_at[port][index] < core_reset_at && seq_before(next_seq[port][index], info.seq)) begin
+                jumped_at[port][index] = $realtime;
+                legal = 1'b1;
             end
             if (!legal)
-                violation($sformatf("port %0d ctx %0d %s at seq %0d, expected %0d or a replay from an acked byte",
-                                    port, index, opcode_name(info.opcode), info.seq, next_seq[port][index]));
+                violation($sformatf("port %0d ctx %0d %s at seq %0d, expected %0d or a resend from a recent %s",
+                                    port, index, opcode_name(info.opcode), info.seq, next_seq[port][index],
+                                    "first unacknowledged byte"));
         end
+
+        if (written[port][index] && (info.opcode != OP_CONNECT_DATA || info.seq != written_nxt[port][index]))
+            violation($sformatf("port %0d ctx %0d %s at seq %0d after the context write, expected %s at %0d",
+                                port, index, opcode_name(info.opcode), info.seq, "CONNECT_DATA",
+                                written_nxt[port][index]));
+        written[port][index] = 1'b0;
 
         if (info.opcode == OP_CONNECT_DATA && (!sending_seen[port][index] || info.conn != send_conn[port][index])) begin
             connect_seq[port][index] = info.seq;
             acks_since_connect[port][index] = 0;
+            push_una(port, index, info.seq);
         end
 
         // Window, counted in bytes from the acked byte, which is looser than whole blocks

@@ -207,6 +207,10 @@ module tb_top;
         end
         check(data[0] == 1'b0 && data[7:4] == 4'd0,
               $sformatf("context %0d on port %0d written (CTX_STATUS 0x%02x)", index, port, data[7:0]));
+
+        // The write closes the send state and ends a quarantine, so the wire starts afresh
+        net.context_written(port, index, words[2][47:24]);
+        if (quarantined.exists(context_key(port, index))) quarantined.delete(context_key(port, index));
     endtask
 
     // MESSAGE RECORDS
@@ -762,6 +766,7 @@ module tb_top;
                     check(error_counts[4] > fresh_before, "host link fresh start after the engine reset");
                 end
                 if (value[0] & 1) begin
+                    net.core_reset();
                     time_known = 1'b0;
                     stamps_from = $realtime + 100000.0;
                 end
