@@ -220,7 +220,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - RETX_TIMEOUT
      - RW
      - 83,333
-     - Retransmit timeout in engine cycles ([23:0], 1 ms at reset). Must be below 2^24 − 256.
+     - Retransmit timeout in engine cycles ([23:0], 1 ms at reset). Must be below 2^24 − 256. A value below the loaded round trip is legal and causes resends that were not needed.
    * - 0x0022
      - RETRY_LIMIT
      - RW

@@ -89,6 +89,8 @@ A target whose staging is full acks with a zero window instead of rejecting. The
 
 Each in-flight target has a retransmit timer of RETX_TIMEOUT engine cycles, restarted at entry creation, on ack progress, on a replay and on every resend. An expiry with fewer than RETRY_LIMIT resends so far rewinds the cursor to una and resends under the same connection number, starting with CONNECT_DATA (which an open target handles as DATA), or sends a probe when the window is zero. The expiry after RETRY_LIMIT resends fails every held message of the target with reason 1 (timeout), or 2 (link down) when the port's RXC is missing at that moment. A failure closes the send state, sets the chain empty and una to nxt, so the next message starts with CONNECT_DATA under a new number. With RETRY_LIMIT = 8 a dead target gets eight resends and fails at the ninth expiry, 9 ms after the last progress with the reset values.
 
+A frame can wait behind a full transmit FIFO and one other frame, about 55 µs, before it reaches the wire. A resend asked for just before an ack reached the initiator can therefore leave after that ack and after the completion it caused. Its payload was read from the replay buffer when the frame was built, so it is still the message's own data.
+
 Target
 ~~~~~~
 
