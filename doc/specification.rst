@@ -27,6 +27,8 @@ A frame is Ethernet II, IPv4 without options, UDP, a 24-byte transport header an
 
 A received frame is dropped and counted unless every check passes: destination MAC equal to the port MAC, type 0x0800, version 4 and IHL 5, MF = 0 and fragment offset 0, protocol 17, destination IP equal to the port IP, destination UDP port equal to the port's, IP total length in 52..1,332, frame length exactly 14 + total length + 4, UDP length = total length − 20, transport payload length = total length − 52, transport version 1, opcode 1 with a payload of at least one byte, opcode 2 with any payload (a DATA frame without payload is the window probe) or opcode 3 or 4 with none, a correct IP header checksum, a nonzero and correct UDP checksum, a correct FCS and no RX_ER inside the frame. TTL, DSCP, DF and identification are ignored.
 
+Each MAC transmitter serves two requests. A data frame request from the initiator is taken when the transmitter is idle, and its fields are captured at once, so the payload can follow in the next cycle. An ack or reject from the target engine is read in place while its checksums and headers are built, and its ready is asserted when the last header entry is written, 16 or more engine cycles after the request was taken up. The target engine holds the request until then. Acks and rejects carry no payload, so the transmitter ignores their length, sum and payload inputs. The transmitter writes the frame into its 68 × 512 transmit FIFO and publishes the write pointer toward clk_core only once 12 entries or the frame's last entry are written, so the RGMII side never starts a frame that could run dry.
+
 Transport header
 ~~~~~~~~~~~~~~~~
 
@@ -649,12 +651,12 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
    * - clk_engine
      - clk_core
      - Transmit frames
-     - Asynchronous FIFO 68 × 512
+     - Transmit FIFO 68 × 512, write pointer in Gray code, published once a frame may start
      - 8 ns
-   * - clk_engine
-     - clk_core
-     - Frame start tokens
-     - Asynchronous FIFO 1 × 16
+   * - clk_core
+     - clk_engine
+     - Transmit FIFO read pointer
+     - Gray code, two flops
      - 8 ns
    * - clk_core
      - clk_engine
@@ -812,8 +814,8 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
    * - SEND miss at fill priority: burst in progress 64, turnaround 8, own fill 64, crossings and pipeline 220
      - 356 ns
      - assumed
-   * - Frame request to preamble: checksums and header 13 cycles, 12 FIFO entries at one a cycle, start token crossing
-     - 330 ns
+   * - Frame request to preamble: checksums and header 9 cycles, 12 FIFO entries at one a cycle, pointer crossing
+     - 280 ns
      - estimated from cycle counts
    * - Preamble and headers, 74 bytes
      - 592 ns
@@ -822,10 +824,10 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
      - 20 ns
      - assumed
    * - Total
-     - 1,676 ns of 2,000
+     - 1,626 ns of 2,000
      -
 
-We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 330 ns. With the measured initiator and work-queue times the total is 1,676 ns, a margin of 324 ns. A start at 32 entries would have cost 240 ns more. The top-level case smoke_latency measures 1,835.8 to 1,852.9 ns with three ports loaded and a cache miss, more than this estimate but inside the limit.
+We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,626 ns, a margin of 374 ns. A start at 32 entries would have cost 240 ns more. The top-level case smoke_latency measures 1,804.9 to 1,812.3 ns with three ports loaded and a cache miss, more than this estimate but inside the limit.
 
 Recovery
 --------
@@ -864,7 +866,7 @@ Differences from the architecture
 - A CONNECT_DATA opens a new connection only if its number is 1 to 7 ahead, because 4-bit numbers wrap.
 - A double-bit line is written back with a poisoned code, because evicting it clean ended the quarantine.
 - The pipeline rules from model checking listed above.
-- The latency budget is 1,676 ns instead of 1,402 ns, from the measured unit times and the MAC's start rule.
+- The latency budget is 1,626 ns instead of 1,402 ns, from the measured unit times and the MAC's start rule.
 
 Open points
 -----------

@@ -85,8 +85,7 @@ module mac #(
     wire        build_valid;
     wire        build_ready;
     wire [67:0] build_data;
-    wire        start_wr_valid;
-    wire        start_wr_ready;
+    wire        build_up;
 
     wire core_reset;
 
@@ -103,38 +102,144 @@ module mac #(
         .txa_dst_ip(txa_dst_ip), .txa_dst_port(txa_dst_port), .txa_thdr(txa_thdr),
         .txa_len(txa_len), .txa_sum(txa_sum), .txa_pay_valid(txa_pay_valid),
         .txa_pay_ready(txa_pay_ready), .txa_pay_data(txa_pay_data), .txa_pay_last(txa_pay_last),
-        .fifo_valid(build_valid), .fifo_ready(build_ready), .fifo_data(build_data),
-        .start_valid(start_wr_valid), .start_ready(start_wr_ready),
+        .fifo_valid(build_valid), .fifo_ready(build_ready), .fifo_data(build_data), .fifo_up(build_up),
         .cnt_tx_frames(cnt_tx_frames)
     );
 
-    // TRANSMIT FIFOS
-    wire        serial_valid;
+    // TRANSMIT FIFO
+    // Frames cross to clk_core through a 68 x 512 FIFO whose Gray-coded
+    // pointer is published only once a frame may start, so the sequencer
+    // starts whenever an entry is visible.
+    reg         serial_valid;
     wire        serial_ready;
-    wire [67:0] serial_data;
-    wire        start_rd_valid;
-    wire        start_rd_ready;
+    reg  [67:0] serial_data;
 
+    function [9:0] to_gray;
+        input [9:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    // Each binary bit is the XOR of the Gray bits above it, written as a
+    // reduction so that synthesis builds a tree and not a chain.
+    function [9:0] from_gray;
+        input [9:0] gray;
+        integer k;
+        begin
+            for (k = 0; k < 10; k = k + 1)
+                from_gray[k] = ^(gray >> k);
+        end
+    endfunction
+
+    // Both sides reset together. A reset on either side reaches the other
+    // with asynchronous assertion, and the write side is released last.
+    wire txf_rd_peer_rst;
+    wire txf_wr_peer_rst;
+    wire txf_rd_rst = rst_core | txf_rd_peer_rst;
+    wire txf_wr_rst = rst_engine | txf_wr_peer_rst;
+
+    reset_sync txf_rd_peer_sync (.clk(clk_core),   .rst_async(rst_engine), .rst(txf_rd_peer_rst));
+    reset_sync txf_wr_peer_sync (.clk(clk_engine), .rst_async(txf_rd_rst), .rst(txf_wr_peer_rst));
+
+    // A frame is released once its 12th entry (the headers and 24 payload
+    // bytes) or its last entry is written, and from then on entry by entry.
+    // The FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, so a source that
+    // keeps streaming cannot underrun it. The published pointer steps by one
+    // entry a cycle, so its Gray code changes one bit at a time.
+    localparam [3:0] START_ENTRY = 4'd11;
+
+    reg  [9:0]  txf_wr_bin;
+    reg  [9:0]  txf_release;      // entries below it may be shown
+    reg  [9:0]  txf_publish_bin;
+    reg  [9:0]  txf_publish_gray;
+    reg         txf_open;         // frame released, later entries follow at once
+    reg  [3:0]  txf_held;         // entries of the frame not yet released
+    reg  [9:0]  txf_rd_seen;
+    reg  [9:0]  txf_rd_bin;
+    reg  [9:0]  txf_rd_gray;
+    reg         txf_next_valid;
+    wire [67:0] txf_next_data;
+    (* async_reg = "true" *) reg [9:0] txf_rd_gray_meta, txf_rd_gray_sync;
+    (* async_reg = "true" *) reg [9:0] txf_wr_gray_meta, txf_wr_gray_sync;
+
+    wire [9:0]  txf_wr_next = txf_wr_bin + 10'd1;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]  frame_wr_level;
-    wire [4:0]  start_wr_level;
-    wire [10:0] frame_rd_level;
-    wire [5:0]  start_rd_level;
-    wire        start_rd_data;
+    wire [9:0]  txf_used    = txf_wr_bin - txf_rd_seen;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire        txf_push    = build_valid && build_ready;
+    wire        txf_due     = txf_open || build_data[67] || txf_held == START_ENTRY;
 
-    async_fifo #(.WIDTH(68), .DEPTH_LOG2(9)) frame_fifo (
-        .wr_clk(clk_engine), .wr_rst(rst_engine), .wr_valid(build_valid), .wr_ready(build_ready),
-        .wr_data(build_data), .wr_level(frame_wr_level),
-        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(serial_valid), .rd_ready(serial_ready),
-        .rd_data(serial_data), .rd_level(frame_rd_level)
-    );
+    assign build_up    = !txf_wr_rst;
+    assign build_ready = !txf_used[9] && !txf_wr_rst;
 
-    async_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) start_fifo (
-        .wr_clk(clk_engine), .wr_rst(rst_engine), .wr_valid(start_wr_valid), .wr_ready(start_wr_ready),
-        .wr_data(1'b1), .wr_level(start_wr_level),
-        .rd_clk(clk_core), .rd_rst(rst_core), .rd_valid(start_rd_valid), .rd_ready(start_rd_ready),
-        .rd_data(start_rd_data), .rd_level(start_rd_level)
+    always @(posedge clk_engine or posedge txf_wr_rst) begin
+        if (txf_wr_rst) begin
+            txf_wr_bin       <= 10'd0;
+            txf_release      <= 10'd0;
+            txf_publish_bin  <= 10'd0;
+            txf_publish_gray <= 10'd0;
+            txf_open         <= 1'b0;
+            txf_held         <= 4'd0;
+            txf_rd_gray_meta <= 10'd0;
+            txf_rd_gray_sync <= 10'd0;
+            txf_rd_seen      <= 10'd0;
+        end else begin
+            if (txf_push) begin
+                txf_wr_bin <= txf_wr_next;
+                if (txf_due)
+                    txf_release <= txf_wr_next;
+                txf_open <= txf_due && !build_data[67];
+                txf_held <= (build_data[67] || txf_due) ? 4'd0 : txf_held + 4'd1;
+            end
+
+            if (txf_publish_bin != txf_release) begin
+                txf_publish_bin  <= txf_publish_bin + 10'd1;
+                txf_publish_gray <= to_gray(txf_publish_bin + 10'd1);
+            end
+
+            txf_rd_gray_meta <= txf_rd_gray;
+            txf_rd_gray_sync <= txf_rd_gray_meta;
+            txf_rd_seen      <= from_gray(txf_rd_gray_sync);
+        end
+    end
+
+    // The RAM output register holds the next entry and serial_data the
+    // current one, so the byte selection starts at a flop. The next entry is
+    // fetched only into an empty slot, which keeps the sequencer's pop out of
+    // the RAM enable. The sequencer spends two cycles or more on every entry
+    // but a frame's last, so the slot is refilled in time. The read side
+    // compares Gray codes, which needs no conversion.
+    wire txf_pop   = serial_valid && serial_ready;
+    wire txf_move  = txf_next_valid && (!serial_valid || txf_pop);
+    wire txf_fetch = (txf_rd_gray != txf_wr_gray_sync) && !txf_next_valid && !txf_rd_rst;
+
+    always @(posedge clk_core or posedge txf_rd_rst) begin
+        if (txf_rd_rst) begin
+            txf_rd_bin       <= 10'd0;
+            txf_rd_gray      <= 10'd0;
+            txf_wr_gray_meta <= 10'd0;
+            txf_wr_gray_sync <= 10'd0;
+            txf_next_valid   <= 1'b0;
+            serial_valid     <= 1'b0;
+        end else begin
+            if (txf_fetch) begin
+                txf_rd_bin  <= txf_rd_bin + 10'd1;
+                txf_rd_gray <= to_gray(txf_rd_bin + 10'd1);
+            end
+            txf_wr_gray_meta <= txf_publish_gray;
+            txf_wr_gray_sync <= txf_wr_gray_meta;
+            txf_next_valid   <= txf_fetch || (txf_next_valid && !txf_move);
+            serial_valid     <= txf_move || (serial_valid && !txf_pop);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (txf_move)
+            serial_data <= txf_next_data;
+    end
+
+    ram_sdp #(.WIDTH(68), .DEPTH_LOG2(9), .OLD_DATA_ON_COLLISION(0)) frame_memory (
+        .wr_clk(clk_engine), .wr_en(txf_push), .wr_addr(txf_wr_bin[8:0]), .wr_data(build_data),
+        .rd_clk(clk_core), .rd_en(txf_fetch), .rd_addr(txf_rd_bin[8:0]), .rd_data(txf_next_data)
     );
 
     // TRANSMIT SEQUENCER
@@ -151,7 +256,6 @@ module mac #(
     mac_tx_serial serial (
         .clk(clk_core), .rst(rst_core), .flush(engine_reset),
         .fifo_valid(serial_valid), .fifo_ready(serial_ready), .fifo_data(serial_data),
-        .start_valid(start_rd_valid), .start_ready(start_rd_ready),
         .tx_byte(tx_byte), .tx_en(tx_en), .tx_er(tx_er)
     );
 

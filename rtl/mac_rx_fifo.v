@@ -23,13 +23,14 @@ module mac_rx_fifo (
         to_gray = value ^ (value >> 1);
     endfunction
 
+    // Each binary bit is the XOR of the Gray bits above it, written as a
+    // reduction so that synthesis builds a tree and not a chain.
     function [9:0] from_gray;
         input [9:0] gray;
         integer i;
         begin
-            from_gray[9] = gray[9];
-            for (i = 8; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i + 1] ^ gray[i];
+            for (i = 0; i < 10; i = i + 1)
+                from_gray[i] = ^(gray >> i);
         end
     endfunction
 
@@ -88,7 +89,7 @@ module mac_rx_fifo (
             rd_gray_sync <= 10'd0;
             free_count   <= 10'd0;
         end else begin
-            free_count <= 10'd512 - (spec_ptr - rd_ptr_seen);
+            free_count <= {~rd_ptr_seen[9], rd_ptr_seen[8:0]} - spec_ptr;
 
             if (wr_rst || rewind)
                 spec_ptr <= commit_ptr;
@@ -112,20 +113,16 @@ module mac_rx_fifo (
     (* async_reg = "true" *) reg [9:0] wr_gray_meta, wr_gray_sync;
 
     // The visible count is registered against the pointer after this cycle's
-    // read, so it is at most one cycle behind and never too high.
+    // read, so it is at most one cycle behind and never too high. These flops
+    // take rd_rst and the flush as one synchronous clear, which costs no logic,
+    // and rd_visible is held at zero by in_flush meanwhile.
     reg  [9:0] visible;
     wire [9:0] rd_ptr_after = rd_ptr + {9'd0, rd_en};
 
     assign rd_visible = in_flush ? 10'd0 : visible;
 
-    always @(posedge rd_clk or posedge rd_rst) begin
-        if (rd_rst) begin
-            visible      <= 10'd0;
-            rd_ptr       <= 10'd0;
-            rd_gray      <= 10'd0;
-            wr_gray_meta <= 10'd0;
-            wr_gray_sync <= 10'd0;
-        end else if (in_flush) begin
+    always @(posedge rd_clk) begin
+        if (rd_rst || in_flush) begin
             visible      <= 10'd0;
             rd_ptr       <= 10'd0;
             rd_gray      <= 10'd0;

@@ -13,7 +13,7 @@ module mac_rx_parse (
     input  wire [15:0] cfg_udp,
 
     output reg         wr_en,
-    output reg  [63:0] wr_data,
+    output wire [63:0] wr_data,
     output reg         commit,
     output reg         rewind,
     input  wire [9:0]  wr_free,
@@ -31,99 +31,179 @@ module mac_rx_parse (
 
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
+    // The byte count runs from the total length minus 20, loaded at byte 18,
+    // so the last UDP byte sees LAST_UDP and the cycle after the last FCS
+    // byte sees FRAME_END. The start value cannot reach either before byte 18.
+    localparam [10:0] COUNT_START = 11'd1024;
+    localparam [10:0] LAST_UDP    = 11'h7F2;
+    localparam [10:0] FRAME_END   = 11'h7ED;
+
     reg  [1:0]  state;
-    reg  [10:0] position;
-    reg  [65:0] token;        // one-hot position of the current byte, 0 to 65
-    reg  [10:0] remaining;    // bytes after the current one up to the last UDP byte
+    reg  [62:0] token;        // one-hot position of the current byte, 0 to 62
+    reg  [2:0]  lane;         // FIFO byte lane of the next captured byte
+    reg         odd;
+    reg  [10:0] remaining;
     reg  [31:0] crc;
     wire [31:0] crc_next;
 
-    reg  [47:0] src_mac;
-    reg  [31:0] src_ip;
-    reg  [15:0] src_port;
     reg  [15:0] ip_total;
-    reg  [15:0] udp_len;
-    reg  [15:0] udp_csum;
-    reg  [15:0] thdr_len;
-    reg  [3:0]  opcode;
-    reg  [10:0] last_pos;     // position of the last UDP byte
+    reg  [10:0] udp_expect;   // UDP length the IP total length implies
     reg  [10:0] pay_len;
-    reg  [10:0] need;
-    reg  [10:0] end_pos;      // frame length with FCS when the lengths agree
-    reg         udp_len_ok;
-    reg         thdr_len_ok;
-    reg         opcode_ok;
-    reg  [63:0] assembly;
-
-    reg         receive_error;
-    reg         field_bad;
-    reg         mismatch;
-    reg         write_ok;
-    reg         blocked_seen;
-    reg         in_ip_hdr;
-    reg         in_udp_sum;
-    reg         in_stream;
-    reg         odd;
-    reg  [20:0] ip_acc;
-    reg  [26:0] udp_acc;
+    reg  [7:0]  need;         // FIFO entries of the frame
+    wire [10:0] total_low    = ip_total[10:0];
+    wire [10:0] total_less20 = total_low - 11'd20;
+    wire        length_sane  = (ip_total[15:11] == 5'd0) &&
+                               (!pay_len[10] || pay_len[9:8] == 2'd0 || (pay_len[9:8] == 2'd1 && pay_len[7:0] == 8'd0));
 
     mac_crc32 fcs_check (.crc_in(crc), .data(rx_byte), .crc_out(crc_next));
 
-    // BYTE CLASSES
-    wire        taking     = (state == S_FRAME) && rx_dv;
-    wire [15:0] sum_term   = odd ? {8'd0, rx_byte} : {rx_byte, 8'd0};
-    wire        at_last    = remaining == 11'd0;
-    wire [2:0]  lane       = position[2:0] - 3'd2;
-    wire        lane_end   = (lane == 3'd7) || at_last;
+    wire        pre    = state == S_PRE;
+    wire        taking = (state == S_FRAME) && rx_dv;
+    wire        at_last = remaining == LAST_UDP;
+    wire        at_end  = remaining == FRAME_END;
+    wire        byte_zero = rx_byte == 8'd0;
 
-    wire        length_sane = (ip_total >= 16'd52) && (ip_total <= 16'd1332);
-    wire [10:0] total_low   = ip_total[10:0];
+    // POSITION
+    // The position flops need no reset, because every use is qualified by
+    // taking, and S_PRE clears them before a frame.
+    always @(posedge clk) begin
+        if (pre) begin
+            token     <= 63'd1;
+            odd       <= 1'b0;
+            remaining <= COUNT_START;
+            crc       <= 32'hFFFFFFFF;
+        end else if (taking) begin
+            token     <= {token[61:0], 1'b0};
+            odd       <= !odd;
+            remaining <= token[18] ? total_less20 : remaining - 11'd1;
+            crc       <= crc_next;
+        end
+    end
+
+    // LENGTHS
+    always @(posedge clk) begin
+        if (taking) begin
+            if (token[16]) ip_total[15:8] <= rx_byte;
+            if (token[17]) ip_total[7:0]  <= rx_byte;
+            if (token[18]) begin
+                udp_expect <= total_less20;
+                need       <= total_low[10:3] - {7'd0, total_low[2:0] < 3'd5};
+            end
+            if (token[19])
+                pay_len <= {udp_expect[10:5] - 6'd1, udp_expect[4:0]};
+        end
+    end
 
     // FIELD CHECKS
     // The expected value and mask of the next byte are chosen one byte ahead,
     // so every byte meets one registered compare. A mismatch reaches field_bad
     // one byte after the byte that failed.
-    wire [7:0]  b = rx_byte;
     reg  [7:0]  expect_byte;
     reg  [7:0]  expect_mask;
+    reg         mismatch;
 
     wire [7:0]  next_byte =
-        ({8{token[0]}}  & cfg_mac[39:32]) | ({8{token[1]}}  & cfg_mac[31:24]) |
-        ({8{token[2]}}  & cfg_mac[23:16]) | ({8{token[3]}}  & cfg_mac[15:8])  |
-        ({8{token[4]}}  & cfg_mac[7:0])   | ({8{token[11]}} & 8'h08)          |
-        ({8{token[13]}} & 8'h45)          | ({8{token[22]}} & 8'h11)          |
-        ({8{token[29]}} & cfg_ip[31:24])  | ({8{token[30]}} & cfg_ip[23:16])  |
-        ({8{token[31]}} & cfg_ip[15:8])   | ({8{token[32]}} & cfg_ip[7:0])    |
-        ({8{token[35]}} & cfg_udp[15:8])  | ({8{token[36]}} & cfg_udp[7:0])   |
-        ({8{token[41]}} & 8'h10);
+        ({8{token[0]}}  & cfg_mac[39:32])           | ({8{token[1]}}  & cfg_mac[31:24]) |
+        ({8{token[2]}}  & cfg_mac[23:16])           | ({8{token[3]}}  & cfg_mac[15:8])  |
+        ({8{token[4]}}  & cfg_mac[7:0])             | ({8{token[11]}} & 8'h08)          |
+        ({8{token[13]}} & 8'h45)                    | ({8{token[22]}} & 8'h11)          |
+        ({8{token[29]}} & cfg_ip[31:24])            | ({8{token[30]}} & cfg_ip[23:16])  |
+        ({8{token[31]}} & cfg_ip[15:8])             | ({8{token[32]}} & cfg_ip[7:0])    |
+        ({8{token[35]}} & cfg_udp[15:8])            | ({8{token[36]}} & cfg_udp[7:0])   |
+        ({8{token[37]}} & {5'd0, udp_expect[10:8]}) | ({8{token[38]}} & udp_expect[7:0]) |
+        ({8{token[41]}} & 8'h10)                    |
+        ({8{token[61]}} & {5'd0, pay_len[10:8]})    | ({8{token[62]}} & pay_len[7:0]);
     wire        next_full =
         token[0]  || token[1]  || token[2]  || token[3]  || token[4]  || token[11] ||
         token[12] || token[13] || token[20] || token[22] || token[29] || token[30] ||
-        token[31] || token[32] || token[35] || token[36];
+        token[31] || token[32] || token[35] || token[36] || token[37] || token[38] ||
+        token[61] || token[62];
     wire [7:0]  next_mask = {8{next_full}} | ({8{token[19]}} & 8'h3F) | ({8{token[41]}} & 8'hF0);
 
+    always @(posedge clk) begin
+        if (pre) begin
+            expect_byte <= cfg_mac[47:40];
+            expect_mask <= 8'hFF;
+        end else if (taking) begin
+            expect_byte <= next_byte;
+            expect_mask <= next_mask;
+        end
+    end
+
+    // CHECKSUMS
+    // Halfwords are summed with the carry added back one cycle later, so a sum
+    // is correct when accumulator plus carry is 0xFFFF. The UDP sum starts at
+    // the protocol number, and the UDP length term is added twice (header and
+    // pseudo header) by holding it over byte 40.
+    reg  [7:0]  high_byte;
+    reg  [15:0] term;
+    reg         term_ip;
+    reg         term_udp;
+    reg         pad_next;
+    reg  [15:0] ip_acc;
+    reg         ip_carry;
+    reg  [15:0] udp_acc;
+    reg         udp_carry;
+    reg         in_ip_hdr;
+    reg         in_udp_sum;
+    reg         in_stream;
+    reg         capture;      // byte goes to the FIFO lanes
+
+    wire        load_term = taking && ((odd && (in_ip_hdr || in_udp_sum)) || pad_next);
+
+    always @(posedge clk) begin
+        if (taking && !odd)
+            high_byte <= rx_byte;
+
+        if (load_term)
+            term[15:8] <= high_byte;
+        if (load_term && pad_next)
+            term[7:0] <= 8'd0;
+        else if (load_term)
+            term[7:0] <= rx_byte;
+
+        term_ip  <= taking && odd && in_ip_hdr;
+        term_udp <= taking && ((odd && in_udp_sum) || pad_next || token[40]);
+
+        if (pre)
+            {ip_carry, ip_acc} <= 17'd0;
+        else if (term_ip)
+            {ip_carry, ip_acc} <= {1'b0, ip_acc} + {1'b0, term} + {16'd0, ip_carry};
+
+        if (pre)
+            {udp_carry, udp_acc} <= 17'h00011;
+        else if (term_udp)
+            {udp_carry, udp_acc} <= {1'b0, udp_acc} + {1'b0, term} + {16'd0, udp_carry};
+    end
+
+    wire ip_sum_ok  = (&ip_acc[15:1])  && (ip_acc[0]  ^ ip_carry);
+    wire udp_sum_ok = (&udp_acc[15:1]) && (udp_acc[0] ^ udp_carry);
+
     // FRAME PARSE
+    reg         receive_error;
+    reg         field_bad;
+    reg         write_ok;
+    reg         blocked_seen;
+    reg         overrun;
+    reg         udp_zero;
+    reg  [3:0]  opcode;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state         <= S_WAIT;
-            position      <= 11'd0;
-            token         <= 66'd0;
-            remaining     <= 11'd2047;
-            crc           <= 32'hFFFFFFFF;
             receive_error <= 1'b0;
             field_bad     <= 1'b0;
             mismatch      <= 1'b0;
-            expect_byte   <= 8'd0;
-            expect_mask   <= 8'd0;
             write_ok      <= 1'b0;
             blocked_seen  <= 1'b0;
+            overrun       <= 1'b0;
+            udp_zero      <= 1'b0;
+            opcode        <= 4'd0;
             in_ip_hdr     <= 1'b0;
             in_udp_sum    <= 1'b0;
             in_stream     <= 1'b0;
-            odd           <= 1'b0;
-            ip_acc        <= 21'd0;
-            udp_acc       <= 27'd0;
-            last_pos      <= 11'd2047;
+            capture       <= 1'b0;
+            pad_next      <= 1'b0;
         end else begin
             mismatch <= taking && |((rx_byte ^ expect_byte) & expect_mask);
             if (mismatch)
@@ -142,96 +222,53 @@ module mac_rx_parse (
                     else if (rx_byte != 8'h55)
                         state <= S_WAIT;
 
-                    position      <= 11'd0;
-                    token         <= 66'd1;
-                    expect_byte   <= cfg_mac[47:40];
-                    expect_mask   <= 8'hFF;
-                    remaining     <= 11'd2047;
-                    crc           <= 32'hFFFFFFFF;
                     receive_error <= 1'b0;
                     field_bad     <= !cfg_valid;
                     write_ok      <= 1'b0;
                     blocked_seen  <= wr_blocked;
+                    overrun       <= 1'b0;
+                    udp_zero      <= 1'b0;
+                    opcode        <= 4'd0;
                     in_ip_hdr     <= 1'b0;
                     in_udp_sum    <= 1'b0;
                     in_stream     <= 1'b0;
-                    odd           <= 1'b0;
-                    ip_acc        <= 21'd0;
-                    udp_acc       <= 27'd0;
-                    last_pos      <= 11'd2047;
-                    udp_len_ok    <= 1'b0;
-                    thdr_len_ok   <= 1'b0;
-                    opcode_ok     <= 1'b0;
+                    capture       <= 1'b0;
+                    pad_next      <= 1'b0;
                 end
 
                 default: begin
                     if (!rx_dv) begin
                         state <= S_HUNT;
                     end else begin
-                        if (position != 11'd2047)
-                            position <= position + 11'd1;
-                        token       <= token << 1;
-                        expect_byte <= next_byte;
-                        expect_mask <= next_mask;
-                        remaining   <= token[18] ? total_low - 11'd6 : remaining - 11'd1;
-                        odd         <= !odd;
-                        crc         <= crc_next;
                         if (rx_er)
                             receive_error <= 1'b1;
                         if (wr_blocked)
                             blocked_seen <= 1'b1;
+                        if (at_end)
+                            overrun <= 1'b1;
 
                         // Region flags describe the next byte.
                         in_ip_hdr  <= (in_ip_hdr || token[13]) && !token[33];
                         in_udp_sum <= (in_udp_sum || token[25]) && !at_last;
                         in_stream  <= (in_stream || token[41]) && !at_last;
-                        if (in_ip_hdr)
-                            ip_acc <= ip_acc + {5'd0, sum_term};
-                        if (in_udp_sum)
-                            udp_acc <= udp_acc + {11'd0, sum_term};
+                        capture    <= ((in_stream || token[41]) && !at_last) || token[5] || token[6] ||
+                                      token[7]  || token[8]  || token[9]  || token[10] || token[15] ||
+                                      token[16] || token[25] || token[26] || token[27] || token[28] ||
+                                      token[33] || token[34] || token[35] || token[36];
+                        pad_next   <= at_last && in_udp_sum && !odd;
 
-                        if (token[6])  src_mac[47:40]  <= b;
-                        if (token[7])  src_mac[39:32]  <= b;
-                        if (token[8])  src_mac[31:24]  <= b;
-                        if (token[9])  src_mac[23:16]  <= b;
-                        if (token[10]) src_mac[15:8]   <= b;
-                        if (token[11]) src_mac[7:0]    <= b;
-                        if (token[16]) ip_total[15:8]  <= b;
-                        if (token[17]) ip_total[7:0]   <= b;
-                        if (token[26]) src_ip[31:24]   <= b;
-                        if (token[27]) src_ip[23:16]   <= b;
-                        if (token[28]) src_ip[15:8]    <= b;
-                        if (token[29]) src_ip[7:0]     <= b;
-                        if (token[34]) src_port[15:8]  <= b;
-                        if (token[35]) src_port[7:0]   <= b;
-                        if (token[38]) udp_len[15:8]   <= b;
-                        if (token[39]) udp_len[7:0]    <= b;
-                        if (token[40]) udp_csum[15:8]  <= b;
-                        if (token[41]) udp_csum[7:0]   <= b;
-                        if (token[42]) opcode          <= b[3:0];
-                        if (token[62]) thdr_len[15:8]  <= b;
-                        if (token[63]) thdr_len[7:0]   <= b;
-
-                        if (token[18]) begin
-                            last_pos <= total_low + 11'd13;
-                            pay_len  <= total_low - 11'd52;
-                            if (!length_sane)
-                                field_bad <= 1'b1;
-                        end
-                        if (token[19]) begin
-                            need    <= 11'd5 + {3'd0, pay_len[10:3]} + {10'd0, |pay_len[2:0]};
-                            end_pos <= last_pos + 11'd5;
-                        end
-                        if (token[40])
-                            udp_len_ok <= udp_len == ip_total - 16'd20;
-                        if (token[64]) begin
-                            thdr_len_ok <= thdr_len == {5'd0, pay_len};
-                            // A DATA frame without payload is the initiator's window probe.
-                            opcode_ok   <= (opcode == 4'd1 && pay_len != 11'd0) || opcode == 4'd2 ||
-                                           ((opcode == 4'd3 || opcode == 4'd4) && pay_len == 11'd0);
-                        end
+                        // The payload length is at most 1,280 for an IP total length in 52..1,332.
+                        if (token[20] && !length_sane)
+                            field_bad <= 1'b1;
                         if (token[20])
-                            write_ok <= !field_bad && !mismatch && !blocked_seen && ({1'b0, wr_free} >= need);
+                            write_ok <= !field_bad && !mismatch && !blocked_seen && length_sane &&
+                                        (wr_free >= {2'd0, need});
+                        if (token[40])
+                            udp_zero <= byte_zero;
+                        if (token[41])
+                            udp_zero <= udp_zero && byte_zero;
+                        if (token[42])
+                            opcode <= rx_byte[3:0];
                     end
                 end
             endcase
@@ -239,104 +276,74 @@ module mac_rx_parse (
     end
 
     // FIFO WRITES
-    // Position decodes are registered with the byte, and the words are formed
-    // one cycle later. The metadata words go ahead of the transport header.
-    reg        stream_on;
-    reg        stream_end;
-    reg  [2:0] stream_lane;
-    reg  [7:0] stream_byte;
-    reg        meta_ip;
-    reg        meta_mac;
-    wire [63:0] merged = assembly | ({56'd0, stream_byte} << {stream_lane, 3'b000});
+    // Captured bytes fill the lane registers in turn. The first metadata word
+    // is bytes 6 to 11 and 16 to 17 (source MAC, IP total length), written at
+    // byte 22 once the room check is done, and the second is bytes 26 to 29
+    // and 34 to 37 (source IP, source port, destination port). The transport
+    // header then starts in lane 0. Lanes 1 to 7 are cleared by every write,
+    // so a short last word is zero padded.
+    reg  [7:0]  lane_byte [0:7];
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            stream_on <= 1'b0;
-            meta_ip   <= 1'b0;
-            meta_mac  <= 1'b0;
-        end else begin
-            stream_on <= taking && in_stream;
-            meta_ip   <= taking && write_ok && token[30];
-            meta_mac  <= taking && write_ok && token[36];
-        end
-    end
+    wire        word_end = token[21] || token[37] || (in_stream && (lane == 3'd7 || at_last));
 
     always @(posedge clk) begin
-        stream_end  <= lane_end;
-        stream_lane <= lane;
-        stream_byte <= rx_byte;
+        if (pre)
+            lane <= 3'd0;
+        else if (taking && capture)
+            lane <= lane + 3'd1;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            wr_en    <= 1'b0;
-            assembly <= 64'd0;
-        end else begin
-            wr_en <= 1'b0;
-            if (state == S_PRE)
-                assembly <= 64'd0;
-            if (meta_ip) begin
-                wr_en   <= 1'b1;
-                wr_data <= {21'd0, pay_len, src_ip};
-            end
-            if (meta_mac) begin
-                wr_en   <= 1'b1;
-                wr_data <= {src_port, src_mac};
-            end
-            if (stream_on) begin
-                if (stream_end) begin
-                    wr_en    <= write_ok;
-                    wr_data  <= merged;
-                    assembly <= 64'd0;
-                end else begin
-                    assembly <= merged;
-                end
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : lanes
+            always @(posedge clk) begin
+                if (pre || (k != 0 && wr_en))
+                    lane_byte[k] <= 8'd0;
+                else if (taking && capture && lane == k)
+                    lane_byte[k] <= rx_byte;
             end
         end
+    endgenerate
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            wr_en <= 1'b0;
+        else
+            wr_en <= taking && write_ok && word_end;
     end
 
+    assign wr_data = {lane_byte[7], lane_byte[6], lane_byte[5], lane_byte[4],
+                      lane_byte[3], lane_byte[2], lane_byte[1], lane_byte[0]};
+
     // FRAME VERDICT
-    // The verdict takes four cycles after RX_DV falls. The next frame cannot
-    // write before its byte 30, so the commit or rewind always lands first.
+    // The next frame cannot write before its byte 22, so the commit or rewind
+    // always lands first.
     wire frame_done = (state == S_FRAME) && !rx_dv;
+    wire opcode_ok  = (opcode == 4'd1 && pay_len != 11'd0) || opcode == 4'd2 ||
+                      ((opcode == 4'd3 || opcode == 4'd4) && pay_len == 11'd0);
 
-    reg         fold_valid;
-    reg         check_valid;
-    reg         fcs_bad;
-    reg         other_bad;
-    reg  [16:0] udp_once;
-    reg  [16:0] ip_once;
-    reg         sums_ok;
-
-    wire [26:0] udp_total = udp_acc + 27'h11 + {11'd0, udp_len};
-    wire        lengths_ok = (position == end_pos) && udp_len_ok && thdr_len_ok;
-    wire [15:0] udp_twice = udp_once[15:0] + {15'd0, udp_once[16]};
-    wire [15:0] ip_twice  = ip_once[15:0] + {15'd0, ip_once[16]};
+    reg  check_valid;
+    reg  fcs_bad;
+    reg  other_bad;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            fold_valid  <= 1'b0;
             check_valid <= 1'b0;
             fcs_bad     <= 1'b0;
             other_bad   <= 1'b0;
-            sums_ok     <= 1'b0;
             commit      <= 1'b0;
             rewind      <= 1'b0;
             evt_good    <= 1'b0;
             evt_drop    <= 1'b0;
             evt_fcs     <= 1'b0;
         end else begin
-            fold_valid <= frame_done;
+            check_valid <= frame_done;
             if (frame_done) begin
                 fcs_bad   <= (crc != CRC_RESIDUE) || receive_error;
+                // A DATA frame without payload is the initiator's window probe.
                 other_bad <= field_bad || mismatch || !write_ok || blocked_seen || wr_blocked || !opcode_ok ||
-                             !lengths_ok || (udp_csum == 16'd0);
-                udp_once  <= {1'b0, udp_total[15:0]} + {6'd0, udp_total[26:16]};
-                ip_once   <= {1'b0, ip_acc[15:0]} + {12'd0, ip_acc[20:16]};
+                             !at_end || overrun || udp_zero || !ip_sum_ok || !udp_sum_ok;
             end
-
-            check_valid <= fold_valid;
-            sums_ok     <= (udp_twice == 16'hFFFF) && (ip_twice == 16'hFFFF);
 
             commit   <= 1'b0;
             rewind   <= 1'b0;
@@ -347,7 +354,7 @@ module mac_rx_parse (
                 if (fcs_bad) begin
                     rewind  <= 1'b1;
                     evt_fcs <= 1'b1;
-                end else if (other_bad || !sums_ok) begin
+                end else if (other_bad) begin
                     rewind   <= 1'b1;
                     evt_drop <= 1'b1;
                 end else begin

@@ -29,20 +29,19 @@ module mac_tx_frame (
     input  wire [31:0]  txa_dst_ip,
     input  wire [15:0]  txa_dst_port,
     input  wire [191:0] txa_thdr,
-    input  wire [10:0]  txa_len,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [10:0]  txa_len,       // acks and rejects carry no payload
     input  wire [15:0]  txa_sum,
     input  wire         txa_pay_valid,
-    output wire         txa_pay_ready,
     input  wire [63:0]  txa_pay_data,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         txa_pay_last,
     /* verilator lint_on UNUSEDSIGNAL */
+    output wire         txa_pay_ready,
 
     output wire         fifo_valid,
     input  wire         fifo_ready,
     output wire [67:0]  fifo_data,     // {last, bytes - 1, data}
-    output wire         start_valid,   // frame may start on the wire
-    input  wire         start_ready,
+    input  wire         fifo_up,       // FIFO write side out of reset
 
     output reg  [31:0]  cnt_tx_frames
 );
@@ -53,15 +52,15 @@ module mac_tx_frame (
     localparam S_PAY  = 2'd3;
 
     reg  [1:0]   state;
-    reg          stage_valid;
-    reg  [67:0]  stage_data;
-    wire         stage_ready;
-    reg  [3:0]   step;
     reg  [3:0]   word;
-    reg  [7:0]   words_left;
-    reg          from_ack;
+    reg  [7:0]   words_left;    // full payload words not yet taken
     reg          dropping;      // FIFO was reset under this frame
 
+    reg          stage_valid;
+    reg  [67:0]  stage_data;
+
+    reg          from_ack;
+    reg          ack_done;
     reg  [47:0]  dst_mac;
     reg  [31:0]  dst_ip;
     reg  [15:0]  dst_port;
@@ -74,210 +73,205 @@ module mac_tx_frame (
     reg  [15:0]  ident;
     reg  [15:0]  ip_csum;
     reg  [15:0]  udp_csum;
-    reg  [20:0]  ip_acc;
-    reg  [20:0]  udp_acc;
 
     // ARBITRATION
-    wire pick_ack  = txa_valid;
-    wire accept    = (state == S_IDLE) && start_ready && (txa_valid || txi_valid);
-    wire [10:0] req_len = pick_ack ? txa_len : txi_len;
+    // A data request is taken at once and its fields captured. An ack or
+    // reject is read in place and taken only when its headers are built,
+    // because the target engine holds it until then, and a selector on the
+    // header words is cheaper than one on every captured bit.
+    wire pick_ack = txa_valid;
+    wire accept   = (state == S_IDLE) && fifo_up && !ack_done && (txa_valid || txi_valid);
 
-    assign txa_ready  = accept && pick_ack;
-    assign txi_ready  = accept && !pick_ack;
+    assign txa_ready     = ack_done;
+    assign txi_ready     = accept && !pick_ack;
+    assign txa_pay_ready = 1'b0;
 
-    // START RULE
-    // The frame may leave once its last entry or its 12th entry (the headers and
-    // 24 payload bytes) is in the FIFO. The FIFO is filled at 5.3 Gb/s against
-    // 1 Gb/s on the wire, so a source that keeps streaming cannot underrun it.
-    // The start token is written in the same cycle as that entry, and the eight
-    // preamble cycles cover the skew between the two crossings.
-    localparam [5:0] START_ENTRY = 6'd11;
-    reg  [5:0] entries;
-    reg        started;
-    wire       token_due     = !started && (fifo_data[67] || entries == START_ENTRY);
-    wire       entry_written = fifo_valid && fifo_ready;
-
-    assign start_valid = entry_written && token_due;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            entries <= 6'd0;
-            started <= 1'b0;
-        end else if (core_reset) begin
-            entries <= 6'd0;
-            started <= 1'b0;
-        end else if (entry_written) begin
-            entries <= fifo_data[67] ? 6'd0 : (entries == 6'd32 ? entries : entries + 6'd1);
-            started <= !fifo_data[67] && (started || entries == START_ENTRY);
+    // REQUEST CAPTURE
+    always @(posedge clk) begin
+        if (accept) begin
+            dst_mac  <= txi_dst_mac;
+            dst_ip   <= txi_dst_ip;
+            dst_port <= txi_dst_port;
+            thdr     <= txi_thdr;
+            len      <= pick_ack ? 11'd0 : txi_len;
+            pay_sum  <= pick_ack ? 16'd0 : txi_sum;
+            src_mac  <= port_mac;
+            src_ip   <= port_ip;
+            src_port <= port_udp;
         end
     end
 
-    // CHECKSUM TERMS
-    wire [15:0] total_len = 16'd52 + {5'd0, len};
-    wire [15:0] udp_len   = 16'd32 + {5'd0, len};
+    // HEADER WORDS
+    // Byte lane k of an entry leaves k-th. The checksum pass reads words 2 to
+    // 8 through the same selector, and word 5 then also offers the payload
+    // sum, the UDP length and the protocol for the pseudo header.
+    wire [11:0] total_sum = {1'b0, len} + 12'd52;
+    wire [15:0] total_len = {4'd0, total_sum};
+    wire [15:0] udp_len   = {4'd0, {1'b0, len[10:5]} + 7'd1, len[4:0]};
 
-    function [15:0] thdr_word;
-        input [191:0] h;
-        input integer j;
-        begin
-            thdr_word = {h[16*j +: 8], h[16*j + 8 +: 8]};
-        end
+    function [15:0] swap;
+        input [15:0] value;
+        swap = {value[7:0], value[15:8]};
     endfunction
 
-    reg [15:0] udp_term [0:3];
-    reg [15:0] ip_term  [0:1];
+    wire [47:0]  hdr_dst_mac  = from_ack ? txa_dst_mac  : dst_mac;
+    wire [31:0]  hdr_dst_ip   = from_ack ? txa_dst_ip   : dst_ip;
+    wire [15:0]  hdr_dst_port = from_ack ? txa_dst_port : dst_port;
+    wire [191:0] hdr_thdr     = from_ack ? txa_thdr     : thdr;
+
+    reg [63:0] header_word;
 
     always @(*) begin
-        udp_term[0] = 16'd0; udp_term[1] = 16'd0; udp_term[2] = 16'd0; udp_term[3] = 16'd0;
-        ip_term[0]  = 16'd0; ip_term[1]  = 16'd0;
-        case (step)
-            4'd0: begin
-                udp_term[0] = src_ip[31:16]; udp_term[1] = src_ip[15:0];
-                udp_term[2] = dst_ip[31:16]; udp_term[3] = dst_ip[15:0];
-                ip_term[0]  = src_ip[31:16]; ip_term[1]  = src_ip[15:0];
-            end
-            4'd1: begin
-                udp_term[0] = 16'h0011;      udp_term[1] = udp_len;
-                udp_term[2] = src_port;      udp_term[3] = dst_port;
-                ip_term[0]  = dst_ip[31:16]; ip_term[1]  = dst_ip[15:0];
-            end
-            4'd2: begin
-                udp_term[0] = udp_len;           udp_term[1] = pay_sum;
-                udp_term[2] = thdr_word(thdr, 0); udp_term[3] = thdr_word(thdr, 1);
-                ip_term[0]  = 16'h4500;          ip_term[1]  = total_len;
-            end
-            4'd3: begin
-                udp_term[0] = thdr_word(thdr, 2); udp_term[1] = thdr_word(thdr, 3);
-                udp_term[2] = thdr_word(thdr, 4); udp_term[3] = thdr_word(thdr, 5);
-                ip_term[0]  = ident;              ip_term[1]  = 16'h4000;
-            end
-            4'd4: begin
-                udp_term[0] = thdr_word(thdr, 6); udp_term[1] = thdr_word(thdr, 7);
-                udp_term[2] = thdr_word(thdr, 8); udp_term[3] = thdr_word(thdr, 9);
-                ip_term[0]  = 16'h4011;
-            end
-            4'd5: begin
-                udp_term[0] = thdr_word(thdr, 10); udp_term[1] = thdr_word(thdr, 11);
-            end
-            default: ;
+        case (word)
+            4'd0: header_word = {swap(src_mac[47:32]), swap(hdr_dst_mac[15:0]), swap(hdr_dst_mac[31:16]), swap(hdr_dst_mac[47:32])};
+            4'd1: header_word = {16'h0045, 16'h0008, swap(src_mac[15:0]), swap(src_mac[31:16])};
+            4'd2: header_word = {16'h1140, 16'h0040, swap(ident), swap(total_len)};
+            4'd3: header_word = {swap(hdr_dst_ip[31:16]), swap(src_ip[15:0]), swap(src_ip[31:16]), swap(ip_csum)};
+            4'd4: header_word = {swap(udp_len), swap(hdr_dst_port), swap(src_port), swap(hdr_dst_ip[15:0])};
+            4'd5: header_word = {16'h1100, swap(udp_len), swap(pay_sum), swap(udp_csum)};
+            4'd6: header_word = hdr_thdr[63:0];
+            4'd7: header_word = hdr_thdr[127:64];
+            4'd8: header_word = hdr_thdr[191:128];
+            default: header_word = txi_pay_data;
         endcase
     end
 
-    // Terms, pair sums and the accumulators are three register stages, so the
-    // checksums are ready four cycles after the last group is chosen.
-    reg  [15:0] udp_held [0:3];
-    reg  [15:0] ip_held  [0:1];
-    reg  [16:0] udp_pair [0:1];
-    reg  [16:0] ip_pair;
-
-    always @(posedge clk) begin
-        udp_held[0] <= udp_term[0];
-        udp_held[1] <= udp_term[1];
-        udp_held[2] <= udp_term[2];
-        udp_held[3] <= udp_term[3];
-        ip_held[0]  <= ip_term[0];
-        ip_held[1]  <= ip_term[1];
-        udp_pair[0] <= {1'b0, udp_held[0]} + {1'b0, udp_held[1]};
-        udp_pair[1] <= {1'b0, udp_held[2]} + {1'b0, udp_held[3]};
-        ip_pair     <= {1'b0, ip_held[0]} + {1'b0, ip_held[1]};
-    end
-
-
+    // CHECKSUMS
+    // The pair sums and the accumulators are one register stage each. The
+    // IPv4 sum starts at 0x4500 for the word 1 term and takes only the first
+    // half of word 4. Both checksum fields read as zero during the pass.
+    reg  [63:0] sum_word;
+    reg         pass_ip;
+    reg         pass_udp;
+    reg         pass_w4;
+    reg         pair_ip;
+    reg         pair_udp;
+    reg         pair_w4;
+    reg  [16:0] pair_low;
+    reg  [16:0] pair_high;
+    reg  [15:0] pair_first;
+    wire [17:0] word_sum = {1'b0, pair_low} + {1'b0, pair_high};
+    reg  [19:0] ip_acc;
+    reg  [20:0] udp_acc;
+    reg         ip_last;
+    reg         udp_last;
+    reg         ip_fold;
+    reg         udp_fold;
     reg  [16:0] ip_once;
     reg  [16:0] udp_once;
-    wire [15:0] ip_folded  = ~(ip_once[15:0] + {15'd0, ip_once[16]});
-    wire [15:0] udp_folded = ~(udp_once[15:0] + {15'd0, udp_once[16]});
+    // A carry out of the first fold leaves at most 0x001E below it, so the
+    // second fold adds into the low five bits only.
+    wire [15:0] ip_twice  = {ip_once[15:5], ip_once[4:0] + {4'd0, ip_once[16]}};
+    wire [15:0] udp_twice = {udp_once[15:5], udp_once[4:0] + {4'd0, udp_once[16]}};
 
-    // HEADER
-    wire [335:0] net_header = {
-        dst_mac, src_mac, 16'h0800,
-        8'h45, 8'h00, total_len, ident, 16'h4000, 8'h40, 8'h11, ip_csum, src_ip, dst_ip,
-        src_port, dst_port, udp_len, udp_csum
-    };
+    always @(posedge clk) begin
+        sum_word   <= header_word;
+        pass_ip    <= (state == S_SUM) && (word == 4'd2 || word == 4'd3 || word == 4'd4);
+        pass_udp   <= (state == S_SUM) && (word >= 4'd3);
+        pass_w4    <= word == 4'd4;
+        pair_ip    <= pass_ip;
+        pair_udp   <= pass_udp;
+        pair_w4    <= pass_w4;
+        pair_low   <= {1'b0, swap(sum_word[15:0])}  + {1'b0, swap(sum_word[31:16])};
+        pair_high  <= {1'b0, swap(sum_word[47:32])} + {1'b0, swap(sum_word[63:48])};
+        pair_first <= swap(sum_word[15:0]);
 
-    reg [527:0] header;
-    integer b;
-    always @(*) begin
-        for (b = 0; b < 42; b = b + 1)
-            header[8*b +: 8] = net_header[335 - 8*b -: 8];
-        header[527:336] = thdr;
+        if (accept)
+            ip_acc <= 20'h04500;
+        else if (pair_ip)
+            ip_acc <= ip_acc + (pair_w4 ? {4'd0, pair_first} : {2'd0, word_sum});
+
+        if (accept)
+            udp_acc <= 21'd0;
+        else if (pair_udp)
+            udp_acc <= udp_acc + {3'd0, word_sum};
+
+        ip_last  <= pair_ip && pair_w4;
+        udp_last <= pair_udp && !pass_udp;
+        ip_fold  <= ip_last;
+        udp_fold <= udp_last;
+        ip_once  <= {1'b0, ip_acc[15:0]} + {13'd0, ip_acc[19:16]};
+        udp_once <= {1'b0, udp_acc[15:0]} + {12'd0, udp_acc[20:16]};
+
+        if (accept)
+            ip_csum <= 16'd0;
+        else if (ip_fold)
+            ip_csum <= ~ip_twice;
+
+        // A computed UDP checksum of zero is sent as 0xFFFF.
+        if (accept)
+            udp_csum <= 16'd0;
+        else if (udp_fold)
+            udp_csum <= ~udp_twice | {16{udp_twice == 16'hFFFF}};
     end
 
-    wire [63:0] header_word = header[64*word +: 64];
-
-    // PAYLOAD SOURCE
-    wire        pay_valid = from_ack ? txa_pay_valid : txi_pay_valid;
-    wire [63:0] pay_data  = from_ack ? txa_pay_data  : txi_pay_data;
-    wire        pay_take  = (state == S_PAY) && pay_valid && (dropping || !stage_valid || stage_ready);
-    wire [2:0]  tail_bytes = len[2:0] - 3'd1;
-
-    assign txi_pay_ready = pay_take && !from_ack;
-    assign txa_pay_ready = pay_take && from_ack;
+    assign fifo_valid = stage_valid;
+    assign fifo_data  = stage_data;
 
     // SEQUENCE
+    wire        entry_written = fifo_valid && fifo_ready;
+    wire        stage_free = !stage_valid || entry_written;
+    wire        pay_take   = (state == S_PAY) && txi_pay_valid && (dropping || stage_free);
+    wire [2:0]  tail_bytes = len[2:0] - 3'd1;
+    wire        pay_last   = words_left[7:1] == 7'd0 && words_left[0] == (len[2:0] == 3'd0);
+    wire        header_end = word == 4'd8;
+
+    assign txi_pay_ready = pay_take;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state         <= S_IDLE;
-            step          <= 4'd0;
             word          <= 4'd0;
             words_left    <= 8'd0;
-            from_ack      <= 1'b0;
             dropping      <= 1'b0;
+            from_ack      <= 1'b0;
+            ack_done      <= 1'b0;
             ident         <= 16'd0;
-            ip_acc        <= 21'd0;
-            udp_acc       <= 21'd0;
-            stage_valid    <= 1'b0;
+            stage_valid   <= 1'b0;
             cnt_tx_frames <= 32'd0;
         end else begin
-            if (stage_valid && stage_ready)
+            ack_done <= 1'b0;
+            if (entry_written)
                 stage_valid <= 1'b0;
 
             // A clk_core reset empties the FIFO under a frame in progress. The
             // rest of the frame is consumed and not written, so no headless frame
             // reaches the wire.
-            if (core_reset && state != S_IDLE) begin
-                dropping   <= 1'b1;
+            if (core_reset) begin
                 stage_valid <= 1'b0;
+                if (state != S_IDLE)
+                    dropping <= 1'b1;
             end
 
             case (state)
                 S_IDLE: begin
                     dropping <= 1'b0;
+                    word     <= 4'd2;
                     if (accept) begin
                         from_ack   <= pick_ack;
                         state      <= S_SUM;
-                        step       <= 4'd0;
-                        ip_acc     <= 21'd0;
-                        udp_acc    <= 21'd0;
-                        words_left <= req_len[10:3] + {7'd0, |req_len[2:0]};
+                        words_left <= txi_len[10:3];
                     end
                 end
 
                 S_SUM: begin
-                    step <= step + 4'd1;
-                    if (step >= 4'd2 && step <= 4'd7) begin
-                        ip_acc  <= ip_acc + {4'd0, ip_pair};
-                        udp_acc <= udp_acc + {4'd0, udp_pair[0]} + {4'd0, udp_pair[1]};
-                    end
-                    if (step == 4'd8) begin
-                        ip_once  <= {1'b0, ip_acc[15:0]} + {12'd0, ip_acc[20:16]};
-                        udp_once <= {1'b0, udp_acc[15:0]} + {12'd0, udp_acc[20:16]};
-                    end
-                    if (step == 4'd9) begin
-                        ip_csum  <= ip_folded;
-                        udp_csum <= (udp_folded == 16'h0000) ? 16'hFFFF : udp_folded;
-                        state    <= S_HDR;
-                        word     <= 4'd0;
+                    word <= word + 4'd1;
+                    if (header_end) begin
+                        state <= S_HDR;
+                        word  <= 4'd0;
                     end
                 end
 
                 S_HDR: begin
                     if (dropping) begin
-                        state <= (len == 11'd0) ? S_IDLE : S_PAY;
-                    end else if (!stage_valid || stage_ready) begin
+                        state    <= (len == 11'd0) ? S_IDLE : S_PAY;
+                        word     <= 4'd9;
+                        ack_done <= from_ack;
+                    end else if (stage_free && !core_reset) begin
                         stage_valid <= 1'b1;
-                        if (word == 4'd8) begin
-                            stage_data <= {(len == 11'd0), 3'd1, 48'd0, header_word[15:0]};
+                        word        <= word + 4'd1;
+                        if (header_end) begin
+                            ack_done <= from_ack;
                             if (len == 11'd0) begin
                                 state         <= S_IDLE;
                                 ident         <= ident + 16'd1;
@@ -285,9 +279,6 @@ module mac_tx_frame (
                             end else begin
                                 state <= S_PAY;
                             end
-                        end else begin
-                            stage_data <= {1'b0, 3'd7, header_word};
-                            word      <= word + 4'd1;
                         end
                     end
                 end
@@ -295,15 +286,12 @@ module mac_tx_frame (
                 default: begin
                     if (pay_take) begin
                         stage_valid <= !dropping && !core_reset;
-                        words_left <= words_left - 8'd1;
-                        if (words_left == 8'd1) begin
-                            stage_data <= {1'b1, tail_bytes, pay_data};
-                            state     <= S_IDLE;
-                            ident     <= ident + 16'd1;
+                        words_left  <= words_left - 8'd1;
+                        if (pay_last) begin
+                            state <= S_IDLE;
+                            ident <= ident + 16'd1;
                             if (!dropping)
                                 cnt_tx_frames <= cnt_tx_frames + 32'd1;
-                        end else begin
-                            stage_data <= {1'b0, 3'd7, pay_data};
                         end
                     end
                 end
@@ -311,70 +299,14 @@ module mac_tx_frame (
         end
     end
 
-    // REQUEST CAPTURE
-    always @(posedge clk) begin
-        if (accept) begin
-            dst_mac  <= pick_ack ? txa_dst_mac  : txi_dst_mac;
-            dst_ip   <= pick_ack ? txa_dst_ip   : txi_dst_ip;
-            dst_port <= pick_ack ? txa_dst_port : txi_dst_port;
-            thdr     <= pick_ack ? txa_thdr     : txi_thdr;
-            len      <= req_len;
-            pay_sum  <= pick_ack ? txa_sum      : txi_sum;
-            src_mac  <= port_mac;
-            src_ip   <= port_ip;
-            src_port <= port_udp;
-        end
-    end
-
-    // OUTPUT QUEUE
-    // Two entries between the builder and the FIFO. The FIFO's full flag only
-    // moves the read index and the count, never the wide data registers.
-    reg  [67:0] queue [0:1];
-    reg  [1:0]  queue_count;
-    reg         queue_head;
-    reg         queue_tail;
-    wire        take_in  = stage_valid && stage_ready;
-    wire        take_out = fifo_valid && fifo_ready;
-
-    assign stage_ready = queue_count != 2'd2;
-
-    // The entry that carries a start token waits until the token FIFO has room,
-    // because the check at accept misses the previous frame's token still queued
-    // here, and a lost token holds every later frame back by one. The room flag
-    // is registered off the full flag and cleared by our own token write.
-    reg         token_room;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            token_room <= 1'b0;
-        else
-            token_room <= start_ready && !start_valid;
-    end
-
-    assign fifo_valid = queue_count != 2'd0 && (token_room || !token_due);
-    assign fifo_data  = queue[queue_head];
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            queue_count <= 2'd0;
-            queue_head  <= 1'b0;
-            queue_tail  <= 1'b0;
-        end else if (core_reset) begin
-            queue_count <= 2'd0;
-            queue_head  <= 1'b0;
-            queue_tail  <= 1'b0;
-        end else begin
-            queue_count <= queue_count + {1'b0, take_in} - {1'b0, take_out};
-            if (take_in)
-                queue_tail <= !queue_tail;
-            if (take_out)
-                queue_head <= !queue_head;
-        end
-    end
+    // STAGE DATA
+    wire       word_last  = (state == S_HDR) ? (header_end && len == 11'd0) : pay_last;
+    wire [2:0] word_bytes = (state == S_HDR) ? (word == 4'd5 ? 3'd1 : 3'd7) :
+                            (pay_last ? tail_bytes : 3'd7);
 
     always @(posedge clk) begin
-        if (take_in)
-            queue[queue_tail] <= stage_data;
+        if (stage_free)
+            stage_data <= {word_last, word_bytes, header_word};
     end
 
 endmodule

@@ -4,11 +4,9 @@ module mac_tx_serial (
     input  wire        rst,
     input  wire        flush,          // FIFOs reset from the engine side
 
-    input  wire        fifo_valid,
+    input  wire        fifo_valid,     // a frame is shown only once it may start
     output wire        fifo_ready,
     input  wire [67:0] fifo_data,      // {last, bytes - 1, data}
-    input  wire        start_valid,
-    output wire        start_ready,
 
     output reg  [7:0]  tx_byte,
     output reg         tx_en,
@@ -41,9 +39,8 @@ module mac_tx_serial (
     wire        word_end   = index == fifo_data[66:64];
     wire        frame_end  = fifo_data[67];
 
-    wire        start = (state == S_IDLE) && start_valid;
+    wire        start = (state == S_IDLE) && fifo_valid;
 
-    assign start_ready = start;
     assign fifo_ready = ((state == S_DATA) && fifo_valid && word_end) ||
                         ((state == S_DROP) && fifo_valid);
 
@@ -137,18 +134,20 @@ module mac_tx_serial (
     end
 
     // FCS AND OUTPUT
+    // The CRC needs no reset, because S_PRE starts it for every frame.
+    always @(posedge clk) begin
+        if (state == S_PRE)
+            crc <= 32'hFFFFFFFF;
+        else if (stage_data)
+            crc <= crc_next;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            crc     <= 32'hFFFFFFFF;
             tx_byte <= 8'd0;
             tx_en   <= 1'b0;
             tx_er   <= 1'b0;
         end else begin
-            if (state == S_PRE)
-                crc <= 32'hFFFFFFFF;
-            else if (stage_data)
-                crc <= crc_next;
-
             tx_byte <= stage_fcs ? ~crc[8*stage_index +: 8] : stage_byte;
             tx_en   <= stage_en;
             tx_er   <= stage_er;
