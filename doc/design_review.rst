@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work started. Each fault below was shown with a concrete failing case, and the architecture was changed to the fix given. A second reading of the plan raised six further cases (C1 to C6), the two Murphi models raised the rows marked M, and a review of the specification's changes to the architecture raised the rows marked R. A row stays open until the test or run that covers it exists and passes. Statuses are from the long top-level runs on commits 129f3a7 and 360a9bd (runs/tb-long-2.md, runs/tb-long-3.md).
+The architecture was reviewed against the requirements before design work started. Each fault below was shown with a concrete failing case, and the architecture was changed to the fix given. A second reading of the plan raised six further cases (C1 to C6), the two Murphi models raised the rows marked M, and a review of the specification's changes to the architecture raised the rows marked R. A row stays open until the test or run that covers it exists and passes. Statuses are from the long top-level runs on commits 129f3a7, 360a9bd and 706e8ec (runs/tb-long-2.md, runs/tb-long-3.md, runs/tb-long-5.md).
 
-The models are run with ``make -C model`` (runs/model-protocol.md and runs/model-pipeline.md). The top-level cases are in tests/cases/ and run with ``make -C tb long``. The four smoke cases pass with their reference-model checks (``make tb-smoke``, 11 of 11). The long and model cases have not yet been run to a pass, so every row that needs one of them is open. The unit tests named here pass (``make -C tb/unit/ctx``, ``hl`` and ``mac``), and so does the host-model interop test (``make host-interop``, 18 of 18). The exception is tb/unit/ini, whose testbench no longer builds because it reaches into the memory of ram_sdp, which now sits inside a generate block.
+The models are run with ``make -C model`` (runs/model-protocol.md and runs/model-pipeline.md). The top-level cases are in tests/cases/ and run with ``make -C tb long``, 45 of 45 passing with their reference-model checks in runs/tb-long-5.md. The smoke cases pass with their reference-model checks (``make tb-smoke``, 11 of 11). The unit tests named here pass (``make -C tb/unit/ctx``, ``hl``, ``ini`` and ``mac``), and so does the host-model interop test (``make host-interop``, 18 of 18).
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +26,25 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - high
      - C takes the U register whenever the operation in U is on the same target, and the recent-write table covers distances 3 to 5. The target compare is registered one stage early.
      - Pipeline model X, Y, X (seed_no_bypass, seed_short_table and seed_no_stall fail as expected). tb/unit/ctx distance cases 2 to 6. long_cache, model_pipeline_xyx.
-     - open (model, unit test and model_pipeline_xyx pass; long_cache fails on timeout replays, not on the bypass)
+     - closed (model, unit test, model_pipeline_xyx and long_cache pass, runs/tb-long-5.md)
    * - 3
      - A fill for X chose V as victim while an ACK on V was still in the pipeline, and the ACK's update was lost after its completion was posted.
      - high
      - A way is busy while an operation ahead of the fill has yet to write it, a fill waits while both ways are busy, and an operation that read the set before a fill's write and hit the victim way goes to the miss path. With the write-through cache a victim is always clean.
      - Pipeline model (seed_no_busy and seed_no_redirect fail as expected). long_cache, model_pipeline_reentry.
-     - open (model passes, model_pipeline_reentry passes, long_cache fails on timeout replays)
+     - closed (model, model_pipeline_reentry and long_cache pass, runs/tb-long-5.md)
    * - 4
      - A retrain reset the link layer with the physical layer, so held packets were never replayed, sequence numbers disagreed and payload credits went negative.
      - high
      - Training resets only the physical layer. Sequence numbers, retry buffers, ack state and credits are kept, and the ready beats carry each side's expected sequence.
      - Host link unit test (tb/unit/hl, retrain mid-packet and both physical-layer resets). long_resets (lane skew and both physical-layer resets).
-     - open (unit test passes, long_resets fails)
+     - closed (unit test and long_resets pass, runs/tb-long-5.md)
    * - 5
      - An SRAM domain reset alone cleared one side of a FIFO, so old writebacks ran again or queued fills were lost and parked operations hung.
      - high
      - Both sides of every crossing reset together through a handshake, and fills and writebacks stay queued until the SRAM side confirms them.
      - tb/unit/ctx SRAM-side reset in mid-traffic. long_resets (each domain alone, an access in the first cycle after).
-     - open (unit test passes, long_resets fails)
+     - closed (unit test and long_resets pass, runs/tb-long-5.md)
    * - 6
      - The descriptor waited behind a payload packet buffered for its CRC, and the SEND miss waited behind eight fills, for 2,050 to 2,150 ns.
      - high
@@ -92,7 +92,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - high
      - Write-through cache. After an engine reset a scrub closes both directions of every context, sets head and tail invalid and una to nxt, raises local_gen by 2048 and advances send_conn by 4.
      - Protocol model protocol_reset (seed_scrub_conn and seed_scrub_gen fail as expected). long_resets, model_engine_reset_scrub.
-     - open (model passes, long_resets and model_engine_reset_scrub fail)
+     - closed (model, long_resets and model_engine_reset_scrub pass, runs/tb-long-5.md)
    * - C3
      - After a message failed, the send state stayed open, so the next message went out as DATA beyond the target's expected byte and failed too.
      - medium
@@ -134,7 +134,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - high
      - A park caused by an eviction raises a fill request for its target, even while the line is still in the cache.
      - Pipeline model run 4. long_cache.
-     - open (model passes, long_cache fails on timeout replays)
+     - closed (model and long_cache pass, runs/tb-long-5.md)
    * - M4
      - An operation entered when the writeback queue had room for the operations in flight but not for it.
      - medium

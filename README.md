@@ -33,26 +33,26 @@ Figures name the run record and the commit that made them.
 | `make ci` from a fresh clone with an empty HOME | met | 20 passed, 0 failed in about 8.5 minutes | .ci/run, d7483c3 |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 44, hl 26, ini 21, mac 335, tgt 289, wq 60, rb 36, reg 65 checks) | tb/unit/*, ce9c2db |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | runs/tb-long-3.md, 360a9bd |
-| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,844.3 to 1,852.9 ns | runs/tb-long-3.md, 360a9bd |
-| Long top-level cases | not met | 38 passed, 7 failed (three cases with their reference checks, and one reference check) | runs/tb-long-4.md, d7483c3 |
+| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 44, hl 26, ini 21, mac 335, tgt 289, wq 60, rb 36, reg 65 checks) | tb/unit/*, ce9c2db; MAC 9584e71 |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | runs/mac-area.md, 9584e71 |
+| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/mac-area.md, 9584e71 |
+| Long top-level cases | met | 45 passed, 0 failed | runs/tb-long-5.md, ef1d487 |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 95.8 % of the RTL's lines over the smoke and long cases | runs/coverage-release.md, dd805d1 |
 | Four-state power-up run | met | 110 passed, 0 failed | runs/fourstate-power-up.md, dd805d1 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, ce9c2db |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache's clk_sram misses on one of four seeds, the host link's 125 MHz domains reach 160 to 171 MHz against 167 | runs/*-ooc.md, fb06791 |
-| Whole device placed and routed | not met | 65,734 LUT cells (78 %), no router setting converged; best 15,372 overused nodes at iteration 55, then flat | runs/pnr-full-1.md, runs/pnr-full-2.md, c439905 |
+| Whole device placed and routed | not met | 58,095 logic cells (69 %), 177 of 208 EBRs; no seed routed, best 21,951 overused nodes at iteration 26, then flat | runs/pnr-full-3.md, 9584e71 |
 | Hold, crossings, bitstream of the whole device | not run | needs a routed design | |
 
 ## Known issues
 
 Missed targets:
 
-- **The whole device does not route yet.** The design uses 65,734 LUT cells (78 %) and 39,191 flops after packing, against the requirements' estimate of about 51,000 LUTs. On seeds 1 to 4 router2's overuse grew; only its alternate weights (now the flow's setting) brought it down, from 22.5 k to about 16 k overused nodes, where it levelled off for 20 iterations. The routing heat map puts the congestion in the middle of the device over the context cache and the engine logic. The units are above their estimates (context cache 10.7 k LUT4 against 4.5 k, MAC 3.7 k against 2.5 k each, host link 5.2 k against 2.8 k). No clock, hold or crossing figure of the whole device exists yet, so timing closure is open for every clock.
+- **The whole device does not route yet.** After packing the design uses 58,095 logic cells (69 %), 36,120 flops and 177 of 208 EBRs, against the requirements' estimate of about 51,000 LUTs. On seeds 1 to 4 router2's overuse levels off between 22,000 and 31,000 nodes (runs/pnr-full-3.md). The overuse sits in the centre and upper middle of the die, where the context cache's result and argument buses meet the four ports' initiators and target engines. The units furthest above their estimates are the context cache (12,468 LUT4-equivalents against 4,500), the host link (5,523 against 2,800) and the initiators (3,954 each against 3,400). No clock, hold or crossing figure of the whole device exists yet, and the placer's estimate of clk_engine is 47 to 52 MHz against 83.33 MHz, so timing closure is open for every clock.
 - **Out-of-context margins.** The context cache reaches 111.8 to 118.5 MHz for clk_engine on four seeds, within seed noise of the 111 MHz target, and its SRAM controller misses 167 MHz on one seed (158.6 MHz, the burst choice in ctx_sram). The host link's 125 MHz domains reach 160 to 171 MHz against 167 MHz (runs/ctx-ooc.md, runs/hl-ooc.md). The whole-device run was made before the cache's last reduction.
-- **Long top-level cases fail** (runs/tb-long-4.md): long_cache and long_sizes flag timeout replays that were decided before a delayed ack reached the initiator, because the cases' retransmit timeouts (48 and 60 µs) are shorter than the loaded round trip (53 to 73 µs); long_resets fails six network-monitor checks on one context around a core reset and a context rewrite, not yet diagnosed; the reference model does not yet follow the engine-reset rules (held messages get no completion, a rewritten context restarts its sequence), so model_engine_reset_scrub fails its reference check while the testbench passes.
-- **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs.
+- **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
+- **Two planted faults of the MAC's unit fault table go uncaught** (18 of 20 caught, runs/mac-area.md). Both are faults in the transmitter's start rule, and no unit case holds back payload word 1 to exercise it.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
@@ -66,7 +66,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
+Checks not run on this landing: `make ci` on a fresh clone (last run on d7483c3), hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
 
 ## Tools
 
