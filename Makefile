@@ -72,7 +72,7 @@ model-selftest:
 	python3 model/test_ref.py
 
 HOST_LINK_RTL := $(addprefix rtl/,host_link.v hl_core.v hl_rx_phy.v hl_tx_phy.v hl_rx_train.v hl_rx_link.v \
-    hl_tx_link.v hl_crc32.v hl_crc8.v hl_pad.v async_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
+    hl_tx_link.v hl_crc32.v hl_pad.v hl_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
 HOST_LINK_PRIMS := $(addprefix sim/ecp5/,DELAYF.v IDDRX2F.v ODDRX2F.v CLKDIVF.v ECLKSYNCB.v ECLKBRIDGECS.v)
 
 host-loopback:

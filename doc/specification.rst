@@ -421,11 +421,11 @@ The pipeline runs on clk_engine and issues at most one operation a cycle.
    * - Stage
      - Work
    * - A
-     - Arbitration and set index
+     - Arbitration, set index and tag read of both ways
    * - T
-     - Tag and data read of both ways (576 bits)
+     - Tag compare, data read of both ways (576 bits)
    * - H
-     - Hit and way select, syndromes, recent-write match, victim choice for a fill
+     - Way select, syndromes of the hit way, recent-write match, victim choice for a fill
    * - E
      - SECDED correction, choice of the newest copy, miss path
    * - C
@@ -448,7 +448,7 @@ An operation at C takes the context from the U register whenever the operation i
 Miss path and fills
 ~~~~~~~~~~~~~~~~~~~
 
-A miss does not stop the pipeline. The operation parks at E in the miss queue (16 entries, one per target, each with its parked clients in order) and a fill request goes to the SRAM side. Later operations on that target park behind it in order, also when they hit. A re-entering operation never parks behind others, because it is older than any of them, and an entry whose last operation has re-entered stays live for three more cycles so that an operation issued before that re-entry still parks behind it. Once a fill has written its line at W, the parked operations re-enter A ahead of new ones, one a cycle.
+A miss does not stop the pipeline. The operation parks at E in the miss queue (12 entries, one per target, each with its parked clients in order) and a fill request goes to the SRAM side. Later operations on that target park behind it in order, also when they hit. A re-entering operation never parks behind others, because it is older than any of them, and an entry whose last operation has re-entered stays live for three more cycles so that an operation issued before that re-entry still parks behind it. Once a fill has written its line at W, the parked operations re-enter A ahead of new ones, one a cycle.
 
 A fill takes the newest copy of its line from the writeback queue, or the SRAM when the line is not queued, and enters A like an operation. It chooses its victim at H, an invalid way first and otherwise the way not most recently used. A way is busy while an operation from E to W is on it, and a way whose line still has parked operations waiting to re-enter is locked. A fill waits while neither way is free. An operation that hit a way which a fill ahead of it has chosen, or has written since the operation's read, is sent to the miss path at E and raises a fill for its target even if the line is still cached.
 
@@ -488,7 +488,7 @@ Physical layer and training
 
 The receive clock passes ECLKBRIDGECS and one ECLKSYNCB to both receive banks, and CLKDIVF divides it by two to clk_hrx. Each lane has a DELAYF before its IDDRX2F. The transmit side takes the PLL's 250 MHz output the same way to eclk_htx and clk_htx.
 
-Training uses the repeating 16-beat training sequence. The receiver scans all 128 DELAYF taps, comparing each lane with the nibble 16 beats earlier, keeps the longest passing run of each lane (at least MIN_EYE = 16 taps) and sets the lane to its middle. It then aligns each lane's words with ALIGNWD until only 0x1 and 0xE nibbles are seen, lines up the marker beats in per-lane delay lines (up to 7 beats), and checks 40 beats. A search takes about 13,500 clk_hrx cycles (108 µs).
+Training uses the repeating 16-beat training sequence. The receiver scans all 128 DELAYF taps, comparing each lane with the nibble 16 beats earlier, keeps the longest passing run of each lane (at least MIN_EYE = 16 taps) and sets the lane to its middle. It then aligns each lane's words with ALIGNWD until only 0x1 and 0xE nibbles are seen, lines up the marker beats in per-lane delay lines (up to 7 beats), and checks 40 beats. A search takes about 14,700 clk_hrx cycles (118 µs).
 
 A side sends training beats until its receiver is locked and it has sent TS_HOLD beats, then ready beats, and enters RUN under the rules of the interface specification (section Training and start). In RUN any bad beat, a trailer without its marker, or a loss of lock sends the receiver back to the search, and its transmitter to training.
 
@@ -792,7 +792,7 @@ Buffers:
 - Staging, 8 KB per port: 32 blocks, enough for six 1,280-byte frames while the controller withholds segment credits. After that the target acks with a zero window.
 - MAC FIFOs, 4 KB each way per port: at most 169 entries per transmit frame and 165 per receive frame of 512, three 1,280-byte frames.
 - Host link retry buffer, 8 KB: 63 packets or 1,021 words, 13 µs of link time at 5 Gb/s against an ack latency of a few microseconds.
-- Descriptor queue 32 per port, completion FIFO 512 records, writeback queue 16 lines, miss queue 16 targets.
+- Descriptor queue 32 per port, completion FIFO 512 records, writeback queue 16 lines, miss queue 12 targets. A live miss-queue entry holds at least one parked operation, or drains for at most four cycles after its last one re-entered while that operation is still outstanding, so the ten clients (the scrub included) never need more than ten entries.
 
 Latency of a new 256-byte message on an idle port with the other ports at full load, from the descriptor's last word at the host pins to the first payload byte at the RGMII pins:
 

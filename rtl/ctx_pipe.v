@@ -63,7 +63,13 @@ module ctx_pipe #(
 
     localparam LINE_FREE = 2'd0, LINE_ASM = 2'd1, LINE_READY = 2'd2;
 
+    // Every live entry holds a parked operation or drains after its last
+    // one re-entered, and each of the ten clients has one operation at most,
+    // so no more than ten entries are ever live.
+    localparam MISS_SLOTS = 12;
+
     integer i;
+    genvar  g, j;
 
     // INITIALISATION AND SCRUB
     reg        init_busy;
@@ -84,16 +90,15 @@ module ctx_pipe #(
     reg  [3:0]         park_next   [0:CLIENTS-1];
 
     // MISS QUEUE
-    reg  [2:0]  miss_state  [0:15];
-    reg  [15:0] miss_target [0:15];
-    reg         miss_prio   [0:15];
-    reg         miss_way    [0:15];
-    reg  [3:0]  miss_head   [0:15];
-    reg  [3:0]  miss_tail   [0:15];
-    reg  [3:0]  miss_count  [0:15];
-    reg  [1:0]  miss_drain  [0:15];
-    reg  [15:0] miss_live;
-    reg  [15:0] miss_ready;     // FILLED with parked operations, from the next state
+    reg  [2:0]  miss_state  [0:MISS_SLOTS-1];
+    reg  [15:0] miss_target [0:MISS_SLOTS-1];
+    reg         miss_prio   [0:MISS_SLOTS-1];
+    reg         miss_way    [0:MISS_SLOTS-1];
+    reg  [3:0]  miss_head   [0:MISS_SLOTS-1];
+    reg  [3:0]  miss_count  [0:MISS_SLOTS-1];
+    reg  [1:0]  miss_drain  [0:MISS_SLOTS-1];
+    reg  [MISS_SLOTS-1:0] miss_live;
+    reg  [MISS_SLOTS-1:0] miss_ready;     // FILLED with parked operations, from the next state
 
     // LINE BUFFER
     reg  [1:0]   line_state;
@@ -140,14 +145,13 @@ module ctx_pipe #(
     reg  [15:0]  e_target;
     reg  [1:0]   e_hit;
     reg  [255:0] e_raw;        // RAM words of the hit way
-    reg  [63:0]  e_syndrome;
+    reg  [31:0]  e_syndrome;
     reg          e_recent_new, e_recent_old;
     reg  [255:0] e_recent_ctx;
     reg          e_recent_poison, e_recent_way;
     reg          e_victim;
-    reg  [15:0]  e_miss_match;
-    (* keep *) reg e_way_flags;                 // own copy of the way select for the flags
-    (* keep *) reg [3:0] e_way_word;            // one copy of the way select per word
+    reg  [MISS_SLOTS-1:0]  e_miss_match;
+    reg  [7:0]   e_select;     // e_client one-hot, clients 0 to 7
 
     reg          c_valid, c_fill, c_bypass;
     reg  [3:0]   c_client;
@@ -155,8 +159,8 @@ module ctx_pipe #(
     reg  [15:0]  c_target;
     reg          c_way;
     reg  [255:0] c_ctx;
-    reg          c_recent_new, c_recent_old, c_recent_poison, c_way_flags;
-    reg  [7:0]   c_fixed_both, c_fatal_both;
+    reg          c_recent_new, c_recent_old, c_recent_poison;
+    reg  [3:0]   c_word_fixed, c_word_fatal;
     reg  [159:0] c_args;       // RECEIVE uses the most, 160 bits
 
     reg          u_valid, u_fill;
@@ -184,6 +188,7 @@ module ctx_pipe #(
     reg  [3:0]   w_status;
     reg  [3:0]   w_flags;
     reg  [31:0]  w_aux;
+    reg          w_aux_expected;
     reg          w_corrected;
     reg  [1:0]   w_corrected_word;
     reg  [31:0]  w_index_check;
@@ -211,22 +216,27 @@ module ctx_pipe #(
     reg  [3:0]  re_client;
     reg  [15:0] re_target;
 
-    wire [15:0] re_first = miss_ready & (~miss_ready + 1'b1);
+    wire [MISS_SLOTS-1:0] re_first = miss_ready & (~miss_ready + 1'b1);
     wire        re_found = |miss_ready;
     reg  [3:0]  re_pick;
     reg  [3:0]  re_pick_client;
-    reg  [15:0] re_pick_target;
+    wire [15:0] re_pick_target;
     always @(*) begin
         re_pick = 4'd0;
         re_pick_client = 4'd0;
-        re_pick_target = 16'd0;
-        for (i = 0; i < 16; i = i + 1)
+        for (i = 0; i < MISS_SLOTS; i = i + 1)
             if (re_first[i]) begin
                 re_pick = re_pick | i[3:0];
                 re_pick_client = re_pick_client | miss_head[i];
-                re_pick_target = re_pick_target | miss_target[i];
             end
     end
+
+    // Miss-queue targets are also kept in distributed RAM, one copy for
+    // each place that reads a single entry by its slot number.
+    ram_sdp_lut #(.WIDTH(16), .DEPTH_LOG2(4)) miss_target_reentry (
+        .clk(clk), .wr_en(park_alloc), .wr_addr(park_slot), .wr_data(park_target),
+        .rd_addr(re_pick), .rd_data(re_pick_target)
+    );
 
     // Client requests
     reg                admit;        // clients 0 to 7, after the scrub
@@ -257,14 +267,14 @@ module ctx_pipe #(
     end
 
     // Round robin
-    // The first request above the last grant wins, found with the carry
-    // chain (x & -x), else the first request of all.
-    reg  [CLIENTS-1:0] rr_mask;
-    wire [CLIENTS-1:0] masked = request & rr_mask;
-    wire [CLIENTS-1:0] masked_first = masked & (~masked + 1'b1);
-    wire [CLIENTS-1:0] plain_first = request & (~request + 1'b1);
-    wire [CLIENTS-1:0] grant = (|masked) ? masked_first : plain_first;
-    wire               grant_any = |request;
+    // The first request above the last grant wins, else the first request
+    // of all. The masked requests sit below the plain ones in one vector, so
+    // a single carry chain (x & -x) finds the winner and no select follows.
+    reg  [CLIENTS-1:0]   rr_mask;
+    wire [2*CLIENTS-1:0] rr_vector = {request, request & rr_mask};
+    wire [2*CLIENTS-1:0] rr_first = rr_vector & (~rr_vector + 1'b1);
+    wire [CLIENTS-1:0]   grant = rr_first[2*CLIENTS-1:CLIENTS] | rr_first[CLIENTS-1:0];
+    wire                 grant_any = |request;
 
     reg  [3:0]  grant_client;
     reg  [2:0]  grant_code;
@@ -359,6 +369,8 @@ module ctx_pipe #(
     end
 
     // T register
+    wire [7:0] a_set = re_issue ? re_target[7:0] : fill_issue ? line_target[7:0] : offer_target[7:0];
+
     always @(posedge clk) begin
         if (rst) begin
             t_valid <= 1'b0;
@@ -419,36 +431,73 @@ module ctx_pipe #(
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(t_set), .rd_data(data_q1)
     );
 
-    // Tags are in distributed RAM and compared at T, because the block RAM
-    // clock-to-output time left no room for the compare at H.
-    wire [8:0] t_tag0, t_tag1;
+    // Tags of both ways share one block RAM. It is read with the set index
+    // of the operation entering T, a cycle ahead of the data RAMs, and the
+    // tags are compared at T. A tag written in the same cycle as that read
+    // is taken from a register, as a read during T would have seen it.
+    (* ram_style = "block", no_rw_check *) reg [17:0] tags [0:255];
+    reg  [17:0] tag_q;
+    reg         tag_fresh0, tag_fresh1;
+    reg  [8:0]  tag_fresh;
 
-    ram_sdp_lut #(.WIDTH(9), .DEPTH_LOG2(8)) tag_way0 (
-        .clk(clk), .wr_en(tag_we0), .wr_addr(tag_wa), .wr_data(tag_wd),
-        .rd_addr(t_set), .rd_data(t_tag0)
-    );
+    always @(posedge clk) begin
+        if (tag_we0)
+            tags[tag_wa][8:0] <= tag_wd;
+        if (tag_we1)
+            tags[tag_wa][17:9] <= tag_wd;
+        tag_q <= tags[a_set];
+    end
 
-    ram_sdp_lut #(.WIDTH(9), .DEPTH_LOG2(8)) tag_way1 (
-        .clk(clk), .wr_en(tag_we1), .wr_addr(tag_wa), .wr_data(tag_wd),
-        .rd_addr(t_set), .rd_data(t_tag1)
-    );
+    always @(posedge clk) begin
+        tag_fresh0 <= tag_we0 && tag_wa == a_set;
+        tag_fresh1 <= tag_we1 && tag_wa == a_set;
+        tag_fresh <= tag_wd;
+    end
+
+    // The register copy is compared on its own, so the block RAM output
+    // meets the compare directly and the copy is chosen last. Target
+    // compares here and below are built from kept two-bit matches, which
+    // take about half the LUTs that synthesis finds for a plain equality.
+    wire [1:0] t_tag_hit;
+    wire       t_fresh_hit = tag_fresh[8] && tag_fresh[7:0] == t_target[15:8];
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : tag_compare
+            wire [8:0] tag = tag_q[9*g +: 9];
+            (* keep *) wire [3:0] pair;
+            for (j = 0; j < 4; j = j + 1) begin : pairs
+                assign pair[j] = tag[2*j +: 2] == t_target[8 + 2*j +: 2];
+            end
+            assign t_tag_hit[g] = tag[8] && &pair;
+        end
+    endgenerate
 
     reg h_hit0, h_hit1, h_tag_valid0, h_tag_valid1;
     always @(posedge clk) begin
-        h_hit0 <= t_tag0[8] && t_tag0[7:0] == t_target[15:8];
-        h_hit1 <= t_tag1[8] && t_tag1[7:0] == t_target[15:8];
-        h_tag_valid0 <= t_tag0[8];
-        h_tag_valid1 <= t_tag1[8];
+        h_hit0 <= tag_fresh0 ? t_fresh_hit : t_tag_hit[0];
+        h_hit1 <= tag_fresh1 ? t_fresh_hit : t_tag_hit[1];
+        h_tag_valid0 <= tag_fresh0 ? tag_fresh[8] : tag_q[8];
+        h_tag_valid1 <= tag_fresh1 ? tag_fresh[8] : tag_q[17];
     end
 
     // Locks are found at T. A line filled in that same cycle is locked at H
     // from the fill's shadow register.
     reg  [1:0] t_locked;
     reg  [1:0] h_locked_early;
+    wire [MISS_SLOTS-1:0] t_lock_hit;
+    generate
+        for (g = 0; g < MISS_SLOTS; g = g + 1) begin : lock_compare
+            (* keep *) wire [3:0] pair;
+            for (j = 0; j < 4; j = j + 1) begin : pairs
+                assign pair[j] = miss_target[g][2*j +: 2] == t_set[2*j +: 2];
+            end
+            assign t_lock_hit[g] = miss_state[g] == MISS_FILLED && miss_live[g] && &pair;
+        end
+    endgenerate
+
     always @(*) begin
         t_locked = 2'b00;
-        for (i = 0; i < 16; i = i + 1)
-            if (miss_state[i] == MISS_FILLED && miss_live[i] && miss_target[i][7:0] == t_set)
+        for (i = 0; i < MISS_SLOTS; i = i + 1)
+            if (t_lock_hit[i])
                 t_locked[miss_way[i]] = 1'b1;
     end
 
@@ -474,22 +523,20 @@ module ctx_pipe #(
 
     wire [7:0] h_set = h_target[7:0];
 
-    // Syndromes of both ways
-    // The way is known from the tags here, so only the hit way's data words
-    // are registered. The syndromes of both are kept, because selecting the
-    // way ahead of the trees would lengthen the path from the RAM output.
-    wire [63:0]  h_syndrome;
+    // Syndromes of the hit way
+    // The way is known from the tags at the start of H, so the words are
+    // selected ahead of the trees. The check bits and the index are added in
+    // the last level of each tree, which keeps the path from the RAM output
+    // at four LUTs.
+    wire [31:0]  h_syndrome;
     wire [255:0] h_words;
-    genvar g;
     generate
-        for (g = 0; g < 8; g = g + 1) begin : syndromes
-            wire [71:0] line = (g < 4) ? data_q0[72*(g%4) +: 72] : data_q1[72*(g%4) +: 72];
-            wire [7:0]  parity;
-            ctx_ecc_parity parity_h (.data(line[63:0]), .check(parity));
-            assign h_syndrome[8*g +: 8] = parity ^ line[71:64] ^ h_index_check[8*(g%4) +: 8];
-        end
-        for (g = 0; g < 4; g = g + 1) begin : way_words
-            assign h_words[64*g +: 64] = h_hit1 ? data_q1[72*g +: 64] : data_q0[72*g +: 64];
+        for (g = 0; g < 4; g = g + 1) begin : syndromes
+            (* keep *) wire [71:0] line;
+            assign line = h_hit1 ? data_q1[72*g +: 72] : data_q0[72*g +: 72];
+            ctx_ecc_parity parity_h (.data(line[63:0]), .fold_a(line[71:64]), .fold_b(h_index_check[8*g +: 8]),
+                                     .check(h_syndrome[8*g +: 8]));
+            assign h_words[64*g +: 64] = line[63:0];
         end
     endgenerate
 
@@ -497,9 +544,24 @@ module ctx_pipe #(
     // Writes at W in the cycles from this operation's read to its E are not
     // in the RAM data it read. The write now in U shows up in W at E, and the
     // two before it are in W and its shadow here.
-    wire h_recent_new = u_valid && u_target == h_target;
-    wire h_recent_w   = w_valid && w_target == h_target;
-    wire h_recent_x1  = x1_valid && x1_target == h_target;
+    wire [3:0]  target_same;
+    wire [63:0] target_left = {u_target, w_target, x1_target, u_target};
+    wire [63:0] target_right = {h_target, h_target, h_target, e_target};
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : recent_compare
+            (* keep *) wire [7:0] pair;
+            (* keep *) wire [1:0] quad;
+            for (j = 0; j < 8; j = j + 1) begin : pairs
+                assign pair[j] = target_left[16*g + 2*j +: 2] == target_right[16*g + 2*j +: 2];
+            end
+            assign quad = {&pair[7:4], &pair[3:0]};
+            assign target_same[g] = &quad;
+        end
+    endgenerate
+
+    wire h_recent_new = u_valid && target_same[3];
+    wire h_recent_w   = w_valid && target_same[2];
+    wire h_recent_x1  = x1_valid && target_same[1];
 
     // Victim choice for a fill
     reg  [1:0] h_busy;
@@ -521,11 +583,19 @@ module ctx_pipe #(
 
     // Miss-queue targets are compared here and qualified at E. An entry
     // allocated by the park now in its registers is not written yet.
-    reg  [15:0] h_miss_match;
-    always @(*)
-        for (i = 0; i < 16; i = i + 1)
-            h_miss_match[i] = (miss_state[i] != MISS_FREE && miss_target[i] == h_target) ||
-                            (park_alloc && park_slot == i[3:0] && park_target == h_target);
+    wire [MISS_SLOTS-1:0] h_miss_match;
+    wire                  h_park_match = park_alloc && park_target == h_target;
+    generate
+        for (g = 0; g < MISS_SLOTS; g = g + 1) begin : miss_compare
+            (* keep *) wire [7:0] pair;
+            (* keep *) wire [1:0] quad;
+            for (j = 0; j < 8; j = j + 1) begin : pairs
+                assign pair[j] = miss_target[g][2*j +: 2] == h_target[2*j +: 2];
+            end
+            assign quad = {&pair[7:4], &pair[3:0]};
+            assign h_miss_match[g] = (miss_state[g] != MISS_FREE && &quad) || (h_park_match && park_slot == g);
+        end
+    endgenerate
 
     wire [1:0] h_free = ~h_busy & ~h_locked;
     wire       h_fill_go = h_valid && h_fill && |h_free;
@@ -544,17 +614,17 @@ module ctx_pipe #(
         e_code <= h_code;
         e_target <= h_target;
         e_hit <= {h_hit1, h_hit0 && !h_hit1};
-        e_way_flags <= h_hit1;
-        e_way_word <= {4{h_hit1}};
         e_raw <= h_words;
         e_syndrome <= h_syndrome;
         e_recent_new <= h_recent_new;
         e_recent_old <= h_recent_w || h_recent_x1;
-        e_recent_ctx <= h_recent_w ? w_ctx : x1_ctx;
+        e_recent_ctx <= h_recent_w ? w_ctx : h_recent_x1 ? x1_ctx : 256'd0;
         e_recent_poison <= h_recent_w ? w_poison : x1_poison;
         e_recent_way <= h_recent_w ? w_way : x1_way;
         e_victim <= h_victim;
         e_miss_match <= h_miss_match;
+        for (i = 0; i < 8; i = i + 1)
+            e_select[i] <= h_client == i[3:0];
     end
 
     // ======================================================================
@@ -562,35 +632,23 @@ module ctx_pipe #(
     // ======================================================================
 
     wire         e_way_ram = e_hit[1];
-    reg  [31:0]  e_syn;
-    always @(*)
-        for (i = 0; i < 4; i = i + 1)
-            e_syn[8*i +: 8] = e_way_word[i] ? e_syndrome[32 + 8*i +: 8] : e_syndrome[8*i +: 8];
 
-    // The flags of both ways are decoded before the way select, which keeps
-    // the select off the long path into the poison and corrected flags.
-    wire [255:0] e_ram_ctx;
-    wire [7:0]   e_fixed_both;
-    wire [7:0]   e_fatal_both;
+    // The flags come from the same decoders as the correction and are
+    // registered at C.
+    wire [255:0] e_ctx;
+    wire [3:0]   e_word_fixed;
+    wire [3:0]   e_word_fatal;
     generate
         for (g = 0; g < 4; g = g + 1) begin : correct
-            wire [63:0] word = e_raw[64*g +: 64];
-            wire [63:0] flip;
-            wire        unused_corrected, unused_fatal;
-            ctx_ecc_fix fix_e (.syndrome(e_syn[8*g +: 8]), .flip(flip),
-                               .corrected(unused_corrected), .fatal(unused_fatal));
-            assign e_ram_ctx[64*g +: 64] = word ^ flip;
-        end
-        for (g = 0; g < 8; g = g + 1) begin : classify
-            wire [63:0] unused_flip;
-            ctx_ecc_fix class_e (.syndrome(e_syndrome[8*g +: 8]), .flip(unused_flip),
-                                 .corrected(e_fixed_both[g]), .fatal(e_fatal_both[g]));
+            ctx_ecc_fix fix_e (.syndrome(e_syndrome[8*g +: 8]), .word(e_raw[64*g +: 64]),
+                               .use_recent(e_recent_old), .recent(e_recent_ctx[64*g +: 64]),
+                               .use_newest(e_recent_new), .newest(w_ctx[64*g +: 64]),
+                               .fixed(e_ctx[64*g +: 64]), .corrected(e_word_fixed[g]), .fatal(e_word_fatal[g]));
         end
     endgenerate
 
 
     wire         e_use_recent = e_recent_new || e_recent_old;
-    wire [255:0] e_ctx = e_recent_new ? w_ctx : e_recent_old ? e_recent_ctx : e_ram_ctx;
     wire         e_way = e_recent_new ? w_way : e_recent_old ? e_recent_way : e_way_ram;
 
     // A fill ahead that has not yet written, or wrote after this read, evicts
@@ -601,7 +659,7 @@ module ctx_pipe #(
                      (x1_fill && x1_target[7:0] == e_target[7:0] && x1_way == e_way_ram) ||
                      (x2_fill && x2_set == e_target[7:0] && x2_way == e_way_ram);
 
-    wire e_bypass = u_valid && !u_fill && u_target == e_target;
+    wire e_bypass = u_valid && !u_fill && target_same[0];
     wire e_hit_any = e_bypass || e_use_recent || (|e_hit && !e_evicted);
 
     // Miss queue lookup
@@ -610,7 +668,7 @@ module ctx_pipe #(
     // that re-entry still parks behind it and keeps the order. Its line is
     // locked against eviction for as long as the entry is live.
     always @(*)
-        for (i = 0; i < 16; i = i + 1)
+        for (i = 0; i < MISS_SLOTS; i = i + 1)
             miss_live[i] = miss_state[i] != MISS_FREE &&
                          !(miss_state[i] == MISS_FILLED && miss_count[i] == 4'd0 && miss_drain[i] == 2'd0 &&
                            !(park_now && park_slot == i[3:0]));
@@ -622,7 +680,7 @@ module ctx_pipe #(
         e_miss_found = 1'b0;
         e_miss_slot = 4'd0;
         e_free_slot = 4'd0;
-        for (i = 15; i >= 0; i = i - 1) begin
+        for (i = MISS_SLOTS - 1; i >= 0; i = i - 1) begin
             if (miss_live[i] && e_miss_match[i]) begin
                 e_miss_found = 1'b1;
                 e_miss_slot = i[3:0];
@@ -631,6 +689,18 @@ module ctx_pipe #(
                 e_free_slot = i[3:0];
             end
         end
+    end
+
+    // AND-OR select of the argument registers
+    reg [159:0] e_args;
+    always @(*) begin
+        e_args = 160'd0;
+        for (i = 0; i < 8; i = i + 1)
+            if (e_select[i])
+                e_args[63:0] = e_args[63:0] | args_low[i];
+        for (i = 4; i < 8; i = i + 1)
+            if (e_select[i])
+                e_args[159:64] = e_args[159:64] | args_mid[i];
     end
 
     wire e_op = e_valid && !e_fill;
@@ -651,16 +721,10 @@ module ctx_pipe #(
         c_recent_new <= e_recent_new;
         c_recent_old <= e_recent_old;
         c_recent_poison <= e_recent_poison;
-        c_fixed_both <= e_fixed_both;
-        c_fatal_both <= e_fatal_both;
-        c_way_flags <= e_way_flags;
+        c_word_fixed <= e_word_fixed;
+        c_word_fatal <= e_word_fatal;
         // Client 8 needs no arguments past E, see config_line.
-        c_args <= 160'd0;
-        case (e_client)
-            4'd0, 4'd1, 4'd2, 4'd3: c_args[63:0] <= args_low[e_client];
-            4'd4, 4'd5, 4'd6, 4'd7: c_args <= {args_mid[{2'b01, e_client[1:0]}], args_low[{2'b01, e_client[1:0]}]};
-            default: ;
-        endcase
+        c_args <= e_args;
     end
 
     // ======================================================================
@@ -670,11 +734,8 @@ module ctx_pipe #(
     // The U register feeds C directly when the operation two ahead is on the
     // same target. The select was registered at E.
     wire [255:0] c_context = c_bypass ? w_ctx : c_ctx;
-    // The ECC flags of the RAM copy are selected here, a stage after their
-    // decode. A newer copy from the bypass or the recent writes replaces
-    // them, as it replaced the data.
-    wire [3:0]   c_word_fixed = c_way_flags ? c_fixed_both[7:4] : c_fixed_both[3:0];
-    wire [3:0]   c_word_fatal = c_way_flags ? c_fatal_both[7:4] : c_fatal_both[3:0];
+    // A newer copy from the bypass or the recent writes replaces the ECC
+    // flags of the RAM copy, as it replaced the data.
     wire         c_ram_poison = c_recent_old ? c_recent_poison : |c_word_fatal;
     wire         c_poison_e = c_recent_new ? x1_poison : c_ram_poison;
     wire         c_poison_in = c_bypass ? w_poison : c_poison_e;
@@ -760,6 +821,7 @@ module ctx_pipe #(
     reg  [3:0]   next_status;
     reg  [3:0]   next_flags;
     reg  [31:0]  next_aux;
+    reg          aux_expected;  // aux is the expected byte after the update
     reg          next_dirty;
     reg          next_poison;
     reg          new_conn;
@@ -783,6 +845,7 @@ module ctx_pipe #(
         next_status = ST_OK;
         next_flags = 4'd0;
         next_aux = 32'd0;
+        aux_expected = 1'b0;
         next_dirty = 1'b0;
         next_poison = u_poison;
         new_conn = 1'b0;
@@ -907,7 +970,7 @@ module ctx_pipe #(
                         end
                     end
                     next_flags = {1'b0, reclaim, 2'b00};
-                    next_aux = {8'd0, ctx_next[215:192]};
+                    aux_expected = 1'b1;
                 end
                 // A written context never holds a replay chain, because the
                 // initiator may already have freed the blocks it names.
@@ -958,6 +1021,7 @@ module ctx_pipe #(
         w_status <= next_status;
         w_flags <= next_flags;
         w_aux <= next_aux;
+        w_aux_expected <= aux_expected;
         w_corrected <= u_corrected;
         w_corrected_word <= u_corrected_word;
         w_index_check <= u_index_check;
@@ -972,9 +1036,9 @@ module ctx_pipe #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : encode
             wire [63:0] word = w_ctx[64*g +: 64];
-            wire [7:0]  parity;
-            wire [7:0]  check = parity ^ w_index_check[8*g +: 8] ^ {6'd0, w_poison, w_poison};
-            ctx_ecc_parity parity_w (.data(word), .check(parity));
+            wire [7:0]  check;
+            ctx_ecc_parity parity_w (.data(word), .fold_a(w_index_check[8*g +: 8]), .fold_b({6'd0, w_poison, w_poison}),
+                                     .check(check));
             assign w_line[72*g +: 72] = {check, word[63:36], word[35:0]};
         end
     endgenerate
@@ -982,7 +1046,9 @@ module ctx_pipe #(
     assign res_valid = (w_valid && w_client < 4'd9) ? (9'd1 << w_client) : 9'd0;
     assign res_status = w_status;
     assign res_flags = w_flags;
-    assign res_aux = w_aux;
+    // The expected byte that RECEIVE returns is taken from the updated
+    // context, so the aux register holds only what SEND returns.
+    assign res_aux = w_aux | (w_aux_expected ? {8'd0, w_ctx[215:192]} : 32'd0);
     assign res_ctx = w_ctx;
 
     // The MRU bit is a hint, so a stale or undefined read only costs a worse
@@ -1135,17 +1201,37 @@ module ctx_pipe #(
     reg  [3:0]  new_queue_slot;
     generate
         for (g = 0; g < 16; g = g + 1) begin : writeback_compare
-            assign writeback_match[g] = writeback_lookup[g] && writeback_index[g] == new_target;
+            (* keep *) wire [7:0] pair;
+            (* keep *) wire [1:0] quad;
+            for (j = 0; j < 8; j = j + 1) begin : pairs
+                assign pair[j] = writeback_index[g][2*j +: 2] == new_target[2*j +: 2];
+            end
+            assign quad = {&pair[7:4], &pair[3:0]};
+            assign writeback_match[g] = writeback_lookup[g] && &quad;
         end
     endgenerate
+
+    // A target can have several lines in the queue, and the newest is taken.
+    // Slots below the tail were pushed after the slots at or above it, and
+    // within either range a higher slot is newer. The matches are registered
+    // first, so the age pick has a cycle of its own.
+    reg  [15:0] look_match;
+    reg  [15:0] look_newer;
+    reg         look_valid;
+    reg  [3:0]  newer_slot, match_slot;
+    wire [15:0] below_tail = (16'd1 << writeback_tail[3:0]) - 16'd1;
+
     always @(*) begin
-        look_hit = 1'b0;
-        look_slot = 4'd0;
-        for (i = 15; i >= 0; i = i - 1)
-            if (writeback_match[i]) begin
-                look_hit = 1'b1;
-                look_slot = i[3:0];
-            end
+        newer_slot = 4'd0;
+        match_slot = 4'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            if (look_newer[i])
+                newer_slot = i[3:0];
+            if (look_match[i])
+                match_slot = i[3:0];
+        end
+        look_hit = |look_match;
+        look_slot = (|look_newer) ? newer_slot : match_slot;
     end
 
     // The lookup is registered and repeated every cycle while the entry
@@ -1168,35 +1254,35 @@ module ctx_pipe #(
     // The candidates are registered, fill-priority entries alone when there
     // are any, so the priority test stays off the carry chain.
     reg         new_prio_waiting;
-    reg  [15:0] new_vector;
+    reg  [MISS_SLOTS-1:0] new_vector;
     reg  [3:0]  pick_slot;
-    reg  [15:0] pick_target_next;
-    reg         pick_prio_next;
-    wire [15:0] pick_first = new_vector & (~new_vector + 1'b1);
+    wire [15:0] pick_target_next;
+    wire        pick_prio_next;
+    wire [MISS_SLOTS-1:0] pick_first = new_vector & (~new_vector + 1'b1);
     wire        pick_found = |new_vector;
     always @(*) begin
         new_prio_waiting = 1'b0;
-        for (i = 0; i < 16; i = i + 1)
+        for (i = 0; i < MISS_SLOTS; i = i + 1)
             if (miss_state[i] == MISS_NEW && miss_prio[i])
                 new_prio_waiting = 1'b1;
     end
 
     always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1)
+        for (i = 0; i < MISS_SLOTS; i = i + 1)
             new_vector[i] <= !rst && miss_state[i] == MISS_NEW && (miss_prio[i] || !new_prio_waiting);
     end
 
     always @(*) begin
         pick_slot = 4'd0;
-        pick_target_next = 16'd0;
-        pick_prio_next = 1'b0;
-        for (i = 0; i < 16; i = i + 1)
-            if (pick_first[i]) begin
+        for (i = 0; i < MISS_SLOTS; i = i + 1)
+            if (pick_first[i])
                 pick_slot = pick_slot | i[3:0];
-                pick_target_next = pick_target_next | miss_target[i];
-                pick_prio_next = pick_prio_next | miss_prio[i];
-            end
     end
+
+    ram_sdp_lut #(.WIDTH(17), .DEPTH_LOG2(4)) miss_target_pick (
+        .clk(clk), .wr_en(park_alloc), .wr_addr(park_slot), .wr_data({park_prio, park_target}),
+        .rd_addr(pick_slot), .rd_data({pick_prio_next, pick_target_next})
+    );
 
     // The pick is registered too. It may name the entry held in new_* or one
     // that has left NEW in the last two cycles, so it is checked again when
@@ -1219,10 +1305,12 @@ module ctx_pipe #(
     always @(posedge clk) begin
         if (rst) begin
             new_valid <= 1'b0;
+            look_valid <= 1'b0;
             new_looked <= 1'b0;
             new_copy_ready <= 1'b0;
         end else begin
-            new_looked <= new_valid && !new_reload;
+            look_valid <= new_valid && !new_reload;
+            new_looked <= new_valid && !new_reload && look_valid;
             new_copy_ready <= new_looked && !new_reload;
             if (new_reload) begin
                 new_valid <= pick_valid && miss_state[pick_held] == MISS_NEW && !(new_valid && pick_held == new_slot);
@@ -1231,6 +1319,8 @@ module ctx_pipe #(
                 new_prio <= pick_prio;
             end
         end
+        look_match <= writeback_match;
+        look_newer <= writeback_match & below_tail;
         new_queue_hit <= look_hit;
         new_queue_slot <= look_slot;
     end
@@ -1242,6 +1332,19 @@ module ctx_pipe #(
     wire        ret_last = ret_take && ret_pair == 2'd3 && line_state == LINE_ASM && ret_slot == line_slot &&
                            line_pairs == 2'd3 && miss_state[ret_slot] == MISS_SENT;
     assign ret_ready = ret_take;
+
+    wire [15:0] ret_target;
+    ram_sdp_lut #(.WIDTH(16), .DEPTH_LOG2(4)) miss_target_fill (
+        .clk(clk), .wr_en(park_alloc), .wr_addr(park_slot), .wr_data(park_target),
+        .rd_addr(ret_slot), .rd_data(ret_target)
+    );
+
+    // The tail of each list is read only at the slot being parked on.
+    wire [3:0] park_tail;
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(4)) miss_tail (
+        .clk(clk), .wr_en(park_now), .wr_addr(park_slot), .wr_data(park_client),
+        .rd_addr(park_slot), .rd_data(park_tail)
+    );
 
     // Entry and list updates
     // A park decided at E is applied one cycle later from these registers.
@@ -1266,10 +1369,10 @@ module ctx_pipe #(
 
     always @(posedge clk) begin
         if (rst) begin
-            for (i = 0; i < 16; i = i + 1)
+            for (i = 0; i < MISS_SLOTS; i = i + 1)
                 miss_state[i] <= MISS_FREE;
         end else begin
-            for (i = 0; i < 16; i = i + 1) begin
+            for (i = 0; i < MISS_SLOTS; i = i + 1) begin
                 if (park_alloc && park_slot == i[3:0]) begin
                     miss_state[i] <= MISS_NEW;
                 end else if (sram_restart && miss_state[i] == MISS_SENT) begin
@@ -1289,7 +1392,7 @@ module ctx_pipe #(
     end
 
     always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1) begin
+        for (i = 0; i < MISS_SLOTS; i = i + 1) begin
             if (park_alloc && park_slot == i[3:0]) begin
                 miss_target[i] <= park_target;
                 miss_prio[i] <= park_prio;
@@ -1301,9 +1404,9 @@ module ctx_pipe #(
 
     always @(posedge clk) begin
         if (rst) begin
-            miss_ready <= 16'd0;
+            miss_ready <= {MISS_SLOTS{1'b0}};
         end else begin
-            for (i = 0; i < 16; i = i + 1) begin
+            for (i = 0; i < MISS_SLOTS; i = i + 1) begin
                 if (park_now && park_slot == i[3:0] && !(pop_now && pop_slot == i[3:0]))
                     miss_ready[i] <= miss_state[i] == MISS_FILLED || (w_fill && w_client == i[3:0]);
                 else if (pop_now && pop_slot == i[3:0] && !(park_now && park_slot == i[3:0]))
@@ -1316,12 +1419,12 @@ module ctx_pipe #(
 
     always @(posedge clk) begin
         if (rst) begin
-            for (i = 0; i < 16; i = i + 1) begin
+            for (i = 0; i < MISS_SLOTS; i = i + 1) begin
                 miss_count[i] <= 4'd0;
                 miss_drain[i] <= 2'd0;
             end
         end else begin
-            for (i = 0; i < 16; i = i + 1) begin
+            for (i = 0; i < MISS_SLOTS; i = i + 1) begin
                 if (park_now && park_slot == i[3:0] && !(pop_now && pop_slot == i[3:0]))
                     miss_count[i] <= park_alloc ? 4'd1 : miss_count[i] + 4'd1;
                 else if (pop_now && pop_slot == i[3:0] && !(park_now && park_slot == i[3:0]))
@@ -1335,9 +1438,8 @@ module ctx_pipe #(
     end
 
     always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1) begin
+        for (i = 0; i < MISS_SLOTS; i = i + 1) begin
             if (park_now && park_slot == i[3:0]) begin
-                miss_tail[i] <= park_client;
                 if (park_alloc || miss_count[i] == 4'd0 || (pop_now && pop_slot == i[3:0] && miss_count[i] == 4'd1))
                     miss_head[i] <= park_client;
                 else if (pop_now && pop_slot == i[3:0])
@@ -1347,7 +1449,7 @@ module ctx_pipe #(
             end
         end
         if (park_now && !park_alloc)
-            park_next[miss_tail[park_slot]] <= park_client;
+            park_next[park_tail] <= park_client;
     end
 
     // ======================================================================
@@ -1391,7 +1493,7 @@ module ctx_pipe #(
                     endcase
                     if (ret_pair == 2'd3) begin
                         line_state <= ret_last ? LINE_READY : LINE_FREE;
-                        line_target <= miss_target[ret_slot];
+                        line_target <= ret_target;
                     end
                 end else begin
                     line_state <= LINE_FREE;
@@ -1405,8 +1507,8 @@ module ctx_pipe #(
     // ======================================================================
 
     wire        writeback_push = w_valid && w_write;
+    wire        wb_accept = wb_valid && wb_ready;
     wire        writeback_pop = done_valid && done_slot == writeback_head[3:0] && writeback_count != 5'd0;
-    wire [287:0] writeback_send_line;
 
     // Two block RAM copies give the SRAM path and the fill path their own
     // read port. The send copy is read from writeback_send, which holds
@@ -1414,10 +1516,38 @@ module ctx_pipe #(
     // new_queue_slot, so a copy waits one cycle more than a lookup
     // (new_copy_ready) for the RAM output to show that slot. A slot that a
     // lookup finds is live, so it is never the one being pushed.
+    // The next phase is formed in one place and registered. Phase 0
+    // selects no word, so the header is ORed into the data word instead of
+    // selected.
+    wire       send_hold = wb_valid && !wb_accept;
+    wire       send_start = !send_hold && writeback_phase == 3'd0 && !writeback_rewind && !sram_restart &&
+                            writeback_send != writeback_tail && wb_level <= 5'd10;
+    reg  [2:0] send_phase_next;
+    always @(*) begin
+        if (send_hold)
+            send_phase_next = writeback_phase;
+        else if (writeback_phase == 3'd0)
+            send_phase_next = send_start ? 3'd1 : 3'd0;
+        else if (writeback_phase == 3'd4)
+            send_phase_next = 3'd0;
+        else
+            send_phase_next = writeback_phase + 3'd1;
+    end
+
+    wire [287:0] send_line;
     ram_sdp #(.WIDTH(288), .DEPTH_LOG2(4), .OLD_DATA_ON_COLLISION(0)) writeback_lines_send (
         .wr_clk(clk), .wr_en(writeback_push), .wr_addr(writeback_tail[3:0]), .wr_data(w_line),
-        .rd_clk(clk), .rd_en(1'b1), .rd_addr(writeback_send[3:0]), .rd_data(writeback_send_line)
+        .rd_clk(clk), .rd_en(1'b1), .rd_addr(writeback_send[3:0]), .rd_data(send_line)
     );
+    reg [71:0] send_word;
+    always @(*)
+        case (writeback_phase)
+            3'd1: send_word = send_line[71:0];
+            3'd2: send_word = send_line[143:72];
+            3'd3: send_word = send_line[215:144];
+            3'd4: send_word = send_line[287:216];
+            default: send_word = 72'd0;
+        endcase
 
     ram_sdp #(.WIDTH(288), .DEPTH_LOG2(4), .OLD_DATA_ON_COLLISION(0)) writeback_lines_fill (
         .wr_clk(clk), .wr_en(writeback_push), .wr_addr(writeback_tail[3:0]), .wr_data(w_line),
@@ -1446,7 +1576,7 @@ module ctx_pipe #(
             for (i = 0; i < 16; i = i + 1) begin
                 if (writeback_push && writeback_tail[3:0] == i[3:0])
                     writeback_lookup[i] <= 1'b1;
-                else if ((writeback_push && writeback_index[i] == w_target) || (writeback_pop && writeback_head[3:0] == i[3:0]))
+                else if (writeback_pop && writeback_head[3:0] == i[3:0])
                     writeback_lookup[i] <= 1'b0;
             end
         end
@@ -1457,11 +1587,15 @@ module ctx_pipe #(
             writeback_index[writeback_tail[3:0]] <= w_target;
     end
 
+    wire [15:0] send_index;
+    ram_sdp_lut #(.WIDTH(16), .DEPTH_LOG2(4)) writeback_index_send (
+        .clk(clk), .wr_en(writeback_push), .wr_addr(writeback_tail[3:0]), .wr_data(w_target),
+        .rd_addr(writeback_send[3:0]), .rd_data(send_index)
+    );
+
     // Send to the SRAM side, one header and four data entries a line
     // A line is always sent whole, so a rewind after an SRAM-side reset waits
     // for the line boundary and the SRAM side can drop a torn line.
-    wire wb_accept = wb_valid && wb_ready;
-
     always @(posedge clk) begin
         if (rst) begin
             writeback_send <= 5'd0;
@@ -1471,34 +1605,29 @@ module ctx_pipe #(
         end else begin
             if (sram_restart)
                 writeback_rewind <= 1'b1;
-            if (wb_valid && !wb_accept) begin
+            writeback_phase <= send_phase_next;
+            if (send_hold) begin
                 wb_valid <= 1'b1;
             end else if (writeback_phase == 3'd0) begin
-                wb_valid <= 1'b0;
+                wb_valid <= send_start;
                 if (writeback_rewind || sram_restart) begin
                     writeback_send <= writeback_head;
                     writeback_rewind <= 1'b0;
-                end else if (writeback_send != writeback_tail && wb_level <= 5'd10) begin
-                    wb_valid <= 1'b1;
-                    wb_data <= {1'b1, 52'd0, writeback_send[3:0], writeback_index[writeback_send[3:0]]};
-                    writeback_phase <= 3'd1;
                 end
             end else begin
                 wb_valid <= 1'b1;
-                case (writeback_phase)
-                    3'd1: wb_data <= {1'b0, writeback_send_line[71:0]};
-                    3'd2: wb_data <= {1'b0, writeback_send_line[143:72]};
-                    3'd3: wb_data <= {1'b0, writeback_send_line[215:144]};
-                    default: wb_data <= {1'b0, writeback_send_line[287:216]};
-                endcase
-                if (writeback_phase == 3'd4) begin
-                    writeback_phase <= 3'd0;
+                if (writeback_phase == 3'd4)
                     writeback_send <= writeback_send + 5'd1;
-                end else begin
-                    writeback_phase <= writeback_phase + 3'd1;
-                end
             end
         end
+    end
+
+    // Header or data word of the line
+    wire [71:0] send_header = {52'd0, writeback_send[3:0], send_index};
+
+    always @(posedge clk) begin
+        if (!send_hold && (writeback_phase != 3'd0 || send_start))
+            wb_data <= {writeback_phase == 3'd0, send_word | (writeback_phase == 3'd0 ? send_header : 72'd0)};
     end
 
 endmodule

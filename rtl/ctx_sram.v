@@ -40,7 +40,7 @@ module ctx_sram #(
     reg  [2:0]   burst_word;
     reg  [3:0]   burst_slot;
     reg  [15:0]  burst_index;
-    reg  [287:0] burst_line;
+    reg          burst_buffer;
     reg          last_read;
     reg          last_busy;
     reg          done_pending;
@@ -52,10 +52,12 @@ module ctx_sram #(
     // WRITEBACK STAGING
     // A whole line is collected before its burst starts, so a reset of the
     // engine side in the middle of a line never leaves a burst half written.
+    // Lines are staged in two halves of distributed RAM, so the next line
+    // can be collected while the burst reads the last one.
     reg  [2:0]   stage_count;
     reg  [3:0]   stage_slot;
     reg  [15:0]  stage_index;
-    reg  [287:0] stage_line;
+    reg          stage_buffer;
     reg          stage_full;        // stage_count == 5, kept as a flag
     wire         wb_header = wb_data[72];
 
@@ -79,18 +81,37 @@ module ctx_sram #(
                 stage_slot <= wb_data[19:16];
                 stage_index <= wb_data[15:0];
             end else if (stage_count != 3'd0) begin
-                case (stage_count)
-                    3'd1: stage_line[71:0] <= wb_data[71:0];
-                    3'd2: stage_line[143:72] <= wb_data[71:0];
-                    3'd3: stage_line[215:144] <= wb_data[71:0];
-                    default: stage_line[287:216] <= wb_data[71:0];
-                endcase
                 stage_count <= stage_count + 3'd1;
             end
         end else if (burst_start && !pick_read) begin
             stage_count <= 3'd0;
         end
     end
+
+    always @(posedge clk) begin
+        if (rst)
+            stage_buffer <= 1'b0;
+        else if (burst_start && !pick_read)
+            stage_buffer <= !stage_buffer;
+        if (burst_start)
+            burst_buffer <= stage_buffer;
+    end
+
+    // Even and odd words of a line, addressed by half and word pair
+    wire        stage_write = wb_valid && !stage_full && !wb_header && stage_count != 3'd0;
+    wire [1:0]  stage_pair = stage_count[1:0] - 2'd1;
+    wire [3:0]  stage_read = burst_active ? {burst_buffer, burst_word} : {stage_buffer, 3'd0};
+    wire [35:0] stage_even, stage_odd;
+
+    ram_sdp_lut #(.WIDTH(36), .DEPTH_LOG2(3)) stage_words_even (
+        .clk(clk), .wr_en(stage_write), .wr_addr({stage_buffer, stage_pair}), .wr_data(wb_data[35:0]),
+        .rd_addr(stage_read[3:1]), .rd_data(stage_even)
+    );
+
+    ram_sdp_lut #(.WIDTH(36), .DEPTH_LOG2(3)) stage_words_odd (
+        .clk(clk), .wr_en(stage_write), .wr_addr({stage_buffer, stage_pair}), .wr_data(wb_data[71:36]),
+        .rd_addr(stage_read[3:1]), .rd_data(stage_odd)
+    );
 
     // SCHEDULER
     // Fill commands wait in one register per priority, so starting a burst
@@ -169,19 +190,15 @@ module ctx_sram #(
         end
     end
 
-    // Words 1 to 7 of a writeback come from a shift register that is
-    // loaded from the staging register whenever no burst runs.
     always @(posedge clk) begin
         if (!burst_active)
             burst_index <= next_index;
-        if (burst_active)
-            burst_line <= {burst_line[35:0], burst_line[287:36]};
-        else
-            burst_line <= {stage_line[35:0], stage_line[287:36]};
     end
 
     // COMMAND REGISTERS
-    wire [35:0] write_word = burst_start ? stage_line[35:0] : burst_line[35:0];
+    // Word 0 is read while no burst runs, so the start decision stays off
+    // the data path. Data outside a write burst is never driven.
+    wire [35:0] write_word = stage_read[0] ? stage_odd : stage_even;
 
     reg [35:0] write_data_delay [1:WRITE_DELAY];
     reg        write_drive_delay [1:WRITE_DELAY];

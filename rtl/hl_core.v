@@ -104,11 +104,11 @@ module hl_core #(
     );
 
     // RECEIVE BUFFER
-    async_fifo #(.WIDTH(66), .DEPTH_LOG2(10)) rx_buffer (
+    hl_fifo #(.WIDTH(66), .DEPTH_LOG2(10)) rx_buffer (
         .wr_clk(clk_hrx), .wr_rst(rst_hrx), .wr_valid(buffer_valid), .wr_ready(buffer_ready),
         .wr_data(buffer_data), .wr_level(buffer_level),
         .rd_clk(clk_engine), .rd_rst(rst_engine), .rd_valid(hl_rx_valid), .rd_ready(hl_rx_ready),
-        .rd_data(rx_word), .rd_level()
+        .rd_data(rx_word)
     );
 
     assign hl_rx_data = rx_word[63:0];
@@ -238,18 +238,11 @@ module hl_core #(
     wire        packet_ready;
     wire [63:0] packet_data;
 
-    wire        crossing_ready;
-    wire [4:0]  crossing_level;
-
-    // Writes stop at the level count as well as at wr_ready, because the
-    // FIFO's own full flag misses a full queue once the pointers have wrapped.
-    assign hl_tx_ready = crossing_ready && crossing_level < 5'd16;
-
-    async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) tx_crossing (
-        .wr_clk(clk_engine), .wr_rst(rst_engine), .wr_valid(hl_tx_valid && hl_tx_ready),
-        .wr_ready(crossing_ready), .wr_data(hl_tx_data), .wr_level(crossing_level),
+    hl_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) tx_crossing (
+        .wr_clk(clk_engine), .wr_rst(rst_engine), .wr_valid(hl_tx_valid), .wr_ready(hl_tx_ready),
+        .wr_data(hl_tx_data), .wr_level(),
         .rd_clk(clk_htx), .rd_rst(rst_htx), .rd_valid(packet_valid), .rd_ready(packet_ready),
-        .rd_data(packet_data), .rd_level()
+        .rd_data(packet_data)
     );
 
     // TRANSMIT LINK LAYER

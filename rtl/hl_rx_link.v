@@ -30,6 +30,25 @@ module hl_rx_link (
     output reg  [15:0] crc_errors
 );
 
+    // Compares with a constant are made as plain logic, because a compare
+    // otherwise takes a carry chain of its own.
+    function reached;
+        input [10:0]  value;
+        input integer limit;
+        integer i;
+        reg greater;
+        reg equal;
+        begin
+            greater = 1'b0;
+            equal   = 1'b1;
+            for (i = 10; i >= 0; i = i - 1) begin
+                greater = greater | (equal & value[i] & ~limit[i]);
+                equal   = equal & (value[i] ~^ limit[i]);
+            end
+            reached = greater | equal;
+        end
+    endfunction
+
     localparam [39:0] TS_FILL   = 40'h1111111111;
     localparam [39:0] TS_MARKER = 40'hEEEEEEEEEE;
 
@@ -46,7 +65,7 @@ module hl_rx_link (
     // A header is taken only if the buffer holds a packet of the largest length
     // (header word and 64 payload words) on top of what it has, with two words
     // of margin for the registered level check and the write register.
-    localparam [10:0] ROOM_LIMIT = 11'd956;
+    localparam ROOM_LIMIT = 956;
 
     // BEAT DECODE
     // The beat is registered once on arrival and decoded into flags that are
@@ -57,11 +76,22 @@ module hl_rx_link (
     reg        early_locked;
     reg [7:0]  check_low;             // code of bytes 0 and 1, bytes 2 and 3 taken as zero
     reg [7:0]  check_high;            // code of bytes 2 and 3, bytes 0 and 1 taken as zero
-    wire [7:0] low_code;
-    wire [7:0] high_code;
 
-    hl_crc8 low_check  (.data({16'd0, beat[15:0]}),  .crc(low_code));
-    hl_crc8 high_check (.data({beat[31:16], 16'd0}), .crc(high_code));
+    function [7:0] crc8;
+        input [31:0] bytes;
+        integer i;
+        integer j;
+        reg [7:0] value;
+        begin
+            value = 8'h00;
+            for (i = 0; i < 4; i = i + 1) begin
+                value = value ^ bytes[8*i +: 8];
+                for (j = 0; j < 8; j = j + 1)
+                    value = value[7] ? {value[6:0], 1'b0} ^ 8'h07 : {value[6:0], 1'b0};
+            end
+            crc8 = value;
+        end
+    endfunction
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -72,8 +102,8 @@ module hl_rx_link (
         end else begin
             early        <= beat;
             early_locked <= locked;
-            check_low    <= low_code;
-            check_high   <= high_code;
+            check_low    <= crc8({16'd0, beat[15:0]});
+            check_high   <= crc8({beat[31:16], 16'd0});
         end
     end
 
@@ -182,38 +212,50 @@ module hl_rx_link (
     // WORD PACKING
     // Five-byte beats are packed into eight-byte words. A beat is rotated by the
     // fill of the open word, its low bytes close that word and the rest open the next.
+    // The open word holds the header word for a cycle and the packet's last word
+    // until the check, so both are written from it.
     reg  [8:0]  bytes_left;
     reg  [2:0]  fill;
     reg  [63:0] word;
-    reg  [63:0] held;                 // last word of the packet, written after the CRC check
+    reg         header_write;         // the header word, now in word, goes to the buffer
 
     reg  [2:0]  take;                 // bytes of payload in this beat
     reg         last_beat;
     wire [8:0]  bytes_after = bytes_left - 9'd5;
-    reg  [63:0] rotated;
     reg  [63:0] merged;
-    reg  [63:0] overflow;
+    reg  [63:0] word_next;
     reg  [2:0]  position;
-    wire [3:0]  total = {1'b0, fill} + {1'b0, take};
+    reg         valid_byte;
+    // The sum of fill and take is kept in a register of its own, because the
+    // word-close decision feeds the byte enables of the open word.
+    reg  [3:0]  total;                // fill + take
+    wire [2:0]  next_take   = reached({2'd0, bytes_after}, 5) ? 3'd5 : bytes_after[2:0];
+    wire        closes = total >= 4'd8 && !(last_beat && total == 4'd8);   // word written, the rest opens the next
 
     // The rotation is made a stage early. Every payload beat but the last holds
     // five bytes, so the next beat's fill is 0 after a header and fill + 5 after
     // a payload beat, and the framing state alone decides which.
     wire [2:0]  fill_ahead = (framing == PAYLOAD) ? fill + 3'd5 : 3'd0;
     wire [63:0] early_wide = {24'd0, early};
+    wire [63:0] rotate_1   = fill_ahead[0] ? {early_wide[55:0], early_wide[63:56]} : early_wide;
+    wire [63:0] rotate_2   = fill_ahead[1] ? {rotate_1[47:0], rotate_1[63:48]} : rotate_1;
     reg  [63:0] b_rotated;
 
     always @(posedge clk)
-        b_rotated <= (early_wide << (8 * fill_ahead)) | (early_wide >> (64 - 8 * fill_ahead));
+        b_rotated <= fill_ahead[2] ? {rotate_2[31:0], rotate_2[63:32]} : rotate_2;
 
     integer k;
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
-            position           = k[2:0] - fill;
-            rotated[8*k +: 8]  = (position < take) ? b_rotated[8*k +: 8] : 8'd0;
-            merged[8*k +: 8]   = (k >= fill) ? rotated[8*k +: 8] : word[8*k +: 8];
-            overflow[8*k +: 8] = (k < fill) ? rotated[8*k +: 8] : 8'd0;
+            position   = k[2:0] - fill;
+            valid_byte = position < take;
+            merged[8*k +: 8]    = (framing == PAYLOAD && !header_write && k >= fill)
+                                  ? (valid_byte ? b_rotated[8*k +: 8] : 8'd0) : word[8*k +: 8];
+            if (k >= fill)
+                word_next[8*k +: 8] = (valid_byte && !closes) ? b_rotated[8*k +: 8] : 8'd0;
+            else
+                word_next[8*k +: 8] = !closes ? word[8*k +: 8] : valid_byte ? b_rotated[8*k +: 8] : 8'd0;
         end
     end
 
@@ -252,6 +294,7 @@ module hl_rx_link (
     wire [7:0] seq_diff   = b[15:8] - expected;
     wire       in_order   = !awaiting && (cleared ? seq_zero : ((advance || advanced) ? seq_after : seq_now));
     wire [8:0] length     = b[32:24];
+    wire [2:0] header_take = reached({2'd0, length}, 5) ? 3'd5 : length[2:0];
     wire [63:0] header_word = {39'd0, length, 6'd0, b[34:33], kind};
     reg        room;                  // registered, two words of margin in the limit
 
@@ -259,7 +302,7 @@ module hl_rx_link (
         if (rst)
             room <= 1'b0;
         else
-            room <= buffer_level < ROOM_LIMIT && buffer_ready;
+            room <= !reached(buffer_level, ROOM_LIMIT) && buffer_ready;
     end
 
     // The CRC is compared at the cycle it is ready and acted on a cycle later.
@@ -277,29 +320,28 @@ module hl_rx_link (
     end
 
     // Stream words pass a register before the buffer, which keeps the packing
-    // logic off the buffer write. The final word of a packet is written at its
-    // check, three beats after its last payload beat, so it never meets a
-    // registered stream word: those of its own packet are two cycles ahead and
-    // those of the next packet start one cycle behind.
+    // logic off the buffer write. The header word goes a cycle after its beat,
+    // during the first payload beat, which never closes a word. The final word
+    // of a packet enters the register in the gap beat after its trailer, where
+    // no stream word can be, and its ok bit is set on the way out at the check.
+    // A word that ends a cut packet carries whatever the open word held, since
+    // ok = 0 discards it.
+    reg         stream_word;          // a word of the stream, the final word aside
     reg         stream_valid;
     reg  [65:0] stream_data;
-    wire        final_valid = check_now && accepting;
-    wire [65:0] final_data  = {crc_ok && !lost, 1'b1, held};
+    wire        final_stage = check_pending && accepting;
     reg         staged_valid;
+    reg         staged_final;
     reg  [65:0] staged_data;
 
     // The word is chosen from the framing state alone (no decode is needed in
     // PAYLOAD, where no beat is bad), and the decode only decides the write.
     always @(*) begin
-        if (framing == PAYLOAD)
-            stream_data = lk ? {2'b00, merged} : {2'b01, 64'd0};
-        else if (framing == TRAILER)
-            stream_data = {2'b01, 64'd0};
-        else
-            stream_data = {2'b00, header_word};
-        stream_valid = (header_now && in_order && room && !length_zero)
+        stream_data  = {1'b0, framing != PAYLOAD || !lk, merged};
+        stream_word  = header_write
                        || (payload_now && accepting && !lost && total >= 4'd8 && !(last_beat && total == 4'd8))
                        || (cut_short && accepting);
+        stream_valid = stream_word || final_stage;
     end
 
     // The buffer refuses a write only while the engine side is in reset. A
@@ -308,14 +350,16 @@ module hl_rx_link (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             staged_valid <= 1'b0;
+            staged_final <= 1'b0;
             staged_data  <= 66'd0;
             buffer_valid <= 1'b0;
             buffer_data  <= 66'd0;
         end else begin
             staged_valid <= stream_valid;
+            staged_final <= final_stage;
             staged_data  <= stream_data;
-            buffer_valid <= final_valid || staged_valid;
-            buffer_data  <= final_valid ? final_data : staged_data;
+            buffer_valid <= staged_valid;
+            buffer_data  <= {staged_final ? crc_ok && !lost : staged_data[65], staged_data[64:0]};
         end
     end
 
@@ -329,10 +373,10 @@ module hl_rx_link (
             framing           <= BETWEEN;
             bytes_left        <= 9'd0;
             take              <= 3'd0;
+            total             <= 4'd0;
             last_beat         <= 1'b0;
             fill              <= 3'd0;
             word              <= 64'd0;
-            held              <= 64'd0;
             accepting         <= 1'b0;
             lost              <= 1'b0;
             disposition       <= DUPLICATE;
@@ -358,6 +402,7 @@ module hl_rx_link (
             host_credit_valid <= 3'd0;
             crc_errors        <= 16'd0;
             advanced          <= 1'b0;
+            header_write      <= 1'b0;
             cleared           <= 1'b0;
             crc_failed        <= 1'b0;
             nak_requested     <= 1'b0;
@@ -365,6 +410,7 @@ module hl_rx_link (
             restart       <= bad;
             rx_locked     <= lk;
             advanced      <= advance;
+            header_write  <= header_now && in_order && room && !length_zero;
             cleared       <= (control_now && is_ready && b[16]) || own_clear;
             check_pending <= 1'b0;
 
@@ -372,37 +418,25 @@ module hl_rx_link (
             if (header_now) begin
                 header_ack  <= b[23:16];
                 bytes_left  <= length;
-                take        <= (length >= 9'd5) ? 3'd5 : length[2:0];
-                last_beat   <= length <= 9'd5;
+                take        <= header_take;
+                total       <= {1'b0, header_take};
+                last_beat   <= !reached({2'd0, length}, 6);
                 fill        <= 3'd0;
-                word        <= 64'd0;
+                word        <= header_word;
                 lost        <= 1'b0;
                 accepting   <= in_order && room;
                 disposition <= in_order ? IN_ORDER : (seq_diff >= 8'd128 || awaiting ? DUPLICATE : AHEAD);
-                if (length == 9'd0) begin
-                    held    <= header_word;
-                    framing <= TRAILER;
-                end else begin
-                    framing <= PAYLOAD;
-                end
+                framing     <= (length == 9'd0) ? TRAILER : PAYLOAD;
             end
 
             // PAYLOAD
             if (payload_now) begin
                 bytes_left <= bytes_after;
-                take       <= (bytes_after >= 9'd5) ? 3'd5 : bytes_after[2:0];
-                last_beat  <= bytes_after <= 9'd5;
-                if (total >= 4'd8) begin
-                    word <= overflow;
-                    fill <= total[2:0];
-                    if (last_beat)
-                        held <= (total == 4'd8) ? merged : overflow;
-                end else begin
-                    word <= merged;
-                    fill <= total[2:0];
-                    if (last_beat)
-                        held <= merged;
-                end
+                take       <= next_take;
+                total      <= {1'b0, total[2:0]} + {1'b0, next_take};
+                last_beat  <= !reached({2'd0, bytes_after}, 6);
+                word       <= word_next;
+                fill       <= total[2:0];
                 if (last_beat)
                     framing <= TRAILER;
             end

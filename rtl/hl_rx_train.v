@@ -35,7 +35,30 @@ module hl_rx_train #(
                      LOCKED       = 4'd13;
 
     reg  [3:0]  state;
-    reg  [15:0] timer;
+    // Every wait is a settle, a dwell or at most 41 verify beats
+    localparam TIMER_WIDTH = (DWELL > 64 || SETTLE > 64) ? 16 : 7;
+
+    reg  [TIMER_WIDTH-1:0] timer;
+
+    // Timer limits are compared as plain logic, because a compare with a
+    // constant otherwise takes a carry chain of its own.
+    function reached;
+        input [TIMER_WIDTH-1:0] value;
+        input integer limit;
+        integer i;
+        reg greater;
+        reg equal;
+        begin
+            greater = 1'b0;
+            equal   = 1'b1;
+            for (i = TIMER_WIDTH - 1; i >= 0; i = i - 1) begin
+                greater = greater | (equal & value[i] & ~limit[i]);
+                equal   = equal & (value[i] ~^ limit[i]);
+            end
+            reached = greater | equal;
+        end
+    endfunction
+
     reg  [7:0]  tap;
     reg  [3:0]  lane_index;
     reg  [39:0] raw_q;
@@ -46,13 +69,10 @@ module hl_rx_train #(
     // SIXTEEN-BEAT HISTORY
     // The training sequence repeats every 16 beats, so a lane sampled inside its
     // eye always matches the nibble it gave 16 beats earlier, whatever its alignment.
+    // The deskew delay lines give that nibble while every lane delay is 15.
     reg  [3:0]  pointer;
-    wire [39:0] history;
-
-    ram_sdp_lut #(.WIDTH(40), .DEPTH_LOG2(4)) history_ram (
-        .clk(clk), .wr_en(1'b1), .wr_addr(pointer), .wr_data(raw_q),
-        .rd_addr(pointer), .rd_data(history)
-    );
+    reg  [39:0] lane_delay;
+    wire [39:0] delayed;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -66,11 +86,11 @@ module hl_rx_train #(
     reg  [9:0] misaligned;
     reg  [9:0] marker;
 
-    integer status_lane, line_lane, step_lane;
+    integer status_lane, step_lane;
 
     always @(*) begin
         for (status_lane = 0; status_lane < 10; status_lane = status_lane + 1) begin
-            mismatch[status_lane]   = history[4*status_lane +: 4] != raw_q[4*status_lane +: 4];
+            mismatch[status_lane]   = delayed[4*status_lane +: 4] != raw_q[4*status_lane +: 4];
             misaligned[status_lane] = raw_q[4*status_lane +: 4] != 4'h1 && raw_q[4*status_lane +: 4] != 4'hE;
             marker[status_lane]     = raw_q[4*status_lane +: 4] == 4'hE;
         end
@@ -82,7 +102,9 @@ module hl_rx_train #(
     // the write back each take a cycle.
     reg  [9:0]  failed;
     reg         eye_missing;
-    reg  [69:0] center;
+    wire [6:0]  center;
+    reg  [3:0]  move_lane;
+    reg         move_now;
     wire [29:0] entry;
     reg  [29:0] entry_q;
     reg  [3:0]  write_index;
@@ -105,6 +127,7 @@ module hl_rx_train #(
     end
 
     reg  [29:0] entry_write;
+    reg         clearing;             // LOAD after its first cycle, entry_write is zero
     reg  [3:0]  entry_index;
     reg         entry_pending;
 
@@ -115,40 +138,56 @@ module hl_rx_train #(
         write_index   <= lane_index;
         lane_failed   <= failed[lane_index];
         write_pending <= state == SCAN_STEP && lane_index < 4'd10;
-        entry_write   <= entry_next;
+        entry_write   <= (state == LOAD) ? 30'd0 : entry_next;
+        clearing      <= state == LOAD;
         entry_index   <= write_index;
         entry_pending <= write_pending;
     end
 
     ram_sdp_lut #(.WIDTH(30), .DEPTH_LOG2(4)) eye_table (
-        .clk(clk), .wr_en(state == LOAD || entry_pending),
-        .wr_addr(state == LOAD ? lane_index : entry_index), .wr_data(state == LOAD ? 30'd0 : entry_write),
+        .clk(clk), .wr_en(clearing || entry_pending),
+        .wr_addr(state == LOAD ? lane_index : entry_index), .wr_data(entry_write),
         .rd_addr(lane_index), .rd_data(entry)
     );
 
+    // CENTRES
+    // Each lane's centre tap is kept in a small table. The set step visits the
+    // lanes in turn, so a lane moves at most once in eleven beats.
+    ram_sdp_lut #(.WIDTH(7), .DEPTH_LOG2(4)) center_table (
+        .clk(clk), .wr_en(state == PICK && lane_index != 4'd0), .wr_addr(write_index),
+        .wr_data(best_start + best_length[7:1]), .rd_addr(lane_index), .rd_data(center)
+    );
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            move_lane <= 4'd0;
+            move_now  <= 1'b0;
+        end else begin
+            move_lane <= lane_index;
+            move_now  <= state == SET && lane_index < 4'd10 && tap[6:0] < center;
+        end
+    end
+
     // DESKEW
     // Each lane runs through a sixteen-entry delay line, and the lane whose
-    // marker arrives last sets the reference.
+    // marker arrives last sets the reference. Every lane is delayed by one beat
+    // more than its skew, so no lane bypasses its line.
     reg  [39:0] marker_position;
     reg  [9:0]  marker_found;
-    reg  [39:0] lane_delay;
     reg  [3:0]  latest;
     reg  [3:0]  slips;
     reg         marker_seen;
-    reg  [39:0] deskewed;
-    wire [39:0] delayed;
-    reg  [39:0] skew;
-    reg         skew_fits;
+    reg         skew_wide;            // a lane needs eight beats or more
 
     genvar lane;
     generate
         for (lane = 0; lane < 10; lane = lane + 1) begin : skew_lane
-            // The read address is registered, so it is formed for the next
-            // value of the pointer.
+            // The read address is registered, so it trails the pointer by the
+            // lane's skew and one beat.
             reg [3:0] read_address;
 
             always @(posedge clk)
-                read_address <= pointer + 4'd1 - lane_delay[4*lane +: 4];
+                read_address <= pointer - lane_delay[4*lane +: 4];
 
             ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(4)) delay_line (
                 .clk(clk), .wr_en(1'b1), .wr_addr(pointer), .wr_data(raw_q[4*lane +: 4]),
@@ -157,20 +196,10 @@ module hl_rx_train #(
         end
     endgenerate
 
-    always @(*) begin
-        skew_fits = 1'b1;
-        for (line_lane = 0; line_lane < 10; line_lane = line_lane + 1) begin
-            deskewed[4*line_lane +: 4] = (lane_delay[4*line_lane +: 4] == 4'd0) ? raw_q[4*line_lane +: 4]
-                                                                               : delayed[4*line_lane +: 4];
-            skew[4*line_lane +: 4] = latest - (marker_position[4*line_lane +: 4] - marker_position[3:0]);
-            if (skew[4*line_lane + 3])
-                skew_fits = 1'b0;
-        end
-    end
-
     // Marker position of lane lane_index - 1 against lane 0, registered ahead of the compare
     reg  [3:0] index_position;
     wire       index_later = $signed(index_position) > $signed(latest);
+    wire [3:0] index_skew  = latest - index_position;
 
     always @(posedge clk)
         index_position <= marker_position[4*lane_index +: 4] - marker_position[3:0];
@@ -181,7 +210,7 @@ module hl_rx_train #(
     // The fill and marker flags trail the beat by a cycle, which the verify
     // step does not mind.
     always @(posedge clk) begin
-        beat        <= deskewed;
+        beat        <= delayed;
         beat_fill   <= beat == TS_FILL;
         beat_marker <= beat == TS_MARKER;
     end
@@ -190,7 +219,7 @@ module hl_rx_train #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state           <= LOAD;
-            timer           <= 16'd0;
+            timer           <= 0;
             tap             <= 8'd0;
             lane_index      <= 4'd0;
             delay_loadn     <= 10'd0;
@@ -199,44 +228,45 @@ module hl_rx_train #(
             locked          <= 1'b0;
             failed          <= 10'd0;
             eye_missing     <= 1'b0;
-            center          <= 70'd0;
             marker_position <= 40'd0;
             marker_found    <= 10'd0;
-            lane_delay      <= 40'd0;
+            lane_delay      <= {10{4'hF}};
             latest          <= 4'd0;
+            skew_wide       <= 1'b0;
             slips           <= 4'd0;
             marker_seen     <= 1'b0;
         end else begin
-            delay_move <= 10'd0;
+            delay_move <= move_now ? 10'd1 << move_lane : 10'd0;
             align_slip <= 10'd0;
-            timer      <= timer + 16'd1;
+            timer      <= timer + 1'b1;
 
             case (state)
-                // Clears the eye table while LOADN returns every delay to zero
+                // Clears the eye table while LOADN returns every delay to zero. The
+                // table is written from the second cycle on, so LOAD lasts 17 cycles at least.
                 LOAD: begin
                     locked      <= 1'b0;
                     delay_loadn <= 10'd0;
                     tap         <= 8'd0;
-                    lane_delay  <= 40'd0;
+                    lane_delay  <= {10{4'hF}};
                     slips       <= 4'd0;
                     lane_index  <= lane_index + 4'd1;
-                    if (timer >= 16'd16 && lane_index == 4'd15) begin
+                    if (reached(timer, 17) && lane_index == 4'd15) begin
                         delay_loadn <= 10'h3FF;
-                        timer       <= 16'd0;
+                        timer       <= 0;
                         state       <= SCAN_SETTLE;
                     end
                 end
 
                 SCAN_SETTLE:
-                    if (timer >= SETTLE - 1) begin
+                    if (reached(timer, SETTLE - 1)) begin
                         failed <= 10'd0;
-                        timer  <= 16'd0;
+                        timer  <= 0;
                         state  <= SCAN_DWELL;
                     end
 
                 SCAN_DWELL: begin
                     failed <= failed | mismatch;
-                    if (timer >= DWELL - 1) begin
+                    if (reached(timer, DWELL - 1)) begin
                         lane_index <= 4'd0;
                         state      <= SCAN_STEP;
                     end
@@ -245,7 +275,7 @@ module hl_rx_train #(
                 SCAN_STEP: begin
                     lane_index <= lane_index + 4'd1;
                     if (lane_index == 4'd11) begin
-                        timer <= 16'd0;
+                        timer <= 0;
                         if (tap == TAPS - 1) begin
                             lane_index  <= 4'd0;
                             eye_missing <= 1'b0;
@@ -264,13 +294,11 @@ module hl_rx_train #(
                     if (lane_index != 4'd0) begin
                         if (best_length < MIN_EYE)
                             eye_missing <= 1'b1;
-                        for (step_lane = 0; step_lane < 10; step_lane = step_lane + 1)
-                            if (write_index == step_lane[3:0])
-                                center[7*step_lane +: 7] <= best_start + best_length[7:1];
+
                     end
                     if (lane_index == 4'd10) begin
                         lane_index  <= 4'd0;
-                        timer       <= 16'd0;
+                        timer       <= 0;
                         delay_loadn <= 10'd0;
                         state       <= RELOAD;
                     end
@@ -279,36 +307,37 @@ module hl_rx_train #(
                 RELOAD:
                     if (eye_missing) begin
                         state <= LOAD;
-                    end else if (timer >= 16'd3) begin
+                    end else if (reached(timer, 3)) begin
                         delay_loadn <= 10'h3FF;
                         tap         <= 8'd0;
-                        timer       <= 16'd0;
+                        timer       <= 0;
                         state       <= SET;
                     end
 
-                // One move every second beat, so MOVE always has a falling edge.
-                SET:
-                    if (timer[0]) begin
-                        for (step_lane = 0; step_lane < 10; step_lane = step_lane + 1)
-                            delay_move[step_lane] <= tap[6:0] < center[7*step_lane +: 7];
+                // One tap step takes eleven beats, and in each of the first ten a
+                // move is decided for one lane.
+                SET: begin
+                    lane_index <= (lane_index == 4'd10) ? 4'd0 : lane_index + 4'd1;
+                    if (lane_index == 4'd10) begin
                         tap <= tap + 8'd1;
                         if (tap == 8'd127) begin
-                            timer <= 16'd0;
+                            timer <= 0;
                             state <= ALIGN_SETTLE;
                         end
                     end
+                end
 
                 ALIGN_SETTLE:
-                    if (timer >= SETTLE - 1) begin
+                    if (reached(timer, SETTLE - 1)) begin
                         failed <= 10'd0;
-                        timer  <= 16'd0;
+                        timer  <= 0;
                         state  <= ALIGN_DWELL;
                     end
 
                 ALIGN_DWELL: begin
                     failed <= failed | misaligned;
-                    if (timer >= 16'd31) begin
-                        timer <= 16'd0;
+                    if (reached(timer, 31)) begin
+                        timer <= 0;
                         if ((failed | misaligned) == 10'd0) begin
                             marker_found <= 10'd0;
                             state        <= SKEW_FIND;
@@ -329,10 +358,10 @@ module hl_rx_train #(
                             marker_position[4*step_lane +: 4] <= timer[3:0];
                         end
                     end
-                    if (timer >= 16'd31) begin
+                    if (reached(timer, 31)) begin
                         latest     <= 4'd0;
                         lane_index <= 4'd1;
-                        timer      <= 16'd0;
+                        timer      <= 0;
                         state      <= (&marker_found) ? SKEW_MAX : LOAD;
                     end
                 end
@@ -341,30 +370,43 @@ module hl_rx_train #(
                     if (lane_index != 4'd1 && index_later)
                         latest <= index_position;
                     lane_index <= lane_index + 4'd1;
-                    if (lane_index == 4'd10)
-                        state <= SKEW_SET;
+                    skew_wide  <= 1'b0;
+                    if (lane_index == 4'd10) begin
+                        lane_index <= 4'd0;
+                        state      <= SKEW_SET;
+                    end
                 end
 
+                // A second pass sets lane lane_index - 1 from the same registered position.
                 SKEW_SET: begin
-                    lane_index  <= 4'd0;
-                    lane_delay  <= skew;
-                    marker_seen <= 1'b0;
-                    timer       <= 16'd0;
-                    state       <= skew_fits ? VERIFY : LOAD;
+                    lane_index <= lane_index + 4'd1;
+                    if (lane_index != 4'd0) begin
+                        for (step_lane = 0; step_lane < 10; step_lane = step_lane + 1)
+                            if (lane_index == step_lane[3:0] + 4'd1)
+                                lane_delay[4*step_lane +: 4] <= index_skew;
+                        if (index_skew[3])
+                            skew_wide <= 1'b1;
+                    end
+                    if (lane_index == 4'd10) begin
+                        lane_index  <= 4'd0;
+                        marker_seen <= 1'b0;
+                        timer       <= 0;
+                        state       <= (skew_wide || index_skew[3]) ? LOAD : VERIFY;
+                    end
                 end
 
                 // Every lane must show the whole sequence in step before the
                 // link layer sees a beat.
                 VERIFY:
-                    if (timer >= 16'd8) begin
+                    if (reached(timer, 8)) begin
                         if (!beat_marker && !beat_fill) begin
-                            timer <= 16'd0;
+                            timer <= 0;
                             state <= LOAD;
                         end else begin
                             if (beat_marker)
                                 marker_seen <= 1'b1;
-                            if (timer >= 16'd40) begin
-                                timer <= 16'd0;
+                            if (reached(timer, 40)) begin
+                                timer <= 0;
                                 state <= marker_seen ? LOCKED : LOAD;
                             end
                         end
@@ -372,7 +414,7 @@ module hl_rx_train #(
 
                 LOCKED: begin
                     locked <= 1'b1;
-                    timer  <= 16'd0;
+                    timer  <= 0;
                     if (restart) begin
                         locked <= 1'b0;
                         state  <= LOAD;

@@ -37,6 +37,25 @@ module hl_tx_link #(
     output reg  [3:0]  fresh_starts
 );
 
+    // Compares with a constant are made as plain logic, because a compare
+    // otherwise takes a carry chain of its own.
+    function reached;
+        input [9:0]   value;
+        input integer limit;
+        integer i;
+        reg greater;
+        reg equal;
+        begin
+            greater = 1'b0;
+            equal   = 1'b1;
+            for (i = 9; i >= 0; i = i - 1) begin
+                greater = greater | (equal & value[i] & ~limit[i]);
+                equal   = equal & (value[i] ~^ limit[i]);
+            end
+            reached = greater | equal;
+        end
+    endfunction
+
     localparam [39:0] TS_FILL   = 40'h1111111111;
     localparam [39:0] TS_MARKER = 40'hEEEEEEEEEE;
 
@@ -63,8 +82,10 @@ module hl_tx_link #(
     reg  [9:0]  packet_start;
     reg  [6:0]  words_left;
     reg  [9:0]  used;
-    wire [9:0]  oldest_start;
-    wire [9:0]  send_start;
+    reg  [9:0]  oldest_start;
+    reg  [9:0]  send_start_q;
+    wire [9:0]  table_start;
+    reg         table_phase;
     wire        fetch;
     wire [9:0]  fetch_address;
     wire [63:0] fetch_data;
@@ -91,7 +112,7 @@ module hl_tx_link #(
             waiting <= 1'b0;
             settled <= 1'b0;
         end else begin
-            fits    <= packet_valid && {4'd0, in_words} <= free && span < 8'd63;
+            fits    <= packet_valid && {4'd0, in_words} <= free && !reached({2'd0, span}, 63);
             waiting <= packet_valid && !take && !writing;
             settled <= waiting && packet_valid && !take && !writing;
         end
@@ -126,21 +147,36 @@ module hl_tx_link #(
         .rd_clk(clk), .rd_en(fetch), .rd_addr(fetch_address), .rd_data(fetch_data)
     );
 
-    ram_sdp_lut #(.WIDTH(10), .DEPTH_LOG2(6)) oldest_table (
+    // SEQUENCE TABLE
+    // One table gives the start of packet snd and of packet una on alternate
+    // cycles. A packet starts only after snd has held for a cycle, so the copy of
+    // its start is current. The copy for una can be two cycles old, which only
+    // makes the space check more cautious, except just after a commit into an
+    // empty buffer, where any value leaves room for the next packet.
+    ram_sdp_lut #(.WIDTH(10), .DEPTH_LOG2(6)) sequence_table (
         .clk(clk), .wr_en(commit), .wr_addr(commit_slot), .wr_data(commit_start),
-        .rd_addr(una[5:0]), .rd_data(oldest_start)
+        .rd_addr(table_phase ? una[5:0] : snd[5:0]), .rd_data(table_start)
     );
 
-    ram_sdp_lut #(.WIDTH(10), .DEPTH_LOG2(6)) send_table (
-        .clk(clk), .wr_en(commit), .wr_addr(commit_slot), .wr_data(commit_start),
-        .rd_addr(snd[5:0]), .rd_data(send_start)
-    );
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            table_phase <= 1'b0;
+        else
+            table_phase <= !table_phase;
+    end
+
+    always @(posedge clk) begin
+        if (table_phase)
+            oldest_start <= table_start;
+        else
+            send_start_q <= table_start;
+    end
 
     // The space check runs three cycles behind the write pointer, so three words
     // of margin are kept below the full 1024.
     always @(posedge clk) begin
         used <= write_pointer - ((una != next_seq) ? oldest_start : (writing ? packet_start : write_pointer));
-        free <= (used > 10'd1020) ? 11'd0 : 11'd1020 - {1'b0, used};
+        free <= reached(used, 1021) ? 11'd0 : 11'd1020 - {1'b0, used};
     end
 
     always @(posedge clk or posedge rst) begin
@@ -179,19 +215,13 @@ module hl_tx_link #(
     reg  [63:0] window0;
     reg  [63:0] window1;
     reg  [2:0]  offset;
-    reg  [2:0]  offset_next;          // offset + 5, kept with offset
-    reg  [4:0]  after_mask;           // payload bytes of the beat after this one
-    reg  [4:0]  head_after_mask;      // the same for the first beat, from the header length
-    reg  [8:0]  bytes_after;          // payload bytes left after the current beat
+    reg  [8:0]  bytes_left;           // payload bytes of this beat and those after it
     reg  [7:0]  current_seq;
     reg  [2:0]  head_pad;
-    reg         head_empty;           // length decodes, ready before the header slot
-    reg         head_short;           // at most one payload beat
-    reg  [4:0]  head_mask;            // payload bytes of the first beat
+    reg         head_empty;           // zero length, decoded before the header slot
     reg  [2:0]  s1_pad;
 
-    reg        last_beat;
-    reg        byte4_kept;            // the beat's byte 4 is payload
+    wire       last_beat = !reached({1'b0, bytes_left}, 6);
     wire       start_packet;
     wire       leave_run;
     wire [2:0] length_pad;
@@ -202,13 +232,6 @@ module hl_tx_link #(
     wire       payload_slot = send_state == PAYLOAD;
     wire       pop          = payload_slot && offset >= 3'd3;
     wire       shift_in     = send_state == PREPARE && (prepare_step == 3'd2 || prepare_step == 3'd3);
-
-    // The sequence table is read a cycle ahead, so the header is fetched in the
-    // first preparation cycle rather than the cycle the packet is chosen.
-    reg  [9:0] send_start_q;
-
-    always @(posedge clk)
-        send_start_q <= send_start;
 
     assign fetch = pop || (send_state == PREPARE && prepare_step <= 3'd3);
     assign fetch_address = (send_state == PREPARE && prepare_step == 3'd0) ? send_start_q : next_address;
@@ -222,9 +245,6 @@ module hl_tx_link #(
             head_length     <= 9'd0;
             head_pad        <= 3'd0;
             head_empty      <= 1'b0;
-            head_short      <= 1'b0;
-            head_mask       <= 5'd0;
-            head_after_mask <= 5'd0;
         end else begin
             if (fetch)
                 next_address <= fetch_address + 10'd1;
@@ -240,9 +260,6 @@ module hl_tx_link #(
             if (send_state == PREPARE && prepare_step == 3'd2) begin
                 head_pad        <= length_pad;
                 head_empty      <= head_length == 9'd0;
-                head_short      <= head_length <= 9'd5;
-                head_mask       <= mask_of(head_length);
-                head_after_mask <= mask_of(head_length - 9'd5);
             end
         end
     end
@@ -258,45 +275,28 @@ module hl_tx_link #(
     function [4:0] mask_of;
         input [8:0] remaining;
         begin
-            if (remaining >= 9'd5)
+            if (reached({1'b0, remaining}, 5))
                 mask_of = 5'b11111;
             else
                 mask_of = ~(5'b11111 << remaining[2:0]);
         end
     endfunction
 
-    // Each payload beat is formed a cycle ahead from the window as it will be
-    // after this cycle's shift. The retry RAM output is too late for that, and
-    // the one byte it can give (beat byte 4 after a shift at offset 7) is taken
-    // from window1 in the beat's own cycle instead.
-    reg  [39:0]  payload_beat;
-    reg  [39:0]  payload_next;
-    reg  [39:0]  payload_ahead;
-    reg          byte4_fetched;
-    wire         in_payload   = send_state == PAYLOAD;    // else the header slot, or no payload follows
-    wire [127:0] window_ahead = (in_payload && offset >= 3'd3) ? {64'd0, window1} : {window1, window0};
-    wire [2:0]   offset_ahead = in_payload ? offset_next : 3'd0;
-    wire [4:0]   mask_ahead   = in_payload ? after_mask : head_mask;
+    // Each payload beat is cut from the two window words in its own cycle by a
+    // three-stage byte shifter, and enters the slot register through the last
+    // multiplexer only.
+    wire [4:0]  beat_mask = mask_of(bytes_left);
+    reg  [39:0] payload_beat;
+    wire [95:0] window   = {window1[31:0], window0};
+    wire [63:0] shift_4  = offset[2] ? window[95:32] : window[63:0];
+    wire [47:0] shift_2  = offset[1] ? shift_4[63:16] : shift_4[47:0];
+    wire [39:0] shift_1  = offset[0] ? shift_2[47:8] : shift_2[39:0];
 
     integer k;
 
-    always @(*) begin
-        payload_next = window_ahead[8*offset_ahead +: 40];
+    always @(*)
         for (k = 0; k < 5; k = k + 1)
-            if (!mask_ahead[k])
-                payload_next[8*k +: 8] = 8'd0;
-    end
-
-    always @(posedge clk) begin
-        payload_ahead <= payload_next;
-        byte4_fetched <= pop && offset == 3'd7;
-    end
-
-    always @(*) begin
-        payload_beat = payload_ahead;
-        if (byte4_fetched)
-            payload_beat[39:32] = byte4_kept ? window1[7:0] : 8'd0;
-    end
+            payload_beat[8*k +: 8] = beat_mask[k] ? shift_1[8*k +: 8] : 8'd0;
 
     // CONTROL BEATS
     // Ready, NAK and idle beats are formed ahead with their check bytes. An idle
@@ -329,21 +329,32 @@ module hl_tx_link #(
     wire [31:0] ready_word = {13'd0, cleared, 1'b1, fresh, expected, 8'hA5};
     wire [31:0] nak_word   = {16'd0, expected, 8'h5A};
     wire [31:0] idle_word  = {expected, idle_value, idle_index, 8'h3C};
-    wire [7:0]  ready_check;
-    wire [7:0]  nak_check;
-    wire [7:0]  idle_check;
     reg  [39:0] ready_beat;
     reg  [39:0] nak_beat;
     reg  [39:0] idle_beat;
 
-    hl_crc8 ready_code (.data(ready_word), .crc(ready_check));
-    hl_crc8 nak_code   (.data(nak_word),   .crc(nak_check));
-    hl_crc8 idle_code  (.data(idle_word),  .crc(idle_check));
+    // The check byte is a function here rather than a module, so that the
+    // constant bytes of each word fold away in synthesis.
+    function [7:0] crc8;
+        input [31:0] bytes;
+        integer i;
+        integer j;
+        reg [7:0] value;
+        begin
+            value = 8'h00;
+            for (i = 0; i < 4; i = i + 1) begin
+                value = value ^ bytes[8*i +: 8];
+                for (j = 0; j < 8; j = j + 1)
+                    value = value[7] ? {value[6:0], 1'b0} ^ 8'h07 : {value[6:0], 1'b0};
+            end
+            crc8 = value;
+        end
+    endfunction
 
     always @(posedge clk) begin
-        ready_beat <= {ready_check, ready_word};
-        nak_beat   <= {nak_check, nak_word};
-        idle_beat  <= {idle_check, idle_word};
+        ready_beat <= {crc8(ready_word), ready_word};
+        nak_beat   <= {crc8(nak_word), nak_word};
+        idle_beat  <= {crc8(idle_word), idle_word};
     end
 
     // SLOT SELECTION
@@ -368,6 +379,23 @@ module hl_tx_link #(
     assign start_packet = link_state == RUN && send_state == NONE && !nak_wanted && unsent && snd_steady
                           && !self_pending;
 
+    reg  [39:0] other_beat;
+
+    always @(*) begin
+        if (link_state == TRAIN)
+            other_beat = (ts_phase == 4'd15) ? TS_MARKER : TS_FILL;
+        else if (link_state == RUN && header_slot)
+            other_beat = {5'd0, head_port, head_length, expected, current_seq, head_type};
+        else if (link_state == RUN && send_state == TRAILER)
+            other_beat = 40'd0;
+        else if (link_state == READY)
+            other_beat = ready_beat;
+        else if (nak_wanted)
+            other_beat = nak_beat;
+        else
+            other_beat = idle_beat;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s1_beat    <= TS_FILL;
@@ -382,25 +410,15 @@ module hl_tx_link #(
             s1_first   <= 1'b0;
             s1_packet  <= 1'b0;
             s1_trailer <= 1'b0;
-            if (link_state == TRAIN) begin
-                s1_beat <= (ts_phase == 4'd15) ? TS_MARKER : TS_FILL;
-            end else if (link_state == RUN && header_slot) begin
+            s1_beat    <= (link_state == RUN && payload_slot) ? payload_beat : other_beat;
+            if (link_state == RUN && header_slot) begin
                 s1_pad    <= head_pad;
-                s1_beat   <= {5'd0, head_port, head_length, expected, current_seq, head_type};
                 s1_first  <= 1'b1;
                 s1_packet <= 1'b1;
             end else if (link_state == RUN && payload_slot) begin
-                s1_beat   <= payload_beat;
                 s1_packet <= 1'b1;
             end else if (link_state == RUN && send_state == TRAILER) begin
-                s1_beat    <= 40'd0;
                 s1_trailer <= 1'b1;
-            end else if (link_state == READY) begin
-                s1_beat <= ready_beat;
-            end else if (nak_wanted) begin
-                s1_beat <= nak_beat;
-            end else begin
-                s1_beat <= idle_beat;
             end
 
             s2_beat    <= s1_beat;
@@ -416,8 +434,7 @@ module hl_tx_link #(
     // LINK STATES
     localparam [16:0] WAIT_LIMIT = 2 * TS_HOLD;
 
-    reg  [15:0] hold_count;
-    reg  [16:0] ts_wait;
+    reg  [16:0] wait_count;           // training beats sent in TRAIN, peer training beats in READY
     reg  [4:0]  ready_sent;
     reg  [3:0]  restart_seen;
     reg  [3:0]  fresh_seen;
@@ -501,9 +518,8 @@ module hl_tx_link #(
         if (rst) begin
             link_state    <= TRAIN;
             send_state    <= NONE;
-            hold_count    <= 16'd0;
+            wait_count    <= 17'd0;
             ts_phase      <= 4'd0;
-            ts_wait       <= 17'd0;
             ready_sent    <= 5'd0;
             restart_seen  <= 4'd0;
             fresh_seen    <= 4'd0;
@@ -525,11 +541,7 @@ module hl_tx_link #(
             next_seq      <= 8'd0;
             current_seq   <= 8'd0;
             offset        <= 3'd0;
-            offset_next   <= 3'd5;
-            after_mask    <= 5'd0;
-            bytes_after   <= 9'd0;
-            last_beat     <= 1'b0;
-            byte4_kept    <= 1'b0;
+            bytes_left    <= 9'd0;
             replay_timer  <= 13'd0;
             replay_due    <= 1'b0;
         end else begin
@@ -544,12 +556,12 @@ module hl_tx_link #(
             case (link_state)
                 TRAIN: begin
                     ts_phase <= ts_phase + 4'd1;
-                    if (hold_count < TS_HOLD)
-                        hold_count <= hold_count + 16'd1;
-                    if (rx_locked && !force_train && hold_count >= TS_HOLD && ts_phase == 4'd15) begin
+                    if (wait_count < TS_HOLD)
+                        wait_count <= wait_count + 17'd1;
+                    if (rx_locked && !force_train && wait_count >= TS_HOLD && ts_phase == 4'd15) begin
                         link_state <= READY;
                         ready_sent <= 5'd0;
-                        ts_wait    <= 17'd0;
+                        wait_count <= 17'd0;
                     end
                 end
 
@@ -558,17 +570,17 @@ module hl_tx_link #(
                         ready_sent <= ready_sent + 5'd1;
                     if (!rx_locked || force_train) begin
                         link_state <= TRAIN;
-                        hold_count <= 16'd0;
+                        wait_count <= 17'd0;
                         ts_phase   <= 4'd0;
                     end else if (peer_training) begin
-                        ts_wait <= ts_wait + 17'd1;
-                        if (ts_wait >= WAIT_LIMIT) begin
+                        wait_count <= wait_count + 17'd1;
+                        if (wait_count >= WAIT_LIMIT) begin
                             link_state <= TRAIN;
-                            hold_count <= 16'd0;
+                            wait_count <= 17'd0;
                             ts_phase   <= 4'd0;
                         end
                     end else begin
-                        ts_wait <= 17'd0;
+                        wait_count <= 17'd0;
                     end
                     if (enter_run) begin
                         link_state <= RUN;
@@ -582,14 +594,14 @@ module hl_tx_link #(
                 default: begin
                     if (leave_run) begin
                         link_state    <= TRAIN;
-                        hold_count    <= 16'd0;
+                        wait_count    <= 17'd0;
                         ts_phase      <= 4'd0;
                         send_state    <= NONE;
                         retrain_count <= retrain_count + 16'd1;
                     end else if (go_ready || self_clear) begin
                         link_state    <= READY;
                         ready_sent    <= 5'd0;
-                        ts_wait       <= 17'd0;
+                        wait_count    <= 17'd0;
                         send_state    <= NONE;
                         retrain_count <= retrain_count + 16'd1;
                     end
@@ -643,19 +655,11 @@ module hl_tx_link #(
                     send_state  <= PREPARE;
                 end else if (header_slot) begin
                     offset      <= 3'd0;
-                    offset_next <= 3'd5;
-                    after_mask  <= head_after_mask;
-                    bytes_after <= head_length - 9'd5;
-                    last_beat   <= head_short;
-                    byte4_kept  <= head_mask[4];
+                    bytes_left  <= head_length;
                     send_state  <= head_empty ? TRAILER : PAYLOAD;
                 end else if (payload_slot) begin
-                    offset      <= offset_next;
-                    offset_next <= offset_next + 3'd5;
-                    after_mask  <= mask_of(bytes_after - 9'd5);
-                    bytes_after <= bytes_after - 9'd5;
-                    last_beat   <= bytes_after <= 9'd5;
-                    byte4_kept  <= bytes_after >= 9'd5;
+                    offset      <= offset + 3'd5;
+                    bytes_left  <= bytes_left - 9'd5;
                     if (last_beat)
                         send_state <= TRAILER;
                 end else if (send_state == TRAILER) begin

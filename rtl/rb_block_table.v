@@ -6,7 +6,9 @@ module rb_block_table (
 
     input  wire        commit_valid,
     input  wire [6:0]  commit_block,
-    input  wire [8:0]  commit_len,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [8:0]  commit_len,       // bit 8 is implied by a zero low byte
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [15:0] commit_sum,
     input  wire        link_valid,
     input  wire [6:0]  link_block,
@@ -29,6 +31,21 @@ module rb_block_table (
     input  wire [6:0]  rd_block,
     output wire [41:0] rd_entry
 );
+
+    // FLAG WORDS
+    // Every one-bit flag is kept four blocks to a word, so a copy of all 128
+    // flags takes two LUT RAM cells instead of eight. A write puts the new bit
+    // into the word read at the write address in the same cycle, from a copy
+    // kept for that read or one that is read there anyway.
+    function [3:0] merge_bit;
+        input [3:0] word;
+        input [1:0] position;
+        input       value;
+        begin
+            merge_bit = word;
+            merge_bit[position] = value;
+        end
+    endfunction
 
     // CLEAR SWEEP
     // The flag RAMs are cleared block by block after reset, because LUT RAM
@@ -111,18 +128,41 @@ module rb_block_table (
     wire select_wq_value  = !ready ? 1'b0 : select_ini_at_chain;
     wire select_ini_value = !ready ? 1'b0 : !select_wq_at_ini;
 
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) select_wq_a (
-        .clk(clk), .wr_en(chain_we), .wr_addr(chain_addr), .wr_data(select_wq_value),
-        .rd_addr(ilink_block), .rd_data(select_wq_at_ini)
+    wire [3:0] select_wq_at_write;
+    wire [3:0] select_wq_word_ini;
+    wire [3:0] select_wq_word_read;
+    wire [3:0] select_wq_word = merge_bit(select_wq_at_write, chain_addr[1:0], select_wq_value);
+
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) select_wq_w (
+        .clk(clk), .wr_en(chain_we), .wr_addr(chain_addr[6:2]), .wr_data(select_wq_word),
+        .rd_addr(chain_addr[6:2]), .rd_data(select_wq_at_write)
     );
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) select_wq_b (
-        .clk(clk), .wr_en(chain_we), .wr_addr(chain_addr), .wr_data(select_wq_value),
-        .rd_addr(rd_block), .rd_data(select_wq_at_read)
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) select_wq_a (
+        .clk(clk), .wr_en(chain_we), .wr_addr(chain_addr[6:2]), .wr_data(select_wq_word),
+        .rd_addr(ilink_block[6:2]), .rd_data(select_wq_word_ini)
     );
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) select_ini_a (
-        .clk(clk), .wr_en(ini_we), .wr_addr(ini_addr), .wr_data(select_ini_value),
-        .rd_addr(chain_addr), .rd_data(select_ini_at_chain)
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) select_wq_b (
+        .clk(clk), .wr_en(chain_we), .wr_addr(chain_addr[6:2]), .wr_data(select_wq_word),
+        .rd_addr(rd_block[6:2]), .rd_data(select_wq_word_read)
     );
+
+    assign select_wq_at_ini  = select_wq_word_ini[ilink_block[1:0]];
+    assign select_wq_at_read = select_wq_word_read[rd_block[1:0]];
+
+    wire [3:0] select_ini_at_write;
+    wire [3:0] select_ini_word_chain;
+    wire [3:0] select_ini_word = merge_bit(select_ini_at_write, ini_addr[1:0], select_ini_value);
+
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) select_ini_w (
+        .clk(clk), .wr_en(ini_we), .wr_addr(ini_addr[6:2]), .wr_data(select_ini_word),
+        .rd_addr(ini_addr[6:2]), .rd_data(select_ini_at_write)
+    );
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) select_ini_a (
+        .clk(clk), .wr_en(ini_we), .wr_addr(ini_addr[6:2]), .wr_data(select_ini_word),
+        .rd_addr(chain_addr[6:2]), .rd_data(select_ini_word_chain)
+    );
+
+    assign select_ini_at_chain = select_ini_word_chain[chain_addr[1:0]];
 
     // The initiator's pointer shares a RAM with its select bit. The sweep
     // writes a stale pointer, which is never selected.
@@ -137,7 +177,7 @@ module rb_block_table (
     wire commit_we   = !ready || commit_valid;
     wire [6:0] commit_addr = !ready ? sweep : commit_block;
     wire free_we     = !ready || free_accept;
-    wire [6:0] free_addr = !ready ? sweep : free_block;
+    wire [4:0] free_word = !ready ? sweep[6:2] : free_block[6:2];
 
     wire set_at_free, set_at_read;
     wire clear_at_commit, clear_at_free, clear_at_read;
@@ -147,41 +187,80 @@ module rb_block_table (
 
     assign free_accept = ready && free_valid && (set_at_free ^ clear_at_free);
 
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) set_a (
-        .clk(clk), .wr_en(commit_we), .wr_addr(commit_addr), .wr_data(set_value),
-        .rd_addr(free_block), .rd_data(set_at_free)
+    wire [3:0] set_at_write;
+    wire [3:0] set_word_free;
+    wire [3:0] set_word_read;
+    wire [3:0] set_word = merge_bit(set_at_write, commit_addr[1:0], set_value);
+
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) set_w (
+        .clk(clk), .wr_en(commit_we), .wr_addr(commit_addr[6:2]), .wr_data(set_word),
+        .rd_addr(commit_addr[6:2]), .rd_data(set_at_write)
     );
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) clear_a (
-        .clk(clk), .wr_en(free_we), .wr_addr(free_addr), .wr_data(clear_value),
-        .rd_addr(commit_block), .rd_data(clear_at_commit)
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) set_a (
+        .clk(clk), .wr_en(commit_we), .wr_addr(commit_addr[6:2]), .wr_data(set_word),
+        .rd_addr(free_block[6:2]), .rd_data(set_word_free)
     );
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) clear_b (
-        .clk(clk), .wr_en(free_we), .wr_addr(free_addr), .wr_data(clear_value),
-        .rd_addr(free_block), .rd_data(clear_at_free)
+
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) set_b (
+        .clk(clk), .wr_en(commit_we), .wr_addr(commit_addr[6:2]), .wr_data(set_word),
+        .rd_addr(rd_block[6:2]), .rd_data(set_word_read)
     );
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) clear_c (
-        .clk(clk), .wr_en(free_we), .wr_addr(free_addr), .wr_data(clear_value),
-        .rd_addr(rd_block), .rd_data(clear_at_read)
+
+    assign set_at_free = set_word_free[free_block[1:0]];
+    assign set_at_read = set_word_read[rd_block[1:0]];
+
+    // The clear word is merged from the copy read at the free port, which does
+    // not follow the sweep, so the sweep writes whole zero words instead.
+    wire [3:0] clear_word_commit;
+    wire [3:0] clear_word_free;
+    wire [3:0] clear_word_read;
+    wire [3:0] clear_word = !ready ? 4'd0 : merge_bit(clear_word_free, free_block[1:0], clear_value);
+
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) clear_a (
+        .clk(clk), .wr_en(free_we), .wr_addr(free_word), .wr_data(clear_word),
+        .rd_addr(commit_block[6:2]), .rd_data(clear_word_commit)
     );
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) clear_b (
+        .clk(clk), .wr_en(free_we), .wr_addr(free_word), .wr_data(clear_word),
+        .rd_addr(free_block[6:2]), .rd_data(clear_word_free)
+    );
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) clear_c (
+        .clk(clk), .wr_en(free_we), .wr_addr(free_word), .wr_data(clear_word),
+        .rd_addr(rd_block[6:2]), .rd_data(clear_word_read)
+    );
+
+    assign clear_at_commit = clear_word_commit[commit_block[1:0]];
+    assign clear_at_free   = clear_word_free[free_block[1:0]];
+    assign clear_at_read   = clear_word_read[rd_block[1:0]];
 
     // LAST OF MESSAGE
     wire       last_we   = !ready || commit_valid || last_now;
     wire [6:0] last_wr   = !ready ? sweep : commit_valid ? commit_block : last_addr;
-    wire       last_flag;
+    wire [3:0] last_at_write;
+    wire [3:0] last_word_read;
+    wire [3:0] last_word = merge_bit(last_at_write, last_wr[1:0], ready && !commit_valid);
 
-    ram_sdp_lut #(.WIDTH(1), .DEPTH_LOG2(7)) last_ram (
-        .clk(clk), .wr_en(last_we), .wr_addr(last_wr), .wr_data(ready && !commit_valid),
-        .rd_addr(rd_block), .rd_data(last_flag)
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) last_w (
+        .clk(clk), .wr_en(last_we), .wr_addr(last_wr[6:2]), .wr_data(last_word),
+        .rd_addr(last_wr[6:2]), .rd_data(last_at_write)
+    );
+    ram_sdp_lut #(.WIDTH(4), .DEPTH_LOG2(5)) last_ram (
+        .clk(clk), .wr_en(last_we), .wr_addr(last_wr[6:2]), .wr_data(last_word),
+        .rd_addr(rd_block[6:2]), .rd_data(last_word_read)
     );
 
-    // LENGTH
-    // The length shares a RAM with the commit bit read by the initiator.
-    wire [8:0] length;
+    wire last_flag = last_word_read[rd_block[1:0]];
 
-    ram_sdp_lut #(.WIDTH(10), .DEPTH_LOG2(7)) length_ram (
+    // LENGTH
+    // A length of 256 is kept as 0, so the RAM is eight bits wide. The work
+    // queues never commit an empty block.
+    wire [7:0] length_low;
+    wire [8:0] length = {length_low == 8'd0, length_low};
+
+    ram_sdp_lut #(.WIDTH(8), .DEPTH_LOG2(7)) length_ram (
         .clk(clk), .wr_en(commit_we), .wr_addr(commit_addr),
-        .wr_data({set_value, commit_len}),
-        .rd_addr(rd_block), .rd_data({set_at_read, length})
+        .wr_data(commit_len[7:0]),
+        .rd_addr(rd_block), .rd_data(length_low)
     );
 
     // SUM AND SLOT

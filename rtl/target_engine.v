@@ -160,12 +160,18 @@ module target_engine #(
     assign rxd_pay_ready = (state == S_COPY) || (state == S_DISCARD);
 
     // SEGMENT RECORD
-    wire [8:0]   tail_len  = len[8:0] - {frame_block[0], 8'd0};
-    wire [8:0]   block_len = (frame_block == blocks - 3'd1) ? tail_len : 9'd256;
-    wire [7:0]   block_msg = msg_block + {5'd0, frame_block};
+    // A block's record is written one step ahead of its last word, at the
+    // result for block 0 and at the end of the previous block otherwise. The
+    // record block RAM then never reads a record in the cycle it is written.
+    wire [2:0]   record_block = frame_block + {2'd0, state == S_COPY};
+    wire         record_we    = (state == S_RESULT && res_valid && res_status == ST_ACCEPT && len != 11'd0) ||
+                                (block_done && !rxd_pay_last);
+    wire [8:0]   tail_len  = len[8:0] - {record_block[0], 8'd0};
+    wire [8:0]   block_len = (record_block == blocks - 3'd1) ? tail_len : 9'd256;
+    wire [7:0]   block_msg = msg_block + {5'd0, record_block};
     wire         first_seg = block_msg == 8'd0;
-    wire         last_seg  = last_of_msg && (frame_block == blocks - 3'd1);
-    wire [23:0]  block_seq = frame_seq + {13'd0, frame_block, 8'd0};
+    wire         last_seg  = last_of_msg && (record_block == blocks - 3'd1);
+    wire [23:0]  block_seq = frame_seq + {13'd0, record_block, 8'd0};
     wire [102:0] record    = {conn, block_seq, block_len, block_msg, 8'd0, msg_id, last_seg, first_seg, our_index};
 
     // MAIN SEQUENCE
@@ -207,6 +213,7 @@ module target_engine #(
                         blocks   <= rxd_blocks;
                         room     <= rxd_room;
                         window   <= {2'd0, rxd_window};
+                        copy_word <= 8'd0;
                         state    <= S_ISSUE;
                     end
                 end
@@ -218,7 +225,6 @@ module target_engine #(
 
                 S_RESULT: begin
                     if (res_valid) begin
-                        copy_word <= 8'd0;
                         state     <= (len == 11'd0) ? S_FINISH : S_DISCARD;
                         case (res_status)
                             ST_ACCEPT: begin
@@ -300,9 +306,9 @@ module target_engine #(
         end
     end
 
-    ram_sdp_lut #(.WIDTH(103), .DEPTH_LOG2(5)) records (
-        .clk(clk_engine), .wr_en(block_done), .wr_addr(record_wr[4:0]), .wr_data(record),
-        .rd_addr(record_rd[4:0]), .rd_data(record_head)
+    ram_sdp #(.WIDTH(103), .DEPTH_LOG2(5), .OLD_DATA_ON_COLLISION(0)) records (
+        .wr_clk(clk_engine), .wr_en(record_we), .wr_addr(record_wr[4:0] + {4'd0, state == S_COPY}), .wr_data(record),
+        .rd_clk(clk_engine), .rd_en(1'b1), .rd_addr(record_rd[4:0]), .rd_data(record_head)
     );
 
     // SEGMENTS

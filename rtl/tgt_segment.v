@@ -38,7 +38,9 @@ module tgt_segment #(
 
     // WORD SEQUENCE
     // Every word passes one register stage, so staging reads and fixed words
-    // reach the output queue in issue order.
+    // reach the output queue in issue order. A fixed word is formed from the
+    // held record in the cycle after its issue, which is safe because a new
+    // record is taken only after the last data word has been issued.
     reg          busy;
     reg  [5:0]   item;           // 0 header, 1 and 2 record, 3 on data
     reg  [4:0]   read_block;
@@ -49,9 +51,8 @@ module tgt_segment #(
     reg  [2:0]   out_count;
     reg  [1:0]   out_head;
     reg          stage_valid;
-    reg          stage_is_data;
+    reg  [1:0]   stage_kind;     // 0 header, 1 and 2 record, 3 data
     reg          stage_last;
-    reg  [63:0]  stage_word;
 
     wire         pop   = seg_valid && seg_ready;
     wire         issue = busy && ({1'b0, out_count} + {3'd0, stage_valid} < 4'd4);
@@ -77,13 +78,8 @@ module tgt_segment #(
 
             stage_valid <= issue;
             if (issue) begin
-                stage_is_data <= item >= 6'd3;
-                stage_last    <= final_item;
-                case (item)
-                    6'd0:    stage_word <= header_word;
-                    6'd1:    stage_word <= record_lo;
-                    default: stage_word <= record_hi;
-                endcase
+                stage_kind <= (item >= 6'd3) ? 2'd3 : item[1:0];
+                stage_last <= final_item;
                 item <= item + 6'd1;
                 if (final_item) begin
                     busy       <= 1'b0;
@@ -115,9 +111,20 @@ module tgt_segment #(
         end
     end
 
+    reg  [63:0] stage_word;
+
+    always @* begin
+        case (stage_kind)
+            2'd0:    stage_word = header_word;
+            2'd1:    stage_word = record_lo;
+            2'd2:    stage_word = record_hi;
+            default: stage_word = stage_rd_data;
+        endcase
+    end
+
     always @(posedge clk) begin
         if (stage_valid)
-            out_word[out_tail] <= stage_is_data ? stage_rd_data : stage_word;
+            out_word[out_tail] <= stage_word;
     end
 
 endmodule

@@ -276,14 +276,14 @@ module host_interop_tb;
     // RECEIVE BUFFER WRITES
     // The host model leaves one idle beat between packets, so a header can follow a
     // trailer as closely as the link allows. The final word of a packet and a
-    // registered stream word must never meet at the NIC's receive buffer.
+    // stream word must never meet at the NIC's staging register.
     integer write_collisions = 0;
     integer close_headers = 0;
 
     always @(posedge nic.core.clk_hrx) begin
-        if (nic.core.rx_link.final_valid && nic.core.rx_link.staged_valid)
+        if (nic.core.rx_link.final_stage && nic.core.rx_link.stream_word)
             write_collisions = write_collisions + 1;
-        if (nic.core.rx_link.final_valid && nic.core.rx_link.header_now)
+        if (nic.core.rx_link.check_now && nic.core.rx_link.accepting && nic.core.rx_link.header_now)
             close_headers = close_headers + 1;
     end
 

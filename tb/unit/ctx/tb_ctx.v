@@ -475,7 +475,7 @@ module tb_ctx;
         integer m;
         begin
             drained = dut.pipe.writeback_count == 5'd0 && dut.pipe.line_state == 2'd0;
-            for (m = 0; m < 16; m = m + 1)
+            for (m = 0; m < dut.pipe.MISS_SLOTS; m = m + 1)
                 if (dut.pipe.miss_state[m] != 3'd0)
                     drained = 1'b0;
         end
@@ -516,8 +516,17 @@ module tb_ctx;
     // Coverage of the hazard paths
     integer cov_bypass = 0, cov_recent = 0, cov_park = 0, cov_fill = 0, cov_evict = 0, cov_cancel = 0, cov_copy = 0;
     integer writeback_max = 0;
+    integer miss_live_max = 0, miss_live_now, miss_excess = 0, outstanding, live_slot;
     always @(posedge clk_engine) begin
         if (dut.pipe.writeback_count > writeback_max) writeback_max = dut.pipe.writeback_count;
+        miss_live_now = 0;
+        for (live_slot = 0; live_slot < dut.pipe.MISS_SLOTS; live_slot = live_slot + 1)
+            if (dut.pipe.miss_state[live_slot] != 3'd0) miss_live_now = miss_live_now + 1;
+        outstanding = 0;
+        for (live_slot = 0; live_slot < 10; live_slot = live_slot + 1)
+            if (dut.pipe.busy[live_slot]) outstanding = outstanding + 1;
+        if (miss_live_now > miss_live_max) miss_live_max = miss_live_now;
+        if (miss_live_now > outstanding) miss_excess = miss_excess + 1;
         if (dut.pipe.c_valid && dut.pipe.c_bypass && !dut.pipe.c_fill) cov_bypass = cov_bypass + 1;
         if (dut.pipe.e_valid && !dut.pipe.e_fill && (dut.pipe.e_recent_new || dut.pipe.e_recent_old)) cov_recent = cov_recent + 1;
         if (dut.pipe.e_park) cov_park = cov_park + 1;
@@ -1182,9 +1191,13 @@ module tb_ctx;
         // The writeback lines are block RAM read without a collision bypass,
         // which is safe only while a push never lands on a live line.
         check(writeback_max <= 15, "writeback queue never holds more than 15 lines");
+        // The miss queue is sized for one entry per client. A leaked entry
+        // shows up here long before the queue runs out of free slots.
+        check(miss_excess == 0 && miss_live_max <= 10, "miss queue never holds more entries than operations outstanding");
 
-        $display("coverage: bypass %0d recent %0d park %0d fill %0d evict %0d cancel %0d copy %0d checked %0d writeback max %0d",
-                 cov_bypass, cov_recent, cov_park, cov_fill, cov_evict, cov_cancel, cov_copy, model_checked, writeback_max);
+        $display("coverage: bypass %0d recent %0d park %0d fill %0d evict %0d cancel %0d copy %0d checked %0d writeback max %0d miss max %0d",
+                 cov_bypass, cov_recent, cov_park, cov_fill, cov_evict, cov_cancel, cov_copy, model_checked, writeback_max,
+                 miss_live_max);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
@@ -1194,7 +1207,7 @@ module tb_ctx;
         $display("FAIL time-out");
         for (n = 0; n < 9; n = n + 1)
             $display("client %0d pending %b valid %b busy %b", n, pending[n], op_valid[n], dut.pipe.busy[n]);
-        for (n = 0; n < 16; n = n + 1)
+        for (n = 0; n < dut.pipe.MISS_SLOTS; n = n + 1)
             $display("mq %0d state %0d target %h count %0d head %0d", n, dut.pipe.miss_state[n], dut.pipe.miss_target[n],
                      dut.pipe.miss_count[n], dut.pipe.miss_head[n]);
         $display("lb %0d inflight %b slot %0d wbq %0d re_valid %b new_valid %b", dut.pipe.line_state, dut.pipe.line_inflight,

@@ -1,7 +1,7 @@
 ROOT := ../../..
 BUILD := $(ROOT)/build/hl/unit
 RTL := $(addprefix $(ROOT)/rtl/,host_link.v hl_core.v hl_rx_phy.v hl_tx_phy.v hl_rx_train.v hl_rx_link.v \
-	hl_tx_link.v hl_crc32.v hl_crc8.v hl_pad.v async_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
+	hl_tx_link.v hl_crc32.v hl_pad.v hl_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
 MODELS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ODDRX2F.v CLKDIVF.v ECLKSYNCB.v ECLKBRIDGECS.v)
 TB := tb_host_link.v hl_tb_source.v hl_tb_sink.v
 
@@ -10,6 +10,8 @@ all:
 	@mkdir -p $(BUILD)
 	@iverilog -g2012 -s tb_host_link -o $(BUILD)/tb_host_link.vvp $(TB) $(RTL) $(MODELS)
 	@vvp -n $(BUILD)/tb_host_link.vvp | tee $(BUILD)/run.txt | grep -v finish
+	@python3 hl_crc_gen.py $(BUILD) && cmp -s $(BUILD)/hl_crc32.v $(ROOT)/rtl/hl_crc32.v \
+		|| { echo "FAIL hl_crc32.v differs from its generator"; exit 1; }
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/run.txt
 
 # Place and route of the edge clocks and I/O cells on the board pins (not in CI).
@@ -26,8 +28,8 @@ prim:
 	@grep -E "Promoted|Max frequency" $(BUILD)/prim/nextpnr.log | tail -8
 
 # Out-of-context timing of hl_core, whose clocks enter as ports (not in CI).
-CORE := $(addprefix $(ROOT)/rtl/,hl_core.v hl_rx_train.v hl_rx_link.v hl_tx_link.v hl_crc32.v hl_crc8.v hl_pad.v \
-	async_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
+CORE := $(addprefix $(ROOT)/rtl/,hl_core.v hl_rx_train.v hl_rx_link.v hl_tx_link.v hl_crc32.v hl_pad.v \
+	hl_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
 SEED ?= 1
 
 ooc:

@@ -104,6 +104,7 @@ module tb_replay_buffer;
     reg [6:0]   taken [0:127];
     integer     i;
     integer     duplicates;
+    integer     mismatches;
 
 
     initial begin
@@ -292,6 +293,48 @@ module tb_replay_buffer;
         check(e_committed && e_next_ok && e_next == 7'd41 && e_last, "held link and last");
         read_entry(7'd41);
         check(e_committed && !e_next_ok && !e_last && e_len == 8, "commit beside held writes");
+
+        // BLOCKS SHARING A FLAG WORD
+        for (i = 42; i < 48; i = i + 1) begin
+            commit_valid = 1; commit_block = i; commit_len = 9'd256; commit_sum = 16'h0202;
+            tick;
+            commit_valid = 0;
+            tick;
+        end
+        free_valid = 1; free_block = 7'd43;
+        tick;
+        free_valid = 0;
+        mismatches = 0;
+        for (i = 40; i < 48; i = i + 1) begin
+            read_entry(i);
+            if (e_committed != (i != 43))
+                mismatches = mismatches + 1;
+        end
+        check(mismatches == 0, "free leaves neighbours committed");
+        free_valid = 1; free_block = 7'd43;
+        #1;
+        check(free_error, "neighbour free does not recommit");
+        tick;
+        free_valid = 0;
+        ilink_valid = 1; ilink_block = 7'd45; ilink_next = 7'd5;
+        tick;
+        ilink_valid = 0;
+        link_valid = 1; link_block = 7'd45; link_next = 7'd15;
+        tick;
+        link_valid = 1; link_block = 7'd46; link_next = 7'd6;
+        tick;
+        link_valid = 0;
+        ilink_valid = 1; ilink_block = 7'd47; ilink_next = 7'd7;
+        tick;
+        ilink_valid = 0;
+        read_entry(7'd44);
+        check(e_committed && !e_next_ok, "unlinked neighbour");
+        read_entry(7'd45);
+        check(e_next_ok && e_next == 7'd15, "work-queue link after initiator link");
+        read_entry(7'd46);
+        check(e_next_ok && e_next == 7'd6, "work-queue link beside others");
+        read_entry(7'd47);
+        check(e_next_ok && e_next == 7'd7, "second initiator link");
 
         // RESET IN USE
         rst = 1;

@@ -219,3 +219,98 @@ The "before" column is the RTL at the start of this round, run with the same mak
 - An earlier netlist with the same logic (the way select written through a kept copy that Yosys merged) reached 111.27, 113.96, 108.83 and 106.69 MHz on clk_engine on seeds 1 to 4. The margin at 111 MHz is therefore still within the spread between seeds, and a netlist that differs only in names can miss.
 - The whole device was not placed again with this netlist, so the effect on router2's congestion is not measured.
 - The extra cycle at A adds 12 ns to every operation. The 2 µs latency budget has room for it, but the top-level latency case is the only check of that.
+
+## Fourth round: area
+
+In whole-device placement router2 still levelled off with overused nodes over the cache and the engine logic. This round cut the cache's logic without changing its ports or its operation rules. The one change of timing at the clients is that every miss hands on its fill one engine cycle later, because the writeback-queue lookup now takes two cycles. Area is counted as LUT4 + 2 × CCU2C + 4 × TRELLIS_DPR16X4 from `synth_ecp5 -nowidelut -noflatten -top ctx_cache` with IO_CELLS = 0, summed over the hierarchy.
+
+| Item | Before this round | After |
+|---|---|---|
+| LUT4-equivalents, ctx_cache | 12,549 | 8,402 |
+| LUT4-equivalents, ctx_pipe alone | 11,149 | 7,216 |
+| LUT4-equivalents, ctx_sram alone | 447 | 233 |
+| LUT4 | 11,475 | 7,562 |
+| CCU2C | 243 | 246 |
+| TRELLIS_DPR16X4 | 147 | 87 |
+| TRELLIS_FF | 7,053 | 6,263 |
+| DP16KD | 33 | 34 |
+| TRELLIS_COMB (nextpnr) | 11,920 | 8,557 |
+
+The target of 6,500 was not reached. What is left is mostly the line-wide datapath, which the architecture fixes: the way select at H, the recent-write and newest-copy selects at E, the bypass at C, the update at U (about 590 LUTs), the fill line buffer and the RAM write select (about 290 each), the argument select at E (about 600), four syndrome trees at H and four at W, and the four clock-crossing FIFOs (about 910, in async_fifo, which other units share).
+
+### Changes
+
+- The eight decoders that gave only the ECC flags of both ways are gone. The flags come from the four decoders that correct the hit way, and they are still registered at C.
+- Both ways' tags share one DP16KD with a byte enable per way. It is read at A with the set index of the operation entering T, compared at T, and a tag written in the same cycle as the read comes from a register, as the distributed RAM read at T would have seen it.
+- The hit way is known at the start of H, so only its four words are checked. The way select sits in front of the syndrome trees, and the check bits and the index are added in the last level of each tree, so the path from the RAM output is still four LUTs.
+- The correcting decoder also takes the recent-write copy and the newest copy, so the flip, the recent-copy select and the newest-copy select take two LUTs a bit.
+- Every read of a single miss-queue entry or writeback entry by its slot number (re-entry, new-entry pick, fill return, list tail, writeback header) comes from a distributed RAM copy instead of a 16-way select.
+- The miss queue has 12 entries. A live entry holds a parked operation or drains for at most four cycles while its last operation is still outstanding, so the ten clients never need more than ten.
+- A fill takes the newest queued copy of its line by age (slots below the tail are newer than those at or above it), so a push no longer compares its target with all 16 queued lines. The matches are registered and the age pick has a cycle of its own.
+- Target compares are written as kept two-bit matches. Synthesis maps a plain 16-bit equality to about 19 LUTs and this form to 11.
+- The argument registers are selected at E with a one-hot client select.
+- On the SRAM side a writeback line is staged in two halves of distributed RAM instead of a staging register and a 288-bit shift register.
+- The round robin finds its winner with one carry chain over the masked and the plain requests.
+- The expected byte that RECEIVE returns in res_aux is taken from the updated context at the output, so the aux register holds only what SEND returns.
+
+### Timing
+
+Seeds 1 and 2 ran side by side with `--placer static`, clk_engine at 111 MHz and clk_sram at 167 MHz, while the machine carried a load of about 20.
+
+| Netlist | LUT4-eq | clk_engine, seeds 1 and 2 (MHz) | clk_sram, seeds 1 and 2 (MHz) | Critical path on clk_engine |
+|---|---|---|---|---|
+| Decoders, tags, RAM copies, staging, argument select | 9,902 | 117.63, 121.49 | 207.81, 186.88 | writeback lookup into new_queue_slot |
+| Also 12-entry miss queue and the newest-copy decoder | 9,271 | 121.14, 114.29 | 195.31, 202.84 | not recorded |
+| Also lookup by age, kept compares, send copy split, hit-way syndromes | 8,316 | 99.10, 100.58 | 182.48, 193.42 | round robin into rr_mask; age pick |
+| Age pick registered, single-chain round robin | 8,284 | 106.59, not run | 185.22, not run | RAM output to e_syndrome, six LUTs |
+| Way-selected line kept | 8,286 | 107.33, 110.41 | 194.67, 212.54 | RAM output to e_syndrome, five LUTs |
+| First-level XOR groups without a shared pair | 8,286 | no placement, 114.84 | no placement, 200.72 | RAM output to e_syndrome, four LUTs |
+| Also res_aux from the context | 8,257 | no placement, 116.00 | no placement, 217.68 | not recorded |
+| Send copy as one 288-bit RAM again (last) | 8,402 | 117.04, 114.65 | 212.90, 201.45 | RAM output to e_syndrome, four LUTs |
+
+The last row was run again with `make -C tb/unit/ctx ooc SEED=1` and `SEED=2` on the final RTL, which differs from the timed netlist only in comments, and gave the same figures. On both seeds the clk_engine path is the RAM output to e_syndrome (4.98 ns logic, 3.56 and 3.74 ns routing). The clk_sram paths are the urgent flag into the write delay line (seed 1) and the read pointer of the writeback FIFO into its output register (seed 2), both in logic this round did not change.
+
+The hit-way syndromes first failed because synthesis took a pair of data bits common to two rows' first-level groups out into a LUT of its own, which put a fifth and sixth LUT between the RAM output and e_syndrome:
+
+```
+Info:   clk-to-q  4.26  4.26 Source pipe.data_way1.unchecked.mem.0.4.DOB11
+Info:      logic  0.18  6.60 Source pipe.syndromes[2].parity_h.row4_l0_LUT4_Z_2_D_LUT4_Z.F
+Info:      logic  0.18  7.49 Source pipe.syndromes[2].parity_h.row6_l0_LUT4_Z_5.F
+```
+
+The generator now chooses the first-level groups so that no two data bits share a group in more than one place (the sequential groups shared 54 pairs), and the same path became four LUTs:
+
+```
+Info:   clk-to-q  4.26  4.26 Source pipe.data_way1.unchecked.mem.0.0.DOB1
+Info:      logic  0.18  5.60 Source pipe.syndromes[0].line_LUT4_Z_53.F
+Info:      logic  0.18  6.72 Source pipe.syndromes[0].parity_h.row4_l0_LUT4_Z_2.F
+Info:      logic  0.18  7.79 Source pipe.syndromes[0].parity_h.row4_l1_LUT4_Z.F
+Info:      logic  0.18  8.59 Source pipe.h_syndrome_LUT4_Z_30.F
+```
+
+### Checks
+
+The unit test ran after every step. It has one new check, that the miss queue never holds more live entries than there are operations outstanding (and never more than ten), which the smaller queue relies on. The highest count seen is five. Each of these was run against a planted fault in a scratch copy of the RTL:
+
+| Planted fault | Result |
+|---|---|
+| Drain of 12 cycles instead of 3 after the last re-entry | 44 passed, 1 failed (the new check only) |
+| Entries for target 0008 never freed | time-out, 30 passed, 1 failed |
+| Newest-copy pick ignores the wrap of the tail | 40 passed, 5 failed |
+
+The two faults that leave the queue stuck end in the time-out, so only a slower drain shows the new check alone. The top-level smoke cases end with 11 passed, 0 failed, and the Verilator lint of the whole design has no warning. smoke_latency measures 1,828.9, 1,820.3 and 1,811.8 ns for its three messages, where the RTL before this round measured 1,804.9, 1,812.3 and 1,811.9 ns. The extra engine cycle of the lookup is one cause of the rise of up to 24 ns, and the rest was not traced.
+
+### What failed or was dropped
+
+- The send copy of the writeback queue was split into four 72-bit RAMs whose outputs the read reset held at zero outside their phase, so the words could be ORed instead of selected (150 LUTs less). With it, seed 1 never finished placing on two netlists. The static placer left RAM overlap at 23.5% (8 of 34 DP16KD) for over 2,000 iterations while the wire length grew, and the runs were stopped after 20 and 8 minutes. The same logic with one 288-bit send RAM places on seed 1, so the split was taken out. Seeds 3 and 4 of the split netlist placed and met both clocks (113.13 and 117.83 MHz on clk_engine, 188.04 and 210.66 MHz on clk_sram).
+- The correcting decoder with only the flip folded in (not the copy selects) cost 93 LUTs more, because the select at E could no longer absorb the flip.
+- Adding the check bits and the index in the last level of the tree, with both ways still checked, cost 18 LUTs more and was dropped. It pays only with the way select in front of the trees.
+- Separate argument registers for the initiators and the target engines cost 81 LUTs more than one AND-OR select over all eight clients, and were dropped.
+
+### Not checked
+
+- The whole device was not synthesized or placed with this netlist, so the effect on router2's congestion is not measured.
+- The tag RAM's byte enables are mapped by Yosys, and the unit test simulates the RTL. Gate-level simulation was not run.
+- The bound of ten miss-queue entries is argued above and checked only on the unit test's traffic.
+- Seeds 3 and 4 were run only on the split netlist, and hold time was not reported.
+- The IO_CELLS = 1 build was not placed.

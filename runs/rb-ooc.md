@@ -50,3 +50,31 @@ The four instances go from 7,884 to 5,816 TRELLIS_COMB and from 64 to 72 EBRs, s
 ## Not checked
 
 At 1,454 TRELLIS_COMB one instance is still about 45% above the 1,000-LUT estimate. The full device was not synthesized or placed with this change, and hold was not analysed because nextpnr reports setup only.
+
+## Flags four to a word
+
+Each one-bit flag of the block table (set, clear, last, and the two select bits) had one 128 × 1 LUT RAM per read port, and every such RAM took eight TRELLIS_DPR16X4 while using one of the four bits in each. There were eight of them, 64 cells and 112 LUT4 of read and write-enable logic. We now keep every flag four blocks to a word in 32 × 4 LUT RAMs of two cells each. A write reads the word at its own address in the same cycle and replaces one bit. The clear words take that read from the copy already read at the free port, and the set, last and select words each have one extra copy read at their write address. The sweep after reset then zeroes the flags one bit a cycle, except the clear words, which it writes as whole zero words because their merge copy is read at the free port.
+
+The length is now stored in eight bits with 256 kept as 0. The NIC drops a payload packet outside 1 to 256 bytes (interface specification, section Host link), so no block is committed empty and the value read back is the same. The commit bit that the initiator reads moved from the length RAM into a third copy of the set words, and the length RAM is two cells wide instead of three.
+
+The entry, its read timing and the sweep length are unchanged. The unit test has six new checks on blocks that share a flag word (42 checks). A copy that writes the new bit into all four positions of the clear word passed the old 36 checks and fails one of the new ones, and so does one that does the same to the work-queue select word (runs/rb-unit.md).
+
+    Info: Max frequency for clock 'clk_engine': 136.95 MHz (PASS at 111.00 MHz)
+    Info:               DP16KD:      18/    208     8%
+    Info:           TRELLIS_FF:     152/  83640     0%
+    Info:         TRELLIS_COMB:    1121/  83640     1%
+    Info:         TRELLIS_RAMW:      90/  10455     0%
+
+| Version | LUT4 | CCU2C | DPR16X4 | LUT4-equivalents | FF | EBR | Alone, seeds 1 and 2 | With initiator, seeds 1 and 2 |
+|---|---|---|---|---|---|---|---|---|
+| One flag a word | 490 | 23 | 136 | 1,080 | 152 | 18 | 151.06, 152.49 | 124.01, 112.69 |
+| Four flags a word, 8-bit length | 509 | 23 | 90 | 915 | 152 | 18 | 136.95, 141.24 | 112.01, 118.36 |
+
+The figures are from `synth_ecp5 -nowidelut -top replay_buffer` and from nextpnr with `--placer static` at 111 MHz, every run on the same tools. The first row is the previous version run again, and its alone figures differ slightly from the table above. Alone, the worst path now runs from the sweep's ready flag through the merge of a select word to the write data of its copy. With the initiator (the sources of `make -C tb/unit/ini ooc-pair`), the worst path of the previous version started at the block table's entry register, and it now lies inside the initiator (in-flight entry to f_sum on seed 1, the timer compare on seed 2). flow/check_hold.py on the SDF of seeds 1 and 2 gives 0 hold violations over 102 endpoints.
+
+Four instances save 660 LUT4-equivalents and 184 TRELLIS_DPR16X4, with no change in EBRs. The whole device, with this change and the target engine's record queue change (runs/tgt-ooc.md), was synthesized with flow/synth.ys and packed (`nextpnr-ecp5 --pack-only`) but not placed or routed.
+
+| Whole device | TRELLIS_COMB | TRELLIS_RAMW | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|
+| Before | 58,095 | 1,399 | 36,120 | 177 |
+| After both changes | 55,362 | 1,007 | 35,876 | 189 |

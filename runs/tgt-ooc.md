@@ -46,3 +46,28 @@ The worst hold slack is 469 ps.
 ## Not checked
 
 The unit was not placed together with the context cache, so the op and result buses between them are not timed here.
+
+## Record queue in block RAM
+
+The segment record queue (32 × 103) took 52 TRELLIS_DPR16X4 and a two-to-one multiplexer for every bit, 313 LUT4-equivalents of the 943. We moved it into a ram_sdp of three DP16KD. The RAM reads the queue head on every edge, so a record must be in the RAM one edge before tgt_segment can take it. Each block's record is therefore written one step early: block 0's in the cycle of the ACCEPT result, and every later block's with the last word of the block before it. copy_word is now cleared when the frame is latched, so that the result cycle sees block 0. The record becomes visible at the last word of its block as before, so a segment starts in the same cycle and seg_valid, rxd_pay_ready and the rest keep their timing.
+
+A record written early can only land in a slot that holds no unread record, because the frame was accepted with room for all its blocks and the segment takes each record as soon as it is idle. A copy that writes the record with the block's last word, as the LUT RAM did, fails 39 checks, since the RAM then returns the slot's old contents. A copy that also writes ahead after the frame's last word passes all 289 checks. That write lands in the slot of the next frame's first record, which the next ACCEPT writes again, so this fault is equivalent and the guard stays only to keep one write per block.
+
+In tgt_segment the 64-bit stage_word register became a 2-bit word kind. The header and record words are formed from the held record in the cycle after their issue, which is safe because a new record is taken only after the last data word has been issued.
+
+    Info: Max frequency for clock 'clk_engine': 160.82 MHz (PASS at 111.00 MHz)
+    Info:               DP16KD:       7/    208     3%
+    Info:           TRELLIS_FF:     638/  83640     0%
+    Info:         TRELLIS_COMB:     728/  83640     0%
+    Info:         TRELLIS_RAMW:      16/  10455     0%
+
+| Version | LUT4 | CCU2C | DPR16X4 | LUT4-equivalents | FF | EBR | TRELLIS_COMB | Seeds 1 and 2 |
+|---|---|---|---|---|---|---|---|---|
+| Records in LUT RAM | 477 | 97 | 68 | 943 | 695 | 4 | 1,149 | 156.23, 145.99 |
+| Records in block RAM | 358 | 100 | 16 | 622 | 638 | 7 | 728 | 160.82, 151.33 |
+
+Both rows were synthesized and placed with the same tools and commands (111 MHz, `--placer static`, seeds 1 and 2). The worst path on seed 1 runs, as before this change, from the staging read port (4.26 ns clock to output) to the output queue's LUT RAM, and on seed 2 from the held record through the release of a staging block to the free-block count. flow/check_hold.py gives 0 hold violations over 324 endpoints on both seeds, and all six planted faults of `make -C tb/unit/tgt mutants` are still caught.
+
+`make -C tb/unit/tgt ooc` on the same netlist (nextpnr's default seed) gives 151.38 MHz and 0 hold violations.
+
+Four instances save 1,284 LUT4-equivalents and 208 TRELLIS_DPR16X4 and take 12 more of the device's EBRs, 189 of 208 in all. The whole device was synthesized and packed with this change (runs/rb-ooc.md) but not placed or routed.
