@@ -360,7 +360,7 @@ Each port has 128 blocks of 256 bytes in a 4096 × 64 data RAM, a free list and 
      - descriptor (set), commit (clear)
    * - slot
      - 7
-     - initiator, message slot of the block
+     - initiator, message slot of the block (its message's last block)
    * - sum
      - 16
      - commit, ones' complement sum of the block's bytes as big-endian 16-bit words (an odd last byte padded with 0)
@@ -371,7 +371,7 @@ Each port has 128 blocks of 256 bytes in a 4096 × 64 data RAM, a free list and 
      - 1, 7
      - commit (clear), link from the work queues or the initiator
 
-Each initiator has a message table of 128 slots (message id, target, length, message sequence, first and last block), filled from the descriptor and emptied by the completion, so frame headers and completion records can always be formed. Its in-flight table has 128 entries, one per target with held bytes (each holds at least one of the port's 128 blocks). An entry holds the target's addresses, send_conn, target_gen, una, window, the head block with a parity bit, the send cursor (block, sequence and blocks sent since the last rewind), the retry count, and the connect and probe flags. Its head copy lets a context that fails with a double-bit error still have its messages failed and its blocks freed. A head copy with bad parity is counted and its blocks stay lost until an engine reset.
+Each initiator has a message table of 128 slots, filled from the descriptor and read for every frame header and completion record. A slot holds the message id, target, length and bits 15:8 of the first sequence number, which give a frame's block offset. The slot of a message is the number of its last block. That block stays held until the message completes or fails, and the completion reads the slot before the next descriptor is taken, so two live messages never share a slot and no free list of slots is needed. The in-flight table has 128 entries, one per target with held bytes (each holds at least one of the port's 128 blocks). An entry holds the target's addresses, send_conn, target_gen, una, window, the head block with a parity bit, the send cursor (block, sequence and blocks sent since the last rewind), the retry count, and the connect and probe flags. Its head copy lets a context that fails with a double-bit error still have its messages failed and its blocks freed. A head copy with bad parity is counted and its blocks stay lost until an engine reset. The valid and sendable bits of the entries are kept in distributed RAM without a reset, so after an engine reset the initiator clears them for 16 cycles and takes no descriptor or ack until it has done so.
 
 Context operations
 ------------------

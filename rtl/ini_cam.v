@@ -5,7 +5,10 @@ module ini_cam (
 
     input  wire         start,
     input  wire [15:0]  key,
-    input  wire [127:0] valid,
+    input  wire         valid_wr,
+    input  wire [3:0]   valid_row,
+    input  wire [7:0]   valid_data,
+    input  wire [15:0]  rows_valid,     // row holds a valid entry
     output reg          busy,
     output reg          hit,
     output reg  [6:0]   hit_index,
@@ -26,9 +29,11 @@ module ini_cam (
     reg         free_found;
 
     wire [127:0] row_keys;
-    wire [7:0]   row_valid = valid[{row, 3'd0} +: 8];
+    wire [7:0]   row_valid;
     wire [7:0]   match;
-    wire [15:0]  rows_used;
+    // Key bits are compared two to a LUT, and the pairs are kept as nets
+    // because synthesis otherwise spreads each compare over twice the LUTs.
+    (* keep *) wire [63:0] pair_equal;
 
     function [2:0] first_set;
         input [7:0] bits;
@@ -40,6 +45,15 @@ module ini_cam (
                     first_set = i[2:0];
         end
     endfunction
+
+    ram_sdp_lut #(.WIDTH(8), .DEPTH_LOG2(4)) valid_rows (
+        .clk     (clk),
+        .wr_en   (valid_wr),
+        .wr_addr (valid_row),
+        .wr_data (valid_data),
+        .rd_addr (row),
+        .rd_data (row_valid)
+    );
 
     // BANKS
     genvar b;
@@ -53,15 +67,15 @@ module ini_cam (
                 .rd_addr (row),
                 .rd_data (row_keys[16*b +: 16])
             );
-            assign match[b] = row_valid[b] && row_keys[16*b +: 16] == key_q;
+            assign match[b] = row_valid[b] && &pair_equal[8*b +: 8];
         end
-        for (b = 0; b < 16; b = b + 1) begin : used
-            assign rows_used[b] = valid[8*b +: 8] != 8'd0;
+        for (b = 0; b < 64; b = b + 1) begin : pair
+            assign pair_equal[b] = row_keys[2*b +: 2] == key_q[2*(b % 8) +: 2];
         end
     endgenerate
 
     // no valid entry in later rows
-    wire rest_empty = (rows_used & ~(16'hffff >> (4'd15 - row))) == 16'd0;
+    wire rest_empty = (rows_valid & ~(16'hffff >> (4'd15 - row))) == 16'd0;
 
     // SEARCH
     // Stage one reads and compares a row, stage two decides. A miss ends once

@@ -6,7 +6,6 @@ module ini_stream (
     input  wire         start,
     input  wire [6:0]   start_entry,
     input  wire [34:0]  start_blocks,   // five blocks, first at [6:0]
-    input  wire [44:0]  start_lens,     // their lengths, 9 bits each
     input  wire [10:0]  start_len,
     output reg          busy,
     output reg  [6:0]   entry,
@@ -22,7 +21,6 @@ module ini_stream (
 );
 
     reg  [34:0] blocks;
-    reg  [44:0] lens;
     reg  [2:0]  block_pos;
     reg  [4:0]  word_pos;
     reg  [7:0]  words_left;
@@ -37,9 +35,9 @@ module ini_stream (
     reg  [1:0]  rd_ptr;
     reg  [2:0]  count;
 
+    // Only a message's last block can be short, and it ends the frame, so the
+    // read moves to the next block after 32 words.
     wire [6:0]  cur_block = blocks[7*block_pos +: 7];
-    wire [8:0]  cur_len   = lens[9*block_pos +: 9];
-    wire [5:0]  cur_words = cur_len[8:3] + {5'd0, cur_len[2:0] != 3'd0};
 
     // READ ISSUE
     // A read is issued only while at most two words are queued or in flight,
@@ -65,7 +63,6 @@ module ini_stream (
             busy        <= 1'b0;
             entry       <= 7'd0;
             blocks      <= 35'd0;
-            lens        <= 45'd0;
             block_pos   <= 3'd0;
             word_pos    <= 5'd0;
             words_left  <= 8'd0;
@@ -81,7 +78,6 @@ module ini_stream (
                 busy       <= 1'b1;
                 entry      <= start_entry;
                 blocks     <= start_blocks;
-                lens       <= start_lens;
                 block_pos  <= 3'd0;
                 word_pos   <= 5'd0;
                 words_left <= start_len[10:3] + {7'd0, start_len[2:0] != 3'd0};
@@ -93,12 +89,9 @@ module ini_stream (
 
             if (issue) begin
                 words_left <= words_left - 8'd1;
-                if ({1'b0, word_pos} + 6'd1 == cur_words) begin
-                    word_pos  <= 5'd0;
+                word_pos   <= word_pos + 5'd1;
+                if (word_pos == 5'd31)
                     block_pos <= block_pos + 3'd1;
-                end else begin
-                    word_pos <= word_pos + 5'd1;
-                end
             end
 
             if (push) begin

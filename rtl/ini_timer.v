@@ -4,7 +4,9 @@ module ini_timer (
     input  wire         rst,
 
     input  wire [23:0]  timeout,
-    input  wire [127:0] valid,
+    input  wire         valid_wr,
+    input  wire [3:0]   valid_row,
+    input  wire [7:0]   valid_data,
 
     input  wire         restart,
     input  wire [6:0]   restart_index,
@@ -22,8 +24,10 @@ module ini_timer (
     reg  [6:0]  check_index;
     reg  [23:0] check_start;
     wire [23:0] started;
+    wire [7:0]  scan_row;
 
-    ram_sdp #(.WIDTH(24), .DEPTH_LOG2(7)) start_time (
+    // a read that meets a restart is cancelled below
+    ram_sdp #(.WIDTH(24), .DEPTH_LOG2(7), .OLD_DATA_ON_COLLISION(0)) start_time (
         .wr_clk  (clk),
         .wr_en   (restart),
         .wr_addr (restart_index),
@@ -34,12 +38,23 @@ module ini_timer (
         .rd_data (started)
     );
 
+    ram_sdp_lut #(.WIDTH(8), .DEPTH_LOG2(4)) valid_rows (
+        .clk     (clk),
+        .wr_en   (valid_wr),
+        .wr_addr (valid_row),
+        .wr_data (valid_data),
+        .rd_addr (scan[6:3]),
+        .rd_data (scan_row)
+    );
+
     wire [23:0] elapsed = now - check_start;
 
     // SCAN
     // The start time is registered once more before the compare, because the
     // block RAM output is slow. A restart of an entry that is being read or
     // compared cancels its check, since the value in flight predates the write.
+    // The initiator restarts an entry whenever its valid bit changes, so the
+    // bit is read only once, at the scan.
     always @(posedge clk) begin
         if (rst) begin
             now           <= 24'd0;
@@ -56,7 +71,7 @@ module ini_timer (
 
             if (!expired) begin
                 scan       <= scan + 7'd1;
-                read       <= valid[scan] && !(restart && restart_index == scan);
+                read       <= scan_row[scan[2:0]] && !(restart && restart_index == scan);
                 read_index <= scan;
             end else begin
                 read <= 1'b0;
@@ -69,7 +84,7 @@ module ini_timer (
             if (take || (restart && restart_index == expired_index))
                 expired <= 1'b0;
             else if (!expired && check && !(restart && restart_index == check_index) &&
-                     valid[check_index] && elapsed >= timeout) begin
+                     elapsed >= timeout) begin
                 expired       <= 1'b1;
                 expired_index <= check_index;
             end

@@ -141,7 +141,8 @@ module initiator #(
         S_FMT2      = 6'd29,
         S_FHDR      = 6'd30,
         S_ACK_DONE  = 6'd31,
-        S_MSG_CPL   = 6'd32;
+        S_MSG_CPL   = 6'd32,
+        S_CLEAR     = 6'd33;
 
     reg  [5:0]  state;
     reg  [5:0]  ret_state;
@@ -181,7 +182,9 @@ module initiator #(
     reg  [8:0]  ent_rd_addr;
     wire [71:0] ent_rd_data;
 
-    ram_sdp #(.WIDTH(72), .DEPTH_LOG2(9)) entries (
+    // The sequencer never reads the entry or message table in the cycle it
+    // writes it, so neither needs the collision bypass.
+    ram_sdp #(.WIDTH(72), .DEPTH_LOG2(9), .OLD_DATA_ON_COLLISION(0)) entries (
         .wr_clk  (clk_engine),
         .wr_en   (ent_wr_en),
         .wr_addr (ent_wr_addr),
@@ -197,11 +200,25 @@ module initiator #(
     wire [71:0] ent_word2 = {e_cur_seq, e_target_gen, e_window, e_head, e_cur_block, e_sent, e_retry, 2'b00};
     wire [71:0] ent_word3 = {56'd0, e_target};
 
-    reg  [127:0] ent_valid;
-    reg  [127:0] ent_sendable;
+    // ENTRY STATUS
+    // Valid and sendable bits are kept in rows of eight in distributed RAM, a
+    // copy for each reader, with a flop per row that is set while the row holds
+    // a set bit. The RAM has no reset, so S_CLEAR sweeps it after reset, and the
+    // timers and the sendable scan are held until the sweep has ended.
+    wire        clearing = state == S_CLEAR;
+    reg  [3:0]  clear_row;
+    reg  [15:0] rows_valid;
+    reg  [15:0] rows_sendable;
+    wire        status_wr  = clearing || (state == S_STORE && step == 3'd0);
+    wire [3:0]  status_row = clearing ? clear_row : e_idx[6:3];
+    wire [7:0]  status_valid;
+    wire [7:0]  status_sendable;
 
     // MESSAGE TABLE
-    // Four words per slot: message id, {target, length}, {message sequence, first}, last.
+    // Three words per slot: message id, {target, length}, bits 15:8 of the
+    // message sequence.
+    // A message's slot is its last block, which stays held until the message
+    // completes, so slots need no free list of their own.
     reg         msg_wr_en;
     reg  [8:0]  msg_wr_addr;
     reg  [31:0] msg_wr_data;
@@ -209,7 +226,7 @@ module initiator #(
     reg  [8:0]  msg_rd_addr;
     wire [31:0] msg_rd_data;
 
-    ram_sdp #(.WIDTH(32), .DEPTH_LOG2(9)) messages (
+    ram_sdp #(.WIDTH(32), .DEPTH_LOG2(9), .OLD_DATA_ON_COLLISION(0)) messages (
         .wr_clk  (clk_engine),
         .wr_en   (msg_wr_en),
         .wr_addr (msg_wr_addr),
@@ -218,25 +235,6 @@ module initiator #(
         .rd_en   (msg_rd_en),
         .rd_addr (msg_rd_addr),
         .rd_data (msg_rd_data)
-    );
-
-    // SLOT FREE LIST
-    // The counter hands out never-used slots before the list is read, to avoid a fill after reset.
-    reg  [7:0]  slot_fresh;
-    reg  [6:0]  slot_head;
-    reg  [6:0]  slot_tail;
-    reg         slot_push;
-    reg  [6:0]  slot_push_value;
-    wire [6:0]  slot_pop_value;
-    wire [6:0]  slot_next = slot_fresh[7] ? slot_pop_value : slot_fresh[6:0];
-
-    ram_sdp_lut #(.WIDTH(7), .DEPTH_LOG2(7)) slot_list (
-        .clk     (clk_engine),
-        .wr_en   (slot_push),
-        .wr_addr (slot_tail),
-        .wr_data (slot_push_value),
-        .rd_addr (slot_head),
-        .rd_data (slot_pop_value)
     );
 
     // TARGET LOOKUP
@@ -253,7 +251,10 @@ module initiator #(
         .rst        (rst_engine),
         .start      (cam_start),
         .key        (cam_key),
-        .valid      (ent_valid),
+        .valid_wr   (status_wr),
+        .valid_row  (status_row),
+        .valid_data (status_valid),
+        .rows_valid (rows_valid),
         .busy       (cam_busy),
         .hit        (cam_hit),
         .hit_index  (cam_hit_index),
@@ -271,9 +272,11 @@ module initiator #(
 
     ini_timer timers (
         .clk           (clk_engine),
-        .rst           (rst_engine),
+        .rst           (rst_engine || clearing),
         .timeout       (retx_timeout_cycles),
-        .valid         (ent_valid),
+        .valid_wr      (status_wr),
+        .valid_row     (status_row),
+        .valid_data    (status_valid),
         .restart       (tmr_restart),
         .restart_index (e_idx),
         .expired       (tmr_expired),
@@ -284,7 +287,6 @@ module initiator #(
     // PAYLOAD STREAM
     reg         strm_start;
     reg  [34:0] f_blocks;
-    reg  [44:0] f_lens;
     reg  [10:0] f_len;
     wire        strm_busy;
     wire [6:0]  strm_entry;
@@ -295,7 +297,6 @@ module initiator #(
         .start        (strm_start),
         .start_entry  (e_idx),
         .start_blocks (f_blocks),
-        .start_lens   (f_lens),
         .start_len    (f_len),
         .busy         (strm_busy),
         .entry        (strm_entry),
@@ -323,7 +324,8 @@ module initiator #(
     reg  [6:0]  pick;
     reg         pick_take;
 
-    wire [7:0]  scan_group = ent_sendable[{scan[6:3], 3'd0} +: 8] & (8'hff << scan[2:0]);
+    wire [7:0]  scan_row;
+    wire [7:0]  scan_group = scan_row & (8'hff << scan[2:0]);
 
     function [2:0] first_set;
         input [7:0] bits;
@@ -336,7 +338,7 @@ module initiator #(
         end
     endfunction
 
-    wire tx_idle = ent_sendable == 128'd0 && !strm_busy && !txi_valid;
+    wire tx_idle = rows_sendable == 16'd0 && !strm_busy && !txi_valid;
 
     // RECEIVED HEADER
     reg  [3:0]  r_opcode;
@@ -376,8 +378,6 @@ module initiator #(
     reg  [31:0] d_msgid;
     reg  [6:0]  d_first;
     reg  [6:0]  d_last;
-    reg  [6:0]  d_slot;
-    reg         d_has_slot;
     reg         d_bad;
     reg         d_empty;
 
@@ -424,6 +424,34 @@ module initiator #(
     // sent past una goes out as a zero-length DATA frame.
     wire        probe_connect = e_probe && e_connect && e_window == 8'd0;
 
+    // STATUS ROWS
+    wire [7:0]  valid_row;      // row of e_idx
+    wire [7:0]  sendable_row;
+    wire [7:0]  entry_bit = 8'd1 << e_idx[2:0];
+
+    assign status_valid    = clearing ? 8'd0 :
+                             e_remove ? valid_row & ~entry_bit : valid_row | entry_bit;
+    assign status_sendable = clearing ? 8'd0 :
+                             !e_remove && e_sendable ? sendable_row | entry_bit : sendable_row & ~entry_bit;
+
+    ram_sdp_lut #(.WIDTH(16), .DEPTH_LOG2(4)) status_rows (
+        .clk     (clk_engine),
+        .wr_en   (status_wr),
+        .wr_addr (status_row),
+        .wr_data ({status_sendable, status_valid}),
+        .rd_addr (e_idx[6:3]),
+        .rd_data ({sendable_row, valid_row})
+    );
+
+    ram_sdp_lut #(.WIDTH(8), .DEPTH_LOG2(4)) scan_rows (
+        .clk     (clk_engine),
+        .wr_en   (status_wr),
+        .wr_addr (status_row),
+        .wr_data (status_sendable),
+        .rd_addr (scan[6:3]),
+        .rd_data (scan_row)
+    );
+
     // BLOCK TABLE READS
     // Walks read the next block straight from the entry just returned, which
     // follows a chain at one block per cycle. A read past the end is harmless.
@@ -441,7 +469,10 @@ module initiator #(
     // MAIN SEQUENCER
     always @(posedge clk_engine) begin
         if (rst_engine) begin
-            state          <= S_IDLE;
+            state          <= S_CLEAR;
+            clear_row      <= 4'd0;
+            rows_valid     <= 16'd0;
+            rows_sendable  <= 16'd0;
             ret_state      <= S_IDLE;
             step           <= 3'd0;
             job            <= JOB_SEND;
@@ -461,17 +492,11 @@ module initiator #(
             ent_rd_en      <= 1'b0;
             msg_wr_en      <= 1'b0;
             msg_rd_en      <= 1'b0;
-            slot_push      <= 1'b0;
-            slot_fresh     <= 8'd0;
-            slot_head      <= 7'd0;
-            slot_tail      <= 7'd0;
             cam_start      <= 1'b0;
             cam_wr_en      <= 1'b0;
             tmr_restart    <= 1'b0;
             tmr_take       <= 1'b0;
             strm_start     <= 1'b0;
-            ent_valid      <= 128'd0;
-            ent_sendable   <= 128'd0;
             scan           <= 7'd0;
             pick_valid     <= 1'b0;
             pick           <= 7'd0;
@@ -497,7 +522,6 @@ module initiator #(
             ent_rd_en      <= 1'b0;
             msg_wr_en      <= 1'b0;
             msg_rd_en      <= 1'b0;
-            slot_push      <= 1'b0;
             cam_start      <= 1'b0;
             cam_wr_en      <= 1'b0;
             tmr_restart    <= 1'b0;
@@ -512,12 +536,18 @@ module initiator #(
             r_match <= r_src_mac == e_peer_mac && r_src_ip == e_peer_ip &&
                        r_src_port == e_peer_udp && r_conn == e_send_conn;
 
+            if (status_wr) begin
+                rows_valid[status_row]    <= status_valid != 8'd0;
+                rows_sendable[status_row] <= status_sendable != 8'd0;
+            end
+
             // SENDABLE SCAN
-            if (pick_take || (pick_valid && !ent_sendable[pick])) begin
+            // While a pick is held the scan stays on its row.
+            if (pick_take || (pick_valid && !scan_row[pick[2:0]])) begin
                 pick_valid <= 1'b0;
                 if (pick_take)
                     scan <= pick + 7'd1;
-            end else if (!pick_valid) begin
+            end else if (!pick_valid && !clearing) begin
                 if (scan_group != 8'd0) begin
                     pick_valid <= 1'b1;
                     pick       <= {scan[6:3], first_set(scan_group)};
@@ -526,11 +556,14 @@ module initiator #(
                 end
             end
 
-            // SLOT RELEASE
-            if (slot_push)
-                slot_tail <= slot_tail + 7'd1;
-
             case (state)
+
+            // STATUS SWEEP
+            S_CLEAR: begin
+                clear_row <= clear_row + 4'd1;
+                if (clear_row == 4'd15)
+                    state <= S_IDLE;
+            end
 
             // DISPATCH
             S_IDLE: begin
@@ -550,14 +583,12 @@ module initiator #(
                     job        <= rxa_thdr[3:0] == 4'd4 ? JOB_REJECT : JOB_ACK;
                     state      <= S_RX_FIND;
                 end else if (tmr_expired) begin
-                    tmr_take <= 1'b1;
-                    job      <= JOB_TIMEOUT;
-                    if (ent_valid[tmr_index]) begin
-                        e_idx     <= tmr_index;
-                        ret_state <= S_TIMER;
-                        step      <= 3'd0;
-                        state     <= S_LOAD;
-                    end
+                    tmr_take  <= 1'b1;
+                    job       <= JOB_TIMEOUT;
+                    e_idx     <= tmr_index;
+                    ret_state <= S_TIMER;
+                    step      <= 3'd0;
+                    state     <= S_LOAD;
                 end else if (desc_valid && (!serve_frame || !pick_valid || strm_busy || txi_valid)) begin
                     desc_ready  <= 1'b1;
                     serve_frame <= 1'b1;
@@ -568,7 +599,6 @@ module initiator #(
                     d_last      <= desc_last;
                     d_bad       <= desc_bad;
                     d_empty     <= desc_empty;
-                    d_has_slot  <= 1'b0;
                     job         <= JOB_SEND;
                     state       <= S_DESC;
                 end else if (pick_valid && !strm_busy && !txi_valid) begin
@@ -624,11 +654,10 @@ module initiator #(
                     default: ent_wr_data <= ent_word3;
                 endcase
                 if (step == 3'd0) begin
-                    ent_valid[e_idx]    <= !e_remove;
-                    ent_sendable[e_idx] <= !e_remove && e_sendable;
-                    cam_wr_en           <= e_new;
-                    tmr_restart         <= e_restart && !e_remove;
-                    if (!e_remove && e_sendable && ent_sendable == 128'd0 && !pick_valid)
+                    cam_wr_en   <= e_new;
+                    // a removal also cancels the entry's timer
+                    tmr_restart <= e_restart || e_remove;
+                    if (!e_remove && e_sendable && rows_sendable == 16'd0 && !pick_valid)
                         scan <= e_idx;
                 end
                 if (step == 3'd3) begin
@@ -841,8 +870,6 @@ module initiator #(
                 cpl_status      <= fw_mode != FREE_ACK;
                 cpl_reason      <= fw_mode == FREE_ACK ? 8'd0 : fw_reason;
                 cpl_valid       <= 1'b1;
-                slot_push       <= 1'b1;
-                slot_push_value <= fw_slot;
                 state           <= S_FREE_CPL;
             end
 
@@ -900,10 +927,8 @@ module initiator #(
                     cpl_status <= 1'b1;
                     cpl_reason <= fw_reason;
                 end else if (cpl_ready) begin
-                    cpl_valid       <= 1'b0;
-                    slot_push       <= d_has_slot;
-                    slot_push_value <= d_slot;
-                    state           <= S_IDLE;
+                    cpl_valid <= 1'b0;
+                    state     <= S_IDLE;
                 end
             end
 
@@ -918,15 +943,9 @@ module initiator #(
                     rd_block  <= d_first;
                     state     <= d_empty ? S_MSG_CPL : S_FREE_RD;
                 end else begin
-                    d_has_slot  <= 1'b1;
-                    d_slot      <= slot_next;
                     msg_wr_en   <= 1'b1;
-                    msg_wr_addr <= {slot_next, 2'd0};
+                    msg_wr_addr <= {d_last, 2'd0};
                     msg_wr_data <= d_msgid;
-                    if (slot_fresh[7])
-                        slot_head <= slot_head + 7'd1;
-                    else
-                        slot_fresh <= slot_fresh + 8'd1;
                     cam_start <= 1'b1;
                     cam_key   <= d_target;
                     rd_fixed  <= 1'b1;
@@ -937,7 +956,7 @@ module initiator #(
 
             S_DSLOT0: begin
                 msg_wr_en   <= 1'b1;
-                msg_wr_addr <= {d_slot, 2'd1};
+                msg_wr_addr <= {d_last, 2'd1};
                 msg_wr_data <= {1'b0, d_target, d_len};
                 wk_block    <= d_first;
                 wk_count    <= 8'd0;
@@ -946,14 +965,9 @@ module initiator #(
             end
 
             S_DSLOT: begin
-                if (wk_count == 8'd0) begin
-                    msg_wr_en   <= 1'b1;
-                    msg_wr_addr <= {d_slot, 2'd3};
-                    msg_wr_data <= {25'd0, d_last};
-                end
                 bt_slot_valid  <= 1'b1;
                 bt_slot_block  <= wk_block;
-                bt_slot_value  <= d_slot;
+                bt_slot_value  <= d_last;
                 wk_block       <= bt_next;
                 wk_count       <= wk_count + 8'd1;
                 rd_follow      <= 1'b1;
@@ -980,8 +994,8 @@ module initiator #(
                     state     <= S_FREE_RD;
                 end else if (!cam_busy) begin
                     msg_wr_en   <= 1'b1;
-                    msg_wr_addr <= {d_slot, 2'd2};
-                    msg_wr_data <= {1'b0, r_aux[23:0], d_first};
+                    msg_wr_addr <= {d_last, 2'd2};
+                    msg_wr_data <= {24'd0, r_aux[15:8]};
                     if (!r_flags[1]) begin
                         bt_ilink_valid <= 1'b1;
                         bt_ilink_block <= r_aux[30:24];
@@ -1063,7 +1077,6 @@ module initiator #(
                 f_sum    <= 19'd0;
                 f_last   <= 1'b0;
                 f_blocks <= 35'd0;
-                f_lens   <= 45'd0;
                 wk_block <= e_cur_block;
                 if (e_cur_valid && (e_window > e_sent || probe_connect)) begin
                     rd_follow <= 1'b1;
@@ -1080,7 +1093,6 @@ module initiator #(
 
             S_FWALK: begin
                 f_blocks[7*f_count +: 7] <= wk_block;
-                f_lens[9*f_count +: 9]   <= bt_len;
                 f_len    <= f_len + {2'd0, bt_len};
                 f_sum    <= f_sum + {3'd0, bt_sum};
                 f_count  <= f_count + 3'd1;
@@ -1120,7 +1132,7 @@ module initiator #(
             end
 
             S_FMT2: begin
-                f_msg_seq <= msg_rd_data[22:15];
+                f_msg_seq <= msg_rd_data[7:0];
                 state     <= S_FHDR;
             end
 

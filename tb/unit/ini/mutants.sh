@@ -23,7 +23,13 @@ run_mutant() {
         echo "$name: does not build"
         return 1
     }
-    "$dir/obj/Vtb_ini" > "$dir/run.log" 2>&1
+    # A fault can leave a case waiting for ever, and a run stopped by the
+    # time-out has not passed.
+    timeout 1200 "$dir/obj/Vtb_ini" > "$dir/run.log" 2>&1
+    if [ $? -eq 124 ]; then
+        echo "$name: caught, stopped after 1200 s with $(grep -c '^FAIL' "$dir/run.log") tests failed"
+        return 0
+    fi
     if grep -q " 0 failed" "$dir/run.log"; then
         echo "$name: not caught"
         return 1
@@ -43,4 +49,7 @@ run_mutant empty_descriptor_walked 'state     <= d_empty ? S_MSG_CPL : S_FREE_RD
 run_mutant probe_without_payload 'probe_connect = e_probe \&\& e_connect \&\& e_window == 8'"'"'d0;' 'probe_connect = 1'"'"'b0;' || status=1
 run_mutant timeout_always_connects 'e_connect   <= e_connect || e_window != 8'"'"'d0 || e_sent != 8'"'"'d0;' 'e_connect   <= 1'"'"'b1;' || status=1
 run_mutant window_update_dropped 'e_window  <= c_window;' 'e_window  <= e_window;' || status=1
+run_mutant sweep_skipped 'state          <= S_CLEAR;' 'state          <= S_IDLE;' || status=1
+run_mutant removal_keeps_timer 'tmr_restart <= e_restart || e_remove;' 'tmr_restart <= e_restart \&\& !e_remove;' || status=1
+run_mutant slot_is_first_block 'bt_slot_value  <= d_last;' 'bt_slot_value  <= d_first;' || status=1
 exit $status

@@ -1131,8 +1131,8 @@ module tb_ini;
         send_message(18, 600, 1800, 1, 1);
         wait (frames_sent >= 1);
         for (int e = 0; e < 128; e++)
-            if (dut.ent_valid[e])
-                dut.entries.checked.mem[{e[6:0], 2'd0}][1] = ~dut.entries.checked.mem[{e[6:0], 2'd0}][1];
+            if (dut.status_rows.mem[e[6:3]][e[2:0]])
+                dut.entries.unchecked.mem[{e[6:0], 2'd0}][1] = ~dut.entries.unchecked.mem[{e[6:0], 2'd0}][1];
         repeat (20000) @(posedge clk);
         if (cnt_parity != 1)
             fail($sformatf("parity count %0d, expected 1", cnt_parity));
@@ -1140,6 +1140,18 @@ module tb_ini;
             fail("message completed although its head copy is corrupt");
         if (free_q.size() != 125)
             fail($sformatf("%0d blocks free, expected 125 with three lost", free_q.size()));
+        finish_test();
+
+        // With a timeout of one cycle every timer check is an expiry, so
+        // expiries often wait while the ack that empties their entry is
+        // handled. A removed entry must not come back on such an expiry.
+        test_name = "timer_expiry_at_removal";
+        reset_all();
+        retx_timeout_cycles = 24'd1;
+        retry_limit = 4'd15;
+        for (int i = 0; i < 48; i++)
+            send_message(30 + i % 6, 1 + int'($urandom_range(0, 600)), 2300 + i);
+        wait_done(300000);
         finish_test();
 
         $display("%0d passed, %0d failed", passed, failed);
