@@ -33,15 +33,15 @@ Figures name the run record and the commit that made them.
 | `make ci` from a fresh clone with an empty HOME | met | 20 passed, 0 failed in about 8.5 minutes | .ci/run, d7483c3 |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 45, hl 26, ini 21, mac 335, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 9584e71; ctx, hl, rb, tgt 60e76dd |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, 60e76dd |
-| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | smoke_latency in `make tb-smoke`, 60e76dd |
+| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 45, hl 26, ini 22, mac 335, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 9584e71; ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, 9a5168f |
+| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | smoke_latency in `make tb-smoke`, 9a5168f |
 | Long top-level cases | met before the last area changes | 45 passed, 0 failed | runs/tb-long-5.md, ef1d487 |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 95.8 % of the RTL's lines over the smoke and long cases | runs/coverage-release.md, dd805d1 |
 | Four-state power-up run | met | 110 passed, 0 failed | runs/fourstate-power-up.md, dd805d1 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, ce9c2db |
-| Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 1 and 2 (117.0 and 114.7 MHz against 111), the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md; 60e76dd for ctx, hl, rb, tgt |
+| Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 1 and 2 (117.0 and 114.7 MHz against 111), the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md; 60e76dd for ctx, hl, rb, tgt, 9a5168f for ini |
 | Whole device placed and routed | not met | 58,095 logic cells (69 %), 177 of 208 EBRs; no seed routed, best 21,951 overused nodes at iteration 26, then flat | runs/pnr-full-3.md, 9584e71 |
 | Hold, crossings, bitstream of the whole device | not run | needs a routed design | |
 
@@ -49,7 +49,7 @@ Figures name the run record and the commit that made them.
 
 Missed targets:
 
-- **The whole device does not route yet.** The netlist of 9584e71 used 58,095 logic cells (69 %), 36,120 flops and 177 of 208 EBRs after packing, against the requirements' estimate of about 51,000 LUTs. On seeds 1 to 4 router2's overuse levelled off between 22,000 and 31,000 nodes (runs/pnr-full-3.md), in the centre and upper middle of the die, where the context cache's result and argument buses meet the four ports' initiators and target engines. The netlist of 60e76dd is 13 % smaller (46,385 LUT4-equivalents flat against 53,131) and has not yet been placed and routed. No clock, hold or crossing figure of the whole device exists yet, and the placer's estimate of clk_engine was 47 to 52 MHz against 83.33 MHz, so timing closure is open for every clock.
+- **The whole device does not route yet.** The netlist of 9584e71 used 58,095 logic cells (69 %), 36,120 flops and 177 of 208 EBRs after packing, against the requirements' estimate of about 51,000 LUTs. On seeds 1 to 4 router2's overuse levelled off between 22,000 and 31,000 nodes (runs/pnr-full-3.md), in the centre and upper middle of the die, where the context cache's result and argument buses meet the four ports' initiators and target engines. The netlist of 9a5168f is 24 % smaller (40,252 LUT4-equivalents flat against 53,131) and has not yet been placed and routed. No clock, hold or crossing figure of the whole device exists yet, and the placer's estimate of clk_engine was 47 to 52 MHz against 83.33 MHz, so timing closure is open for every clock.
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 1 and 2 only by 3.6 and 3.3 % on clk_engine (runs/ctx-ooc.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
@@ -66,11 +66,12 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - The cache uses 34 EBRs against the architecture's 20, the target engines 7 each against 4, and the design 190 of 208, which leaves 18 for the pause change and any later growth.
 - The miss queue has 12 entries on the argument that ten clients never keep more than ten entries live. The unit test checks that bound on its own traffic (at most 5 seen), and nothing in the RTL detects an overflow.
 - The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model. hl_fifo has no gate-level run, since flow/gate_sim.sh checks async_fifo only.
+- After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
 - A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again. A copy without the guard against it passes every unit check, so that guard is not tested.
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: `make ci` on a fresh clone (last run on d7483c3), the long top-level cases, the Murphi models, the gate-level and four-state runs since the area changes of 60e76dd, hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
+Checks not run on this landing: `make ci` on a fresh clone (last run on d7483c3), the long top-level cases, the Murphi models, the gate-level and four-state runs since the area changes of 60e76dd and 9a5168f, hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
 
 ## Tools
 
