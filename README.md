@@ -30,13 +30,13 @@ Figures name the run record and the commit that made them.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 20 passed, 0 failed in about 8.5 minutes | .ci/run, d7483c3 |
+| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 29 minutes, with six place-and-route runs on the same machine | .ci/run, a68171e |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 45, hl 26, ini 22, mac 335, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 9584e71; ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
 | Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, 9a5168f |
 | 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | smoke_latency in `make tb-smoke`, 9a5168f |
-| Long top-level cases | met before the last area changes | 45 passed, 0 failed | runs/tb-long-5.md, ef1d487 |
+| Long top-level cases | not met | 41 passed, 1 failed (long_resets: an SRAM control setup violation during the SRAM domain's reset) | runs/tb-long-6.md, 9a5168f |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 95.8 % of the RTL's lines over the smoke and long cases | runs/coverage-release.md, dd805d1 |
 | Four-state power-up run | met | 110 passed, 0 failed | runs/fourstate-power-up.md, dd805d1 |
@@ -52,6 +52,7 @@ Missed targets:
 - **The whole device does not route yet.** The netlist of 9584e71 used 58,095 logic cells (69 %), 36,120 flops and 177 of 208 EBRs after packing, against the requirements' estimate of about 51,000 LUTs. On seeds 1 to 4 router2's overuse levelled off between 22,000 and 31,000 nodes (runs/pnr-full-3.md), in the centre and upper middle of the die, where the context cache's result and argument buses meet the four ports' initiators and target engines. The netlist of 9a5168f is 24 % smaller (40,252 LUT4-equivalents flat against 53,131) and has not yet been placed and routed. No clock, hold or crossing figure of the whole device exists yet, and the placer's estimate of clk_engine was 47 to 52 MHz against 83.33 MHz, so timing closure is open for every clock.
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 1 and 2 only by 3.6 and 3.3 % on clk_engine (runs/ctx-ooc.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
+- **The SRAM pads break the SRAM's setup time when the SRAM domain is reset alone** (long_resets, runs/tb-long-6.md). The control and data pad registers take rst_sram as an asynchronous preset or clear, so they change at a time unrelated to the SRAM clock. They need to change on a clk_sram edge only.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
 - **Two planted faults of the MAC's unit fault table go uncaught** (18 of 20 caught, runs/mac-area.md). Both are faults in the transmitter's start rule, and no unit case holds back payload word 1 to exercise it.
 
@@ -71,7 +72,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: `make ci` on a fresh clone (last run on d7483c3), the long top-level cases, the Murphi models, the gate-level and four-state runs since the area changes of 60e76dd and 9a5168f, hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
+Checks not run on this landing: the Murphi models, the gate-level and four-state runs since the area changes of 60e76dd and 9a5168f, hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
 
 ## Tools
 
