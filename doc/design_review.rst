@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work started. Each fault below was shown with a concrete failing case, and the architecture was changed to the fix given. A second reading of the plan raised six further cases (C1 to C6), the two Murphi models raised the rows marked M, and a review of the specification's changes to the architecture raised the rows marked R. A row stays open until the test or run that covers it exists and passes. Statuses are from the long top-level runs on commits 129f3a7, 360a9bd and 706e8ec (runs/tb-long-2.md, runs/tb-long-3.md, runs/tb-long-5.md).
+The architecture was reviewed against the requirements before design work started. Each fault below was shown with a concrete failing case, and the architecture was changed to the fix given. A second reading of the plan raised six further cases (C1 to C6), the two Murphi models raised the rows marked M, and a review of the specification's changes to the architecture raised the rows marked R. A row stays open until the test or run that covers it exists and passes. Statuses are from the long top-level runs on commits 129f3a7, 360a9bd, 706e8ec and 9a5168f (runs/tb-long-2.md, runs/tb-long-3.md, runs/tb-long-5.md, runs/tb-long-6.md).
 
-The models are run with ``make -C model`` (runs/model-protocol.md and runs/model-pipeline.md). The top-level cases are in tests/cases/ and run with ``make -C tb long``, 45 of 45 passing with their reference-model checks in runs/tb-long-5.md. The smoke cases pass with their reference-model checks (``make tb-smoke``, 11 of 11). The unit tests named here pass (``make -C tb/unit/ctx``, ``hl``, ``ini`` and ``mac``), and so does the host-model interop test (``make host-interop``, 18 of 18).
+The models are run with ``make -C model`` (runs/model-protocol.md and runs/model-pipeline.md). The top-level cases are in tests/cases/ and run with ``make -C tb long``. All passed with their reference-model checks on 706e8ec (runs/tb-long-5.md); on 9a5168f long_resets fails one SRAM setup check (runs/tb-long-6.md). The smoke cases pass with their reference-model checks (``make tb-smoke``, 11 of 11). The unit tests named here pass (``make -C tb/unit/ctx``, ``hl``, ``ini`` and ``mac``), and so does the host-model interop test (``make host-interop``, 18 of 18).
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +38,13 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - high
      - Training resets only the physical layer. Sequence numbers, retry buffers, ack state and credits are kept, and the ready beats carry each side's expected sequence.
      - Host link unit test (tb/unit/hl, retrain mid-packet and both physical-layer resets). long_resets (lane skew and both physical-layer resets).
-     - closed (unit test and long_resets pass, runs/tb-long-5.md)
+     - open (unit test passes; long_resets passed on 706e8ec, runs/tb-long-5.md, and fails one SRAM setup check during the SRAM domain's reset on 9a5168f, runs/tb-long-6.md)
    * - 5
      - An SRAM domain reset alone cleared one side of a FIFO, so old writebacks ran again or queued fills were lost and parked operations hung.
      - high
      - Both sides of every crossing reset together through a handshake, and fills and writebacks stay queued until the SRAM side confirms them.
      - tb/unit/ctx SRAM-side reset in mid-traffic. long_resets (each domain alone, an access in the first cycle after).
-     - closed (unit test and long_resets pass, runs/tb-long-5.md)
+     - open (unit test passes; long_resets passed on 706e8ec, runs/tb-long-5.md, and fails one SRAM setup check during the SRAM domain's reset on 9a5168f, runs/tb-long-6.md)
    * - 6
      - The descriptor waited behind a payload packet buffered for its CRC, and the SEND miss waited behind eight fills, for 2,050 to 2,150 ns.
      - high
@@ -92,7 +92,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - high
      - Write-through cache. After an engine reset a scrub closes both directions of every context, sets head and tail invalid and una to nxt, raises local_gen by 2048 and advances send_conn by 4.
      - Protocol model protocol_reset (seed_scrub_conn and seed_scrub_gen fail as expected). long_resets, model_engine_reset_scrub.
-     - closed (model, long_resets and model_engine_reset_scrub pass, runs/tb-long-5.md)
+     - open (model and model_engine_reset_scrub pass; long_resets fails one SRAM setup check on 9a5168f, runs/tb-long-6.md)
    * - C3
      - After a message failed, the send state stayed open, so the next message went out as DATA beyond the target's expected byte and failed too.
      - medium
