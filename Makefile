@@ -9,6 +9,7 @@ TRELLIS_DB ?= /usr/local/share/trellis/database
 IODB := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 DEVICE := --85k --package CABGA381 --speed 8
 LPF := constraints/pins.lpf constraints/timing.lpf
+FLOORPLAN := constraints/floorplan.py
 SEED := $(shell cat flow/seed)
 RELEASE_SEEDS := $(SEED) 2 3 4
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
@@ -101,9 +102,9 @@ coverage:
 
 # PLACE AND ROUTE
 define pnr_rule
-$(BUILD)/pnr/seed$(1)/report.json: $(BUILD)/synth/rnic.json $(LPF)
+$(BUILD)/pnr/seed$(1)/report.json: $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN)
 	@mkdir -p $(BUILD)/pnr/seed$(1)
-	nextpnr-ecp5 $(DEVICE) --json $$< $(addprefix --lpf ,$(LPF)) --placer static --router router2 --router2-alt-weights --seed $(1) \
+	nextpnr-ecp5 $(DEVICE) --json $$< $(addprefix --lpf ,$(LPF)) --placer static --pre-place $(FLOORPLAN) --router router2 --router2-alt-weights --seed $(1) \
 	    --report $$@.tmp --detailed-timing-report --write $(BUILD)/pnr/seed$(1)/routed.json \
 	    --textcfg $(BUILD)/pnr/seed$(1)/rnic.config --sdf $(BUILD)/pnr/seed$(1)/rnic.sdf \
 	    --log $(BUILD)/pnr/seed$(1)/pnr.log > /dev/null 2>&1 ; \

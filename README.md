@@ -42,14 +42,14 @@ Figures name the run record and the commit that made them.
 | Four-state power-up run | met | 110 passed, 0 failed | runs/fourstate-power-up.md, dd805d1 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, ce9c2db |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 1 and 2 (117.0 and 114.7 MHz against 111), the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md; 60e76dd for ctx, hl, rb, tgt, 9a5168f for ini |
-| Whole device placed and routed | not met | 58,095 logic cells (69 %), 177 of 208 EBRs; no seed routed, best 21,951 overused nodes at iteration 26, then flat | runs/pnr-full-3.md, 9584e71 |
+| Whole device placed and routed | not met | 44,070 logic cells (52 %), 190 of 208 EBRs; no run routed, best 19,549 overused nodes at router2's iteration 29 and 57,778 arcs left to router1 after 49 minutes, both levelling off | runs/pnr-full-4.md, 9a5168f |
 | Hold, crossings, bitstream of the whole device | not run | needs a routed design | |
 
 ## Known issues
 
 Missed targets:
 
-- **The whole device does not route yet.** The netlist of 9584e71 used 58,095 logic cells (69 %), 36,120 flops and 177 of 208 EBRs after packing, against the requirements' estimate of about 51,000 LUTs. On seeds 1 to 4 router2's overuse levelled off between 22,000 and 31,000 nodes (runs/pnr-full-3.md), in the centre and upper middle of the die, where the context cache's result and argument buses meet the four ports' initiators and target engines. The netlist of 9a5168f is 24 % smaller (40,252 LUT4-equivalents flat against 53,131) and has not yet been placed and routed. No clock, hold or crossing figure of the whole device exists yet, and the placer's estimate of clk_engine was 47 to 52 MHz against 83.33 MHz, so timing closure is open for every clock.
+- **The whole device does not route yet.** The netlist of 9a5168f uses 44,070 logic cells (52 %), 31,959 flops and 190 of 208 EBRs after packing, below the requirements' estimate of about 51,000 LUTs. Router2 levels off near 19,500 overused nodes and router1 near 58,000 unrouted arcs (runs/pnr-full-4.md). A quarter less logic than in runs/pnr-full-3.md did not lower the overuse, which gathers in the upper half of the die around the two full block RAM rows (y = 22 and 46) and the context cache's wide buses, half of it on the tiles' local input wires. The placement regions of constraints/floorplan.py help both routers and raise the placer's clk_engine estimate to 56 to 63 MHz, against 83.33 MHz, so timing closure is open for every clock as well.
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 1 and 2 only by 3.6 and 3.3 % on clk_engine (runs/ctx-ooc.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
 - **The SRAM pads break the SRAM's setup time when the SRAM domain is reset alone** (long_resets, runs/tb-long-6.md). The control and data pad registers take rst_sram as an asynchronous preset or clear, so they change at a time unrelated to the SRAM clock. They need to change on a clk_sram edge only.
