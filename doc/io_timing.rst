@@ -146,7 +146,7 @@ TXD and TX_CTL leave through ODDRX1F on clk_core, and TXC leaves through the sam
 SRAM
 ----
 
-The SRAM is a pipelined NoBL 512K×36 part at 125 MHz (T = 8.000). The controller (ctx_sram) and its pad registers (ctx_sram_io) run on clk_sram, and sram_clk leaves through an ODDRX1F on clk_core with D0 = 1 and D1 = 0. The phase between the two clocks is derived below. Address, control, write data and the DQ output enables are registered in the I/O cells, and read data is captured in the DQ input registers.
+The SRAM is a pipelined NoBL 512K×36 part at 125 MHz (T = 8.000). The controller (ctx_sram) and its pad registers (ctx_sram_io) run on clk_sram, and sram_clk leaves through an ODDRX1F on clk_core with D0 = 1 and D1 = 0. The phase between the two clocks is derived below. Address, control, write data and the DQ output enables are registered in the I/O cells, and read data is captured in the DQ input registers. Those registers use a synchronous clear or preset (OFS1P3IX, OFS1P3JX and IFS1P3IX) from a copy of the SRAM-side reset registered on clk_sram. A reset of that domain alone therefore moves the pins on a clk_sram edge, and the margins below hold through it.
 
 Times below are measured from the edge at which a command leaves its pad registers (time 0, one edge after the command register). θ is the time from a command's change at our pins to the sram_clk rising edge that is meant to take it, also at our pins.
 

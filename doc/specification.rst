@@ -605,6 +605,8 @@ The board reset and PLL lock feed one reset synchronizer per domain, with asynch
 
 The transmit CLKDIVF of the host link is reset only by the board reset, because clk_htx comes from it. The receive CLKDIVF is held by a 16-cycle pulse counted in clk_htx, which keeps running while clk_hrx is stopped, so the divider restarts by itself and the receive synchronizers then release on the restarted clk_hrx. An access in the first cycle after any reset ends is either accepted by logic that is out of reset or refused by a not-ready port, never half taken.
 
+The SRAM-side reset is asserted asynchronously, so the SRAM pad registers do not take it directly. They clear and preset synchronously from a copy of it registered on clk_sram, and the SRAM pins change only on clk_sram edges. From the second clk_sram edge after the reset is asserted (the third when the assertion falls in the setup window of the first), CE#, WE#, OE# and BW# are high and DQ is released. The pads leave reset one edge after the controller, while its command registers still hold their idle values, so no command is lost. A write whose command had left the pads before the reset gets no data, and its line is written again after the restart because it was never confirmed.
+
 Clock crossings
 ---------------
 

@@ -26,6 +26,16 @@ module ctx_sram_io #(
 
     genvar g;
 
+    // PAD RESET
+    // rst is asserted asynchronously, so the pad registers clear and preset
+    // synchronously from a copy made on clk, and the pins change only on a clock
+    // edge. The copy releases one edge late, while the command registers still
+    // hold their reset values.
+    reg pad_reset;
+
+    always @(posedge clk)
+        pad_reset <= rst;
+
     generate
         if (IO_CELLS) begin : pads
 
@@ -33,16 +43,16 @@ module ctx_sram_io #(
             // inferred with syn_useioff were merged by synthesis where their
             // inputs were equal (all 36 data enables), and one register
             // cannot sit in 36 IOLOGIC sites. Every register of one data pad
-            // uses the same clock, clock enable and reset, as the IOLOGIC
-            // requires, and the enable register holds BB.T (high = off).
+            // uses the same clock, clock enable and synchronous reset, as the
+            // IOLOGIC requires, and the enable register holds BB.T (high = off).
             wire [35:0] dq_out_q;
             wire [35:0] dq_off_q;
             wire [35:0] dq_pad;
 
             for (g = 0; g < 36; g = g + 1) begin : dq_pads
-                OFS1P3DX data_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(cmd_dq[g]), .Q(dq_out_q[g]));
-                OFS1P3BX enable_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(!cmd_dq_drive), .Q(dq_off_q[g]));
-                IFS1P3DX capture_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(dq_pad[g]), .Q(dq_in[g]));
+                OFS1P3IX data_reg (.SCLK(clk), .SP(1'b1), .CD(pad_reset), .D(cmd_dq[g]), .Q(dq_out_q[g]));
+                OFS1P3JX enable_reg (.SCLK(clk), .SP(1'b1), .PD(pad_reset), .D(!cmd_dq_drive), .Q(dq_off_q[g]));
+                IFS1P3IX capture_reg (.SCLK(clk), .SP(1'b1), .CD(pad_reset), .D(dq_pad[g]), .Q(dq_in[g]));
                 BB dq_buffer (.I(dq_out_q[g]), .T(dq_off_q[g]), .O(dq_pad[g]), .B(sram_dq[g]));
             end
 
@@ -51,13 +61,13 @@ module ctx_sram_io #(
             end
 
             for (g = 0; g < 4; g = g + 1) begin : byte_write_pads
-                OFS1P3BX byte_write_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(1'b0), .Q(sram_bw_n[g]));
+                OFS1P3JX byte_write_reg (.SCLK(clk), .SP(1'b1), .PD(pad_reset), .D(1'b0), .Q(sram_bw_n[g]));
             end
 
-            OFS1P3BX chip_enable_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(cmd_ce_n), .Q(sram_ce_n));
-            OFS1P3BX write_enable_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(cmd_we_n), .Q(sram_we_n));
-            OFS1P3BX output_enable_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(cmd_oe_n), .Q(sram_oe_n));
-            OFS1P3DX advance_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(1'b0), .Q(sram_adv_ld_n));
+            OFS1P3JX chip_enable_reg (.SCLK(clk), .SP(1'b1), .PD(pad_reset), .D(cmd_ce_n), .Q(sram_ce_n));
+            OFS1P3JX write_enable_reg (.SCLK(clk), .SP(1'b1), .PD(pad_reset), .D(cmd_we_n), .Q(sram_we_n));
+            OFS1P3JX output_enable_reg (.SCLK(clk), .SP(1'b1), .PD(pad_reset), .D(cmd_oe_n), .Q(sram_oe_n));
+            OFS1P3IX advance_reg (.SCLK(clk), .SP(1'b1), .CD(pad_reset), .D(1'b0), .Q(sram_adv_ld_n));
 
             // sram_clk leaves on clk_forward, which leads clk by the PLL's fine
             // phase, so each command is stable at the SRAM well before the edge
@@ -76,7 +86,7 @@ module ctx_sram_io #(
             reg [35:0] dq_in_q;
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (pad_reset) begin
                     ce_q <= 1'b1;
                     we_q <= 1'b1;
                     oe_q <= 1'b1;

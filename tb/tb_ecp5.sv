@@ -131,6 +131,14 @@ module tb_ecp5;
     IFS1P3BX in_preset (.PD(io_rst), .D(io_d), .SP(io_sp), .SCLK(clk_core), .Q(i_bx));
     BB pad_buffer (.I(q_dx), .T(io_sp), .O(pad_o), .B(pad));
 
+    // Synchronous clear and preset, with D inverted for the preset
+    reg  sync_rst = 1'b0;
+    wire q_ix, q_jx, i_ix;
+
+    OFS1P3IX out_sync_clear (.CD(sync_rst), .D(io_d), .SP(io_sp), .SCLK(clk_core), .Q(q_ix));
+    OFS1P3JX out_sync_preset (.PD(sync_rst), .D(!io_d), .SP(io_sp), .SCLK(clk_core), .Q(q_jx));
+    IFS1P3IX in_sync_clear (.CD(sync_rst), .D(io_d), .SP(io_sp), .SCLK(clk_core), .Q(i_ix));
+
     // SEQUENCE
     realtime edge_in, edge_out;
     integer  slips;
@@ -221,6 +229,21 @@ module tb_ecp5;
         io_rst = 1'b1;
         #0.1 check(!q_dx && q_bx && !i_dx && i_bx, "asynchronous clear and preset");
         io_rst = 1'b0;
+
+        // Synchronous clear and preset act on the clock edge, even with SP low
+        check(q_ix && !q_jx && i_ix, "synchronous clear and preset registers load");
+        @(negedge clk_core) sync_rst = 1'b1;
+        #0.1 check(q_ix && !q_jx && i_ix, "synchronous clear and preset wait for the clock");
+        @(posedge clk_core) #0.1;
+        check(!q_ix && !i_ix, "synchronous clear overrides SP");
+        check(q_jx, "synchronous preset overrides SP");
+        @(negedge clk_core) sync_rst = 1'b0;
+        #0.1 check(!q_ix && q_jx && !i_ix, "synchronous clear and preset hold until the clock");
+        @(posedge clk_core) #0.1;
+        check(!q_ix && q_jx && !i_ix, "synchronous clear and preset registers hold with SP low");
+        io_sp = 1'b1;
+        @(posedge clk_core) #0.1;
+        check(q_ix && !q_jx && i_ix, "synchronous clear and preset registers load after release");
 
         // Global buffer passes the clock and holds it low when disabled
         @(posedge clk_sram) #0.1;

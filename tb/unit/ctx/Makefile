@@ -6,7 +6,7 @@ SOURCES = tb_ctx.v sram_model.v \
 	$(RTL)/ctx_ecc_parity.v $(RTL)/ctx_ecc_index.v $(RTL)/ctx_ecc_fix.v \
 	$(RTL)/ram_sdp.v $(RTL)/ram_sdp_lut.v $(RTL)/async_fifo.v $(RTL)/cdc_handshake.v \
 	$(RTL)/sync_bit.v $(RTL)/reset_sync.v $(SIM)/BB.v $(SIM)/ODDRX1F.v \
-	$(SIM)/OFS1P3DX.v $(SIM)/OFS1P3BX.v $(SIM)/IFS1P3DX.v
+	$(SIM)/OFS1P3DX.v $(SIM)/OFS1P3IX.v $(SIM)/OFS1P3JX.v $(SIM)/IFS1P3IX.v
 
 .PHONY: all test ecc-table ooc ooc-synth clean
 
