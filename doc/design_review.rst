@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work started. Each fault below was shown with a concrete failing case, and the architecture was changed to the fix given. A second reading of the plan raised six further cases (C1 to C6), the two Murphi models raised the rows marked M, and a review of the specification's changes to the architecture raised the rows marked R. A row stays open until the test or run that covers it exists and passes. Statuses are from the long top-level runs on commits 129f3a7, 360a9bd, 706e8ec and 9a5168f (runs/tb-long-2.md, runs/tb-long-3.md, runs/tb-long-5.md, runs/tb-long-6.md).
+The architecture was reviewed against the requirements before design work started. Each fault below was shown with a concrete failing case, and the architecture was changed to the fix given. A second reading of the plan raised six further cases (C1 to C6), the two Murphi models raised the rows marked M, and a review of the specification's changes to the architecture raised the rows marked R. A row stays open until the test or run that covers it exists and passes. Statuses are from the long top-level runs on commits 129f3a7, 360a9bd, 706e8ec, 9a5168f and fe7907e (runs/tb-long-2.md, runs/tb-long-3.md, runs/tb-long-5.md, runs/tb-long-6.md, runs/tb-long-7.md).
 
-The models are run with ``make -C model`` (runs/model-protocol.md and runs/model-pipeline.md). The top-level cases are in tests/cases/ and run with ``make -C tb long``. All passed with their reference-model checks on 706e8ec (runs/tb-long-5.md); on 9a5168f long_resets fails one SRAM setup check (runs/tb-long-6.md). The smoke cases pass with their reference-model checks (``make tb-smoke``, 11 of 11). The unit tests named here pass (``make -C tb/unit/ctx``, ``hl``, ``ini`` and ``mac``), and so does the host-model interop test (``make host-interop``, 18 of 18).
+The models are run with ``make -C model`` (runs/model-protocol.md and runs/model-pipeline.md). The top-level cases are in tests/cases/ and run with ``make -C tb long``. All pass with their reference-model checks on fe7907e (runs/tb-long-7.md). On 9a5168f long_resets failed one SRAM setup check, fixed in fe7907e (runs/tb-long-6.md, runs/sram-pad-reset.md). The smoke cases pass with their reference-model checks (``make tb-smoke``, 11 of 11). The unit tests named here pass (``make -C tb/unit/ctx``, ``hl``, ``ini`` and ``mac``), and so does the host-model interop test (``make host-interop``, 18 of 18).
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +38,13 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - high
      - Training resets only the physical layer. Sequence numbers, retry buffers, ack state and credits are kept, and the ready beats carry each side's expected sequence.
      - Host link unit test (tb/unit/hl, retrain mid-packet and both physical-layer resets). long_resets (lane skew and both physical-layer resets).
-     - open (unit test passes; long_resets passed on 706e8ec, runs/tb-long-5.md, and fails one SRAM setup check during the SRAM domain's reset on 9a5168f, runs/tb-long-6.md)
+     - closed (unit test and long_resets pass, runs/tb-long-7.md)
    * - 5
      - An SRAM domain reset alone cleared one side of a FIFO, so old writebacks ran again or queued fills were lost and parked operations hung.
      - high
      - Both sides of every crossing reset together through a handshake, and fills and writebacks stay queued until the SRAM side confirms them.
      - tb/unit/ctx SRAM-side reset in mid-traffic. long_resets (each domain alone, an access in the first cycle after).
-     - open (unit test passes; long_resets passed on 706e8ec, runs/tb-long-5.md, and fails one SRAM setup check during the SRAM domain's reset on 9a5168f, runs/tb-long-6.md)
+     - closed (unit test and long_resets pass, runs/tb-long-7.md)
    * - 6
      - The descriptor waited behind a payload packet buffered for its CRC, and the SEND miss waited behind eight fills, for 2,050 to 2,150 ns.
      - high
@@ -54,8 +54,8 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
    * - 7
      - A cached line with its codes is 288 bits, and eight EBRs cannot read both ways in one cycle.
      - medium
-     - Eight EBRs per way. The cache uses 33 (16 data, one MRU and 16 for the two copies of the writeback lines), and its tags are in distributed RAM.
-     - Synthesis of the context cache (runs/ctx-ooc.md, 17 DP16KD).
+     - Eight EBRs per way. The cache uses 34 (16 data, one MRU, one for the tags and 16 for the two copies of the writeback lines).
+     - Synthesis of the context cache alone (runs/ctx-ooc.md, 34 DP16KD) and placement of the whole device (runs/pnr-full-4.md, 190 DP16KD placed).
      - closed
    * - 8
      - An ack covering five blocks needs five dependent block-table reads, which do not fit in U.
@@ -92,7 +92,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - high
      - Write-through cache. After an engine reset a scrub closes both directions of every context, sets head and tail invalid and una to nxt, raises local_gen by 2048 and advances send_conn by 4.
      - Protocol model protocol_reset (seed_scrub_conn and seed_scrub_gen fail as expected). long_resets, model_engine_reset_scrub.
-     - open (model and model_engine_reset_scrub pass; long_resets fails one SRAM setup check on 9a5168f, runs/tb-long-6.md)
+     - closed (model, long_resets and model_engine_reset_scrub pass, runs/tb-long-7.md)
    * - C3
      - After a message failed, the send state stayed open, so the next message went out as DATA beyond the target's expected byte and failed too.
      - medium
@@ -212,7 +212,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - medium
      - The scrub counts uncorrectable contexts without posting an event for each, and posts the end record.
      - tb/unit/ctx scrub case (both counts in record 7 and no other event). long_resets engine reset case.
-     - open (unit test passes, long_resets fails)
+     - closed (unit test and long_resets pass, runs/tb-long-7.md)
    * - R10
      - The SECDED code covered the context index but not the word position, so a stuck sram_a[1] or sram_a[2] returned another word of the same context that decoded clean.
      - low

@@ -34,14 +34,14 @@ Figures name the run record and the commit that made them.
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 45, hl 26, ini 22, mac 335, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 9584e71; ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, 9a5168f |
-| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | smoke_latency in `make tb-smoke`, 9a5168f |
-| Long top-level cases | not met | 41 passed, 1 failed (long_resets: an SRAM control setup violation during the SRAM domain's reset) | runs/tb-long-6.md, 9a5168f |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, fe7907e |
+| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-7.md, fe7907e |
+| Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-7.md, fe7907e |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 95.8 % of the RTL's lines over the smoke and long cases | runs/coverage-release.md, dd805d1 |
 | Four-state power-up run | met | 110 passed, 0 failed | runs/fourstate-power-up.md, dd805d1 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, ce9c2db |
-| Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 1 and 2 (117.0 and 114.7 MHz against 111), the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md; 60e76dd for ctx, hl, rb, tgt, 9a5168f for ini |
+| Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (111.9 to 112.8 MHz against 111) and does not finish placing on seed 1, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, fe7907e for ctx |
 | Whole device placed and routed | not met | 44,070 logic cells (52 %), 190 of 208 EBRs; no run routed, best 19,549 overused nodes at router2's iteration 29 and 57,778 arcs left to router1 after 49 minutes, both levelling off | runs/pnr-full-4.md, 9a5168f |
 | Hold, crossings, bitstream of the whole device | not run | needs a routed design | |
 
@@ -50,9 +50,8 @@ Figures name the run record and the commit that made them.
 Missed targets:
 
 - **The whole device does not route yet.** The netlist of 9a5168f uses 44,070 logic cells (52 %), 31,959 flops and 190 of 208 EBRs after packing, below the requirements' estimate of about 51,000 LUTs. Router2 levels off near 19,500 overused nodes and router1 near 58,000 unrouted arcs (runs/pnr-full-4.md). A quarter less logic than in runs/pnr-full-3.md did not lower the overuse, which gathers in the upper half of the die around the two full block RAM rows (y = 22 and 46) and the context cache's wide buses, half of it on the tiles' local input wires. The placement regions of constraints/floorplan.py help both routers and raise the placer's clk_engine estimate to 56 to 63 MHz, against 83.33 MHz, so timing closure is open for every clock as well.
-- **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 1 and 2 only by 3.6 and 3.3 % on clk_engine (runs/ctx-ooc.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
+- **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 2 to 4 by 0.8 to 1.6 % on clk_engine, and does not finish placing on seed 1 (runs/sram-pad-reset.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
-- **The SRAM pads break the SRAM's setup time when the SRAM domain is reset alone** (long_resets, runs/tb-long-6.md). The control and data pad registers take rst_sram as an asynchronous preset or clear, so they change at a time unrelated to the SRAM clock. They need to change on a clk_sram edge only.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
 - **Two planted faults of the MAC's unit fault table go uncaught** (18 of 20 caught, runs/mac-area.md). Both are faults in the transmitter's start rule, and no unit case holds back payload word 1 to exercise it.
 
@@ -66,6 +65,8 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - After an SRAM-side reset, a fill command sent before the engine receives the restart notice can be served twice; if its miss-queue slot is reused meanwhile, the second copy lands on the new target's line, which then reads as uncorrectable. Seen once in the cache's unit test while trying another change, not fixed (fill commands and returns need a restart marker).
 - The cache uses 34 EBRs against the architecture's 20, the target engines 7 each against 4, and the design 190 of 208, which leaves 18 for the pause change and any later growth.
 - The miss queue has 12 entries on the argument that ten clients never keep more than ten entries live. The unit test checks that bound on its own traffic (at most 5 seen), and nothing in the RTL detects an overflow.
+- The SRAM pad registers reset synchronously from pad_reset, and pad_reset and the synchronously reset flops of ctx_sram sample rst_sram, which is asserted asynchronously, so they can go metastable at assertion with about one cycle to settle. A write whose command reaches the pins within two clk_sram edges of the pads going idle meets an undriven bus; the specification says its line is rewritten after the restart, which no test checks (runs/sram-pad-reset.md).
+- The context cache alone did not finish placing on seed 1 after the SRAM pad change (the static placer's RAM overlap stayed at 23.5 % for 30 minutes), as once before in runs/ctx-ooc.md. Seeds 2 to 4 place and meet both clocks, seed 4 by 0.8 %.
 - The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model. hl_fifo has no gate-level run, since flow/gate_sim.sh checks async_fifo only.
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
 - A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again. A copy without the guard against it passes every unit check, so that guard is not tested.
