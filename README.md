@@ -30,7 +30,7 @@ Figures name the run record and the commit that made them.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 29 minutes, with six place-and-route runs on the same machine | .ci/run, a68171e |
+| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 35 minutes, with six place-and-route runs and a gate-level run on the same machine | .ci/run, 73e5b5c |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 45, hl 26, ini 22, mac 335, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 9584e71; ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
@@ -39,7 +39,7 @@ Figures name the run record and the commit that made them.
 | Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-7.md, fe7907e |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 95.8 % of the RTL's lines over the smoke and long cases | runs/coverage-release.md, dd805d1 |
-| Four-state power-up run | met | 110 passed, 0 failed | runs/fourstate-power-up.md, dd805d1 |
+| Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 73e5b5c (runs/fourstate-power-up.md for the method) |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, ce9c2db |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (111.9 to 112.8 MHz against 111) and does not finish placing on seed 1, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, fe7907e for ctx |
 | Whole device placed and routed | not met | 44,070 logic cells (52 %), 190 of 208 EBRs; no run routed, best 19,549 overused nodes at router2's iteration 29 and 57,778 arcs left to router1 after 49 minutes, both levelling off | runs/pnr-full-4.md, 9a5168f |
@@ -73,7 +73,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: the Murphi models, the gate-level and four-state runs since the area changes of 60e76dd and 9a5168f, hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
+Checks not run on this landing: the Murphi models, the gate-level smoke run since the area changes of 60e76dd and 9a5168f (started on 73e5b5c, not finished), hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
 
 ## Tools
 
