@@ -73,7 +73,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: the Murphi models, the gate-level smoke run since the area changes of 60e76dd and 9a5168f (started on 73e5b5c, not finished), hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
+Checks not run on this landing: the Murphi models, the gate-level smoke run since the area changes of 60e76dd and 9a5168f (started on 73e5b5c, smoke_faults matched the RTL, the rest not finished), hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
 
 ## Tools
 

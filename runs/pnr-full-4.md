@@ -46,6 +46,8 @@ Router1's arcs still to route, about 49 minutes (2,930 to 3,030 s) into routing:
 
 Router1 took 480 s to bring seed 1 with regions from 120,708 to 86,877 remaining arcs and the next 1,900 s to reach 57,778, so it is levelling off as router2 does. The regions helped both routers, as they did on the netlist of 60e76dd, where router2 on seed 3 stood at 20,485 overused nodes at iteration 15 with them and at 29,956 without.
 
+Later figures of the same runs: router1 with the regions stood at 31,190 (seed 3), 31,048 (seed 1) and 40,842 (seed 2) remaining arcs after 6,800 s, against 31,792, 33,425 and 40,990 about 600 s earlier, so it has stopped converging. Router2 on seed 3 with the regions stood at 19,104 overused nodes at iteration 49. A run with the heap placer (`--placer heap --placer-heap-beta 0.6`, the regions, seed 3, router2 with the alternate weights) reached 18,058 overused nodes at iteration 20 and 16,882 at iteration 24, a little lower than the static placer, with a clk_engine estimate of 52.10 MHz. A run with beta 0.7 gave the same figures at iteration 20.
+
 ## Where the overuse is
 
 The heat map of iteration 1 puts 9.7 % of the overuse in the top 18 rows, 62 % in rows 18 to 51 and under 7 % below row 75. The two block RAM rows at y = 22 and y = 46, where every one of the 52 sites is in use, have the most overuse per row (1,603 and 1,536 against 1,265 between them and 455 near the third full row at y = 70). By wire type, about half of the overused wires are the tiles' local input wires (17,026 wires bound twice), and most of the rest are the short and medium wires (V02 8,146, H06 6,762, H01 2,899, H00 2,441, V01 2,332). No block RAM, I/O or global wire is overused.
@@ -56,4 +58,4 @@ On seed 3 at iteration 15, router2 stood at 22,645 overused nodes on the netlist
 
 ## Not checked
 
-No run routed, so there is no routed timing, hold, crossing or bitstream figure of the whole device. The router1 runs were still going when this record was written.
+No run routed, so there is no routed timing, hold, crossing or bitstream figure of the whole device. The router1, router2 and heap placer runs were still going when this record was last updated.
