@@ -109,7 +109,7 @@ module tb_mac;
     // REFERENCE FRAME
     // Requests are kept by number. Frame bytes, checksums and FCS are formed here
     // from the request alone, byte by byte, as the specification states them.
-    localparam MAX_REQ = 96;
+    localparam MAX_REQ = 160;
     reg [47:0]  req_dst_mac  [0:MAX_REQ-1];
     reg [47:0]  req_src_mac  [0:MAX_REQ-1];
     reg [31:0]  req_dst_ip   [0:MAX_REQ-1];
@@ -277,6 +277,8 @@ module tb_mac;
     reg     tx_cut = 1'b0;     // next frame on the wire is cut by a reset
     integer ident_base = 0;    // frames sent before the last engine reset
     integer min_gap = 1000;
+    time    tx_start [0:MAX_REQ-1];
+    time    tx_end   [0:MAX_REQ-1];
 
     task check_tx_frame;
         integer k;
@@ -308,6 +310,7 @@ module tb_mac;
         if (low_en) begin
             if (!last_en) begin
                 seen_len = 0;
+                tx_start[tx_checked] = $time;
                 if (tx_checked > 0 && gap < min_gap)
                     min_gap = gap;
             end
@@ -317,6 +320,7 @@ module tb_mac;
                 check(1'b0, "TX_ER seen");
         end else begin
             if (last_en) begin
+                tx_end[tx_checked] = $time;
                 if (tx_cut) begin
                     tx_cut = 1'b0;
                     tx_checked = tx_checked + 1;
@@ -457,6 +461,78 @@ module tb_mac;
         end
     endtask
 
+    // PAYLOAD HELD BACK
+    // hold[w] is the number of engine cycles payload word w is held back
+    // after the word before it was taken. The word that completes the 12th
+    // entry (payload word 2), or the last word of a shorter frame, releases the
+    // frame, and its time is kept by queue position.
+    integer hold [0:159];
+    time    taken [0:159];
+    time    tx_release [0:MAX_REQ-1];
+
+    task clear_holds;
+        integer w;
+        begin
+            for (w = 0; w < 160; w = w + 1)
+                hold[w] = 0;
+        end
+    endtask
+
+    task send_held;
+        input integer r;
+        integer k, w, words, q;
+        begin
+            expect_loop(r);
+            q = tx_queued - 1;
+            words = (req_len[r] + 7) / 8;
+            @(posedge clk_engine);
+            txi_dst_mac  <= req_dst_mac[r];
+            txi_dst_ip   <= req_dst_ip[r];
+            txi_dst_port <= req_dst_port[r];
+            txi_thdr     <= req_thdr[r];
+            txi_len      <= req_len[r];
+            txi_sum      <= payload_sum(r);
+            txi_valid    <= 1'b1;
+            @(posedge clk_engine);
+            while (!txi_ready) @(posedge clk_engine);
+            txi_valid <= 1'b0;
+            for (w = 0; w < words; w = w + 1) begin
+                if (hold[w] > 0) begin
+                    txi_pay_valid <= 1'b0;
+                    repeat (hold[w]) @(posedge clk_engine);
+                end
+                for (k = 0; k < 8; k = k + 1)
+                    txi_pay_data[8*k +: 8] <= (8*w + k < req_len[r]) ? req_pay[r*1280 + 8*w + k] : 8'h00;
+                txi_pay_last  <= (w == words - 1);
+                txi_pay_valid <= 1'b1;
+                @(posedge clk_engine);
+                while (!txi_pay_ready) @(posedge clk_engine);
+                taken[w] = $time;
+                if (w == 2 || (w == words - 1 && words < 3))
+                    tx_release[q] = $time;
+            end
+            txi_pay_valid <= 1'b0;
+        end
+    endtask
+
+    // START TIMING
+    // The start limit is measured, because no figure is specified for the
+    // pointer crossing. A released frame reaches the pins 96 or 100 ns after
+    // its release word, with the clock phase, and waiting for one more entry
+    // would add an engine cycle, so the limit sits between the two.
+    localparam START_LIMIT  = 104;
+    localparam FOLLOW_LIMIT = 8 * 12;    // minimum inter-frame gap
+
+    task check_start;
+        input integer q;
+        begin
+            check(tx_start[q] > tx_release[q], "frame held until 12 entries or its last");
+            check(tx_start[q] - tx_release[q] <= START_LIMIT, "released frame starts at once");
+            if ($test$plusargs("verbose"))
+                $display("  frame %0d starts %0d ns after release", q, tx_start[q] - tx_release[q]);
+        end
+    endtask
+
     // Queue a loopback request for both the transmit check and the receive scoreboard.
     task expect_loop;
         input integer r;
@@ -568,6 +644,111 @@ module tb_mac;
         end
         wait_quiet;
         check(tx_checked == tx_queued && rx_checked == rx_queued, "ack burst past the start-token FIFO");
+
+        // word 1 held for short and long gaps, and not at all
+        for (n = 0; n < 11; n = n + 1) begin
+            clear_holds;
+            case (n)
+                0: hold[1] = 1;
+                1: hold[1] = 2;
+                2: hold[1] = 3;
+                3: hold[1] = 5;
+                4: hold[1] = 9;
+                5: hold[1] = 17;
+                6: hold[1] = 40;
+                7: hold[1] = 120;
+                8: hold[1] = 700;
+                9: hold[1] = 3000;
+                default: hold[1] = 0;
+            endcase
+            new_request(4'd2, 11'd256 + n, 1'b1);
+            send_held(req_count - 1);
+            wait_quiet;
+            check_start(tx_queued - 1);
+        end
+
+        // words 1 and 2 held, or word 2 alone
+        for (n = 0; n < 3; n = n + 1) begin
+            clear_holds;
+            hold[1] = (n == 0) ? 300 : (n == 1) ? 1 : 0;
+            hold[2] = (n == 0) ? 1000 : (n == 1) ? 2000 : 500;
+            new_request(4'd1, (n == 1) ? 11'd1280 : 11'd200 + n, 1'b1);
+            send_held(req_count - 1);
+            wait_quiet;
+            check_start(tx_queued - 1);
+        end
+
+        // word 3 held inside the lead that 12 entries give, so the frame must
+        // already be on the wire when word 3 is taken
+        clear_holds;
+        hold[1] = 100;
+        hold[3] = 40;
+        new_request(4'd2, 11'd640, 1'b1);
+        send_held(req_count - 1);
+        wait_quiet;
+        check_start(tx_queued - 1);
+        check(tx_start[tx_queued - 1] < taken[3], "frame on the wire before payload word 3");
+
+        // short frames released by their last entry
+        for (n = 0; n < 6; n = n + 1) begin
+            clear_holds;
+            hold[1] = 600;
+            hold[2] = 600;
+            case (n)
+                0: new_request(4'd2, 11'd9, 1'b1);
+                1: new_request(4'd2, 11'd16, 1'b1);
+                2: new_request(4'd2, 11'd17, 1'b1);
+                3: new_request(4'd2, 11'd24, 1'b1);
+                4: new_request(4'd2, 11'd25, 1'b1);
+                default: new_request(4'd1, 11'd33, 1'b1);
+            endcase
+            send_held(req_count - 1);
+            wait_quiet;
+            check_start(tx_queued - 1);
+        end
+
+        // word 1 of the next frame held while a long frame is on the wire:
+        // briefly, so it follows with the minimum gap, then past the end of
+        // the long frame
+        clear_holds;
+        new_request(4'd2, 11'd1280, 1'b1);
+        send_held(req_count - 1);
+        hold[1] = 20;
+        new_request(4'd2, 11'd512, 1'b1);
+        send_held(req_count - 1);
+        wait_quiet;
+        check(tx_release[tx_queued - 1] < tx_end[tx_queued - 2], "next frame released behind the long one");
+        check(tx_start[tx_queued - 1] - tx_end[tx_queued - 2] <= FOLLOW_LIMIT, "next frame follows at the minimum gap");
+        if ($test$plusargs("verbose"))
+            $display("  frame %0d follows after %0d ns", tx_queued - 1, tx_start[tx_queued - 1] - tx_end[tx_queued - 2]);
+
+        clear_holds;
+        new_request(4'd2, 11'd1280, 1'b1);
+        send_held(req_count - 1);
+        hold[1] = 1500;
+        new_request(4'd2, 11'd512, 1'b1);
+        send_held(req_count - 1);
+        wait_quiet;
+        check(tx_release[tx_queued - 1] > tx_end[tx_queued - 2], "long frame ends during the hold");
+        check_start(tx_queued - 1);
+
+        // an ack offered during the hold leaves after the data frame
+        clear_holds;
+        hold[1] = 1000;
+        new_request(4'd2, 11'd128, 1'b1);
+        new_request(4'd3, 11'd0, 1'b1);
+        fork
+            send_held(req_count - 2);
+            begin
+                repeat (200) @(posedge clk_engine);
+                expect_loop(req_count - 1);
+                send_ack(req_count - 1);
+            end
+        join
+        wait_quiet;
+        check_start(tx_queued - 2);
+        check(tx_checked == tx_queued && rx_checked == rx_queued, "frames with payload held back");
+
         check(min_gap >= 12, "inter-frame gap at least 12 bytes");
         check(tx_checked == tx_queued, "every requested frame transmitted");
         check(cnt_tx_frames == tx_queued, "transmit frame counter");
