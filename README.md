@@ -33,7 +33,7 @@ Figures name the run record and the commit that made them.
 | `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 35 minutes, with six place-and-route runs and a gate-level run on the same machine | .ci/run, 73e5b5c |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 45, hl 26, ini 22, mac 335, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 9584e71; ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
+| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 45, hl 26, ini 22, mac 520, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
 | Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, fe7907e |
 | 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-7.md, fe7907e |
 | Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-7.md, fe7907e |
@@ -53,7 +53,6 @@ Missed targets:
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 2 to 4 by 0.8 to 1.6 % on clk_engine, and does not finish placing on seed 1 (runs/sram-pad-reset.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
-- **Two planted faults of the MAC's unit fault table go uncaught** (18 of 20 caught, runs/mac-area.md). Both are faults in the transmitter's start rule, and no unit case holds back payload word 1 to exercise it.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
@@ -70,6 +69,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model. hl_fifo has no gate-level run, since flow/gate_sim.sh checks async_fifo only.
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
 - A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again. A copy without the guard against it passes every unit check, so that guard is not tested.
+- A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER. The initiator's stream keeps four words queued and no top-level check measures its gaps (runs/mac-start-rule.md).
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 

@@ -41,4 +41,4 @@ An earlier netlist missed rgmii_rxc at 166.50 MHz on the default seed through a 
 
 ## Not checked
 
-The unit's fault table (tb/unit/mac/mutants.py) was re-anchored to the rewritten lines with the same faults and the same faults added on the new FIFO. It catches 18 of 20. The two misses are start-rule faults, which no testbench case exercises by holding back payload word 1. The long top-level run was not repeated on this MAC alone.
+The unit's fault table (tb/unit/mac/mutants.py) was re-anchored to the rewritten lines with the same faults and the same faults added on the new FIFO. It catches 18 of 20. The two misses are start-rule faults, which no testbench case exercised by holding back payload word 1 (runs/mac-start-rule.md adds those cases and brings it to 20 of 20). The long top-level run was not repeated on this MAC alone.
