@@ -607,6 +607,8 @@ The transmit CLKDIVF of the host link is reset only by the board reset, because 
 
 The SRAM-side reset is asserted asynchronously, so the SRAM pad registers do not take it directly. They clear and preset synchronously from a copy of it registered on clk_sram, and the SRAM pins change only on clk_sram edges. From the second clk_sram edge after the reset is asserted (the third when the assertion falls in the setup window of the first), CE#, WE#, OE# and BW# are high and DQ is released. The pads leave reset one edge after the controller, while its command registers still hold their idle values, so no command is lost. A write whose command had left the pads before the reset gets no data, and its line is written again after the restart because it was never confirmed.
 
+A fill or writeback that the engine sends between the end of the reset and the restart notice is served twice, once as sent and once after the notice. Each one carries a 2-bit epoch that the engine advances at each restart notice and the SRAM side returns with the fill data or the confirmation, and the engine drops whatever comes back under an older epoch.
+
 Clock crossings
 ---------------
 
@@ -723,12 +725,12 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
    * - clk_engine
      - clk_sram
      - Fill requests (two priorities), writeback lines
-     - Asynchronous FIFOs 20 × 16, 20 × 16, 73 × 16
+     - Asynchronous FIFOs 22 × 16, 22 × 16, 73 × 16
      - 8 ns
    * - clk_sram
      - clk_engine
      - Fill data, writeback confirmations
-     - Asynchronous FIFOs 78 × 16, 4 × 16
+     - Asynchronous FIFOs 80 × 16, 6 × 16
      - 8 ns
    * - clk_engine
      - clk_sram

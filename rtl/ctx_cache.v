@@ -48,15 +48,15 @@ module ctx_cache #(
     // ENGINE SIDE
     wire        fill_hi_valid_e, fill_hi_ready_e;
     wire        fill_lo_valid_e, fill_lo_ready_e;
-    wire [19:0] fill_cmd_e;
+    wire [21:0] fill_cmd_e;
     wire        wb_valid_e, wb_ready_e;
     wire [72:0] wb_data_e;
     wire [4:0]  wb_level_e;
     wire        wb_urgent_e;
     wire        ret_valid_e, ret_ready_e;
-    wire [77:0] ret_data_e;
+    wire [79:0] ret_data_e;
     wire        done_valid_e;
-    wire [3:0]  done_slot_e;
+    wire [5:0]  done_slot_e;
     wire        restart_e;
 
     ctx_pipe #(.SCRUB_CONTEXTS(SCRUB_CONTEXTS)) pipe (
@@ -82,19 +82,19 @@ module ctx_cache #(
     // CROSSINGS TO CLK_SRAM
     wire        fill_hi_valid_s, fill_hi_ready_s;
     wire        fill_lo_valid_s, fill_lo_ready_s;
-    wire [19:0] fill_hi_cmd_s, fill_lo_cmd_s;
+    wire [21:0] fill_hi_cmd_s, fill_lo_cmd_s;
     wire        wb_valid_s, wb_ready_s;
     wire [72:0] wb_data_s;
     wire        wb_urgent_s;
 
-    async_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) fill_hi_fifo (
+    async_fifo #(.WIDTH(22), .DEPTH_LOG2(4)) fill_hi_fifo (
         .wr_clk(clk_engine), .wr_rst(rst_engine), .wr_valid(fill_hi_valid_e), .wr_ready(fill_hi_ready_e),
         .wr_data(fill_cmd_e), .wr_level(),
         .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_valid(fill_hi_valid_s), .rd_ready(fill_hi_ready_s),
         .rd_data(fill_hi_cmd_s), .rd_level()
     );
 
-    async_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) fill_lo_fifo (
+    async_fifo #(.WIDTH(22), .DEPTH_LOG2(4)) fill_lo_fifo (
         .wr_clk(clk_engine), .wr_rst(rst_engine), .wr_valid(fill_lo_valid_e), .wr_ready(fill_lo_ready_e),
         .wr_data(fill_cmd_e), .wr_level(),
         .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_valid(fill_lo_valid_s), .rd_ready(fill_lo_ready_s),
@@ -114,19 +114,19 @@ module ctx_cache #(
 
     // CROSSINGS TO CLK_ENGINE
     wire        ret_valid_s, ret_ready_s;
-    wire [77:0] ret_data_s;
+    wire [79:0] ret_data_s;
     wire [4:0]  ret_level_s;
     wire        done_valid_s, done_ready_s;
-    wire [3:0]  done_slot_s;
+    wire [5:0]  done_slot_s;
 
-    async_fifo #(.WIDTH(78), .DEPTH_LOG2(4)) ret_fifo (
+    async_fifo #(.WIDTH(80), .DEPTH_LOG2(4)) ret_fifo (
         .wr_clk(clk_sram), .wr_rst(rst_sram), .wr_valid(ret_valid_s), .wr_ready(ret_ready_s),
         .wr_data(ret_data_s), .wr_level(ret_level_s),
         .rd_clk(clk_engine), .rd_rst(rst_engine), .rd_valid(ret_valid_e), .rd_ready(ret_ready_e),
         .rd_data(ret_data_e), .rd_level()
     );
 
-    async_fifo #(.WIDTH(4), .DEPTH_LOG2(4)) done_fifo (
+    async_fifo #(.WIDTH(6), .DEPTH_LOG2(4)) done_fifo (
         .wr_clk(clk_sram), .wr_rst(rst_sram), .wr_valid(done_valid_s), .wr_ready(done_ready_s),
         .wr_data(done_slot_s), .wr_level(),
         .rd_clk(clk_engine), .rd_rst(rst_engine), .rd_valid(done_valid_e), .rd_ready(1'b1),

@@ -33,7 +33,7 @@ module ctx_pipe #(
     input  wire          fill_hi_ready,
     output wire          fill_lo_valid,
     input  wire          fill_lo_ready,
-    output wire [19:0]   fill_cmd,
+    output wire [21:0]   fill_cmd,
 
     output reg           wb_valid,
     input  wire          wb_ready,
@@ -43,9 +43,9 @@ module ctx_pipe #(
 
     input  wire          ret_valid,
     output wire          ret_ready,
-    input  wire [77:0]   ret_data,
+    input  wire [79:0]   ret_data,
     input  wire          done_valid,
-    input  wire [3:0]    done_slot,
+    input  wire [5:0]    done_slot,
     input  wire          sram_restart
 );
 
@@ -119,6 +119,9 @@ module ctx_pipe #(
     wire [4:0]  writeback_count = writeback_tail - writeback_head;
     wire        writeback_room_next = writeback_count <= 5'd7;
     reg         writeback_room; // one cycle late, so the limit is one lower
+
+    // SRAM RESTART
+    reg  [1:0]  sram_epoch;     // advances at every restart notice
 
     // PARK REGISTERS
     reg         park_now, park_alloc, park_prio;
@@ -1248,7 +1251,7 @@ module ctx_pipe #(
 
     assign fill_hi_valid = new_ready && !new_queue_hit && new_prio;
     assign fill_lo_valid = new_ready && !new_queue_hit && !new_prio;
-    assign fill_cmd = {new_slot, new_target};
+    assign fill_cmd = {sram_epoch, new_slot, new_target};
 
     // One-hot first match (x & -x) and an AND-OR select keep the pick shallow.
     // The candidates are registered, fill-priority entries alone when there
@@ -1326,11 +1329,16 @@ module ctx_pipe #(
     end
 
     // Fill data from the SRAM side
+    // A fill sent between the end of an SRAM-side reset and its restart
+    // notice is served twice, as sent and again after the notice, and its
+    // entry can be reused in between. Data from an older epoch is assembled
+    // and thrown away.
+    wire [1:0]  ret_epoch = ret_data[79:78];
     wire [3:0]  ret_slot = ret_data[77:74];
     wire [1:0]  ret_pair = ret_data[73:72];
     wire        ret_take = ret_valid && (line_state == LINE_FREE || line_state == LINE_ASM);
     wire        ret_last = ret_take && ret_pair == 2'd3 && line_state == LINE_ASM && ret_slot == line_slot &&
-                           line_pairs == 2'd3 && miss_state[ret_slot] == MISS_SENT;
+                           line_pairs == 2'd3 && miss_state[ret_slot] == MISS_SENT && ret_epoch == sram_epoch;
     assign ret_ready = ret_take;
 
     wire [15:0] ret_target;
@@ -1368,6 +1376,15 @@ module ctx_pipe #(
     end
 
     always @(posedge clk) begin
+        if (rst)
+            sram_epoch <= 2'd0;
+        else if (sram_restart)
+            sram_epoch <= sram_epoch + 2'd1;
+    end
+
+    // A fill handed over in the restart cycle still carries the old epoch,
+    // so its entry goes back to NEW with those already sent.
+    always @(posedge clk) begin
         if (rst) begin
             for (i = 0; i < MISS_SLOTS; i = i + 1)
                 miss_state[i] <= MISS_FREE;
@@ -1375,7 +1392,7 @@ module ctx_pipe #(
             for (i = 0; i < MISS_SLOTS; i = i + 1) begin
                 if (park_alloc && park_slot == i[3:0]) begin
                     miss_state[i] <= MISS_NEW;
-                end else if (sram_restart && miss_state[i] == MISS_SENT) begin
+                end else if (sram_restart && (miss_state[i] == MISS_SENT || (new_send && new_slot == i[3:0]))) begin
                     miss_state[i] <= MISS_NEW;
                 end else if (new_done && new_slot == i[3:0]) begin
                     miss_state[i] <= new_copy ? MISS_READY : MISS_SENT;
@@ -1508,7 +1525,9 @@ module ctx_pipe #(
 
     wire        writeback_push = w_valid && w_write;
     wire        wb_accept = wb_valid && wb_ready;
-    wire        writeback_pop = done_valid && done_slot == writeback_head[3:0] && writeback_count != 5'd0;
+    // A confirmation from an older epoch is dropped, so after a restart only
+    // a line sent again under the new epoch leaves the queue.
+    wire        writeback_pop = done_valid && done_slot == {sram_epoch, writeback_head[3:0]} && writeback_count != 5'd0;
 
     // Two block RAM copies give the SRAM path and the fill path their own
     // read port. The send copy is read from writeback_send, which holds
@@ -1623,7 +1642,7 @@ module ctx_pipe #(
     end
 
     // Header or data word of the line
-    wire [71:0] send_header = {52'd0, writeback_send[3:0], send_index};
+    wire [71:0] send_header = {50'd0, sram_epoch, writeback_send[3:0], send_index};
 
     always @(posedge clk) begin
         if (!send_hold && (writeback_phase != 3'd0 || send_start))

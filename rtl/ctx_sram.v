@@ -8,10 +8,10 @@ module ctx_sram #(
 
     input  wire         fill_hi_valid,
     output wire         fill_hi_ready,
-    input  wire [19:0]  fill_hi_cmd,
+    input  wire [21:0]  fill_hi_cmd,
     input  wire         fill_lo_valid,
     output wire         fill_lo_ready,
-    input  wire [19:0]  fill_lo_cmd,
+    input  wire [21:0]  fill_lo_cmd,
 
     input  wire         wb_valid,
     output wire         wb_ready,
@@ -20,11 +20,11 @@ module ctx_sram #(
 
     output reg          ret_valid,
     input  wire         ret_ready,
-    output reg  [77:0]  ret_data,
+    output reg  [79:0]  ret_data,
     input  wire [4:0]   ret_level,
     output reg          done_valid,
     input  wire         done_ready,
-    output reg  [3:0]   done_slot,
+    output reg  [5:0]   done_slot,
 
     output reg  [18:0]  cmd_addr,
     output reg          cmd_ce_n,
@@ -38,13 +38,13 @@ module ctx_sram #(
     reg          burst_active;
     reg          burst_read;
     reg  [2:0]   burst_word;
-    reg  [3:0]   burst_slot;
+    reg  [5:0]   burst_slot;        // epoch and queue slot, echoed back
     reg  [15:0]  burst_index;
     reg          burst_buffer;
     reg          last_read;
     reg          last_busy;
     reg          done_pending;
-    reg  [3:0]   done_pending_slot;
+    reg  [5:0]   done_pending_slot;
     wire         burst_start;
     wire         pick_read;
     integer      k;
@@ -55,7 +55,7 @@ module ctx_sram #(
     // Lines are staged in two halves of distributed RAM, so the next line
     // can be collected while the burst reads the last one.
     reg  [2:0]   stage_count;
-    reg  [3:0]   stage_slot;
+    reg  [5:0]   stage_slot;
     reg  [15:0]  stage_index;
     reg          stage_buffer;
     reg          stage_full;        // stage_count == 5, kept as a flag
@@ -78,7 +78,7 @@ module ctx_sram #(
         end else if (wb_valid && !stage_full) begin
             if (wb_header) begin
                 stage_count <= 3'd1;
-                stage_slot <= wb_data[19:16];
+                stage_slot <= wb_data[21:16];
                 stage_index <= wb_data[15:0];
             end else if (stage_count != 3'd0) begin
                 stage_count <= stage_count + 3'd1;
@@ -117,7 +117,7 @@ module ctx_sram #(
     // Fill commands wait in one register per priority, so starting a burst
     // never waits on the FIFO read logic.
     reg         hi_held, lo_held;
-    reg  [19:0] hi_cmd, lo_cmd;
+    reg  [21:0] hi_cmd, lo_cmd;
 
     assign fill_hi_ready = !hi_held;
     assign fill_lo_ready = !lo_held;
@@ -159,7 +159,7 @@ module ctx_sram #(
     wire turnaround = last_busy && (pick_read != last_read);
     assign burst_start = !burst_active && pick_any && !turnaround;
 
-    wire [19:0] fill_cmd = hi_held ? hi_cmd : lo_cmd;
+    wire [21:0] fill_cmd = hi_held ? hi_cmd : lo_cmd;
     wire        issue = burst_start || burst_active;
     wire        issue_read = burst_start ? pick_read : burst_read;
     wire [2:0]  issue_word = burst_start ? 3'd0 : burst_word;
@@ -181,7 +181,7 @@ module ctx_sram #(
                 burst_active <= 1'b1;
                 burst_read <= pick_read;
                 burst_word <= 3'd1;
-                burst_slot <= pick_read ? fill_cmd[19:16] : stage_slot;
+                burst_slot <= pick_read ? fill_cmd[21:16] : stage_slot;
             end else if (burst_active) begin
                 burst_word <= burst_word + 3'd1;
                 if (burst_word == 3'd7)
@@ -239,7 +239,7 @@ module ctx_sram #(
     // The slot is confirmed only after the SRAM has sampled the last word, two
     // cycles after it enters the data register, so a reset of this side can
     // never drop a write that the engine has already released.
-    reg [3:0] write_slot_delay [1:WRITE_DELAY+2];
+    reg [5:0] write_slot_delay [1:WRITE_DELAY+2];
 
     always @(posedge clk) begin
         write_slot_delay[1] <= burst_start ? stage_slot : burst_slot;
@@ -268,7 +268,7 @@ module ctx_sram #(
     // READ CAPTURE
     reg       read_valid_delay [1:READ_DELAY];
     reg [2:0] read_word_delay  [1:READ_DELAY];
-    reg [3:0] read_slot_delay  [1:READ_DELAY];
+    reg [5:0] read_slot_delay  [1:READ_DELAY];
     reg [35:0] even_word;
 
     always @(posedge clk) begin
@@ -286,7 +286,7 @@ module ctx_sram #(
                 ret_valid <= 1'b1;
         end
         read_word_delay[1] <= issue_word;
-        read_slot_delay[1] <= burst_start ? fill_cmd[19:16] : burst_slot;
+        read_slot_delay[1] <= burst_start ? fill_cmd[21:16] : burst_slot;
         for (k = 2; k <= READ_DELAY; k = k + 1) begin
             read_word_delay[k] <= read_word_delay[k-1];
             read_slot_delay[k] <= read_slot_delay[k-1];

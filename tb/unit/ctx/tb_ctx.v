@@ -3,7 +3,8 @@
 module tb_ctx;
 
     localparam SCRUB_CONTEXTS = 16;
-    localparam TARGETS = 16;
+    localparam TARGETS = 80;
+    localparam POOL_FIRST = 16;
 
     // CLOCKS AND RESETS
     reg clk_engine = 1'b0;
@@ -116,6 +117,7 @@ module tb_ctx;
 
     reg [255:0] model_ctx    [0:TARGETS-1];
     reg         model_poison [0:TARGETS-1];
+    reg         model_suspect [0:TARGETS-1];   // a result disagreed since the last resync
     reg [15:0]  target_list  [0:TARGETS-1];
 
     function integer target_slot;
@@ -310,7 +312,7 @@ module tb_ctx;
     reg [15:0]  issued_target [0:8];
     reg [255:0] issued_args   [0:8];
     integer     issued_order  [0:8];
-    integer     last_order    [0:15];
+    integer     last_order    [0:TARGETS-1];
     integer     order_errors = 0;
 
     reg [3:0]   got_status  [0:8];
@@ -370,6 +372,7 @@ module tb_ctx;
                         if (res_status !== m_status || res_flags !== (m_flags | {flag3_expected, 3'b000}) ||
                             res_aux !== m_aux || (res_ctx !== m_ctx && !model_poison[slot])) begin
                             model_errors = model_errors + 1;
+                            model_suspect[slot] = 1'b1;
                             if (model_errors < 10)
                                 $display("%t MISMATCH client %0d code %0d target %h: status %0d/%0d flags %h/%h aux %h/%h ctx %h / %h",
                                          $time, r, issued_code[r], issued_target[r], res_status, m_status, res_flags, m_flags,
@@ -687,6 +690,21 @@ module tb_ctx;
         end
     endtask
 
+    // Context as the scrub leaves it
+    function [255:0] scrubbed;
+        input [255:0] c;
+        begin
+            scrubbed = c;
+            scrubbed[115:114] = 2'd0;
+            scrubbed[117:116] = 2'd0;
+            scrubbed[255:248] = 8'd0;
+            scrubbed[183:176] = 8'd0;
+            scrubbed[151:128] = c[175:152];
+            scrubbed[239:228] = c[239:228] + 12'd2048;
+            scrubbed[121:118] = c[121:118] + 4'd4;
+        end
+    endfunction
+
     // SRAM line of a target, data bits only
     function [255:0] sram_ctx;
         input [15:0] target;
@@ -745,6 +763,214 @@ module tb_ctx;
     endfunction
 
     // ======================================================================
+    // SRAM-SIDE RESET SWEEP
+    // ======================================================================
+
+    localparam SWEEP_LEAD = 24;        // engine cycles from a trial's start to its probe SEND
+    localparam SWEEP_EARLY = 24;       // first offset is -24
+    localparam SWEEP_OFFSETS = 48;
+    localparam SWEEP_OPS = 3;          // operations of each client in a trial
+    localparam SWEEP_GUARD = 6000;     // engine cycles before a trial counts as hung
+
+    integer sram_cycle = 0;
+    always @(posedge clk_sram)
+        sram_cycle = sram_cycle + 1;
+
+    // First fill command of a trial, and fills that leave before the restart notice
+    integer trial_start = 0;
+    integer first_fill = -1;
+    integer early_fills = 0;
+    reg     notice_due = 1'b0;
+    wire    fill_leaves = (dut.fill_hi_valid_e && dut.fill_hi_ready_e) || (dut.fill_lo_valid_e && dut.fill_lo_ready_e);
+    always @(posedge clk_engine) begin
+        if (fill_leaves && first_fill < 0)
+            first_fill = sram_cycle - trial_start;
+        if (fill_leaves && notice_due)
+            early_fills = early_fills + 1;
+        if (dut.restart_e)
+            notice_due = 1'b0;
+    end
+
+    // ECC_ERROR results
+    integer ecc_results = 0;
+    always @(posedge clk_engine)
+        if (res_valid != 9'd0 && res_status == 4'd11)
+            ecc_results = ecc_results + 1;
+
+    // Pool slot of a set (0 to 7) and a tag (0 to 7), whose port is the tag's low bits
+    function integer pool_slot;
+        input integer set;
+        input integer tag;
+        begin
+            pool_slot = POOL_FIRST + 8 * set + tag;
+        end
+    endfunction
+
+    // SENDs from initiators, in-order frames from target engines and reads
+    // from the register bus, each to a pool target of the client's port
+    task automatic sweep_client;
+        input integer client;
+        input integer count;
+        input integer seed;
+        integer k, pick, slot, random_seed;
+        reg [2:0]   code;
+        reg [255:0] args;
+        begin
+            random_seed = seed;
+            for (k = 0; k < count; k = k + 1) begin
+                pick = $random(random_seed);
+                if (client == 8)
+                    slot = pool_slot(pick[2:0], pick[5:3]);
+                else
+                    slot = pool_slot(pick[2:0], {pick[3], client[1:0]});
+                args = 256'd0;
+                if (client < 4) begin
+                    code = 3'd1;
+                    args = {225'd0, pick[14:8], 1'b0, pick[22:16], 1'b0, 15'd64};
+                end else if (client < 8) begin
+                    code = 3'd5;
+                    args = receive_args(model_ctx[slot], 11'd256);
+                end else begin
+                    code = 3'd7;
+                end
+                run_op(client, code, target_list[slot], args);
+                repeat (pick[24]) @(posedge clk_engine);
+            end
+        end
+    endtask
+
+    // Outcome of the last trial
+    reg trial_lost = 1'b0;
+    reg trial_once, trial_model, trial_ecc, trial_sram;
+
+    // One trial: a probe SEND that misses, the other eight clients loading the pool,
+    // and an SRAM-side reset asserted offset clk_sram cycles after the cycle in
+    // which the probe's fill left the engine in the reference trial
+    task automatic sweep_trial;
+        input integer trial;
+        input integer reference;
+        input integer offset;
+        input integer length;          // clk_sram cycles, 0 for no reset
+        integer probe, k, errors_base, model_base, ecc_base, results_base, uncorrectable_base, accepted_base;
+        begin
+            // Probe target evicted by two reads in its set
+            probe = pool_slot(trial % 8, 0);
+            run_op(8, 3'd7, target_list[probe + 4], 256'd0);
+            run_op(8, 3'd7, target_list[probe + 1], 256'd0);
+            wait_drain;
+            while ($time % 24 != 0)
+                @(negedge clk_engine);
+            trial_start = sram_cycle;
+            first_fill = -1;
+            errors_base = errors;
+            model_base = model_errors;
+            ecc_base = ecc_results;
+            uncorrectable_base = evt_uncorrectable;
+            results_base = result_count;
+            accepted_base = accept_count;
+
+            fork
+                begin
+                    fork
+                        begin
+                            repeat (SWEEP_LEAD) @(posedge clk_engine);
+                            run_op(0, 3'd1, target_list[probe], {225'd0, 7'd5, 1'b0, 7'd4, 1'b0, 15'd64});
+                            sweep_client(0, SWEEP_OPS - 1, 1000 * trial);
+                        end
+                        begin
+                            repeat (SWEEP_LEAD + 1) @(posedge clk_engine);
+                            fork
+                                sweep_client(1, SWEEP_OPS, 1000 * trial + 1);
+                                sweep_client(2, SWEEP_OPS, 1000 * trial + 2);
+                                sweep_client(3, SWEEP_OPS, 1000 * trial + 3);
+                                sweep_client(4, SWEEP_OPS, 1000 * trial + 4);
+                                sweep_client(5, SWEEP_OPS, 1000 * trial + 5);
+                                sweep_client(6, SWEEP_OPS, 1000 * trial + 6);
+                                sweep_client(7, SWEEP_OPS, 1000 * trial + 7);
+                                sweep_client(8, SWEEP_OPS, 1000 * trial + 8);
+                            join
+                        end
+                        if (length > 0) begin
+                            repeat (reference + offset) @(posedge clk_sram);
+                            #2.0;
+                            rst_sram = 1'b1;
+                            notice_due = 1'b1;
+                            repeat (length) @(posedge clk_sram);
+                            rst_sram <= 1'b0;
+                        end
+                    join
+                    wait_idle;
+                end
+                begin
+                    repeat (SWEEP_GUARD) @(posedge clk_engine);
+                    trial_lost = 1'b1;
+                end
+            join_any
+            disable fork;
+            rst_sram <= 1'b0;
+
+            if (!trial_lost)
+                wait_drain;
+            trial_once = !trial_lost && drained(0) && errors == errors_base &&
+                         result_count - results_base == accept_count - accepted_base;
+            trial_model = !trial_lost && model_errors == model_base;
+            trial_ecc = !trial_lost && ecc_results == ecc_base && evt_uncorrectable == uncorrectable_base;
+            trial_sram = !trial_lost;
+            for (k = POOL_FIRST; k < TARGETS; k = k + 1)
+                if (sram_ctx(target_list[k]) !== model_ctx[k]) begin
+                    trial_sram = 1'b0;
+                    model_suspect[k] = 1'b1;
+                end
+            if (!(trial_once && trial_model && trial_ecc && trial_sram))
+                $display("sweep trial %0d, reset of %0d at %0d: once %b model %b ecc %b sram %b, model errors %0d, ECC results %0d, results %0d of %0d",
+                         trial, length, offset, trial_once, trial_model, trial_ecc, trial_sram, model_errors - model_base,
+                         ecc_results - ecc_base, result_count - results_base, accept_count - accepted_base);
+
+            // A context that went wrong is written again from the reference, so
+            // the next trial starts clean.
+            if (!trial_lost) begin
+                for (k = POOL_FIRST; k < TARGETS; k = k + 1)
+                    if (model_suspect[k]) begin
+                        run_op(8, 3'd6, target_list[k], model_ctx[k]);
+                        model_suspect[k] = 1'b0;
+                    end
+                wait_drain;
+            end
+        end
+    endtask
+
+    // Engine reset after a trial that lost an operation. Unconfirmed
+    // writebacks go with it, so every pool context is written again from the
+    // reference.
+    task automatic sweep_recover;
+        integer k;
+        begin
+            rst_sram = 1'b0;
+            @(negedge clk_engine);
+            op_valid = 9'd0;
+            rst_engine = 1'b1;
+            repeat (4) @(posedge clk_engine);
+            for (k = 0; k < 9; k = k + 1)
+                pending[k] = 1'b0;
+            rst_engine = 1'b0;
+            k = 0;
+            while (!scrub_done && k < 200000) begin
+                @(posedge clk_engine);
+                k = k + 1;
+            end
+            for (k = 0; k < TARGETS; k = k + 1)
+                if (target_list[k] < SCRUB_CONTEXTS)
+                    model_ctx[k] = scrubbed(model_ctx[k]);
+            for (k = POOL_FIRST; k < TARGETS; k = k + 1) begin
+                run_op(8, 3'd6, target_list[k], model_ctx[k]);
+                model_suspect[k] = 1'b0;
+            end
+            wait_drain;
+            trial_lost = 1'b0;
+        end
+    endtask
+
+    // ======================================================================
     // TESTS
     // ======================================================================
 
@@ -759,16 +985,23 @@ module tb_ctx;
     reg [23:0] set_nxt [0:3];
     reg [23:0] set_expected [0:3];
     integer set_send, set_receive, set_read, copy_base;
+    integer reference, reference_moved, trial, offset, l, sweep_length;
+    integer sweep_run, sweep_once, sweep_model, sweep_ecc, sweep_sram;
+    reg [8*96-1:0] sweep_name;
 
     initial begin
-        // Targets: 0..7 in set 5 and 9 with several tags, 8..15 spread, all below 16 for the scrub test
+        // Targets: 0..7 in set 5 and 9 with several tags, 8..15 spread, all below 16 for the scrub test,
+        // and from POOL_FIRST on eight tags in each of sets 0x60 to 0x67 for the reset sweep
         target_list[0] = 16'h0105; target_list[1] = 16'h0205; target_list[2] = 16'h0305; target_list[3] = 16'h0405;
         target_list[4] = 16'h0109; target_list[5] = 16'h0209; target_list[6] = 16'h0309; target_list[7] = 16'h0409;
         target_list[8] = 16'h0000; target_list[9] = 16'h0001; target_list[10] = 16'h0002; target_list[11] = 16'h0003;
         target_list[12] = 16'h0004; target_list[13] = 16'h0006; target_list[14] = 16'h0007; target_list[15] = 16'h0008;
+        for (t = POOL_FIRST; t < TARGETS; t = t + 1)
+            target_list[t] = 16'h0060 + (t - POOL_FIRST) / 8 + 16'h0100 * ((t - POOL_FIRST) % 8 + 1);
         for (t = 0; t < TARGETS; t = t + 1) begin
             model_ctx[t] = make_ctx(target_list[t], t[1:0], 1'b1);
             model_poison[t] = 1'b0;
+            model_suspect[t] = 1'b0;
             last_order[t] = -1;
         end
 
@@ -1110,17 +1343,8 @@ module tb_ctx;
             t = t + 1;
         end
         wait_idle;
-        for (t = 8; t < 16; t = t + 1) begin
-            expected_ctx = model_ctx[t];
-            expected_ctx[115:114] = 2'd0;
-            expected_ctx[117:116] = 2'd0;
-            expected_ctx[255:248] = 8'd0;
-            expected_ctx[183:176] = 8'd0;
-            expected_ctx[151:128] = expected_ctx[175:152];
-            expected_ctx[239:228] = expected_ctx[239:228] + 12'd2048;
-            expected_ctx[121:118] = expected_ctx[121:118] + 4'd4;
-            model_ctx[t] = expected_ctx;
-        end
+        for (t = 8; t < 16; t = t + 1)
+            model_ctx[t] = scrubbed(model_ctx[t]);
         errors_before = model_errors;
         model_on = 1'b1;
         for (t = 8; t < 16; t = t + 1)
@@ -1182,6 +1406,55 @@ module tb_ctx;
             run_op(8, 3'd6, target_list[t], expected_ctx);
         end
 
+        // SRAM-side reset swept across a fill command
+        // The reset is asserted at each of 48 clk_sram cycles around the cycle
+        // in which a probe SEND's fill left the engine in a trial without a
+        // reset, for four lengths, with every client loading 64 targets in
+        // eight sets so that miss-queue entries are reused soon after the
+        // restart notice.
+        wait_drain;
+        sweep_trial(0, 0, 0, 0);
+        reference = first_fill;
+        trial = 1;
+        reference_moved = 0;
+        $display("sweep reference: fill left %0d clk_sram cycles after the trial start", reference);
+        for (l = 0; l < 4; l = l + 1) begin
+            sweep_length = (l == 0) ? 1 : (l == 1) ? 4 : (l == 2) ? 11 : 27;
+            sweep_run = 0;
+            sweep_once = 0;
+            sweep_model = 0;
+            sweep_ecc = 0;
+            sweep_sram = 0;
+            early_fills = 0;
+            for (offset = -SWEEP_EARLY; offset < SWEEP_OFFSETS - SWEEP_EARLY && !trial_lost && reference > 0;
+                 offset = offset + 1) begin
+                sweep_trial(trial, reference, offset, sweep_length);
+                trial = trial + 1;
+                sweep_run = sweep_run + 1;
+                sweep_once = sweep_once + trial_once;
+                sweep_model = sweep_model + trial_model;
+                sweep_ecc = sweep_ecc + trial_ecc;
+                sweep_sram = sweep_sram + trial_sram;
+                if (offset > 0 && first_fill != reference)
+                    reference_moved = reference_moved + 1;
+            end
+            $display("sweep reset of %0d: %0d of %0d trials run, passed once %0d model %0d ecc %0d sram %0d, fills before the notice %0d",
+                     sweep_length, sweep_run, SWEEP_OFFSETS, sweep_once, sweep_model, sweep_ecc, sweep_sram, early_fills);
+            // A lost operation ends this length, and the engine reset clears the hang.
+            if (trial_lost)
+                sweep_recover;
+            $sformat(sweep_name, "SRAM reset of %0d cycles at 48 offsets: every operation completes exactly once", sweep_length);
+            check(sweep_once == SWEEP_OFFSETS, sweep_name);
+            $sformat(sweep_name, "SRAM reset of %0d cycles at 48 offsets: every result agrees with the reference", sweep_length);
+            check(sweep_model == SWEEP_OFFSETS, sweep_name);
+            $sformat(sweep_name, "SRAM reset of %0d cycles at 48 offsets: no uncorrectable error", sweep_length);
+            check(sweep_ecc == SWEEP_OFFSETS, sweep_name);
+            $sformat(sweep_name, "SRAM reset of %0d cycles at 48 offsets: SRAM holds every context after the drain", sweep_length);
+            check(sweep_sram == SWEEP_OFFSETS, sweep_name);
+        end
+        check(reference > 0 && reference_moved == 0,
+              "the probe's fill leaves in the same clk_sram cycle in every trial reset after it");
+
         // Bus checks
         check(sram.contention == 0, "no bus contention at any turnaround");
         check(sram.bad_controls == 0, "SRAM controls valid on every edge");
@@ -1203,7 +1476,7 @@ module tb_ctx;
     end
 
     initial begin
-        #2000000;
+        #3000000;
         $display("FAIL time-out");
         for (n = 0; n < 9; n = n + 1)
             $display("client %0d pending %b valid %b busy %b", n, pending[n], op_valid[n], dut.pipe.busy[n]);
