@@ -8,12 +8,13 @@ The script builds into build/release_sims/coverage/, runs two cases at a time, a
 
 ## Result
 
-We ran the script twice on the working tree, once early and once after further cases and unit changes had landed. Both runs reach the release target.
+We ran the script twice on the working tree, once early and once after further cases and unit changes had landed, and a third time on the tree of commit 201009e after the area changes. All three reach the release target.
 
 | Run | Cases | Instrumented lines | Covered | Total |
 |---|---|---|---|---|
 | First | 19 | 3,733 | 3,489 | 93.5% |
 | Second | 21 | 3,900 | 3,728 | 95.6% |
+| Third, tree of 201009e, `JOBS=4` | 21 | 4,040 | 3,896 | 96.4% |
 
     PASS coverage merged from 21 runs
     RTL line coverage 95.6% (target 90%)
