@@ -34,9 +34,9 @@ Figures name the run record and the commit that made them.
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, fe7907e |
-| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-7.md, fe7907e |
-| Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-7.md, fe7907e |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, 2b65094 |
+| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-8.md, 2b65094 |
+| Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-8.md, 2b65094 |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 96.4 % of the RTL's 4,040 lines over the smoke and long cases | runs/coverage-release.md, 201009e |
 | Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 73e5b5c (runs/fourstate-power-up.md for the method) |
