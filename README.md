@@ -39,7 +39,7 @@ Figures name the run record and the commit that made them.
 | Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-8.md, 2b65094 |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 96.4 % of the RTL's 4,040 lines over the smoke and long cases | runs/coverage-release.md, 201009e |
-| Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 73e5b5c (runs/fourstate-power-up.md for the method) |
+| Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (runs/fourstate-power-up.md for the method) |
 | Gate-level smoke run on the synthesized netlist | met on ce9c2db, not finished since the area changes | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, ce9c2db |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (111.9 to 112.8 MHz against 111) and does not finish placing on seed 1, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, fe7907e for ctx |
 | Whole device placed and routed | not met | 44,070 logic cells (52 %), 190 of 208 EBRs; no run routed; router2 levels off near 19,000 overused nodes (16,882 at iteration 24 with the heap placer), router1 near 31,000 unrouted arcs after 6,800 s | runs/pnr-full-4.md, 9a5168f |
