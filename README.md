@@ -40,7 +40,7 @@ Figures name the run record and the commit that made them.
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 96.4 % of the RTL's 4,040 lines over the smoke and long cases | runs/coverage-release.md, 201009e |
 | Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (runs/fourstate-power-up.md for the method) |
-| Gate-level smoke run on the synthesized netlist | met on ce9c2db, not finished since the area changes | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, ce9c2db |
+| Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, 2b65094 |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (111.9 to 112.8 MHz against 111) and does not finish placing on seed 1, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, fe7907e for ctx |
 | Whole device placed and routed | not met | 44,070 logic cells (52 %), 190 of 208 EBRs; no run routed; router2 levels off near 19,000 overused nodes (16,882 at iteration 24 with the heap placer), router1 near 31,000 unrouted arcs after 6,800 s | runs/pnr-full-4.md, 9a5168f |
 | Hold, crossings, bitstream of the whole device | not run | needs a routed design | |
@@ -72,7 +72,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: the Murphi models, the gate-level smoke run since the area changes of 60e76dd and 9a5168f (started on 73e5b5c, smoke_faults matched the RTL, the rest not finished), hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
+Checks not run on this landing: the Murphi models, hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
 
 ## Tools
 

@@ -99,3 +99,6 @@ The first build with Verilator's default -Os was stopped after one of its three 
 |---|---|---|
 | First run | e67d7d4 | 9 passed, 4 failed (SRAM hold on every smoke case, in RTL and netlist alike) |
 | After the forwarded SRAM clock and the later fixes | ce9c2db | 13 passed, 0 failed, every case with the same check results on the netlist and the RTL |
+| After the area changes and the cache's restart epoch, on the working tree | 2b65094 | 13 passed, 0 failed, 66,990 netlist cells with checked models, every case with the same check results on the netlist and the RTL |
+
+On 2b65094 (`JOBS=4 bash flow/gate_sim.sh` on the working tree) the smoke cases took 200 s (smoke_faults), 505 s (smoke_latency), 374 s (smoke_registers) and 220 s (smoke_sizes) on the netlist with other runs on the machine, and the latency probes measured 1,804.9, 1,812.3 and 1,811.8 ns on both.
