@@ -55,7 +55,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - A cached line with its codes is 288 bits, and eight EBRs cannot read both ways in one cycle.
      - medium
      - Eight EBRs per way. The cache uses 34 (16 data, one MRU, one for the tags and 16 for the two copies of the writeback lines).
-     - Synthesis of the context cache alone (runs/ctx-ooc.md, 34 DP16KD) and placement of the whole device (runs/pnr-full-4.md, 190 DP16KD placed).
+     - Synthesis of the context cache alone (runs/ctx-ooc.md, 34 DP16KD) and placement of the whole device (runs/pnr-full-5.md, 190 DP16KD placed, the cache's 34 in the block RAM row at y = 22).
      - closed
    * - 8
      - An ack covering five blocks needs five dependent block-table reads, which do not fit in U.
