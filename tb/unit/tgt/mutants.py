@@ -23,6 +23,12 @@ FAULTS = [
      "if (res_status == ST_DROP &&", "if (res_status == ST_DROP ||"),
     ("record queue pointer not reset", "target_engine.v",
      "            record_wr <= 6'd0;", "            record_wr <= record_wr;"),
+    ("block release lost when it meets an ACCEPT result", "target_engine.v",
+     "free_blocks <= free_blocks + {5'd0, release_block} -",
+     "free_blocks <= free_blocks + {5'd0, release_block && !(state == S_RESULT && res_valid)} -"),
+    ("last record lost when the next header is waiting", "target_engine.v",
+     "            if (block_done)\n                record_wr <= record_wr + 6'd1;",
+     "            if (block_done && !(rxd_pay_last && rxd_valid))\n                record_wr <= record_wr + 6'd1;"),
 ]
 
 

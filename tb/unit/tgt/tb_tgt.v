@@ -117,22 +117,62 @@ module tb_tgt;
     integer      f_window;
     reg          f_room;
 
-    function [191:0] frame_thdr;
-        input dummy;
+    function [191:0] build_thdr;
+        input [3:0]  opcode;
+        input        last;
+        input [3:0]  conn;
+        input [15:0] index, sender, gen;
+        input [23:0] seq;
+        input [7:0]  block;
+        input [31:0] msgid;
+        input [10:0] len;
         begin
-            frame_thdr = 192'd0;
-            frame_thdr[7:0]     = {4'd1, f_opcode};
-            frame_thdr[15:8]    = {f_last, 3'd0, f_conn};
-            frame_thdr[23:16]   = f_index[15:8];  frame_thdr[31:24] = f_index[7:0];
-            frame_thdr[39:32]   = f_sender[15:8]; frame_thdr[47:40] = f_sender[7:0];
-            frame_thdr[55:48]   = f_gen[15:8];    frame_thdr[63:56] = f_gen[7:0];
-            frame_thdr[71:64]   = f_seq[23:16];   frame_thdr[79:72] = f_seq[15:8]; frame_thdr[87:80] = f_seq[7:0];
-            frame_thdr[127:120] = f_block;
-            frame_thdr[135:128] = f_msgid[31:24]; frame_thdr[143:136] = f_msgid[23:16];
-            frame_thdr[151:144] = f_msgid[15:8];  frame_thdr[159:152] = f_msgid[7:0];
-            frame_thdr[167:160] = {5'd0, f_len[10:8]}; frame_thdr[175:168] = f_len[7:0];
+            build_thdr = 192'd0;
+            build_thdr[7:0]     = {4'd1, opcode};
+            build_thdr[15:8]    = {last, 3'd0, conn};
+            build_thdr[23:16]   = index[15:8];  build_thdr[31:24] = index[7:0];
+            build_thdr[39:32]   = sender[15:8]; build_thdr[47:40] = sender[7:0];
+            build_thdr[55:48]   = gen[15:8];    build_thdr[63:56] = gen[7:0];
+            build_thdr[71:64]   = seq[23:16];   build_thdr[79:72] = seq[15:8]; build_thdr[87:80] = seq[7:0];
+            build_thdr[127:120] = block;
+            build_thdr[135:128] = msgid[31:24]; build_thdr[143:136] = msgid[23:16];
+            build_thdr[151:144] = msgid[15:8];  build_thdr[159:152] = msgid[7:0];
+            build_thdr[167:160] = {5'd0, len[10:8]}; build_thdr[175:168] = len[7:0];
         end
     endfunction
+
+    // STREAM STATE
+    reg  [15:0]  target_index   [0:2];
+    reg  [15:0]  target_sender  [0:2];
+    reg  [15:0]  target_gen     [0:2];
+    reg  [23:0]  target_seq     [0:2];
+    reg  [3:0]   target_conn    [0:2];
+    reg  [31:0]  target_message [0:2];
+    reg  [7:0]   target_block   [0:2];
+    reg          target_open    [0:2];
+
+    integer      next_target;
+    reg  [3:0]   next_opcode, next_conn, next_status;
+    reg          next_last;
+    reg  [15:0]  next_index, next_sender, next_gen;
+    reg  [23:0]  next_seq;
+    reg  [7:0]   next_block;
+    reg  [31:0]  next_msgid;
+    reg  [10:0]  next_len;
+    reg  [7:0]   next_pay [0:1279];
+    integer      current_target = 0;
+    integer      frames_taken = 0;
+    integer      stream_frames = 0;
+    integer      stream_accepts = 0;
+    integer      stream_drops = 0;
+
+    reg          stream_mode = 1'b0;
+    integer      result_delay = 0;    // cycles from RECEIVE to result in streams
+    reg          result_seen = 1'b0;
+    reg          reply_fast = 1'b0;
+    reg          seg_ready_hold = 1'b0;
+    integer      seg_pattern = 0;
+    integer      seg_cycle = 0;
 
     // EXPECTED SEGMENTS
     localparam MAX_SEG = 256;
@@ -144,7 +184,7 @@ module tb_tgt;
     integer     seg_checked = 0;
 
     task expect_segments;
-        integer blocks, k, b;
+        integer blocks, k, b, slot;
         reg [8:0]  length;
         reg [7:0]  flags;
         reg [15:0] offset;
@@ -156,11 +196,12 @@ module tb_tgt;
                 flags  = {6'd0, f_last && (k == blocks - 1), (f_block + k == 0)};
                 offset = (f_block + k) * 256;
                 seq    = f_seq + 256*k;
-                seg_rec0[seg_queued] = {f_msgid, flags, {6'd0, PORT_ID}, f_index};
-                seg_rec1[seg_queued] = {4'd0, f_conn, seq, 7'd0, length, offset};
-                seg_len[seg_queued]  = length;
+                slot   = seg_queued % MAX_SEG;
+                seg_rec0[slot] = {f_msgid, flags, {6'd0, PORT_ID}, f_index};
+                seg_rec1[slot] = {4'd0, f_conn, seq, 7'd0, length, offset};
+                seg_len[slot]  = length;
                 for (b = 0; b < length; b = b + 1)
-                    seg_byte[seg_queued*256 + b] = f_pay[256*k + b];
+                    seg_byte[slot*256 + b] = f_pay[256*k + b];
                 seg_queued = seg_queued + 1;
             end
         end
@@ -172,28 +213,29 @@ module tb_tgt;
 
     always @(posedge clk) begin
         if (seg_valid && seg_ready) begin : seg_word_check
-            integer k, base;
+            integer k, base, slot;
+            slot = seg_checked % MAX_SEG;
             if (seg_checked >= seg_queued) begin
                 check(1'b0, "unexpected segment word");
             end else begin
                 if (seg_word == 0) begin
                     seg_errors = 0;
-                    if (seg_data !== {39'd0, seg_len[seg_checked] + 9'd16, 6'd0, PORT_ID, 8'h61})
+                    if (seg_data !== {39'd0, seg_len[slot] + 9'd16, 6'd0, PORT_ID, 8'h61})
                         seg_errors = seg_errors + 1;
                 end else if (seg_word == 1) begin
-                    if (seg_data !== seg_rec0[seg_checked]) seg_errors = seg_errors + 1;
+                    if (seg_data !== seg_rec0[slot]) seg_errors = seg_errors + 1;
                 end else if (seg_word == 2) begin
-                    if (seg_data !== seg_rec1[seg_checked]) seg_errors = seg_errors + 1;
+                    if (seg_data !== seg_rec1[slot]) seg_errors = seg_errors + 1;
                 end else begin
                     base = 8*(seg_word - 3);
                     for (k = 0; k < 8; k = k + 1)
-                        if (base + k < seg_len[seg_checked] &&
-                            seg_data[8*k +: 8] !== seg_byte[seg_checked*256 + base + k])
+                        if (base + k < seg_len[slot] &&
+                            seg_data[8*k +: 8] !== seg_byte[slot*256 + base + k])
                             seg_errors = seg_errors + 1;
                 end
                 seg_word = seg_word + 1;
                 if (seg_last) begin
-                    check(seg_errors == 0 && seg_word == 3 + (seg_len[seg_checked] + 7) / 8,
+                    check(seg_errors == 0 && seg_word == 3 + (seg_len[slot] + 7) / 8,
                           "segment header, record and data");
                     seg_word = 0;
                     seg_checked = seg_checked + 1;
@@ -202,23 +244,56 @@ module tb_tgt;
         end
     end
 
+    // STAGING MODEL
+    // A block counts as staged from its ACCEPT until the last word of its
+    // segment is taken. The engine frees a block when it reads the block's last
+    // word, which can be one segment ahead of the controller, so its free count
+    // may exceed the model by one.
+    integer staged_blocks = 0;
+    integer free_latched = 32;
+
+    always @(posedge clk) begin
+        if (rxd_valid && rxd_ready)
+            free_latched = 32 - staged_blocks;
+        if (res_valid && res_status == ST_ACCEPT)
+            staged_blocks = staged_blocks + (f_len + 255) / 256;
+        if (seg_valid && seg_ready && seg_last)
+            staged_blocks = staged_blocks - 1;
+    end
+
     // CONTEXT STUB
     // Answers each RECEIVE after a few cycles with the status the test chose,
-    // and checks the request arguments against the frame.
+    // and checks the request arguments against the frame. In streams the
+    // answer follows a fixed delay, and an ACCEPT without room becomes
+    // ZERO_WINDOW as the cache would decide.
     integer op_count = 0;
 
     always @(posedge clk) begin
-        op_ready <= ($random % 3 == 0);
-        if (op_valid && op_ready) begin
+        op_ready <= stream_mode ? 1'b1 : ($random % 3 == 0);
+        if (op_valid && op_ready) begin : receive_answer
+            integer blocks, engine_free;
             op_count = op_count + 1;
             check(op_code == 3'd5 && op_target == f_index, "RECEIVE code and target");
             check(op_args[1:0] == ((f_opcode == 4'd1) ? 2'd0 : 2'd1) && op_args[5:2] == f_conn &&
                   op_args[17:6] == f_gen[11:0] && op_args[41:18] == f_seq && op_args[52:42] == f_len,
                   "RECEIVE frame arguments");
-            check(op_args[60:53] == f_window && op_args[61] == f_room, "RECEIVE window and room");
+            if (stream_mode) begin
+                blocks      = (op_args[52:42] + 255) / 256;
+                engine_free = op_args[61] ? op_args[60:53] + blocks : op_args[60:53];
+                check(engine_free >= free_latched && engine_free <= free_latched + 1 &&
+                      op_args[61] == (engine_free >= blocks), "RECEIVE window and room against staging");
+                f_window = op_args[60:53];
+                if (f_status == ST_ACCEPT && !op_args[61])
+                    f_status = ST_ZERO_WINDOW;
+                f_expected = (f_status == ST_ACCEPT) ? f_seq + f_len : target_seq[current_target];
+                if (f_status == ST_ACCEPT)
+                    expect_segments;
+            end else begin
+                check(op_args[60:53] == f_window && op_args[61] == f_room, "RECEIVE window and room");
+            end
             check(op_args[111:64] == f_src_mac && op_args[143:112] == PEER_IP && op_args[159:144] == PEER_UDP &&
                   op_args[255:162] == 0, "RECEIVE source arguments");
-            repeat (3 + ($random & 7)) @(posedge clk);
+            repeat (stream_mode ? result_delay : 3 + ($random & 7)) @(posedge clk);
             res_status <= f_status;
             res_aux    <= {8'd0, f_expected};
             res_ctx    <= {8'd0, 8'd0, LOCAL_GEN, 12'd0, 24'd0,
@@ -226,6 +301,7 @@ module tb_tgt;
                            2'd0, 4'd0, 4'd0, 2'd1, 2'd0, PORT_ID, PEER_INDEX, PEER_IP,
                            PEER_UDP, PEER_MAC};
             res_valid  <= 1'b1;
+            result_seen = 1'b1;
             @(posedge clk);
             res_valid  <= 1'b0;
         end
@@ -237,7 +313,7 @@ module tb_tgt;
     reg     expect_reject;
 
     always @(posedge clk) begin
-        txa_ready <= ($random % 2 == 0);
+        txa_ready <= reply_fast ? 1'b1 : ($random % 2 == 0);
         if (txa_valid && txa_ready) begin
             replies = replies + 1;
             check(expect_reply, "reply only when one is due");
@@ -297,7 +373,7 @@ module tb_tgt;
             rxd_src_mac  <= f_src_mac;
             rxd_src_ip   <= PEER_IP;
             rxd_src_port <= PEER_UDP;
-            rxd_thdr     <= frame_thdr(1'b0);
+            rxd_thdr     <= build_thdr(f_opcode, f_last, f_conn, f_index, f_sender, f_gen, f_seq, f_block, f_msgid, len);
             rxd_len      <= len;
             rxd_valid    <= 1'b1;
             @(posedge clk);
@@ -328,9 +404,196 @@ module tb_tgt;
         end
     endtask
 
+    // STREAMS
+    // Frames follow each other with a chosen gap after the last payload word
+    // of the previous frame. A gap of 0 offers the next header with that last
+    // word. Up to three targets keep their own sequence, message and offset.
+    task pick_frame;
+        input integer targets;
+        input integer length;    // below 0 for a random length
+        input integer status;    // below 0 for a random status
+        integer t, k, choice, blocks;
+        begin
+            t = (targets == 1) ? 0 : $unsigned($random) % targets;
+            next_target = t;
+            if (length >= 0) begin
+                next_len = length;
+            end else begin
+                choice = $unsigned($random) % 12;
+                case (choice)
+                    0:  next_len = 1;
+                    1:  next_len = 8;
+                    2:  next_len = 9;
+                    3:  next_len = 256;
+                    4:  next_len = 264;
+                    5:  next_len = 300;
+                    6:  next_len = 512;
+                    7:  next_len = 700;
+                    8:  next_len = 768;
+                    9:  next_len = 1024;
+                    10: next_len = 1280;
+                    default: next_len = 0;
+                endcase
+            end
+            blocks = (next_len + 255) / 256;
+
+            if (status >= 0) begin
+                next_status = status;
+            end else begin
+                choice = $unsigned($random) % 16;
+                next_status = (choice == 12) ? ST_DUPLICATE :
+                              (choice == 13) ? ST_REJECT :
+                              (choice == 14) ? ST_DROP :
+                              (choice == 15) ? ST_DISABLED : ST_ACCEPT;
+            end
+            if (next_len == 0 && next_status != ST_DUPLICATE)
+                next_status = ST_ACCEPT;
+
+            // whole blocks, except at the end of a message
+            if (next_len == 0)
+                next_last = 1'b0;
+            else if (next_len % 256 != 0 || target_block[t] + blocks >= 64)
+                next_last = 1'b1;
+            else
+                next_last = ($unsigned($random) % 3 == 0);
+
+            next_opcode = (next_len != 0 && !target_open[t]) ? 4'd1 : 4'd2;
+            next_conn   = target_conn[t];
+            next_index  = target_index[t];
+            next_sender = target_sender[t];
+            next_gen    = target_gen[t];
+            next_seq    = (next_status == ST_DUPLICATE) ? target_seq[t] - 24'd256 : target_seq[t];
+            next_block  = target_block[t];
+            next_msgid  = target_message[t];
+            for (k = 0; k < next_len; k = k + 1)
+                next_pay[k] = $random;
+        end
+    endtask
+
+    task offer_header;
+        begin
+            rxd_src_mac  <= PEER_MAC;
+            rxd_src_ip   <= PEER_IP;
+            rxd_src_port <= PEER_UDP;
+            rxd_thdr     <= build_thdr(next_opcode, next_last, next_conn, next_index, next_sender, next_gen,
+                                       next_seq, next_block, next_msgid, next_len);
+            rxd_len      <= next_len;
+            rxd_valid    <= 1'b1;
+        end
+    endtask
+
+    // The frame under test changes only when the engine takes its header,
+    // because the previous frame's reply can still be pending until then.
+    always @(posedge clk) begin
+        if (stream_mode && rxd_valid && rxd_ready) begin : header_taken
+            integer k;
+            rxd_valid <= 1'b0;
+            f_opcode = next_opcode; f_len = next_len; f_block = next_block; f_last = next_last;
+            f_conn = next_conn; f_index = next_index; f_sender = next_sender; f_gen = next_gen;
+            f_seq = next_seq; f_msgid = next_msgid; f_status = next_status;
+            for (k = 0; k < next_len; k = k + 1)
+                f_pay[k] = next_pay[k];
+            expect_reply  = (next_status != ST_DROP && next_status != ST_DISABLED);
+            expect_reject = next_status == ST_REJECT;
+            current_target = next_target;
+            result_seen = 1'b0;
+            frames_taken = frames_taken + 1;
+        end
+    end
+
+    task stream;
+        input integer frames;
+        input integer targets;
+        input integer gap;
+        input integer fill;      // hold the segment output until the staging is full
+        integer n, t, w, k, words, taken, blocks;
+        begin
+            stream_mode = 1'b1;
+            for (t = 0; t < 3; t = t + 1) begin
+                target_index[t]   = $random;
+                target_sender[t]  = $random;
+                target_gen[t]     = $random & 16'h0FFF;
+                target_seq[t]     = $random;
+                target_conn[t]    = $random;
+                target_message[t] = $random;
+                target_block[t]   = 8'd0;
+                target_open[t]    = 1'b0;
+            end
+            if (fill)
+                seg_ready_hold = 1'b1;
+
+            pick_frame(targets, fill ? 1280 : -1, fill ? ST_ACCEPT : -1);
+            taken = frames_taken;
+            @(posedge clk);
+            offer_header;
+            for (n = 0; n < frames; n = n + 1) begin
+                while (frames_taken < taken + n + 1) @(posedge clk);
+                while (!result_seen) @(posedge clk);
+                stream_frames = stream_frames + 1;
+
+                // follow the engine's answer for the next frame of this target
+                t = current_target;
+                blocks = (f_len + 255) / 256;
+                if (f_status == ST_ACCEPT && f_len != 0) begin
+                    stream_accepts = stream_accepts + 1;
+                    target_open[t] = 1'b1;
+                    target_seq[t]  = target_seq[t] + f_len;
+                    if (f_last) begin
+                        target_message[t] = target_message[t] + 1;
+                        target_block[t]   = 8'd0;
+                    end else begin
+                        target_block[t]   = target_block[t] + blocks;
+                    end
+                end else if (f_status == ST_REJECT) begin
+                    target_open[t] = 1'b0;
+                    target_conn[t] = target_conn[t] + 4'd1;
+                end else if (f_status == ST_DROP || f_status == ST_DISABLED) begin
+                    stream_drops = stream_drops + 1;
+                end
+
+                // full staging: six 1,280-byte frames, one that takes the last
+                // two blocks, two that find no room, then the output restarts
+                if (n + 1 < frames) begin
+                    if (fill && n + 1 < 6)
+                        pick_frame(targets, 1280, ST_ACCEPT);
+                    else if (fill && n + 1 == 6)
+                        pick_frame(targets, 300, ST_ACCEPT);
+                    else if (fill && n + 1 < 9)
+                        pick_frame(targets, (n + 1 == 7) ? 1 : 256, ST_ACCEPT);
+                    else
+                        pick_frame(targets, -1, -1);
+                end
+                if (fill && n == 8)
+                    seg_ready_hold = 1'b0;
+
+                words = (f_len + 7) / 8;
+                for (w = 0; w < words; w = w + 1) begin
+                    for (k = 0; k < 8; k = k + 1)
+                        rxd_pay_data[8*k +: 8] <= (8*w + k < f_len) ? f_pay[8*w + k] : 8'h00;
+                    rxd_pay_last  <= (w == words - 1);
+                    rxd_pay_valid <= 1'b1;
+                    if (w == words - 1 && gap == 0 && n + 1 < frames)
+                        offer_header;
+                    @(posedge clk);
+                    while (!(rxd_pay_valid && rxd_pay_ready)) @(posedge clk);
+                end
+                rxd_pay_valid <= 1'b0;
+                if (n + 1 < frames && (words == 0 || gap > 0)) begin
+                    repeat ((gap > 0) ? gap - 1 : 0) @(posedge clk);
+                    offer_header;
+                end
+            end
+            for (k = 0; k < 200 && (txa_valid || !rxd_ready); k = k + 1)
+                @(posedge clk);
+            drain;
+            check(seg_checked == seg_queued, "stream: every accepted block delivered once");
+            stream_mode = 1'b0;
+        end
+    endtask
+
     // SEQUENCE
-    reg seg_ready_hold = 1'b0;
     integer n, acks_before, rejects_before, drops_before, expected_free;
+    integer gap, pattern, timing;
 
     initial begin
         if ($test$plusargs("vcd")) begin
@@ -342,10 +605,21 @@ module tb_tgt;
         rst = 1'b0;
         repeat (5) @(posedge clk);
 
+        // segment output patterns: random, always ready, one cycle in three,
+        // long stalls, alternate cycles
         fork
             forever begin
                 @(posedge clk);
-                seg_ready <= (seg_ready_hold ? 1'b0 : ($random % 4 != 0));
+                seg_cycle = seg_cycle + 1;
+                if (seg_ready_hold)
+                    seg_ready <= 1'b0;
+                else case (seg_pattern)
+                    1:       seg_ready <= 1'b1;
+                    2:       seg_ready <= (seg_cycle % 3 == 0);
+                    3:       seg_ready <= (seg_cycle % 48 >= 40);
+                    4:       seg_ready <= seg_cycle[0];
+                    default: seg_ready <= ($random % 4 != 0);
+                endcase
             end
         join_none
 
@@ -437,12 +711,37 @@ module tb_tgt;
         check(seg_checked == seg_queued, "segments after reset come from the new frame only");
         check(cnt_acks == 1 && replies == 1 && cnt_drops == 0, "counters restart after reset");
 
+        // back-to-back frames for one and three targets, every gap from 0 to 8
+        // cycles against each segment pattern, fast and slow context and reply
+        staged_blocks = 0;
+        for (gap = 0; gap <= 8; gap = gap + 1) begin
+            for (pattern = 0; pattern <= 4; pattern = pattern + 1) begin
+                for (timing = 0; timing < 2; timing = timing + 1) begin
+                    seg_pattern  = pattern;
+                    result_delay = (timing == 0) ? 0 : 1 + gap % 3;
+                    reply_fast   = timing == 0;
+                    stream(12, 1, gap, 0);
+                    stream(12, 3, gap, 0);
+                end
+            end
+            seg_pattern  = 0;
+            result_delay = gap % 2;
+            reply_fast   = 1'b1;
+            stream(16, 1 + 2 * (gap % 2), gap, 1);
+        end
+        seg_pattern = 0;
+        reply_fast  = 1'b0;
+        check(replies == cnt_acks + cnt_rejects && cnt_drops == stream_drops && drop_events == 1,
+              "stream replies and drops counted");
+        $display("streams: %0d frames, %0d accepted with payload, %0d segments", stream_frames, stream_accepts,
+                 seg_checked);
+
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
 
     initial begin
-        #3_000_000;
+        #20_000_000;
         $display("FAIL: timeout");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;

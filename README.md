@@ -33,7 +33,7 @@ Figures name the run record and the commit that made them.
 | `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 35 minutes, with six place-and-route runs and a gate-level run on the same machine | .ci/run, 73e5b5c |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 289, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
+| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 27,619, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); tgt streams (runs/tgt-unit.md) on the commit that adds them; ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
 | Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, 2b65094 |
 | 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-8.md, 2b65094 |
 | Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-8.md, 2b65094 |
@@ -67,7 +67,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - The context cache alone did not finish placing on seed 1 after the SRAM pad change (the static placer's RAM overlap stayed at 23.5 % for 30 minutes), as once before in runs/ctx-ooc.md. Seeds 2 to 4 place and meet both clocks, seed 4 by 0.8 %.
 - The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model. hl_fifo has no gate-level run, since flow/gate_sim.sh checks async_fifo only.
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
-- A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again. A copy without the guard against it passes every unit check, so that guard is not tested.
+- A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again before the slot can be read. A copy without the guard against it passes every unit check, back-to-back streams with gaps of 0 to 8 cycles included, and runs in lockstep with the design, so the fault is equivalent and the guard is not tested (runs/tgt-unit.md).
 - A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER. The initiator's stream keeps four words queued and no top-level check measures its gaps (runs/mac-start-rule.md).
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
