@@ -30,7 +30,7 @@ Figures name the run record and the commit that made them.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 16 minutes, with five place-and-route runs and three simulations on the same machine | .ci/run, 29697cf |
+| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 16 minutes, with two to six place-and-route runs and other simulations on the same machine | .ci/run, 29697cf |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 27,619, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); tgt 4da79ae (runs/tgt-unit.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
