@@ -45,9 +45,11 @@ unit ram_x9 ram_sdp "-set WIDTH 9 -set DEPTH_LOG2 11" "$RTL/ram_sdp.v" || units_
 unit ram_x4 ram_sdp "-set WIDTH 8 -set DEPTH_LOG2 12" "$RTL/ram_sdp.v" || units_ok=0
 unit ram_x1 ram_sdp "-set WIDTH 1 -set DEPTH_LOG2 14" "$RTL/ram_sdp.v" || units_ok=0
 unit lut_ram ram_sdp_lut "-set WIDTH 8 -set DEPTH_LOG2 7" "$RTL/ram_sdp_lut.v" || units_ok=0
-FIFO_FILES="$RTL/async_fifo.v $RTL/ram_sdp.v $RTL/ram_sdp_lut.v $RTL/reset_sync.v"
+FIFO_FILES="$RTL/async_fifo.v $RTL/hl_fifo.v $RTL/ram_sdp.v $RTL/ram_sdp_lut.v $RTL/reset_sync.v"
 unit fifo_block async_fifo "-set WIDTH 20 -set DEPTH_LOG2 10" $FIFO_FILES || units_ok=0
 unit fifo_lut async_fifo "-set WIDTH 20 -set DEPTH_LOG2 4" $FIFO_FILES || units_ok=0
+unit hl_fifo_block hl_fifo "-set WIDTH 66 -set DEPTH_LOG2 10" $FIFO_FILES || units_ok=0
+unit hl_fifo_lut hl_fifo "-set WIDTH 64 -set DEPTH_LOG2 4" $FIFO_FILES || units_ok=0
 if [ "$units_ok" -eq 1 ]; then
     pass "common units synthesized"
 else

@@ -158,6 +158,115 @@ module tb_gate_cells;
     `FIFO_CHECK(fifo_block, 20, 10)
     `FIFO_CHECK(fifo_lut, 20, 4)
 
+    // HOST LINK FIFOS
+    // clk_engine and clk_htx come from one PLL, so their edges meet every 24 ns, and
+    // clk_hrx is forwarded by the host and drifts against both.
+    localparam int HL_RESETS = 12;
+
+    reg clk_engine = 1'b0;
+    reg clk_htx = 1'b0;
+    reg clk_hrx = 1'b0;
+    reg heavy_writes = 1'b1;
+
+    always #6.0 clk_engine = ~clk_engine;
+    always #4.0 clk_htx = ~clk_htx;
+    always #4.003 clk_hrx = ~clk_hrx;
+
+    /* verilator lint_off ZERODLY */
+    // Traffic alternates between filling and draining
+    initial forever begin
+        #($urandom_range(5000, 25000));
+        heavy_writes = ~heavy_writes;
+    end
+
+    // Resets go through reset_sync as in hl_core and cycle through the read side alone,
+    // the write side alone and both together, although hl_core resets the link side
+    // only with the board. After a reset each side offers a transfer until one is taken.
+    // Outputs are compared at each edge and again 1 ns later, because a reset asserted
+    // between the two is seen only at the edge.
+    `define HL_FIFO_CHECK(name, width, depth_log2, write_clock, read_clock) \
+        reg                 name``_wr_request = 1'b0; \
+        reg                 name``_rd_request = 1'b0; \
+        wire                name``_wr_rst, name``_rd_rst; \
+        reg                 name``_wr_first = 1'b1; \
+        reg                 name``_rd_first = 1'b1; \
+        reg                 name``_wr_valid = 1'b0; \
+        reg                 name``_rd_ready = 1'b0; \
+        reg  [width-1:0]    name``_wr_data = '0; \
+        wire                name``_rtl_wr_ready, name``_gate_wr_ready, name``_rtl_rd_valid, name``_gate_rd_valid; \
+        wire [width-1:0]    name``_rtl_rd_data, name``_gate_rd_data; \
+        wire [depth_log2:0] name``_rtl_wr_level, name``_gate_wr_level; \
+        int                 name``_words = 0; \
+        int                 name``_full = 0; \
+        int                 name``_resets = 0; \
+        int                 name``_errors = 0; \
+        reset_sync name``_wr_sync (.clk(write_clock), .rst_async(name``_wr_request), .rst(name``_wr_rst)); \
+        reset_sync name``_rd_sync (.clk(read_clock), .rst_async(name``_rd_request), .rst(name``_rd_rst)); \
+        hl_fifo #(.WIDTH(width), .DEPTH_LOG2(depth_log2)) name``_rtl ( \
+            .wr_clk(write_clock), .wr_rst(name``_wr_rst), .wr_valid(name``_wr_valid), .wr_ready(name``_rtl_wr_ready), \
+            .wr_data(name``_wr_data), .wr_level(name``_rtl_wr_level), \
+            .rd_clk(read_clock), .rd_rst(name``_rd_rst), .rd_valid(name``_rtl_rd_valid), .rd_ready(name``_rd_ready), \
+            .rd_data(name``_rtl_rd_data)); \
+        gate_``name name``_gate ( \
+            .wr_clk(write_clock), .wr_rst(name``_wr_rst), .wr_valid(name``_wr_valid), .wr_ready(name``_gate_wr_ready), \
+            .wr_data(name``_wr_data), .wr_level(name``_gate_wr_level), \
+            .rd_clk(read_clock), .rd_rst(name``_rd_rst), .rd_valid(name``_gate_rd_valid), .rd_ready(name``_rd_ready), \
+            .rd_data(name``_gate_rd_data)); \
+        always @(negedge write_clock) begin \
+            if (name``_wr_rst || name``_rd_rst) name``_wr_first <= 1'b1; \
+            else if (name``_rtl_wr_ready) name``_wr_first <= 1'b0; \
+            name``_wr_valid <= name``_wr_first || ($urandom % 4) < (heavy_writes ? 3 : 1); \
+            name``_wr_data <= width'({$urandom, $urandom, $urandom}); \
+        end \
+        always @(negedge read_clock) begin \
+            if (name``_rd_rst || name``_wr_rst) name``_rd_first <= 1'b1; \
+            else if (name``_rtl_rd_valid) name``_rd_first <= 1'b0; \
+            name``_rd_ready <= name``_rd_first || ($urandom % 4) < (heavy_writes ? 1 : 3); \
+        end \
+        always @(posedge write_clock) begin \
+            if (name``_rtl_wr_level == (1 << depth_log2)) name``_full++; \
+            repeat (2) begin \
+                if ({name``_rtl_wr_ready, name``_rtl_wr_level} !== {name``_gate_wr_ready, name``_gate_wr_level}) begin \
+                    if (name``_errors < 4) $display("%t %s write side differs", $realtime, `"name`"); \
+                    name``_errors++; \
+                end \
+                #1; \
+            end \
+        end \
+        always @(posedge read_clock) begin \
+            if (name``_rtl_rd_valid && name``_rd_ready) name``_words++; \
+            repeat (2) begin \
+                if ({name``_rtl_rd_valid, name``_rtl_rd_data} !== {name``_gate_rd_valid, name``_gate_rd_data}) begin \
+                    if (name``_errors < 4) $display("%t %s read side differs, head 0x%0h, gate 0x%0h", $realtime, `"name`", \
+                                                    name``_rtl_rd_data, name``_gate_rd_data); \
+                    name``_errors++; \
+                end \
+                #1; \
+            end \
+        end \
+        initial begin \
+            name``_wr_request = 1'b1; \
+            name``_rd_request = 1'b1; \
+            #100; \
+            name``_wr_request = 1'b0; \
+            name``_rd_request = 1'b0; \
+            for (int round = 0; round < HL_RESETS; round++) begin \
+                #($urandom_range(7000, 14000)); \
+                wait (name``_rtl_wr_level > 1); \
+                #($urandom_range(1, 7999) / 1000.0); \
+                name``_rd_request = (round % 3) != 1; \
+                name``_wr_request = (round % 3) != 0; \
+                #($urandom_range(20, 200)); \
+                name``_wr_request = 1'b0; \
+                name``_rd_request = 1'b0; \
+                name``_resets++; \
+            end \
+        end
+
+    `HL_FIFO_CHECK(hl_fifo_block, 66, 10, clk_hrx, clk_engine)
+    `HL_FIFO_CHECK(hl_fifo_lut, 64, 4, clk_engine, clk_htx)
+    /* verilator lint_on ZERODLY */
+
     // RUN
     initial begin
         #100;
@@ -181,6 +290,12 @@ module tb_gate_cells;
               $sformatf("async_fifo 20x1024: %0d words, %0d differences", fifo_block_words, fifo_block_errors));
         check(fifo_lut_errors == 0 && fifo_lut_words > 1000,
               $sformatf("async_fifo 20x16: %0d words, %0d differences", fifo_lut_words, fifo_lut_errors));
+        check(hl_fifo_block_errors == 0 && hl_fifo_block_words > 1000 && hl_fifo_block_resets == HL_RESETS && hl_fifo_block_full > 0,
+              $sformatf("hl_fifo 66x1024: %0d words, %0d differences, %0d resets, full for %0d cycles",
+                        hl_fifo_block_words, hl_fifo_block_errors, hl_fifo_block_resets, hl_fifo_block_full));
+        check(hl_fifo_lut_errors == 0 && hl_fifo_lut_words > 1000 && hl_fifo_lut_resets == HL_RESETS && hl_fifo_lut_full > 0,
+              $sformatf("hl_fifo 64x16: %0d words, %0d differences, %0d resets, full for %0d cycles",
+                        hl_fifo_lut_words, hl_fifo_lut_errors, hl_fifo_lut_resets, hl_fifo_lut_full));
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

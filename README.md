@@ -65,7 +65,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - The miss queue has 12 entries on the argument that ten clients never keep more than ten entries live. The unit test checks that bound on its own traffic (at most 5 seen), and nothing in the RTL detects an overflow.
 - The SRAM pad registers reset synchronously from pad_reset, and pad_reset and the synchronously reset flops of ctx_sram sample rst_sram, which is asserted asynchronously, so they can go metastable at assertion with about one cycle to settle. A write whose command reaches the pins within two clk_sram edges of the pads going idle meets an undriven bus; the specification says its line is rewritten after the restart, which no test checks (runs/sram-pad-reset.md).
 - The context cache alone did not finish placing on seed 1 after the SRAM pad change (the static placer's RAM overlap stayed at 23.5 % for 30 minutes), as once before in runs/ctx-ooc.md. Seeds 2 to 4 place and meet both clocks, seed 4 by 0.8 %.
-- The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model. hl_fifo has no gate-level run, since flow/gate_sim.sh checks async_fifo only.
+- The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model.
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
 - A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again before the slot can be read. A copy without the guard against it passes every unit check, back-to-back streams with gaps of 0 to 8 cycles included, and runs in lockstep with the design, so the fault is equivalent and the guard is not tested (runs/tgt-unit.md).
 - A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER. The initiator's stream keeps four words queued and no top-level check measures its gaps (runs/mac-start-rule.md).

@@ -102,3 +102,39 @@ The first build with Verilator's default -Os was stopped after one of its three 
 | After the area changes and the cache's restart epoch, on the working tree | 2b65094 | 13 passed, 0 failed, 66,990 netlist cells with checked models, every case with the same check results on the netlist and the RTL |
 
 On 2b65094 (`JOBS=4 bash flow/gate_sim.sh` on the working tree) the smoke cases took 200 s (smoke_faults), 505 s (smoke_latency), 374 s (smoke_registers) and 220 s (smoke_sizes) on the netlist with other runs on the machine, and the latency probes measured 1,804.9, 1,812.3 and 1,811.8 ns on both.
+
+## hl_fifo in the cell model check
+
+Step 1 now also covers hl_fifo at the two sizes that hl_core uses. The receive buffer (66×1024, clk_hrx to clk_engine) keeps its head in the read register of four DP16KD x18, and the transmit crossing (64×16, clk_engine to clk_htx) keeps it in flops behind 16 TRELLIS_DPR16X4. Both netlists use only cell modes that the other units already cover.
+
+The testbench runs each FIFO on the design's clocks. clk_engine (83.33 MHz) and clk_htx (125 MHz) come from one PLL, and clk_hrx is a forwarded 125 MHz clock, taken 0.075 % slow. Traffic alternates between filling and draining. Each FIFO gets twelve resets in mid-traffic. They are asserted at a random time while words are held (1 to 934 in this run), go through reset_sync and are released on the side's own clock, and they cycle through the read side alone, the write side alone and both together. hl_core resets the engine side alone (soft reset) but the link side only with the board, so one kind in three is more than the design applies. After every reset both sides offer a transfer until one is taken. wr_ready, wr_level, rd_valid and rd_data are compared at every edge of their clock and again 1 ns later, rd_data also while rd_valid is low.
+
+    PASS hl_fifo 66x1024: 6617 words, 0 differences, 12 resets, full for 1585 cycles
+    PASS hl_fifo 64x16: 5336 words, 0 differences, 12 resets, full for 3997 cycles
+    PASS cell models agree with the behavioural units (10 passed, 0 failed)
+
+| Unit | Netlist | Cycles compared (write, read) | Result |
+|---|---|---|---|
+| hl_fifo 66×1024 | DP16KD x18 ×4, CCU2C ×18, TRELLIS_FF ×104, LUT4 ×48 | 25,011 and 16,686 | 6,617 words, 0 differ, full for 1,585 cycles |
+| hl_fifo 64×16 | TRELLIS_DPR16X4 ×16, CCU2C ×9, TRELLIS_FF ×114, LUT4 ×24 | 16,686 and 25,029 | 5,336 words, 0 differ, full for 3,997 cycles |
+
+An instrumented copy of the testbench, which gives the same counts, showed that each of the 13 reset releases per FIFO (power-up included) was followed by a push and a pop in the first cycle that the FIFO could take them, and that no reset was asserted on a clock edge. The new lines change the order of the random numbers, so the counts of the other lines differ a little from the table above (13,292 to 13,406 reads, 14,087 and 14,126 words), all with 0 differences.
+
+The check was seen to fail on five planted faults, each in a throwaway copy:
+
+| Planted fault | Copy of | Result |
+|---|---|---|
+| LSR of the three wr_peer_sync flops tied low, so a read-side reset does not reach the write side | 66×1024 netlist | hl_fifo 66×1024: 30,927 differences |
+| The same three flops with SRMODE "LSR_OVER_CE" | 66×1024 netlist | hl_fifo 66×1024: 4 differences, one for each reset of the read side alone |
+| Write data bits 3 and 2 swapped on one TRELLIS_DPR16X4 | 64×16 netlist | hl_fifo 64×16: 25,009 differences |
+| DP16KD port B loads its read register while CEB is low | sim/ecp5_gate/ | hl_fifo 66×1024: 20,081 differences, every other line passes |
+| TRELLIS_FF asynchronous reset acting only at the clock edge | sim/ecp5_gate/ | hl_fifo 157 and 103, async_fifo 2 and 2 differences |
+
+The synchronous reset is seen only at the edge. Compared 1 ns after each edge alone, that netlist passes with 0 differences. Its write side still shows wr_ready at the first edge after the assertion, so a word offered there is taken and then lost in the reset, and only the comparison at the edge sees it. The CEB fault is seen by hl_fifo alone, because it is the only unit that holds a word in the DP16KD read register across cycles. The ram_sdp lines compare only in the cycle after a read, and async_fifo copies the word out in the cycle after its fetch. Run through a copy of the script, the CEB fault ends with "FAIL cell models agree with the behavioural units (9 passed, 1 failed)" and exit 1.
+
+| Run | hl_fifo in step 1 | Step 1 |
+|---|---|---|
+| 2b65094 | not checked | 8 lines, 0 differences |
+| Working tree on 29697cf | 66×1024 and 64×16 | 10 lines, 0 differences |
+
+We ran step 1 alone, from a copy of flow/gate_sim.sh cut after the cell model check. Steps 2 and 3 were not rerun for this change. hl_fifo is part of the whole netlist as before, and the smoke cases last passed on it at 2b65094.
