@@ -20,13 +20,35 @@ PREFIXES = [
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-counts = {name: 0 for name in REGIONS}
-for cell_name, cell in ctx.cells:
+
+def region_of(cell_name):
     for prefix, region in PREFIXES:
         if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
-            break
+            return region
+    return None
+
+
+# A flop takes the region of the LUT that drives its D input. The packer can put
+# the two in one slice, and a flop is often named after another unit's net, so a
+# pair split over two regions can only sit where they overlap.
+assign = {}
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        assign[cell_name] = region_of(cell_name)
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    region = region_of(cell_name)
+    data = cell.ports["DI"].net if "DI" in cell.ports else None
+    if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB":
+        region = assign.get(data.driver.cell.name, region)
+    assign[cell_name] = region
+
+counts = {name: 0 for name in REGIONS}
+for cell_name, region in assign.items():
+    if region is not None:
+        ctx.constrainCellToRegion(cell_name, region)
+        counts[region] += 1
 
 # An empty region means the hierarchy names changed and the floorplan no longer applies.
 for region, count in counts.items():

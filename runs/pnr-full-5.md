@@ -45,7 +45,17 @@ With the static placer the last layout did not legalise: with the pipeline's reg
 
 ## Region changes and the legaliser
 
-In earlier runs, shrinking the cache's region (y = 2 to 30 instead of 34) or moving the port regions down to y = 34 left the static placer in "Strict legalising 50749 cells" for over 35 minutes. The packer places a flop in the slice of the LUT that drives it, and a flop's name often comes from another unit's net than its LUT's, so such a pair can be constrained to two regions that barely overlap. A region script that gives each flop the region of the LUT that drives its D input placed the ports-from-row-34 layout in 193 s of SA refinement, while the same layout with the committed rule was still in strict legalisation after 25 minutes and was stopped. The register and target layouts above used the new rule. constraints/floorplan.py keeps the committed rule, since the committed regions legalise with it.
+In earlier runs, shrinking the cache's region (y = 2 to 30 instead of 34) or moving the port regions down to y = 34 left the static placer in "Strict legalising 50749 cells" for over 35 minutes. The packer places a flop in the slice of the LUT that drives it, and a flop's name often comes from another unit's net than its LUT's, so such a pair can be constrained to two regions that barely overlap. A region script that gives each flop the region of the LUT that drives its D input placed the ports-from-row-34 layout in 193 s of SA refinement, while the same layout with the committed rule was still in strict legalisation after 25 minutes and was stopped. The register and target layouts above used the new rule.
+
+The rule also routes better with the committed regions. On the netlist of 2b65094, with the settings of `make pnr` otherwise:
+
+| Seed | Overused nodes at iteration 20, name rule | With the flop rule | Last seen, name rule | Last seen, flop rule |
+|---|---|---|---|---|
+| 1 | 16,758 | 12,468 | 15,848 at iteration 42 | 11,015 at iteration 65 |
+| 2 | 15,659 | 16,699 | 15,176 at iteration 27 | 16,350 at iteration 24 |
+| 3 | 20,373 | 14,206 | 20,225 at iteration 21 | 13,337 at iteration 30 |
+
+About 300 flops change region under the rule (counted on the Yosys netlist, flops fed by a LUT4): 204 port flops fed by LUTs named after top-level nets or the clock supervision, which become unconstrained, 40 port flops fed by LUTs named in the cache, 34 fed by LUTs that Yosys shares between a left and a right port, and 28 flops of the cache, the registers and the work queues fed by LUTs named in a port or in the cache. constraints/floorplan.py now applies it. A run of the committed script reproduced the seed 1 run above exactly (the same placer estimates, clk_engine 58.46 MHz and clk_core 84.75 MHz, and the same overuse at each of its first six iterations), so `make pnr` places as the flop-rule runs did.
 
 ## Cause and what follows
 
