@@ -1,0 +1,33 @@
+Floorplan
+=========
+
+The die of the LFE5U-85F is 126 tile columns by 95 rows, with x = 0 at the left pins and y = 0 at the top pins. Its 208 block RAMs sit in four rows (y = 22, 46, 70 and 82) of 52 sites each. The design uses 190 of them, so every row is close to full, and the cache's 34 take most of the row at y = 22.
+
+The SRAM is across the top, the host receive pairs and PHYs 0 and 1 on the left, and the host transmit pairs and PHYs 2 and 3 on the right. The floorplan follows the pins. constraints/floorplan.py runs as nextpnr's ``--pre-place`` script and creates three regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles (x, y)
+     - Cells
+   * - cache
+     - (16, 2) to (110, 34)
+     - Everything under ``cache.``: pipeline, SRAM controller, crossings and pads
+   * - ports_left
+     - (2, 20) to (66, 94)
+     - Everything under ``ports[0].`` and ``ports[1].``
+   * - ports_right
+     - (60, 20) to (124, 94)
+     - Everything under ``ports[2].`` and ``ports[3].``
+
+The host link, work queues, registers and clock logic are not constrained. The two port regions share six columns in the middle, and the cache region overlaps both between y = 20 and 34, where the engine logic of the ports meets the cache's client buses.
+
+A flop takes the region of the LUT that drives its D input, and the region of its own name only when no LUT drives it. The packer can place a LUT and the flop it drives in one slice, and Yosys often names a flop after a net of another unit, so a pair constrained to two regions could only sit where they overlap. Without the rule, a change of the regions could leave the static placer in strict legalisation for more than half an hour, and the committed regions routed worse on two of three seeds (runs/pnr-full-5.md).
+
+The script fails when a region matches no cell, which happens when the hierarchy names change.
+
+What the floorplan does not yet achieve
+---------------------------------------
+
+No placement so far routes. Router2's overuse gathers in the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made it worse (runs/pnr-full-5.md).

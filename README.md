@@ -2,7 +2,7 @@
 
 Production image of a four-port 1000BASE-T RDMA NIC on a Lattice LFE5U-85F (speed grade 8, CABGA381), built with Yosys, nextpnr-ecp5 and ecppack. A storage controller pushes payload and work requests over a ten-lane LVDS host link; each port sends them to its targets in UDP/IPv4 frames of our connect-and-stream transport, holds them in a 32 KB replay buffer until acknowledged, and returns completions stamped with hardware time. Per-target state lives in a 512K×36 NoBL SRAM behind a two-way context cache with SECDED.
 
-The design is described in doc/specification.rst, its ports, registers and packets in doc/interface.rst, the pins in doc/pin_plan.rst, the interface timing in doc/io_timing.rst and the review findings in doc/design_review.rst. Records of the runs that decided something are in runs/.
+The design is described in doc/specification.rst, its ports, registers and packets in doc/interface.rst, the pins in doc/pin_plan.rst, the floorplan in doc/floorplan.rst, the interface timing in doc/io_timing.rst and the review findings in doc/design_review.rst. Records of the runs that decided something are in runs/.
 
 ## Test command
 
