@@ -137,4 +137,4 @@ The synchronous reset is seen only at the edge. Compared 1 ns after each edge al
 | 2b65094 | not checked | 8 lines, 0 differences |
 | Working tree on 29697cf | 66×1024 and 64×16 | 10 lines, 0 differences |
 
-We ran step 1 alone, from a copy of flow/gate_sim.sh cut after the cell model check. Steps 2 and 3 were not rerun for this change. hl_fifo is part of the whole netlist as before, and the smoke cases last passed on it at 2b65094.
+We ran step 1 alone first, from a copy of flow/gate_sim.sh cut after the cell model check, and then the whole script (`JOBS=4 bash flow/gate_sim.sh` on the working tree of 7b7ebc9), which ended 13 passed, 0 failed, with every smoke case giving the same check results on the netlist and the RTL.
