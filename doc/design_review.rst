@@ -79,7 +79,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - With every output registered at the pads, the write-to-read change left 0.6 ns of margin and the read-to-write change depended on the SRAM turn-off time.
      - medium
      - One idle cycle at each turnaround.
-     - SRAM interface budget (I/O timing budget, section SRAM) and the contention check of tb/unit/ctx at every turnaround.
+     - SRAM interface budget (I/O timing budget, section SRAM), the contention check of tb/unit/ctx at every turnaround, the SRAM model checks of tb_models (write straight after a read, read straight after a write) and the top-level contention check, which catches a missing write-to-read idle cycle in long_cache (runs/sram-contention-check.md).
      - closed
    * - C1
      - DATA overtakes its CONNECT_DATA at connect, draws a reject, and the replay under a new number delivers the first blocks of the message a second time.

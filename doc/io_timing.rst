@@ -331,7 +331,7 @@ What was run
 
 A check build with yosys, nextpnr-ecp5 0.11.1 and ecppack placed a DELAYG in SCLK_CENTERED mode ahead of an IDDRX1F on H5 (rgmii_rxd[0] of PHY 0, clock from F2), and an ODDRX1F with an 88-tap output DELAYG on D11 (sram_clk). nextpnr packed both delays into the I/O logic of their pins, gave SCLK_CENTERED 39 taps, and ecppack accepted the result. The check build is not kept.
 
-The smoke cases of the top-level testbench (``make tb-smoke``, 11 of 11 passed) run the RTL with the DELAYG on every receive pin and sram_clk on clk_core. The SRAM model's setup, hold and bus contention checks report none in every case, where the clk_sram clocking gave 4,113 to 14,906 setup or hold violations a case. The top-level contention check did not catch a planted fault (DQ driven all the time), so the turnarounds rest on the contention check of tb/unit/ctx, which did.
+The smoke cases of the top-level testbench (``make tb-smoke``, 11 of 11 passed) run the RTL with the DELAYG on every receive pin and sram_clk on clk_core. The SRAM model's setup, hold and bus contention checks report none in every case, where the clk_sram clocking gave 4,113 to 14,906 setup or hold violations a case. The SRAM model takes the FPGA's DQ enable from probes on the 36 DQ pad buffers and counts every clk_sram cycle in which both sides drive, the SRAM from 1.3 ns after a read's edge to 3.0 ns after the edge that ends it. It catches DQ driven all the time in every smoke case and a missing write-to-read idle cycle in long_cache (runs/sram-contention-check.md). No top-level case puts a read within 64 ns before a write, so the read-to-write idle cycle rests on the model checks of tb_models and on the contention check of tb/unit/ctx.
 
 Nothing else here has been checked by a tool or measured on a board, and none of the pad margins is seen by nextpnr.
 

@@ -17,7 +17,8 @@ module sram_zbt #(
     input  wire                    we_n,
     input  wire                    oe_n,
     input  wire                    adv_ld_n,
-    input  wire [3:0]              bw_n
+    input  wire [3:0]              bw_n,
+    input  wire                    fpga_drive    // FPGA's DQ output enable at these pins
 );
 
     localparam int WORDS = 1 << ADDRESS_BITS;
@@ -223,17 +224,34 @@ module sram_zbt #(
     endtask
 
     // CONTENTION
-    // A read-back that differs from the driven value for more than 50 ps means the FPGA
-    // drives the bus at the same time.
-    wire conflict = driving && oe_n === 1'b0 && dq !== drive_value;
+    // A clock cycle counts once if the SRAM and the FPGA both drive DQ at any time in it.
+    // The SRAM drives from TKQLZ after a read's first edge to TKQHZ after the edge that
+    // ends it. The FPGA's enable comes in on fpga_drive, because a two-state resolved bus
+    // hides a driver whose bits add nothing to the other's. A read-back that differs from
+    // the driven value for more than 50 ps also counts, for a bench that leaves
+    // fpga_drive open and relies on four-state resolution.
+    wire sram_on = driving && oe_n === 1'b0;
+    wire conflict = sram_on && dq !== drive_value;
+    bit  sram_drove = 1'b0, fpga_drove = 1'b0, value_conflict = 1'b0;
+
+    always @(posedge sram_on) sram_drove = 1'b1;
+
+    always @(posedge fpga_drive) fpga_drove = 1'b1;
 
     always @(posedge conflict) begin
         #0.05;
-        if (conflict) begin
+        if (conflict) value_conflict = 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if ((sram_drove && fpga_drove) || value_conflict) begin
             contentions++;
-            if (contentions <= 10) $display("%t FAIL sram: bus contention, SRAM drives %h, bus shows %h", $realtime,
-                                             drive_value, dq);
+            if (contentions <= 10) $display("%t FAIL sram: bus contention in the cycle before this edge (FPGA enable %b, read-back differs %b)",
+                                             $realtime, fpga_drove, value_conflict);
         end
+        sram_drove = sram_on;
+        fpga_drove = fpga_drive === 1'b1;
+        value_conflict = 1'b0;
     end
 
 endmodule

@@ -145,7 +145,7 @@ module tb_models;
     always #4 sram_clk = ~sram_clk;
 
     sram_zbt sram (.clk(sram_clk), .a(sram_a), .dq(sram_dq), .ce_n(sram_ce_n), .we_n(sram_we_n),
-                   .oe_n(sram_oe_n), .adv_ld_n(sram_adv_ld_n), .bw_n(sram_bw_n));
+                   .oe_n(sram_oe_n), .adv_ld_n(sram_adv_ld_n), .bw_n(sram_bw_n), .fpga_drive(fpga_drive));
 
     // Commands change 4 ns after the SRAM clock edge, which is centred
     task automatic sram_cycle(input bit select, input bit write, input int address);
@@ -295,6 +295,30 @@ module tb_models;
         fpga_drive = 1'b1;
         #12 fpga_drive = 1'b0;
         check(sram.contentions > earlier, "SRAM flags the FPGA driving into its read data");
+
+        // Zeros from the FPGA leave the OR of the two drivers unchanged
+        repeat (2) sram_cycle(1'b0, 1'b0, 0);
+        earlier = sram.contentions;
+        sram_cycle(1'b1, 1'b0, 100);
+        sram_cycle(1'b0, 1'b0, 0);
+        @(posedge sram_clk);
+        #1 fpga_dq = 36'd0;
+        fpga_drive = 1'b1;
+        #12 fpga_drive = 1'b0;
+        check(sram.contentions > earlier, "SRAM flags the FPGA driving zeros into its read data");
+
+        // Turnarounds without the idle cycle
+        repeat (2) sram_cycle(1'b0, 1'b0, 0);
+        earlier = sram.contentions;
+        sram_cycle(1'b1, 1'b0, 100);
+        sram_cycle(1'b1, 1'b1, 108);
+        repeat (3) sram_cycle(1'b0, 1'b0, 0);
+        check(sram.contentions > earlier, "SRAM flags a write straight after a read");
+        earlier = sram.contentions;
+        sram_cycle(1'b1, 1'b1, 108);
+        sram_cycle(1'b1, 1'b0, 100);
+        repeat (3) sram_cycle(1'b0, 1'b0, 0);
+        check(sram.contentions > earlier, "SRAM flags a read straight after a write");
         earlier = sram.timing_errors;
         @(posedge sram_clk);
         #7.9 sram_a = 19'd5;

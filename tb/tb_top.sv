@@ -123,27 +123,41 @@ module tb_top;
     // sram_clk and DQ get 1.0 ns of trace each way (assumed board figure), and the
     // address and controls none. The read capture relies on this round trip.
     localparam real SRAM_TRACE_NS = 1.0;
+    localparam real PAD_OFF_NS = 0.5;      // DQ buffer off after its enable register, assumed
     wire        sram_clk_board;
     wire [35:0] sram_dq_board;
     wire        sram_return_on;
     wire [35:0] sram_return;
-    wire        sram_forward_on;
     wire [35:0] sram_forward;
 
     assign #(SRAM_TRACE_NS) sram_clk_board = sram_clk;
 
-    // A two-state net cannot show whether the FPGA drives DQ, so the SRAM's own
-    // driver is carried back from inside the model, and whatever else shows on
-    // the FPGA side is carried forward.
+    // A two-state net shows neither driver's enable, and Verilator resolves two
+    // drivers as the OR of their values, so the FPGA driving zeros into read data
+    // leaves no trace on DQ. Each side's value therefore crosses the board only
+    // while that side's own enable is on. The SRAM's is read inside the model, and
+    // the FPGA's is counted by probes bound into its DQ pad buffers (BB in the RTL,
+    // TRELLIS_IO in the netlist, which use them for DQ alone).
+    int dq_pad_probes = 0;
+    int dq_pads_on = 0;
+    wire fpga_drive_pins = dq_pads_on != 0;
+    reg  fpga_drive_board = 1'b0;
+
+    bind BB dq_pad_probe probe (.off(T));
+    bind TRELLIS_IO dq_pad_probe probe (.off(T));
+
+    always @(fpga_drive_pins)
+        if (fpga_drive_pins) fpga_drive_board <= #(SRAM_TRACE_NS) 1'b1;
+        else fpga_drive_board <= #(SRAM_TRACE_NS + PAD_OFF_NS) 1'b0;
+
     assign #(SRAM_TRACE_NS) {sram_return_on, sram_return} = {sram.driving && sram_oe_n === 1'b0, sram.drive_value};
     assign sram_dq = sram_return_on ? sram_return : 36'bz;
-    assign #(SRAM_TRACE_NS) sram_forward_on = !sram_return_on || sram_dq != sram_return;
     assign #(SRAM_TRACE_NS) sram_forward = sram_dq;
-    assign sram_dq_board = sram_forward_on ? sram_forward : 36'bz;
+    assign sram_dq_board = fpga_drive_board ? sram_forward : 36'bz;
 
     sram_zbt sram (
         .clk(sram_clk_board), .a(sram_a), .dq(sram_dq_board), .ce_n(sram_ce_n), .we_n(sram_we_n),
-        .oe_n(sram_oe_n), .adv_ld_n(sram_adv_ld_n), .bw_n(sram_bw_n));
+        .oe_n(sram_oe_n), .adv_ld_n(sram_adv_ld_n), .bw_n(sram_bw_n), .fpga_drive(fpga_drive_board));
 
     // ADDRESSING
     function automatic bit [47:0] port_mac(input int port);
@@ -906,7 +920,8 @@ module tb_top;
         check(phy_timing == 0 && phy_preamble == 0 && phy_tx_er <= 4 * engine_resets,
               $sformatf("RGMII transmit: %0d timing, %0d preamble, %0d TX_ER errors", phy_timing, phy_preamble,
                         phy_tx_er));
-        check(sram.contentions == 0, $sformatf("SRAM bus contention %0d times", sram.contentions));
+        check(dq_pad_probes == 36, $sformatf("FPGA drive watched on %0d of 36 DQ pads", dq_pad_probes));
+        check(sram.contentions == 0, $sformatf("SRAM bus contention in %0d cycles", sram.contentions));
         check(sram.timing_errors == 0, $sformatf("SRAM setup or hold violated %0d times", sram.timing_errors));
         check(host.credit_violations == 0 && host.protocol_errors == 0,
               $sformatf("host link: %0d credit violations, %0d protocol errors", host.credit_violations,
@@ -956,6 +971,23 @@ module tb_top;
         final_checks();
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
+    end
+
+endmodule
+
+// Counts the FPGA's DQ pad buffers that drive, for the SRAM's contention check.
+module dq_pad_probe (
+    input wire off
+);
+    bit on = 1'b0;
+
+    initial tb_top.dq_pad_probes++;
+
+    always @(off) begin
+        if (on == off) begin
+            on = !off;
+            tb_top.dq_pads_on += on ? 1 : -1;
+        end
     end
 
 endmodule

@@ -60,7 +60,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - With unbounded frame delay, connection numbers can come round and one message fails (M5, open).
 - The SRAM load passes the customer's 70 % figure below 95-byte messages, and with the write-through cache an all-hit load of 1-byte messages reaches 100 % (R7, accepted with its arithmetic).
 - 0.78 % of wrong SRAM addresses go undetected by SECDED (none with fewer than four wrong bits), and a wrong A[0] is not covered.
-- The top-level SRAM contention check did not fire on a planted fault; only the context cache's unit test covers bus turnarounds.
+- No top-level case puts an SRAM read within 64 ns before a write, so a missing read-to-write idle cycle is caught only by the model checks of tb_models and the context cache's unit test. The top-level contention check catches DQ driven into read data and a missing write-to-read idle cycle (runs/sram-contention-check.md).
 - The cache uses 34 EBRs against the architecture's 20, the target engines 7 each against 4, and the design 190 of 208, which leaves 18 for the pause change and any later growth.
 - The miss queue has 12 entries on the argument that ten clients never keep more than ten entries live. The unit test checks that bound on its own traffic (at most 5 seen), and nothing in the RTL detects an overflow.
 - The SRAM pad registers reset synchronously from pad_reset, and pad_reset and the synchronously reset flops of ctx_sram sample rst_sram, which is asserted asynchronously, so they can go metastable at assertion with about one cycle to settle. A write whose command reaches the pins within two clk_sram edges of the pads going idle meets an undriven bus; the specification says its line is rewritten after the restart, which no test checks (runs/sram-pad-reset.md).
