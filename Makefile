@@ -104,7 +104,7 @@ coverage:
 define pnr_rule
 $(BUILD)/pnr/seed$(1)/report.json: $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN)
 	@mkdir -p $(BUILD)/pnr/seed$(1)
-	nextpnr-ecp5 $(DEVICE) --json $$< $(addprefix --lpf ,$(LPF)) --placer static --pre-place $(FLOORPLAN) --router router2 --router2-alt-weights --seed $(1) \
+	nextpnr-ecp5 $(DEVICE) --json $$< $(addprefix --lpf ,$(LPF)) --placer static --pre-place $(FLOORPLAN) --router router1 --seed $(1) \
 	    --report $$@.tmp --detailed-timing-report --write $(BUILD)/pnr/seed$(1)/routed.json \
 	    --textcfg $(BUILD)/pnr/seed$(1)/rnic.config --sdf $(BUILD)/pnr/seed$(1)/rnic.sdf \
 	    --log $(BUILD)/pnr/seed$(1)/pnr.log > /dev/null 2>&1 ; \
@@ -112,12 +112,16 @@ $(BUILD)/pnr/seed$(1)/report.json: $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN)
 endef
 $(foreach seed,$(sort $(RELEASE_SEEDS)),$(eval $(call pnr_rule,$(seed))))
 
-pnr: $(BUILD)/pnr/seed$(SEED)/report.json
-	python3 flow/check_routed.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/pnr.log
-	python3 flow/timing_summary.py $(BUILD)/pnr/seed$(SEED)
-	python3 flow/check_hold.py $(BUILD)/pnr/seed$(SEED)/rnic.sdf
-	python3 flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/rnic.sdf $(BUILD)/pnr/seed$(SEED)/report.json
-	python3 flow/plot_placement.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+# Every check runs, and the target fails at the end if any of them failed.
+PNR_DIR := $(BUILD)/pnr/seed$(SEED)
+pnr: $(PNR_DIR)/report.json
+	@status=0; \
+	python3 flow/check_routed.py $(PNR_DIR)/routed.json $(PNR_DIR)/pnr.log || status=1; \
+	python3 flow/timing_summary.py $(PNR_DIR) || status=1; \
+	python3 flow/check_hold.py $(PNR_DIR)/rnic.sdf || status=1; \
+	python3 flow/check_crossings.py $(PNR_DIR)/rnic.sdf $(PNR_DIR)/report.json || status=1; \
+	python3 flow/plot_placement.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
+	exit $$status
 
 pnr-seeds: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
 	for seed in $(RELEASE_SEEDS); do python3 flow/check_routed.py $(BUILD)/pnr/seed$$seed/routed.json $(BUILD)/pnr/seed$$seed/pnr.log || true; done

@@ -27,7 +27,7 @@ A flop takes the region of the LUT that drives its D input, and the region of it
 
 The script fails when a region matches no cell, which happens when the hierarchy names change.
 
-What the floorplan does not yet achieve
----------------------------------------
+Routing
+-------
 
-No placement so far routes. Router2's overuse gathers in the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made it worse (runs/pnr-full-5.md).
+With these regions, seed 1 routes with router1 (runs/pnr-full-6.md). Router2 levels off near 10,400 overused nodes on the same placement. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).

@@ -61,6 +61,8 @@ About 300 flops change region under the rule (counted on the Yosys netlist, flop
 
 Neither timing pressure, placement density, LUT permutation, wide LUTs nor moving units changes the picture: the upper middle of the die, where the cache's pipeline and client buses meet the engine logic of the four ports, needs a few per cent more wire than it has, and every layout that spreads the clients further from the cache adds more wire than it frees. The next step is in the RTL: fewer wires in the cache's client interface (the 256-bit result broadcast to nine clients and the per-client argument buses) and in the initiators' own logic.
 
+Router1 on the placement of the flop rule then routed the whole device in 1,754 s (runs/pnr-full-6.md), so router2's level is not the limit of this placement, and `make pnr` now uses router1.
+
 ## Not checked
 
 No run routed, so there is no routed timing, hold, crossing or bitstream figure of the whole device. The heat maps and the demand estimate were read for the committed settings only.
