@@ -42,14 +42,14 @@ Figures name the run record and the commit that made them.
 | Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (runs/fourstate-power-up.md for the method) |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, 2b65094 |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (114.6 to 117.0 MHz against 111 with the restart epoch) and did not finish placing on seed 1 before it, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, 2b65094 for ctx (runs/ctx-restart-epoch.md) |
-| Whole device placed and routed | not met | 44,126 logic cells (52 %), 32,025 flops, 190 of 208 EBRs; no run routed; with the settings of `make pnr` router2 stands at 10,395 overused nodes at iteration 77 and falls by about 20 an iteration (seed 1), 12,791 at iteration 46 on seed 3 | runs/pnr-full-5.md, 2b65094 |
-| Hold, crossings, bitstream of the whole device | not run | needs a routed design | |
+| Whole device placed and routed | met, timing missed on clk_engine | 44,126 logic cells (52 %), 32,025 flops, 190 of 208 EBRs, routed by router1 in 1,754 s on seed 1; clk_engine 63.36 MHz against 83.33 MHz, every other clock met (clk_core 135.85, clk_sram 178.48, clk_hrx 126.10, clk_htx 140.73, clk_rx 137.84 to 170.77 MHz) | runs/pnr-full-6.md, `make pnr` on 413c66f |
+| Hold, crossings, bitstream of the whole device | met on seed 1 | 0 hold violations on 194,176 endpoints (worst slack 317 ps), 2,540 crossing endpoints in 26 clock pairs none over one period of the faster clock, bitstream packs | runs/pnr-full-6.md, 413c66f |
 
 ## Known issues
 
 Missed targets:
 
-- **The whole device does not route yet.** The netlist of 2b65094 uses 44,126 logic cells (52 %), 32,025 flops and 190 of 208 EBRs after packing, below the requirements' estimate of about 51,000 LUTs. With the settings of `make pnr`, router2 falls to about 10,400 overused nodes by iteration 77 and then by about 20 an iteration (runs/pnr-full-5.md). Before the floorplan gave each flop the region of the LUT that drives it, it levelled off between 14,400 and 15,000. The overuse covers the upper middle of the die, where the context cache's pipeline and its client buses meet the engine logic of the four ports. The estimated routing demand there is 40 % on nets between units (a fifth of it the cache's 256-bit result broadcast and client arguments), 19 % inside the cache and 18 % inside the initiators. Halved clock targets, the heap placer without timing, no LUT input permutation, wide LUTs, moving the registers and target engines to the bottom of the die, the cache in the middle of the die and a per-port register on the result broadcast each did no better, so the fix lies in the RTL (a narrower cache client interface and leaner initiators). The placer's clk_engine estimate is 52 to 63 MHz against 83.33 MHz, so timing closure is open for every clock as well.
+- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. Every other clock meets its target, clk_hrx by 0.9 %. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 2 to 4 by 3.2 to 5.4 % on clk_engine (runs/ctx-restart-epoch.md), and did not finish placing on seed 1 before the restart epoch, which was not run again (runs/sram-pad-reset.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
@@ -72,7 +72,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: the Murphi models, hold and crossing delays on the whole device, the bitstream, and a release from a clean checkout.
+Checks not run on this landing: the Murphi models, hold and crossing delays on seeds other than 1, and a release from a clean checkout.
 
 ## Tools
 
