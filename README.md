@@ -34,7 +34,7 @@ Figures name the run record and the commit that made them.
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 27,619, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); tgt 4da79ae (runs/tgt-unit.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, 2b65094 |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed, 0 SRAM contention cycles with the DQ enable probed | `make tb-smoke`, 02b1d5e |
 | 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-8.md, 2b65094 |
 | Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-8.md, 2b65094 |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
@@ -43,13 +43,13 @@ Figures name the run record and the commit that made them.
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, 2b65094 |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (114.6 to 117.0 MHz against 111 with the restart epoch) and did not finish placing on seed 1 before it, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, 2b65094 for ctx (runs/ctx-restart-epoch.md) |
 | Whole device placed and routed | met, timing missed on clk_engine | 44,126 logic cells (52 %), 32,025 flops, 190 of 208 EBRs, routed by router1 in 1,754 s on seed 1; clk_engine 63.36 MHz against 83.33 MHz, every other clock met (clk_core 135.85, clk_sram 178.48, clk_hrx 126.10, clk_htx 140.73, clk_rx 137.84 to 170.77 MHz) | runs/pnr-full-6.md, `make pnr` on 413c66f |
-| Hold, crossings, bitstream of the whole device | met on seed 1 | 0 hold violations on 194,176 endpoints (worst slack 317 ps), 2,540 crossing endpoints in 26 clock pairs none over one period of the faster clock, bitstream packs | runs/pnr-full-6.md, 413c66f |
+| Hold, crossings, bitstream of the whole device | met on seeds 1 and 3 | 0 hold violations on 194,176 endpoints (worst slack 317 ps), 2,540 crossing endpoints in 26 clock pairs none over one period of the faster clock, bitstream packs (seed 1) | runs/pnr-full-6.md, 413c66f |
 
 ## Known issues
 
 Missed targets:
 
-- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. Every other clock meets its target, clk_hrx by 0.9 %. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
+- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. Every other clock meets its target on seed 1, clk_hrx by 0.9 %. Seed 3 also routes, with clk_engine at 63.26 MHz and clk_core at 114.32 MHz, so no seed meets every clock yet. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 2 to 4 by 3.2 to 5.4 % on clk_engine (runs/ctx-restart-epoch.md), and did not finish placing on seed 1 before the restart epoch, which was not run again (runs/sram-pad-reset.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
@@ -64,7 +64,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - The cache uses 34 EBRs against the architecture's 20, the target engines 7 each against 4, and the design 190 of 208, which leaves 18 for the pause change and any later growth.
 - The miss queue has 12 entries on the argument that ten clients never keep more than ten entries live. The unit test checks that bound on its own traffic (at most 5 seen), and nothing in the RTL detects an overflow.
 - The SRAM pad registers reset synchronously from pad_reset, and pad_reset and the synchronously reset flops of ctx_sram sample rst_sram, which is asserted asynchronously, so they can go metastable at assertion with about one cycle to settle. A write whose command reaches the pins within two clk_sram edges of the pads going idle meets an undriven bus; the specification says its line is rewritten after the restart, which no test checks (runs/sram-pad-reset.md).
-- The context cache alone did not finish placing on seed 1 after the SRAM pad change (the static placer's RAM overlap stayed at 23.5 % for 30 minutes), as once before in runs/ctx-ooc.md. Seeds 2 to 4 place and meet both clocks, seed 4 by 0.8 %.
+- The context cache alone did not finish placing on seed 1 after the SRAM pad change (the static placer's RAM overlap stayed at 23.5 % for 30 minutes), as once before in runs/ctx-ooc.md. Seeds 2 to 4 place and meet both clocks, by 3.2 % at least with the restart epoch (runs/ctx-restart-epoch.md).
 - The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model.
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
 - A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again before the slot can be read. A copy without the guard against it passes every unit check, back-to-back streams with gaps of 0 to 8 cycles included, and runs in lockstep with the design, so the fault is equivalent and the guard is not tested (runs/tgt-unit.md).
@@ -72,7 +72,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: the Murphi models, hold and crossing delays on seeds other than 1, and a release from a clean checkout.
+Checks not run on this landing: the Murphi models, hold and crossing delays on seeds 2 and 4 (still routing when this was written), the long cases with the new SRAM contention check and their reference checks (17 long and model cases passed it without their reference checks), and a release from a clean checkout.
 
 ## Tools
 
