@@ -23,14 +23,14 @@ The netlist of `make synth` on commit 2b65094 (the RTL of every later commit her
 
 ## Timing
 
-| Clock | Target | Placer estimate | Routed | State |
-|---|---|---|---|---|
-| clk_engine | 83.33 MHz | 58.46 MHz | 63.36 MHz | missed |
-| clk_core | 125 MHz | 84.75 MHz | 135.85 MHz | met |
-| clk_sram | 125 MHz | 138.95 MHz | 178.48 MHz | met |
-| clk_hrx | 125 MHz | 102.28 MHz | 126.10 MHz | met, by 0.9 % |
-| clk_htx | 125 MHz | 120.21 MHz | 140.73 MHz | met |
-| clk_rx[0] to clk_rx[3] | 125 MHz | 142.76 to 177.27 MHz | 137.84 to 170.77 MHz | met |
+| Clock | Target | Placer estimate | Routed | Setup | Worst hold slack |
+|---|---|---|---|---|---|
+| clk_engine | 83.33 MHz | 58.46 MHz | 63.36 MHz | missed | 359 ps |
+| clk_core | 125 MHz | 84.75 MHz | 135.85 MHz | met | 317 ps |
+| clk_sram | 125 MHz | 138.95 MHz | 178.48 MHz | met | 359 ps |
+| clk_hrx | 125 MHz | 102.28 MHz | 126.10 MHz | met, by 0.9 % | 359 ps |
+| clk_htx | 125 MHz | 120.21 MHz | 140.73 MHz | met | 359 ps |
+| clk_rx[0] to clk_rx[3] | 125 MHz | 142.76 to 177.27 MHz | 137.84 to 170.77 MHz | met | 359 ps each |
 
 Every clock but clk_engine meets its target. Router1's timing-driven passes raised the routed figures above the placer's estimates, by 44 % on clk_core.
 
