@@ -36,7 +36,7 @@ Figures name the run record and the commit that made them.
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 27,619, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); tgt 4da79ae (runs/tgt-unit.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
 | Top-level smoke cases with reference model | met | 11 passed, 0 failed, 0 SRAM contention cycles with the DQ enable probed | `make tb-smoke`, 02b1d5e |
 | 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-8.md, 2b65094 |
-| Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks) | runs/tb-long-8.md, 2b65094 |
+| Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks), 0 SRAM contention cycles with the DQ enable probed | runs/tb-long-8.md, 02b1d5e |
 | Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
 | Line coverage of the RTL | met | 96.4 % of the RTL's 4,040 lines over the smoke and long cases | runs/coverage-release.md, 201009e |
 | Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (runs/fourstate-power-up.md for the method) |
@@ -72,7 +72,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: the Murphi models, hold and crossing delays on seeds 2 and 4 (still routing when this was written), the long cases with the new SRAM contention check and their reference checks (17 long and model cases passed it without their reference checks), and a release from a clean checkout.
+Checks not run on this landing: the Murphi models, hold and crossing delays on seeds 2 and 4 (still routing when this was written), and a release from a clean checkout.
 
 ## Tools
 

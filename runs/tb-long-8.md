@@ -15,3 +15,11 @@ The `make tb-smoke` run that built the binary ended 11 passed, 0 failed, with tb
 ## Not checked
 
 The runs were made on the integrated tree, not on a fresh clone, and not with `make tb-long` itself. long_resets resets the SRAM side alone in mid-traffic, but the fill race of runs/ctx-restart-epoch.md needs the reset within a few cycles of a fill leaving, which this case was not shown to hit.
+
+## Rerun with the probed SRAM contention check
+
+The same cases were run again on the tree of commit 02b1d5e, whose testbench takes the FPGA's DQ enable from probes on the pad buffers (runs/sram-contention-check.md), with the binary of its `make tb-smoke` run and the same commands:
+
+    42 passed, 0 failed    (21 cases, each with its reference check)
+
+Every case saw 36 of 36 DQ pads and 0 contention cycles, and smoke_latency measured the same 1,804.9, 1,812.3 and 1,811.8 ns.
