@@ -30,7 +30,7 @@ Figures name the run record and the commit that made them.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 16 minutes, with two to six place-and-route runs and other simulations on the same machine | .ci/run, 29697cf |
+| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 16 minutes, with place-and-route runs on the same machine | .ci/run, 90eb4a4 |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 27,619, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); tgt 4da79ae (runs/tgt-unit.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
@@ -42,14 +42,14 @@ Figures name the run record and the commit that made them.
 | Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (runs/fourstate-power-up.md for the method) |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, 2b65094 |
 | Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (114.6 to 117.0 MHz against 111 with the restart epoch) and did not finish placing on seed 1 before it, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, 2b65094 for ctx (runs/ctx-restart-epoch.md) |
-| Whole device placed and routed | met, timing missed on clk_engine | 44,126 logic cells (52 %), 32,025 flops, 190 of 208 EBRs, routed by router1 in 1,754 s on seed 1; clk_engine 63.36 MHz against 83.33 MHz, every other clock met (clk_core 135.85, clk_sram 178.48, clk_hrx 126.10, clk_htx 140.73, clk_rx 137.84 to 170.77 MHz) | runs/pnr-full-6.md, `make pnr` on 413c66f |
-| Hold, crossings, bitstream of the whole device | met on seeds 1 and 3 | 0 hold violations on 194,176 endpoints (worst slack 317 ps), 2,540 crossing endpoints in 26 clock pairs none over one period of the faster clock, bitstream packs (seed 1) | runs/pnr-full-6.md, 413c66f |
+| Whole device placed and routed | met, timing missed on clk_engine | 44,126 logic cells (52 %), 32,025 flops, 190 of 208 EBRs, routed by router1 in 1,754 s on seed 1 and on seeds 2 to 4 as well; on seed 1 clk_engine 63.36 MHz against 83.33 MHz, every other clock met (clk_core 135.85, clk_sram 178.48, clk_hrx 126.10, clk_htx 140.73, clk_rx 137.84 to 170.77 MHz) | runs/pnr-full-6.md, `make pnr` on 413c66f |
+| Hold, crossings, bitstream of the whole device | met | 0 hold violations on 194,176 endpoints on each of seeds 1 to 4 (worst slack 263 ps), 2,540 crossing endpoints in 26 clock pairs, none over one period of the faster clock on any seed, bitstream packs (seed 1) | runs/pnr-full-6.md, 413c66f |
 
 ## Known issues
 
 Missed targets:
 
-- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. Every other clock meets its target on seed 1, clk_hrx by 0.9 %. Seed 3 also routes, with clk_engine at 63.26 MHz and clk_core at 114.32 MHz, so no seed meets every clock yet. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
+- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. Every other clock meets its target on seed 1, clk_hrx by 0.9 %. Seeds 2 to 4 route as well, with clk_engine at 58.67 to 63.26 MHz, clk_hrx missed on seed 2 (121.08 MHz) and clk_core on seed 3 (114.32 MHz), so no seed meets every clock yet. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 2 to 4 by 3.2 to 5.4 % on clk_engine (runs/ctx-restart-epoch.md), and did not finish placing on seed 1 before the restart epoch, which was not run again (runs/sram-pad-reset.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
@@ -72,7 +72,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 
-Checks not run on this landing: the Murphi models, hold and crossing delays on seeds 2 and 4 (still routing when this was written), and a release from a clean checkout.
+Checks not run on this landing: the Murphi models and a release from a clean checkout.
 
 ## Tools
 

@@ -64,8 +64,17 @@ clk_engine misses its target by 24 %. Its worst path is a logic chain of the wor
 
 ## Other seeds
 
-The same settings on seed 3 (a run outside `make`, with the commands of `make pnr`) routed in 2,134 s of router1. clk_engine reached 63.26 MHz and clk_core 114.32 MHz, both missed, and the other clocks met theirs (clk_sram 171.00, clk_hrx 130.31, clk_htx 135.17, clk_rx 140.71 to 161.39 MHz). The hold check found no violation (worst slack 317 ps), the crossing check none over its bound, and every net was routed. Seeds 2 and 4 were still routing when this record was written, at 11,923 arcs after 2,731 s and 16,774 arcs after 1,669 s.
+The same settings route every seed of `make pnr-seeds`. Seed 4 ran with `make build/pnr/seed4/report.json`, and seeds 2 and 3 outside `make` with the same nextpnr command.
+
+| Seed | Router1 time | clk_engine | clk_core | clk_sram | clk_hrx | clk_htx | clk_rx, slowest | Hold violations, worst slack | Crossings over bound |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 1,754 s | 63.36 | 135.85 | 178.48 | 126.10 | 140.73 | 137.84 | 0, 317 ps | 0 |
+| 2 | 3,436 s | 58.67 | 128.82 | 180.34 | 121.08 | 132.87 | 138.81 | 0, 317 ps | 0 |
+| 3 | 2,134 s | 63.26 | 114.32 | 171.00 | 130.31 | 135.17 | 140.71 | 0, 317 ps | 0 |
+| 4 | 2,447 s | 61.71 | 131.08 | 202.63 | 132.00 | 134.55 | 145.29 | 0, 263 ps | 0 |
+
+Frequencies are in MHz, against 83.33 MHz for clk_engine and 125 MHz for the others. clk_engine misses on every seed, clk_hrx also on seed 2 and clk_core also on seed 3. Every seed routes every net with the nine clock buffers on globals. Seeds 2 to 4 ran alongside seed 1 and other jobs, so their times are not comparable with each other.
 
 ## Not checked
 
-The crossing and hold checks ran on seeds 1 and 3 only. Timing is nextpnr's model of the grade-8 part at its one corner.
+Timing is nextpnr's model of the grade-8 part at its one corner.
