@@ -1,6 +1,6 @@
 # Whole device routed
 
-The netlist of `make synth` on commit 2b65094 (the RTL of every later commit here) was placed and routed with the frozen pin file, the regions of constraints/floorplan.py with the flop rule of runs/pnr-full-5.md, the static placer and router1, on seed 1. It is the first run that routes the whole device. `make pnr` now uses router1 and gives the same result.
+The netlist of `make synth` on commit 2b65094, whose RTL is unchanged since, was placed and routed with the frozen pin file, the regions of constraints/floorplan.py with the flop rule of runs/pnr-full-5.md, the static placer and router1, on seed 1. It is the first run that routes the whole device. `make pnr` now uses router1 and gives the same result.
 
     Info: Routing complete.
     Info: Max frequency for clock '$glbnet$host_link.clk_htx': 140.73 MHz (PASS at 125.00 MHz)
@@ -54,13 +54,13 @@ clk_hrx, 7.93 ns: the host link's receive header decode into the fresh-start cou
 
 ## Place and route time
 
-Placement took about 7 minutes (the static placer and 184 s of SA refinement), and router1 1,754 s, 2,072 s in all with other runs on the machine. Router1 stood at 46,000 arcs to route after 630 s, 17,600 after 1,140 s and 5,600 after 1,670 s.
+Packing and placement took 318 s, 184 s of it SA refinement, and router1 1,754 s, 2,072 s in all with other runs on the machine. `make pnr` took 31.7 minutes with its checks. Router1 stood at 46,000 arcs to route after 630 s, 17,600 after 1,140 s and 5,600 after 1,670 s.
 
 runs/pnr-full-6-placement.png is this run: the cache (red) along the top, the initiators (orange) and MACs (cyan) in bands below it, the registers (brown) in the middle, the replay buffers (purple) and work queues (green) toward the bottom, and the host link (blue) on the right and along the bottom edge.
 
 ## What failed and why
 
-clk_engine misses its target by 24 %. Its worst path is a logic chain of the work queues' ingress from an unregistered block RAM output, which the work queues' own run could not time, since its ports to the host link and the replay buffers are unconstrained out of context (runs/wq-ooc.md). The next step is a register on the host link receive buffer's output and a split of the ingress decode, then the next paths the report shows.
+clk_engine misses its target by 24 %. Its worst path is a logic chain of the work queues' ingress from an unregistered block RAM output, which the work queues' own run could not time, since its ports to the host link and the replay buffers are unconstrained out of context (runs/wq-ooc.md). The next step is a register on the host link receive buffer's output and a split of the ingress decode, then the next paths the report shows. Because setup is not met, nextpnr ends with an error and `make pnr` fails after running every check.
 
 ## Other seeds
 
@@ -77,4 +77,4 @@ Frequencies are in MHz, against 83.33 MHz for clk_engine and 125 MHz for the oth
 
 ## Not checked
 
-Timing is nextpnr's model of the grade-8 part at its one corner.
+Timing is nextpnr's model of the grade-8 part at its one corner. Only the worst path of each clock was read, so how many clk_engine paths miss 83.33 MHz is not known. The bitstream was packed from seed 1 and not loaded on a device.
