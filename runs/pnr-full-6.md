@@ -48,6 +48,14 @@ clk_engine, 15.78 ns (6.69 ns logic, 9.09 ns routing):
 
 The path starts at the host link receive buffer's block RAM, read without its output register (4.26 ns clock to output), runs through ten LUT levels of the work queues' packet decode and ends at the write enable of a replay buffer's block table LUT RAM on port 2. It is one path of the work queues' ingress. The cache's per-target loop, which the architecture names as the path that decides closure, is not the worst path of this run.
 
+A setup pass over the routed SDF of seed 1, a longest-path walk written like flow/check_hold.py and run once outside the flow (it gives the same 15.78 ns worst path as nextpnr), counted the clk_engine endpoints that miss:
+
+| Period | 12 ns (83.33 MHz) | 13 ns | 14 ns | 15 ns |
+|---|---|---|---|---|
+| Endpoints that miss, of 158,496 | 1,396 | 832 | 432 | 170 |
+
+At 12 ns they are in the work queues (reg_master 264, the four descriptor queues 168, ingress 116), the replay buffers' free lists (240) and block tables (192), the registers (MDIO master 130, error log 104, completion collector 28, register file 6), the host link core (128) and the initiators' state (12). None is in the context cache, whose region is constrained, while the host link, work queues and registers are not.
+
 clk_core, 7.36 ns (0.94 ns logic, 6.43 ns routing): the clk_core reset from clocks.core_sync at (105, 39) to port 1's MAC at (9, 75), 5.44 ns of it one net.
 
 clk_hrx, 7.93 ns: the host link's receive header decode into the fresh-start counter's clock enable.
@@ -60,7 +68,7 @@ runs/pnr-full-6-placement.png is this run: the cache (red) along the top, the in
 
 ## What failed and why
 
-clk_engine misses its target by 24 %. Its worst path is a logic chain of the work queues' ingress from an unregistered block RAM output, which the work queues' own run could not time, since its ports to the host link and the replay buffers are unconstrained out of context (runs/wq-ooc.md). The next step is a register on the host link receive buffer's output and a split of the ingress decode, then the next paths the report shows. Because setup is not met, nextpnr ends with an error and `make pnr` fails after running every check.
+clk_engine misses its target by 24 %. Its worst path is a logic chain of the work queues' ingress from an unregistered block RAM output, which the work queues' own run could not time, since its ports to the host link and the replay buffers are unconstrained out of context (runs/wq-ooc.md). The next step is a register on the host link receive buffer's output and a split of the ingress decode, then the register master, the MDIO master and the error log, and a region for the host link, work queues and registers. Because setup is not met, nextpnr ends with an error and `make pnr` fails after running every check.
 
 ## Other seeds
 
@@ -77,4 +85,4 @@ Frequencies are in MHz, against 83.33 MHz for clk_engine and 125 MHz for the oth
 
 ## Not checked
 
-Timing is nextpnr's model of the grade-8 part at its one corner. Only the worst path of each clock was read, so how many clk_engine paths miss 83.33 MHz is not known. The bitstream was packed from seed 1 and not loaded on a device.
+Timing is nextpnr's model of the grade-8 part at its one corner. The setup pass over the SDF was run on seed 1 only and is not part of the flow. The bitstream was packed from seed 1 and not loaded on a device.
