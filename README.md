@@ -49,7 +49,7 @@ Figures name the run record and the commit that made them.
 
 Missed targets:
 
-- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. Every other clock meets its target on seed 1, clk_hrx by 0.9 %. Seeds 2 to 4 route as well, with clk_engine at 58.67 to 63.26 MHz, clk_hrx missed on seed 2 (121.08 MHz) and clk_core on seed 3 (114.32 MHz), so no seed meets every clock yet. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
+- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. 1,396 of 158,496 clk_engine endpoints miss, all in the work queues, the replay buffers' free lists and block tables, the registers and the host link, none in the context cache. Every other clock meets its target on seed 1, clk_hrx by 0.9 %. Seeds 2 to 4 route as well, with clk_engine at 58.67 to 63.26 MHz, clk_hrx missed on seed 2 (121.08 MHz) and clk_core on seed 3 (114.32 MHz), so no seed meets every clock yet. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
 - **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 2 to 4 by 3.2 to 5.4 % on clk_engine (runs/ctx-restart-epoch.md), and did not finish placing on seed 1 before the restart epoch, which was not run again (runs/sram-pad-reset.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
 - **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
 - **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
