@@ -605,9 +605,36 @@ The board reset and PLL lock feed one reset synchronizer per domain, with asynch
 
 The transmit CLKDIVF of the host link is reset only by the board reset, because clk_htx comes from it. The receive CLKDIVF is held by a 16-cycle pulse counted in clk_htx, which keeps running while clk_hrx is stopped, so the divider restarts by itself and the receive synchronizers then release on the restarted clk_hrx. An access in the first cycle after any reset ends is either accepted by logic that is out of reset or refused by a not-ready port, never half taken.
 
-The SRAM-side reset is asserted asynchronously, so the SRAM pad registers do not take it directly. They clear and preset synchronously from a copy of it registered on clk_sram, and the SRAM pins change only on clk_sram edges. From the second clk_sram edge after the reset is asserted (the third when the assertion falls in the setup window of the first), CE#, WE#, OE# and BW# are high and DQ is released. The pads leave reset one edge after the controller, while its command registers still hold their idle values, so no command is lost. A write whose command had left the pads before the reset gets no data, and its line is written again after the restart because it was never confirmed.
+The SRAM-side reset is asserted asynchronously, so no flop with a synchronous reset takes it directly. The controller, its restart notice and the SRAM pad registers use rst_sram_sync, a copy that is asserted and released through two flops of clk_sram, and the asynchronous reset of the SRAM side's FIFOs and handshakes is held until that copy releases, so every flop of the domain leaves reset on the same edge. The pad registers take one more flop (pad_reset), and the SRAM pins change only on clk_sram edges. From the fourth clk_sram edge after the reset is asserted (the fifth when the assertion falls in the setup window of the first), CE#, WE#, OE# and BW# are high and DQ is released. The pads leave reset one edge after the controller, while its command registers still hold their idle values, so no command is lost. A write whose command had left the pads before the reset gets no data, and its line is written again after the restart because it was never confirmed.
 
 A fill or writeback that the engine sends between the end of the reset and the restart notice is served twice, once as sent and once after the notice. Each one carries a 2-bit epoch that the engine advances at each restart notice and the SRAM side returns with the fill data or the confirmation, and the engine drops whatever comes back under an older epoch.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Every domain reset comes from a three-flop synchronizer with asynchronous assertion. Large domains then pass it through one replica flop per unit and per port (reset_fanout), which asserts with its source and releases one cycle after it, so no single reset net spans the device. The table gives the cycles of each domain's clock from the end of the request at the synchronizer's input to the release of the last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Replicas
+     - Release of every flop
+   * - clk_engine
+     - Host link, cache, work queues, registers, and per port the replay buffer, initiator, target engine and MAC
+     - 4 cycles (3 synchronizer, 1 replica)
+   * - clk_core
+     - Time counter and registers, and per port the MAC transmitter
+     - 4 cycles
+   * - clk_sram
+     - Synchronous copy (rst_sram_sync) for the controller and pads, pad_reset for the pad registers
+     - 5 cycles, pad registers 6
+   * - clk_hrx, clk_htx
+     - None (host link only)
+     - 3 cycles
+   * - clk_rx[n]
+     - None (one port's receive side)
+     - 3 cycles
 
 Clock crossings
 ---------------

@@ -14,6 +14,7 @@ module clock_reset #(
 
     output wire       rst_core,
     output wire       rst_sram,
+    output wire       rst_sram_sync,     // for flops with a synchronous reset
     output wire       rst_engine,
     output wire       rst_engine_board,  // board reset and PLL lock only
     output wire       rst_link_async,
@@ -140,8 +141,24 @@ module clock_reset #(
 
     // DOMAIN RESETS
     reset_sync core_sync   (.clk(clk_core),   .rst_async(rst_board | soft_level[0]), .rst(rst_core));
-    reset_sync sram_sync   (.clk(clk_sram),   .rst_async(rst_board | soft_level[1]), .rst(rst_sram));
     reset_sync engine_sync (.clk(clk_engine), .rst_async(rst_board | soft_level[2]), .rst(rst_engine));
+
+    // SRAM SIDE RESET
+    // Flops with a synchronous reset (the controller and its pad registers)
+    // take a copy that is asserted as well as released through two flops of
+    // clk_sram, because the asynchronous assertion could leave them
+    // metastable. The asynchronous reset is held until that copy releases, so
+    // both kinds of flop leave reset on the same clk_sram edge.
+    wire rst_sram_first;
+    reset_sync sram_sync (.clk(clk_sram), .rst_async(rst_board | soft_level[1]), .rst(rst_sram_first));
+
+    (* async_reg = "true" *) reg [1:0] sram_sync_stage;
+
+    always @(posedge clk_sram)
+        sram_sync_stage <= {sram_sync_stage[0], rst_sram_first};
+
+    assign rst_sram_sync = sram_sync_stage[1];
+    assign rst_sram      = rst_sram_first | rst_sram_sync;
 
     // RECEIVE CLOCK SUPERVISION
     // Each RXC divides itself by eight and clk_core watches the result. No edge

@@ -8,6 +8,7 @@ module ctx_cache #(
     input  wire          rst_engine,
     input  wire          clk_sram,
     input  wire          rst_sram,
+    input  wire          rst_sram_sync,   // synchronous copy, released with rst_sram
     input  wire          clk_forward,   // sram_clk source, ahead of clk_sram
     /* verilator lint_on SYNCASYNCNET */
 
@@ -140,7 +141,7 @@ module ctx_cache #(
     wire announce_ready;
 
     always @(posedge clk_sram) begin
-        if (rst_sram)
+        if (rst_sram_sync)
             announce <= 1'b1;
         else if (announce_ready)
             announce <= 1'b0;
@@ -161,7 +162,7 @@ module ctx_cache #(
     wire [35:0] dq_in;
 
     ctx_sram controller (
-        .clk(clk_sram), .rst(rst_sram),
+        .clk(clk_sram), .rst(rst_sram_sync),
         .fill_hi_valid(fill_hi_valid_s), .fill_hi_ready(fill_hi_ready_s), .fill_hi_cmd(fill_hi_cmd_s),
         .fill_lo_valid(fill_lo_valid_s), .fill_lo_ready(fill_lo_ready_s), .fill_lo_cmd(fill_lo_cmd_s),
         .wb_valid(wb_valid_s), .wb_ready(wb_ready_s), .wb_data(wb_data_s), .wb_urgent(wb_urgent_s),
@@ -172,7 +173,7 @@ module ctx_cache #(
     );
 
     ctx_sram_io #(.IO_CELLS(IO_CELLS)) pads (
-        .clk(clk_sram), .rst(rst_sram), .clk_forward(clk_forward),
+        .clk(clk_sram), .rst(rst_sram_sync), .clk_forward(clk_forward),
         .cmd_addr(cmd_addr), .cmd_ce_n(cmd_ce_n), .cmd_we_n(cmd_we_n), .cmd_dq(cmd_dq),
         .cmd_dq_drive(cmd_dq_drive), .cmd_oe_n(cmd_oe_n), .dq_in(dq_in),
         .sram_a(sram_a), .sram_dq(sram_dq), .sram_clk(sram_clk), .sram_ce_n(sram_ce_n),

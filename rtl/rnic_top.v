@@ -35,7 +35,7 @@ module rnic_top #(
     wire       eclk_htx_src;
     wire       clk_core, clk_sram, clk_engine;
     wire       pll_lock;
-    wire       rst_core, rst_sram, rst_engine, rst_engine_board, rst_link_async;
+    wire       rst_core, rst_sram, rst_sram_sync, rst_engine, rst_engine_board, rst_link_async;
     wire [3:0] clk_rx;
     wire [3:0] rst_rx;
     wire [3:0] rx_present;
@@ -46,7 +46,7 @@ module rnic_top #(
         .ref_clk(ref_clk), .board_rst_n(board_rst_n),
         .eclk_htx_src(eclk_htx_src), .clk_core(clk_core), .clk_sram(clk_sram),
         .clk_engine(clk_engine), .pll_lock(pll_lock),
-        .rst_core(rst_core), .rst_sram(rst_sram), .rst_engine(rst_engine),
+        .rst_core(rst_core), .rst_sram(rst_sram), .rst_sram_sync(rst_sram_sync), .rst_engine(rst_engine),
         .rst_engine_board(rst_engine_board), .rst_link_async(rst_link_async), .rst_rx(rst_rx),
         .clk_rx(clk_rx), .rx_present(rx_present),
         .soft_reset_core(soft_rst_core), .soft_reset_sram(soft_rst_sram),
@@ -62,6 +62,13 @@ module rnic_top #(
     reset_fanout cache_reset  (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_cache));
     reset_fanout queues_reset (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_queues));
     reset_fanout regs_reset   (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_regs));
+
+    // CORE RESET REPLICAS
+    // The same for clk_core: one flop for the time counter and registers, one
+    // per MAC transmitter, each released one cycle after rst_core.
+    wire rst_core_regs;
+
+    reset_fanout core_regs_reset (.clk(clk_core), .rst_source(rst_core), .rst(rst_core_regs));
 
     assign phy_rst_n = {2{!rst_core}};
 
@@ -118,7 +125,7 @@ module rnic_top #(
 
     ctx_cache #(.SCRUB_CONTEXTS(SCRUB_CONTEXTS)) cache (
         .clk_engine(clk_engine), .rst_engine(rst_engine_cache),
-        .clk_sram(clk_sram), .rst_sram(rst_sram), .clk_forward(clk_core),
+        .clk_sram(clk_sram), .rst_sram(rst_sram), .rst_sram_sync(rst_sram_sync), .clk_forward(clk_core),
         .op_valid(op_valid), .op_ready(op_ready), .op_code(op_code), .op_target(op_target),
         .op_args(op_args), .op_prio(op_prio),
         .res_valid(res_valid), .res_status(res_status), .res_flags(res_flags),
@@ -253,11 +260,13 @@ module rnic_top #(
             wire [63:0]  rxd_pay_data;
 
             wire rst_engine_replay, rst_engine_initiator, rst_engine_target, rst_engine_mac;
+            wire rst_core_mac;
 
             reset_fanout replay_reset    (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_replay));
             reset_fanout initiator_reset (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_initiator));
             reset_fanout target_reset    (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_target));
             reset_fanout mac_reset       (.clk(clk_engine), .rst_source(rst_engine), .rst(rst_engine_mac));
+            reset_fanout mac_core_reset  (.clk(clk_core),   .rst_source(rst_core),   .rst(rst_core_mac));
 
             replay_buffer #(.PORT(port)) replay (
                 .clk_engine(clk_engine), .rst_engine(rst_engine_replay),
@@ -337,7 +346,7 @@ module rnic_top #(
             );
 
             mac #(.PORT(port)) mac (
-                .clk_core(clk_core), .rst_core(rst_core), .rst_rx(rst_rx[port]),
+                .clk_core(clk_core), .rst_core(rst_core_mac), .rst_rx(rst_rx[port]),
                 .clk_rx_out(clk_rx[port]), .clk_engine(clk_engine), .rst_engine(rst_engine_mac),
                 .rgmii_txc(rgmii_txc[port]), .rgmii_tx_ctl(rgmii_tx_ctl[port]),
                 .rgmii_txd(rgmii_txd[4*port +: 4]), .rgmii_rxc(rgmii_rxc[port]),
@@ -374,7 +383,7 @@ module rnic_top #(
 
     regs_cpl registers (
         .clk_engine(clk_engine), .rst_engine(rst_engine_regs), .rst_config(rst_engine_board),
-        .clk_core(clk_core), .rst_core(rst_core),
+        .clk_core(clk_core), .rst_core(rst_core_regs),
         .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write), .reg_addr(reg_addr),
         .reg_wdata(reg_wdata), .reg_tag(reg_tag),
         .rsp_valid(rsp_valid), .rsp_ready(rsp_ready), .rsp_tag(rsp_tag), .rsp_data(rsp_data),

@@ -66,8 +66,16 @@ module tb_ctx;
     wire        sram_clk, sram_ce_n, sram_we_n, sram_oe_n, sram_adv_ld_n;
     wire [3:0]  sram_bw_n;
 
+    // SRAM SIDE RESET AS MADE IN CLOCK_RESET
+    reg  [1:0] sram_sync_stage = 2'b11;
+    wire       rst_sram_sync = sram_sync_stage[1];
+
+    always @(posedge clk_sram)
+        sram_sync_stage <= {sram_sync_stage[0], rst_sram};
+
     ctx_cache #(.SCRUB_CONTEXTS(SCRUB_CONTEXTS)) dut (
-        .clk_engine(clk_engine), .rst_engine(rst_engine), .clk_sram(clk_sram), .rst_sram(rst_sram),
+        .clk_engine(clk_engine), .rst_engine(rst_engine), .clk_sram(clk_sram),
+        .rst_sram(rst_sram | rst_sram_sync), .rst_sram_sync(rst_sram_sync),
         .clk_forward(clk_forward), .op_valid(op_valid), .op_ready(op_ready), .op_code(op_code), .op_target(op_target),
         .op_args(op_args), .op_prio(op_prio),
         .res_valid(res_valid), .res_status(res_status), .res_flags(res_flags), .res_aux(res_aux),
