@@ -15,7 +15,7 @@ RELEASE_SEEDS := $(SEED) 2 3 4
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
 
 .PHONY: all ci lint synth pack pincheck pincheck-selftest unit tb-smoke tb-long model model-selftest host-loopback host-interop gate-sim fourstate coverage \
-        pnr pnr-seeds routed-selftest bit release hold crossings mutants clean FORCE
+        pnr pnr-seeds release-gate-selftest routed-selftest bit release hold crossings mutants clean FORCE
 
 all: bit
 
@@ -101,21 +101,29 @@ coverage:
 	bash flow/coverage.sh
 
 # PLACE AND ROUTE
+# A seed reruns when the netlist, constraints or floorplan change in content.
+# nextpnr's exit status is kept beside its reports, so that a run that failed
+# timing can still be read and the checks below fail on it.
 define pnr_rule
-$(BUILD)/pnr/seed$(1)/report.json: $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN)
+$(BUILD)/pnr/seed$(1)/inputs.sha: FORCE
 	@mkdir -p $(BUILD)/pnr/seed$(1)
-	nextpnr-ecp5 $(DEVICE) --json $$< $(addprefix --lpf ,$(LPF)) --placer static --pre-place $(FLOORPLAN) --router router1 --seed $(1) \
-	    --report $$@.tmp --detailed-timing-report --write $(BUILD)/pnr/seed$(1)/routed.json \
-	    --textcfg $(BUILD)/pnr/seed$(1)/rnic.config --sdf $(BUILD)/pnr/seed$(1)/rnic.sdf \
-	    --log $(BUILD)/pnr/seed$(1)/pnr.log > /dev/null 2>&1 ; \
-	  status=$$$$?; mv -f $$@.tmp $$@ 2>/dev/null; echo "seed $(1): nextpnr exit $$$$status"; exit 0
+	@python3 flow/content_stamp.py $$@ $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN)
+
+$(BUILD)/pnr/seed$(1)/nextpnr.status: $(BUILD)/pnr/seed$(1)/inputs.sha $(BUILD)/synth/rnic.json
+	@rm -f $(BUILD)/pnr/seed$(1)/report.json $$@
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/rnic.json $(addprefix --lpf ,$(LPF)) --placer static --pre-place $(FLOORPLAN) \
+	    --router router1 --seed $(1) --report $(BUILD)/pnr/seed$(1)/report.json --detailed-timing-report \
+	    --write $(BUILD)/pnr/seed$(1)/routed.json --textcfg $(BUILD)/pnr/seed$(1)/rnic.config \
+	    --sdf $(BUILD)/pnr/seed$(1)/rnic.sdf --log $(BUILD)/pnr/seed$(1)/pnr.log > /dev/null 2>&1; \
+	  echo $$$$? > $$@; echo "seed $(1): nextpnr exit $$$$(cat $$@)"
 endef
 $(foreach seed,$(sort $(RELEASE_SEEDS)),$(eval $(call pnr_rule,$(seed))))
 
 # Every check runs, and the target fails at the end if any of them failed.
 PNR_DIR := $(BUILD)/pnr/seed$(SEED)
-pnr: $(PNR_DIR)/report.json
+pnr: $(PNR_DIR)/nextpnr.status
 	@status=0; \
+	[ "$$(cat $(PNR_DIR)/nextpnr.status)" = 0 ] || { echo "nextpnr exit $$(cat $(PNR_DIR)/nextpnr.status)"; status=1; }; \
 	python3 flow/check_routed.py $(PNR_DIR)/routed.json $(PNR_DIR)/pnr.log || status=1; \
 	python3 flow/timing_summary.py $(PNR_DIR) || status=1; \
 	python3 flow/check_hold.py $(PNR_DIR)/rnic.sdf || status=1; \
@@ -123,22 +131,23 @@ pnr: $(PNR_DIR)/report.json
 	python3 flow/plot_placement.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
 	exit $$status
 
-pnr-seeds: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
-	for seed in $(RELEASE_SEEDS); do python3 flow/check_routed.py $(BUILD)/pnr/seed$$seed/routed.json $(BUILD)/pnr/seed$$seed/pnr.log || true; done
-	python3 flow/timing_summary.py $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)) || true
-	for seed in $(RELEASE_SEEDS); do python3 flow/check_hold.py $(BUILD)/pnr/seed$$seed/rnic.sdf || true; done
+# The committed seed and at least one other must pass every check.
+pnr-seeds: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/nextpnr.status)
+	python3 flow/release_gate.py --committed $(SEED) --build $(BUILD)/pnr --log $(BUILD)/pnr/gate.log $(RELEASE_SEEDS)
+
+release-gate-selftest:
+	bash flow/release_gate_selftest.sh $(BUILD)/gate_selftest
 
 routed-selftest:
 	bash flow/check_routed_selftest.sh $(BUILD)/routed_selftest
 
-$(BUILD)/rnic.bit: $(BUILD)/pnr/seed$(SEED)/report.json
+$(BUILD)/rnic.bit: $(BUILD)/pnr/seed$(SEED)/nextpnr.status
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/rnic.config $@
 
 bit: $(BUILD)/rnic.bit
 
 release:
-	$(MAKE) -j4 pnr-seeds
-	$(MAKE) bit tb-long gate-sim fourstate coverage
+	bash flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -45,11 +45,11 @@ run_check tb-smoke make tb-smoke
 run_check synth make synth
 run_check pack make pack
 run_check routed-selftest make routed-selftest
+run_check release-gate-selftest make release-gate-selftest
 
 # PLANTED BUGS
-if [ -f flow/mutants.py ]; then
-    run_check mutants python3 flow/mutants.py run
-fi
+# A missing script fails here like any other check.
+run_check mutants python3 flow/mutants.py run
 
 if [ $failed -ne 0 ]; then
     echo "failed checks: ${failures[*]}"
