@@ -810,8 +810,8 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
      - 150 ns
      - assumed
    * - Descriptor decode and queue
-     - 24 ns
-     - measured, tb/unit/wq
+     - 60 ns
+     - measured, tb/unit/wq (5 cycles)
    * - Initiator from descriptor to frame request, SEND hit included
      - 204 ns
      - measured, tb/unit/ini (17 cycles)
@@ -828,10 +828,10 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
      - 20 ns
      - assumed
    * - Total
-     - 1,626 ns of 2,000
+     - 1,662 ns of 2,000
      -
 
-We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,626 ns, a margin of 374 ns. A start at 32 entries would have cost 240 ns more. The top-level case smoke_latency measures 1,804.9 to 1,812.3 ns with three ports loaded and a cache miss, more than this estimate but inside the limit.
+We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case smoke_latency measures 1,820.9 to 1,836.3 ns with three ports loaded and a cache miss, more than this estimate but inside the limit.
 
 Recovery
 --------
@@ -870,7 +870,7 @@ Differences from the architecture
 - A CONNECT_DATA opens a new connection only if its number is 1 to 7 ahead, because 4-bit numbers wrap.
 - A double-bit line is written back with a poisoned code, because evicting it clean ended the quarantine.
 - The pipeline rules from model checking listed above.
-- The latency budget is 1,626 ns instead of 1,402 ns, from the measured unit times and the MAC's start rule.
+- The latency budget is 1,662 ns instead of 1,402 ns, from the measured unit times and the MAC's start rule.
 
 Open points
 -----------

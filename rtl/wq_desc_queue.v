@@ -20,6 +20,8 @@ module wq_desc_queue #(
     reg  [5:0] count;            // entries in the RAM and the output register
 
     wire       pop      = out_valid && out_ready;
+    wire [5:0] count_up   = count + 6'd1;
+    wire [5:0] count_down = count - 6'd1;
     wire       fetch    = write_pos != read_pos && (!out_valid || pop);
 
     assign level = count;
@@ -37,7 +39,13 @@ module wq_desc_queue #(
             count     <= 6'd0;
             out_valid <= 1'b0;
         end else begin
-            count <= count + {5'd0, push && !full} - {5'd0, pop};
+            // The pop from the initiator only selects between two prepared
+            // counts, so it stays a short path into the count and full flag.
+            case ({push && !full, pop})
+                2'b10:   count <= count_up;
+                2'b01:   count <= count_down;
+                default: count <= count;
+            endcase
             if (push && !full)
                 write_pos <= write_pos + 6'd1;
             if (fetch) begin

@@ -47,6 +47,14 @@ module wq_reg_master (
         .rd_addr(read_pos[4:0]), .rd_data(head)
     );
 
+    // REQUEST REGISTER
+    // The head is copied out of the LUT RAM before the bus sees it, and the
+    // next request is fetched while the current one is outstanding.
+    reg         request_valid;
+    reg  [56:0] request;
+
+    wire fetch = !request_valid && level != 6'd0;
+
     // BUS HANDSHAKE
     // One access is outstanding at a time, so the address of a read is
     // still known when its data returns.
@@ -57,11 +65,11 @@ module wq_reg_master (
     reg         data_word;
     reg  [63:0] data_record;
 
-    assign reg_valid = !rst && level != 6'd0 && !outstanding;
-    assign reg_write = head[56];
-    assign reg_addr  = head[55:40];
-    assign reg_wdata = head[39:8];
-    assign reg_tag   = head[7:0];
+    assign reg_valid = request_valid && !outstanding;
+    assign reg_write = request[56];
+    assign reg_addr  = request[55:40];
+    assign reg_wdata = request[39:8];
+    assign reg_tag   = request[7:0];
     assign rsp_ready = outstanding && (!outstanding_read || !data_full);
 
     wire issue    = reg_valid && reg_ready;
@@ -89,6 +97,7 @@ module wq_reg_master (
             write_pos        <= 6'd0;
             read_pos         <= 6'd0;
             level            <= 6'd0;
+            request_valid    <= 1'b0;
             outstanding      <= 1'b0;
             outstanding_read <= 1'b0;
             data_full        <= 1'b0;
@@ -98,9 +107,13 @@ module wq_reg_master (
         end else begin
             if (push && !full)
                 write_pos <= write_pos + 6'd1;
-            level <= level + {5'd0, push && !full} - {5'd0, issue};
+            level <= level + {5'd0, push && !full} - {5'd0, fetch};
+            if (fetch) begin
+                read_pos      <= read_pos + 6'd1;
+                request_valid <= 1'b1;
+            end
             if (issue) begin
-                read_pos         <= read_pos + 6'd1;
+                request_valid    <= 1'b0;
                 outstanding      <= 1'b1;
                 outstanding_read <= !reg_write;
                 outstanding_addr <= reg_addr;
@@ -122,5 +135,9 @@ module wq_reg_master (
             read_count  <= read_count + {1'd0, push_read} - {1'd0, read_done};
         end
     end
+
+    always @(posedge clk)
+        if (fetch)
+            request <= head;
 
 endmodule

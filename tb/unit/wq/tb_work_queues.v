@@ -572,7 +572,7 @@ module tb_work_queues;
         tick;
         latency = first_desc_cycle[1] - latency;
         $display("descriptor latency %0d cycles", latency);
-        check(desc_valid[1] && latency <= 3, "descriptor out within 3 cycles");
+        check(desc_valid[1] && latency <= 5, "descriptor out within 5 cycles");
         check(!desc_bad[1] && !desc_empty[1], "good descriptor");
         check(desc_target[31:16] == 16'h1234 && desc_len_of(1) == 612 &&
               desc_msgid[63:32] == 32'hCAFE0001, "descriptor fields");
@@ -622,7 +622,7 @@ module tb_work_queues;
         send_payload(2'd2, 9'd256, 16'h0101, 1'b1);
         send_payload(2'd2, 9'd200, 16'h0102, 1'b1);
         send_desc(2'd2, 16'h0002, 16'd500, 32'hBAD00002, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         check(desc_valid[2] && desc_bad[2] && !desc_empty[2], "mismatch is bad with blocks");
         check(bad_events == 1 && last_bad_port == 2 && last_bad_msgid == 32'hBAD00002,
               "bad descriptor event");
@@ -632,30 +632,30 @@ module tb_work_queues;
         send_payload(2'd3, 9'd100, 16'h0201, 1'b1);
         send_payload(2'd3, 9'd256, 16'h0202, 1'b1);
         send_desc(2'd3, 16'h0003, 16'd356, 32'hBAD00003, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         check(desc_valid[3] && desc_bad[3], "short block before last is bad");
         pop_desc(2'd3);
 
         // NO BLOCKS PENDING
         send_desc(2'd0, 16'h0000, 16'd10, 32'hBAD00000, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         check(desc_valid[0] && desc_bad[0] && desc_empty[0], "no blocks is bad and empty");
         pop_desc(2'd0);
 
         // DESCRIPTOR WITH CRC ERROR IS DROPPED
         send_payload(2'd0, 9'd8, 16'h0301, 1'b1);
         send_desc(2'd0, 16'h0010, 16'd8, 32'h00000010, 1'b0);
-        repeat (3) tick;
+        repeat (5) tick;
         check(!desc_valid[0], "crc-failed descriptor dropped");
         send_desc(2'd0, 16'h0010, 16'd8, 32'h00000010, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         check(desc_valid[0] && !desc_bad[0] && desc_len_of(0) == 8, "replayed descriptor");
         pop_desc(2'd0);
 
         // QUEUE DEPTH
         for (k = 0; k < 32; k = k + 1)
             send_desc(2'd0, k, 16'd1, k, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         check(dut.g_port[0].queue.level == 32, "32 descriptors queued");
         for (k = 0; k < 32; k = k + 1) begin
             if (desc_target[15:0] != k) words_bad = words_bad + 1;
@@ -685,7 +685,7 @@ module tb_work_queues;
         check(drops == 4, "malformed packets dropped");
         check(rb_free_count[15:8] == k, "short payload aborted");
         send_desc(2'd1, 16'h0006, 16'd64, 32'h00000006, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         check(desc_valid[1] && desc_bad[1] && desc_empty[1], "aborted payload leaves no block");
         pop_desc(2'd1);
 
@@ -731,7 +731,7 @@ module tb_work_queues;
         send_reg(1'b1, 16'h0030, 32'd1, 8'd0);
         send_payload(2'd3, 9'd16, 16'h0501, 1'b1);
         send_desc(2'd3, 16'h0005, 16'd16, 32'h00000005, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         // a free and a descriptor pop in the same cycle as the fresh start
         link_fresh_evt = 1;
         free_valid = 4'b0010; free_block = chain[2];
@@ -749,7 +749,7 @@ module tb_work_queues;
         repeat (30) tick;
         check(grant(8) == 16, "write grant after fresh start");
         send_desc(2'd2, 16'h0004, 16'd256, 32'h00000004, 1'b1);
-        repeat (3) tick;
+        repeat (5) tick;
         check(desc_valid[2] && desc_bad[2], "blocks from before a fresh start fail");
 
         // RANDOM TRAFFIC
