@@ -526,6 +526,10 @@ Each row gives the outcome when two requests reach one address or resource toget
      - The egress check is one cycle behind the sent count, and every egress packet is at least two words long, so a class never starts twice on a stale check.
    * - Credit return in the cycle of a peer fresh start
      - A return in the cycle before the fresh start is in the new grant. One in the fresh cycle itself is added in the next cycle.
+   * - A target's ACK and the RX_SEGMENT packets it covers
+     - The ACK reaches the MAC only after the controller's link layer has acknowledged the last of those packets. A REJECT made later can reach the MAC first.
+   * - A fresh start begun by the controller while ACKs are held
+     - The RX_SEGMENT packets in the NIC's retry buffer are dropped and counted as delivered, so the held ACKs are sent.
    * - ACK or REJECT of a connection that was just replaced
      - Ignored: send_conn changed on the REPLAY, and the old number no longer matches.
    * - ACK covering bytes beyond a rewound send cursor

@@ -138,7 +138,16 @@ The target engine runs RECEIVE for each data frame. The decision, in order:
      - DROP
      - none
 
-An ACK carries the frame's connection number, our local_gen, the expected byte after the update and the window. The window is the free staging blocks after this frame's own blocks. A REJECT echoes the connection number, sequence and generation of the frame, carries our local_gen, and is addressed from the frame's own source fields because the context may be unusable. A zero-length probe at the expected byte is acknowledged like an accepted frame that leaves expected unchanged.
+An ACK carries the frame's connection number, our local_gen, the expected byte after the update and the window. A REJECT echoes the connection number, sequence and generation of the frame, carries our local_gen, and is addressed from the frame's own source fields because the context may be unusable. A zero-length probe at the expected byte is acknowledged like an accepted frame that leaves expected unchanged.
+
+An ACK may cover a byte only once the controller's link layer has acknowledged the RX_SEGMENT packet that carries it. The target engine counts the blocks it accepts since the last engine reset (each block becomes one segment), and every ACK it makes enters a held-ack queue together with the count that must be delivered first:
+
+- ACCEPT, including a probe: every block accepted up to and including this frame.
+- DUPLICATE and ZERO_WINDOW: every block accepted so far. These acks carry expected too, so they wait behind the earlier segments.
+
+The host link returns, for each port, the number of RX_SEGMENT packets that the controller has acknowledged (section Link layer). The queue's head is released once that count has reached its own, compared modulo 1,024. The two counts never drift apart by more than the segments in staging, in the crossings and in the retry buffer (fewer than 120), which is well inside half the range. The window of a released ACK is the free staging space at the moment of release, so it already excludes every frame accepted before. A REJECT claims no delivery, so it bypasses the queue and goes to the MAC ahead of any held ACK. The head entry and its compare result are registered, so the reply register loads only from flops.
+
+The queue holds 16 acks in distributed RAM and one more at its head (section Budgets). An ack that finds it full is dropped and counted in cnt_acks_dropped. Acks are cumulative, so a later ack of the same connection or the sender's retransmit timer recovers it.
 
 The staging buffer holds 8 KB (32 blocks) per port, and a frame is accepted only if its whole payload fits. Accepted payload leaves toward the controller in RX_SEGMENT packets of at most 256 bytes, cut at block boundaries and in arrival order. The record carries the sender's message id, the byte offset in the message (frame offset × 256 + position in the frame), the sequence and the connection number.
 
@@ -150,12 +159,23 @@ Each context holds an 8-bit activity stamp in coarse time, which advances every 
 Delivery
 ~~~~~~~~
 
-A message completes as delivered only when an ACK under the current connection and generation covers its last byte, so nothing from a stale generation completes. Delivered means acknowledged by the receiving NIC. Delivery to the controller is in order within one connection. Two cases deliver bytes again:
+A message completes as delivered only when an ACK under the current connection and generation covers its last byte, so nothing from a stale generation completes. Delivered means that the receiving controller's link layer has acknowledged every segment of the message. Delivery to the controller is in order within one connection. Two cases deliver bytes again:
 
 - A message whose ack was lost, and whose target then reclaimed the connection, is replayed and delivered a second time.
 - DATA that overtakes its CONNECT_DATA draws a reject, and the replay under a new number delivers the message's first blocks again.
 
 The controller places received data by message id and byte offset and discards bytes it already has, so neither case corrupts a message.
+
+Engine reset. An engine reset of the receiving NIC loses its staged segments and every packet in its host-link retry buffer, because it ends in a fresh start begun by the NIC. None of those bytes has been acknowledged to a sender, so the senders replay them after the scrub has raised local_gen. No delivered count from before the reset can release an ack made after it:
+
+- The target engines' block counts, their held acks and the clk_engine side of the count crossing are reset with the engine.
+- In clk_htx the per-port counts are held at zero while the engine reset is seen there, and nothing is counted from then until the link's own clear, which drops every packet that is still held.
+- The transmit crossing FIFO is reset with the engine, so every packet stored after that clear was built after the reset.
+- The source side of the count crossing is held in reset with the engine, so the first value that reaches clk_engine afterwards is zero, and every later value counts only segments built after the reset.
+
+Fresh start begun by the controller. The NIC clears its retry buffer for a fresh peer, and the RX_SEGMENT packets in it never arrive. Their count is added to the delivered counts at the clear, because acks that waited for them would otherwise never leave, and the remote senders would fail after their retry limit while the target went on accepting. The sender therefore sees normal acks, including acks that cover the dropped segments, and completes those messages as delivered. The controller sees the fresh start (error record 4) and a gap in the byte offsets of the messages it was receiving. It must treat every message that was incomplete at its own fresh start as lost and recover it above the transport. Flushing the held acks at the fresh start would not change this, because the next ack of the same connection covers the same bytes.
+
+Cost. An ack now waits for the segments queued ahead of its frame's last block in staging and the work queues, for those segments on the host link, and for one host-link round trip: the controller's ack in its next IDLE beat, the status crossing to clk_htx, the count and the crossing to clk_engine. In the top-level case of a 2,048-byte message with an engine reset (model_target_reset_staged) the completion came 2.66 µs later than with acks sent at once.
 
 Context and tables
 ------------------
@@ -502,6 +522,8 @@ Link layer
 
 Packets carry an 8-bit sequence number, and at most 63 are unacknowledged. The sender keeps each packet in a retry buffer of 1024 64-bit words until the peer's cumulative ack covers it, and replays from the first unacknowledged packet on a NAK or after 4,096 fabric cycles without ack progress. The receiver takes a packet only at its expected sequence, cut through into an 8 KB receive buffer that is also the crossing to clk_engine, and forwards it to the work queues with ok = 0 on the last word if its CRC fails. A packet cut by a retrain is ended the same way, and the work queues discard anything that ends with ok = 0.
 
+The transmit side also counts the RX_SEGMENT packets of each port that the controller has acknowledged. Each stored packet leaves a 3-bit tag (RX_SEGMENT and port, from type 0x61 in bits 7:0 and the port in bits 9:8 of its first word) in a 64-entry table at the slot of its sequence number. A pointer walks one slot a cycle behind una and adds each tagged packet to its port's 10-bit count, and a new packet is stored only while fewer than 63 packets lie between the pointer and the next sequence, so no tag is written over before it is counted. A clear for a fresh peer sets each count to the number of that port's segments ever stored, and an engine reset zeroes the counts until our own clear (section Delivery). The four counts cross to clk_engine as one 40-bit held value and reach the target engines as seg_delivered.
+
 Credits are cumulative 12-bit counters in packets, sent round robin in IDLE beats. The architecture also put them in header beats, but a header has no spare field, so they travel only in IDLE beats. Between two packets the NIC leaves at least six IDLE or NAK beats, so its ten counters all go out within two packet gaps unless NAK beats take their place.
 
 Retrain and fresh start
@@ -707,6 +729,11 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
      - Link up, retrain count, fresh start count
      - Handshake, held value
      - 8 ns
+   * - clk_htx
+     - clk_engine
+     - Delivered RX_SEGMENT counts, 10 bits per port
+     - Handshake, held value, source side reset with the engine
+     - 8 ns
    * - clk_hrx
      - clk_htx
      - Divided clk_hrx (clock present)
@@ -796,6 +823,7 @@ Buffers:
 - Staging, 8 KB per port: 32 blocks, enough for six 1,280-byte frames while the controller withholds segment credits. After that the target acks with a zero window.
 - MAC FIFOs, 4 KB each way per port: at most 169 entries per transmit frame and 165 per receive frame of 512, three 1,280-byte frames.
 - Host link retry buffer, 8 KB: 63 packets or 1,021 words, 13 µs of link time at 5 Gb/s against an ack latency of a few microseconds.
+- Held-ack queue, 17 acks per port (16 in one column of LUT RAM, which costs the same as 8, and the head). The shortest data frame (1 byte of payload) takes 91 bytes of wire time, so a port receives at most one frame every 728 ns. An ack is held for one host-link round trip plus the segments ahead of it, estimated at 1 to 3 µs with the link loaded, which needs four or five entries. The queue covers a hold of 12 µs at that rate and of 59 µs at 256-byte frames. It fills only while the controller withholds segment credits, when every staged frame keeps an ack waiting. Up to 32 one-block frames fit in staging, so acks beyond the 17th are then dropped and the sender retransmits once after its timeout.
 - Descriptor queue 32 per port, completion FIFO 512 records, writeback queue 16 lines, miss queue 12 targets. A live miss-queue entry holds at least one parked operation, or drains for at most four cycles after its last one re-entered while that operation is still outstanding, so the ten clients (the scrub included) never need more than ten entries.
 
 Latency of a new 256-byte message on an idle port with the other ports at full load, from the descriptor's last word at the host pins to the first payload byte at the RGMII pins:
@@ -875,6 +903,8 @@ Differences from the architecture
 Open points
 -----------
 
-- An engine reset of the receiving NIC loses segments that were acknowledged and are still staged, while the sender reports delivery (design review M7).
+- A fresh start begun by the controller alone drops the RX_SEGMENT packets in the NIC's retry buffer, and the sender still completes those messages as delivered (section Delivery).
+- Zero-window acks and probe acks are held behind the staged segments too. A controller that withholds segment credits for longer than RETRY_LIMIT retransmit timeouts (9 ms with the reset values) therefore makes its senders fail their messages with reason 1.
+- cnt_acks_dropped is not mapped to a register.
 - phy_rst_n follows the core reset, so SOFT_RESET bit 0 also pulses the PHY resets for about 200 ns.
 - Completion reason 4 (engine reset) is never posted. Messages held at an engine reset get no completion, and the controller must fail them itself when it sees error record 7.

@@ -39,6 +39,7 @@ module hl_core #(
     output wire         host_grant_valid,
     output wire         link_up,
     output reg          link_fresh_evt,
+    output wire [39:0]  seg_delivered,     // RX_SEGMENT packets the controller has, 10 bits a port
     output wire [15:0]  retrain_count,
     output wire [15:0]  crc_error_count,
     input  wire         soft_rst_tx_phy,
@@ -249,6 +250,7 @@ module hl_core #(
     wire        link_up_htx;
     wire [15:0] retrain_htx;
     wire [3:0]  fresh_htx;
+    wire [39:0] delivered_htx;
 
     // Lock as the transmit side acts on it, registered once more
     reg         link_locked;
@@ -275,7 +277,8 @@ module hl_core #(
         .peer_nak_count(status_htx[23:20]), .peer_nak_seq(status_htx[19:12]),
         .expected(status_htx[11:4]), .nak_count(status_htx[3:0]),
         .grant_valid(grant_current), .grant(engine_htx[119:0]), .force_train(tx_reset_pulse),
-        .beat_out(tx_beat), .link_up(link_up_htx), .retrain_count(retrain_htx), .fresh_starts(fresh_htx)
+        .beat_out(tx_beat), .link_up(link_up_htx), .retrain_count(retrain_htx), .fresh_starts(fresh_htx),
+        .delivered(delivered_htx)
     );
 
     // STATUS TO THE ENGINE
@@ -298,6 +301,14 @@ module hl_core #(
         .src_data({fresh_htx, retrain_htx, link_up_htx}),
         .dst_clk(clk_engine), .dst_rst(rst_engine), .dst_valid(transmit_engine_valid),
         .dst_data(transmit_engine)
+    );
+
+    // The source side is held in reset with the engine, and the counts are zero
+    // from then until the link's own clear, so no count from before an engine
+    // reset crosses after it.
+    cdc_handshake #(.WIDTH(40)) delivered_status (
+        .src_clk(clk_htx), .src_rst(rst_htx), .src_valid(1'b1), .src_ready(), .src_data(delivered_htx),
+        .dst_clk(clk_engine), .dst_rst(rst_engine), .dst_valid(), .dst_data(seg_delivered)
     );
 
     assign host_grant       = receive_engine[35:0];

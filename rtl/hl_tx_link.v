@@ -34,7 +34,8 @@ module hl_tx_link #(
     output reg  [39:0] beat_out,
     output wire        link_up,
     output reg  [15:0] retrain_count,
-    output reg  [3:0]  fresh_starts
+    output reg  [3:0]  fresh_starts,
+    output wire [39:0] delivered           // RX_SEGMENT packets acknowledged by the peer, 10 bits a port
 );
 
     // Compares with a constant are made as plain logic, because a compare
@@ -92,6 +93,8 @@ module hl_tx_link #(
 
     wire [8:0]  in_length  = packet_data[24:16];
     wire [7:0]  span       = next_seq - una;
+    reg  [7:0]  tally;                 // next packet whose tag is counted
+    wire [7:0]  backlog    = next_seq - tally;
     wire        take       = packet_valid && packet_ready;
 
     // The word count and the space check are registered from the head of the
@@ -112,7 +115,7 @@ module hl_tx_link #(
             waiting <= 1'b0;
             settled <= 1'b0;
         end else begin
-            fits    <= packet_valid && {4'd0, in_words} <= free && !reached({2'd0, span}, 63);
+            fits    <= packet_valid && {4'd0, in_words} <= free && !reached({2'd0, backlog}, 63);
             waiting <= packet_valid && !take && !writing;
             settled <= waiting && packet_valid && !take && !writing;
         end
@@ -714,5 +717,70 @@ module hl_tx_link #(
             end
         end
     end
+
+    // DELIVERED SEGMENTS
+    // Every stored packet leaves a tag (RX_SEGMENT, port) in the slot of its
+    // sequence number, and the tags are counted one a cycle as una passes them.
+    // Nothing is counted from an engine reset until our own clear, because the
+    // engine's counts restart with the reset and the packets still held are
+    // from before it. A clear for a fresh peer drops the held packets, and they
+    // are counted as delivered so that the target engines' counts stay aligned.
+    reg  [2:0]  packet_tag;
+    wire [2:0]  tally_tag;
+    reg         walk_valid;
+    reg  [2:0]  walk_tag;
+    wire        quiet = writer_abort || self_pending;
+
+    always @(posedge clk)
+        if (take && !writing)
+            packet_tag <= {packet_data[7:0] == 8'h61, packet_data[9:8]};
+
+    ram_sdp_lut #(.WIDTH(3), .DEPTH_LOG2(6)) tag_table (
+        .clk(clk), .wr_en(commit), .wr_addr(commit_slot), .wr_data(packet_tag),
+        .rd_addr(tally[5:0]), .rd_data(tally_tag)
+    );
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tally      <= 8'd0;
+            walk_valid <= 1'b0;
+            walk_tag   <= 3'd0;
+        end else begin
+            walk_valid <= !clear && tally != una;
+            walk_tag   <= tally_tag;
+            if (clear)
+                tally <= 8'd0;
+            else if (tally != una)
+                tally <= tally + 8'd1;
+        end
+    end
+
+    genvar n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : g_port
+            reg  [9:0] stored;
+            reg  [9:0] acked;
+            wire [2:0] own_tag = {1'b1, n[1:0]};
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    stored <= 10'd0;
+                    acked  <= 10'd0;
+                end else if (writer_abort) begin
+                    stored <= 10'd0;
+                    acked  <= 10'd0;
+                end else begin
+                    if (commit && !quiet && packet_tag == own_tag)
+                        stored <= stored + 10'd1;
+                    if (clear)
+                        acked <= stored;
+                    else if (walk_valid && !quiet && walk_tag == own_tag)
+                        acked <= acked + 10'd1;
+                end
+            end
+
+            assign delivered[10*n +: 10] = acked;
+        end
+    endgenerate
 
 endmodule

@@ -32,6 +32,7 @@ module host_link #(
     output wire         host_grant_valid,
     output wire         link_up,
     output wire         link_fresh_evt,
+    output wire [39:0]  seg_delivered,
     output wire [15:0]  retrain_count,
     output wire [15:0]  crc_error_count,
     input  wire         soft_rst_tx_phy,
@@ -73,7 +74,8 @@ module host_link #(
         .hl_tx_valid(hl_tx_valid), .hl_tx_ready(hl_tx_ready), .hl_tx_data(hl_tx_data),
         .hl_tx_last(hl_tx_last),
         .nic_grant(nic_grant), .host_grant(host_grant), .host_grant_valid(host_grant_valid),
-        .link_up(link_up), .link_fresh_evt(link_fresh_evt), .retrain_count(retrain_count),
+        .link_up(link_up), .link_fresh_evt(link_fresh_evt), .seg_delivered(seg_delivered),
+        .retrain_count(retrain_count),
         .crc_error_count(crc_error_count), .soft_rst_tx_phy(soft_rst_tx_phy),
         .soft_rst_rx_phy(soft_rst_rx_phy)
     );

@@ -73,6 +73,7 @@ module rnic_top #(
     wire [119:0] nic_grant;
     wire [35:0]  host_grant;
     wire         host_grant_valid, link_up, link_fresh_evt;
+    wire [39:0]  seg_delivered;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0]  retrain_count, crc_error_count;   // not yet mapped to registers
     /* verilator lint_on UNUSEDSIGNAL */
@@ -86,7 +87,7 @@ module rnic_top #(
         .hl_tx_valid(hl_tx_valid), .hl_tx_ready(hl_tx_ready), .hl_tx_data(hl_tx_data),
         .hl_tx_last(hl_tx_last),
         .nic_grant(nic_grant), .host_grant(host_grant), .host_grant_valid(host_grant_valid),
-        .link_up(link_up), .link_fresh_evt(link_fresh_evt),
+        .link_up(link_up), .link_fresh_evt(link_fresh_evt), .seg_delivered(seg_delivered),
         .retrain_count(retrain_count), .crc_error_count(crc_error_count),
         .soft_rst_tx_phy(soft_rst_tx_phy), .soft_rst_rx_phy(soft_rst_rx_phy)
     );
@@ -202,6 +203,7 @@ module rnic_top #(
     wire [127:0] cnt_tx_frames, cnt_rx_frames, cnt_rx_dropped, cnt_rx_fcs_err;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [127:0] cnt_acks, cnt_rejects, cnt_drops, cnt_replays, cnt_ignored, cnt_parity;   // not mapped to registers
+    wire [127:0] cnt_acks_dropped;                                                          // not mapped to registers
     /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]   cpl_valid, cpl_ready, cpl_status;
     wire [127:0] cpl_msgid;
@@ -324,6 +326,7 @@ module rnic_top #(
                 .op_args(op_args[256*(4+port) +: 256]),
                 .res_valid(res_valid[4+port]), .res_status(res_status), .res_flags(res_flags),
                 .res_aux(res_aux), .res_ctx(res_ctx), .coarse_time(coarse_time),
+                .seg_delivered(seg_delivered[10*port +: 10]),
                 .txa_valid(txa_valid), .txa_ready(txa_ready), .txa_dst_mac(txa_dst_mac),
                 .txa_dst_ip(txa_dst_ip), .txa_dst_port(txa_dst_port), .txa_thdr(txa_thdr),
                 .txa_len(txa_len), .txa_sum(txa_sum),
@@ -333,7 +336,8 @@ module rnic_top #(
                 .seg_data(seg_data[64*port +: 64]), .seg_last(seg_last[port]),
                 .drop_evt(tgt_evt_valid[port]), .drop_evt_index(tgt_evt_index[16*port +: 16]),
                 .cnt_drops(cnt_drops[32*port +: 32]), .cnt_acks(cnt_acks[32*port +: 32]),
-                .cnt_rejects(cnt_rejects[32*port +: 32])
+                .cnt_rejects(cnt_rejects[32*port +: 32]),
+                .cnt_acks_dropped(cnt_acks_dropped[32*port +: 32])
             );
 
             mac #(.PORT(port)) mac (

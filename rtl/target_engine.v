@@ -29,6 +29,7 @@ module target_engine #(
     input  wire [31:0]  res_aux,
     input  wire [255:0] res_ctx,
     input  wire [7:0]   coarse_time,   // RECEIVE takes the time inside the cache
+    input  wire [9:0]   seg_delivered, // RX_SEGMENT packets of this port acknowledged by the controller
 
     output wire         txa_valid,
     input  wire         txa_ready,
@@ -52,7 +53,8 @@ module target_engine #(
     output reg  [15:0]  drop_evt_index,
     output reg  [31:0]  cnt_drops,
     output reg  [31:0]  cnt_acks,
-    output reg  [31:0]  cnt_rejects
+    output reg  [31:0]  cnt_rejects,
+    output reg  [31:0]  cnt_acks_dropped
 );
 /* verilator lint_on UNUSEDSIGNAL */
 
@@ -116,11 +118,14 @@ module target_engine #(
     reg          reply_pending;
     reg          reply_is_reject;
     reg  [191:0] reply_thdr;
+    reg  [47:0]  reply_mac;
+    reg  [31:0]  reply_ip;
+    reg  [15:0]  reply_port;
 
     assign txa_valid     = reply_pending;
-    assign txa_dst_mac   = src_mac;
-    assign txa_dst_ip    = src_ip;
-    assign txa_dst_port  = src_port;
+    assign txa_dst_mac   = reply_mac;
+    assign txa_dst_ip    = reply_ip;
+    assign txa_dst_port  = reply_port;
     assign txa_thdr      = reply_thdr;
     assign txa_len       = 11'd0;
     assign txa_sum       = 16'd0;
@@ -133,19 +138,67 @@ module target_engine #(
     wire [47:0] ctx_peer_mac   = res_ctx[47:0];
     wire [15:0] ctx_peer_udp   = res_ctx[63:48];
     wire [31:0] ctx_peer_ip    = res_ctx[64 + 31 : 64];
-    wire [7:0]  ack_window     = (res_status == ST_ZERO_WINDOW) ? 8'd0 : window;
 
-    // Bytes 0 to 23 of the transport header, byte 0 in the low bits.
-    wire [191:0] ack_thdr = {
-        64'd0, 8'd0, ack_window, res_aux[7:0], res_aux[15:8], res_aux[23:16], 24'd0,
-        ctx_local_gen[7:0], 4'd0, ctx_local_gen[11:8], our_index[7:0], our_index[15:8],
-        ctx_peer_index[7:0], ctx_peer_index[15:8], 4'd0, conn, 8'h13
-    };
+    // A reject is formed from the frame registers, which hold until it has
+    // been moved into the reply register.
+    reg         reject_pending;
+    reg  [11:0] reject_gen;
+
     wire [191:0] reject_thdr = {
         48'd0, frame_gen[7:0], frame_gen[15:8], 40'd0,
         frame_seq[7:0], frame_seq[15:8], frame_seq[23:16],
-        ctx_local_gen[7:0], 4'd0, ctx_local_gen[11:8], our_index[7:0], our_index[15:8],
+        reject_gen[7:0], 4'd0, reject_gen[11:8], our_index[7:0], our_index[15:8],
         sender_index[7:0], sender_index[15:8], 4'd0, conn, 8'h14
+    };
+
+    // HELD ACKS
+    // An ack leaves only once the controller's link layer has acknowledged every
+    // segment of the blocks accepted up to its frame. Each entry keeps that
+    // segment count, and the window is filled in when the ack is released.
+    localparam HELD_LOG2 = 4;
+
+    reg  [9:0]   claimed;                // blocks accepted since the engine reset
+    reg  [9:0]   claimed_after;          // with the frame in hand
+    reg  [HELD_LOG2:0] held_wr;
+    reg  [HELD_LOG2:0] held_rd;
+    wire [HELD_LOG2:0] held_used = held_wr - held_rd;
+    wire         held_full = held_used[HELD_LOG2];
+    wire         ack_made  = state == S_RESULT && res_valid &&
+                             (res_status == ST_ACCEPT || res_status == ST_DUPLICATE || res_status == ST_ZERO_WINDOW);
+    wire [9:0]   ack_needs = (res_status == ST_ACCEPT) ? claimed_after : claimed;
+
+    wire [177:0] ack_entry = {ack_needs, src_port, src_ip, src_mac, res_aux[23:0], ctx_local_gen, ctx_peer_index,
+                              our_index, conn};
+    wire [177:0] held_out;
+
+    ram_sdp_lut #(.WIDTH(178), .DEPTH_LOG2(HELD_LOG2)) held_acks (
+        .clk(clk_engine), .wr_en(ack_made && !held_full), .wr_addr(held_wr[HELD_LOG2-1:0]), .wr_data(ack_entry),
+        .rd_addr(held_rd[HELD_LOG2-1:0]), .rd_data(held_out)
+    );
+
+    reg          head_valid;
+    reg          head_due;
+    reg  [177:0] head;
+
+    wire [9:0]   head_needs    = head[177:168];
+    wire         head_reached  = seg_delivered - head_needs < 10'd512;
+    wire [15:0]  head_port     = head[167:152];
+    wire [31:0]  head_ip       = head[151:120];
+    wire [47:0]  head_mac      = head[119:72];
+    wire [23:0]  head_expected = head[71:48];
+    wire [11:0]  head_gen      = head[47:36];
+    wire [15:0]  head_peer     = head[35:20];
+    wire [15:0]  head_index    = head[19:4];
+    wire [3:0]   head_conn     = head[3:0];
+    wire         head_fill     = !head_valid && held_used != {(HELD_LOG2 + 1){1'b0}};
+    wire         load_reject   = !reply_pending && reject_pending;
+    wire         load_ack      = !reply_pending && !reject_pending && head_due;
+
+    // Bytes 0 to 23 of the transport header, byte 0 in the low bits.
+    wire [191:0] ack_thdr = {
+        64'd0, 8'd0, 2'd0, free_blocks, head_expected[7:0], head_expected[15:8], head_expected[23:16], 24'd0,
+        head_gen[7:0], 4'd0, head_gen[11:8], head_index[7:0], head_index[15:8],
+        head_peer[7:0], head_peer[15:8], 4'd0, head_conn, 8'h13
     };
 
     // PAYLOAD COPY
@@ -180,6 +233,7 @@ module target_engine #(
             state           <= S_IDLE;
             reply_pending   <= 1'b0;
             reply_is_reject <= 1'b0;
+            reject_pending  <= 1'b0;
             free_blocks     <= 6'd32;
             copy_word       <= 8'd0;
             write_block     <= 5'd0;
@@ -197,6 +251,24 @@ module target_engine #(
                     cnt_rejects <= cnt_rejects + 32'd1;
                 else
                     cnt_acks <= cnt_acks + 32'd1;
+            end
+
+            // Rejects claim no delivery and go ahead of held acks
+            if (load_reject) begin
+                reply_pending   <= 1'b1;
+                reply_is_reject <= 1'b1;
+                reply_thdr      <= reject_thdr;
+                reply_mac       <= src_mac;
+                reply_ip        <= src_ip;
+                reply_port      <= src_port;
+                reject_pending  <= 1'b0;
+            end else if (load_ack) begin
+                reply_pending   <= 1'b1;
+                reply_is_reject <= 1'b0;
+                reply_thdr      <= ack_thdr;
+                reply_mac       <= head_mac;
+                reply_ip        <= head_ip;
+                reply_port      <= head_port;
             end
 
             free_blocks <= free_blocks + {5'd0, release_block} -
@@ -227,22 +299,13 @@ module target_engine #(
                     if (res_valid) begin
                         state     <= (len == 11'd0) ? S_FINISH : S_DISCARD;
                         case (res_status)
-                            ST_ACCEPT: begin
-                                reply_pending   <= 1'b1;
-                                reply_is_reject <= 1'b0;
-                                reply_thdr      <= ack_thdr;
-                                if (len != 11'd0)
+                            ST_ACCEPT, ST_DUPLICATE, ST_ZERO_WINDOW: begin
+                                if (res_status == ST_ACCEPT && len != 11'd0)
                                     state <= S_COPY;
                             end
-                            ST_DUPLICATE, ST_ZERO_WINDOW: begin
-                                reply_pending   <= 1'b1;
-                                reply_is_reject <= 1'b0;
-                                reply_thdr      <= ack_thdr;
-                            end
                             ST_REJECT: begin
-                                reply_pending   <= 1'b1;
-                                reply_is_reject <= 1'b1;
-                                reply_thdr      <= reject_thdr;
+                                reject_pending <= 1'b1;
+                                reject_gen     <= ctx_local_gen;
                             end
                             default: begin
                                 cnt_drops <= cnt_drops + 32'd1;
@@ -272,12 +335,51 @@ module target_engine #(
                 end
 
                 default: begin
-                    if (!reply_pending || (txa_valid && txa_ready))
+                    if (!reject_pending)
                         state <= S_IDLE;
                 end
             endcase
         end
     end
+
+    // HELD ACK QUEUE
+    // The head is read into a register and its release compare is registered,
+    // so the reply register loads only from flops.
+    always @(posedge clk_engine or posedge rst_engine) begin
+        if (rst_engine) begin
+            claimed          <= 10'd0;
+            claimed_after    <= 10'd0;
+            held_wr          <= {(HELD_LOG2 + 1){1'b0}};
+            held_rd          <= {(HELD_LOG2 + 1){1'b0}};
+            head_valid       <= 1'b0;
+            head_due         <= 1'b0;
+            cnt_acks_dropped <= 32'd0;
+        end else begin
+            if (state == S_ISSUE)
+                claimed_after <= claimed + {7'd0, blocks};
+            if (state == S_RESULT && res_valid && res_status == ST_ACCEPT)
+                claimed <= claimed_after;
+
+            if (ack_made) begin
+                if (held_full)
+                    cnt_acks_dropped <= cnt_acks_dropped + 32'd1;
+                else
+                    held_wr <= held_wr + 1'b1;
+            end
+
+            if (head_fill) begin
+                head_valid <= 1'b1;
+                held_rd    <= held_rd + 1'b1;
+            end else if (load_ack) begin
+                head_valid <= 1'b0;
+            end
+            head_due <= head_valid && !load_ack && head_reached;
+        end
+    end
+
+    always @(posedge clk_engine)
+        if (head_fill)
+            head <= held_out;
 
     // STAGING AND RECORDS
     wire        stage_rd_en;

@@ -12,7 +12,13 @@ RTL = ["target_engine.v", "tgt_segment.v", "ram_sdp.v", "ram_sdp_lut.v"]
 # name, file, text to replace, replacement
 FAULTS = [
     ("ack window one too high", "target_engine.v",
-     "? 8'd0 : window;", "? 8'd0 : window + 8'd1;"),
+     "2'd0, free_blocks, head_expected", "2'd0, free_blocks + 6'd1, head_expected"),
+    ("ack released before its segments are delivered", "target_engine.v",
+     "!load_ack && head_reached;", "!load_ack;"),
+    ("held ack written over when the queue is full", "target_engine.v",
+     "wire         held_full = held_used[HELD_LOG2];", "wire         held_full = 1'b0;"),
+    ("zero-length ack waits for no segment", "target_engine.v",
+     "(res_status == ST_ACCEPT) ? claimed_after : claimed;", "(res_status == ST_ACCEPT) ? claimed_after : 10'd0;"),
     ("last-segment flag set without last of message", "target_engine.v",
      "wire         last_seg  = last_of_msg && ", "wire         last_seg  = "),
     ("reject carries our index as the receiver index", "target_engine.v",

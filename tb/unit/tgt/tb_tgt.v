@@ -57,7 +57,8 @@ module tb_tgt;
     wire [63:0]  seg_data;
     wire         drop_evt;
     wire [15:0]  drop_evt_index;
-    wire [31:0]  cnt_drops, cnt_acks, cnt_rejects;
+    wire [31:0]  cnt_drops, cnt_acks, cnt_rejects, cnt_acks_dropped;
+    reg  [9:0]   seg_delivered = 10'd0;
 
     target_engine #(.PORT(PORT)) dut (
         .clk_engine(clk), .rst_engine(rst),
@@ -67,13 +68,14 @@ module tb_tgt;
         .rxd_pay_last(rxd_pay_last),
         .op_valid(op_valid), .op_ready(op_ready), .op_code(op_code), .op_target(op_target), .op_args(op_args),
         .res_valid(res_valid), .res_status(res_status), .res_flags(4'd0), .res_aux(res_aux), .res_ctx(res_ctx),
-        .coarse_time(8'd0),
+        .coarse_time(8'd0), .seg_delivered(seg_delivered),
         .txa_valid(txa_valid), .txa_ready(txa_ready), .txa_dst_mac(txa_dst_mac), .txa_dst_ip(txa_dst_ip),
         .txa_dst_port(txa_dst_port), .txa_thdr(txa_thdr), .txa_len(txa_len), .txa_sum(txa_sum),
         .txa_pay_valid(txa_pay_valid), .txa_pay_ready(1'b1), .txa_pay_data(txa_pay_data), .txa_pay_last(txa_pay_last),
         .seg_valid(seg_valid), .seg_ready(seg_ready), .seg_data(seg_data), .seg_last(seg_last),
         .drop_evt(drop_evt), .drop_evt_index(drop_evt_index),
-        .cnt_drops(cnt_drops), .cnt_acks(cnt_acks), .cnt_rejects(cnt_rejects)
+        .cnt_drops(cnt_drops), .cnt_acks(cnt_acks), .cnt_rejects(cnt_rejects),
+        .cnt_acks_dropped(cnt_acks_dropped)
     );
 
     // RESULTS
@@ -252,6 +254,8 @@ module tb_tgt;
     integer staged_blocks = 0;
     integer free_latched = 32;
 
+    integer free_history [0:2];
+
     always @(posedge clk) begin
         if (rxd_valid && rxd_ready)
             free_latched = 32 - staged_blocks;
@@ -259,6 +263,41 @@ module tb_tgt;
             staged_blocks = staged_blocks + (f_len + 255) / 256;
         if (seg_valid && seg_ready && seg_last)
             staged_blocks = staged_blocks - 1;
+        if (rst)
+            staged_blocks = 0;
+        free_history[2] = free_history[1];
+        free_history[1] = free_history[0];
+        free_history[0] = 32 - staged_blocks;
+    end
+
+    // DELIVERY MODEL
+    // The controller's link layer acknowledges each segment deliver_delay
+    // cycles after its last word leaves the engine. deliver_hold stops it.
+    integer      deliver_delay = 20;
+    reg          deliver_hold = 1'b0;
+    integer      cycle_count = 0;
+    integer      popped = 0;
+    integer      delivered = 0;
+    integer      pop_cycle [0:1023];
+    reg  [9:0]   delivered_seen [0:1];   // [1] is what the engine saw two edges back
+
+    always @(posedge clk) begin
+        cycle_count = cycle_count + 1;
+        delivered_seen[1] <= delivered_seen[0];
+        delivered_seen[0] <= seg_delivered;
+        if (rst) begin
+            popped    = 0;
+            delivered = 0;
+        end else begin
+            if (seg_valid && seg_ready && seg_last) begin
+                pop_cycle[popped % 1024] = cycle_count;
+                popped = popped + 1;
+            end
+            while (!deliver_hold && delivered < popped &&
+                   pop_cycle[delivered % 1024] + deliver_delay <= cycle_count)
+                delivered = delivered + 1;
+        end
+        seg_delivered <= delivered[9:0];
     end
 
     // CONTEXT STUB
@@ -293,6 +332,7 @@ module tb_tgt;
             end
             check(op_args[111:64] == f_src_mac && op_args[143:112] == PEER_IP && op_args[159:144] == PEER_UDP &&
                   op_args[255:162] == 0, "RECEIVE source arguments");
+            expect_answer;
             repeat (stream_mode ? result_delay : 3 + ($random & 7)) @(posedge clk);
             res_status <= f_status;
             res_aux    <= {8'd0, f_expected};
@@ -308,39 +348,119 @@ module tb_tgt;
     end
 
     // REPLY CHECK
-    integer replies = 0;
-    reg     expect_reply;
-    reg     expect_reject;
+    // Acks and rejects are each expected in the order of their results, and a
+    // reject may overtake held acks. An ack must not leave before the delivery
+    // model has reached its segment count. With 16 acks held and one at the
+    // head, a further ack is dropped.
+    localparam MAX_REPLY = 64;
+    localparam HELD_LIMIT = 17;
 
-    always @(posedge clk) begin
+    reg  [3:0]  exp_conn     [0:2*MAX_REPLY-1];
+    reg  [15:0] exp_index    [0:2*MAX_REPLY-1];
+    reg  [15:0] exp_sender   [0:2*MAX_REPLY-1];
+    reg  [15:0] exp_gen      [0:2*MAX_REPLY-1];
+    reg  [23:0] exp_seq      [0:2*MAX_REPLY-1];
+    reg  [23:0] exp_expected [0:2*MAX_REPLY-1];
+    reg  [47:0] exp_mac      [0:2*MAX_REPLY-1];
+    reg  [9:0]  exp_needs    [0:2*MAX_REPLY-1];
+    integer     ack_head = 0, ack_tail = 0, reject_head = 0, reject_tail = 0;
+    integer     claimed_model = 0;
+    integer     acks_out = 0;
+    integer     expected_drops = 0;
+    integer     replies = 0;
+    reg         reply_was_valid = 1'b0;
+
+    task expect_answer;
+        integer slot;
+        begin
+            if (f_status == ST_ACCEPT)
+                claimed_model = claimed_model + (f_len + 255) / 256;
+            if (f_status == ST_REJECT) begin
+                slot = MAX_REPLY + reject_tail % MAX_REPLY;
+                reject_tail = reject_tail + 1;
+            end else if (f_status == ST_ACCEPT || f_status == ST_DUPLICATE || f_status == ST_ZERO_WINDOW) begin
+                slot = ack_tail % MAX_REPLY;
+                if (ack_tail - acks_out >= HELD_LIMIT) begin
+                    expected_drops = expected_drops + 1;
+                    slot = -1;
+                end else begin
+                    ack_tail = ack_tail + 1;
+                end
+            end else begin
+                slot = -1;
+            end
+            if (slot >= 0) begin
+                exp_conn[slot]  = f_conn;     exp_index[slot] = f_index;  exp_sender[slot]   = f_sender;
+                exp_gen[slot]   = f_gen;      exp_seq[slot]   = f_seq;    exp_expected[slot] = f_expected;
+                exp_mac[slot]   = f_src_mac;  exp_needs[slot] = claimed_model;
+            end
+        end
+    endtask
+
+    task forget_replies;
+        begin
+            ack_head = 0; ack_tail = 0; reject_head = 0; reject_tail = 0;
+            claimed_model = 0; acks_out = 0; expected_drops = 0;
+        end
+    endtask
+
+    always @(posedge clk) begin : reply_check
+        integer slot;
+        reg [9:0] margin;
         txa_ready <= reply_fast ? 1'b1 : ($random % 2 == 0);
+
+        if (txa_valid && !reply_was_valid && tbyte(txa_thdr, 0) == 8'h13) begin
+            slot = ack_head % MAX_REPLY;
+            margin = delivered_seen[1] - exp_needs[slot];
+            check(ack_head < ack_tail, "ack only when one is due");
+            check(!margin[9], "ack released only after its segments are delivered");
+            check((tbyte(txa_thdr, 14) >= free_history[1] || tbyte(txa_thdr, 14) >= free_history[2]) &&
+                  (tbyte(txa_thdr, 14) <= free_history[1] + 1 || tbyte(txa_thdr, 14) <= free_history[2] + 1),
+                  "ack window is the free staging at release");
+            acks_out = acks_out + 1;
+        end
+        reply_was_valid = txa_valid && !txa_ready;
+
         if (txa_valid && txa_ready) begin
             replies = replies + 1;
-            check(expect_reply, "reply only when one is due");
-            check(txa_dst_mac == f_src_mac && txa_dst_ip == PEER_IP && txa_dst_port == PEER_UDP &&
-                  txa_len == 0 && txa_sum == 0, "reply addresses and length");
-            if (expect_reject) begin
-                check(tbyte(txa_thdr, 0) == 8'h14 && tbyte(txa_thdr, 1) == {4'd0, f_conn},
-                      "reject opcode and connection");
-                check({tbyte(txa_thdr, 2), tbyte(txa_thdr, 3)} == f_sender &&
-                      {tbyte(txa_thdr, 4), tbyte(txa_thdr, 5)} == f_index, "reject indices");
+            check(txa_len == 0 && txa_sum == 0 && txa_dst_ip == PEER_IP && txa_dst_port == PEER_UDP,
+                  "reply addresses and length");
+            if (tbyte(txa_thdr, 0) == 8'h14) begin
+                slot = MAX_REPLY + reject_head % MAX_REPLY;
+                check(reject_head < reject_tail, "reject only when one is due");
+                reject_head = reject_head + 1;
+                check(txa_dst_mac == exp_mac[slot] && tbyte(txa_thdr, 1) == {4'd0, exp_conn[slot]},
+                      "reject address and connection");
+                check({tbyte(txa_thdr, 2), tbyte(txa_thdr, 3)} == exp_sender[slot] &&
+                      {tbyte(txa_thdr, 4), tbyte(txa_thdr, 5)} == exp_index[slot], "reject indices");
                 check({tbyte(txa_thdr, 6), tbyte(txa_thdr, 7)} == {4'd0, LOCAL_GEN} &&
-                      {tbyte(txa_thdr, 8), tbyte(txa_thdr, 9), tbyte(txa_thdr, 10)} == f_seq &&
-                      {tbyte(txa_thdr, 16), tbyte(txa_thdr, 17)} == f_gen, "reject generations and sequence");
+                      {tbyte(txa_thdr, 8), tbyte(txa_thdr, 9), tbyte(txa_thdr, 10)} == exp_seq[slot] &&
+                      {tbyte(txa_thdr, 16), tbyte(txa_thdr, 17)} == exp_gen[slot], "reject generations and sequence");
                 check(txa_thdr[127:88] == 0 && txa_thdr[191:144] == 0, "reject zero bytes");
             end else begin
-                check(tbyte(txa_thdr, 0) == 8'h13 && tbyte(txa_thdr, 1) == {4'd0, f_conn},
-                      "ack opcode and connection");
+                slot = ack_head % MAX_REPLY;
+                ack_head = ack_head + 1;
+                check(tbyte(txa_thdr, 0) == 8'h13 && txa_dst_mac == exp_mac[slot] &&
+                      tbyte(txa_thdr, 1) == {4'd0, exp_conn[slot]}, "ack opcode, address and connection");
                 check({tbyte(txa_thdr, 2), tbyte(txa_thdr, 3)} == PEER_INDEX &&
-                      {tbyte(txa_thdr, 4), tbyte(txa_thdr, 5)} == f_index, "ack indices");
+                      {tbyte(txa_thdr, 4), tbyte(txa_thdr, 5)} == exp_index[slot], "ack indices");
                 check({tbyte(txa_thdr, 6), tbyte(txa_thdr, 7)} == {4'd0, LOCAL_GEN} &&
-                      {tbyte(txa_thdr, 11), tbyte(txa_thdr, 12), tbyte(txa_thdr, 13)} == f_expected,
+                      {tbyte(txa_thdr, 11), tbyte(txa_thdr, 12), tbyte(txa_thdr, 13)} == exp_expected[slot],
                       "ack generation and cumulative ack");
-                check(tbyte(txa_thdr, 14) == ((f_status == ST_ZERO_WINDOW) ? 8'd0 : f_window), "ack window");
                 check(txa_thdr[87:64] == 0 && txa_thdr[191:120] == 0, "ack zero bytes");
             end
         end
     end
+
+    // Waits until every expected reply has left.
+    task settle;
+        integer k;
+        begin
+            for (k = 0; k < 20000 && (ack_head < ack_tail || reject_head < reject_tail || txa_valid); k = k + 1)
+                @(posedge clk);
+            check(ack_head == ack_tail && reject_head == reject_tail, "every held ack and reject sent");
+        end
+    endtask
 
     integer drop_events = 0;
     always @(posedge clk)
@@ -363,9 +483,6 @@ module tb_tgt;
             f_seq    = $random; f_msgid = $random; f_expected = f_seq + len;
             for (k = 0; k < len; k = k + 1)
                 f_pay[k] = $random;
-            expect_reply  = (status == ST_ACCEPT || status == ST_DUPLICATE ||
-                             status == ST_ZERO_WINDOW || status == ST_REJECT);
-            expect_reject = status == ST_REJECT;
             if (status == ST_ACCEPT)
                 expect_segments;
 
@@ -493,8 +610,6 @@ module tb_tgt;
             f_seq = next_seq; f_msgid = next_msgid; f_status = next_status;
             for (k = 0; k < next_len; k = k + 1)
                 f_pay[k] = next_pay[k];
-            expect_reply  = (next_status != ST_DROP && next_status != ST_DISABLED);
-            expect_reject = next_status == ST_REJECT;
             current_target = next_target;
             result_seen = 1'b0;
             frames_taken = frames_taken + 1;
@@ -586,6 +701,7 @@ module tb_tgt;
             for (k = 0; k < 200 && (txa_valid || !rxd_ready); k = k + 1)
                 @(posedge clk);
             drain;
+            settle;
             check(seg_checked == seg_queued, "stream: every accepted block delivered once");
             stream_mode = 1'b0;
         end
@@ -644,6 +760,7 @@ module tb_tgt;
         send_frame(4'd2, 11'd512, 8'd0, 1'b0, ST_REJECT);
         f_window = 31;
         send_frame(4'd1, 11'd8, 8'd0, 1'b0, ST_REJECT);
+        settle;
         check(cnt_acks - acks_before == 2, "acks counted");
         check(cnt_rejects - rejects_before == 2, "rejects counted");
 
@@ -671,11 +788,14 @@ module tb_tgt;
         send_frame(4'd2, 11'd1280, 8'd30, 1'b0, ST_ZERO_WINDOW);
         f_window = expected_free - 1; f_room = 1;
         send_frame(4'd2, 11'd200, 8'd30, 1'b1, ST_ACCEPT);
+        check(cnt_acks == acks_before + 2 && ack_tail - ack_head == 8, "acks held while the staging is withheld");
         seg_ready_hold = 1'b0;
         drain;
+        settle;
         f_window = 31; f_room = 1;
         send_frame(4'd2, 11'd64, 8'd0, 1'b1, ST_ACCEPT);
         drain;
+        settle;
 
         check(seg_checked == seg_queued, "every accepted block delivered");
         check(replies == cnt_acks + cnt_rejects, "reply count matches counters");
@@ -705,11 +825,28 @@ module tb_tgt;
         seg_checked = seg_queued;
         seg_word = 0;
         replies = 0;
+        forget_replies;
         f_window = 31; f_room = 1;
         send_frame(4'd2, 11'd256, 8'd0, 1'b1, ST_ACCEPT);
         drain;
+        settle;
         check(seg_checked == seg_queued, "segments after reset come from the new frame only");
         check(cnt_acks == 1 && replies == 1 && cnt_drops == 0, "counters restart after reset");
+
+        // probes behind an undelivered segment fill the held-ack queue, and
+        // the acks beyond it are dropped and counted
+        deliver_hold = 1'b1;
+        acks_before = cnt_acks;
+        send_frame(4'd2, 11'd256, 8'd0, 1'b1, ST_ACCEPT);
+        drain;
+        f_window = 32;
+        for (n = 0; n < 20; n = n + 1)
+            send_frame(4'd2, 11'd0, 8'd0, 1'b0, ST_ACCEPT);
+        check(cnt_acks == acks_before && cnt_acks_dropped == 4 && expected_drops == 4,
+              "held-ack queue full: no ack sent, four dropped");
+        deliver_hold = 1'b0;
+        settle;
+        check(cnt_acks == acks_before + 17, "held acks sent once delivered");
 
         // back-to-back frames for one and three targets, every gap from 0 to 8
         // cycles against each segment pattern, fast and slow context and reply
@@ -720,6 +857,7 @@ module tb_tgt;
                     seg_pattern  = pattern;
                     result_delay = (timing == 0) ? 0 : 1 + gap % 3;
                     reply_fast   = timing == 0;
+                    deliver_delay = (timing == 0) ? 0 : 40 * (1 + gap % 4);
                     stream(12, 1, gap, 0);
                     stream(12, 3, gap, 0);
                 end
@@ -731,8 +869,8 @@ module tb_tgt;
         end
         seg_pattern = 0;
         reply_fast  = 1'b0;
-        check(replies == cnt_acks + cnt_rejects && cnt_drops == stream_drops && drop_events == 1,
-              "stream replies and drops counted");
+        check(replies == cnt_acks + cnt_rejects && cnt_drops == stream_drops && drop_events == 1 &&
+              cnt_acks_dropped == expected_drops, "stream replies and drops counted");
         $display("streams: %0d frames, %0d accepted with payload, %0d segments", stream_frames, stream_accepts,
                  seg_checked);
 
