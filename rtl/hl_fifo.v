@@ -1,4 +1,4 @@
-// Dual-clock FIFO of the host link, with the memory's read register as its head.
+// Dual-clock FIFO of the host link, with a registered head on the read side.
 module hl_fifo #(
     parameter WIDTH = 64,
     parameter DEPTH_LOG2 = 4
@@ -12,7 +12,7 @@ module hl_fifo #(
 
     input  wire                rd_clk,
     input  wire                rd_rst,
-    output reg                 rd_valid,
+    output wire                rd_valid,
     input  wire                rd_ready,
     output wire [WIDTH-1:0]    rd_data
 );
@@ -51,7 +51,11 @@ module hl_fifo #(
 
     (* async_reg = "true" *) reg [D:0] rd_gray_meta, rd_gray_sync;
 
-    assign wr_ready = !wr_used[D] && !wr_side_rst;
+    // Ready is registered and falls one word early, since it goes to another
+    // unit's control. The count of the last cycle plus one push still fits.
+    reg        wr_open;
+
+    assign wr_ready = wr_open;
     assign wr_level = wr_used;
 
     always @(posedge wr_clk or posedge wr_side_rst) begin
@@ -61,6 +65,7 @@ module hl_fifo #(
             rd_gray_meta <= 0;
             rd_gray_sync <= 0;
             rd_bin_sync  <= 0;
+            wr_open      <= 1'b0;
         end else begin
             if (push) begin
                 wr_bin  <= wr_bin + 1'b1;
@@ -69,21 +74,24 @@ module hl_fifo #(
             rd_gray_meta <= rd_gray;
             rd_gray_sync <= rd_gray_meta;
             rd_bin_sync  <= gray_to_bin(rd_gray_sync);
+            wr_open      <= wr_used < (1 << D) - 1;
         end
     end
 
     // READ SIDE
-    // A word is fetched into the head whenever the head is empty or being
-    // taken, so the head refills in the cycle it is read. Emptiness needs no
-    // binary pointer, so the Gray codes are compared as they arrive.
+    // A word is fetched into the memory's read register whenever that register
+    // is empty or being taken, so it refills in the cycle it is read. Emptiness
+    // needs no binary pointer, so the Gray codes are compared as they arrive.
     reg  [D:0] rd_bin;
-    wire       fetch = rd_gray != wr_gray_sync && (!rd_valid || rd_ready) && !rd_side_rst;
+    reg        fetched;               // the read register holds a word
+    wire       fetched_taken;
+    wire       fetch = rd_gray != wr_gray_sync && (!fetched || fetched_taken) && !rd_side_rst;
 
     always @(posedge rd_clk or posedge rd_side_rst) begin
         if (rd_side_rst) begin
             rd_bin       <= 0;
             rd_gray      <= 0;
-            rd_valid     <= 1'b0;
+            fetched      <= 1'b0;
             wr_gray_meta <= 0;
             wr_gray_sync <= 0;
         end else begin
@@ -92,9 +100,9 @@ module hl_fifo #(
                 rd_gray <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);
             end
             if (fetch)
-                rd_valid <= 1'b1;
-            else if (rd_ready)
-                rd_valid <= 1'b0;
+                fetched <= 1'b1;
+            else if (fetched_taken)
+                fetched <= 1'b0;
             wr_gray_meta <= wr_gray;
             wr_gray_sync <= wr_gray_meta;
         end
@@ -103,10 +111,34 @@ module hl_fifo #(
     // STORAGE
     generate
         if (D >= 6) begin : block_memory
+            // The block RAM's clock-to-out is too slow to leave the unit, so a
+            // flop stage follows it. It loads whenever it is empty or taken,
+            // which keeps one word a cycle.
+            wire [WIDTH-1:0] ram_q;
+            reg              head_valid;
+            reg  [WIDTH-1:0] head;
+
             ram_sdp #(.WIDTH(WIDTH), .DEPTH_LOG2(D), .OLD_DATA_ON_COLLISION(0)) memory (
                 .wr_clk(wr_clk), .wr_en(push), .wr_addr(wr_bin[D-1:0]), .wr_data(wr_data),
-                .rd_clk(rd_clk), .rd_en(fetch), .rd_addr(rd_bin[D-1:0]), .rd_data(rd_data)
+                .rd_clk(rd_clk), .rd_en(fetch), .rd_addr(rd_bin[D-1:0]), .rd_data(ram_q)
             );
+
+            assign fetched_taken = !head_valid || rd_ready;
+
+            always @(posedge rd_clk or posedge rd_side_rst) begin
+                if (rd_side_rst)
+                    head_valid <= 1'b0;
+                else if (fetched_taken)
+                    head_valid <= fetched;
+            end
+
+            always @(posedge rd_clk) begin
+                if (fetched_taken)
+                    head <= ram_q;
+            end
+
+            assign rd_valid = head_valid;
+            assign rd_data  = head;
         end else begin : lut_memory
             wire [WIDTH-1:0] lut_q;
             reg  [WIDTH-1:0] head;
@@ -121,7 +153,9 @@ module hl_fifo #(
                     head <= lut_q;
             end
 
-            assign rd_data = head;
+            assign fetched_taken = rd_ready;
+            assign rd_valid      = fetched;
+            assign rd_data       = head;
         end
     endgenerate
 

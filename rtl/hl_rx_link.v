@@ -74,6 +74,7 @@ module hl_rx_link (
     // halves of the arriving beat are coded apart and joined at the compare.
     reg [39:0] early;
     reg        early_locked;
+    reg        early_ts;
     reg [7:0]  check_low;             // code of bytes 0 and 1, bytes 2 and 3 taken as zero
     reg [7:0]  check_high;            // code of bytes 2 and 3, bytes 0 and 1 taken as zero
 
@@ -97,11 +98,13 @@ module hl_rx_link (
         if (rst) begin
             early        <= 40'd0;
             early_locked <= 1'b0;
+            early_ts     <= 1'b0;
             check_low    <= 8'd0;
             check_high   <= 8'd0;
         end else begin
             early        <= beat;
             early_locked <= locked;
+            early_ts     <= beat == TS_FILL || beat == TS_MARKER;
             check_low    <= crc8({16'd0, beat[15:0]});
             check_high   <= crc8({beat[31:16], 16'd0});
         end
@@ -118,6 +121,7 @@ module hl_rx_link (
     reg        is_nak;
     reg        is_ready;
     reg        is_header;
+    reg        is_control;            // training, idle, NAK or ready beat
     reg        trailer_mark;
     reg        seq_now;               // header seq equals expected
     reg        seq_after;             // header seq equals expected + 1
@@ -138,6 +142,7 @@ module hl_rx_link (
             is_nak       <= 1'b0;
             is_ready     <= 1'b0;
             is_header    <= 1'b0;
+            is_control   <= 1'b0;
             trailer_mark <= 1'b0;
             seq_now      <= 1'b0;
             seq_after    <= 1'b0;
@@ -146,12 +151,13 @@ module hl_rx_link (
         end else begin
             b            <= early;
             lk           <= early_locked;
-            is_ts        <= early == TS_FILL || early == TS_MARKER;
+            is_ts        <= early_ts;
             is_idle      <= kind_in == 8'h3C && check_in;
             is_nak       <= kind_in == 8'h5A && check_in;
             is_ready     <= kind_in == 8'hA5 && check_in;
             is_header    <= (kind_in[7:4] == 4'h4 || kind_in[7:4] == 4'h6) && kind_in[3:0] >= 4'h1
                             && kind_in[3:0] <= 4'h4 && early[39:35] == 5'd0;
+            is_control   <= early_ts || ((kind_in == 8'h3C || kind_in == 8'h5A || kind_in == 8'hA5) && check_in);
             trailer_mark <= early[39:32] == 8'hC3;
             seq_now      <= early[15:8] == expected;
             seq_after    <= early[15:8] == expected + 8'd1;
@@ -162,23 +168,32 @@ module hl_rx_link (
 
     wire [7:0] kind = b[7:0];
 
+    // FRAMING DECISIONS
+    // The decisions are written out from the registered flags. Control and
+    // header kinds never overlap, so a control beat outside a packet needs no
+    // bad-beat term, which keeps the control actions off that logic.
     reg  [1:0] framing;
-    wire       outside   = framing == BETWEEN || framing == GAP;
-    wire       in_packet = framing == PAYLOAD || framing == TRAILER;
-    wire       bad = lk && ((outside && !(is_ts || is_idle || is_nak || is_ready || is_header))
+    wire       outside   = !framing[1];                // BETWEEN or GAP
+    wire       in_packet = framing[1];                 // PAYLOAD or TRAILER
+    wire       bad = lk && ((outside && !is_control && !is_header)
                             || (framing == GAP && is_header)
                             || (framing == TRAILER && !trailer_mark));
     wire       header_now  = lk && framing == BETWEEN && is_header;
     wire       payload_now = lk && framing == PAYLOAD;
-    wire       trailer_now = lk && framing == TRAILER && !bad;
+    wire       trailer_now = lk && framing == TRAILER && trailer_mark;
     wire       cut_short   = in_packet && (!lk || (framing == TRAILER && !trailer_mark));   // bad, inside a packet
+
+    wire       control_now = lk && outside && is_control;
+    wire       ts_now      = lk && outside && is_ts;
+    wire       idle_now    = lk && outside && is_idle;
+    wire       nak_now     = lk && outside && is_nak;
+    wire       ready_now   = lk && outside && is_ready;
 
     reg        ready_run;
     reg        cleared_run;
     reg        run_seen;
     reg        fresh_episode;
-    wire       control_now = lk && outside && !bad && !is_header;
-    wire       cleared_now = control_now && is_ready && b[18];
+    wire       cleared_now = ready_now && b[18];
 
     // OWN CLEAR
     // Our state is cleared at a board reset or on request after an engine reset.
@@ -202,10 +217,10 @@ module hl_rx_link (
             run_seen      <= 1'b0;
             fresh_episode <= 1'b0;
         end else if (control_now || header_now) begin
-            ready_run     <= control_now && is_ready;
+            ready_run     <= ready_now;
             cleared_run   <= cleared_now;
             run_seen      <= header_now || (!is_ready && !is_ts && (run_seen || is_idle || is_nak));
-            fresh_episode <= control_now && is_ready && b[16];
+            fresh_episode <= ready_now && b[16];
         end
     end
 
@@ -214,14 +229,13 @@ module hl_rx_link (
     // fill of the open word, its low bytes close that word and the rest open the next.
     // The open word holds the header word for a cycle and the packet's last word
     // until the check, so both are written from it.
-    reg  [8:0]  bytes_left;
+    reg  [8:0]  bytes_after;          // payload bytes still due after this beat
     reg  [2:0]  fill;
     reg  [63:0] word;
     reg         header_write;         // the header word, now in word, goes to the buffer
 
     reg  [2:0]  take;                 // bytes of payload in this beat
     reg         last_beat;
-    wire [8:0]  bytes_after = bytes_left - 9'd5;
     reg  [63:0] merged;
     reg  [63:0] word_next;
     reg  [2:0]  position;
@@ -371,7 +385,7 @@ module hl_rx_link (
         if (rst) begin
             restart           <= 1'b0;
             framing           <= BETWEEN;
-            bytes_left        <= 9'd0;
+            bytes_after       <= 9'd507;
             take              <= 3'd0;
             total             <= 4'd0;
             last_beat         <= 1'b0;
@@ -411,13 +425,13 @@ module hl_rx_link (
             rx_locked     <= lk;
             advanced      <= advance;
             header_write  <= header_now && in_order && room && !length_zero;
-            cleared       <= (control_now && is_ready && b[16]) || own_clear;
+            cleared       <= (ready_now && b[16]) || own_clear;
             check_pending <= 1'b0;
 
             // HEADER
             if (header_now) begin
                 header_ack  <= b[23:16];
-                bytes_left  <= length;
+                bytes_after <= length - 9'd5;
                 take        <= header_take;
                 total       <= {1'b0, header_take};
                 last_beat   <= !reached({2'd0, length}, 6);
@@ -426,17 +440,17 @@ module hl_rx_link (
                 lost        <= 1'b0;
                 accepting   <= in_order && room;
                 disposition <= in_order ? IN_ORDER : (seq_diff >= 8'd128 || awaiting ? DUPLICATE : AHEAD);
-                framing     <= (length == 9'd0) ? TRAILER : PAYLOAD;
+                framing     <= length_zero ? TRAILER : PAYLOAD;
             end
 
             // PAYLOAD
             if (payload_now) begin
-                bytes_left <= bytes_after;
-                take       <= next_take;
-                total      <= {1'b0, total[2:0]} + {1'b0, next_take};
-                last_beat  <= !reached({2'd0, bytes_after}, 6);
-                word       <= word_next;
-                fill       <= total[2:0];
+                bytes_after <= bytes_after - 9'd5;
+                take        <= next_take;
+                total       <= {1'b0, total[2:0]} + {1'b0, next_take};
+                last_beat   <= !reached({2'd0, bytes_after}, 6);
+                word        <= word_next;
+                fill        <= total[2:0];
                 if (last_beat)
                     framing <= TRAILER;
             end
@@ -487,42 +501,46 @@ module hl_rx_link (
                 if (framing == GAP)
                     framing <= BETWEEN;
                 peer_training <= is_ts;
-                if (is_ts)
-                    ready_ok <= 1'b0;
-                if (is_idle) begin
-                    peer_ack <= b[31:24];
-                    if (!awaiting) begin
-                        case (b[11:8])
-                            4'd0: begin host_credit[11:0]  <= b[23:12]; host_credit_valid[0] <= 1'b1; end
-                            4'd1: begin host_credit[23:12] <= b[23:12]; host_credit_valid[1] <= 1'b1; end
-                            4'd2: begin host_credit[35:24] <= b[23:12]; host_credit_valid[2] <= 1'b1; end
-                            default: ;
-                        endcase
-                    end
+            end
+
+            if (ts_now)
+                ready_ok <= 1'b0;
+
+            if (idle_now) begin
+                peer_ack <= b[31:24];
+                if (!awaiting) begin
+                    case (b[11:8])
+                        4'd0: begin host_credit[11:0]  <= b[23:12]; host_credit_valid[0] <= 1'b1; end
+                        4'd1: begin host_credit[23:12] <= b[23:12]; host_credit_valid[1] <= 1'b1; end
+                        4'd2: begin host_credit[35:24] <= b[23:12]; host_credit_valid[2] <= 1'b1; end
+                        default: ;
+                    endcase
                 end
-                if (is_nak) begin
-                    peer_ack       <= b[15:8];
-                    peer_nak_seq   <= b[15:8];
-                    peer_nak_count <= peer_nak_count + 4'd1;
-                end
-                if (is_ready) begin
-                    peer_ready_seq <= b[15:8];
-                    peer_ack       <= b[15:8];
-                    if (ready_run)
-                        ready_ok <= 1'b1;
-                    if (cleared_run && b[18])
-                        cleared_ok <= 1'b1;
-                    if (b[18])
-                        awaiting <= 1'b0;
-                    if (run_seen)
-                        restart_count <= restart_count + 4'd1;
-                    if (b[16]) begin
-                        expected          <= 8'd0;
-                        nak_outstanding   <= 1'b0;
-                        host_credit_valid <= 3'd0;
-                        if (!fresh_episode)
-                            fresh_count <= fresh_count + 4'd1;
-                    end
+            end
+
+            if (nak_now) begin
+                peer_ack       <= b[15:8];
+                peer_nak_seq   <= b[15:8];
+                peer_nak_count <= peer_nak_count + 4'd1;
+            end
+
+            if (ready_now) begin
+                peer_ready_seq <= b[15:8];
+                peer_ack       <= b[15:8];
+                if (ready_run)
+                    ready_ok <= 1'b1;
+                if (cleared_run && b[18])
+                    cleared_ok <= 1'b1;
+                if (b[18])
+                    awaiting <= 1'b0;
+                if (run_seen)
+                    restart_count <= restart_count + 4'd1;
+                if (b[16]) begin
+                    expected          <= 8'd0;
+                    nak_outstanding   <= 1'b0;
+                    host_credit_valid <= 3'd0;
+                    if (!fresh_episode)
+                        fresh_count <= fresh_count + 4'd1;
                 end
             end
 

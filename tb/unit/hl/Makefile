@@ -32,15 +32,17 @@ CORE := $(addprefix $(ROOT)/rtl/,hl_core.v hl_rx_train.v hl_rx_link.v hl_tx_link
 	hl_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
 SEED ?= 1
 
+OOC := $(BUILD)/ooc/seed$(SEED)
+
 ooc:
-	@mkdir -p $(BUILD)/ooc
+	@mkdir -p $(OOC)
 	@printf 'ctx.addClock("clk_hrx", 167)\nctx.addClock("clk_htx", 167)\nctx.addClock("clk_engine", 111)\n' \
-		> $(BUILD)/ooc/clocks.py
-	@TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/yosys.log -p "read_verilog $(CORE); \
-		synth_ecp5 -nowidelut -top hl_core -json $(BUILD)/ooc/hl_core.json; tee -o $(BUILD)/ooc/stat.txt stat"
+		> $(OOC)/clocks.py
+	@TMPDIR=/tmp yosys -q -l $(OOC)/yosys.log -p "read_verilog $(CORE); \
+		synth_ecp5 -nowidelut -top hl_core -json $(OOC)/hl_core.json; tee -o $(OOC)/stat.txt stat"
 	@nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) \
-		--json $(BUILD)/ooc/hl_core.json --pre-pack $(BUILD)/ooc/clocks.py --report $(BUILD)/ooc/report.json \
-		> $(BUILD)/ooc/nextpnr.log 2>&1; status=$$?; grep -E "Max frequency" $(BUILD)/ooc/nextpnr.log | tail -3; \
+		--json $(OOC)/hl_core.json --pre-pack $(OOC)/clocks.py --report $(OOC)/report.json \
+		> $(OOC)/nextpnr.log 2>&1; status=$$?; grep -E "Max frequency" $(OOC)/nextpnr.log | tail -3; \
 		exit $$status
 
 .PHONY: all prim ooc

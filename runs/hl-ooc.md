@@ -91,3 +91,44 @@ hl_core now takes 4,277 LUT4, 313 CCU2C, 68 TRELLIS_DPR16X4, 3,256 flip-flops an
 ## Open
 
 On seeds 1 to 3 the two 125 MHz domains gained 10 to 32% over the baseline, but no seed of the final netlist meets 167 MHz in both, and the worst figure is 149.8 MHz (seed 4), 10% short. On the committed seed 1 they are 2% short. The remaining paths are seven or eight levels with routing at about three quarters of the delay: the eye-table sequencer and the word packer on the receive side, and on the transmit side the send state into the beat selection and the header fetch. Between seeds the same netlist moves by up to 17 MHz. Seeds 4 and 5 were run for the final netlist only. Further registering of the transmit beat selection and a floorplan region for hl_core are the next steps, and the target counts as met only once the committed seed and one other meet it.
+
+## Receive buffer register and control beats
+
+The whole-device run on seed 1 (runs/pnr-full-6.md) had its worst clk_engine path, 15.78 ns against 12.0, starting at the receive buffer. hl_fifo used the DP16KD read register as its head, so hl_rx_valid, hl_rx_data, hl_rx_last and hl_rx_ok left host_link 4.26 ns after the clock and then ran through ten LUT levels of the work queues. An out-of-context run cannot see that path, because it leaves through a port. On clk_hrx, seed 5 missed at 158.40 MHz through the bad-beat and control-beat decisions into the enable of cleared_ok, six LUT levels with 4.8 of 6.3 ns in routing, and the whole device had its clk_hrx path in the same logic (header decode into the fresh-start counter's enable).
+
+We made these changes:
+
+- The block-RAM variant of hl_fifo has a flop stage behind the RAM. It loads whenever it is empty or taken, and the RAM refills in the same cycle, so the buffer still gives one word a cycle. Every hl_rx_* output now comes straight from a flop, and hl_rx_ready reaches a flop or the RAM enable through two LUT levels.
+- wr_ready of both crossings is registered and falls one word early, so hl_tx_ready also comes from a flop. The transmit crossing needed nothing else. hl_tx_data goes to the LUT RAM write data with no LUT, and hl_tx_valid reaches the write enable through one.
+- hl_rx_link decodes a combined control flag (training, idle, NAK or ready with a good check byte) in the decode stage, and the training-beat compare moves a stage earlier. Control and header kinds never overlap, so a control beat outside a packet is lk, not framing[1] and the flag, without the bad-beat term. Each control action has its own strobe. The remaining byte count minus five is kept as a register instead of being subtracted from bytes_left on every beat.
+
+The hl_rx_link change adds no cycle, and its new registers replace only combinational logic. We checked it against the previous RTL with yosys (proc, flatten, async2sync, equiv_make, equiv_simple -seq 3, equiv_induct -seq 3). All 1,673 $equiv cells are proven. The same script reports 39 unproven cells with ready_now missing its framing term and one with a wrong reset value of the byte count.
+
+Only the receive buffer adds latency, exactly one clk_engine cycle (12 ns) from the clk_hrx write to hl_rx_valid. No clk_hrx cycle is added. The first row of the latency budget (150 ns, assumed) must carry these 12 ns. smoke_latency gave 1,804.9, 1,812.3 and 1,811.6 ns against 1,804.9, 1,812.3 and 1,811.8 ns for the previous RTL, so this case does not show the extra cycle.
+
+| Seed | clk_hrx before | clk_hrx after | clk_htx before | clk_htx after | clk_engine before | clk_engine after |
+|---|---|---|---|---|---|---|
+| 1 | 171.12 | 172.95 | 178.25 | 177.62 | 222.17 | 189.86 |
+| 2 | 175.28 | 174.86 | 166.09 | 176.34 | 219.54 | 186.81 |
+| 3 | 177.15 | 184.71 | 176.09 | 180.83 | 229.52 | 191.98 |
+| 4 | 172.77 | 168.07 | 176.21 | 164.26 | 217.58 | 191.42 |
+| 5 | 158.40 | 169.29 | 167.14 | 175.32 | 216.03 | 184.23 |
+
+Targets are 167 MHz for clk_hrx and clk_htx and 111 MHz for clk_engine. The before column is the previous RTL rerun with `make -C tb/unit/hl ooc SEED=n`, and it repeats the figures of runs/hl-area.md. The ooc target now writes to a folder per seed so that seeds can run side by side.
+
+```
+seed 4: ERROR: Max frequency for clock    'clk_htx': 164.26 MHz (FAIL at 167.00 MHz)
+seed 4: Info: Max frequency for clock    'clk_hrx': 168.07 MHz (PASS at 167.00 MHz)
+seed 5: Info: Max frequency for clock    'clk_hrx': 169.29 MHz (PASS at 167.00 MHz)
+seed 5: Info: Max frequency for clock 'clk_engine': 184.23 MHz (PASS at 111.00 MHz)
+```
+
+clk_engine falls to about 190 MHz because its worst path is now the block RAM's 4.26 ns clock-to-out into the new head register, which is inside the unit and leaves more than 3 ns of slack at 111 MHz. hl_core takes 2,860 LUT4, 207 CCU2C, 48 TRELLIS_DPR16X4, 2,726 flip-flops and 8 DP16KD, against 2,921, 195, 48, 2,657 and 8 before.
+
+## Open after this pass
+
+clk_hrx meets 167 MHz on all five seeds, but only by 0.6% on seed 4 and 1.4% on seed 5. The control-beat decisions are four or five LUT levels and no longer appear on any seed's worst path. The worst paths are now in the training sequencer, from the lane compare of the raw beat (seeds 1 to 4), and in the word packer, into the open word (seed 5), both six levels. A version that also delayed the ALIGN_DWELL decision by a beat moved seed 4's clk_hrx to 165.95 MHz through the packer, so it was not kept.
+
+clk_htx misses on seed 4 at 164.26 MHz. Every clk_htx worst path is inside hl_tx_link (the used-space arithmetic from the sequence table, and the retry RAM read into the transmit window), which this pass did not change. Its seed 4 figure still fell from 176.21 to 164.26 MHz with the new placement.
+
+The whole-device place and route, hold and crossing delays, the gate-level smoke run, the long cases and the four-state run were not run on this RTL.
