@@ -257,7 +257,7 @@ module tb_host_link;
     task wait_payload_b;
         begin
             @(posedge dut_b.rx_phy.clk_hrx);
-            while (dut_b.core.rx_link.framing != 2'd2 || dut_b.core.rx_link.bytes_left < 9'd150)
+            while (dut_b.core.rx_link.framing != 2'd2 || dut_b.core.rx_link.bytes_after + 9'd5 < 9'd150)
                 @(posedge dut_b.rx_phy.clk_hrx);
         end
     endtask
