@@ -15,7 +15,7 @@ RELEASE_SEEDS := $(SEED) 2 3 4
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
 
 .PHONY: all ci lint synth pack pincheck pincheck-selftest unit tb-smoke tb-long model model-selftest host-loopback host-interop gate-sim fourstate coverage \
-        pnr pnr-seeds routed-selftest bit release hold crossings mutants clean FORCE
+        pnr pnr-seeds routed-selftest bit release hold crossings mutants rates clean FORCE
 
 all: bit
 
@@ -100,6 +100,14 @@ fourstate:
 coverage:
 	bash flow/coverage.sh
 
+# RATES
+# The tables are printed even when the testbench does not build or a case fails to run.
+rates:
+	@mkdir -p $(BUILD)/rates
+	@$(MAKE) -C tb top > $(BUILD)/rates/build.log 2>&1 || \
+	    { echo "FAIL tb_top does not build (log $(BUILD)/rates/build.log)"; rm -f $(BUILD)/tb/top/Vtb_top; }
+	python3 flow/rates.py
+
 # PLACE AND ROUTE
 define pnr_rule
 $(BUILD)/pnr/seed$(1)/report.json: $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN)
@@ -138,7 +146,7 @@ bit: $(BUILD)/rnic.bit
 
 release:
 	$(MAKE) -j4 pnr-seeds
-	$(MAKE) bit tb-long gate-sim fourstate coverage
+	$(MAKE) bit tb-long gate-sim fourstate coverage rates
 
 clean:
 	rm -rf $(BUILD)/*

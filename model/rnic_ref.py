@@ -244,11 +244,15 @@ NEUTRAL_COMMANDS = {"limit_us", "ppm", "wander", "ready", "ports", "wait_complet
                     "reg_absent", "time_set", "time_check", "net_rate", "net_delay", "net_clear", "peer_reject",
                     "peer_generation", "peer_reclaim", "peer_window", "peer_hold_acks", "credits_hold",
                     "credits_release", "crc_error", "lane_skew", "rxc_stop", "quarantine", "end",
-                    "peer_expect"}
+                    "peer_expect", "rates_open", "rates_close"}
 
 # A frame sent by the scripted peer is checked by the testbench itself (its reply and
 # the delivery to the host), so the model only accepts the command.
 PEER_COMMANDS = {"peer_send"}
+
+# The rates cases' remote initiators are checked by the testbench alone, which knows their
+# message ids.
+STREAM_COMMANDS = {"stream"}
 
 
 def scenario_number(text, number):
@@ -282,6 +286,12 @@ def parse_scenario(text):
             case["pairs"].append([value(0), value(1), value(2), value(3)])
         elif command == "peer":
             case["peers"].append([value(0), value(1)])
+        elif command == "pair_range":
+            for step in range(value(4)):
+                case["pairs"].append([value(0), value(1) + step * value(5), value(2), value(3) + step * value(5)])
+        elif command == "peer_range":
+            for step in range(value(2)):
+                case["peers"].append([value(0), value(1) + step * value(3)])
         elif command in ("send", "latency"):
             count = value(3, 1) if command == "send" else 1
             kind = arguments[4] if command == "send" and len(arguments) > 4 else "ok"
@@ -294,6 +304,10 @@ def parse_scenario(text):
         elif command == "load":
             if value(3):
                 case["loads"].append({"port": value(0), "target": value(1), "len": value(2)})
+        elif command == "load_spread":
+            if value(5):
+                for step in range(value(2)):
+                    case["loads"].append({"port": value(0), "target": value(1) + step * value(3), "len": value(4)})
         elif command == "reg_write":
             address, data = value(0), value(1)
             if address == REG_FIRST_WINDOW:
@@ -327,7 +341,7 @@ def parse_scenario(text):
                 known["len"], known["last"] = end, True
             elif not known["last"]:
                 known["len"] = max(known["len"], end)
-        elif command not in NEUTRAL_COMMANDS:
+        elif command not in NEUTRAL_COMMANDS and command not in STREAM_COMMANDS:
             raise ValueError("scenario line %d: unknown command %r" % (number, command))
 
     # A peer message is required at the host only when its last frame was sent. The

@@ -15,7 +15,7 @@ NET_MODELS := $(ROOT)/sim/network_pkg.sv $(ROOT)/sim/phy_rgmii.sv $(ROOT)/sim/ne
 RTL := $(wildcard $(ROOT)/rtl/*.v)
 
 SMOKE_CASES := $(sort $(wildcard $(CASES)/smoke_*.txt))
-LONG_CASES := $(sort $(wildcard $(CASES)/*.txt))
+LONG_CASES := $(filter-out $(CASES)/rates_%,$(sort $(wildcard $(CASES)/*.txt)))
 
 .PHONY: smoke long ecp5 models top clean
 

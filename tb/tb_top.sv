@@ -108,7 +108,7 @@ module tb_top;
     for (genvar p = 0; p < 4; p++) begin : gen_phy
         phy_rgmii #(.PORT(p), .PHY_ADDRESS(p % 2), .PPM(0.0)) phy (
             .rst_n(phy_rst_n[p / 2]),
-            .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4*p +: 4]),
+            .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p] && !(fault_rgmii && p == 1)), .txd(rgmii_txd[4*p +: 4]),
             .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p]), .rxd(rgmii_rxd[4*p +: 4]),
             .mdc(mdc[p / 2]), .mdio(mdio[p / 2]), .rxc_stop(rxc_stop[p]),
             .tx_frame_toggle(phy_tx_toggle[p]), .tx_frame_len(phy_tx_len[p]), .tx_frame(phy_tx_frame[p]),
@@ -158,6 +158,93 @@ module tb_top;
     sram_zbt sram (
         .clk(sram_clk_board), .a(sram_a), .dq(sram_dq_board), .ce_n(sram_ce_n), .we_n(sram_we_n),
         .oe_n(sram_oe_n), .adv_ld_n(sram_adv_ld_n), .bw_n(sram_bw_n), .fpga_drive(fpga_drive_board));
+
+    // RATE COUNTERS
+    // +rate_fault_sram, +rate_fault_link and +rate_fault_rgmii feed counters a wrong signal
+    // (every SRAM cycle a command, the lanes toward the NIC rotated, port 0 RX_CTL and port 1
+    // TX_CTL held low), to show that their figures then go wrong.
+    bit      rate_open = 1'b0;
+    realtime rate_opened = 0.0;
+    bit      fault_sram = 1'b0;
+    bit      fault_link = 1'b0;
+    bit      fault_rgmii = 1'b0;
+
+    initial begin
+        fault_sram = $test$plusargs("rate_fault_sram");
+        fault_link = $test$plusargs("rate_fault_link");
+        fault_rgmii = $test$plusargs("rate_fault_rgmii");
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : gen_rate
+        rate_port #(.PORT(p)) counter (
+            .open(rate_open),
+            .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p] && !(fault_rgmii && p == 1)), .txd(rgmii_txd[4*p +: 4]),
+            .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p] && !(fault_rgmii && p == 0)), .rxd(rgmii_rxd[4*p +: 4]));
+
+        rate_sender #(.PORT(p)) sender (
+            .nic_toggle(phy_tx_toggle[p]), .nic_length(phy_tx_len[p]), .nic_frame(phy_tx_frame[p]),
+            .backlog(gen_phy[p].phy.queue_write - gen_phy[p].phy.queue_read));
+    end
+
+    rate_link #(.GAP(1)) rate_to_nic (
+        .open(rate_open), .clk(hrx_clk), .lanes(fault_link ? {hrx_data[0], hrx_data[9:1]} : hrx_data));
+    rate_link #(.GAP(6)) rate_to_host (.open(rate_open), .clk(htx_clk), .lanes(htx_data));
+
+    rate_sram rate_bus (
+        .open(rate_open), .clk(sram_clk_board), .ce_n(sram_ce_n && !fault_sram), .we_n(sram_we_n),
+        .adv_ld_n(sram_adv_ld_n));
+
+    task automatic rate_report(input real window_us);
+        $display("RATE window %0.3f", window_us);
+        for (int p = 0; p < 4; p++) rate_port_report(p);
+        $display("RATE link to_nic beats %0d packet_beats %0d gap_beats %0d packets %0d errors %0d",
+                 rate_to_nic.beats, rate_to_nic.packet_beats, rate_to_nic.gap_beats, rate_to_nic.packets,
+                 rate_to_nic.errors);
+        $display("RATE link to_host beats %0d packet_beats %0d gap_beats %0d packets %0d errors %0d",
+                 rate_to_host.beats, rate_to_host.packet_beats, rate_to_host.gap_beats, rate_to_host.packets,
+                 rate_to_host.errors);
+        $display("RATE sram cycles %0d busy %0d reads %0d writes %0d turnarounds %0d", rate_bus.cycles,
+                 rate_bus.busy, rate_bus.reads, rate_bus.writes, rate_bus.turnarounds);
+        $display("RATE net dropped %0d phy_overflows %0d", net.frames_dropped,
+                 gen_phy[0].phy.queue_overflows + gen_phy[1].phy.queue_overflows +
+                 gen_phy[2].phy.queue_overflows + gen_phy[3].phy.queue_overflows);
+    endtask
+
+    `define RATE_PORT(number) \
+        begin \
+        $display("RATE sender %0d frames %0d probes %0d resends %0d rejects %0d", number, \
+                 gen_rate[number].sender.frames, gen_rate[number].sender.probes, gen_rate[number].sender.resends, \
+                 gen_rate[number].sender.rejects); \
+        $display("RATE port %0d tx_data %0d tx_bytes %0d tx_acks %0d tx_zero_window %0d tx_resent %0d tx_other %0d %s", \
+                 number, gen_rate[number].counter.tx_data, gen_rate[number].counter.tx_bytes, \
+                 gen_rate[number].counter.tx_acks, gen_rate[number].counter.tx_zero_window, \
+                 gen_rate[number].counter.tx_resent, gen_rate[number].counter.tx_other, \
+                 $sformatf("rx_data %0d rx_bytes %0d rx_acks %0d rx_zero_window %0d rx_repeated %0d rx_other %0d %s", \
+                           gen_rate[number].counter.rx_data, gen_rate[number].counter.rx_bytes, \
+                           gen_rate[number].counter.rx_acks, gen_rate[number].counter.rx_zero_window, \
+                           gen_rate[number].counter.rx_repeated, gen_rate[number].counter.rx_other, \
+                           $sformatf("tx_short %0d tx_span_us %0.4f tx_first_bytes %0d rx_span_us %0.4f rx_first_bytes %0d %s", \
+                                     gen_rate[number].counter.tx_short, \
+                                     (gen_rate[number].counter.tx_last - gen_rate[number].counter.tx_first) / 1000.0, \
+                                     gen_rate[number].counter.tx_first_bytes, \
+                                     (gen_rate[number].counter.rx_last - gen_rate[number].counter.rx_first) / 1000.0, \
+                                     gen_rate[number].counter.rx_first_bytes, \
+                           $sformatf("round_trips %0d round_trip_sum_us %0.3f round_trip_max_us %0.3f unacked %0d overflows %0d", \
+                                     gen_rate[number].counter.round_trips, gen_rate[number].counter.round_trip_sum, \
+                                     gen_rate[number].counter.round_trip_max, gen_rate[number].counter.unacked(), \
+                                     gen_rate[number].counter.overflows)))); \
+        end
+
+    task automatic rate_port_report(input int port);
+        case (port)
+            0: `RATE_PORT(0)
+            1: `RATE_PORT(1)
+            2: `RATE_PORT(2)
+            default: `RATE_PORT(3)
+        endcase
+    endtask
+
+    `undef RATE_PORT
 
     // ADDRESSING
     function automatic bit [47:0] port_mac(input int port);
@@ -283,6 +370,46 @@ module tb_top;
         outstanding++;
         host.send_message(2'(port), 16'(target), length, msgid);
     endtask
+
+    // RATE SENDERS
+    // Their frames enter the network's delivery queue toward the port
+    task automatic stream_frame(input int port, input frame_t frame, input int length);
+        int slot;
+        net.schedule(frame, length, port, $realtime, 1'b0, slot);
+    endtask
+
+    task automatic stream_message(input int port, input int index, input int length, output bit [31:0] msgid);
+        message_t record;
+        msgid = next_msgid;
+        next_msgid++;
+        record.port = -1;
+        record.target = -1;
+        record.length = length;
+        record.expect_status = EXPECT_ANY;
+        record.expect_reason = -1;
+        record.deliver_port = port;
+        record.deliver_index = index;
+        record.completed = 1'b0;
+        record.blocks_seen = 64'd0;
+        record.delivered = 1'b0;
+        record.sent_time = $realtime;
+        messages[msgid] = record;
+    endtask
+
+    `define RATE_STREAM(number) \
+        gen_rate[number].sender.configure(first, count, step, peer_first, length, enable)
+
+    task automatic stream(input int port, input int first, input int count, input int step, input int peer_first,
+                          input int length, input bit enable);
+        case (port)
+            0: `RATE_STREAM(0);
+            1: `RATE_STREAM(1);
+            2: `RATE_STREAM(2);
+            default: `RATE_STREAM(3);
+        endcase
+    endtask
+
+    `undef RATE_STREAM
 
     // TIME REFERENCE
     // The set value is loaded at some instant between queueing the writes (time_issue)
@@ -484,20 +611,38 @@ module tb_top;
     end
 
     // BACKGROUND LOAD
+    // A spread load goes round load_count targets, load_step apart. Its limit on open
+    // messages is above what the replay blocks allow, so the NIC's credits hold it back.
     bit load_on [0:3];
     bit load_pause = 1'b0;
     int load_target [0:3];
+    int load_count [0:3];
+    int load_step [0:3];
+    int load_next [0:3];
+    int load_limit [0:3];
     int load_length [0:3];
 
-    initial for (int p = 0; p < 4; p++) load_on[p] = 1'b0;
+    initial
+        for (int p = 0; p < 4; p++) begin
+            load_on[p] = 1'b0;
+            load_count[p] = 1;
+            load_step[p] = 0;
+            load_next[p] = 0;
+            load_limit[p] = 96;
+        end
 
     for (genvar p = 0; p < 4; p++) begin : gen_load
         always begin
             bit [31:0] msgid;
             wait (load_on[p]);
             while (load_on[p]) begin
-                if (outstanding < 96 && !load_pause) send_message(p, load_target[p], load_length[p], EXPECT_OK, -1, msgid);
-                else #1000;
+                if (outstanding < load_limit[p] && !load_pause) begin
+                    send_message(p, load_target[p] + load_step[p] * load_next[p], load_length[p], EXPECT_OK, -1,
+                                 msgid);
+                    load_next[p] = (load_next[p] + 1) % load_count[p];
+                end else begin
+                    #1000;
+                end
             end
         end
     end
@@ -656,6 +801,25 @@ module tb_top;
         end
     endtask
 
+    task automatic pair_contexts(input int port_a, input int index_a, input int port_b, input int index_b);
+        if (index_a == index_b)
+            error($sformatf("%s line %0d: context %0d on two ports, but a context index names one context",
+                            case_path, line_number, index_a));
+        write_context(port_a, index_a, port_mac(port_b), port_ip(port_b), index_b);
+        write_context(port_b, index_b, port_mac(port_a), port_ip(port_a), index_a);
+        pair_port[context_key(port_a, index_a)] = port_b;
+        pair_index[context_key(port_a, index_a)] = index_b;
+        pair_port[context_key(port_b, index_b)] = port_a;
+        pair_index[context_key(port_b, index_b)] = index_a;
+    endtask
+
+    task automatic peer_context(input int port, input int index, input int peer_index);
+        net.set_peer(port, 1'b1);
+        write_context(port, index, 48'h02_00_00_00_10_00 + 48'(port), 32'h0A_00_01_00 + 32'(port), peer_index);
+        pair_port[context_key(port, index)] = -1;
+        pair_index[context_key(port, index)] = peer_index;
+    endtask
+
     task automatic run_line(input string line);
         string     words [$];
         string     command;
@@ -693,24 +857,13 @@ module tb_top;
             "wander": gen_phy_wander(value[0], words[2].atoreal());
             "ready": wait_ready(value[0] > 0 ? value[0] : 500);
             "ports": configure_ports();
-            "pair": begin
-                if (value[1] == value[3])
-                    error($sformatf("%s line %0d: context %0d on two ports, but a context index names one context",
-                                    case_path, line_number, value[1]));
-                write_context(value[0], value[1], port_mac(value[2]), port_ip(value[2]), value[3]);
-                write_context(value[2], value[3], port_mac(value[0]), port_ip(value[0]), value[1]);
-                pair_port[context_key(value[0], value[1])] = value[2];
-                pair_index[context_key(value[0], value[1])] = value[3];
-                pair_port[context_key(value[2], value[3])] = value[0];
-                pair_index[context_key(value[2], value[3])] = value[1];
-            end
-            "peer": begin
-                net.set_peer(value[0], 1'b1);
-                write_context(value[0], value[1], 48'h02_00_00_00_10_00 + 48'(value[0]),
-                              32'h0A_00_01_00 + 32'(value[0]), value[2]);
-                pair_port[context_key(value[0], value[1])] = -1;
-                pair_index[context_key(value[0], value[1])] = value[2];
-            end
+            "pair": pair_contexts(value[0], value[1], value[2], value[3]);
+            "pair_range":
+                for (int i = 0; i < value[4]; i++)
+                    pair_contexts(value[0], value[1] + i * value[5], value[2], value[3] + i * value[5]);
+            "peer": peer_context(value[0], value[1], value[2]);
+            "peer_range":
+                for (int i = 0; i < value[2]; i++) peer_context(value[0], value[1] + i * value[3], value[4] + i);
             "send": begin
                 int count;
                 int expect_status;
@@ -817,8 +970,34 @@ module tb_top;
             end
             "load": begin
                 load_target[value[0]] = value[1];
+                load_count[value[0]] = 1;
+                load_step[value[0]] = 0;
+                load_limit[value[0]] = 96;
                 load_length[value[0]] = value[2];
                 load_on[value[0]] = (value[3] != 0);
+            end
+            "load_spread": begin
+                load_target[value[0]] = value[1];
+                load_count[value[0]] = (value[2] > 0) ? value[2] : 1;
+                load_step[value[0]] = value[3];
+                load_next[value[0]] = 0;
+                load_limit[value[0]] = 1024;
+                load_length[value[0]] = value[4];
+                load_on[value[0]] = (value[5] != 0);
+            end
+            "stream": stream(value[0], value[1], value[2], value[3], value[4], value[5], value[6] != 0);
+            "rates_open": begin
+                rate_opened = $realtime;
+                rate_open = 1'b1;
+            end
+            "rates_close": begin
+                real window_us;
+                rate_open = 1'b0;
+                window_us = ($realtime - rate_opened) / 1000.0;
+
+                // Acks of the last frames in the window are let in before the report
+                #100000;
+                rate_report(window_us);
             end
             "latency": begin
                 realtime trailer;
@@ -987,6 +1166,636 @@ module dq_pad_probe (
         if (on == off) begin
             on = !off;
             tb_top.dq_pads_on += on ? 1 : -1;
+        end
+    end
+
+endmodule
+
+// Frames of one RGMII direction, rebuilt from the pins.
+module rate_rgmii_frames
+    import network_pkg::*;
+#(
+    parameter real SAMPLE_NS = 0.0
+) (
+    input  wire       clk,
+    input  wire       ctl,
+    input  wire [3:0] data,
+    output reg        done,
+    output frame_t    frame,
+    output int        length,
+    output realtime   last_byte
+);
+    reg       sample_clk = 1'b0;
+    reg [3:0] low_nibble;
+    reg       valid = 1'b0;
+    bit       active = 1'b0;
+    int       count = 0;
+    realtime  last_time = 0.0;
+    frame_t   collect;
+
+    initial done = 1'b0;
+
+    always @(clk) sample_clk <= #(SAMPLE_NS) clk;
+
+    always @(posedge sample_clk) begin
+        low_nibble = data;
+        valid = ctl;
+    end
+
+    always @(negedge sample_clk) begin
+        if (valid) begin
+            if (!active) begin
+                active = 1'b1;
+                count = 0;
+            end
+            if (count >= 8 && count < MAX_FRAME + 8) collect[8*(count-8) +: 8] = {data, low_nibble};
+            count++;
+            last_time = $realtime - SAMPLE_NS;
+        end else if (active) begin
+            active = 1'b0;
+            if (count > 8 + 14) begin
+                frame = collect;
+                length = (count - 8 > MAX_FRAME) ? MAX_FRAME : count - 8;
+                last_byte = last_time;
+                done = ~done;
+            end
+        end
+    end
+
+endmodule
+
+// Transport frames of one port counted at its RGMII pins while the window is open.
+module rate_port
+    import network_pkg::*;
+#(
+    parameter int PORT = 0
+) (
+    input wire       open,
+    input wire       txc,
+    input wire       tx_ctl,
+    input wire [3:0] txd,
+    input wire       rxc,
+    input wire       rx_ctl,
+    input wire [3:0] rxd
+);
+    localparam int CONTEXTS = 4096;
+    localparam int HELD = 64;
+
+    // COUNTERS
+    longint tx_data = 0;
+    longint tx_bytes = 0;
+    longint tx_acks = 0;
+    longint tx_zero_window = 0;
+    longint tx_resent = 0;
+    longint tx_other = 0;
+    longint rx_data = 0;
+    longint rx_bytes = 0;
+    longint rx_acks = 0;
+    longint rx_zero_window = 0;
+    longint rx_repeated = 0;
+    longint rx_other = 0;
+    longint tx_short = 0;           // data frames under five blocks that do not end a message
+    realtime tx_first = 0.0;
+    realtime tx_last = 0.0;
+    longint  tx_first_bytes = 0;
+    realtime rx_first = 0.0;
+    realtime rx_last = 0.0;
+    longint  rx_first_bytes = 0;
+    longint round_trips = 0;
+    real    round_trip_sum = 0.0;
+    real    round_trip_max = 0.0;
+    longint overflows = 0;
+
+    // FRAMES AT THE PINS
+    // The PHY samples TXD 2 ns after each TXC edge (internal delay), and RXD is launched
+    // 2 ns ahead of RXC, so receive data is taken on the RXC edges.
+    wire     tx_done, rx_done;
+    frame_t  tx_frame, rx_frame;
+    int      tx_length, rx_length;
+    realtime tx_time, rx_time;
+
+    rate_rgmii_frames #(.SAMPLE_NS(2.0)) tx_pins (
+        .clk(txc), .ctl(tx_ctl), .data(txd), .done(tx_done), .frame(tx_frame), .length(tx_length),
+        .last_byte(tx_time));
+    rate_rgmii_frames #(.SAMPLE_NS(0.0)) rx_pins (
+        .clk(rxc), .ctl(rx_ctl), .data(rxd), .done(rx_done), .frame(rx_frame), .length(rx_length),
+        .last_byte(rx_time));
+
+    // SENT DATA AWAITING ITS ACK
+    bit [23:0] sent_end [0:CONTEXTS-1][0:HELD-1];
+    realtime   sent_time [0:CONTEXTS-1][0:HELD-1];
+    int        sent_head [0:CONTEXTS-1];
+    int        sent_tail [0:CONTEXTS-1];
+    bit [23:0] sent_high [0:CONTEXTS-1];
+    bit        sent_seen [0:CONTEXTS-1];
+
+    // RECEIVED DATA AWAITING OUR ACK
+    bit [23:0] taken_end [0:CONTEXTS-1][0:HELD-1];
+    int        taken_head [0:CONTEXTS-1];
+    int        taken_tail [0:CONTEXTS-1];
+    bit [23:0] taken_high [0:CONTEXTS-1];
+    bit        taken_seen [0:CONTEXTS-1];
+
+    initial begin
+        for (int i = 0; i < CONTEXTS; i++) begin
+            sent_head[i] = 0;
+            sent_tail[i] = 0;
+            sent_seen[i] = 1'b0;
+            taken_head[i] = 0;
+            taken_tail[i] = 0;
+            taken_seen[i] = 1'b0;
+        end
+    end
+
+    function automatic bit good(input frame_info_t info);
+        return info.fcs_ok && info.ip_ok && info.udp_ok && info.transport;
+    endfunction
+
+    // Frames received in the window and never covered by an ack of ours
+    function automatic longint unacked();
+        longint total;
+        total = 0;
+        for (int i = 0; i < CONTEXTS; i++) total += taken_tail[i] - taken_head[i];
+        return total;
+    endfunction
+
+    // TRANSMIT
+    always @(tx_done) begin
+        frame_info_t info;
+        int          index;
+        bit [23:0]   frame_end;
+        bit          resent;
+        info = parse_frame(tx_frame, tx_length);
+        if (!good(info)) begin
+            if (open) tx_other++;
+        end else if ((info.opcode == OP_CONNECT_DATA || info.opcode == OP_DATA) && info.pay_len != 0) begin
+            index = info.tx_index % CONTEXTS;
+            frame_end = info.seq + 24'(info.pay_len);
+            resent = sent_seen[index] && seq_before(info.seq, sent_high[index]);
+            if (!sent_seen[index] || seq_before(sent_high[index], frame_end)) sent_high[index] = frame_end;
+            sent_seen[index] = 1'b1;
+
+            // A resent frame keeps the time of its first copy
+            if (!resent) begin
+                if (sent_tail[index] - sent_head[index] >= HELD) begin
+                    sent_head[index]++;
+                    overflows++;
+                end
+                sent_end[index][sent_tail[index] % HELD] = frame_end;
+                sent_time[index][sent_tail[index] % HELD] = tx_time;
+                sent_tail[index]++;
+            end
+            if (open) begin
+                if (tx_data == 0) begin
+                    tx_first = tx_time;
+                    tx_first_bytes = info.pay_len;
+                end
+                tx_last = tx_time;
+                tx_data++;
+                tx_bytes += info.pay_len;
+                if (resent) tx_resent++;
+                if (info.pay_len < 1280 && !info.last) tx_short++;
+            end
+        end else if (info.opcode == OP_ACK) begin
+            index = info.tx_index % CONTEXTS;
+            while (taken_head[index] != taken_tail[index] &&
+                   !seq_before(info.ack, taken_end[index][taken_head[index] % HELD]))
+                taken_head[index]++;
+            if (open) begin
+                tx_acks++;
+                if (info.window == 8'd0) tx_zero_window++;
+            end
+        end else if (open) begin
+            tx_other++;
+        end
+    end
+
+    // RECEIVE
+    always @(rx_done) begin
+        frame_info_t info;
+        int          index;
+        bit [23:0]   frame_end;
+        real         trip;
+        info = parse_frame(rx_frame, rx_length);
+        if (!good(info)) begin
+            if (open) rx_other++;
+        end else if ((info.opcode == OP_CONNECT_DATA || info.opcode == OP_DATA) && info.pay_len != 0) begin
+            index = info.rx_index % CONTEXTS;
+            frame_end = info.seq + 24'(info.pay_len);
+            if (open) begin
+                if (rx_data == 0) begin
+                    rx_first = rx_time;
+                    rx_first_bytes = info.pay_len;
+                end
+                rx_last = rx_time;
+                rx_data++;
+                rx_bytes += info.pay_len;
+                if (taken_seen[index] && seq_before(info.seq, taken_high[index])) rx_repeated++;
+                if (taken_tail[index] - taken_head[index] >= HELD) begin
+                    taken_head[index]++;
+                    overflows++;
+                end
+                taken_end[index][taken_tail[index] % HELD] = frame_end;
+                taken_tail[index]++;
+            end
+            if (!taken_seen[index] || seq_before(taken_high[index], frame_end)) taken_high[index] = frame_end;
+            taken_seen[index] = 1'b1;
+        end else if (info.opcode == OP_ACK) begin
+            index = info.rx_index % CONTEXTS;
+            while (sent_head[index] != sent_tail[index] &&
+                   !seq_before(info.ack, sent_end[index][sent_head[index] % HELD])) begin
+                trip = (rx_time - sent_time[index][sent_head[index] % HELD]) / 1000.0;
+                if (open) begin
+                    round_trips++;
+                    round_trip_sum += trip;
+                    if (trip > round_trip_max) round_trip_max = trip;
+                end
+                sent_head[index]++;
+            end
+            if (open) begin
+                rx_acks++;
+                if (info.window == 8'd0) rx_zero_window++;
+            end
+        end else if (open) begin
+            rx_other++;
+        end
+    end
+
+endmodule
+
+// Beats of one host link direction counted at its lanes while the window is open.
+module rate_link #(
+    parameter int GAP = 1       // idle beats that the sender must leave after each packet
+) (
+    input wire       open,
+    input wire       clk,
+    input wire [9:0] lanes
+);
+    longint beats = 0;
+    longint packet_beats = 0;
+    longint gap_beats = 0;
+    longint packets = 0;
+    longint errors = 0;
+    int     phase = -1;
+
+    // The forwarded clock is edge aligned, so each lane is taken half a bit after each edge.
+    // Bit k of a lane's nibble is the k-th bit in time.
+    bit [3:0]  nibble [0:9];
+    int        samples = 0;
+    int        idle_hits [0:3] = '{0, 0, 0, 0};
+    bit        in_packet = 1'b0;
+    int        beats_left = 0;
+    int        since_packet = 1000;
+
+    function automatic bit [7:0] crc8(input bit [7:0] crc, input bit [7:0] data);
+        bit [7:0] value;
+        value = crc ^ data;
+        for (int k = 0; k < 8; k++) value = value[7] ? ((value << 1) ^ 8'h07) : (value << 1);
+        return value;
+    endfunction
+
+    function automatic bit idle_beat(input bit [39:0] beat);
+        return beat[7:0] == 8'h3C &&
+               beat[39:32] == crc8(crc8(crc8(crc8(8'h00, beat[7:0]), beat[15:8]), beat[23:16]), beat[31:24]);
+    endfunction
+
+    function automatic bit packet_type(input bit [7:0] kind);
+        return (kind >= 8'h41 && kind <= 8'h44) || (kind >= 8'h61 && kind <= 8'h64);
+    endfunction
+
+    always @(clk) begin
+        bit [39:0] beat;
+        #(1.0);
+        for (int lane = 0; lane < 10; lane++) begin
+            nibble[lane] = {lanes[lane] === 1'b1, nibble[lane][3:1]};
+            beat[4*lane +: 4] = nibble[lane];
+        end
+        samples++;
+
+        // Word alignment from the checked idle beats
+        if (phase < 0) begin
+            if (idle_beat(beat)) idle_hits[samples % 4]++;
+            if (idle_hits[samples % 4] >= 16) phase = samples % 4;
+            if (open) errors++;
+        end else if (samples % 4 == phase) begin
+            take_beat(beat);
+        end
+    end
+
+    task automatic take_beat(input bit [39:0] beat);
+        if (open) beats++;
+        if (in_packet) begin
+            if (open) packet_beats++;
+            beats_left--;
+            if (beats_left == 0) begin
+                in_packet = 1'b0;
+                since_packet = 0;
+                if (beat[39:32] != 8'hC3 && open) errors++;
+            end
+        end else if (packet_type(beat[7:0])) begin
+            in_packet = 1'b1;
+            beats_left = (int'(beat[32:24]) + 4) / 5 + 1;
+            if (open) begin
+                packet_beats++;
+                packets++;
+            end
+        end else begin
+            if (since_packet < GAP && open) gap_beats++;
+            since_packet++;
+            if (!(beat[7:0] inside {8'h3C, 8'h5A, 8'hA5, 8'h11, 8'hEE}) && open) errors++;
+        end
+    endtask
+
+endmodule
+
+// SRAM bus cycles counted at the pins while the window is open. A cycle is busy when it
+// carries a command or data, or lies in the idle gap of a turnaround.
+module rate_sram (
+    input wire open,
+    input wire clk,
+    input wire ce_n,
+    input wire we_n,
+    input wire adv_ld_n
+);
+    localparam int DEPTH = 8;
+
+    longint cycles = 0;
+    longint busy = 0;
+    longint reads = 0;
+    longint writes = 0;
+    longint turnarounds = 0;
+
+    // History of the last cycles, index 0 the newest
+    bit command [0:DEPTH-1];
+    bit command_write [0:DEPTH-1];
+    bit marked [0:DEPTH-1];
+    bit counted [0:DEPTH-1];
+    bit burst_active = 1'b0;
+    bit burst_write = 1'b0;
+
+    initial
+        for (int i = 0; i < DEPTH; i++) begin
+            command[i] = 1'b0;
+            command_write[i] = 1'b0;
+            marked[i] = 1'b0;
+            counted[i] = 1'b0;
+        end
+
+    always @(posedge clk) begin
+        bit take, write;
+        int last_data;
+
+        // The cycle leaving the history is final
+        if (counted[DEPTH-1]) begin
+            cycles++;
+            if (marked[DEPTH-1]) busy++;
+        end
+        for (int i = DEPTH - 1; i > 0; i--) begin
+            command[i] = command[i-1];
+            command_write[i] = command_write[i-1];
+            marked[i] = marked[i-1];
+            counted[i] = counted[i-1];
+        end
+
+        take = 1'b0;
+        write = 1'b0;
+        if (adv_ld_n === 1'b0) begin
+            burst_active = ce_n === 1'b0;
+            if (ce_n === 1'b0) begin
+                take = 1'b1;
+                write = we_n === 1'b0;
+                burst_write = write;
+            end
+        end else if (burst_active) begin
+            take = 1'b1;
+            write = burst_write;
+        end
+        command[0] = take;
+        command_write[0] = write;
+        marked[0] = take || command[2];
+        counted[0] = open;
+
+        // Data of the command two edges back, and the idle cycles of a turnaround before it
+        if (command[2]) begin
+            if (open) begin
+                if (command_write[2]) writes++;
+                else reads++;
+            end
+            last_data = 0;
+            for (int j = 1; j <= 3; j++)
+                if (command[j+2]) begin
+                    last_data = j;
+                    break;
+                end
+            if (last_data > 1 && command_write[last_data+2] != command_write[2])
+                for (int i = 1; i < last_data; i++) begin
+                    if (!marked[i] && counted[i]) turnarounds++;
+                    marked[i] = 1'b1;
+                end
+        end
+    end
+
+endmodule
+
+// Remote initiator that streams messages into one NIC port at line rate, for the receive
+// rate cases. It keeps the window that the NIC's acks give and probes a zero window.
+module rate_sender
+    import network_pkg::*;
+#(
+    parameter int PORT = 0
+) (
+    input wire        nic_toggle,
+    input wire [15:0] nic_length,
+    input frame_t     nic_frame,
+    input int         backlog        // frames waiting in the PHY's receive queue
+);
+    localparam int        TARGETS = 64;
+    localparam bit [47:0] SENDER_MAC = 48'h02_00_00_00_10_00 + 48'(PORT);
+    localparam bit [31:0] SENDER_IP = 32'h0A_00_01_00 + 32'(PORT);
+    localparam real       PROBE_NS = 5000.0;
+    localparam real       RESEND_NS = 300000.0;
+    localparam int        HELD_BLOCKS = 128;     // open messages fill at most a sending NIC's replay buffer
+
+    bit on = 1'b0;
+    int count = 0;
+    int length = 256;
+
+    longint frames = 0;
+    longint probes = 0;
+    longint resends = 0;
+    longint rejects = 0;
+
+    // STATE PER TARGET
+    int        nic_index [0:TARGETS-1];
+    int        peer_index [0:TARGETS-1];
+    bit [3:0]  conn [0:TARGETS-1];
+    bit [11:0] generation [0:TARGETS-1];
+    bit        opened [0:TARGETS-1];
+    bit [23:0] una [0:TARGETS-1];
+    bit [23:0] next [0:TARGETS-1];
+    bit [23:0] sent_high [0:TARGETS-1];
+    bit [7:0]  window [0:TARGETS-1];
+    bit        active [0:TARGETS-1];
+    bit [31:0] msgid [0:TARGETS-1];
+    bit [23:0] message_start [0:TARGETS-1];
+    realtime   progress_at [0:TARGETS-1];
+    realtime   probe_at [0:TARGETS-1];
+    int        slot_of [int];
+    bit [15:0] ip_id = 16'd0;
+
+    task automatic configure(input int first, input int targets, input int step, input int peer_first,
+                             input int message_length, input bit enable);
+        if (targets > TARGETS) targets = TARGETS;
+        if (enable && !on) begin
+            count = targets;
+            length = message_length;
+            for (int i = 0; i < targets; i++) begin
+                nic_index[i] = first + i * step;
+                peer_index[i] = peer_first + i;
+                slot_of[first + i * step] = i;
+                conn[i] = 4'd1;
+                generation[i] = 12'd0;
+                opened[i] = 1'b0;
+                una[i] = 24'd0;
+                next[i] = 24'd0;
+                sent_high[i] = 24'd0;
+                window[i] = 8'd8;
+                active[i] = 1'b0;
+                progress_at[i] = $realtime;
+                probe_at[i] = $realtime;
+            end
+        end
+        on = enable;
+    endtask
+
+    // Open messages are finished after the stream is switched off
+    function automatic int open_messages();
+        int total;
+        total = 0;
+        for (int i = 0; i < count; i++) total += active[i];
+        return total;
+    endfunction
+
+    // FRAMES
+    task automatic send_frame(input int slot, input bit [23:0] seq, input int bytes);
+        frame_info_t info;
+        frame_t      payload;
+        frame_t      built;
+        int          frame_length;
+        int          offset;
+        offset = int'(seq - message_start[slot]);
+        info = '0;
+        info.dst_mac = 48'h02_00_00_00_00_00 + 48'(PORT);
+        info.src_mac = SENDER_MAC;
+        info.dst_ip = 32'h0A_00_00_00 + 32'(PORT);
+        info.src_ip = SENDER_IP;
+        info.src_port = 16'h4D52;
+        info.dst_port = 16'h4D52;
+        info.ip_id = ip_id;
+        info.opcode = opened[slot] ? OP_DATA : OP_CONNECT_DATA;
+        info.conn = conn[slot];
+        info.rx_index = 16'(nic_index[slot]);
+        info.tx_index = 16'(peer_index[slot]);
+        info.generation = generation[slot];
+        info.seq = seq;
+        info.msgid = msgid[slot];
+        info.msg_offset = 8'(offset / 256);
+        info.pay_len = 16'(bytes);
+        info.last = offset + bytes == length;
+        ip_id++;
+        payload = '0;
+        for (int i = 0; i < bytes; i++) payload[8*i +: 8] = pattern_byte(msgid[slot], offset + i);
+        frame_length = build_frame(built, info, payload);
+        tb_top.stream_frame(PORT, built, frame_length);
+        if (seq_before(sent_high[slot], seq + 24'(bytes))) sent_high[slot] = seq + 24'(bytes);
+        opened[slot] = 1'b1;
+        frames++;
+    endtask
+
+    // Bytes of the slot's message that the window lets out now, whole blocks unless the
+    // message ends
+    function automatic int sendable(input int slot);
+        int left, room, bytes;
+        if (!active[slot]) return 0;
+        left = int'(message_start[slot] + 24'(length) - next[slot]);
+        room = int'(una[slot] + 24'(256 * int'(window[slot])) - next[slot]);
+        if (left <= 0 || room <= 0) return 0;
+        bytes = (left < 1280) ? left : 1280;
+        if (bytes > room) bytes = (room / 256) * 256;
+        return bytes;
+    endfunction
+
+    initial begin
+        int turn;
+        turn = 0;
+        forever begin
+            bit sent;
+            sent = 1'b0;
+            if ((on || open_messages() > 0) && backlog < 2) begin
+                for (int k = 0; k < count && !sent; k++) begin
+                    int slot, bytes;
+                    slot = (turn + k) % count;
+
+                    // New message on an idle target
+                    if (!active[slot] && on && open_messages() < HELD_BLOCKS / ((length + 255) / 256)) begin
+                        tb_top.stream_message(PORT, nic_index[slot], length, msgid[slot]);
+                        message_start[slot] = next[slot];
+                        active[slot] = 1'b1;
+                        progress_at[slot] = $realtime;
+                    end
+
+                    // Resend from the first unacknowledged byte when acks stop, probe a zero window
+                    if (active[slot] && una[slot] != next[slot] && $realtime - progress_at[slot] > RESEND_NS) begin
+                        next[slot] = una[slot];
+                        progress_at[slot] = $realtime;
+                        resends++;
+                    end
+                    bytes = sendable(slot);
+                    if (bytes == 0 && active[slot] && window[slot] == 8'd0 && una[slot] == next[slot] &&
+                        $realtime - probe_at[slot] > PROBE_NS) begin
+                        int left;
+                        left = int'(message_start[slot] + 24'(length) - next[slot]);
+                        probe_at[slot] = $realtime;
+                        send_frame(slot, next[slot], (left < 256) ? left : 256);
+                        probes++;
+                        sent = 1'b1;
+                    end else if (bytes > 0) begin
+                        send_frame(slot, next[slot], bytes);
+                        next[slot] += 24'(bytes);
+                        sent = 1'b1;
+                    end
+                    if (sent) turn = slot + 1;
+                end
+            end
+            #(sent ? 200.0 : 100.0);
+        end
+    end
+
+    // ACKS AND REJECTS FROM THE NIC
+    always @(nic_toggle) begin
+        frame_info_t info;
+        int          slot;
+        info = parse_frame(nic_frame, int'(nic_length));
+        slot = slot_of.exists(int'(info.tx_index)) ? slot_of[int'(info.tx_index)] : -1;
+        if (info.transport && info.fcs_ok && (info.opcode == OP_ACK || info.opcode == OP_REJECT) && slot >= 0 &&
+            int'(info.rx_index) == peer_index[slot]) begin
+            if (info.conn == conn[slot] && info.opcode == OP_REJECT) begin
+                generation[slot] = info.generation;
+                conn[slot] = conn[slot] + 4'd1;
+                opened[slot] = 1'b0;
+                next[slot] = una[slot];
+                rejects++;
+            end else if (info.conn == conn[slot] && info.generation == generation[slot]) begin
+                // An accepted probe moves the ack past the send cursor
+                if (seq_before(una[slot], info.ack) && !seq_before(sent_high[slot], info.ack)) begin
+                    una[slot] = info.ack;
+                    if (seq_before(next[slot], una[slot])) next[slot] = una[slot];
+                    progress_at[slot] = $realtime;
+                end
+                window[slot] = info.window;
+                if (window[slot] != 8'd0) probe_at[slot] = $realtime;
+                if (active[slot] && !seq_before(una[slot], message_start[slot] + 24'(length))) active[slot] = 1'b0;
+            end
         end
     end
 

@@ -20,6 +20,7 @@ Outside CI:
 | `make pnr-seeds` | the committed seed and three others side by side |
 | `make bit` | ecppack |
 | `make gate-sim`, `make fourstate`, `make coverage` | smoke cases on the synthesized netlist, the Icarus power-up run, line coverage |
+| `make rates` | the full-length rates cases (tests/cases/rates_*.txt), counted at the pins and compared with the specification's budgets in build/rates/rates.md |
 | `make release` | all of the above |
 
 The build folder is build/. Stages rebuild when the content of their inputs changes.
