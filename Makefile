@@ -15,7 +15,7 @@ RELEASE_SEEDS := $(SEED) 2 3 4
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
 
 .PHONY: all ci lint synth pack pincheck pincheck-selftest unit tb-smoke tb-long model model-selftest host-loopback host-interop gate-sim fourstate coverage \
-        pnr pnr-seeds release-gate-selftest routed-selftest bit release hold crossings mutants clean FORCE
+        pnr pnr-seeds release-gate-selftest routed-selftest bit release hold crossings mutants rates clean FORCE
 
 all: bit
 
@@ -99,6 +99,14 @@ fourstate:
 
 coverage:
 	bash flow/coverage.sh
+
+# RATES
+# The tables are printed even when the testbench does not build or a case fails to run.
+rates:
+	@mkdir -p $(BUILD)/rates
+	@$(MAKE) -C tb top > $(BUILD)/rates/build.log 2>&1 || \
+	    { echo "FAIL tb_top does not build (log $(BUILD)/rates/build.log)"; rm -f $(BUILD)/tb/top/Vtb_top; }
+	python3 flow/rates.py
 
 # PLACE AND ROUTE
 # A seed reruns when the netlist, constraints or floorplan change in content.

@@ -5,7 +5,8 @@ ROOT=$(pwd)
 BUILD=$ROOT/build/release_sims/coverage
 JOBS=${JOBS:-2}
 TARGET=${TARGET:-90}
-CASES=${CASES:-$(ls tests/cases/*.txt 2>/dev/null)}
+# The rates cases are left out, because they take minutes each and add no lines.
+CASES=${CASES:-$(ls tests/cases/*.txt 2>/dev/null | grep -v /rates_)}
 
 passed=0
 failed=0
