@@ -5,7 +5,7 @@ ROOT=$(pwd)
 BUILD=$ROOT/build/release_sims/coverage
 JOBS=${JOBS:-2}
 TARGET=${TARGET:-90}
-# The rates cases are left out, because they take minutes each and add no lines.
+# The rates cases are left out, because each takes several minutes.
 CASES=${CASES:-$(ls tests/cases/*.txt 2>/dev/null | grep -v /rates_)}
 
 passed=0
