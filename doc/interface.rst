@@ -161,7 +161,7 @@ Port n of the RGMII buses uses rgmii_txd[4n+3:4n] and rgmii_rxd[4n+3:4n]. mdc[0]
 Registers
 ---------
 
-The register bus is reached through REG_WRITE and REG_READ packets. Addresses are 16-bit word addresses and data is 32 bits. One access is served at a time, and every access gets a response, writes included (a REG_READ_DATA packet is formed only for reads). A write is answered in the engine cycle after it is accepted and a read three cycles after, except for the TIME_SEC_LO wait below. An address outside the map returns status 1 with data 0, for a read or a write. A write to a read-only register is accepted with status 0 and has no effect. Write-only registers read 0 with status 0. Bits above a register's width read 0. The configuration registers are cleared only by the board reset or a PLL unlock, so a SOFT_RESET of the engine keeps them.
+The register bus is reached through REG_WRITE and REG_READ packets. Addresses are 16-bit word addresses and data is 32 bits. One access is served at a time, and every access gets a response, writes included (a REG_READ_DATA packet is formed only for reads). The request is registered as it arrives and decoded in the next cycle, so a write is answered two engine cycles after it is accepted and a read four cycles after, except for the TIME_SEC_LO wait below. An address outside the map returns status 1 with data 0, for a read or a write. A write to a read-only register is accepted with status 0 and has no effect. Write-only registers read 0 with status 0. Bits above a register's width read 0. The configuration registers are cleared only by the board reset or a PLL unlock, so a SOFT_RESET of the engine keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +286,11 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - RO
      - 0
      - Double-bit errors reported by the context cache.
+   * - 0x0063
+     - MISS_QUEUE
+     - RO
+     - 0
+     - Bit 0 miss-queue overflow, set when a miss was parked with all 12 entries taken and held until the next engine reset. Bits 11:8 largest number of entries in use at once since the engine reset (0 to 12). Both follow the miss queue within three engine cycles.
    * - 0x0100 + 0x20n
      - PORT_MAC_LO
      - RW
@@ -458,7 +463,7 @@ The NIC drops a packet of an unknown type or with the wrong length for its type 
 
 A sender may start a packet of a class while (limit − sent) mod 4096 lies in 1..2047. Other counter indexes are ignored, and the NIC sends index 15 with value 0 until its first grant snapshot after a reset.
 
-Completion reasons are 0 none, 1 timeout, 2 link down, 3 context error, 4 engine reset, 5 bad descriptor and 6 context disabled or wrong port. Error record codes are 1 ECC corrected (detail is the word), 2 ECC uncorrectable, 3 bad descriptor (detail is the message id), 4 fresh start of the host link, 5 RX clock lost, 6 RX clock back, 7 engine reset done (scrub finished) and 8 frame dropped for a bad source. The scrub posts no record for a single context. Its record 7 carries the number of uncorrectable contexts in detail [15:0] and of corrected contexts in [31:16], each held at 65,535 once reached. Time fields follow the White Rabbit PTP Core FAQ, section "WR PTP core internals": TAI seconds and a count of 8 ns cycles that wraps after 124,999,999.
+Completion reasons are 0 none, 1 timeout, 2 link down, 3 context error, 4 engine reset, 5 bad descriptor and 6 context disabled or wrong port. Error record codes are 1 ECC corrected (detail is the word), 2 ECC uncorrectable, 3 bad descriptor (detail is the message id), 4 fresh start of the host link, 5 RX clock lost, 6 RX clock back, 7 engine reset done (scrub finished), 8 frame dropped for a bad source and 9 miss-queue overflow. Record 9 is posted once when the overflow bit of MISS_QUEUE sets, with port, context index and detail 0, and again only after an engine reset has cleared it. The scrub posts no record for a single context. Its record 7 carries the number of uncorrectable contexts in detail [15:0] and of corrected contexts in [31:16], each held at 65,535 once reached. Time fields follow the White Rabbit PTP Core FAQ, section "WR PTP core internals": TAI seconds and a count of 8 ns cycles that wraps after 124,999,999.
 
 Training and start
 ~~~~~~~~~~~~~~~~~~

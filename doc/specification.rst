@@ -450,6 +450,8 @@ Miss path and fills
 
 A miss does not stop the pipeline. The operation parks at E in the miss queue (12 entries, one per target, each with its parked clients in order) and a fill request goes to the SRAM side. Later operations on that target park behind it in order, also when they hit. A re-entering operation never parks behind others, because it is older than any of them, and an entry whose last operation has re-entered stays live for three more cycles so that an operation issued before that re-entry still parks behind it. Once a fill has written its line at W, the parked operations re-enter A ahead of new ones, one a cycle.
 
+The bound of ten live entries (section Budgets) is checked in the hardware. A park that allocates an entry still in use means that all 12 were taken, and it sets a sticky overflow flag. The cache also keeps the largest number of entries in use since the engine reset. Both leave the cache from flops, and the controller sees them in the MISS_QUEUE register and as error record 9.
+
 A fill takes the newest copy of its line from the writeback queue, or the SRAM when the line is not queued, and enters A like an operation. It chooses its victim at H, an invalid way first and otherwise the way not most recently used. A way is busy while an operation from E to W is on it, and a way whose line still has parked operations waiting to re-enter is locked. A fill waits while neither way is free. An operation that hit a way which a fill ahead of it has chosen, or has written since the operation's read, is sent to the miss path at E and raises a fill for its target even if the line is still cached.
 
 A SEND that starts a message on a port whose transmit is idle raises op_prio. Its miss-queue entry is handed to the SRAM side ahead of older waiting misses, and its fill goes into the high-priority fill queue, which goes ahead of the writeback queue whatever its level. The fill then waits only for the SRAM burst in progress and one turnaround cycle.

@@ -26,19 +26,47 @@ module cpl_collect (
     output wire         count_valid       // counter RAM cleared after reset
 );
 
-    // ROUND-ROBIN INTAKE
+    integer n;
+
+    // INTAKE REGISTERS
+    // Each initiator hands its completion to a holding register of its own,
+    // and cpl_ready is the empty flag of that register, so neither side
+    // sees the other's handshake through logic.
+    reg  [3:0]  intake_open;
+    reg  [3:0]  held;
+    reg  [66:0] held_entry [0:3];   // reason (3), status, length (15), target, message id
+    wire [3:0]  capture = cpl_valid & intake_open;
+    wire [3:0]  taken;
+
+    assign cpl_ready = intake_open;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            intake_open <= 4'd0;
+            held        <= 4'd0;
+        end else begin
+            held        <= (held & ~taken) | capture;
+            intake_open <= ~((held & ~taken) | capture);
+        end
+        for (n = 0; n < 4; n = n + 1)
+            if (capture[n])
+                held_entry[n] <= {cpl_reason[8*n +: 3], cpl_status[n], cpl_len[16*n +: 15],
+                                  cpl_target[16*n +: 16], cpl_msgid[32*n +: 32]};
+    end
+
+    // ROUND ROBIN
     reg  [1:0] previous;
     reg  [1:0] pick;
     reg        pick_valid;
     reg  [1:0] candidate;
-    integer i;
+    integer    i;
 
     always @(*) begin
         pick       = 2'd0;
         pick_valid = 1'b0;
         for (i = 4; i >= 1; i = i - 1) begin
             candidate = previous + i[1:0];
-            if (cpl_valid[candidate]) begin
+            if (held[candidate]) begin
                 pick       = candidate;
                 pick_valid = 1'b1;
             end
@@ -50,6 +78,7 @@ module cpl_collect (
     reg  [9:0]   write_pos;
     reg  [9:0]   read_pos;
     reg          head_valid;
+    reg          fifo_any;      // stored != 0, registered
     wire [143:0] head;
 
     // Room is registered from the pointers with a margin of two entries, so
@@ -61,16 +90,15 @@ module cpl_collect (
     always @(posedge clk)
         room <= !rst && count_valid && stored < 10'd508;
 
-    assign cpl_ready = take ? (4'd1 << pick) : 4'd0;
+    assign taken = take ? (4'd1 << pick) : 4'd0;
 
-    wire [143:0] entry = {cpl_reason[8*pick +: 3], cpl_status[pick], pick,
-                          cpl_len[16*pick +: 15], cpl_target[16*pick +: 16],
-                          cpl_msgid[32*pick +: 32], time_seconds, time_cycles};
+    wire [66:0]  picked = held_entry[pick];
+    wire [143:0] entry  = {picked[66:63], pick, picked[62:0], time_seconds, time_cycles};
 
     reg  [1:0] word;
     wire       word_done = pkt_valid && pkt_ready;
     wire       pop       = word_done && pkt_last;
-    wire       fetch     = stored != 10'd0 && (!head_valid || pop);
+    wire       fetch     = fifo_any && (!head_valid || pop);
 
     ram_sdp #(.WIDTH(144), .DEPTH_LOG2(9), .OLD_DATA_ON_COLLISION(0)) entries (
         .wr_clk(clk), .wr_en(take), .wr_addr(write_pos[8:0]), .wr_data(entry),
@@ -83,6 +111,7 @@ module cpl_collect (
             write_pos  <= 10'd0;
             read_pos   <= 10'd0;
             head_valid <= 1'b0;
+            fifo_any   <= 1'b0;
             word       <= 2'd0;
         end else begin
             if (take) begin
@@ -97,6 +126,10 @@ module cpl_collect (
             end
             if (word_done)
                 word <= word + 2'd1;
+            if (take && !fetch)
+                fifo_any <= 1'b1;
+            else if (fetch && !take)
+                fifo_any <= stored != 10'd1;
         end
     end
 
@@ -135,7 +168,7 @@ module cpl_collect (
 
     always @(posedge clk) begin
         counted        <= take;
-        counted_failed <= cpl_status[pick];
+        counted_failed <= picked[63];
         counted_port   <= pick;
         if (rst) begin
             counted     <= 1'b0;

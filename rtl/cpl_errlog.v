@@ -16,6 +16,7 @@ module cpl_errlog (
     input  wire [3:0]   rxc_present,       // synchronized
     input  wire [3:0]   tgt_evt_valid,
     input  wire [63:0]  tgt_evt_index,
+    input  wire         miss_overflow,     // sticky
 
     input  wire [31:0]  time_seconds,    // low 32 bits
     input  wire [26:0]  time_cycles,
@@ -32,7 +33,51 @@ module cpl_errlog (
     output reg  [31:0]  lost_count
 );
 
-    localparam SOURCES = 11;
+    localparam SOURCES = 12;
+
+    // EVENT INPUT REGISTERS
+    // Every event is registered as it arrives, so the event sources reach
+    // only these flops and the capture logic runs a cycle later.
+    reg         cache_valid_in;
+    reg  [7:0]  cache_code_in;
+    reg  [15:0] cache_index_in;
+    reg  [31:0] cache_detail_in;
+    reg         desc_valid_in;
+    reg  [1:0]  desc_port_in;
+    reg  [15:0] desc_target_in;
+    reg  [31:0] desc_msgid_in;
+    reg         fresh_in;
+    reg  [3:0]  tgt_valid_in;
+    reg  [63:0] tgt_index_in;
+    reg         overflow_in;
+    reg         overflow_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cache_valid_in <= 1'b0;
+            desc_valid_in  <= 1'b0;
+            fresh_in       <= 1'b0;
+            tgt_valid_in   <= 4'd0;
+            overflow_in    <= 1'b0;
+            overflow_seen  <= 1'b0;
+        end else begin
+            cache_valid_in <= cache_evt_valid;
+            desc_valid_in  <= bad_desc_valid;
+            fresh_in       <= link_fresh_evt;
+            tgt_valid_in   <= tgt_evt_valid;
+            overflow_in    <= miss_overflow;
+            overflow_seen  <= overflow_in;
+        end
+        cache_code_in   <= cache_evt_code;
+        cache_index_in  <= cache_evt_index;
+        cache_detail_in <= cache_evt_detail;
+        desc_port_in    <= bad_desc_port;
+        desc_target_in  <= bad_desc_target;
+        desc_msgid_in   <= bad_desc_msgid;
+        tgt_index_in    <= tgt_evt_index;
+    end
+
+    wire overflow_set = overflow_in && !overflow_seen;
 
     // CLOCK EDGES
     // A clock-back record is posted only after a clock-lost record, so the
@@ -55,9 +100,10 @@ module cpl_errlog (
 
     // PENDING EVENTS
     // Each source holds one pending event. Sources: 0 cache, 1 work queues,
-    // 2 host link, 3 to 6 RX clock of ports 0 to 3, 7 to 10 target engines.
-    wire [SOURCES-1:0] event_valid = {tgt_evt_valid, clock_lost | clock_back,
-                                      link_fresh_evt, bad_desc_valid, cache_evt_valid};
+    // 2 host link, 3 to 6 RX clock of ports 0 to 3, 7 to 10 target engines,
+    // 11 miss-queue overflow.
+    wire [SOURCES-1:0] event_valid = {overflow_set, tgt_valid_in, clock_lost | clock_back,
+                                      fresh_in, desc_valid_in, cache_valid_in};
 
     reg  [SOURCES-1:0] pending;
     reg  [3:0]         cache_code;
@@ -94,6 +140,7 @@ module cpl_errlog (
             4'd2:    drain_word = {4'd4, 2'd0, 16'd0, 32'd0};
             4'd3, 4'd4, 4'd5, 4'd6:
                      drain_word = {clock_was_lost[drain_port] ? 4'd5 : 4'd6, drain_port, 16'd0, 32'd0};
+            4'd11:   drain_word = {4'd9, 2'd0, 16'd0, 32'd0};
             default: drain_word = {4'd8, drain_port, tgt_index[16*drain_port +: 16], 32'd0};
         endcase
     end
@@ -113,9 +160,11 @@ module cpl_errlog (
     );
 
     reg  [1:0] word;
+    reg        log_any;        // stored != 0, registered
     wire       word_done = pkt_valid && pkt_ready;
+    wire       log_read  = word_done && pkt_last;
 
-    assign pkt_valid = !rst && stored != 6'd0;
+    assign pkt_valid = log_any;
     assign pkt_last  = word == 2'd2;
 
     always @(*) begin
@@ -143,24 +192,25 @@ module cpl_errlog (
             ecc_uncorrectable <= 32'd0;
             lost_count        <= 32'd0;
             log_room          <= 1'b0;
+            log_any           <= 1'b0;
             lost              <= 1'b0;
         end else begin
             pending <= (pending & ~drained) | event_valid;
-            if (cache_evt_valid && (!pending[0] || drained[0])) begin
-                cache_code   <= cache_evt_code[3:0];
-                cache_index  <= cache_evt_index;
-                cache_detail <= cache_evt_detail;
+            if (cache_valid_in && (!pending[0] || drained[0])) begin
+                cache_code   <= cache_code_in[3:0];
+                cache_index  <= cache_index_in;
+                cache_detail <= cache_detail_in;
             end
-            if (bad_desc_valid && (!pending[1] || drained[1])) begin
-                desc_port   <= bad_desc_port;
-                desc_target <= bad_desc_target;
-                desc_msgid  <= bad_desc_msgid;
+            if (desc_valid_in && (!pending[1] || drained[1])) begin
+                desc_port   <= desc_port_in;
+                desc_target <= desc_target_in;
+                desc_msgid  <= desc_msgid_in;
             end
             for (q = 0; q < 4; q = q + 1) begin
                 if (event_valid[3 + q] && (!pending[3 + q] || drained[3 + q]))
                     clock_was_lost[q] <= clock_lost[q];
-                if (tgt_evt_valid[q] && (!pending[7 + q] || drained[7 + q]))
-                    tgt_index[16*q +: 16] <= tgt_evt_index[16*q +: 16];
+                if (tgt_valid_in[q] && (!pending[7 + q] || drained[7 + q]))
+                    tgt_index[16*q +: 16] <= tgt_index_in[16*q +: 16];
             end
             log_room  <= stored < 6'd30;
             lost      <= |(event_valid & pending & ~drained);
@@ -176,10 +226,14 @@ module cpl_errlog (
                 if (pkt_last)
                     read_pos <= read_pos + 6'd1;
             end
+            if (log_write && !log_read)
+                log_any <= 1'b1;
+            else if (log_read && !log_write)
+                log_any <= stored != 6'd1;
 
-            if (cache_evt_valid && cache_evt_code == 8'd1)
+            if (cache_valid_in && cache_code_in == 8'd1)
                 ecc_corrected <= ecc_corrected + 32'd1;
-            if (cache_evt_valid && cache_evt_code == 8'd2)
+            if (cache_valid_in && cache_code_in == 8'd2)
                 ecc_uncorrectable <= ecc_uncorrectable + 32'd1;
         end
     end

@@ -34,6 +34,8 @@ module ctx_cache #(
     output wire [15:0]   evt_index,
     output wire [31:0]   evt_detail,
     output wire          scrub_done,
+    output wire          miss_overflow,
+    output wire [3:0]    miss_peak,
 
     output wire [18:0]   sram_a,
     inout  wire [35:0]   sram_dq,
@@ -68,7 +70,7 @@ module ctx_cache #(
         .coarse_time(coarse_time), .send_idle_limit(send_idle_limit), .recv_idle_limit(recv_idle_limit),
         .first_window(first_window),
         .evt_valid(evt_valid), .evt_code(evt_code), .evt_index(evt_index), .evt_detail(evt_detail),
-        .scrub_done(scrub_done),
+        .scrub_done(scrub_done), .miss_overflow(miss_overflow), .miss_peak(miss_peak),
         .fill_hi_valid(fill_hi_valid_e), .fill_hi_ready(fill_hi_ready_e),
         .fill_lo_valid(fill_lo_valid_e), .fill_lo_ready(fill_lo_ready_e), .fill_cmd(fill_cmd_e),
         .wb_valid(wb_valid_e), .wb_ready(wb_ready_e), .wb_data(wb_data_e), .wb_level(wb_level_e),

@@ -28,6 +28,8 @@ module ctx_pipe #(
     output reg  [15:0]   evt_index,
     output reg  [31:0]   evt_detail,
     output reg           scrub_done,
+    output reg           miss_overflow,
+    output reg  [3:0]    miss_peak,
 
     output wire          fill_hi_valid,
     input  wire          fill_hi_ready,
@@ -1467,6 +1469,41 @@ module ctx_pipe #(
         end
         if (park_now && !park_alloc)
             park_next[park_tail] <= park_client;
+    end
+
+    // Overflow and high-water mark
+    // A park that allocates a slot still in use has found all twelve taken and
+    // overwrites a live entry. Both results are registered twice to keep them
+    // off the park and allocation paths.
+    reg  [MISS_SLOTS-1:0] miss_taken;
+    reg  [3:0]            miss_occupancy;
+    reg                   overflow_hit;
+    reg  [3:0]            occupancy_sum;
+
+    integer slot, entry;
+    always @(*) begin
+        occupancy_sum = 4'd0;
+        for (slot = 0; slot < MISS_SLOTS; slot = slot + 1)
+            occupancy_sum = occupancy_sum + {3'd0, miss_taken[slot]};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            miss_taken <= {MISS_SLOTS{1'b0}};
+            miss_occupancy <= 4'd0;
+            overflow_hit <= 1'b0;
+            miss_overflow <= 1'b0;
+            miss_peak <= 4'd0;
+        end else begin
+            for (entry = 0; entry < MISS_SLOTS; entry = entry + 1)
+                miss_taken[entry] <= miss_state[entry] != MISS_FREE;
+            miss_occupancy <= occupancy_sum;
+            overflow_hit <= park_alloc && miss_state[park_slot] != MISS_FREE;
+            if (overflow_hit)
+                miss_overflow <= 1'b1;
+            if (miss_occupancy > miss_peak)
+                miss_peak <= miss_occupancy;
+        end
     end
 
     // ======================================================================

@@ -41,6 +41,8 @@ module reg_file (
     input  wire [31:0]   err_count,
     input  wire [31:0]   ecc_corrected,
     input  wire [31:0]   ecc_uncorrectable,
+    input  wire          miss_overflow,
+    input  wire [3:0]    miss_peak,
 
     // TIME
     input  wire [47:0]   time_seconds,
@@ -94,6 +96,7 @@ module reg_file (
     localparam A_ERR_COUNT   = 16'h0060;
     localparam A_ECC_CORR    = 16'h0061;
     localparam A_ECC_UNCORR  = 16'h0062;
+    localparam A_MISS_QUEUE  = 16'h0063;
 
     localparam ST_IDLE      = 3'd0;
     localparam ST_READ      = 3'd1;
@@ -113,7 +116,7 @@ module reg_file (
                          (address >= A_FIRST_WIN && address <= A_RECV_IDLE) ||
                          (address >= 16'h0040 && address <= A_CTX_STATUS) ||
                          address == A_MDIO_CMD || address == A_MDIO_STATUS ||
-                         (address >= A_ERR_COUNT && address <= A_ECC_UNCORR);
+                         (address >= A_ERR_COUNT && address <= A_MISS_QUEUE);
         end
     endfunction
 
@@ -121,12 +124,47 @@ module reg_file (
     reg  [3:0]  copy_index;      // port, offset of a port register read
     reg         count_failed;    // completion counter read is the failed one
 
-    assign reg_ready = !rst && state == ST_IDLE;
+    // REQUEST REGISTER
+    // The request is registered as it arrives and decoded from here, so the
+    // work queues' request head only reaches these flops. One access is served
+    // at a time, and ready returns once the response has been taken.
+    reg         request_open;
+    reg         request_valid;
+    reg         request_write;
+    reg  [15:0] request_addr;
+    reg  [31:0] request_wdata;
+    reg  [7:0]  request_tag;
 
-    wire        accept      = reg_valid && reg_ready;
-    wire        write       = accept && reg_write;
-    wire        port_access = reg_addr[15:7] == 9'd2;
-    wire [1:0]  write_port  = reg_addr[6:5];
+    assign reg_ready = request_open;
+
+    wire        arrive = reg_valid && request_open;
+    wire        accept = request_valid && state == ST_IDLE;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            request_open  <= 1'b0;
+            request_valid <= 1'b0;
+        end else begin
+            if (arrive) begin
+                request_open  <= 1'b0;
+                request_valid <= 1'b1;
+            end else if (accept) begin
+                request_valid <= 1'b0;
+            end else if ((state == ST_IDLE && !request_valid) || (state == ST_RESPOND && rsp_ready)) begin
+                request_open <= 1'b1;
+            end
+        end
+        if (arrive) begin
+            request_write <= reg_write;
+            request_addr  <= reg_addr;
+            request_wdata <= reg_wdata;
+            request_tag   <= reg_tag;
+        end
+    end
+
+    wire        write       = accept && request_write;
+    wire        port_access = request_addr[15:7] == 9'd2;
+    wire [1:0]  write_port  = request_addr[6:5];
 
     // TIME SET AND SNAPSHOT
     reg         set_parity;      // parity of sets handed to the counter
@@ -151,8 +189,17 @@ module reg_file (
                             ctx_data[3], ctx_data[2], ctx_data[1], ctx_data[0]};
 
     // MDIO COMMAND
-    assign mdio_start   = write && reg_addr == A_MDIO_CMD && !mdio_busy;
-    assign mdio_command = {reg_wdata[31:30], reg_wdata[25:0]};
+    reg mdio_request;
+
+    always @(posedge clk) begin
+        if (rst)
+            mdio_request <= 1'b0;
+        else
+            mdio_request <= write && request_addr == A_MDIO_CMD && !mdio_busy;
+    end
+
+    assign mdio_start   = mdio_request;
+    assign mdio_command = {request_wdata[31:30], request_wdata[25:0]};
 
     // BUS STATE MACHINE
     reg  [31:0] port_value;
@@ -169,17 +216,17 @@ module reg_file (
             soft_reset <= 9'd0;
             case (state)
                 ST_IDLE: if (accept) begin
-                    copy_index   <= {reg_addr[6:5], reg_addr[1:0]};
-                    count_failed <= reg_addr[4];
-                    rsp_tag      <= reg_tag;
-                    rsp_status   <= !mapped(reg_addr);
+                    copy_index   <= {request_addr[6:5], request_addr[1:0]};
+                    count_failed <= request_addr[4];
+                    rsp_tag      <= request_tag;
+                    rsp_status   <= !mapped(request_addr);
                     rsp_data     <= 32'd0;
-                    if (reg_write) begin
+                    if (request_write) begin
                         rsp_valid <= 1'b1;
                         state     <= ST_RESPOND;
-                        if (reg_addr == A_SOFT_RESET)
-                            soft_reset <= {reg_wdata[11:8], reg_wdata[4:0]};
-                    end else if (reg_addr == A_TIME_SEC_LO) begin
+                        if (request_addr == A_SOFT_RESET)
+                            soft_reset <= {request_wdata[11:8], request_wdata[4:0]};
+                    end else if (request_addr == A_TIME_SEC_LO) begin
                         state     <= ST_TIME_WAIT;
                         time_wait <= 8'd0;
                     end else begin
@@ -231,15 +278,15 @@ module reg_file (
             end
             // set registers are frozen while a set is in flight
             if (write && !set_valid) begin
-                if (reg_addr == A_TIME_SEC_LO)
-                    set_seconds[31:0] <= reg_wdata;
-                if (reg_addr == A_TIME_SEC_HI)
-                    set_seconds[47:32] <= reg_wdata[15:0];
-                if (reg_addr == A_TIME_CYCLES)
-                    set_cycles <= (reg_wdata[26:0] > LAST_CYCLE || reg_wdata[31:27] != 5'd0) ?
-                                  LAST_CYCLE : reg_wdata[26:0];
+                if (request_addr == A_TIME_SEC_LO)
+                    set_seconds[31:0] <= request_wdata;
+                if (request_addr == A_TIME_SEC_HI)
+                    set_seconds[47:32] <= request_wdata[15:0];
+                if (request_addr == A_TIME_CYCLES)
+                    set_cycles <= (request_wdata[26:0] > LAST_CYCLE || request_wdata[31:27] != 5'd0) ?
+                                  LAST_CYCLE : request_wdata[26:0];
             end
-            if (write && reg_addr == A_TIME_SET && reg_wdata[0])
+            if (write && request_addr == A_TIME_SET && request_wdata[0])
                 set_valid <= 1'b1;
         end
     end
@@ -260,31 +307,31 @@ module reg_file (
             recv_idle_limit     <= 8'd100;
         end else if (write) begin
             if (port_access)
-                case ({write_port, reg_addr[4:0]})
-                    {2'd0, 5'd0}: port_mac[31:0]     <= reg_wdata;
-                    {2'd0, 5'd1}: port_mac[47:32]    <= reg_wdata[15:0];
-                    {2'd0, 5'd2}: port_ip[31:0]      <= reg_wdata;
-                    {2'd0, 5'd3}: port_udp[15:0]     <= reg_wdata[15:0];
-                    {2'd1, 5'd0}: port_mac[79:48]    <= reg_wdata;
-                    {2'd1, 5'd1}: port_mac[95:80]    <= reg_wdata[15:0];
-                    {2'd1, 5'd2}: port_ip[63:32]     <= reg_wdata;
-                    {2'd1, 5'd3}: port_udp[31:16]    <= reg_wdata[15:0];
-                    {2'd2, 5'd0}: port_mac[127:96]   <= reg_wdata;
-                    {2'd2, 5'd1}: port_mac[143:128]  <= reg_wdata[15:0];
-                    {2'd2, 5'd2}: port_ip[95:64]     <= reg_wdata;
-                    {2'd2, 5'd3}: port_udp[47:32]    <= reg_wdata[15:0];
-                    {2'd3, 5'd0}: port_mac[175:144]  <= reg_wdata;
-                    {2'd3, 5'd1}: port_mac[191:176]  <= reg_wdata[15:0];
-                    {2'd3, 5'd2}: port_ip[127:96]    <= reg_wdata;
-                    {2'd3, 5'd3}: port_udp[63:48]    <= reg_wdata[15:0];
+                case ({write_port, request_addr[4:0]})
+                    {2'd0, 5'd0}: port_mac[31:0]     <= request_wdata;
+                    {2'd0, 5'd1}: port_mac[47:32]    <= request_wdata[15:0];
+                    {2'd0, 5'd2}: port_ip[31:0]      <= request_wdata;
+                    {2'd0, 5'd3}: port_udp[15:0]     <= request_wdata[15:0];
+                    {2'd1, 5'd0}: port_mac[79:48]    <= request_wdata;
+                    {2'd1, 5'd1}: port_mac[95:80]    <= request_wdata[15:0];
+                    {2'd1, 5'd2}: port_ip[63:32]     <= request_wdata;
+                    {2'd1, 5'd3}: port_udp[31:16]    <= request_wdata[15:0];
+                    {2'd2, 5'd0}: port_mac[127:96]   <= request_wdata;
+                    {2'd2, 5'd1}: port_mac[143:128]  <= request_wdata[15:0];
+                    {2'd2, 5'd2}: port_ip[95:64]     <= request_wdata;
+                    {2'd2, 5'd3}: port_udp[47:32]    <= request_wdata[15:0];
+                    {2'd3, 5'd0}: port_mac[175:144]  <= request_wdata;
+                    {2'd3, 5'd1}: port_mac[191:176]  <= request_wdata[15:0];
+                    {2'd3, 5'd2}: port_ip[127:96]    <= request_wdata;
+                    {2'd3, 5'd3}: port_udp[63:48]    <= request_wdata[15:0];
                     default: ;
                 endcase
-            case (reg_addr)
-                A_FIRST_WIN: first_window        <= reg_wdata[7:0];
-                A_RETX:      retx_timeout_cycles <= reg_wdata[23:0];
-                A_RETRY:     retry_limit         <= reg_wdata[3:0];
-                A_SEND_IDLE: send_idle_limit     <= reg_wdata[7:0];
-                A_RECV_IDLE: recv_idle_limit     <= reg_wdata[7:0];
+            case (request_addr)
+                A_FIRST_WIN: first_window        <= request_wdata[7:0];
+                A_RETX:      retx_timeout_cycles <= request_wdata[23:0];
+                A_RETRY:     retry_limit         <= request_wdata[3:0];
+                A_SEND_IDLE: send_idle_limit     <= request_wdata[7:0];
+                A_RECV_IDLE: recv_idle_limit     <= request_wdata[7:0];
                 default: ;
             endcase
         end
@@ -297,8 +344,8 @@ module reg_file (
     always @(posedge clk) begin
         if (rst_config)
             coarse_tick <= 24'd8333333;
-        else if (write && reg_addr == A_COARSE_TICK)
-            coarse_tick <= reg_wdata[23:0];
+        else if (write && request_addr == A_COARSE_TICK)
+            coarse_tick <= request_wdata[23:0];
     end
 
     always @(posedge clk) begin
@@ -325,14 +372,14 @@ module reg_file (
                 ctx_data[n] <= 32'd0;
         end else begin
             if (write && !ctx_busy) begin
-                if (reg_addr[15:3] == 13'h0008)
-                    ctx_data[reg_addr[2:0]] <= reg_wdata;
-                if (reg_addr == A_CTX_INDEX)
-                    ctx_index <= reg_wdata[15:0];
-                if (reg_addr == A_CTX_CMD && (reg_wdata[1:0] == 2'd1 || reg_wdata[1:0] == 2'd2)) begin
+                if (request_addr[15:3] == 13'h0008)
+                    ctx_data[request_addr[2:0]] <= request_wdata;
+                if (request_addr == A_CTX_INDEX)
+                    ctx_index <= request_wdata[15:0];
+                if (request_addr == A_CTX_CMD && (request_wdata[1:0] == 2'd1 || request_wdata[1:0] == 2'd2)) begin
                     ctx_busy     <= 1'b1;
                     ctx_op_valid <= 1'b1;
-                    ctx_op_code  <= (reg_wdata[1:0] == 2'd1) ? 3'd7 : 3'd6;
+                    ctx_op_code  <= (request_wdata[1:0] == 2'd1) ? 3'd7 : 3'd6;
                 end
             end
             if (ctx_op_valid && ctx_op_ready)
@@ -351,10 +398,10 @@ module reg_file (
     // The port registers are read from a LUT RAM copy instead of a
     // multiplexer over the four ports. A flag per register marks it as written
     // since rst_config, and an unwritten register reads its reset value.
-    wire [3:0]  copy_write_index = {write_port, reg_addr[1:0]};
-    wire        copy_write = write && port_access && reg_addr[4:2] == 3'd0;
-    wire        copy_half  = reg_addr[0];     // MAC high and UDP keep 16 bits
-    wire [31:0] copy_data  = copy_half ? {16'd0, reg_wdata[15:0]} : reg_wdata;
+    wire [3:0]  copy_write_index = {write_port, request_addr[1:0]};
+    wire        copy_write = write && port_access && request_addr[4:2] == 3'd0;
+    wire        copy_half  = request_addr[0];     // MAC high and UDP keep 16 bits
+    wire [31:0] copy_data  = copy_half ? {16'd0, request_wdata[15:0]} : request_wdata;
     wire [31:0] copy_value;
     reg  [15:0] copy_written;
 
@@ -381,16 +428,17 @@ module reg_file (
 
     // GATED READ
     // Every other readable word is captured through flip-flops that are held
-    // at 0 unless the word is the one addressed, so the read is an OR of 54
+    // at 0 unless the word is the one addressed, so the read is an OR of 55
     // words instead of a multiplexer. The select is decoded at acceptance and
     // the capture happens in ST_READ. The completion counters are one word,
     // read from the completions unit's LUT RAM at the registered address, and
     // read as 0 until that RAM has been cleared after reset.
-    localparam WORDS = 54;
+    localparam WORDS = 55;
 
     assign count_index = {count_failed, copy_index[3:2]};
 
     wire [32*WORDS-1:0] read_words = {
+        {20'd0, miss_peak, 7'd0, miss_overflow},
         count_value,
         port_counters,
         ctx_data[7], ctx_data[6], ctx_data[5], ctx_data[4],
@@ -443,7 +491,7 @@ module reg_file (
     generate
         for (g = 0; g < 28; g = g + 1) begin : g_counter_hit
             localparam [6:0] OFFSET = g / 7 * 32 + 8 + g % 7;
-            assign counter_hit[g] = port_access && reg_addr[6:0] == OFFSET;
+            assign counter_hit[g] = port_access && request_addr[6:0] == OFFSET;
         end
     endgenerate
 
@@ -457,20 +505,22 @@ module reg_file (
             port_access_read <= 1'b0;
         end else if (accept) begin
             for (k = 0; k < 25; k = k + 1)
-                read_select[k] <= reg_addr == global_address[k];
+                read_select[k] <= request_addr == global_address[k];
             read_select[52:25] <= counter_hit;
             read_select[53] <= count_valid && port_access &&
-                               (reg_addr[4:0] == 5'd15 || reg_addr[4:0] == 5'd16);
-            port_access_read <= port_access && reg_addr[4:2] == 3'd0;
+                               (request_addr[4:0] == 5'd15 || request_addr[4:0] == 5'd16);
+            read_select[54] <= request_addr == A_MISS_QUEUE;
+            port_access_read <= port_access && request_addr[4:2] == 3'd0;
         end
         for (k = 0; k < WORDS; k = k + 1)
             read_gated[32*k +: 32] <= read_select[k] ? read_words[32*k +: 32] : 32'd0;
     end
 
+    integer w;
     always @(*) begin
         gated_read = 32'd0;
-        for (k = 0; k < WORDS; k = k + 1)
-            gated_read = gated_read | read_gated[32*k +: 32];
+        for (w = 0; w < WORDS; w = w + 1)
+            gated_read = gated_read | read_gated[32*w +: 32];
     end
 
 endmodule

@@ -91,11 +91,15 @@ module regs_cpl (
     input  wire [3:0]    tgt_evt_valid,
     input  wire [63:0]   tgt_evt_index,
 
+    // MISS QUEUE
+    input  wire          miss_overflow,
+    input  wire [3:0]    miss_peak,
+
     // RECORDS TO THE WORK QUEUES
-    output wire          rec_valid,
+    output reg           rec_valid,
     input  wire          rec_ready,
-    output wire [63:0]   rec_data,
-    output wire          rec_last,
+    output reg  [63:0]   rec_data,
+    output reg           rec_last,
     output wire [31:0]   lost_count
 );
 
@@ -170,6 +174,7 @@ module regs_cpl (
         .bad_desc_target(bad_desc_target), .bad_desc_msgid(bad_desc_msgid),
         .link_fresh_evt(link_fresh_evt), .rxc_present(rxc_sync),
         .tgt_evt_valid(tgt_evt_valid), .tgt_evt_index(tgt_evt_index),
+        .miss_overflow(miss_overflow),
         .time_seconds(time_seconds[31:0]), .time_cycles(time_cycles),
         .pkt_valid(err_pkt_valid), .pkt_ready(err_pkt_ready),
         .pkt_data(err_pkt_data), .pkt_last(err_pkt_last),
@@ -182,29 +187,54 @@ module regs_cpl (
     reg  busy;
     reg  current;      // 0 completion, 1 error record
     reg  favour_error;
+    reg  skid_valid;
 
     wire pick       = err_pkt_valid && (favour_error || !cpl_pkt_valid);
     wire pick_valid = cpl_pkt_valid || err_pkt_valid;
     wire selected   = busy ? current : pick;
 
-    assign rec_valid     = busy ? (current ? err_pkt_valid : cpl_pkt_valid) : pick_valid;
-    assign rec_data      = selected ? err_pkt_data : cpl_pkt_data;
-    assign rec_last      = selected ? err_pkt_last : cpl_pkt_last;
-    assign cpl_pkt_ready = rec_ready && rec_valid && !selected;
-    assign err_pkt_ready = rec_ready && rec_valid && selected;
+    wire        merge_valid = busy ? (current ? err_pkt_valid : cpl_pkt_valid) : pick_valid;
+    wire [63:0] merge_data  = selected ? err_pkt_data : cpl_pkt_data;
+    wire        merge_last  = selected ? err_pkt_last : cpl_pkt_last;
+    wire        merge_take  = merge_valid && !skid_valid;
+
+    assign cpl_pkt_ready = merge_take && !selected;
+    assign err_pkt_ready = merge_take && selected;
 
     always @(posedge clk_engine) begin
         if (rst_engine) begin
             busy         <= 1'b0;
             current      <= 1'b0;
             favour_error <= 1'b0;
-        end else if (!busy && pick_valid) begin
+        end else if (!busy && merge_take) begin
             current      <= pick;
             favour_error <= !pick;
-            busy         <= !(rec_ready && rec_last);
-        end else if (busy && rec_valid && rec_ready && rec_last) begin
+            busy         <= !merge_last;
+        end else if (busy && merge_take && merge_last) begin
             busy <= 1'b0;
         end
+    end
+
+    // RECORD OUTPUT
+    // Records leave from flops through a two-entry skid buffer, so rec_ready
+    // from the egress pick only reaches the output and skid registers.
+    reg  [64:0] skid_word;
+    wire        output_load = !rec_valid || rec_ready;
+
+    always @(posedge clk_engine) begin
+        if (rst_engine) begin
+            rec_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (output_load) begin
+            rec_valid  <= skid_valid || merge_take;
+            skid_valid <= 1'b0;
+        end else if (merge_take) begin
+            skid_valid <= 1'b1;
+        end
+        if (!skid_valid)
+            skid_word <= {merge_last, merge_data};
+        if (output_load)
+            {rec_last, rec_data} <= skid_valid ? skid_word : {merge_last, merge_data};
     end
 
     // REGISTERS
@@ -242,6 +272,7 @@ module regs_cpl (
         .count_index(count_index), .count_value(count_value), .count_valid(count_valid),
         .err_count(err_count), .ecc_corrected(ecc_corrected),
         .ecc_uncorrectable(ecc_uncorrectable),
+        .miss_overflow(miss_overflow), .miss_peak(miss_peak),
         .time_seconds(time_seconds), .time_cycles(time_cycles), .time_parity(time_parity),
         .set_valid(set_valid), .set_ready(set_ready),
         .set_seconds(set_seconds), .set_cycles(set_cycles),

@@ -115,6 +115,8 @@ module rnic_top #(
     wire [15:0]   evt_index;
     wire [31:0]   evt_detail;
     wire          scrub_done;
+    wire          miss_overflow;
+    wire [3:0]    miss_peak;
 
     ctx_cache #(.SCRUB_CONTEXTS(SCRUB_CONTEXTS)) cache (
         .clk_engine(clk_engine), .rst_engine(rst_engine_cache),
@@ -126,7 +128,7 @@ module rnic_top #(
         .coarse_time(coarse_time), .send_idle_limit(send_idle_limit),
         .recv_idle_limit(recv_idle_limit), .first_window(first_window),
         .evt_valid(evt_valid), .evt_code(evt_code), .evt_index(evt_index), .evt_detail(evt_detail),
-        .scrub_done(scrub_done),
+        .scrub_done(scrub_done), .miss_overflow(miss_overflow), .miss_peak(miss_peak),
         .sram_a(sram_a), .sram_dq(sram_dq), .sram_clk(sram_clk), .sram_ce_n(sram_ce_n),
         .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n), .sram_adv_ld_n(sram_adv_ld_n),
         .sram_bw_n(sram_bw_n)
@@ -399,6 +401,7 @@ module rnic_top #(
         .bad_desc_valid(bad_desc_valid), .bad_desc_port(bad_desc_port),
         .bad_desc_target(bad_desc_target), .bad_desc_msgid(bad_desc_msgid),
         .link_fresh_evt(link_fresh_evt), .tgt_evt_valid(tgt_evt_valid), .tgt_evt_index(tgt_evt_index),
+        .miss_overflow(miss_overflow), .miss_peak(miss_peak),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data), .rec_last(rec_last),
         .lost_count(lost_count)
     );

@@ -65,6 +65,8 @@ module tb_regs_cpl;
     reg          link_fresh_evt = 0;
     reg  [3:0]   tgt_evt_valid = 0;
     reg  [63:0]  tgt_evt_index = 0;
+    reg          miss_overflow = 0;
+    reg  [3:0]   miss_peak = 0;
     wire         rec_valid;
     reg          rec_ready = 0;
     wire [63:0]  rec_data;
@@ -101,6 +103,7 @@ module tb_regs_cpl;
         .bad_desc_target(bad_desc_target), .bad_desc_msgid(bad_desc_msgid),
         .link_fresh_evt(link_fresh_evt), .tgt_evt_valid(tgt_evt_valid),
         .tgt_evt_index(tgt_evt_index),
+        .miss_overflow(miss_overflow), .miss_peak(miss_peak),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data), .rec_last(rec_last),
         .lost_count(lost_count)
     );
@@ -508,6 +511,25 @@ module tb_regs_cpl;
         read_reg(16'h0061);
         check(read_value == 1, "ECC_CORRECTED");
         check(lost_count == 0, "no events lost");
+
+        // MISS-QUEUE OVERFLOW
+        // The sticky flag gives one record 9 however long it stays set.
+        miss_peak = 4'd7;
+        repeat (2) tick;
+        read_reg(16'h0063);
+        check(read_value == 32'h00000700 && !read_status, "MISS_QUEUE without overflow");
+        start_words = record_words;
+        miss_peak = 4'd12;
+        miss_overflow = 1;
+        repeat (60) tick;
+        check(record_words - start_words == 3 && records[start_words + 1][31:0] == {16'd0, 8'd0, 8'd9},
+              "one overflow record");
+        read_reg(16'h0063);
+        check(read_value == 32'h00000C01, "MISS_QUEUE after overflow");
+        read_reg(16'h0060);
+        check(read_value == 7, "ERR_COUNT with the overflow record");
+        miss_overflow = 0;
+        miss_peak = 4'd0;
 
         // ERROR LOG OVERFLOW
         // Forty events against a stopped record sink: each is either logged or counted lost.
