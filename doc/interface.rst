@@ -513,7 +513,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - Completion stamp and a time set
      - A record is stamped from the engine's copy of the time, which lags the counter by at most one handshake round trip (112 ns measured). A record posted within that time after a set can carry the old time.
    * - A replay block freed and reallocated
-     - A freed block can be handed out from the next cycle. Its commit clears its chain pointer and last flag, and the initiator never reads a block entry after freeing it, so the old chain is never followed into the new message.
+     - A freed block can be handed out from the fourth cycle after the free. Its commit clears its chain pointer and last flag, and the initiator never reads a block entry after freeing it, so the old chain is never followed into the new message.
    * - Free and abort of the same block in one cycle
      - Must not happen (the work queues abort only the block they are filling). It is not detected.
    * - Free of a block that is not committed

@@ -344,7 +344,11 @@ A poisoned line has two check bits inverted in every word, which decodes as unco
 Replay buffer and tables
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has 128 blocks of 256 bytes in a 4096 × 64 data RAM, a free list and a block table. The free list hands out blocks 0 to 127 after reset and then the returned blocks in return order. A block returned in one cycle can be handed out in the next.
+Each port has 128 blocks of 256 bytes in a 4096 × 64 data RAM, a free list and a block table. The free list hands out blocks 0 to 127 after reset and then the returned blocks in return order. The next free block waits in an output register, so alloc_take only advances it.
+
+Every write that the work queues or the initiator make into the block table and the free list (commit, link, last, initiator link, free, abort) is registered at the replay buffer's inputs. Both sides are delayed by the same cycle, so their order is kept, and a block table read sees such a write from the second cycle after it. Slot writes, data writes and reads go straight to their RAMs. The initiator's first read of a message's blocks comes several cycles after the descriptor, and it never reads a block in the two cycles after linking or freeing it.
+
+A free is checked against the committed flag in the cycle after it is registered, and the accepted returns are registered once more before they reach the queue. A return therefore shows on released and free_error two cycles after it is presented, enters free_count in the next cycle and can be handed out in the fourth. A return is counted in free_count in the same cycle that released shows it, so a grant set from free_count at a fresh start holds each return once. A take is counted at once, so free_count never exceeds the blocks really free, and the late count only delays a grant.
 
 .. list-table:: Block table entry (42 bits, most significant first)
    :header-rows: 1

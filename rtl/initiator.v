@@ -116,7 +116,6 @@ module initiator #(
         S_RX_CHECK  = 6'd4,
         S_AWALK0    = 6'd5,
         S_AWALK     = 6'd6,
-        S_OP        = 6'd7,
         S_RES       = 6'd8,
         S_RESULT    = 6'd9,
         S_FREE0     = 6'd10,
@@ -697,7 +696,7 @@ module initiator #(
                     op_code  <= OP_REJECT;
                     op_args[27:0] <= {r_gen, r_echo_gen, r_conn};
                     op_valid <= 1'b1;
-                    state    <= S_OP;
+                    state    <= S_RES;
                 end else if (r_gen != e_target_gen || r_ack == e_una) begin
                     wk_count <= 8'd0;
                     state    <= S_ACK_DONE;
@@ -735,18 +734,10 @@ module initiator #(
                 op_code  <= OP_ACK;
                 op_args[63:0] <= {1'b1, e_head, new_head, r_window, r_ack, r_gen, r_conn};
                 op_valid <= 1'b1;
-                state    <= S_OP;
+                state    <= S_RES;
             end
 
             // CONTEXT OPERATION
-            S_OP: begin
-                if (op_ready) begin
-                    op_valid <= 1'b0;
-                    op_prio  <= 1'b0;
-                    state    <= S_RES;
-                end
-            end
-
             S_RES: begin
                 if (res_valid) begin
                     r_status     <= res_status;
@@ -978,7 +969,7 @@ module initiator #(
                     op_args   <= {225'd0, d_last, 1'b0, d_first, 1'b0, d_len};
                     op_prio   <= tx_idle;
                     op_valid  <= 1'b1;
-                    state     <= S_OP;
+                    state     <= S_RES;
                 end
             end
 
@@ -1066,7 +1057,7 @@ module initiator #(
                 op_target <= e_target;
                 op_args   <= {255'd0, e_retry >= retry_limit};
                 op_valid  <= 1'b1;
-                state     <= S_OP;
+                state     <= S_RES;
             end
 
             // FRAME BUILD
@@ -1172,6 +1163,15 @@ module initiator #(
 
             default: state <= S_IDLE;
             endcase
+
+            // OPERATION HANDSHAKE
+            // The sequencer waits in S_RES from the cycle it raises op_valid,
+            // and op_ready only clears the request here. The cache's grant
+            // arrives late in the cycle, so it must not reach the state decode.
+            if (op_valid && op_ready) begin
+                op_valid <= 1'b0;
+                op_prio  <= 1'b0;
+            end
         end
     end
 

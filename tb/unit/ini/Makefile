@@ -19,16 +19,22 @@ lint:
 	verilator --lint-only -Wall --top-module initiator $(SRC)
 
 # out-of-context synthesis and place and route
-ooc: $(SRC) synth.ys clocks.py
+$(OUT)/initiator.json: $(SRC) synth.ys
 	mkdir -p $(OUT)
 	TMPDIR=/tmp yosys -q -l $(OUT)/synth.log synth.ys
+
+ooc: $(OUT)/initiator.json clocks.py
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 		--pre-pack clocks.py --json $(OUT)/initiator.json --seed $(SEED) -l $(OUT)/pnr-$(SEED).log
 
 # the same with the replay buffer, to time the block table walk across both
-ooc-pair: $(SRC) ooc_pair.v synth_pair.ys clocks.py
+RB_SRC := $(RTL)/rb_free_list.v $(RTL)/rb_block_table.v $(RTL)/replay_buffer.v
+
+$(OUT)/pair.json: $(SRC) $(RB_SRC) ooc_pair.v synth_pair.ys
 	mkdir -p $(OUT)
 	TMPDIR=/tmp yosys -q -l $(OUT)/pair_synth.log synth_pair.ys
+
+ooc-pair: $(OUT)/pair.json clocks.py
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 		--pre-pack clocks.py --json $(OUT)/pair.json --seed $(SEED) -l $(OUT)/pair_pnr-$(SEED).log
 

@@ -141,37 +141,43 @@ module tb_replay_buffer;
         check(free_count == 0 && !alloc_valid, "empty after 128");
 
         // TWO RETURNS IN ONE CYCLE
+        // A return shows on released and free_error two cycles after it is
+        // presented, is counted in the third and can be handed out in the fourth.
         commit_valid = 1; commit_block = 7'd5; commit_len = 9'd256; commit_sum = 16'd1;
         tick;
         commit_valid = 0;
         free_valid = 1; free_block = 7'd5;
         abort_valid = 1; abort_block = 7'd9;
-        #1;
-        check(released == 2'd1 && !free_error, "abort gives no credit");
         tick;
         free_valid = 0; abort_valid = 0;
+        check(released == 2'd0 && free_count == 0, "return not seen after one cycle");
+        tick;
+        check(released == 2'd1 && !free_error, "abort gives no credit");
+        repeat (2) tick;
         check(free_count == 2 && alloc_valid, "count after two returns");
         check(alloc_block == 7'd5, "free port block first");
 
         // DOUBLE FREE IGNORED
         free_valid = 1; free_block = 7'd5;
-        #1;
-        check(free_error && released == 2'd0, "double free flagged");
         tick;
         free_valid = 0;
+        tick;
+        check(free_error && released == 2'd0, "double free flagged");
+        tick;
         check(free_count == 2, "double free not counted");
 
         // FREE OF AN UNCOMMITTED BLOCK IGNORED
         free_valid = 1; free_block = 7'd21;
-        #1;
-        check(free_error && released == 2'd0, "uncommitted free flagged");
         tick;
         free_valid = 0;
+        tick;
+        check(free_error && released == 2'd0, "uncommitted free flagged");
 
         // ABORT RETURNS AN UNCOMMITTED BLOCK
         abort_valid = 1; abort_block = 7'd20;
         tick;
         abort_valid = 0;
+        repeat (2) tick;
         check(free_count == 3, "count after abort");
 
         // REALLOCATION IN RETURN ORDER
@@ -185,13 +191,20 @@ module tb_replay_buffer;
         check(free_count == 0 && !alloc_valid, "empty again");
 
         // ALLOC AND FREE IN ONE CYCLE
+        // Block 34 reaches the count in the cycle that block 33 is taken.
         abort_valid = 1; abort_block = 7'd33;
         tick;
         abort_valid = 0;
-        alloc_take = 1;
+        tick;
         abort_valid = 1; abort_block = 7'd34;
         tick;
-        alloc_take = 0; abort_valid = 0;
+        abort_valid = 0;
+        tick;
+        check(alloc_valid && alloc_block == 7'd33 && free_count == 1, "first return handed out");
+        alloc_take = 1;
+        tick;
+        alloc_take = 0;
+        tick;
         check(free_count == 1 && alloc_block == 7'd34, "alloc with free same cycle");
 
         // DATA RAM
@@ -212,6 +225,7 @@ module tb_replay_buffer;
         commit_valid = 1; commit_block = 7'd34; commit_len = 9'd200; commit_sum = 16'hBEEF;
         tick;
         commit_valid = 0;
+        tick;
         read_entry(7'd34);
         check(e_committed && !e_last && !e_next_ok && e_len == 200 && e_sum == 16'hBEEF,
               "commit entry");
@@ -222,6 +236,7 @@ module tb_replay_buffer;
         slot_valid = 1; slot_block = 7'd34; slot_value = 7'd99;
         tick;
         link_valid = 0; last_valid = 0; slot_valid = 0;
+        tick;
         read_entry(7'd34);
         check(e_next_ok && e_next == 7'd77 && e_last && e_slot == 7'd99, "link last slot");
 
@@ -229,11 +244,13 @@ module tb_replay_buffer;
         ilink_valid = 1; ilink_block = 7'd34; ilink_next = 7'd12;
         tick;
         ilink_valid = 0;
+        tick;
         read_entry(7'd34);
         check(e_next_ok && e_next == 7'd12, "ilink newest");
         link_valid = 1; link_block = 7'd34; link_next = 7'd66;
         tick;
         link_valid = 0;
+        tick;
         read_entry(7'd34);
         check(e_next == 7'd66, "link newest again");
 
@@ -251,6 +268,7 @@ module tb_replay_buffer;
         slot_valid = 1; slot_block = 7'd50; slot_value = 7'd21;
         tick;
         commit_valid = 0; slot_valid = 0;
+        tick;
         read_entry(7'd50);
         commit_valid = 1; commit_len = 9'd18; commit_sum = 16'h5A5A;
         slot_valid = 1; slot_value = 7'd22;
@@ -265,6 +283,7 @@ module tb_replay_buffer;
         commit_valid = 1; commit_block = 7'd34; commit_len = 9'd256; commit_sum = 16'h1234;
         tick;
         commit_valid = 0;
+        tick;
         read_entry(7'd34);
         check(e_committed && !e_last && !e_next_ok && e_len == 256, "recommit clears");
 
@@ -273,10 +292,10 @@ module tb_replay_buffer;
         tick;
         alloc_take = 0;
         free_valid = 1; free_block = 7'd34;
-        #1;
-        check(!free_error && released == 2'd1, "committed block freed");
         tick;
         free_valid = 0;
+        tick;
+        check(!free_error && released == 2'd1, "committed block freed");
         read_entry(7'd34);
         check(!e_committed, "free clears committed");
 
@@ -288,7 +307,7 @@ module tb_replay_buffer;
         last_valid = 1; last_block = 7'd40;
         tick;
         commit_valid = 0; link_valid = 0; last_valid = 0;
-        tick;
+        repeat (2) tick;
         read_entry(7'd40);
         check(e_committed && e_next_ok && e_next == 7'd41 && e_last, "held link and last");
         read_entry(7'd41);
@@ -304,6 +323,7 @@ module tb_replay_buffer;
         free_valid = 1; free_block = 7'd43;
         tick;
         free_valid = 0;
+        tick;
         mismatches = 0;
         for (i = 40; i < 48; i = i + 1) begin
             read_entry(i);
@@ -312,10 +332,10 @@ module tb_replay_buffer;
         end
         check(mismatches == 0, "free leaves neighbours committed");
         free_valid = 1; free_block = 7'd43;
-        #1;
-        check(free_error, "neighbour free does not recommit");
         tick;
         free_valid = 0;
+        tick;
+        check(free_error, "neighbour free does not recommit");
         ilink_valid = 1; ilink_block = 7'd45; ilink_next = 7'd5;
         tick;
         ilink_valid = 0;
@@ -341,7 +361,7 @@ module tb_replay_buffer;
         #1;
         check(!alloc_valid, "no alloc during reset");
         tick; rst = 0;
-        repeat (130) tick;
+        repeat (131) tick;
         check(free_count == 128 && alloc_valid, "reset restores count");
         read_entry(7'd40);
         check(!e_committed && !e_next_ok && !e_last, "reset clears flags");

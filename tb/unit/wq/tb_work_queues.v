@@ -615,7 +615,7 @@ module tb_work_queues;
         free_block = chain[1];
         tick;
         free_valid = 0;
-        tick;
+        repeat (3) tick;
         check(grant(1) == 130 && rb_free_count[15:8] == 127, "payload grant after frees");
 
         // LENGTH MISMATCH
@@ -740,7 +740,7 @@ module tb_work_queues;
         link_fresh_evt = 0;
         free_valid = 0;
         desc_ready = 0;
-        tick;
+        repeat (3) tick;
         check(grant(1) == 128 && rb_free_count[15:8] == 128, "free racing the fresh start");
         check(grant(7) == 32, "pop racing the fresh start");
         check(grant(2) == rb_free_count[23:16], "payload grant rebased");

@@ -49,3 +49,20 @@ Frequencies are nextpnr's routed figures in MHz. The worst path of run F on seed
 - Out of context, paths from and to the ports are not timed. Only the block table walk was timed across the boundary, with the replay buffer. The paths from txi_pay_ready into the stream's FIFO, from the context results into the result registers and from rxa_* into the header registers close only in the full-device run.
 - The LUT count is above the 3,400 estimate by 106 LUT4, or by about 920 when carry and RAM LUTs are counted as nextpnr does.
 - Only seeds 1 to 3 were run alone, and seeds 1 and 2 with the replay buffer.
+
+## Context grant kept off the state
+
+On the whole device, 12 endpoints of the initiators' state missed on seed 1. The path started in the context cache (t_valid through fill_issue and the client priority to offer_valid, seven LUT levels) and ended at the state register's clock enable after three more in the initiator, 315 ps short. Only the cache's share of it can be seen there, but the initiator's share can be removed. The sequencer now goes to S_RES in the cycle it raises op_valid, and op_ready only clears op_valid and op_prio. A result can only follow an accepted request, so the wait is unchanged, and S_OP was dropped.
+
+In the netlist, op_ready used to reach op_valid, op_prio and state, three LUT levels deep. Now it reaches only the resets of op_valid and op_prio, two levels deep (tb/unit/rb/boundary_depth.py). The unit test gives 22 passed, 0 failed. Its stalls are random, and its summary lines (rate_256 moved from 87 to 89 cycles) change with any edit to the sources, because Verilator orders its $urandom calls differently. We therefore ran a copy of the testbench that prints every port of the initiator each cycle, built against both versions. The two traces are the same for all 151,841 cycles. No cycle is added to the send path.
+
+| Initiator alone | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| Before | 2,882 | 135.45 | 137.46 | 133.80 |
+| Grant off the state | 2,869 | 121.46 | 131.70 | 128.82 |
+
+    Info: Max frequency for clock 'clk_engine': 121.46 MHz (PASS at 111.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source e_window_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  8.23 Source rows_sendable_TRELLIS_FF_Q_5.DI
+
+Every seed passes 111 MHz. The lower figures come from a different placement, because the worst path (the window test into the sendable rows) is not touched by the change. The pair with the replay buffer is in runs/rb-ooc.md (131.53 to 133.01 MHz). The cache's own seven levels before offer_valid are not changed here and still close only on the whole device.

@@ -78,3 +78,32 @@ Four instances save 660 LUT4-equivalents and 184 TRELLIS_DPR16X4, with no change
 |---|---|---|---|---|
 | Before | 58,095 | 1,399 | 36,120 | 177 |
 | After both changes | 55,362 | 1,007 | 35,876 | 189 |
+
+## Registered boundary
+
+The whole-device run on seed 1 (runs/pnr-full-6.md) missed 240 endpoints in the free lists and 192 in the block tables of the four replay buffers. Every one of those paths began in another unit. The work queues' packet decode fed alloc_take straight into the carry chain of free_count, and their commit, link and last strobes decoded the LUT RAM write enables and addresses of the block table. The initiator's free went through the committed check and on into the free list's write enables. Out of context none of this was timed, because it starts at input ports.
+
+We now register every write into the block table and the free list at the replay buffer's inputs (commit, link, last, the initiator's link, free and abort), and the accepted returns once more before they reach the queue and the count. released and free_error come from flops, and the next free block waits in an output register, so alloc_take only steers clock enables and the select of two sums formed from flops. Slot writes, data writes and all reads still go straight to their RAMs. The block table read is left combinational, because the initiator follows a chain one block per cycle, and it is timed with the initiator below.
+
+A return now shows on released two cycles after the free and can be handed out in the fourth cycle. free_count takes a return in the cycle that released shows it and a take at once, so a grant set from it at a fresh start never counts a block twice and never exceeds the blocks really free. No cycle is added to the descriptor path or the send path. A block table write is seen by a read from the second cycle after it, and the initiator's first read of a message's blocks comes four cycles after the descriptor push at the earliest.
+
+A new script, tb/unit/rb/boundary_depth.py, counts LUT levels (LUT4, each CCU2C, a LUT RAM read) between each port and the nearest flop or RAM write port in the synthesized netlist. `make -C tb/unit/rb boundary` runs it, and `ooc` depends on it. It allows three levels from an input and one to an output, with bt_rd_block exempt as explained above. On the previous netlist it fails 13 ports (free_block 10 levels, bt_commit_valid 7, alloc_take 5, released 5 and combinational from free_valid). On the new one every port passes, alloc_take at 3 levels and bt_rd_block at 6.
+
+    Info: Max frequency for clock 'clk_engine': 152.28 MHz (PASS at 111.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source commit_valid_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.57 Source block_table.select_wq_b.mem.0.1$DPRAM_COMB0.WD
+    Info:           TRELLIS_FF:     263/  83640     0%
+    Info:         TRELLIS_COMB:    1130/  83640     1%
+
+| Run | TRELLIS_COMB | FF | Ports over the limit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| Alone, before | 1,121 | 152 | 13 | 136.95 | 141.24 | 154.51 |
+| Alone, registered boundary | 1,130 | 263 | 0 | 152.28 | 154.97 | 161.58 |
+| With initiator, before | 4,013 | 2,056 | | 132.59 | 122.17 | 131.61 |
+| With initiator, registered boundary | 4,022 | 2,157 | | 133.01 | 131.53 | 131.54 |
+
+Frequencies are nextpnr's routed figures in MHz at 111 MHz, from `make -C tb/unit/rb ooc SEED=n` and `make -C tb/unit/ini ooc-pair SEED=n`. The before rows are the previous sources run again on the same tools. The worst path alone now runs from the registered commit strobe through the merge of a select word into its LUT RAM, and with the initiator it lies inside the initiator (e_idx into the clock enable of rd_block, 7.52 ns).
+
+The unit test has two more checks (44), and its waits after a free, an abort and a write before a read grew by the added register. The work queues' test waits two cycles longer before its two payload grant checks. `make -C tb/unit/rb`, `make -C tb/unit/wq`, `make -C tb/unit/ini`, `make lint` and `make tb-smoke` pass.
+
+Not checked: the whole device was not synthesized or placed with this change, hold was not analysed, and the race of an abort with a fresh start was not tested. An abort still gives no credit, so an aborted block that reaches free_count just after a fresh start stays out of the grants until the next one, as it did before within one cycle.
