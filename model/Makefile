@@ -42,6 +42,10 @@ SEEDED_RUNS = \
   seed_fill_sram:pipeline:BUG_FILL_SRAM=true \
   seed_clean_evict:pipeline:BUG_CLEAN_EVICT=true
 
+# The end-to-end case with acks held until the controller has taken the data
+HELD_RUNS = \
+  held_end_to_end:protocol:MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,CHECK_END_TO_END=true,HOLD_ACKS=true
+
 # Open findings, expected to fail until the design changes
 FINDING_RUNS = \
   finding_end_to_end:protocol:MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,CHECK_END_TO_END=true \
@@ -52,7 +56,7 @@ model = $(word 2,$(subst :, ,$(1)))
 consts = $(subst $(comma), ,$(word 3,$(subst :, ,$(1))))
 comma := ,
 
-.PHONY: all protocol pipeline seeded findings clean
+.PHONY: all protocol pipeline seeded findings held clean
 
 all: protocol pipeline
 
@@ -63,6 +67,8 @@ pipeline: $(foreach r,$(PIPELINE_RUNS),$(BUILD)/$(call name,$(r)).pass)
 seeded: $(foreach r,$(SEEDED_RUNS),$(BUILD)/$(call name,$(r)).caught)
 
 findings: $(foreach r,$(FINDING_RUNS),$(BUILD)/$(call name,$(r)).caught)
+
+held: $(foreach r,$(HELD_RUNS),$(BUILD)/$(call name,$(r)).pass)
 
 # RUN CONFIGURATION
 define configure
@@ -80,7 +86,7 @@ $(BUILD)/$(call name,$(1)): $(BUILD)/$(call name,$(1)).m
 	$(CC) $(CFLAGS) -o $$@ $$@.c -lpthread
 endef
 
-$(foreach r,$(PROTOCOL_RUNS) $(PIPELINE_RUNS) $(SEEDED_RUNS) $(FINDING_RUNS),$(eval $(call configure,$(r))))
+$(foreach r,$(PROTOCOL_RUNS) $(PIPELINE_RUNS) $(SEEDED_RUNS) $(FINDING_RUNS) $(HELD_RUNS),$(eval $(call configure,$(r))))
 
 # A pass needs exit status 0 and the verifier's own summary line.
 $(BUILD)/%.pass: $(BUILD)/%

@@ -17,6 +17,9 @@ const
   MAX_INI_RESET: 1;
   MAX_TGT_RESET: 1;
 
+  HOLD_ACKS:    false;  -- an ack leaves once the controller has taken what it covers
+  ACK_QUEUE:    1;      -- held acks per target, a few in the design
+
   -- SEEDED FAULTS, all off here
   BUG_REOPEN:       false;  -- a repeat CONNECT_DATA reopens its connection
   BUG_ANY_CONN:     false;  -- CONNECT_DATA opens for any other number
@@ -41,6 +44,8 @@ type
   chan_i:  0..CHAN_DEPTH-1;
   stage_n: 0..STAGE_BLOCKS;
   stage_i: 0..STAGE_BLOCKS-1;
+  held_n:  0..ACK_QUEUE;
+  held_i:  0..ACK_QUEUE-1;
 
   op_t:     enum { F_CONNECT_DATA, F_DATA, F_ACK, F_REJECT };
   mstate_t: enum { M_WAIT, M_QUEUED, M_SENT, M_DELIVERED, M_FAILED };
@@ -83,6 +88,13 @@ type
     age:      0..3;  -- age of the frame that opened it, CHECK_STALE_OPEN only
   end;
 
+  held_ack_t: record
+    conn: conn_t;
+    gen:  gen_t;
+    seq:  seq_t;
+    left: stage_n;   -- staged segments still to be taken before it leaves
+  end;
+
   seg_t: record
     msg: msg_t;
     off: off_t;
@@ -107,6 +119,7 @@ var
   rctx_sram: recv_ctx_t;
   rctx_wb:   boolean;
   stage:     record n: stage_n; s: array [stage_i] of seg_t; end;
+  held:      record n: held_n; a: array [held_i] of held_ack_t; end;
 
   to_tgt:    chan_t;
   to_ini:    chan_t;
@@ -305,6 +318,41 @@ begin
   if to_ini.n < CHAN_DEPTH then chan_put(to_ini, a); endif;
 end;
 
+-- Every staged segment must be taken before the ack leaves, because the ack
+-- covers all of them. A full queue drops the ack, which counts as a loss.
+procedure tgt_ack(conn: conn_t; seq: seq_t);
+begin
+  if !HOLD_ACKS | (stage.n = 0 & held.n = 0) then
+    send_to_ini(F_ACK, conn, seq, 0);
+  elsif held.n < ACK_QUEUE then
+    held.a[held.n].conn := conn;
+    held.a[held.n].gen := rctx.lgen;
+    held.a[held.n].seq := seq;
+    held.a[held.n].left := stage.n;
+    held.n := held.n + 1;
+  else
+    note_fault();
+  endif;
+end;
+
+-- The window is the staging room at release.
+procedure release_ack();
+var a: frame_t;
+begin
+  undefine a;
+  a.op := F_ACK;
+  a.conn := held.a[0].conn;
+  a.gen := held.a[0].gen;
+  a.seq := held.a[0].seq;
+  a.win := STAGE_BLOCKS - stage.n;
+  chan_put(to_ini, a);
+  for j: held_i do
+    if j + 1 < held.n then held.a[j] := held.a[j+1]; endif;
+  end;
+  held.n := held.n - 1;
+  undefine held.a[held.n];
+end;
+
 procedure tgt_data(f: frame_t);
 var same_conn: boolean;
 begin
@@ -346,7 +394,7 @@ begin
 
   if f.empty then
     if f.seq <= rctx.expected then
-      send_to_ini(F_ACK, f.conn, rctx.expected, 0);
+      tgt_ack(f.conn, rctx.expected);
     endif;
     return;
   endif;
@@ -366,9 +414,9 @@ begin
       endif;
       stage.n := stage.n + 1;
     endif;
-    send_to_ini(F_ACK, f.conn, rctx.expected, 0);
+    tgt_ack(f.conn, rctx.expected);
   elsif f.seq < rctx.expected then
-    send_to_ini(F_ACK, f.conn, rctx.expected, 0);
+    tgt_ack(f.conn, rctx.expected);
   endif;
 end;
 
@@ -398,6 +446,8 @@ begin
   rctx_wb := false;
   undefine stage;
   stage.n := 0;
+  undefine held;
+  held.n := 0;
 
   undefine to_tgt;
   to_tgt.n := 0;
@@ -506,10 +556,10 @@ begin
 end;
 
 -- The retransmit timer is long against a round trip and a staging drain, so it
--- fires only once the network and the staging are empty.
+-- fires only once the network, the staging and the held acks are empty.
 rule "initiator TIMEOUT"
   sctx.open & sctx.una < sctx.nxt & to_tgt.n = 0 & to_ini.n = 0 & stage.n = 0
-  & !sendable()
+  & held.n = 0 & !sendable()
 ==>
 begin
   if retries < RETRY_LIMIT then
@@ -580,6 +630,12 @@ begin
   end;
   stage.n := stage.n - 1;
   undefine stage.s[stage.n];
+  for j: held_i do
+    if j < held.n & held.a[j].left > 0 then held.a[j].left := held.a[j].left - 1; endif;
+  end;
+  if held.n > 0 & to_ini.n < CHAN_DEPTH then
+    if held.a[0].left = 0 then release_ack(); endif;
+  endif;
 
   if BUG_APPEND then
     assert fill[s.msg] < msg_len(s.msg) & fill[s.msg] = s.off
@@ -588,6 +644,14 @@ begin
   elsif CHECK_END_TO_END then
     placed[s.msg][s.off] := true;
   endif;
+end;
+
+-- Only for an ack that found the channel full when its last segment was taken
+rule "target releases held ack"
+  held.n > 0 & held.a[0].left = 0 & to_ini.n < CHAN_DEPTH
+==>
+begin
+  release_ack();
 end;
 
 -- FAULTS
@@ -689,13 +753,15 @@ begin
   undefine rctx_sram;
   undefine stage;
   stage.n := 0;
+  undefine held;
+  held.n := 0;
   tgt_resets := tgt_resets + 1;
   note_fault();
 end;
 
 rule "all messages closed"
   forall m: msg_t do msgs[m].st = M_DELIVERED | msgs[m].st = M_FAILED end
-  & to_tgt.n = 0 & to_ini.n = 0 & stage.n = 0
+  & to_tgt.n = 0 & to_ini.n = 0 & stage.n = 0 & held.n = 0
 ==>
 begin
 end;

@@ -3,7 +3,13 @@
 // Scripted network between the four PHYs, with a remote peer on any port.
 module network
     import network_pkg::*;
-(
+#(
+    // A frame can reach the wire long after the initiator asked for it, behind a full transmit
+    // FIFO (512 entries) and one 1,280-byte frame (169 entries) at up to 80 ns of wire time an
+    // entry, and an ack needs about 2 us from the pins to the initiator. Within this time a
+    // frame may still follow a first unacknowledged byte that a later ack has replaced.
+    parameter real RESEND_WINDOW_NS = (512.0 + 169.0) * 80.0 + 2000.0
+) (
     input  wire        nic_tx_toggle [0:3],
     input  wire [15:0] nic_tx_len [0:3],
     input  frame_t     nic_tx_frame [0:3],
@@ -422,13 +428,7 @@ module network
     // kept and a data frame is legal under any of them.
     localparam int CONTEXTS = 4096;
     localparam int HISTORY = 8;
-    localparam int UNA_HISTORY = 64;        // acks at one a block within REQUEST_LAG_NS
-
-    // A frame can reach the wire long after the initiator asked for it, behind a full transmit
-    // FIFO (512 entries) and one 1,280-byte frame (169 entries) at up to 80 ns of wire time an
-    // entry, and an ack needs about 2 us from the pins to the initiator. Within this time a
-    // frame may still follow a first unacknowledged byte that a later ack has replaced.
-    localparam real REQUEST_LAG_NS = (512.0 + 169.0) * 80.0 + 2000.0;
+    localparam int UNA_HISTORY = 64;        // acks at one a block within RESEND_WINDOW_NS
     localparam real FRAME_OVERHEAD_NS = 78.0 * 8.0;
 
     // A core reset loses the frames in the transmit FIFOs, so the next frame of a context
@@ -602,7 +602,7 @@ module network
         // the ack reached the initiator may carry them again
         first_byte = $realtime - FRAME_OVERHEAD_NS - 8.0 * real'(info.pay_len);
         for (int h = 0; h < HISTORY && h < ack_count[port][index]; h++) begin
-            if (first_byte - ack_time[port][index][h] > REQUEST_LAG_NS && info.pay_len > 0 &&
+            if (first_byte - ack_time[port][index][h] > RESEND_WINDOW_NS && info.pay_len > 0 &&
                 ack_gen[port][index][h] == info.generation && !seq_before(ack_seq[port][index][h], frame_end) &&
                 seq_before(ack_seq[port][index][h] - 24'h400000, info.seq)) begin
                 violation($sformatf("port %0d ctx %0d sends seq %0d to %0d, acked to %0d %0.0f ns before its %s",
@@ -619,9 +619,9 @@ module network
             legal = 1'b0;
             if (info.opcode == OP_CONNECT_DATA) begin
                 if (!seq_before(info.seq, next_seq[port][index])) legal = 1'b1;
-                if (recent_una(port, index, info.seq, first_byte - REQUEST_LAG_NS)) legal = 1'b1;
+                if (recent_una(port, index, info.seq, first_byte - RESEND_WINDOW_NS)) legal = 1'b1;
             end else if (seq_before(next_seq[port][index], info.seq) || info.pay_len == 0) begin
-                if (recent_una(port, index, info.seq, first_byte - REQUEST_LAG_NS)) legal = 1'b1;
+                if (recent_una(port, index, info.seq, first_byte - RESEND_WINDOW_NS)) legal = 1'b1;
             end
             if (!legal && core_reset_at >= 0.0 && first_byte - core_reset_at < CORE_RESET_NS &&
                 jumped_at[port][index] < core_reset_at && seq_before(next_seq[port][index], info.seq)) begin

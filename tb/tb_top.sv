@@ -247,6 +247,7 @@ module tb_top;
     } message_t;
 
     message_t  messages [int];
+    bit        reported_delivered [int];    // completion status 0 seen
     bit [31:0] next_msgid = 32'd1;
     int        outstanding = 0;
     realtime   engine_reset_at = -1.0;
@@ -401,6 +402,7 @@ module tb_top;
         end
         messages[msgid].completed = 1'b1;
         outstanding--;
+        if (status == 0) reported_delivered[msgid] = 1'b1;
 
         if (port != messages[msgid].port || target != messages[msgid].target || length != messages[msgid].length)
             error($sformatf("COMPLETION msgid %0d names port %0d target %0d length %0d", msgid, port, target, length));
@@ -637,8 +639,13 @@ module tb_top;
         #20000;
         undelivered = 0;
         foreach (messages[id]) begin
-            if (messages[id].completed && messages[id].deliver_port >= 0 &&
-                messages[id].expect_status == EXPECT_OK && !messages[id].delivered) undelivered++;
+            if (messages[id].completed && messages[id].deliver_port >= 0 && !messages[id].delivered &&
+                (messages[id].expect_status == EXPECT_OK || reported_delivered.exists(id))) begin
+                undelivered++;
+                if (reported_delivered.exists(id))
+                    $display("%t msgid %0d reported delivered, %0d of %0d blocks reached the host", $realtime, id,
+                             $countones(messages[id].blocks_seen), blocks_of(messages[id].length));
+            end
         end
         check(undelivered == 0, $sformatf("every completed message delivered to the receiving host port (%0d missing)",
                                           undelivered));

@@ -520,6 +520,7 @@ module tb_ctx;
     integer cov_bypass = 0, cov_recent = 0, cov_park = 0, cov_fill = 0, cov_evict = 0, cov_cancel = 0, cov_copy = 0;
     integer writeback_max = 0;
     integer miss_live_max = 0, miss_live_now, miss_excess = 0, outstanding, live_slot;
+    integer miss_demand, miss_demand_max = 0, miss_overflow = 0;
     always @(posedge clk_engine) begin
         if (dut.pipe.writeback_count > writeback_max) writeback_max = dut.pipe.writeback_count;
         miss_live_now = 0;
@@ -529,6 +530,11 @@ module tb_ctx;
         for (live_slot = 0; live_slot < 10; live_slot = live_slot + 1)
             if (dut.pipe.busy[live_slot]) outstanding = outstanding + 1;
         if (miss_live_now > miss_live_max) miss_live_max = miss_live_now;
+
+        // A new entry is claimed in the cycle of park_alloc and counts as taken.
+        miss_demand = miss_live_now + (dut.pipe.park_alloc ? 1 : 0);
+        if (miss_demand > miss_demand_max) miss_demand_max = miss_demand;
+        if (dut.pipe.park_alloc && dut.pipe.miss_state[dut.pipe.park_slot] != 3'd0) miss_overflow = miss_overflow + 1;
         if (miss_live_now > outstanding) miss_excess = miss_excess + 1;
         if (dut.pipe.c_valid && dut.pipe.c_bypass && !dut.pipe.c_fill) cov_bypass = cov_bypass + 1;
         if (dut.pipe.e_valid && !dut.pipe.e_fill && (dut.pipe.e_recent_new || dut.pipe.e_recent_old)) cov_recent = cov_recent + 1;
@@ -967,6 +973,82 @@ module tb_ctx;
             end
             wait_drain;
             trial_lost = 1'b0;
+        end
+    endtask
+
+    // SRAM-SIDE RESET AROUND A WRITE COMMAND
+    // A SEND hits a cached line, and the reset is asserted offset clk_sram cycles
+    // from the cycle in which the SRAM took the line's first write command in the
+    // reference trial.
+    localparam WRITE_EARLY = 6;
+    localparam WRITE_OFFSETS = 21;
+
+    reg     write_watch = 1'b0;
+    reg     [15:0] write_target;
+    integer write_seen = -1;
+
+    always @(posedge sram_clk_board)
+        if (write_watch && write_seen < 0 && !sram_ce_n && !sram_we_n && !sram_adv_ld_n && sram_a == {write_target, 3'd0})
+            write_seen = sram_cycle - trial_start;
+
+    reg write_rewritten;
+
+    task automatic write_trial;
+        input integer slot;
+        input integer reference;
+        input integer offset;
+        input integer length;          // clk_sram cycles, 0 for no reset
+        integer results_base, accepted_base, model_base;
+        begin
+            run_op(8, 3'd7, target_list[slot], 256'd0);
+            wait_drain;
+            while ($time % 24 != 0)
+                @(negedge clk_engine);
+            trial_start = sram_cycle;
+            write_target = target_list[slot];
+            write_seen = -1;
+            write_watch = 1'b1;
+            results_base = result_count;
+            accepted_base = accept_count;
+            model_base = model_errors;
+
+            fork
+                begin
+                    fork
+                        run_op(0, 3'd1, target_list[slot], {225'd0, 7'd5, 1'b0, 7'd4, 1'b0, 15'd64});
+                        if (length > 0) begin
+                            repeat (reference + offset) @(posedge clk_sram);
+                            #2.0;
+                            rst_sram = 1'b1;
+                            notice_due = 1'b1;
+                            repeat (length) @(posedge clk_sram);
+                            rst_sram <= 1'b0;
+                        end
+                    join
+                    wait_idle;
+                end
+                begin
+                    repeat (SWEEP_GUARD) @(posedge clk_engine);
+                    trial_lost = 1'b1;
+                end
+            join_any
+            disable fork;
+            rst_sram <= 1'b0;
+            if (!trial_lost)
+                wait_drain;
+            write_watch = 1'b0;
+
+            write_rewritten = !trial_lost && drained(0) && model_errors == model_base &&
+                              result_count - results_base == accept_count - accepted_base &&
+                              sram_ctx(target_list[slot]) === model_ctx[slot];
+            if (!write_rewritten) begin
+                $display("write trial, reset of %0d at %0d: lost %b, SRAM %h, expected %h", length, offset, trial_lost,
+                         sram_ctx(target_list[slot]), model_ctx[slot]);
+                if (!trial_lost) begin
+                    run_op(8, 3'd6, target_list[slot], model_ctx[slot]);
+                    wait_drain;
+                end
+            end
         end
     endtask
 
@@ -1455,6 +1537,32 @@ module tb_ctx;
         check(reference > 0 && reference_moved == 0,
               "the probe's fill leaves in the same clk_sram cycle in every trial reset after it");
 
+        // SRAM-side reset swept across a write command
+        write_trial(POOL_FIRST, 0, 0, 0);
+        reference = write_seen;
+        $display("write reference: the SRAM took the write %0d clk_sram cycles after the trial start", reference);
+        for (l = 0; l < 2; l = l + 1) begin
+            sweep_length = (l == 0) ? 1 : 4;
+            sweep_run = 0;
+            sweep_sram = 0;
+            sweep_name = "";
+            for (offset = -WRITE_EARLY; offset < WRITE_OFFSETS - WRITE_EARLY && reference > 0; offset = offset + 1) begin
+                write_trial(POOL_FIRST, reference, offset, sweep_length);
+                sweep_run = sweep_run + 1;
+                if (write_rewritten)
+                    sweep_sram = sweep_sram + 1;
+                else
+                    $sformat(sweep_name, "%0s %0d", sweep_name, offset);
+                if (trial_lost)
+                    sweep_recover;
+            end
+            $display("write sweep, reset of %0d: %0d of %0d offsets rewritten, failing offsets:%0s", sweep_length,
+                     sweep_sram, WRITE_OFFSETS, sweep_name);
+            $sformat(sweep_name, "SRAM reset of %0d cycles around a write command: line written again at 21 offsets",
+                     sweep_length);
+            check(sweep_run == WRITE_OFFSETS && sweep_sram == WRITE_OFFSETS, sweep_name);
+        end
+
         // Bus checks
         check(sram.contention == 0, "no bus contention at any turnaround");
         check(sram.bad_controls == 0, "SRAM controls valid on every edge");
@@ -1467,6 +1575,9 @@ module tb_ctx;
         // The miss queue is sized for one entry per client. A leaked entry
         // shows up here long before the queue runs out of free slots.
         check(miss_excess == 0 && miss_live_max <= 10, "miss queue never holds more entries than operations outstanding");
+        $display("miss queue: most entries needed %0d of %0d, %0d claims of a taken slot", miss_demand_max,
+                 dut.pipe.MISS_SLOTS, miss_overflow);
+        check(miss_overflow == 0 && miss_demand_max <= dut.pipe.MISS_SLOTS, "miss queue never needs more than its 12 slots");
 
         $display("coverage: bypass %0d recent %0d park %0d fill %0d evict %0d cancel %0d copy %0d checked %0d writeback max %0d miss max %0d",
                  cov_bypass, cov_recent, cov_park, cov_fill, cov_evict, cov_cancel, cov_copy, model_checked, writeback_max,

@@ -120,6 +120,27 @@ module tb_host_link;
         .crc_error_count(b_crc_errors), .soft_rst_tx_phy(1'b0), .soft_rst_rx_phy(1'b0)
     );
 
+    // SEQUENCE TABLE WATCH
+    hl_tb_table_watch table_watch_a (
+        .clk(dut_a.core.tx_link.clk), .rst(dut_a.core.tx_link.rst), .clear(dut_a.core.tx_link.clear),
+        .take(dut_a.core.tx_link.take), .writing(dut_a.core.tx_link.writing),
+        .write_pointer(dut_a.core.tx_link.write_pointer), .commit(dut_a.core.tx_link.commit),
+        .next_seq(dut_a.core.tx_link.next_seq), .una(dut_a.core.tx_link.una),
+        .current_seq(dut_a.core.tx_link.current_seq), .send_state(dut_a.core.tx_link.send_state),
+        .prepare_step(dut_a.core.tx_link.prepare_step), .send_start_q(dut_a.core.tx_link.send_start_q),
+        .oldest_start(dut_a.core.tx_link.oldest_start)
+    );
+
+    hl_tb_table_watch table_watch_b (
+        .clk(dut_b.core.tx_link.clk), .rst(dut_b.core.tx_link.rst), .clear(dut_b.core.tx_link.clear),
+        .take(dut_b.core.tx_link.take), .writing(dut_b.core.tx_link.writing),
+        .write_pointer(dut_b.core.tx_link.write_pointer), .commit(dut_b.core.tx_link.commit),
+        .next_seq(dut_b.core.tx_link.next_seq), .una(dut_b.core.tx_link.una),
+        .current_seq(dut_b.core.tx_link.current_seq), .send_state(dut_b.core.tx_link.send_state),
+        .prepare_step(dut_b.core.tx_link.prepare_step), .send_start_q(dut_b.core.tx_link.send_start_q),
+        .oldest_start(dut_b.core.tx_link.oldest_start)
+    );
+
     // TRAFFIC
     wire [31:0] sent_a, sent_b, good_a, good_b, bad_a, bad_b, dropped_a, dropped_b, skipped_a, skipped_b;
     reg  [7:0]  epoch_a = 8'd0;
@@ -503,6 +524,13 @@ module tb_host_link;
         check(a_link_up && b_link_up && good_a >= good_before_a + 40 && good_b >= good_before + 40
               && bad_a == 0 && bad_b == 0, "traffic in order after the engine reset");
 
+        $display("%t sequence table reads: send %0d/%0d, oldest %0d/%0d, stale %0d/%0d", $time,
+                 table_watch_a.send_reads, table_watch_b.send_reads, table_watch_a.oldest_reads,
+                 table_watch_b.oldest_reads, table_watch_a.stale, table_watch_b.stale);
+        check(table_watch_a.stale == 0 && table_watch_b.stale == 0 && table_watch_a.send_reads > PACKETS
+              && table_watch_b.send_reads > PACKETS && table_watch_a.oldest_reads > 0
+              && table_watch_b.oldest_reads > 0, "sequence table gives current starts");
+
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
@@ -512,6 +540,90 @@ module tb_host_link;
         $display("timeout");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
+    end
+
+endmodule
+
+// Checks the starts read from hl_tx_link's sequence table against the starts seen on the write side.
+module hl_tb_table_watch (
+    input wire       clk,
+    input wire       rst,
+    input wire       clear,
+    input wire       take,
+    input wire       writing,
+    input wire [9:0] write_pointer,
+    input wire       commit,
+    input wire [7:0] next_seq,
+    input wire [7:0] una,
+    input wire [7:0] current_seq,
+    input wire [1:0] send_state,
+    input wire [2:0] prepare_step,
+    input wire [9:0] send_start_q,
+    input wire [9:0] oldest_start
+);
+
+    localparam [1:0] PREPARE = 2'd1;
+
+    reg [9:0] start [0:255];
+    reg       known [0:255];
+    reg [9:0] first_word;
+    reg [7:0] una_1 = 8'd0;
+    reg [7:0] una_2 = 8'd0;
+    integer   quiet = 0;
+    integer   send_reads = 0;
+    integer   oldest_reads = 0;
+    integer   stale = 0;
+    integer   i;
+
+    initial
+        for (i = 0; i < 256; i = i + 1)
+            known[i] = 1'b0;
+
+    // Signals are sampled as they were in the cycle before the edge.
+    always @(posedge clk) begin
+        if (rst || clear) begin
+            for (i = 0; i < 256; i = i + 1)
+                known[i] = 1'b0;
+            quiet = 0;
+        end
+
+        // HEADER FETCH
+        if (!rst && send_state == PREPARE && prepare_step == 3'd0) begin
+            send_reads = send_reads + 1;
+            if (!known[current_seq] || send_start_q != start[current_seq]) begin
+                stale = stale + 1;
+                if (stale <= 5)
+                    $display("%t %m: packet %0d fetched from %0d, stored at %0d", $time, current_seq, send_start_q,
+                             known[current_seq] ? start[current_seq] : -1);
+            end
+        end
+
+        // OLDEST START
+        // Up to two cycles old is allowed, and any value just after a commit into an empty buffer.
+        if (quiet > 0) begin
+            quiet = quiet - 1;
+        end else if (!rst && !clear && una != next_seq) begin
+            oldest_reads = oldest_reads + 1;
+            if (!(known[una_1] && oldest_start == start[una_1]) && !(known[una_2] && oldest_start == start[una_2])) begin
+                stale = stale + 1;
+                if (stale <= 5)
+                    $display("%t %m: oldest start %0d, packet %0d stored at %0d, packet %0d at %0d", $time,
+                             oldest_start, una_1, known[una_1] ? start[una_1] : -1, una_2,
+                             known[una_2] ? start[una_2] : -1);
+            end
+        end
+        una_2 <= una_1;
+        una_1 <= una;
+
+        // STORED STARTS
+        if (take && !writing)
+            first_word <= write_pointer;
+        if (commit && !rst) begin
+            start[clear ? 8'd0 : next_seq] = first_word;
+            known[clear ? 8'd0 : next_seq] = 1'b1;
+            if (una == next_seq || clear)
+                quiet = 2;
+        end
     end
 
 endmodule
