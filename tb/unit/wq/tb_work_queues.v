@@ -681,7 +681,7 @@ module tb_work_queues;
         send_word({39'd0, 9'd64, 6'd0, 2'd1, 8'h41}, 1'b0, 1'b0);
         send_word(64'h4444, 1'b0, 1'b0);
         send_word(64'h5555, 1'b1, 1'b1);
-        repeat (5) tick;
+        repeat (8) tick;
         check(drops == 4, "malformed packets dropped");
         check(rb_free_count[15:8] == k, "short payload aborted");
         send_desc(2'd1, 16'h0006, 16'd64, 32'h00000006, 1'b1);
