@@ -530,6 +530,8 @@ Each row gives the outcome when two requests reach one address or resource toget
      - Ignored: send_conn changed on the REPLAY, and the old number no longer matches.
    * - ACK covering bytes beyond a rewound send cursor
      - The cursor moves to the new head, so nothing acknowledged is sent again after the ack is seen.
+   * - An ack or reject and data frames waiting in one MAC
+     - At the builder the ack is taken first when the control queue has room. On the wire it goes at the next frame boundary, ahead of data frames already in the transmit FIFO, unless three control frames have gone ahead of ready data within the last 96 data entries. A frame that has started is never interrupted.
    * - PORT_MAC, PORT_IP or PORT_UDP write while a frame is sent
      - The frame keeps the values latched when its request was accepted. The receive checks take a new value within a few clk_rx cycles, and frames in that window are checked against either value.
    * - MDIO_CMD while MDIO_STATUS is busy

@@ -27,7 +27,11 @@ A frame is Ethernet II, IPv4 without options, UDP, a 24-byte transport header an
 
 A received frame is dropped and counted unless every check passes: destination MAC equal to the port MAC, type 0x0800, version 4 and IHL 5, MF = 0 and fragment offset 0, protocol 17, destination IP equal to the port IP, destination UDP port equal to the port's, IP total length in 52..1,332, frame length exactly 14 + total length + 4, UDP length = total length − 20, transport payload length = total length − 52, transport version 1, opcode 1 with a payload of at least one byte, opcode 2 with any payload (a DATA frame without payload is the window probe) or opcode 3 or 4 with none, a correct IP header checksum, a nonzero and correct UDP checksum, a correct FCS and no RX_ER inside the frame. TTL, DSCP, DF and identification are ignored.
 
-Each MAC transmitter serves two requests. A data frame request from the initiator is taken when the transmitter is idle, and its fields are captured at once, so the payload can follow in the next cycle. An ack or reject from the target engine is read in place while its checksums and headers are built, and its ready is asserted when the last header entry is written, 16 or more engine cycles after the request was taken up. The target engine holds the request until then. Acks and rejects carry no payload, so the transmitter ignores their length, sum and payload inputs. The transmitter writes the frame into its 68 × 512 transmit FIFO and publishes the write pointer toward clk_core only once 12 entries or the frame's last entry are written, so the RGMII side never starts a frame that could run dry.
+Each MAC transmitter serves two requests with one frame builder. A data frame request from the initiator is taken when the builder is idle and the transmit FIFO has room for the longest frame (169 entries, and two more because the fill level lags the builder), and its fields are captured at once, so the payload can follow in the next cycle. An ack or reject from the target engine is taken when the builder is idle and the control queue has room for a whole control frame, and it goes ahead of a waiting data request. It is read in place while its checksums and headers are built, and its ready is asserted when the last header entry is written, 17 engine cycles after the request was taken up. The target engine holds the request until then. Acks and rejects carry no payload, so the transmitter ignores their length, sum and payload inputs. Because a data frame is taken only with room, the builder never stalls inside a frame on the FIFO, and an ack waits for at most one data frame to be written.
+
+Data frames go into the 68 × 512 transmit FIFO. Its write pointer is published toward clk_core only once 12 entries or the frame's last entry are written, so the RGMII side never starts a frame that could run dry. Acks and rejects go into a control queue of 68 × 32 entries in distributed RAM, which takes any frame of up to nine entries (72 bytes, so an IEEE 802.3x pause frame fits as well). Its frame count is published when a frame's last entry is written, so clk_core sees only whole control frames. The builder takes a control frame while at most 21 entries are in use, so the queue holds three acks of nine entries.
+
+The byte sequencer chooses its source after the inter-frame gap, at a frame boundary only, and sends the whole frame from that source. A waiting control frame goes first, so an ack leaves at the end of the frame on the wire, ahead of any queued data. To keep a stream of acks from holding data back, the sequencer keeps a credit of up to 96. Each control frame sent while a data frame is also ready costs 32, and every data entry sent earns one back. With less than 32 the ready data frame goes first. Credit starts full after every reset. At 256-byte frames each way and one ack per frame, a data frame earns 41 for each 32 spent, so the credit stays full and the rule never delays an ack. Frame format, FCS, preamble and gap are the same for both sources.
 
 Transport header
 ~~~~~~~~~~~~~~~~
@@ -91,7 +95,7 @@ A target whose staging is full acks with a zero window instead of rejecting. The
 
 Each in-flight target has a retransmit timer of RETX_TIMEOUT engine cycles, restarted at entry creation, on ack progress, on a replay and on every resend. An expiry with fewer than RETRY_LIMIT resends so far rewinds the cursor to una and resends under the same connection number, starting with CONNECT_DATA (which an open target handles as DATA), or sends a probe when the window is zero. The expiry after RETRY_LIMIT resends fails every held message of the target with reason 1 (timeout), or 2 (link down) when the port's RXC is missing at that moment. A failure closes the send state, sets the chain empty and una to nxt, so the next message starts with CONNECT_DATA under a new number. With RETRY_LIMIT = 8 a dead target gets eight resends and fails at the ninth expiry, 9 ms after the last progress with the reset values.
 
-A frame can wait behind a full transmit FIFO and one other frame, about 55 µs, before it reaches the wire. A resend asked for just before an ack reached the initiator can therefore leave after that ack and after the completion it caused. Its payload was read from the replay buffer when the frame was built, so it is still the message's own data.
+A frame can wait behind a full transmit FIFO and the control frames sent ahead of it, up to 56.3 µs (section Budgets), before it reaches the wire. A resend asked for just before an ack reached the initiator can therefore leave after that ack and after the completion it caused. Its payload was read from the replay buffer when the frame was built, so it is still the message's own data.
 
 Target
 ~~~~~~
@@ -581,7 +585,7 @@ The board reset and PLL lock feed one reset synchronizer per domain, with asynch
    * - clk_core (SOFT_RESET 0)
      - Resets the four MAC transmitters, the time counter (to 0) and the clock supervision. phy_rst_n is asserted with it.
      - Frames not yet written to a transmit FIFO
-     - The transmit FIFOs are not ready and their contents are lost. A frame on the wire is cut, and its bytes are recovered by retransmission.
+     - The transmit FIFOs and control queues are not ready and their contents are lost. A frame on the wire is cut, and its bytes are recovered by retransmission. Lost acks are made good by the next ack or the sender's timer.
    * - clk_sram (SOFT_RESET 1)
      - Resets the SRAM controller, its I/O registers and the clk_sram side of its crossings
      - SRAM contents, the engine's miss queue and writeback queue
@@ -661,6 +665,16 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
      - clk_engine
      - Transmit FIFO read pointer
      - Gray code, two flops
+     - 8 ns
+   * - clk_engine
+     - clk_core
+     - Control frames
+     - Control queue 68 × 32 in distributed RAM read in clk_core, frame count (3 bits) in Gray code, published at a frame's last entry
+     - 8 ns
+   * - clk_core
+     - clk_engine
+     - Control queue read pointer
+     - Gray code (6 bits), two flops
      - 8 ns
    * - clk_core
      - clk_engine
@@ -795,8 +809,57 @@ Buffers:
 - Replay buffer, 32 KB per port: at the one-way line rate of 117 MB/s of payload it holds 280 µs of unacknowledged data, far above a round trip.
 - Staging, 8 KB per port: 32 blocks, enough for six 1,280-byte frames while the controller withholds segment credits. After that the target acks with a zero window.
 - MAC FIFOs, 4 KB each way per port: at most 169 entries per transmit frame and 165 per receive frame of 512, three 1,280-byte frames.
+- MAC control queue, three acks per port: while the longest data frame is on the wire (1,358 bytes and the 12-byte gap, 10.96 µs) at most four 256-byte data frames (346 bytes each) arrive, so four acks are made. Three wait in the queue, and the fourth is built once the first has left, while the other two are still to go, so it starts no later than it would in a deeper queue. A fourth slot would double the RAM to 64 entries.
 - Host link retry buffer, 8 KB: 63 packets or 1,021 words, 13 µs of link time at 5 Gb/s against an ack latency of a few microseconds.
 - Descriptor queue 32 per port, completion FIFO 512 records, writeback queue 16 lines, miss queue 12 targets. A live miss-queue entry holds at least one parked operation, or drains for at most four cycles after its last one re-entered while that operation is still outstanding, so the ten clients (the scrub included) never need more than ten entries.
+
+Acks under load. The longest an ack waits in the MAC comes from these steps, at 8 ns a byte on the wire and 12 ns an engine cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Source
+   * - Builder finishes one data frame: checksum pass 7 cycles, 9 header and 160 payload entries
+     - 2,112 ns
+     - cycle count, payload streaming
+   * - Ack checksum pass and nine entries
+     - 216 ns
+     - measured, tb/unit/mac
+   * - Publication, crossing and choice at the sequencer
+     - 104 ns
+     - checked, tb/unit/mac
+   * - Longest data frame on the wire and the gap, 1,370 bytes
+     - 10,960 ns
+     -
+   * - Two control frames queued ahead, 90 bytes each
+     - 1,440 ns
+     -
+   * - Ack request to its first byte at the pins
+     - 14,832 ns
+     -
+   * - Ack on the wire, 78 bytes
+     - 624 ns
+     -
+   * - Receive side at the sending port: parse, receive FIFO crossing, split, initiator
+     - 2,000 ns
+     - assumed
+   * - Ack request to the initiator
+     - 17,456 ns
+     -
+
+The ack round trip of a data frame adds its own wire time (at most 10.86 µs), the receive side and RECEIVE at the target, and the time the target engine holds the ack, so a loaded round trip is 28.3 µs plus those two target terms, where the ack used to wait up to 41 µs in a full transmit FIFO. The bound assumes credit in the sequencer. A port that has sent three control frames ahead of ready data within its last 96 data entries sends up to 96 data entries (at most 950 bytes of small frames and one more frame of up to 1,370 bytes) before the third ack waiting, which adds up to 18.6 µs. It also assumes that no data frame is queued in the receive FIFO ahead of the ack. An ack waits there until the target engine has taken those frames, and 3 to 14 µs were seen in the long cases (runs/ctx-stale-context.md).
+
+Resends from an old first unacknowledged byte. A timeout resend that the initiator asked for just before an ack reached it is built from the first unacknowledged byte that the ack replaced. The wire monitor of the top-level testbench must accept such a frame for as long as it can still be queued after the ack was seen at the sending port's pins:
+
+- the ack reaches the initiator 2.0 µs after the pins (assumed, as above)
+- three acks can be built ahead of the resend, 0.65 µs
+- at most 512 data entries are ahead of it, because the frame in the builder was taken with room and the FIFO holds 512, and no data entry takes longer than 80 ns on the wire (a zero-length probe is nine entries and 90 bytes), 40.96 µs
+- control frames sent ahead of ready data are limited by the credit to (96 + 512) ÷ 32 = 19, and one more may be on the wire or go while no data frame is ready, 20 × 0.72 = 14.4 µs
+- the resend's own 12 entries and the crossing to its first byte, 0.28 µs
+
+The sum is 2.0 + 0.65 + 40.96 + 14.4 + 0.28 = 58.3 µs, which replaces the monitor's earlier (512 + 169) × 80 ns + 2 µs = 56.5 µs. The earlier figure counted 169 entries for a frame stalled in the builder, which cannot happen now, and no control frames, because acks were queued in the FIFO as data.
 
 Latency of a new 256-byte message on an idle port with the other ports at full load, from the descriptor's last word at the host pins to the first payload byte at the RGMII pins:
 

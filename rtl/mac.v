@@ -85,7 +85,10 @@ module mac #(
     wire        build_valid;
     wire        build_ready;
     wire [67:0] build_data;
+    wire        build_control;
     wire        build_up;
+    reg         data_room;
+    reg         control_room;
 
     wire core_reset;
 
@@ -102,7 +105,8 @@ module mac #(
         .txa_dst_ip(txa_dst_ip), .txa_dst_port(txa_dst_port), .txa_thdr(txa_thdr),
         .txa_len(txa_len), .txa_sum(txa_sum), .txa_pay_valid(txa_pay_valid),
         .txa_pay_ready(txa_pay_ready), .txa_pay_data(txa_pay_data), .txa_pay_last(txa_pay_last),
-        .fifo_valid(build_valid), .fifo_ready(build_ready), .fifo_data(build_data), .fifo_up(build_up),
+        .fifo_valid(build_valid), .fifo_ready(build_ready), .fifo_data(build_data), .fifo_control(build_control),
+        .fifo_up(build_up), .data_room(data_room), .control_room(control_room),
         .cnt_tx_frames(cnt_tx_frames)
     );
 
@@ -162,14 +166,12 @@ module mac #(
     (* async_reg = "true" *) reg [9:0] txf_wr_gray_meta, txf_wr_gray_sync;
 
     wire [9:0]  txf_wr_next = txf_wr_bin + 10'd1;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0]  txf_used    = txf_wr_bin - txf_rd_seen;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire        txf_push    = build_valid && build_ready;
+    wire        txf_push    = build_valid && build_ready && !build_control;
     wire        txf_due     = txf_open || build_data[67] || txf_held == START_ENTRY;
 
     assign build_up    = !txf_wr_rst;
-    assign build_ready = !txf_used[9] && !txf_wr_rst;
+    assign build_ready = !txf_wr_rst;
 
     always @(posedge clk_engine or posedge txf_wr_rst) begin
         if (txf_wr_rst) begin
@@ -182,6 +184,7 @@ module mac #(
             txf_rd_gray_meta <= 10'd0;
             txf_rd_gray_sync <= 10'd0;
             txf_rd_seen      <= 10'd0;
+            data_room        <= 1'b0;
         end else begin
             if (txf_push) begin
                 txf_wr_bin <= txf_wr_next;
@@ -199,6 +202,12 @@ module mac #(
             txf_rd_gray_meta <= txf_rd_gray;
             txf_rd_gray_sync <= txf_rd_gray_meta;
             txf_rd_seen      <= from_gray(txf_rd_gray_sync);
+
+            // A data frame is taken only with room for 169 entries (the
+            // longest frame) and two more, because the count lags the builder
+            // by its stage and this register. The FIFO therefore never fills
+            // under a frame, and the builder needs no full flag.
+            data_room        <= txf_used <= 10'd341;
         end
     end
 
@@ -242,6 +251,116 @@ module mac #(
         .rd_clk(clk_core), .rd_en(txf_fetch), .rd_addr(txf_rd_bin[8:0]), .rd_data(txf_next_data)
     );
 
+    // CONTROL QUEUE
+    // Acks and rejects, and any other frame of up to nine entries, cross in a
+    // 68 x 32 queue of their own. The frame count is published once a frame's
+    // last entry is written, so clk_core only ever sees whole frames. It steps
+    // by one per frame, so its Gray code changes one bit at a time.
+    localparam [5:0] CONTROL_LIMIT = 6'd21;   // 32 entries less a frame of nine and two of lag
+
+    reg         control_valid;
+    wire        control_ready;
+    reg  [67:0] control_data;
+
+    reg  [5:0]  ctl_wr_bin;
+    reg  [2:0]  ctl_frames_bin;
+    reg  [2:0]  ctl_frames_gray;
+    reg  [5:0]  ctl_rd_seen;
+    reg  [5:0]  ctl_rd_bin;
+    reg  [5:0]  ctl_rd_gray;
+    reg  [2:0]  ctl_taken_bin;
+    reg  [2:0]  ctl_taken_gray;
+    reg         ctl_next_valid;
+    reg  [67:0] ctl_next_data;
+    wire [67:0] ctl_rd_data;
+    (* async_reg = "true" *) reg [5:0] ctl_rd_gray_meta, ctl_rd_gray_sync;
+    (* async_reg = "true" *) reg [2:0] ctl_frames_meta, ctl_frames_sync;
+
+    wire        ctl_push = build_valid && build_ready && build_control;
+    wire [5:0]  ctl_used = ctl_wr_bin - ctl_rd_seen;
+    wire [5:0]  ctl_rd_seen_next;
+    wire [2:0]  ctl_frames_next = ctl_frames_bin + 3'd1;
+
+    genvar g;
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : ctl_rd_convert
+            assign ctl_rd_seen_next[g] = ^(ctl_rd_gray_sync >> g);
+        end
+    endgenerate
+
+    always @(posedge clk_engine or posedge txf_wr_rst) begin
+        if (txf_wr_rst) begin
+            ctl_wr_bin       <= 6'd0;
+            ctl_frames_bin   <= 3'd0;
+            ctl_frames_gray  <= 3'd0;
+            ctl_rd_gray_meta <= 6'd0;
+            ctl_rd_gray_sync <= 6'd0;
+            ctl_rd_seen      <= 6'd0;
+            control_room     <= 1'b0;
+        end else begin
+            if (ctl_push) begin
+                ctl_wr_bin <= ctl_wr_bin + 6'd1;
+                if (build_data[67]) begin
+                    ctl_frames_bin  <= ctl_frames_next;
+                    ctl_frames_gray <= ctl_frames_next ^ (ctl_frames_next >> 1);
+                end
+            end
+
+            ctl_rd_gray_meta <= ctl_rd_gray;
+            ctl_rd_gray_sync <= ctl_rd_gray_meta;
+            ctl_rd_seen      <= ctl_rd_seen_next;
+            control_room     <= ctl_used <= CONTROL_LIMIT;
+        end
+    end
+
+    // The read side mirrors the transmit FIFO, with the next entry in
+    // ctl_next_data and the current one in control_data. Entries are fetched
+    // while a published frame has some left, and the fetch of a last entry
+    // counts the frame as taken.
+    wire ctl_pop   = control_valid && control_ready;
+    wire ctl_move  = ctl_next_valid && (!control_valid || ctl_pop);
+    wire ctl_fetch = (ctl_taken_gray != ctl_frames_sync) && !ctl_next_valid && !txf_rd_rst;
+    wire [5:0] ctl_rd_next    = ctl_rd_bin + 6'd1;
+    wire [2:0] ctl_taken_next = ctl_taken_bin + 3'd1;
+
+    always @(posedge clk_core or posedge txf_rd_rst) begin
+        if (txf_rd_rst) begin
+            ctl_rd_bin      <= 6'd0;
+            ctl_rd_gray     <= 6'd0;
+            ctl_taken_bin   <= 3'd0;
+            ctl_taken_gray  <= 3'd0;
+            ctl_frames_meta <= 3'd0;
+            ctl_frames_sync <= 3'd0;
+            ctl_next_valid  <= 1'b0;
+            control_valid   <= 1'b0;
+        end else begin
+            if (ctl_fetch) begin
+                ctl_rd_bin  <= ctl_rd_next;
+                ctl_rd_gray <= ctl_rd_next ^ (ctl_rd_next >> 1);
+                if (ctl_rd_data[67]) begin
+                    ctl_taken_bin  <= ctl_taken_next;
+                    ctl_taken_gray <= ctl_taken_next ^ (ctl_taken_next >> 1);
+                end
+            end
+            ctl_frames_meta <= ctl_frames_gray;
+            ctl_frames_sync <= ctl_frames_meta;
+            ctl_next_valid  <= ctl_fetch || (ctl_next_valid && !ctl_move);
+            control_valid   <= ctl_move || (control_valid && !ctl_pop);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (ctl_fetch)
+            ctl_next_data <= ctl_rd_data;
+        if (ctl_move)
+            control_data <= ctl_next_data;
+    end
+
+    ram_sdp_lut #(.WIDTH(68), .DEPTH_LOG2(5)) control_memory (
+        .clk(clk_engine), .wr_en(ctl_push), .wr_addr(ctl_wr_bin[4:0]), .wr_data(build_data),
+        .rd_addr(ctl_rd_bin[4:0]), .rd_data(ctl_rd_data)
+    );
+
     // TRANSMIT SEQUENCER
     wire [7:0] tx_byte;
     wire       tx_en;
@@ -256,6 +375,7 @@ module mac #(
     mac_tx_serial serial (
         .clk(clk_core), .rst(rst_core), .flush(engine_reset),
         .fifo_valid(serial_valid), .fifo_ready(serial_ready), .fifo_data(serial_data),
+        .control_valid(control_valid), .control_ready(control_ready), .control_data(control_data),
         .tx_byte(tx_byte), .tx_en(tx_en), .tx_er(tx_er)
     );
 

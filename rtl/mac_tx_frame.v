@@ -1,4 +1,4 @@
-// Transmit request arbitration and Ethernet, IPv4 and UDP header build into the transmit FIFO.
+// Transmit request arbitration and Ethernet, IPv4 and UDP header build into the transmit queues.
 module mac_tx_frame (
     input  wire         clk,
     input  wire         rst,
@@ -41,7 +41,10 @@ module mac_tx_frame (
     output wire         fifo_valid,
     input  wire         fifo_ready,
     output wire [67:0]  fifo_data,     // {last, bytes - 1, data}
+    output reg          fifo_control,  // entry belongs in the control queue
     input  wire         fifo_up,       // FIFO write side out of reset
+    input  wire         data_room,     // room for a whole data frame
+    input  wire         control_room,  // room for a whole control frame
 
     output reg  [31:0]  cnt_tx_frames
 );
@@ -78,9 +81,11 @@ module mac_tx_frame (
     // A data request is taken at once and its fields captured. An ack or
     // reject is read in place and taken only when its headers are built,
     // because the target engine holds it until then, and a selector on the
-    // header words is cheaper than one on every captured bit.
-    wire pick_ack = txa_valid;
-    wire accept   = (state == S_IDLE) && fifo_up && !ack_done && (txa_valid || txi_valid);
+    // header words is cheaper than one on every captured bit. Either request
+    // waits until its queue has room for the whole frame, so the builder never
+    // stalls inside a frame and an ack waits for one data frame at most.
+    wire pick_ack = txa_valid && control_room;
+    wire accept   = (state == S_IDLE) && fifo_up && !ack_done && (pick_ack || (txi_valid && data_room));
 
     assign txa_ready     = ack_done;
     assign txi_ready     = accept && !pick_ack;
@@ -305,8 +310,10 @@ module mac_tx_frame (
                             (pay_last ? tail_bytes : 3'd7);
 
     always @(posedge clk) begin
-        if (stage_free)
-            stage_data <= {word_last, word_bytes, header_word};
+        if (stage_free) begin
+            stage_data   <= {word_last, word_bytes, header_word};
+            fifo_control <= from_ack;
+        end
     end
 
 endmodule

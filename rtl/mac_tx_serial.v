@@ -1,4 +1,4 @@
-// Transmit byte sequencer: preamble, frame bytes from the FIFO, FCS and inter-frame gap.
+// Transmit byte sequencer: preamble, frame bytes from the two queues, FCS and inter-frame gap.
 module mac_tx_serial (
     input  wire        clk,
     input  wire        rst,
@@ -7,6 +7,10 @@ module mac_tx_serial (
     input  wire        fifo_valid,     // a frame is shown only once it may start
     output wire        fifo_ready,
     input  wire [67:0] fifo_data,      // {last, bytes - 1, data}
+
+    input  wire        control_valid,  // whole frames only
+    output wire        control_ready,
+    input  wire [67:0] control_data,
 
     output reg  [7:0]  tx_byte,
     output reg         tx_en,
@@ -25,6 +29,8 @@ module mac_tx_serial (
     reg  [2:0]  index;
     reg  [31:0] crc;
     wire [31:0] crc_next;
+    reg         from_control;  // frame in progress comes from the control queue
+    reg  [6:0]  credit;        // data entries sent, less 32 per control frame sent ahead of data
 
     // The sequencer fills a byte stage, and the FCS is formed from that stage
     // one cycle later, so the CRC tree starts at a register.
@@ -35,43 +41,62 @@ module mac_tx_serial (
     reg         stage_fcs;     // send FCS byte stage_index
     reg  [1:0]  stage_index;
 
-    wire [7:0]  data_byte  = fifo_data[8*index +: 8];
-    wire        word_end   = index == fifo_data[66:64];
-    wire        frame_end  = fifo_data[67];
+    wire        entry_valid = from_control ? control_valid : fifo_valid;
+    wire [67:0] entry       = from_control ? control_data : fifo_data;
+    wire [7:0]  data_byte   = entry[8*index +: 8];
+    wire        word_end    = index == entry[66:64];
+    wire        frame_end   = entry[67];
+    wire        entry_taken = ((state == S_DATA) && entry_valid && word_end) ||
+                              ((state == S_DROP) && entry_valid);
 
-    wire        start = (state == S_IDLE) && fifo_valid;
+    // SOURCE CHOICE
+    // A control frame goes first at a frame boundary. Each one sent while a
+    // data frame is also ready costs 32 credits, and every data entry sent
+    // earns one back up to 96, so a stream of acks cannot hold data back.
+    localparam [6:0] CREDIT_FULL  = 7'd96;
+    localparam [6:0] CREDIT_AHEAD = 7'd32;
 
-    assign fifo_ready = ((state == S_DATA) && fifo_valid && word_end) ||
-                        ((state == S_DROP) && fifo_valid);
+    wire        start         = (state == S_IDLE) && (fifo_valid || control_valid);
+    wire        control_first = control_valid && (!fifo_valid || credit >= CREDIT_AHEAD);
+
+    assign fifo_ready    = entry_taken && !from_control;
+    assign control_ready = entry_taken && from_control;
 
     mac_crc32 fcs_calc (.crc_in(crc), .data(stage_byte), .crc_out(crc_next));
 
     // SEQUENCE
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state       <= S_GAP;
-            count       <= 4'd0;
-            index       <= 3'd0;
-            stage_byte  <= 8'd0;
-            stage_en    <= 1'b0;
-            stage_er    <= 1'b0;
-            stage_data  <= 1'b0;
-            stage_fcs   <= 1'b0;
-            stage_index <= 2'd0;
+            state        <= S_GAP;
+            count        <= 4'd0;
+            index        <= 3'd0;
+            stage_byte   <= 8'd0;
+            stage_en     <= 1'b0;
+            stage_er     <= 1'b0;
+            stage_data   <= 1'b0;
+            stage_fcs    <= 1'b0;
+            stage_index  <= 2'd0;
+            from_control <= 1'b0;
+            credit       <= CREDIT_FULL;
         end else if (flush) begin
             // The frame on the wire is cut. Its remaining entries were cleared
             // with the FIFO, so waiting in S_DROP would eat the next frame.
-            state      <= S_GAP;
-            count      <= 4'd0;
-            stage_en   <= 1'b0;
-            stage_er   <= 1'b0;
-            stage_data <= 1'b0;
-            stage_fcs  <= 1'b0;
+            state        <= S_GAP;
+            count        <= 4'd0;
+            stage_en     <= 1'b0;
+            stage_er     <= 1'b0;
+            stage_data   <= 1'b0;
+            stage_fcs    <= 1'b0;
+            from_control <= 1'b0;
+            credit       <= CREDIT_FULL;
         end else begin
             stage_en   <= 1'b0;
             stage_er   <= 1'b0;
             stage_data <= 1'b0;
             stage_fcs  <= 1'b0;
+
+            if (fifo_ready && credit != CREDIT_FULL)
+                credit <= credit + 7'd1;
 
             case (state)
                 S_GAP: begin
@@ -82,8 +107,12 @@ module mac_tx_serial (
 
                 S_IDLE: begin
                     count <= 4'd0;
-                    if (start)
-                        state <= S_PRE;
+                    if (start) begin
+                        state        <= S_PRE;
+                        from_control <= control_first;
+                        if (control_first && fifo_valid)
+                            credit <= credit - CREDIT_AHEAD;
+                    end
                 end
 
                 S_PRE: begin
@@ -98,7 +127,7 @@ module mac_tx_serial (
                 S_DATA: begin
                     stage_en <= 1'b1;
                     count    <= 4'd0;
-                    if (fifo_valid) begin
+                    if (entry_valid) begin
                         stage_byte <= data_byte;
                         stage_data <= 1'b1;
                         index      <= word_end ? 3'd0 : index + 3'd1;
@@ -124,7 +153,7 @@ module mac_tx_serial (
                 end
 
                 default: begin
-                    if (fifo_valid && frame_end) begin
+                    if (entry_valid && frame_end) begin
                         state <= S_GAP;
                         count <= 4'd0;
                     end

@@ -27,8 +27,8 @@ ooc:
 	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(OOC)/synth.log tb/unit/mac/synth.ys
 	cd $(ROOT) && nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 		--pre-pack tb/unit/mac/clocks.py --json $(OOC)/mac.json $(if $(SEED),--seed $(SEED)) \
-		--sdf $(OOC)/mac.sdf -l $(OOC)/pnr$(SEED).log
-	cd $(ROOT) && python3 flow/check_hold.py $(OOC)/mac.sdf
+		--sdf $(OOC)/mac$(SEED).sdf -l $(OOC)/pnr$(SEED).log
+	cd $(ROOT) && python3 flow/check_hold.py $(OOC)/mac$(SEED).sdf
 
 mutants:
 	python3 mutants.py

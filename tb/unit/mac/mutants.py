@@ -51,9 +51,21 @@ FAULTS = [
      "({8{token[19]}} & 8'h3F)", "({8{token[19]}} & 8'h1F)"),
     ("frame shown before it may start", "mac.v",
      "                if (txf_due)\n", "                if (1'b1)\n"),
-    ("transmit FIFO full flag compared at 32 bits", "mac.v",
-     "assign build_ready = !txf_used[9] && !txf_wr_rst;",
-     "assign build_ready = ((txf_wr_bin - txf_rd_seen) != (1 << 9)) && !txf_wr_rst;"),
+    ("transmit FIFO room compared at 32 bits", "mac.v",
+     "data_room        <= txf_used <= 10'd341;",
+     "data_room        <= (txf_wr_bin - txf_rd_seen) <= 341;"),
+    ("control frame waits behind ready data", "mac_tx_serial.v",
+     "control_valid && (!fifo_valid || credit >= CREDIT_AHEAD)", "control_valid && !fifo_valid"),
+    ("control frame ahead of data spends no credit", "mac_tx_serial.v",
+     "credit <= credit - CREDIT_AHEAD;", "credit <= credit;"),
+    ("control frame cut into a data frame at a word end", "mac_tx_serial.v",
+     "                        index      <= word_end ? 3'd0 : index + 3'd1;\n",
+     "                        index      <= word_end ? 3'd0 : index + 3'd1;\n"
+     "                        if (word_end && control_valid) from_control <= 1'b1;\n"),
+    ("data frame taken without room for the whole frame", "mac.v",
+     "data_room        <= txf_used <= 10'd341;", "data_room        <= 1'b1;"),
+    ("control queue limit one frame too high", "mac.v",
+     "localparam [5:0] CONTROL_LIMIT = 6'd21;", "localparam [5:0] CONTROL_LIMIT = 6'd30;"),
 ]
 
 

@@ -109,7 +109,7 @@ module tb_mac;
     // REFERENCE FRAME
     // Requests are kept by number. Frame bytes, checksums and FCS are formed here
     // from the request alone, byte by byte, as the specification states them.
-    localparam MAX_REQ = 160;
+    localparam MAX_REQ = 320;
     reg [47:0]  req_dst_mac  [0:MAX_REQ-1];
     reg [47:0]  req_src_mac  [0:MAX_REQ-1];
     reg [31:0]  req_dst_ip   [0:MAX_REQ-1];
@@ -119,7 +119,13 @@ module tb_mac;
     reg [191:0] req_thdr     [0:MAX_REQ-1];
     reg [10:0]  req_len      [0:MAX_REQ-1];
     reg [7:0]   req_pay      [0:MAX_REQ*1280-1];
+    reg [15:0]  req_ident    [0:MAX_REQ-1];
     integer     req_count = 0;
+
+    // The builder numbers frames in the order it takes them, which is the
+    // order of the txi and txa handshakes. Control frames can overtake data
+    // on the wire, so the identification is kept per request.
+    integer     build_count = 0;
 
     reg [7:0]   frame [0:1599];
     integer     frame_len;
@@ -275,16 +281,37 @@ module tb_mac;
     reg     last_en = 1'b0;
     integer gap = 100;
     reg     tx_cut = 1'b0;     // next frame on the wire is cut by a reset
-    integer ident_base = 0;    // frames sent before the last engine reset
     integer min_gap = 1000;
+    time    frame_start;
     time    tx_start [0:MAX_REQ-1];
     time    tx_end   [0:MAX_REQ-1];
 
+    // Control frames whose place on the wire is not known in advance. Each is
+    // checked against the next of float_queue when it appears, and data frames
+    // keep their own order in tx_queue.
+    integer float_queue [0:MAX_REQ-1];
+    integer float_queued = 0;
+    integer float_checked = 0;
+    integer float_received = 0;
+    time    float_start [0:MAX_REQ-1];
+    time    ack_ready [0:MAX_REQ-1];
+    time    ack_asked [0:MAX_REQ-1];
+    time    req_start [0:MAX_REQ-1];     // wire times by request
+    time    req_end   [0:MAX_REQ-1];
+    time    req_taken [0:MAX_REQ-1];     // txi handshake
+
+    function is_control;
+        input integer r;
+        is_control = req_len[r] == 0 && (req_thdr[r][3:0] == 4'd3 || req_thdr[r][3:0] == 4'd4);
+    endfunction
+
     task check_tx_frame;
+        input integer r;
         integer k;
         integer errors;
         begin
-            build_frame(tx_queue[tx_checked], tx_checked - ident_base, 0);
+            record_wire_times;
+            build_frame(r, req_ident[r], 0);
             errors = 0;
             for (k = 0; k < 7; k = k + 1)
                 if (seen[k] !== 8'h55) errors = errors + 1;
@@ -297,9 +324,32 @@ module tb_mac;
                     errors = errors + 1;
                 end
             check(errors == 0, "transmit frame bytes, checksums and FCS");
-            tx_checked = tx_checked + 1;
         end
     endtask
+
+    // Wire times are kept for the request whose transport header was seen,
+    // whichever one was expected.
+    task record_wire_times;
+        integer k, r;
+        reg [191:0] thdr;
+        begin
+            for (k = 0; k < 24; k = k + 1)
+                thdr[8*k +: 8] = seen[8 + 42 + k];
+            for (r = req_count - 1; r >= 0; r = r - 1)
+                if (req_thdr[r] === thdr) begin
+                    req_start[r] = frame_start;
+                    req_end[r] = $time;
+                    r = -1;
+                end
+        end
+    endtask
+
+    // A control frame seen while tx_queue expects a data frame is a floating one.
+    function takes_float;
+        input integer dummy;
+        takes_float = float_checked < float_queued && seen[8 + 42][3:0] >= 4'd3 &&
+                      (tx_checked >= tx_queued || !is_control(tx_queue[tx_checked]));
+    endfunction
 
     always @(posedge rxc) begin
         low_nibble <= rgmii_txd;
@@ -310,7 +360,7 @@ module tb_mac;
         if (low_en) begin
             if (!last_en) begin
                 seen_len = 0;
-                tx_start[tx_checked] = $time;
+                frame_start = $time;
                 if (tx_checked > 0 && gap < min_gap)
                     min_gap = gap;
             end
@@ -320,13 +370,21 @@ module tb_mac;
                 check(1'b0, "TX_ER seen");
         end else begin
             if (last_en) begin
-                tx_end[tx_checked] = $time;
                 if (tx_cut) begin
                     tx_cut = 1'b0;
+                    tx_start[tx_checked] = frame_start;
+                    tx_end[tx_checked] = $time;
                     tx_checked = tx_checked + 1;
-                end else if (tx_checked < tx_queued)
-                    check_tx_frame;
-                else
+                end else if (takes_float(0)) begin
+                    float_start[float_checked] = frame_start;
+                    check_tx_frame(float_queue[float_checked]);
+                    float_checked = float_checked + 1;
+                end else if (tx_checked < tx_queued) begin
+                    tx_start[tx_checked] = frame_start;
+                    tx_end[tx_checked] = $time;
+                    check_tx_frame(tx_queue[tx_checked]);
+                    tx_checked = tx_checked + 1;
+                end else
                     check(1'b0, "unexpected transmit frame");
                 gap = 0;
             end
@@ -355,6 +413,17 @@ module tb_mac;
         end
     endtask
 
+    task check_float_rx;
+        integer r;
+        begin
+            r = float_queue[float_received];
+            check(rxa_src_mac == req_src_mac[r] && rxa_src_ip == req_src_ip[r] && rxa_src_port == req_src_port[r],
+                  "received source fields");
+            check(rxa_thdr == req_thdr[r], "received transport header");
+            float_received = float_received + 1;
+        end
+    endtask
+
     always @(posedge clk_engine) begin
         rxa_ready <= !stall_rx && ($random % 4 != 0);
         rxd_ready <= !stall_rx && ($random % 4 != 0);
@@ -364,7 +433,10 @@ module tb_mac;
     integer pay_errors;
 
     always @(posedge clk_engine) begin
-        if (rxa_valid && rxa_ready) begin
+        if (rxa_valid && rxa_ready && float_received < float_queued &&
+            (rx_checked >= rx_queued || !is_control(rx_queue[rx_checked]))) begin
+            check_float_rx;
+        end else if (rxa_valid && rxa_ready) begin
             if (rx_checked >= rx_queued) begin
                 check(1'b0, "unexpected ack or reject received");
             end else begin
@@ -425,6 +497,9 @@ module tb_mac;
             txi_valid    <= 1'b1;
             @(posedge clk_engine);
             while (!txi_ready) @(posedge clk_engine);
+            req_taken[r] = $time;
+            req_ident[r] = build_count;
+            build_count = build_count + 1;
             txi_valid <= 1'b0;
             for (w = 0; w < (req_len[r] + 7) / 8; w = w + 1) begin
                 for (k = 0; k < 8; k = k + 1)
@@ -455,8 +530,12 @@ module tb_mac;
             txa_dst_port <= req_dst_port[r];
             txa_thdr     <= req_thdr[r];
             txa_valid    <= 1'b1;
+            ack_asked[r] = $time;
             @(posedge clk_engine);
             while (!txa_ready) @(posedge clk_engine);
+            req_ident[r] = build_count;
+            build_count = build_count + 1;
+            ack_ready[r] = $time;
             txa_valid <= 1'b0;
         end
     endtask
@@ -495,6 +574,9 @@ module tb_mac;
             txi_valid    <= 1'b1;
             @(posedge clk_engine);
             while (!txi_ready) @(posedge clk_engine);
+            req_taken[r] = $time;
+            req_ident[r] = build_count;
+            build_count = build_count + 1;
             txi_valid <= 1'b0;
             for (w = 0; w < words; w = w + 1) begin
                 if (hold[w] > 0) begin
@@ -522,6 +604,16 @@ module tb_mac;
     // would add an engine cycle, so the limit sits between the two.
     localparam START_LIMIT  = 104;
     localparam FOLLOW_LIMIT = 8 * 12;    // minimum inter-frame gap
+
+    // A data frame that starts on the wire later than this after an ack was
+    // ready must not go ahead of it. The ack is published one engine cycle
+    // after its handshake and crosses in two clk_core cycles, and a frame
+    // reaches the pins four clk_core cycles after it is chosen.
+    localparam CONTROL_LIMIT = 104;
+
+    // An ack that finds the builder idle is ready after the checksum pass and
+    // its nine entries, 17 engine cycles, and a few cycles of handshake.
+    localparam ACK_BUILD_LIMIT = 24 * 12;
 
     task check_start;
         input integer q;
@@ -565,14 +657,17 @@ module tb_mac;
     task wait_quiet;
         integer k;
         begin
-            for (k = 0; k < 4000 && (tx_checked < tx_queued || rx_checked < rx_queued); k = k + 1)
+            for (k = 0; k < 4000 && (tx_checked < tx_queued || rx_checked < rx_queued ||
+                                     float_checked < float_queued || float_received < float_queued); k = k + 1)
                 @(posedge clk_engine);
             repeat (100) @(posedge clk_engine);
         end
     endtask
 
     // SEQUENCE
-    integer r, n;
+    integer r, n, q, errors;
+    integer sweep_first, float_first;
+    time    lag;
     integer drops_before, fcs_before, good_before;
 
     initial begin
@@ -627,13 +722,26 @@ module tb_mac;
         wait_quiet;
 
         // long frames back to back fill the transmit FIFO, so each request is
-        // taken while the previous frame is still queued
-        for (n = 0; n < 6; n = n + 1) begin
+        // taken while the previous frame is still queued. From the fourth on,
+        // a frame is taken while three are queued, before the second of them
+        // starts on the wire. Eight frames pass a pointer wrap.
+        for (n = 0; n < 8; n = n + 1) begin
             new_request(4'd2, 11'd1280 - n, 1'b1);
             expect_loop(req_count - 1);
             send_data(req_count - 1);
         end
         wait_quiet;
+        errors = 0;
+        lag = 1000000;
+        for (r = req_count - 5; r < req_count; r = r + 1) begin
+            if (req_taken[r] < req_start[r - 2] && req_start[r - 2] - req_taken[r] < lag)
+                lag = req_start[r - 2] - req_taken[r];
+            if (req_taken[r] >= req_start[r - 2])
+                errors = errors + 1;
+        end
+        if ($test$plusargs("verbose"))
+            $display("  long frame taken at least %0d ns before the frame two ahead starts", lag);
+        check(errors == 0, "long frame taken as soon as the FIFO has room for it");
 
         // acks queued faster than the wire fill the start-token FIFO, and every
         // one of them still leaves in order
@@ -749,9 +857,156 @@ module tb_mac;
         check_start(tx_queued - 2);
         check(tx_checked == tx_queued && rx_checked == rx_queued, "frames with payload held back");
 
+        // an ack asked for while long data frames are queued leaves at the end
+        // of the frame on the wire, ahead of them. The fourth frame waits for
+        // room, so the builder is free for the ack.
+        clear_holds;
+        new_request(4'd2, 11'd1280, 1'b1); expect_loop(req_count - 1);
+        new_request(4'd3, 11'd0, 1'b1);    expect_loop(req_count - 1);
+        new_request(4'd2, 11'd1280, 1'b1); expect_loop(req_count - 1);
+        new_request(4'd2, 11'd1280, 1'b1); expect_loop(req_count - 1);
+        new_request(4'd2, 11'd1280, 1'b1); expect_loop(req_count - 1);
+        fork
+            begin
+                send_data(req_count - 5);
+                send_data(req_count - 3);
+                send_data(req_count - 2);
+                send_data(req_count - 1);
+            end
+            begin
+                @(posedge rgmii_tx_ctl);
+                repeat (780) @(posedge clk_engine);
+                send_ack(req_count - 4);
+            end
+        join
+        wait_quiet;
+        r = req_count - 4;
+        if ($test$plusargs("verbose"))
+            $display("  ack ready %0t ns after it was asked for and %0t ns before the end of the frame on the wire",
+                     ack_ready[r] - ack_asked[r], req_end[r - 1] - ack_ready[r]);
+        check(ack_ready[r] < req_end[r - 1], "ack ready while the first data frame is on the wire");
+        check(ack_ready[r] - ack_asked[r] <= ACK_BUILD_LIMIT, "ack taken at once while data waits for room");
+        check(req_start[r] > req_end[r - 1] && req_start[r] - req_end[r - 1] <= FOLLOW_LIMIT,
+              "ack follows the frame on the wire at the minimum gap");
+        check(req_start[r + 1] > req_end[r] && req_start[r + 1] - req_end[r] <= FOLLOW_LIMIT,
+              "queued data follows the ack");
+        check(req_start[r] < req_start[r + 1] && req_start[r] < req_start[r + 2], "ack ahead of queued data frames");
+
+        // acks asked for at many points of a stream of data frames. Each is
+        // checked wherever it appears, and no data frame may start ahead of an
+        // ack unless it was chosen before the ack could be seen.
+        sweep_first = tx_queued;
+        float_first = float_queued;
+        for (n = 0; n < 24; n = n + 1) begin
+            new_request(4'd2, 11'd100 + 11'd51 * n, 1'b1);
+            expect_loop(req_count - 1);
+            new_request(4'd2, 11'd1280 - 11'd41 * n, 1'b1);
+            expect_loop(req_count - 1);
+            new_request(4'd3 + n % 2, 11'd0, 1'b1);
+            float_queue[float_queued] = req_count - 1;
+            float_queued = float_queued + 1;
+            fork
+                begin
+                    send_data(req_count - 3);
+                    send_data(req_count - 2);
+                end
+                begin
+                    repeat (1 + 37 * n) @(posedge clk_engine);
+                    send_ack(req_count - 1);
+                end
+            join
+        end
+        wait_quiet;
+        errors = 0;
+        lag = 0;
+        for (n = float_first; n < float_queued; n = n + 1)
+            for (q = sweep_first; q < tx_queued; q = q + 1) begin
+                if (tx_start[q] < float_start[n] && tx_start[q] > ack_ready[float_queue[n]] &&
+                    tx_start[q] - ack_ready[float_queue[n]] > lag)
+                    lag = tx_start[q] - ack_ready[float_queue[n]];
+                if (tx_start[q] < float_start[n] && tx_start[q] > ack_ready[float_queue[n]] + CONTROL_LIMIT) begin
+                    if (errors < 4)
+                        $display("  data frame %0d starts %0d ns after ack %0d was ready and ahead of it",
+                                 q, tx_start[q] - ack_ready[float_queue[n]], n);
+                    errors = errors + 1;
+                end
+            end
+        if ($test$plusargs("verbose"))
+            $display("  latest data frame start ahead of a ready ack: %0d ns", lag);
+        check(errors == 0, "acks leave at the next frame boundary");
+        check(float_checked == float_queued && float_received == float_queued, "every ack of the sweep sent and received");
+        check(tx_checked == tx_queued && rx_checked == rx_queued, "every data frame of the sweep sent and received");
+
+        // an ack made while a long frame is on the wire goes next, and a data
+        // frame behind it keeps the start rule, whether it is released during
+        // the long frame or only after both
+        for (n = 0; n < 2; n = n + 1) begin
+            clear_holds;
+            new_request(4'd2, 11'd1280, 1'b1);
+            send_held(req_count - 1);
+            new_request(4'd3, 11'd0, 1'b1);
+            expect_loop(req_count - 1);
+            send_ack(req_count - 1);
+            hold[1] = (n == 0) ? 20 : 1500;
+            new_request(4'd2, 11'd512, 1'b1);
+            send_held(req_count - 1);
+            wait_quiet;
+            q = tx_queued - 1;
+            r = req_count - 1;
+            check(req_start[r - 1] > req_end[r - 2] && req_start[r - 1] - req_end[r - 2] <= FOLLOW_LIMIT,
+                  "ack follows the long frame");
+            check(req_start[r] > tx_release[q], "data frame behind an ack held until 12 entries");
+            if (n == 0) begin
+                check(tx_release[q] < req_end[r - 2], "data frame released during the long frame");
+                check(req_start[r] > req_end[r - 1] && req_start[r] - req_end[r - 1] <= FOLLOW_LIMIT,
+                      "released data frame follows the ack");
+            end else begin
+                check(tx_release[q] > req_end[r - 1], "ack ends during the hold");
+                check_start(q);
+            end
+        end
+
+        // six acks behind a long frame with two data frames released: three
+        // acks go, then a data frame, because each ack ahead of ready data
+        // spends a third of the credit
+        clear_holds;
+        new_request(4'd2, 11'd1280, 1'b1);  expect_loop(req_count - 1);
+        for (n = 0; n < 3; n = n + 1) begin
+            new_request(4'd3, 11'd0, 1'b1); expect_loop(req_count - 1);
+        end
+        new_request(4'd2, 11'd1280, 1'b1);  expect_loop(req_count - 1);
+        for (n = 0; n < 3; n = n + 1) begin
+            new_request(4'd4 - n % 2, 11'd0, 1'b1); expect_loop(req_count - 1);
+        end
+        new_request(4'd2, 11'd200, 1'b1);   expect_loop(req_count - 1);
+        fork
+            begin
+                send_data(req_count - 9);
+                send_data(req_count - 5);
+                send_data(req_count - 1);
+            end
+            begin
+                @(posedge rgmii_tx_ctl);
+                repeat (300) @(posedge clk_engine);
+                for (n = 0; n < 3; n = n + 1)
+                    send_ack(req_count - 8 + n);
+                for (n = 0; n < 3; n = n + 1)
+                    send_ack(req_count - 4 + n);
+            end
+        join
+        wait_quiet;
+        r = req_count - 9;
+        errors = 0;
+        for (n = 1; n < 9; n = n + 1)
+            if (req_start[r + n] < req_end[r + n - 1])
+                errors = errors + 1;
+        check(errors == 0, "three acks, a data frame, three acks, a data frame");
+        check(req_start[r + 4] - req_end[r + 3] <= FOLLOW_LIMIT, "data frame follows the third ack at the minimum gap");
+        check(tx_checked == tx_queued && rx_checked == rx_queued, "frames around the ack limit intact");
+
         check(min_gap >= 12, "inter-frame gap at least 12 bytes");
-        check(tx_checked == tx_queued, "every requested frame transmitted");
-        check(cnt_tx_frames == tx_queued, "transmit frame counter");
+        check(tx_checked == tx_queued && float_checked == float_queued, "every requested frame transmitted");
+        check(cnt_tx_frames == tx_queued + float_queued, "transmit frame counter");
 
         // injected frames from a peer
         loopback = 1'b0;
@@ -912,7 +1167,7 @@ module tb_mac;
             end
         join
         rx_checked = rx_queued;
-        ident_base = tx_queued;
+        build_count = 0;
         stall_rx = 1'b0;
         new_request(4'd2, 11'd75, 1'b1); expect_loop(req_count - 1); send_data(req_count - 1);
         wait_quiet;

@@ -104,3 +104,39 @@ The longest routed path of each clock pair, from reset synchronizers, handshake 
 - clk_core failed in run 11 on the default seed and on seed 2, in the common async_fifo (see above). Run 12 meets every clock on the default seed, and seeds 2 and 3 were not repeated.
 - The IDDRX1F and ODDRX1F cells themselves, which were replaced for these runs.
 - Placement next to the other units. The MAC of each port will sit beside its pins in the full design.
+
+## Control queue
+
+Acks and rejects used to enter the transmit FIFO behind any data frames already queued, so an ack could wait 41 µs at a loaded port. Each MAC now has a control queue of its own (68 × 32 in distributed RAM, three acks) that crosses to clk_core with a Gray-coded frame count and read pointer. The sequencer chooses its source at each frame boundary after the gap and sends a waiting control frame first, limited by a credit of 96 data entries, 32 for each control frame sent ahead of ready data. A data request is now taken only when the FIFO has room for a whole frame, so the builder never stalls inside a frame and an ack waits for one data frame at most. The FIFO's full flag is no longer needed and was removed. The bounds that follow are derived in the specification's Budgets section.
+
+The run is `make -C tb/unit/mac ooc SEED=1` and `SEED=2`, side by side. Each seed now writes its own SDF (build/mac/ooc/mac1.sdf, mac2.sdf), because both runs wrote mac.sdf before. The "before" figures are the same targets on the tree without the change.
+
+| Seed | | clk_core (167) | clk_engine (111) | rgmii_rxc (167) | Hold |
+|---|---|---|---|---|---|
+| 1 | before | 195.08 | 140.57 | 203.00 | 0 violations |
+| 1 | after | 188.96 | 138.39 | 215.29 | 0 violations |
+| 2 | before | 188.50 | 145.31 | 188.04 | 0 violations |
+| 2 | after | 191.09 | 139.41 | 194.67 | 0 violations |
+
+    Info: Max frequency for clock   'clk_core': 191.09 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock 'clk_engine': 139.41 MHz (PASS at 111.00 MHz)
+    Info: Max frequency for clock  'rgmii_rxc': 194.67 MHz (PASS at 167.00 MHz)
+    check_hold: 5036 cells, 922 checked endpoints, 0 hold violations
+
+The clk_core path on both seeds still starts at the transmit FIFO's EBR output (4.26 ns clock to output). An earlier netlist of this change, which still had the full flag, gave 167.50 MHz on seed 2. Its path ran from the bytes field of the current control entry through the sequencer's source choice and word end into the clock enable of the transmit FIFO's current-entry register (5.97 ns), one LUT level longer than before. That level is still there, so it can decide a later run.
+
+| Resource (Yosys, nextpnr) | Before | After |
+|---|---|---|
+| LUT4 | 1,451 | 1,612 |
+| CCU2C | 258 | 279 |
+| TRELLIS_DPR16X4 | 0 | 34 |
+| LUT4-equivalents (LUT4 + 2 CCU2C + 4 DPR16X4) | 1,967 | 2,306 |
+| TRELLIS_COMB | 2,113 | 2,544 |
+| TRELLIS_FF | 2,253 | 2,453 |
+| DP16KD | 4 | 4 |
+
+The MAC grows by 339 LUT4-equivalents (17%), most of it the queue RAM and its two 68-bit output registers, and stays below the requirement's estimate of 2,500. No EBR was added.
+
+The longest crossing paths are 2.77 ns (clk_core to clk_engine) and 0.93 ns (clk_engine to clk_core) on seed 1, and 1.74 and 0.97 ns on seed 2, all under 8 ns.
+
+Not checked: seed 3, the full device with the new queue, and the top-level long cases.
