@@ -11,11 +11,11 @@ BYTE_PS = 8000         # one byte at 1 Gb/s
 FRAME_BLOCKS = 5
 CYCLES_PER_SECOND = 125_000_000
 
-# A frame can reach the wire long after the initiator asked for it, behind a full transmit FIFO
-# (512 entries) and one 1,280-byte frame (169 entries) at up to 80 ns of wire time an entry, and
-# an ack needs about 2 us from the pins to the initiator. Until then a frame may still follow
-# the first unacknowledged byte that a later ack replaced.
-REQUEST_LAG_NS = (512 + 169) * 80 + 2000
+# A frame can reach the wire long after the initiator asked for it: 2 us for the ack from the
+# pins to the initiator, three acks built ahead, a full transmit FIFO (512 entries at up to
+# 80 ns each), 20 control frames sent ahead under the MAC's credit, and the frame's own start.
+# Until then a frame may still follow the first unacknowledged byte that a later ack replaced.
+REQUEST_LAG_NS = 2000 + 650 + 512 * 80 + 20 * 720 + 280
 
 # A core reset loses the frames in the transmit FIFOs, so the next frame of a target may start
 # beyond the last one seen

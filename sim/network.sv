@@ -8,7 +8,7 @@ module network
     // FIFO (512 entries) and one 1,280-byte frame (169 entries) at up to 80 ns of wire time an
     // entry, and an ack needs about 2 us from the pins to the initiator. Within this time a
     // frame may still follow a first unacknowledged byte that a later ack has replaced.
-    parameter real RESEND_WINDOW_NS = (512.0 + 169.0) * 80.0 + 2000.0
+    parameter real RESEND_WINDOW_NS = 2000.0 + 650.0 + 512.0 * 80.0 + 20.0 * 720.0 + 280.0
 ) (
     input  wire        nic_tx_toggle [0:3],
     input  wire [15:0] nic_tx_len [0:3],
