@@ -40,8 +40,15 @@ REG_CTX_DATA = 0x0040
 REG_CTX_INDEX = 0x0048
 REG_CTX_CMD = 0x0049
 CTX_CMD_WRITE = 2
+REG_CTX_STATUS = 0x004A
 SOFT_RESET_CORE = 0x1
 SOFT_RESET_ENGINE = 0x4
+GEN_MOD = 1 << 12
+SCRUB_GEN_STEP = 2048
+
+# The testbench scrubs only the first 256 contexts after an engine reset, and the others
+# keep their local_gen
+TESTBENCH_SCRUB_CONTEXTS = 256
 
 
 def pattern_byte(msgid, offset):
@@ -110,6 +117,11 @@ def written_context(words):
     return (word1 >> 48) & 0x3, (word2 >> 24) & 0xFFFFFF
 
 
+def written_local_gen(words):
+    word3 = words.get(6, 0) | words.get(7, 0) << 32
+    return (word3 >> 36) & 0xFFF
+
+
 def require(fields, name, keys):
     missing = [key for key in keys if key not in fields]
     if missing:
@@ -139,6 +151,7 @@ class Prediction:
         self.peer_messages = {}
         self.peer_order = {}
         self.expected_errors = set(case.get("expect_errors", []))
+        self.scrub_contexts = case.get("scrub_contexts", TESTBENCH_SCRUB_CONTEXTS)
         self.allowed_errors = set(case.get("allow_errors", []))
 
         for message in case.get("host_messages", []):
@@ -210,7 +223,9 @@ class Prediction:
         if any(f["port"] == port for f in self._faults("port_down")):
             required = False
         if self._faults("engine_reset"):
-            required = False
+            # Acks wait for the controller's link layer, so a message that its sender saw
+            # delivered is at the host whatever the receiving side's reset lost
+            required = "if_delivered" if "source" in message and required else False
             redelivery = True
         if any(f.get("ctx") == ctx for f in self._faults("reclaim")):
             redelivery = True
@@ -546,12 +561,12 @@ class Checker:
             required = message["required"]
             if required == "if_delivered":
                 source = completions.get(message["source"])
-                required = source is not None and source["status"] == 0 and \
-                    not p._faults("engine_reset") and not p.double_bit_allowed(key[1])
-            for offset, _ in p.expected_segments(key):
-                count = received.get(key, {}).get(offset, 0)
-                if count == 0 and required:
-                    self.fail("received bytes", "message %r bytes %d.. never reached the controller" % (key, offset))
+                required = source is not None and source["status"] == 0 and not p.double_bit_allowed(key[1])
+            missing = [offset for offset, _ in p.expected_segments(key) if not received.get(key, {}).get(offset)]
+            if required and missing:
+                self.fail("received bytes", "message %r bytes %d.. never reached the controller (%d of %d blocks "
+                          "arrived)" % (key, missing[0], len(p.expected_segments(key)) - len(missing),
+                                        len(p.expected_segments(key))))
 
         for key, message in p.host_messages.items():
             if key not in completions and key not in self.held:
@@ -678,7 +693,7 @@ class Checker:
         finished = {}
         held = set()
         receive_frames = {}
-        local_gen = {}
+        sources = []
         words = {}
         context_index = 0
         engine_reset_at = None
@@ -688,6 +703,7 @@ class Checker:
         self.starts = {}
         self.message_epoch = {}
         self.core_reset_t = None
+        self.generation_changes = {}
 
         for event in events:
             kind = event["ev"]
@@ -709,14 +725,23 @@ class Checker:
                     self.rewrites[target] = self.rewrites.get(target, 0) + 1
                     self.starts[target + ((self.engine_resets, self.rewrites[target]),)] = start
                     targets.pop(target, None)
+                    self.generation_changes.setdefault(target, []).append(
+                        ["write", event["t"], None, written_local_gen(words)])
                 elif address == REG_SOFT_RESET:
                     if data & SOFT_RESET_CORE:
                         self.core_reset_t = event["t"]
                     if data & SOFT_RESET_ENGINE:
                         engine_reset_at = event["t"]
                         self.engine_resets += 1
+            elif src == "host" and kind == "reg_read_data" and event["addr"] == REG_CTX_STATUS and \
+                    not event.get("data", 1) & 1:
+                self._end_changes("write", event["t"])
             elif src == "host" and kind == "error_record" and event["code"] == ERR_SCRUB_DONE and \
                     engine_reset_at is not None:
+                for target, changes in self.generation_changes.items():
+                    if target[1] < p.scrub_contexts:
+                        changes.append(["scrub", engine_reset_at, event["t"], None])
+
                 # held messages are lost, and the scrub closed every send state
                 for key, sent in descriptors.items():
                     if sent < engine_reset_at and key not in finished:
@@ -736,8 +761,8 @@ class Checker:
                         self.fail("held buffer", "frame of message %r leaves %d ns after its completion"
                                   % (key, (first_byte_t - finished[key]) // 1000))
                     self._check_sent_frame(event, state, descriptors)
-                elif op in (ACK, REJECT):
-                    local_gen[(event["port"], event["tx_index"])] = event["gen"]
+                elif op == REJECT:
+                    self._reject_generation(event, receive_frames)
             elif src == "net" and kind == "nic_rx" and event.get("delivered", True):
                 op = event["op"]
                 if op in (ACK, REJECT):
@@ -753,7 +778,18 @@ class Checker:
                 else:
                     self._failed(event, targets)
             elif src == "host" and kind == "rx_segment":
-                self._check_segment_source(event, receive_frames, local_gen)
+                source = self._segment_source(event, receive_frames)
+                if source is not None:
+                    sources.append((event, source))
+
+        # A reclaim is found only at the reject that follows it, so generations are compared last
+        for event, source in sources:
+            allowed = self._generations_at((event["port"], event["ctx"]), source["t"])
+            if allowed is not None and source["gen"] not in allowed:
+                self.fail("segment source", "segment %r offset %d came from a generation %d frame at %d ps, "
+                          "context was at %s" % ((event["port"], event["ctx"], event["msgid"]), event["offset"],
+                                                 source["gen"], source["t"],
+                                                 " or ".join(str(gen) for gen in sorted(allowed))))
 
     def _state(self, targets, port, target):
         """Send state of a target as the wire shows it, started afresh by a context write or a scrub."""
@@ -951,7 +987,50 @@ class Checker:
             self.fail("completion after ack", "message %r delivered at %d ps while acknowledged up to %d, "
                       "message ends at %d" % (key, event["t"], state.una, last))
 
-    def _check_segment_source(self, event, receive_frames, local_gen):
+    def _end_changes(self, kind, t):
+        for changes in self.generation_changes.values():
+            for change in changes:
+                if change[0] == kind and change[2] is None:
+                    change[2] = t
+
+    def _generations_at(self, target, t):
+        """The local_gen values that a context can hold at time t, or None when unknown.
+
+        A context write takes effect somewhere between the register write and the CTX_STATUS
+        read that shows it done, and the scrub between the engine reset and its record 7, so
+        either value is allowed in between."""
+        allowed = None
+        for kind, start, end, gen in sorted(self.generation_changes.get(target, []), key=lambda change: change[1]):
+            if start > t:
+                break
+            settled = end is not None and end <= t
+            if kind == "write":
+                allowed = {gen} if settled else None if allowed is None else allowed | {gen}
+            elif kind == "scrub" and allowed is not None:
+                scrubbed = {(value + SCRUB_GEN_STEP) % GEN_MOD for value in allowed}
+                allowed = scrubbed if settled and not self.prediction.double_bit_allowed(target[1]) \
+                    else allowed | scrubbed
+            elif kind == "reclaim":
+                allowed = {gen}
+        return allowed
+
+    def _reject_generation(self, event, receive_frames):
+        """A reject one generation above the context's shows a reclaim, made at the RECEIVE of
+        the frame that it rejects."""
+        target = (event["port"], event["tx_index"])
+        rejected = None
+        for frame in reversed(receive_frames.get(target, [])):
+            if frame["conn"] == event["conn"] and frame["seq"] == event["seq"]:
+                rejected = frame
+                break
+        t = event["t"] if rejected is None else rejected["t"]
+        allowed = self._generations_at(target, t)
+        if allowed is None or event["gen"] in allowed:
+            return
+        if any(event["gen"] == (value + 1) % GEN_MOD for value in allowed):
+            self.generation_changes.setdefault(target, []).append(["reclaim", t, t, event["gen"]])
+
+    def _segment_source(self, event, receive_frames):
         frames = receive_frames.get((event["port"], event["ctx"]), [])
         source = None
         for frame in reversed(frames):
@@ -962,11 +1041,7 @@ class Checker:
         if source is None:
             self.fail("segment source", "segment %r offset %d comes from no frame delivered intact"
                       % ((event["port"], event["ctx"], event["msgid"]), event["offset"]))
-            return
-        current = local_gen.get((event["port"], event["ctx"]))
-        if current is not None and source["gen"] != current:
-            self.fail("segment source", "segment %r offset %d came from generation %d, context is at %d"
-                      % ((event["port"], event["ctx"], event["msgid"]), event["offset"], source["gen"], current))
+        return source
 
     def summary(self):
         passed = sum(1 for ok in self.checks.values() if ok)

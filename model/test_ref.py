@@ -64,14 +64,18 @@ class Log:
         return self.add("host", "completion", msgid=msgid, target=target, port=port, status=status, reason=reason,
                         len=length, sec=0, cycles=1000)
 
-    def context_write(self, port, index, nxt=0, peer_index=0):
+    def context_write(self, port, index, nxt=0, peer_index=0, local_gen=0, confirmed=False):
         words = [0x4D52_0200_0000_0000 | port, 1 << 62 | port << 48 | peer_index << 32 | 0x0A00_0000,
-                 nxt << 24 | nxt, 0]
+                 nxt << 24 | nxt, local_gen << 36]
         for word in range(4):
             self.add("host", "reg_write", addr=0x40 + 2 * word, data=words[word] & 0xFFFF_FFFF)
             self.add("host", "reg_write", addr=0x41 + 2 * word, data=words[word] >> 32)
         self.add("host", "reg_write", addr=0x48, data=index)
         self.add("host", "reg_write", addr=0x49, data=2)
+        if confirmed:
+            tag = len(self.events)
+            self.add("host", "reg_read", addr=0x4A, tag=tag)
+            self.add("host", "reg_read_data", addr=0x4A, tag=tag, status=0, data=0)
 
     def engine_reset(self):
         self.add("host", "reg_write", addr=0x02, data=4)
@@ -315,10 +319,8 @@ class WrongLogs(unittest.TestCase):
         self.assertFails(events, "held buffer")
 
     def test_segment_from_stale_generation(self):
-        events = clean_log()
-        index = find(events, "nic_tx", op=ref.ACK, tx_index=9)
-        events[index] = dict(events[index], gen=4)
-        self.assertFails(events, "segment source")
+        self.assertEqual(run(written_generation_log(3), PEER_CASE).errors, [])
+        self.assertFails(written_generation_log(4), "segment source", PEER_CASE)
 
     def test_segment_from_corrupted_frame(self):
         events = clean_log()
@@ -343,6 +345,83 @@ class WrongLogs(unittest.TestCase):
     def test_network_log_missing(self):
         events = [event for event in clean_log() if event["src"] == "host"]
         self.assertFails(events, "network log")
+
+
+PEER_CASE = dict(CASE, host_messages=[], peer_messages=[{"port": 2, "ctx": 7, "msgid": 201, "len": 256}])
+
+
+def written_generation_log(local_gen, rewrite=None, after_write=None):
+    """Context 7 of port 2 is written with local_gen, and peer message 201 arrives under generation 3."""
+    log = Log()
+    log.context_write(2, 7, local_gen=local_gen, confirmed=True)
+    if after_write is not None:
+        after_write(log)
+    if rewrite is not None:
+        log.context_write(2, 7, local_gen=rewrite, confirmed=False)
+    log.peer_message(2, 7, 201, 256, 1, 3, 77)
+    return log.events
+
+
+def held_ack_log(rewrite):
+    """After an engine reset the context is rejecting under 2048 and is then written again with
+    generation 0. The segment reaches the host before the held ack."""
+    log = Log()
+    log.context_write(2, 7, local_gen=0, confirmed=True)
+    log.engine_reset()
+    log.frame("nic_rx", ref.DATA, 2, 7, 57, 1, 0, seq=500, msgid=200, length=256, delivered=True)
+    log.frame("nic_tx", ref.REJECT, 2, 57, 7, 1, 2048, seq=500)
+    if rewrite:
+        log.context_write(2, 7, local_gen=0, confirmed=True)
+    peer = Log()
+    peer.time = log.time
+    peer.peer_message(2, 7, 201, 256, 2, 0, 77)
+    ack = peer.events[1]
+    ack["t"] = peer.events[-1]["t"] + 1000
+    return sorted(log.events + peer.events, key=lambda event: event["t"])
+
+
+def reclaim_log(late_gen):
+    """The context reclaims at a frame of the old generation, and a later frame arrives under late_gen."""
+    log = Log()
+    log.context_write(2, 7, local_gen=3, confirmed=True)
+    log.frame("nic_rx", ref.DATA, 2, 7, 57, 1, 3, seq=900, msgid=202, length=256, delivered=True)
+    log.frame("nic_tx", ref.REJECT, 2, 57, 7, 1, 4, seq=900)
+    log.peer_message(2, 7, 201, 256, 2, late_gen, 77)
+    return log.events
+
+
+class Generations(unittest.TestCase):
+    def test_write_takes_effect_by_its_status_read(self):
+        self.assertEqual(run(written_generation_log(3, rewrite=5), PEER_CASE).errors, [])
+
+        def confirm(log):
+            log.context_write(2, 7, local_gen=5, confirmed=True)
+        self.assertFalse(run(written_generation_log(3, after_write=confirm), PEER_CASE).checks["segment source"])
+
+    def test_segment_ahead_of_held_ack_after_rewrite(self):
+        self.assertEqual(run(held_ack_log(True), PEER_CASE).errors, [])
+        checker = run(held_ack_log(False), PEER_CASE)
+        self.assertFalse(checker.checks["segment source"], checker.errors)
+
+    def test_scrub_raises_generation(self):
+        def reset(log):
+            log.engine_reset()
+        checker = run(written_generation_log(3, after_write=reset), PEER_CASE)
+        self.assertFalse(checker.checks["segment source"], checker.errors)
+        self.assertEqual(run(written_generation_log(2051, after_write=reset), PEER_CASE).errors, [])
+
+    def test_context_beyond_scrub_keeps_generation(self):
+        def reset(log):
+            log.engine_reset()
+        case = dict(PEER_CASE, scrub_contexts=7)
+        self.assertEqual(run(written_generation_log(3, after_write=reset), case).errors, [])
+
+    def test_reclaim_taken_at_rejected_frame(self):
+        case = dict(PEER_CASE, peer_messages=PEER_CASE["peer_messages"] + [
+            {"port": 2, "ctx": 7, "msgid": 202, "len": 256, "required": False}])
+        self.assertEqual(run(reclaim_log(4), case).errors, [])
+        checker = run(reclaim_log(3), case)
+        self.assertFalse(checker.checks["segment source"], checker.errors)
 
 
 RESET_CASE = {
@@ -392,6 +471,44 @@ def timeout_log(resend_after_ack_ns):
     log.ack(0, 9, 1, 0, 1556)
     log.completion(0, 9, 101, 256)
     return log.events
+
+
+LOOP_CASE = {
+    "first_window": 8,
+    "pairs": [[0, 9, 1, 12]],
+    "faults": [{"kind": "engine_reset"}],
+    "host_messages": [{"port": 0, "target": 9, "msgid": 100, "len": 512},
+                      {"port": 0, "target": 9, "msgid": 101, "len": 512}],
+}
+
+
+def looped_reset_log(blocks_at_host, completed=True):
+    """Message 100 loops from port 0 to port 1, and the engine resets after the sender saw it
+    delivered (or while it was still held). Message 101 is held at the reset."""
+    log = Log()
+    log.host_message(0, 9, 100, 512)
+    log.host_message(0, 9, 101, 512)
+    for offset in range(0, 256 * blocks_at_host, 256):
+        flags = (1 if offset == 0 else 0) | (2 if offset == 256 else 0)
+        log.add("host", "rx_segment", ctx=12, port=1, flags=flags, msgid=100, offset=offset, len=256, seq=offset,
+                conn=1, data=ref.pattern(100, offset, 256).hex())
+    if completed:
+        log.completion(0, 9, 100, 512)
+    log.engine_reset()
+    return log.events
+
+
+class DeliveryAcrossResets(unittest.TestCase):
+    def test_delivered_message_at_host(self):
+        self.assertEqual(run(looped_reset_log(2), LOOP_CASE).errors, [])
+
+    def test_delivered_message_lost_at_receiving_reset(self):
+        for blocks in (0, 1):
+            checker = run(looped_reset_log(blocks), LOOP_CASE)
+            self.assertFalse(checker.checks["received bytes"], checker.errors)
+
+    def test_held_message_needs_no_blocks(self):
+        self.assertEqual(run(looped_reset_log(1, completed=False), LOOP_CASE).errors, [])
 
 
 TIMEOUT_CASE = dict(CASE, host_messages=[{"port": 0, "target": 9, "msgid": 100, "len": 300},
