@@ -7,21 +7,9 @@ REGIONS = {
     "cache": (16, 2, 110, 34),
     "ports_left": (2, 20, 66, 94),
     "ports_right": (60, 20, 124, 94),
-    "host_receive": (2, 30, 34, 94),
-    "host_transmit": (92, 24, 124, 94),
-    "engine_middle": (36, 34, 90, 94),
 }
 
-# First match wins
 PREFIXES = [
-    ("host_link.core.tx_", "host_transmit"),
-    ("host_link.core.htx", "host_transmit"),
-    ("host_link.tx_phy.", "host_transmit"),
-    ("host_link.core.rx_", "host_receive"),
-    ("host_link.core.hrx", "host_receive"),
-    ("host_link.rx_phy.", "host_receive"),
-    ("work_queues.", "engine_middle"),
-    ("registers.", "engine_middle"),
     ("cache.", "cache"),
     ("ports[0].", "ports_left"),
     ("ports[1].", "ports_left"),
@@ -39,9 +27,6 @@ def region_of(cell_name):
             return region
     return None
 
-
-# Only fabric cells are placed by region, because I/O cells follow their pins.
-FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # A flop takes the region of the LUT that drives its D input. The packer can put
 # the two in one slice, and a flop is often named after another unit's net, so a
@@ -61,7 +46,7 @@ for cell_name, cell in ctx.cells:
 
 counts = {name: 0 for name in REGIONS}
 for cell_name, region in assign.items():
-    if region is not None and ctx.cells[cell_name].type in FABRIC:
+    if region is not None:
         ctx.constrainCellToRegion(cell_name, region)
         counts[region] += 1
 
