@@ -72,6 +72,7 @@ module host_model #(
 
     real desc_last_word_ps = 0.0;   // start of the descriptor's last payload beat
     real desc_trailer_ps   = 0.0;   // start of its trailer beat
+    reg [31:0] desc_trailer_msgid = 0;   // message id of that descriptor
 
     event ev_packet;
     event ev_rx_segment;
@@ -659,8 +660,10 @@ module host_model #(
                 beat = {TRAILER_MARK, pkt_crc};
                 pkt_active = 0;
                 need_idle = 1;
-                if (retry_type[pkt_seq] == PKT_DESCRIPTOR)
+                if (retry_type[pkt_seq] == PKT_DESCRIPTOR) begin
                     desc_trailer_ps = $realtime;
+                    desc_trailer_msgid = retry_msgid[pkt_seq];
+                end
             end
         end
     endtask

@@ -1008,18 +1008,16 @@ module tb_top;
             end
             "latency": begin
                 realtime trailer;
-                real     previous;
 
-                // New load descriptors wait until this one has left, so the last trailer beat
-                // at the pins is ours. The ports stay busy with the messages already queued.
+                // A load sender already waiting for credit can still send its descriptor
+                // after this message is posted, so the trailer beat is matched by message id.
                 load_pause = 1'b1;
                 while (host.pend_wr != host.pend_rd) #100;
                 #1000;
-                previous = host.desc_trailer_ps;
                 probe_time = 0.0;
                 send_message(value[0], value[1], value[2], EXPECT_OK, -1, msgid);
                 probe_msgid = msgid;
-                while (host.desc_trailer_ps == previous) #10;
+                while (host.desc_trailer_msgid != msgid) #10;
                 trailer = host.desc_trailer_ps / 1000.0;
                 load_pause = 1'b0;
                 wait (probe_time != 0.0);
