@@ -555,6 +555,12 @@ module initiator #(
                 end
             end
 
+            // The priority is dropped in the cycle after the request, because
+            // the cache reads it only with op_valid or at acceptance, and
+            // op_ready reached its reset input too late for clk_engine.
+            if (!op_valid)
+                op_prio <= 1'b0;
+
             case (state)
 
             // STATUS SWEEP
@@ -1168,10 +1174,8 @@ module initiator #(
             // The sequencer waits in S_RES from the cycle it raises op_valid,
             // and op_ready only clears the request here. The cache's grant
             // arrives late in the cycle, so it must not reach the state decode.
-            if (op_valid && op_ready) begin
+            if (op_valid && op_ready)
                 op_valid <= 1'b0;
-                op_prio  <= 1'b0;
-            end
         end
     end
 
