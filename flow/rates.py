@@ -23,7 +23,8 @@ PAYLOAD_1280_ALL = 3.74
 LINK_TO_NIC_1280 = 80
 LINK_TO_HOST_1280 = 92
 LATENCY_NS = 2000
-ROUND_TRIP_US = None        # loaded ack round trip, not yet in the specification
+ROUND_TRIP_US = 42          # loaded ack round trip, data frame's last byte to its ack at the same pins
+MISS_QUEUE_SLOTS = 12
 
 CASES = ["rates_bidir_hit", "rates_bidir_miss", "rates_oneway", "rates_receive", "rates_latency"]
 TITLES = {
@@ -73,6 +74,9 @@ def read_log(logs, name):
         match = re.match(r"^(\d+) passed, (\d+) failed$", line.strip())
         if match:
             summary = (int(match.group(1)), int(match.group(2)))
+        found = re.search(r"PASS register 0x0063 reads 0x([0-9a-f]{8})", line)
+        if found:
+            result["miss_queue"] = int(found.group(1), 16)
         if "first payload byte" in line:
             found = re.search(r"first payload byte (-?[\d.]+) ns", line)
             if found:
@@ -237,6 +241,10 @@ def build_table(name, result):
         table.add("Host link toward the NIC (%)", LINK_TO_NIC_256, "max", 0, None, link_share(result, "to_nic"))
         table.add("Host link toward the controller (%)", LINK_TO_HOST_256, "max", 0, None,
                   link_share(result, "to_host"))
+        queue = result.get("miss_queue")
+        table.add("Miss queue, largest occupancy (MISS_QUEUE)", MISS_QUEUE_SLOTS, "max", 0, None,
+                  None if queue is None else (queue >> 8) & 0xF)
+        table.add("Miss queue overflow (MISS_QUEUE bit 0)", 0, "zero", 0, None, None if queue is None else queue & 1)
     elif name == "rates_oneway":
         sent = per_port(result, payload("tx_bytes"))
         table.add("Payload sent (Gb/s)", PAYLOAD_1280, "min", 3, sent, total(sent), PAYLOAD_1280_ALL)

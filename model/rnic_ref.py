@@ -255,7 +255,7 @@ REG_RECV_IDLE_LIMIT = 0x0025
 
 # Commands of the testbench that do not change what the controller must receive. Their own
 # checks (register values, time, latency, pins) are made by the testbench.
-NEUTRAL_COMMANDS = {"limit_us", "ppm", "wander", "ready", "ports", "wait_complete", "wait_us", "reg_read",
+NEUTRAL_COMMANDS = {"limit_us", "ppm", "wander", "ready", "ports", "wait_complete", "wait_us", "reg_read", "reg_print",
                     "reg_absent", "time_set", "time_check", "net_rate", "net_delay", "net_clear", "peer_reject",
                     "peer_generation", "peer_reclaim", "peer_window", "peer_hold_acks", "credits_hold",
                     "credits_release", "crc_error", "lane_skew", "rxc_stop", "quarantine", "end",

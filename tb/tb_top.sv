@@ -896,6 +896,10 @@ module tb_top;
                       $sformatf("register 0x%04x reads 0x%08x (status %0d), expected 0x%08x", value[0], data, status,
                                 value[1]));
             end
+            "reg_print": begin
+                reg_read(16'(value[0]), data, status);
+                check(status == 0, $sformatf("register 0x%04x reads 0x%08x", value[0], data));
+            end
             "reg_absent": begin
                 reg_read(16'(value[0]), data, status);
                 check(status == 1 && data == 0, $sformatf("register 0x%04x absent (status %0d)", value[0], status));
