@@ -797,6 +797,16 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
      - Reset synchronizer
      -
    * - clk_engine
+     - clk_hrx
+     - Engine reset to the receive side of the link-status handshake
+     - Reset synchronizer
+     -
+   * - clk_core
+     - clk_rx[n]
+     - Receive reset while RXC is missing (clock supervision)
+     - Reset synchronizer
+     -
+   * - clk_engine
      - clk_sram
      - Fill requests (two priorities), writeback lines
      - Asynchronous FIFOs 22 × 16, 22 × 16, 73 × 16
@@ -856,11 +866,11 @@ We work the rates at 256-byte messages with all four ports sending and receiving
 
 - A data frame takes 8 + 14 + 20 + 8 + 24 + 256 + 4 + 12 = 346 bytes of wire time and an ack 8 + 70 + 12 = 90 bytes. Each direction of a port therefore carries 125 MB/s ÷ 436 B = 286.7 k data frames/s, 0.587 Gb/s of payload.
 - The engine runs SEND, RECEIVE and ACK per frame, 3 × 286.7 k × 4 = 3.44 M operations/s against 83.33 M issue slots (4.1%).
-- With every operation missing the cache, each costs a line read, a line write and two turnaround cycles, 18 SRAM cycles: 61.9 M of 125 M cycles/s (49.5%), which is the requirement's "about half". The 55.0 M words moved are 63% of the 87.5 M words/s that the requirement's 70% efficiency allows. With write-through a hit also writes its line, 9 cycles with its turnaround, so hits never cost more than misses.
+- With every operation missing the cache, each costs a line read, a line write and two turnaround cycles, 18 SRAM cycles: 61.9 M of 125 M cycles/s (49.5%), which is the requirement's "about half". These are command cycles. Counted at the pins with the read data that trails each read burst by two cycles, the bus is busy 52.5% of the time in rates_bidir_miss (about 19.1 cycles an operation), because a burst's data tail overlaps the next command only when another read follows at once. The 55.0 M words moved are 63% of the 87.5 M words/s that the requirement's 70% efficiency allows. With write-through a hit also writes its line, 9 cycles with its turnaround, so hits never cost more than misses.
 - The scrub after an engine reset needs 65,536 × 18 cycles × 8 ns = 9.4 ms of SRAM time. It runs one context at a time and takes longer (section Scrub after an engine reset).
 - The engine's shared 64-bit paths carry 5.33 Gb/s each way against at most 3.9 Gb/s.
 
-On the host link toward the NIC the payload is 2.35 Gb/s. A 256-byte PAYLOAD packet is 1 + 52 + 1 = 54 beats and a DESCRIPTOR 1 + 4 + 1 = 6 beats, and with one gap beat after each the link carries 62 beats of 40 bits per 2,048 payload bits, 2.85 Gb/s of 5.0 (57%). With 1,280-byte frames sent one way only the payload is 4 × 0.934 = 3.74 Gb/s, and at 55 beats per block (descriptors of long messages negligible) the link runs at 4.02 Gb/s (80%).
+On the host link toward the NIC the payload is 2.35 Gb/s. A 256-byte PAYLOAD packet is 1 + 52 + 1 = 54 beats and a DESCRIPTOR 1 + 4 + 1 = 6 beats, and with one gap beat after each the link carries 62 beats of 40 bits per 2,048 payload bits, 2.85 Gb/s of 5.0 (57%). With 1,280-byte frames sent one way only the payload is 4 × 0.934 = 3.74 Gb/s when every frame is full. A 16 KB message is twelve full frames and one of 1,024 bytes, 16,384 bytes in 17,554 bytes of wire time, so the rates cases can reach at most 4 × 0.933 Gb/s, and at 55 beats per block (descriptors of long messages negligible) the link runs at 4.02 Gb/s (80%).
 
 Toward the controller, an RX_SEGMENT of 256 bytes is 1 + 55 + 1 = 57 beats and a COMPLETION 1 + 5 + 1 = 7 beats, and the NIC leaves six beats after each packet. At 256-byte messages that is 63 + 13 = 76 beats per message, 3.49 Gb/s (70%). With all four ports receiving 1,280-byte frames the segments alone need 3.74 × 63 × 40 ÷ 2,048 = 4.60 Gb/s (92%). The architecture's figure of 3.0 Gb/s did not count the record and gap beats. The link still carries it, and this is the tightest host-side figure.
 
@@ -910,7 +920,7 @@ Acks under load. The longest an ack waits in the MAC comes from these steps, at 
      - 17,456 ns
      -
 
-The ack round trip of a data frame adds its own wire time (at most 10.86 µs), the receive side and RECEIVE at the target, and the time the target engine holds the ack, so a loaded round trip is 28.3 µs plus those two target terms, where the ack used to wait up to 41 µs in a full transmit FIFO. The bound assumes credit in the sequencer. A port that has sent three control frames ahead of ready data within its last 96 data entries sends up to 96 data entries (at most 950 bytes of small frames and one more frame of up to 1,370 bytes) before the third ack waiting, which adds up to 18.6 µs. It also assumes that no data frame is queued in the receive FIFO ahead of the ack. An ack waits there until the target engine has taken those frames, and 3 to 14 µs were seen in the long cases (runs/ctx-stale-context.md).
+The ack round trip of a data frame adds its own wire time (at most 10.86 µs), the receive side and RECEIVE at the target, and the time the target engine holds the ack, so a loaded round trip is 28.3 µs plus those two target terms, where the ack used to wait up to 41 µs in a full transmit FIFO. We take 2.0 µs for the target's receive side and RECEIVE, as at the sender, and up to 11.5 µs for the hold: the frame's five segments behind one segment of each other port in the egress (20 RX_SEGMENT packets of 63 beats at 8 ns, 10.1 µs) and the controller's link ack (1.4 µs, assumed, when it grants and acks at once). The loaded round trip is therefore at most 42 µs, from a data frame's last byte leaving the sender's pins to its ack arriving there. rates_bidir_hit and rates_bidir_miss measure 11.6 and 14.3 µs at the most. The bound assumes credit in the sequencer. A port that has sent three control frames ahead of ready data within its last 96 data entries sends up to 96 data entries (at most 950 bytes of small frames and one more frame of up to 1,370 bytes) before the third ack waiting, which adds up to 18.6 µs. It also assumes that no data frame is queued in the receive FIFO ahead of the ack. An ack waits there until the target engine has taken those frames, and 3 to 14 µs were seen in the long cases (runs/ctx-stale-context.md).
 
 Resends from an old first unacknowledged byte. A timeout resend that the initiator asked for just before an ack reached it is built from the first unacknowledged byte that the ack replaced. The wire monitor of the top-level testbench must accept such a frame for as long as it can still be queued after the ack was seen at the sending port's pins:
 
@@ -955,7 +965,7 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
      - 1,662 ns of 2,000
      -
 
-We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case smoke_latency measures 1,820.9 to 1,836.3 ns with three ports loaded and a cache miss, more than this estimate but inside the limit.
+We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case rates_latency, with ports 1 to 3 at the load of rates_bidir_miss and three probes that miss the cache, measures 1,828.3, 1,828.7 and 1,901.3 ns (runs/rates-latency-stamp.md), and smoke_latency 1,844.3 to 1,851.8 ns. The initiator and its SEND miss take 720 ns against the 560 ns above, because the miss-queue pick and writeback lookup (84 ns), the two crossings beyond the burst (about 150 ns) and the fill write with its re-entry (180 ns) are longer than the 220 ns assumed. A fill that finds a write burst on the bus waits up to 72 ns for it and its turnaround (48 ns in the third probe), so we expect the worst case near 1,925 ns, still inside the limit.
 
 Recovery
 --------

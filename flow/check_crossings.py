@@ -17,6 +17,10 @@ sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from check_hold import parse, triple, unescape, edge_port  # noqa: E402
 
 
+# The SRAM clock's buffer names its net in the SDF, while the report uses the clock's own name.
+CLOCK_ALIASES = {"clocks.sram_buffer": "clk_sram"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdf")
@@ -88,9 +92,8 @@ def main():
         for domain, (time, start) in arrivals(f"{instance}/{data}").items():
             if domain == capture:
                 continue
-            known = [frequency.get(domain.split("$")[0]), frequency.get(capture.split("$")[0])]
-            known = [f for f in known if f]
-            bound = 1e6 / max(known) if known else None
+            known = [frequency.get(CLOCK_ALIASES.get(name, name).split("$")[0]) for name in (domain, capture)]
+            bound = 1e6 / max(known) if all(known) else None
             crossings.append((domain, capture, time, bound, start, f"{instance}/{data}"))
 
     if not crossings:
