@@ -157,8 +157,8 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - An engine reset of the receiving NIC loses segments that were acknowledged and still staged toward the controller, while the sender reports delivery.
      - medium
      - A target's ack is held until the controller's link layer has acknowledged every segment it covers. The host link counts acknowledged RX_SEGMENT packets per port and the target engines release their held acks against those counts. Both counts restart at an engine reset, and nothing is counted in clk_htx from the reset until the link's own clear. REJECT is sent at once.
-     - tb/unit/tgt (no ack before the delivery model has its segments, queue full). finding_end_to_end in ``make -C model findings``. model_target_reset_staged.
-     - open (the unit checks pass, and 41 of the 42 top-level runs of the 21 cases. The reference check of long_resets fails because the reference model learns a context's generation only from the NIC's replies, and after the reconfiguration the first segment now reaches the controller before the first ack. model_target_reset_staged passes before and after the change but does not yet reach the loss, and the model has not been run under the new ack rule)
+     - tb/unit/tgt (no ack before the delivery model has its segments, queue full). finding_end_to_end (acks sent at once, fails) and held_end_to_end (held acks, passes) in ``make -C model findings``. model_target_reset_staged.
+     - open (the unit checks pass, and 41 of the 42 top-level runs of the 21 cases. The reference check of long_resets fails because the reference model learns a context's generation only from the NIC's replies, and after the reconfiguration the first segment now reaches the controller before the first ack. model_target_reset_staged passes before and after the change but does not yet reach the loss. The protocol model passes with held acks and shows the loss with acks sent at once)
    * - R1
      - A host-link end reset alone and held down longer than the training hold entered RUN on the other end's stale ready-beat sequence, so every packet afterwards was dropped as behind and the link never recovered.
      - high

@@ -906,7 +906,9 @@ Model checking
 
 We model-checked the transport and the context pipeline in Murphi (``make -C model``). The results and their run records are runs/model-protocol.md and runs/model-pipeline.md.
 
-The protocol model has one initiator context and one target context, two messages of two blocks and one block, a network of two frames each way that loses, duplicates and lets a frame be overtaken by at most two later frames, a staging buffer of two blocks, reclaims, and an engine reset on either side with the SRAM copy one write behind. Connection numbers use the design's 16 values and 1..7 rule and the scrub step of 4. It checks that no frame leaves beyond the window or outside the held bytes, that a replay resends the held bytes from una in order, that no block is delivered twice or out of order within one connection, that a frame older than the open connection never opens another, that a completion comes only after every byte was accepted, that a failure needs some fault, and that every message can still complete or fail. It leaves out sequence wrap, frames of more than one block, windows above two blocks, more than two messages, source address checks and ECC, and the fault budgets are split over four runs, so no run combines a reclaim with an engine reset.
+The protocol model has one initiator context and one target context, two messages of two blocks and one block, a network of two frames each way that loses, duplicates and lets a frame be overtaken by at most two later frames, a staging buffer of two blocks, a held-ack queue of one entry, reclaims, and an engine reset on either side with the SRAM copy one write behind. Connection numbers use the design's 16 values and 1..7 rule and the scrub step of 4. A reject that leaves ahead of a held ack counts as overtaking it, so an ack is overtaken by at most two later frames between the target engine and the initiator. It checks that no frame leaves beyond the window or outside the held bytes, that a replay resends the held bytes from una in order, that no block is delivered twice or out of order within one connection, that a frame older than the open connection never opens another, that a completion comes only after every byte was accepted, that a failure needs some fault, and that every message can still complete or fail. The run with a target engine reset and no network faults (held_end_to_end) also checks that every byte of a delivered message has reached the controller. It leaves out sequence wrap, frames of more than one block, windows above two blocks, more than two messages, a held-ack queue of more than one entry, source address checks and ECC. The fault budgets are split over four runs, so no run combines a reclaim with an engine reset.
+
+Every run holds acks as the design does, except the one with an engine reset on each side (protocol_reset), which sends them at once because held acks take it past five minutes, and two findings. finding_end_to_end repeats held_end_to_end with acks sent at once and shows the loss that held acks fix. finding_unbounded_delay lets the network delay a frame without bound, as before.
 
 The pipeline model steps the stages cycle by cycle with three clients and three targets in one set of two ways, the stall, the bypass, three recent writes, the miss queue, a writeback queue of three lines, fills served from it, victim choice and one double-bit error. Its first case is X, Y, X. It checks ownership, the newest value, per-target order, the quarantine and deadlock. It leaves out more than one set, more than four operations, single-bit corrections, fill priority (fills are served in any order) and the SRAM command sequence. The model chooses the victim at A with T to W busy, which is stricter than the choice at H in the design.
 
@@ -918,6 +920,8 @@ What the models decided:
 - Operations issue only while the writeback queue has room for every operation in flight.
 - The scrub steps of 4 and 2048 are needed. Without the first a new message completed without delivery, and without the second a duplicated CONNECT_DATA reopened the closed receive state.
 - A connection number must never come back while a frame of its earlier use can still arrive. The network may delay a frame by two overtakes, but 16 connection changes of one context within a frame's lifetime would break delivery.
+- The time an ack waits in the held-ack queue counts toward that lifetime, because rejects leave ahead of it. An ack held while its target goes through 16 connections can move una past the byte that the new connection expects, and the next message then fails with reason 1 although nothing was lost.
+- With acks sent at once, an engine reset of the receiving NIC loses acknowledged bytes that are still staged. Acks held until the controller's link layer has the data fix it.
 
 Differences from the architecture
 ---------------------------------

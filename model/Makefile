@@ -9,11 +9,12 @@ CFLAGS = -std=c11 -O2 -mcx16
 
 # One configuration per line: name, model, constant overrides.
 # Fault budgets are split across configurations to keep each run under five minutes.
+# The reset run sends acks at once, because held acks take it past the limit.
 PROTOCOL_RUNS = \
   protocol_net:protocol:MAX_LOSS=2,MAX_DUP=1,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0 \
   protocol_reclaim:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=1,MAX_INI_RESET=0,MAX_TGT_RESET=0 \
   protocol_reclaim_dup:protocol:MAX_LOSS=0,MAX_DUP=1,MAX_RECLAIM=1,MAX_INI_RESET=0,MAX_TGT_RESET=0 \
-  protocol_reset:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=1,MAX_TGT_RESET=1
+  protocol_reset:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=1,MAX_TGT_RESET=1,HOLD_ACKS=false
 
 PIPELINE_RUNS = \
   pipeline_xyx:pipeline:FIRST_CASE=true,MAXOPS=3,MAX_ECC=0 \
@@ -42,14 +43,16 @@ SEEDED_RUNS = \
   seed_fill_sram:pipeline:BUG_FILL_SRAM=true \
   seed_clean_evict:pipeline:BUG_CLEAN_EVICT=true
 
-# The end-to-end case with acks held until the controller has taken the data
+# Every delivered byte reaches the controller, with acks held and with acks sent at once
+END_TO_END = MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,CHECK_END_TO_END=true
 HELD_RUNS = \
-  held_end_to_end:protocol:MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,CHECK_END_TO_END=true,HOLD_ACKS=true
+  held_end_to_end:protocol:$(END_TO_END)
 
-# Open findings, expected to fail until the design changes
+# Findings and the old ack rule, expected to fail
 FINDING_RUNS = \
-  finding_end_to_end:protocol:MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,CHECK_END_TO_END=true \
-  finding_unbounded_delay:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0,MAX_PASS=40
+  finding_end_to_end:protocol:$(END_TO_END),HOLD_ACKS=false \
+  finding_unbounded_delay:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0,MAX_PASS=40,HOLD_ACKS=false \
+  finding_held_delay:protocol:MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,HELD_PASS=16
 
 name = $(word 1,$(subst :, ,$(1)))
 model = $(word 2,$(subst :, ,$(1)))
@@ -66,7 +69,7 @@ pipeline: $(foreach r,$(PIPELINE_RUNS),$(BUILD)/$(call name,$(r)).pass)
 
 seeded: $(foreach r,$(SEEDED_RUNS),$(BUILD)/$(call name,$(r)).caught)
 
-findings: $(foreach r,$(FINDING_RUNS),$(BUILD)/$(call name,$(r)).caught)
+findings: $(foreach r,$(FINDING_RUNS),$(BUILD)/$(call name,$(r)).caught) held
 
 held: $(foreach r,$(HELD_RUNS),$(BUILD)/$(call name,$(r)).pass)
 

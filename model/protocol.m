@@ -10,6 +10,7 @@ const
   RETRY_LIMIT:  1;
   CHAN_DEPTH:   2;      -- frames held by the network in each direction
   MAX_PASS:     2;      -- later frames that may overtake one frame
+  HELD_PASS:    MAX_PASS;  -- overtakes of one ack on its whole way, at least MAX_PASS
 
   MAX_LOSS:     2;
   MAX_DUP:      1;
@@ -17,7 +18,7 @@ const
   MAX_INI_RESET: 1;
   MAX_TGT_RESET: 1;
 
-  HOLD_ACKS:    false;  -- an ack leaves once the controller has taken what it covers
+  HOLD_ACKS:    true;   -- an ack leaves once the controller has taken what it covers
   ACK_QUEUE:    1;      -- held acks per target, a few in the design
 
   -- SEEDED FAULTS, all off here
@@ -93,6 +94,7 @@ type
     gen:  gen_t;
     seq:  seq_t;
     left: stage_n;   -- staged segments still to be taken before it leaves
+    pass: 0..HELD_PASS;  -- rejects sent past it
   end;
 
   seg_t: record
@@ -314,6 +316,9 @@ begin
     a.win := STAGE_BLOCKS - stage.n;
   else
     a.egen := egen;
+    for j: held_i do
+      if j < held.n then held.a[j].pass := held.a[j].pass + 1; endif;
+    end;
   endif;
   if to_ini.n < CHAN_DEPTH then chan_put(to_ini, a); endif;
 end;
@@ -329,6 +334,7 @@ begin
     held.a[held.n].gen := rctx.lgen;
     held.a[held.n].seq := seq;
     held.a[held.n].left := stage.n;
+    held.a[held.n].pass := 0;
     held.n := held.n + 1;
   else
     note_fault();
@@ -346,11 +352,27 @@ begin
   a.seq := held.a[0].seq;
   a.win := STAGE_BLOCKS - stage.n;
   chan_put(to_ini, a);
+
+  -- overtakes beyond HELD_PASS - MAX_PASS count in the network
+  if held.a[0].pass > HELD_PASS - MAX_PASS then
+    to_ini.f[to_ini.n - 1].pass := held.a[0].pass - (HELD_PASS - MAX_PASS);
+  endif;
+
   for j: held_i do
     if j + 1 < held.n then held.a[j] := held.a[j+1]; endif;
   end;
   held.n := held.n - 1;
   undefine held.a[held.n];
+end;
+
+function draws_reject(f: frame_t): boolean;
+begin
+  if f.gen != rctx.lgen then return true; endif;
+  if f.op = F_CONNECT_DATA then
+    return rctx.open & f.conn != rctx.conn & !BUG_ANY_CONN
+      & conn_ahead(f.conn, rctx.conn) > CONN_AHEAD;
+  endif;
+  return !rctx.open | f.conn != rctx.conn;
 end;
 
 procedure tgt_data(f: frame_t);
@@ -359,7 +381,7 @@ begin
   -- shadow: the connection stays the same unless a new one legally opens
   same_conn := rctx.open & f.conn = rctx.conn;
 
-  if f.gen != rctx.lgen then
+  if draws_reject(f) then
     send_to_ini(F_REJECT, f.conn, f.seq, f.gen);
     return;
   endif;
@@ -373,7 +395,7 @@ begin
       conn_next := f.seq;
     elsif f.conn = rctx.conn then
       if BUG_REOPEN then rctx.expected := f.seq; endif;
-    elsif BUG_ANY_CONN | conn_ahead(f.conn, rctx.conn) <= CONN_AHEAD then
+    else
       if CHECK_STALE_OPEN then
         assert f.age <= rctx.age | rctx.age = 3
           "a frame older than the open connection opened another";
@@ -382,14 +404,8 @@ begin
       rctx.conn := f.conn;
       rctx.expected := f.seq;
       conn_next := f.seq;
-    else
-      send_to_ini(F_REJECT, f.conn, f.seq, f.gen);
-      return;
     endif;
     write_recv();
-  elsif !rctx.open | f.conn != rctx.conn then
-    send_to_ini(F_REJECT, f.conn, f.seq, f.gen);
-    return;
   endif;
 
   if f.empty then
@@ -603,9 +619,25 @@ end;
 
 -- TARGET SIDE
 
+-- A reject leaves ahead of the held acks, which counts as overtaking them. A
+-- frame that would draw one waits while a held ack is at HELD_PASS, because an
+-- ack passed by many rejects can meet its connection number again.
+function target_may_take(i: chan_i): boolean;
+begin
+  if !can_take(to_tgt, i) | to_ini.n = CHAN_DEPTH then return false; endif;
+  if draws_reject(to_tgt.f[i]) then
+    for j: held_i do
+      if j < held.n then
+        if held.a[j].pass >= HELD_PASS then return false; endif;
+      endif;
+    end;
+  endif;
+  return true;
+end;
+
 ruleset i: chan_i do
   rule "target receives"
-    can_take(to_tgt, i) & to_ini.n < CHAN_DEPTH
+    target_may_take(i)
   ==>
   var f: frame_t;
   begin
