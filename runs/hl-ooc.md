@@ -132,3 +132,17 @@ clk_hrx meets 167 MHz on all five seeds, but only by 0.6% on seed 4 and 1.4% on 
 clk_htx misses on seed 4 at 164.26 MHz. Every clk_htx worst path is inside hl_tx_link (the used-space arithmetic from the sequence table, and the retry RAM read into the transmit window), which this pass did not change. Its seed 4 figure still fell from 176.21 to 164.26 MHz with the new placement.
 
 The whole-device place and route, hold and crossing delays, the gate-level smoke run, the long cases and the four-state run were not run on this RTL.
+
+## With the delivered-segment counts (7c05f1c)
+
+The host link was run again on the tree of 7c05f1c, which adds the per-port delivered-segment counts and their crossing (review row M7) to the receive-side changes above, with `make -C tb/unit/hl ooc SEED=n` on seeds 1 to 5. Every clock passes on every seed.
+
+| Seed | clk_htx (167) | clk_hrx (167) | clk_engine (111) |
+|---|---|---|---|
+| 1 | 171.88 | 190.88 | 189.39 |
+| 2 | 175.47 | 176.74 | 190.84 |
+| 3 | 185.32 | 181.00 | 190.84 |
+| 4 | 173.04 | 169.55 | 192.01 |
+| 5 | 176.34 | 178.64 | 193.99 |
+
+The worst clk_htx path on seeds 1, 2, 3 and 5 ends at the retry buffer's used count, from next_seq through four LUT levels and the 10-bit subtraction. A version that took the base of that count a cycle early raised clk_htx to 176.52 MHz at the lowest, but it rests on an argument that no simulation at a full retry buffer checks, so it was not kept. The lowest margin is clk_hrx on seed 4 (1.5%).
