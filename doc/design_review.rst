@@ -224,13 +224,13 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - medium
      - Each MAC has a control-frame queue of three frames, sent at the next frame boundary ahead of queued data, with a credit that bounds how long control frames can hold data back. The loaded round trip is bounded at 42 µs (specification, section Budgets). The network monitor's resend window is 58.3 µs, slightly wider than the 56.5 µs before, because it rests on the data FIFO, which the control queue does not shorten.
      - tb/unit/mac control-queue checks (25 of 25 planted faults caught). rates_bidir_hit and rates_bidir_miss (largest round trip). Every long case under the 58.3 µs window (runs/tb-long-9.md).
-     - closed (round trip 11.6 and 14.3 µs at the most on bc93707, every long case passes)
+     - closed (round trip 11.6 and 14.3 µs at the most, runs/rates-1.md, and every long case passes on bc93707)
    * - R12
      - The miss queue has 12 entries on a written argument, and nothing in the RTL detected an overflow.
      - medium
      - A sticky overflow flag and the largest occupancy since reset in MISS_QUEUE (0x0063). The flag posts error record 9 once.
      - tb/unit/ctx occupancy assertion (fails with the queue cut to 6 slots), tb/unit/reg record 9 checks. rates_bidir_miss reads MISS_QUEUE after its window.
-     - closed (largest occupancy MISSQ_FIGURE, flag clear)
+     - closed (largest occupancy 5 of 12 in rates_bidir_miss and 9 in the cache unit test, flag clear, runs/rates-1.md)
    * - R13
      - The host link's shared sequence table gives the starts of packets snd and una from one LUT RAM read on alternate cycles, on a written argument only.
      - medium

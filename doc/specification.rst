@@ -920,7 +920,7 @@ Acks under load. The longest an ack waits in the MAC comes from these steps, at 
      - 17,456 ns
      -
 
-The ack round trip of a data frame adds its own wire time (at most 10.86 µs), the receive side and RECEIVE at the target, and the time the target engine holds the ack, so a loaded round trip is 28.3 µs plus those two target terms, where the ack used to wait up to 41 µs in a full transmit FIFO. We take 2.0 µs for the target's receive side and RECEIVE, as at the sender, and up to 11.5 µs for the hold: the frame's five segments behind one segment of each other port in the egress (20 RX_SEGMENT packets of 63 beats at 8 ns, 10.1 µs) and the controller's link ack (1.4 µs, assumed, when it grants and acks at once). The loaded round trip is therefore at most 42 µs, from a data frame's last byte leaving the sender's pins to its ack arriving there. rates_bidir_hit and rates_bidir_miss measure 11.6 and 14.3 µs at the most. The bound assumes credit in the sequencer. A port that has sent three control frames ahead of ready data within its last 96 data entries sends up to 96 data entries (at most 950 bytes of small frames and one more frame of up to 1,370 bytes) before the third ack waiting, which adds up to 18.6 µs. It also assumes that no data frame is queued in the receive FIFO ahead of the ack. An ack waits there until the target engine has taken those frames, and 3 to 14 µs were seen in the long cases (runs/ctx-stale-context.md).
+The ack round trip of a data frame adds its own wire time (at most 10.86 µs), the receive side and RECEIVE at the target, and the time the target engine holds the ack, so a loaded round trip is 28.3 µs plus those two target terms, where the ack used to wait up to 41 µs in a full transmit FIFO. We take 2.0 µs for the target's receive side and RECEIVE, as at the sender, and up to 11.5 µs for the hold: the frame's five segments behind one segment of each other port in the egress (20 RX_SEGMENT packets of 63 beats at 8 ns, 10.1 µs) and the controller's link ack (1.4 µs, assumed, when it grants and acks at once). The loaded round trip is therefore at most 42 µs, from a data frame's last byte leaving the sender's pins to its ack arriving there. rates_bidir_hit and rates_bidir_miss measure 11.6 and 14.3 µs at the most (runs/rates-1.md). The bound assumes credit in the sequencer. A port that has sent three control frames ahead of ready data within its last 96 data entries sends up to 96 data entries (at most 950 bytes of small frames and one more frame of up to 1,370 bytes) before the third ack waiting, which adds up to 18.6 µs. It also assumes that no data frame is queued in the receive FIFO ahead of the ack. An ack waits there until the target engine has taken those frames, and 3 to 14 µs were seen in the long cases (runs/ctx-stale-context.md).
 
 Resends from an old first unacknowledged byte. A timeout resend that the initiator asked for just before an ack reached it is built from the first unacknowledged byte that the ack replaced. The wire monitor of the top-level testbench must accept such a frame for as long as it can still be queued after the ack was seen at the sending port's pins:
 
@@ -965,7 +965,7 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
      - 1,662 ns of 2,000
      -
 
-We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case rates_latency, with ports 1 to 3 at the load of rates_bidir_miss and three probes that miss the cache, measures 1,828.3, 1,828.7 and 1,901.3 ns (runs/rates-latency-stamp.md), and smoke_latency 1,844.3 to 1,851.8 ns. The initiator and its SEND miss take 720 ns against the 560 ns above, because the miss-queue pick and writeback lookup (84 ns), the two crossings beyond the burst (about 150 ns) and the fill write with its re-entry (180 ns) are longer than the 220 ns assumed. A fill that finds a write burst on the bus waits up to 72 ns for it and its turnaround (48 ns in the third probe), so we expect the worst case near 1,925 ns, still inside the limit.
+We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case rates_latency, with ports 1 to 3 at the load of rates_bidir_miss and three probes that miss the cache, measures 1,828.3, 1,852.7 and 1,957.2 ns (runs/rates-1.md), and smoke_latency 1,828.3 to 1,844.9 ns (runs/tb-long-9.md). The worst probe is 43 ns inside the limit. On the tree before the MAC control queue the steps of the probes were timed one by one (runs/rates-latency-stamp.md): the initiator and its SEND miss take 720 to 792 ns against the 560 ns above, because the miss-queue pick and writeback lookup (84 ns), the two crossings beyond the burst (about 150 ns) and the fill write with its re-entry (180 ns) are longer than the 220 ns assumed, and a fill that finds a write burst on the bus waits up to 72 ns for it and its turnaround.
 
 Recovery
 --------
