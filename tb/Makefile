@@ -17,6 +17,9 @@ RTL := $(wildcard $(ROOT)/rtl/*.v)
 SMOKE_CASES := $(sort $(wildcard $(CASES)/smoke_*.txt))
 LONG_CASES := $(filter-out $(CASES)/rates_%,$(sort $(wildcard $(CASES)/*.txt)))
 
+# Cases run side by side, each on one core.
+JOBS ?= 4
+
 .PHONY: smoke long ecp5 models top clean
 
 # PRIMITIVE AND BOARD MODEL CHECKS
@@ -60,13 +63,11 @@ define run_all
 	run models timeout 300 $(BUILD)/models/Vtb_models; \
 	$(MAKE) --no-print-directory $(BUILD)/top/Vtb_top > $(BUILD)/logs/build_top.log 2>&1 || \
 	    echo "FAIL tb_top does not build (log $(BUILD)/logs/build_top.log)"; \
-	for case in $(1); do \
-	    name=$$(basename $$case .txt); \
-	    run $$name timeout $(2) $(BUILD)/top/Vtb_top +case=$$case +net_log=$(BUILD)/logs/$$name.net.jsonl \
-	        +hm_log=$(BUILD)/logs/$$name.host.jsonl; \
-	    run $$name.reference python3 $(ROOT)/model/rnic_ref.py $$case $(BUILD)/logs/$$name.host.jsonl \
-	        $(BUILD)/logs/$$name.net.jsonl; \
-	done; \
+	JOBS=$(JOBS) bash $(ROOT)/flow/run_cases.sh $(BUILD)/top/Vtb_top $(BUILD)/logs $(2) $(1) > $(BUILD)/logs/cases.out; \
+	grep -v ' passed, ' $(BUILD)/logs/cases.out; \
+	counts=$$(tail -n 1 $(BUILD)/logs/cases.out | sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$$/\1 \2/p'); \
+	if [ -n "$$counts" ]; then set -- $$counts; pass=$$((pass+$$1)); fail=$$((fail+$$2)); \
+	else fail=$$((fail+1)); echo "FAIL case runner gave no summary"; fi; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 endef
 

@@ -8,72 +8,75 @@ The design is described in doc/specification.rst, its ports, registers and packe
 
     bash .ci/run        # installs what it needs, then make ci
 
-`make ci` lints the RTL, runs every unit testbench, the reference model's self-test, the host model against itself and against the host-link RTL, the top-level smoke cases in Verilator (each checked by the testbench and by the reference model), synthesizes the whole design, packs it with nextpnr and checks the pin file, and runs the planted-bug check. It ends with `N passed, M failed`.
+`make ci` lints the RTL, runs every unit testbench, the reference model's self-test, the host model against itself and against the host-link RTL, the top-level smoke cases in Verilator (each checked by the testbench and by the reference model), synthesizes the whole design, packs it with nextpnr and checks the pin file, runs the self-tests of the routed-design check and of the release gate, and runs the planted-bug check. It ends with `N passed, M failed`.
 
 Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make tb-long` | every top-level case in tests/cases/ with its reference check |
-| `make model` | the two Murphi models (Debian's rumur, C compiled with -O2 -mcx16) |
-| `make pnr` | place and route on the committed seed, then the timing summary, hold check, crossing check and placement picture |
-| `make pnr-seeds` | the committed seed and three others side by side |
-| `make bit` | ecppack |
-| `make gate-sim`, `make fourstate`, `make coverage` | smoke cases on the synthesized netlist, the Icarus power-up run, line coverage |
+| `make tb-long` | every top-level case in tests/cases/ except the rates cases, with its reference check, four at a time (`JOBS=n` to change) |
 | `make rates` | the full-length rates cases (tests/cases/rates_*.txt), counted at the pins and compared with the specification's budgets in build/rates/rates.md |
-| `make release` | all of the above |
+| `make model` | the two Murphi models (Debian's rumur, C compiled with -O2 -mcx16) |
+| `make pnr` | place and route on the committed seed, then the routed check, timing summary, hold check, crossing check and placement picture |
+| `make pnr-seeds` | the committed seed and seeds 2 to 4 side by side, then the release gate, which fails unless the committed seed and at least one other pass every check |
+| `make bit` | ecppack on the committed seed |
+| `make gate-sim`, `make fourstate`, `make coverage` | smoke cases on the synthesized netlist, the Icarus power-up run, line coverage |
+| `make release` | all of the above, ending with `N passed, M failed` |
 
 The build folder is build/. Stages rebuild when the content of their inputs changes.
 
 ## Status
 
-Figures name the run record and the commit that made them.
+Figures name the run record and the commit that made them. Release 1.0 has not been made.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 16 minutes, with place-and-route runs on the same machine | .ci/run, 90eb4a4 |
+| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 16 minutes | .ci/run, 90eb4a4 |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Every unit at full size, unit tests | met | all unit testbenches pass (ctx 62, hl 26, ini 22, mac 520, tgt 27,619, wq 60, rb 42, reg 65 checks) | tb/unit/*, ce9c2db; MAC 581ff68 (runs/mac-start-rule.md); ctx 2b65094 (runs/ctx-restart-epoch.md); tgt 4da79ae (runs/tgt-unit.md); ctx, hl, rb, tgt 60e76dd; ini 9a5168f |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed, 0 SRAM contention cycles with the DQ enable probed | `make tb-smoke`, 02b1d5e |
-| 2 µs latency, idle port, other ports loaded, context missing | met in simulation | 1,804.9 to 1,812.3 ns | runs/tb-long-8.md, 2b65094 |
-| Long top-level cases | met | 42 passed, 0 failed (21 cases with their reference checks), 0 SRAM contention cycles with the DQ enable probed | runs/tb-long-8.md, 02b1d5e |
-| Murphi models | met | protocol up to 14.5 M states, pipeline 5.1 M states, 15 seeded bugs caught, each run under 5 minutes | runs/model-protocol.md, runs/model-pipeline.md, c854733 |
-| Line coverage of the RTL | met | 96.4 % of the RTL's 4,040 lines over the smoke and long cases | runs/coverage-release.md, 201009e |
-| Four-state power-up run | met | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (runs/fourstate-power-up.md for the method) |
-| Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, same check results as the RTL on every smoke case | runs/gate-smoke.md, 2b65094 |
-| Units alone out of context, a third faster than their clocks | partly met | see each unit's record; the context cache meets both clocks on seeds 2 to 4 (114.6 to 117.0 MHz against 111 with the restart epoch) and did not finish placing on seed 1 before it, the host link misses clk_htx on one of five seeds (166.1 MHz) and clk_hrx on another (158.4 MHz) | runs/*-ooc.md, runs/hl-area.md, runs/ini-area.md, runs/sram-pad-reset.md; 60e76dd for hl, rb, tgt, 9a5168f for ini, 2b65094 for ctx (runs/ctx-restart-epoch.md) |
-| Whole device placed and routed | met, timing missed on clk_engine | 44,126 logic cells (52 %), 32,025 flops, 190 of 208 EBRs, routed by router1 in 1,754 s on seed 1 and on seeds 2 to 4 as well; on seed 1 clk_engine 63.36 MHz against 83.33 MHz, every other clock met (clk_core 135.85, clk_sram 178.48, clk_hrx 126.10, clk_htx 140.73, clk_rx 137.84 to 170.77 MHz) | runs/pnr-full-6.md, `make pnr` on 413c66f |
-| Hold, crossings, bitstream of the whole device | met | 0 hold violations on 194,176 endpoints on each of seeds 1 to 4 (worst slack 263 ps), 2,540 crossing endpoints in 26 clock pairs, none over one period of the faster clock on any seed, bitstream packs (seed 1) | runs/pnr-full-6.md, 413c66f |
+| Unit tests | met | common 9, ctx 65, hl 27, ini 22, mac 954, rb 44, reg 69, tgt 30,083, wq 60 checks, 0 failed | tb/unit/*, 3debbcf |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, b94db63 |
+| Long top-level cases | met | 44 passed, 0 failed (22 cases with their reference checks), 0 SRAM contention cycles | runs/tb-long-9.md, bc93707 |
+| Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
+| Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met but for the SRAM figure of the all-miss case | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12 | runs/rates-1.md, d332339 |
+| Rates, cases 2 and 3 (16 KB messages) | missed | 0.929 and 0.928 Gb/s a port against 0.934 (0.933 is the most a 16 KB message allows), host link 80 % and 90 % | runs/rates-1.md, d332339 |
+| 2 µs latency, idle port, other ports loaded | met in simulation | 1,828.3, 1,852.7 and 1,957.2 ns | runs/rates-1.md, d332339 |
+| Murphi models | met | five protocol configurations up to 14.5 M states, held acks in four of them, each under 5 minutes; 15 seeded bugs caught | runs/model-protocol.md, 778491d; runs/model-pipeline.md |
+| Line coverage of the RTL | met on an older tree | 96.4 % of 4,040 lines | runs/coverage-release.md, 201009e (not rerun on the current RTL) |
+| Four-state power-up run | met on an older tree | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (not rerun) |
+| Gate-level smoke run on the synthesized netlist | met on an older tree | 13 passed, 0 failed | runs/gate-smoke.md, 2b65094 (not rerun) |
+| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 131.53 to 133.01, target engine 149.54 to 160.82, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 169.55 to 190.88, clk_htx 171.88 to 185.32); the context cache 111.14 and 112.13 MHz on the two seeds that placed | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md |
+| Whole device placed and routed | missed on clk_engine by one endpoint | seed 1: clk_engine 82.02 MHz against 83.33, clk_core 149.08, clk_sram 169.58, clk_hrx 141.40, clk_htx 141.88, clk_rx 171.44 to 190.15 MHz; 55 % of the logic cells | runs/pnr-full-7.md, netlist of 6cecc4b |
+| Hold and crossings of the whole device | met on seed 1 | 0 hold violations on 214,294 endpoints (worst slack 359 ps), 26 clock pairs, none over its bound | runs/pnr-full-7.md, 6cecc4b |
+| Release gate | in place, seen to fail | fails unless the committed seed and one other pass every check | runs/release-gate.md, d80f0f0 |
 
 ## Known issues
 
 Missed targets:
 
-- **clk_engine misses its target on the whole device.** The routed design of seed 1 reaches 63.36 MHz against 83.33 MHz (runs/pnr-full-6.md). The worst path runs from the host link receive buffer's block RAM, read without its output register (4.26 ns), through ten LUT levels of the work queues' packet decode to a replay buffer's block table on another port, a path that the work queues' out-of-context run could not time. 1,396 of 158,496 clk_engine endpoints miss, all in the work queues, the replay buffers' free lists and block tables, the registers and the host link, none in the context cache. Every other clock meets its target on seed 1, clk_hrx by 0.9 %. Seeds 2 to 4 route as well, with clk_engine at 58.67 to 63.26 MHz, clk_hrx missed on seed 2 (121.08 MHz) and clk_core on seed 3 (114.32 MHz), so no seed meets every clock yet. The design routes with router1 only: router2 levelled off near 10,400 overused nodes on the same placement (runs/pnr-full-5.md).
-- **Out-of-context margins.** The host link meets its three clocks on seeds 1, 3 and 4, misses clk_htx by 0.9 MHz on seed 2 and clk_hrx on seed 5 at 158.4 MHz, through the receive side's control-beat decisions (runs/hl-area.md). The context cache meets 111 and 167 MHz on seeds 2 to 4 by 3.2 to 5.4 % on clk_engine (runs/ctx-restart-epoch.md), and did not finish placing on seed 1 before the restart epoch, which was not run again (runs/sram-pad-reset.md). The replay buffer with the initiator reaches 112.0 MHz on seed 1 (runs/rb-ooc.md).
-- **Area targets of this round missed.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at (requirements' estimate 4,500), and the host link at 3,592 against 3,300 (estimate 2,800). What remains in the cache is mostly the line-wide datapath the architecture fixes.
-- **Acks queue behind data.** The MAC puts an ack ahead of data only when it takes the request, not once data is already in its 4 KB transmit FIFO, so a loaded round trip can reach 73 µs. The network monitor accepts a timeout resend from a first unacknowledged byte that the initiator saw replaced up to 56.5 µs earlier, a bound that rests on this queueing (runs/tb-long-5.md).
+- **Timing on the whole device.** The last routed run (seed 1 only, netlist of 6cecc4b) misses clk_engine at 82.02 MHz through one endpoint, the initiator's operation priority reset by the cache's ready, which the next commit removed (runs/pnr-full-7.md). No seed of the current netlist has been routed, so no seed is yet shown to meet every clock, and the release gate has not passed.
+- **Payload of 16 KB messages.** 0.929 (sending) and 0.928 Gb/s (receiving) a port against the specification's 0.934. A message of twelve 1,280-byte frames and one 1,024-byte frame allows at most 0.933 Gb/s, and the rest is lost to frames cut at the sender's window edges (runs/rates-1.md).
+- **SRAM load of the all-miss case.** 52.5 % of bus cycles at the pins against the 49.5 % that counts command cycles only, because read data trails each read by two cycles. It is below the customer's 70 % limit (runs/rates-1.md).
+- **Out-of-context margin of the context cache.** 111.14 and 112.13 MHz against 111 on the two seeds that placed; seeds 1, 3 and 5 did not finish placing (RAM overlap stuck at 23.5 %) (runs/reg-ooc.md).
+- **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
+
+Checks not run on the current RTL: line coverage, the four-state power-up run and the gate-level smoke run (last on 201009e and 2b65094), a release from a clean checkout, and the long cases after the initiator change of b94db63 (unit tests and smoke cases only).
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
-- An engine reset of the receiving NIC loses segments that were acknowledged and still staged toward the controller (M7, open).
-- With unbounded frame delay, connection numbers can come round and one message fails (M5, open).
+- With unbounded frame delay, connection numbers can come round and one message fails (M5, open). A reject that overtakes held acks can bring it back, and the protocol model bounds it the way it bounds the network.
+- Held acks: a controller that withholds segment credits for longer than RETRY_LIMIT retransmit timeouts (9 ms with the reset values) makes its senders fail their messages with reason 1, and a fresh start begun by the controller alone drops the segments in the NIC's retry buffer while the sender completes them as delivered.
+- The ack round-trip bound of 42 µs assumes 1.4 µs for the controller's link-layer ack, and the network monitor's resend window of 58.3 µs is wider than the 56.5 µs it replaced, because it rests on the data FIFO ahead of the control queue.
+- The protocol model's engine-reset configuration still sends acks at once, because with held acks it took 347 s against the five-minute limit.
 - The SRAM load passes the customer's 70 % figure below 95-byte messages, and with the write-through cache an all-hit load of 1-byte messages reaches 100 % (R7, accepted with its arithmetic).
 - 0.78 % of wrong SRAM addresses go undetected by SECDED (none with fewer than four wrong bits), and a wrong A[0] is not covered.
-- No top-level case puts an SRAM read within 64 ns before a write, so a missing read-to-write idle cycle is caught only by the model checks of tb_models and the context cache's unit test. The top-level contention check catches DQ driven into read data and a missing write-to-read idle cycle (runs/sram-contention-check.md).
-- The cache uses 34 EBRs against the architecture's 20, the target engines 7 each against 4, and the design 190 of 208, which leaves 18 for the pause change and any later growth.
-- The miss queue has 12 entries on the argument that ten clients never keep more than ten entries live. The unit test checks that bound on its own traffic (at most 5 seen), and nothing in the RTL detects an overflow.
-- The SRAM pad registers reset synchronously from pad_reset, and pad_reset and the synchronously reset flops of ctx_sram sample rst_sram, which is asserted asynchronously, so they can go metastable at assertion with about one cycle to settle. A write whose command reaches the pins within two clk_sram edges of the pads going idle meets an undriven bus; the specification says its line is rewritten after the restart, which no test checks (runs/sram-pad-reset.md).
-- The context cache alone did not finish placing on seed 1 after the SRAM pad change (the static placer's RAM overlap stayed at 23.5 % for 30 minutes), as once before in runs/ctx-ooc.md. Seeds 2 to 4 place and meet both clocks, by 3.2 % at least with the restart epoch (runs/ctx-restart-epoch.md).
-- The host link's shared sequence table (one LUT RAM read for snd and una on alternate cycles) rests on a written argument, not on a model.
+- No top-level case puts an SRAM read within 64 ns before a write, so a missing read-to-write idle cycle is caught only by the model checks of tb_models and the context cache's unit test.
+- The replay buffer's block-table read is exempt from the registered-boundary rule, and the work queues' egress leaves idle cycles at packet boundaries (3 to 6 %).
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
-- A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again before the slot can be read. A copy without the guard against it passes every unit check, back-to-back streams with gaps of 0 to 8 cycles included, and runs in lockstep with the design, so the fault is equivalent and the guard is not tested (runs/tgt-unit.md).
-- A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER. The initiator's stream keeps four words queued and no top-level check measures its gaps (runs/mac-start-rule.md).
+- A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again before it can be read. A copy without the guard passes every unit check, so the guard is not tested (runs/tgt-unit.md).
+- A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER (runs/mac-start-rule.md).
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
-
-Checks not run on this landing: the Murphi models and a release from a clean checkout.
 
 ## Tools
 
