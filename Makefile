@@ -11,11 +11,11 @@ DEVICE := --85k --package CABGA381 --speed 8
 LPF := constraints/pins.lpf constraints/timing.lpf
 FLOORPLAN := constraints/floorplan.py
 SEED := $(shell cat flow/seed)
-RELEASE_SEEDS := $(SEED) 2 3 4
+RELEASE_SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
 
 .PHONY: all ci lint synth pack pincheck pincheck-selftest unit tb-smoke tb-long model model-selftest host-loopback host-interop gate-sim fourstate coverage \
-        pnr pnr-seeds release-gate-selftest routed-selftest bit release hold crossings mutants rates clean FORCE
+        pnr pnr-routes pnr-seeds release-gate-selftest routed-selftest bit release hold crossings mutants rates clean FORCE
 
 all: bit
 
@@ -125,7 +125,7 @@ $(BUILD)/pnr/seed$(1)/nextpnr.status: $(BUILD)/pnr/seed$(1)/inputs.sha $(BUILD)/
 	    --sdf $(BUILD)/pnr/seed$(1)/rnic.sdf --log $(BUILD)/pnr/seed$(1)/pnr.log > /dev/null 2>&1; \
 	  echo $$$$? > $$@; echo "seed $(1): nextpnr exit $$$$(cat $$@)"
 endef
-$(foreach seed,$(sort $(RELEASE_SEEDS)),$(eval $(call pnr_rule,$(seed))))
+$(foreach seed,$(RELEASE_SEEDS),$(eval $(call pnr_rule,$(seed))))
 
 # Every check runs, and the target fails at the end if any of them failed.
 PNR_DIR := $(BUILD)/pnr/seed$(SEED)
@@ -140,6 +140,8 @@ pnr: $(PNR_DIR)/nextpnr.status
 	exit $$status
 
 # The committed seed and at least one other must pass every check.
+pnr-routes: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/nextpnr.status)
+
 pnr-seeds: $(foreach seed,$(RELEASE_SEEDS),$(BUILD)/pnr/seed$(seed)/nextpnr.status)
 	python3 flow/release_gate.py --committed $(SEED) --build $(BUILD)/pnr --log $(BUILD)/pnr/gate.log $(RELEASE_SEEDS)
 

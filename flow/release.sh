@@ -26,17 +26,37 @@ run_step ci make ci
 
 # PLACE AND ROUTE, ALL SEEDS SIDE BY SIDE
 # The seeds start first because they take longest, and the simulations run beside them.
-make -j4 -k $(for seed in $(cat flow/seed) 2 3 4; do echo build/pnr/seed$seed/nextpnr.status; done) \
-    > build/release/nextpnr.log 2>&1 &
+make -j4 -k pnr-routes > build/release/nextpnr.log 2>&1 &
 nextpnr_job=$!
 
 # SIMULATIONS
-run_step tb-long make tb-long
-run_step rates make rates
-run_step model make model
-run_step gate-sim make gate-sim
-run_step fourstate make fourstate
-run_step coverage make coverage
+# Three chains run side by side. Each step leaves its verdict in a file, read back below,
+# so a chain that dies leaves its remaining steps counted as failed.
+chain() {
+    for step in "$@"; do
+        run_step $step make $step > build/release/$step.verdict
+    done
+}
+# The long and rates cases share one testbench binary, built here first.
+run_step tb-top make -C tb top
+steps=(tb-long gate-sim fourstate rates model coverage)
+rm -f build/release/*.verdict
+chain tb-long gate-sim fourstate &
+chains=$!
+chain rates model &
+chains="$chains $!"
+chain coverage &
+chains="$chains $!"
+wait $chains
+for step in "${steps[@]}"; do
+    if grep -q '^PASS' build/release/$step.verdict 2> /dev/null; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$step")
+    fi
+    cat build/release/$step.verdict 2> /dev/null || echo "FAIL $step (no verdict)"
+done
 
 wait $nextpnr_job
 run_step pnr-seeds make pnr-seeds
