@@ -21,13 +21,15 @@ run_step() {
     fi
 }
 
-# CONTINUOUS INTEGRATION
-run_step ci make ci
-
 # PLACE AND ROUTE, ALL SEEDS SIDE BY SIDE
-# The seeds start first because they take longest, and the simulations run beside them.
+# The netlist is made first, so that the seeds and CI read the same one, and the seeds
+# start at once because they take longest. CI and the simulations run beside them.
+run_step synth make synth
 make -j4 -k pnr-routes > build/release/nextpnr.log 2>&1 &
 nextpnr_job=$!
+
+# CONTINUOUS INTEGRATION
+run_step ci make ci
 
 # SIMULATIONS
 # Three chains run side by side. Each step leaves its verdict in a file, read back below,
