@@ -1,7 +1,10 @@
 #!/bin/bash
 # Fails at once, naming every tool or database file the flow needs and cannot find.
 missing=0
-for tool in yosys nextpnr-ecp5 ecppack verilator iverilog vvp python3 make g++; do
+# A release also runs the Murphi models.
+tools="yosys nextpnr-ecp5 ecppack verilator iverilog vvp python3 make g++"
+[ "${1:-}" = release ] && tools="$tools rumur cc"
+for tool in $tools; do
     if ! command -v $tool > /dev/null; then
         echo "missing tool: $tool"
         missing=1

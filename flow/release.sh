@@ -21,6 +21,9 @@ run_step() {
     fi
 }
 
+# TOOLS
+run_step tools bash flow/check_tools.sh release
+
 # PLACE AND ROUTE, ALL SEEDS SIDE BY SIDE
 # The netlist is made first, so that the seeds and CI read the same one, and the seeds
 # start at once because they take longest. CI and the simulations run beside them.
