@@ -84,7 +84,7 @@ The host link pairs are on A/B pairs, the only sites with true LVDS outputs on t
 RGMII and management
 --------------------
 
-PHY 0 and PHY 1 sit on the left beside the host receive pairs, and PHY 2 and PHY 3 on the right beside the transmit pairs. Each RXC is on a PCLK pin of its own bank (PCLKT7_0, PCLKT6_0, PCLKT2_0, PCLKT3_0), so the receive clock reaches its IDDRX1F cells on the bank's own clock tree. The transmit outputs use fast slew. The C/D pins of the pairs carry RGMII and management, which leaves the A/B pairs for the host link.
+PHY 0 and PHY 1 sit on the left beside the host receive pairs, and PHY 2 and PHY 3 on the right beside the transmit pairs. Each RXC is on a PCLK pin of its own bank (PCLKT7_0, PCLKT6_0, PCLKT2_0, PCLKT3_0), so the receive clock reaches its IDDRX1F cells on the bank's own clock tree. The transmit outputs use fast slew. RGMII and management use C/D pins, and A/B pins only of pairs that the host link leaves free (TXC and TX_CTL of PHY 0 at F4 and E3 and of PHY 2 at H18 and H17, and the PHY resets at M5 and T16).
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The left MDIO bus (mdc[0] at L1, mdio[0] at N1, phy_rst_n[0] at M5) serves PHY 0
 SRAM
 ----
 
-The 64 SRAM signals take the whole usable top edge. Banks 0 and 1 hold 59 of them, and the five remaining address bits go to the nearest corner pins of the side banks (A[18:16] at B5, C5 and A3 in bank 7, A[15:14] at E16 and F16 in bank 2). These are the high address bits, which change least. Every SRAM output, the DQ output enables included, is registered in its I/O cell, and read data is captured in input registers, so the pin position inside the top edge does not enter the timing. sram_clk (D11) is a plain output from an ODDRX1F on clk_sram. The remaining pins are listed per bit in the interface specification.
+The 64 SRAM signals take the whole usable top edge. Banks 0 and 1 hold 59 of them, and the five remaining address bits go to the nearest corner pins of the side banks (A[18:16] at B5, C5 and A3 in bank 7, A[15:14] at E16 and F16 in bank 2). These are the high address bits, which change least. Every SRAM output, the DQ output enables included, is registered in its I/O cell, and read data is captured in input registers, so the pin position inside the top edge does not enter the timing. sram_clk (D11) leaves from an ODDRX1F on clk_core, which runs 1.75 ns ahead of clk_sram, so the clock rises between two changes of the command (I/O timing budget, section SRAM). The remaining pins are listed per bit in the interface specification.
 
 Clocks and reset
 ----------------
