@@ -106,7 +106,7 @@ The pins are those of constraints/pins.lpf. An LVDS port is declared on its P pi
      - M5, T16
      - 3, 6
      - LVCMOS25
-     - clk_engine
+     - clk_core
    * - sram_dq[35:0]
      - inout
      - E6, D6, E7, D7, C6, C7, E8, D8, C8, B8, A7, A8, D9, E9, C9, D10, E10, B9, D14, E14, A15, B15, C15, D15, E15, A16, B16, C16, D16, B17, C17, A17, B18, A18, B19, B20
@@ -161,7 +161,7 @@ Port n of the RGMII buses uses rgmii_txd[4n+3:4n] and rgmii_rxd[4n+3:4n]. mdc[0]
 Registers
 ---------
 
-The register bus is reached through REG_WRITE and REG_READ packets. Addresses are 16-bit word addresses and data is 32 bits. One access is served at a time, and every access gets a response, writes included (a REG_READ_DATA packet is formed only for reads). The request is registered as it arrives and decoded in the next cycle, so a write is answered two engine cycles after it is accepted and a read four cycles after, except for the TIME_SEC_LO wait below. An address outside the map returns status 1 with data 0, for a read or a write. A write to a read-only register is accepted with status 0 and has no effect. Write-only registers read 0 with status 0. Bits above a register's width read 0. The configuration registers are cleared only by the board reset or a PLL unlock, so a SOFT_RESET of the engine keeps them.
+The register bus is reached through REG_WRITE and REG_READ packets. Addresses are 16-bit word addresses and data is 32 bits. One access is served at a time, and every access gets a response, writes included (a REG_READ_DATA packet is formed only for reads). The request is registered as it arrives and decoded in the next cycle, so a write is answered two engine cycles after it is accepted and a read four cycles after, except for the TIME_SEC_LO wait below. An address outside the map returns status 1 with data 0, for a read or a write. A write to a read-only register is accepted with status 0 and has no effect. Write-only registers read 0 with status 0. Bits above a register's width read 0. The configuration registers (0x0020 to 0x0025 and the port addresses) are cleared only by the board reset or a PLL unlock, so a SOFT_RESET of the engine keeps them. Every other stored value, CTX_DATA and CTX_INDEX included, is cleared by an engine reset as well.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - SOFT_RESET
      - WO
      - 0
-     - A 1 in a bit resets one domain alone: bit 0 core, 1 SRAM, 2 engine, 3 host transmit physical layer, 4 host receive physical layer, 8 to 11 receive domain of port 0 to 3. Other bits are ignored. The request is held for 16 engine cycles. The response to a write of bit 2 can be lost, because the engine reset also resets the register bus.
+     - A 1 in a bit resets one domain alone: bit 0 core, 1 SRAM, 2 engine, 3 host transmit physical layer, 4 host receive physical layer, 8 to 11 receive domain of port 0 to 3. Other bits are ignored. Bits 0 to 2 and 8 to 11 are held for 16 engine cycles, and bits 3 and 4 start a reset pulse of 17 clk_htx cycles in the host link. The response to a write of bit 2 can be lost, because the engine reset also resets the register bus.
    * - 0x0003
      - STATUS
      - RO
