@@ -348,7 +348,7 @@ Each direction has ten LVDS lanes at 500 Mb/s and a forwarded 250 MHz clock. IDD
 
 Example beats: IDLE of counter 0 with value 64 and ack 0 is 0x150004003C, RDY with expected 0, fresh and locked is 0x8E000300A5, RDY with expected 0, locked and cleared is 0xCF000600A5, and NAK of sequence 5 is 0xA00000055A.
 
-A packet is a header beat, ceil(length / 5) payload beats and a trailer beat. Payload bytes are little-endian in the beat and the last beat is zero padded. At least one beat outside a packet separates two packets (the NIC itself leaves six).
+A packet is a header beat, ceil(length / 5) payload beats and a trailer beat. Payload bytes are little-endian in the beat and the last beat is zero padded. At least one beat outside a packet separates two packets (the NIC itself leaves five).
 
 .. list-table:: Packet beats
    :header-rows: 1
@@ -522,7 +522,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - Free and abort of the same block in one cycle
      - Must not happen (the work queues abort only the block they are filling). It is not detected.
    * - Free of a block that is not committed
-     - Ignored and reported on free_error.
+     - Ignored and flagged on the replay buffer's free_error, which no register shows.
    * - A payload packet and the descriptor of the previous message on one port
      - The blocks filled since the previous descriptor belong to the next descriptor of that port, so a payload packet that arrives first goes to the next message.
    * - Payload credit returned while the controller uses it
@@ -532,7 +532,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - Credit return in the cycle of a peer fresh start
      - A return in the cycle before the fresh start is in the new grant. One in the fresh cycle itself is added in the next cycle.
    * - A target's ACK and the RX_SEGMENT packets it covers
-     - The ACK reaches the MAC only after the controller's link layer has acknowledged the last of those packets. A REJECT made later can reach the MAC first.
+     - The ACK reaches the MAC only after the controller's link layer has acknowledged the last of those packets. A REJECT made later can reach the MAC first. Each target engine holds 17 ACKs (16 queued and the head), and an ACK made while all 17 are held is dropped. No register counts these drops, and the next ACK or the sender's timer makes the lost one good.
    * - A fresh start begun by the controller while ACKs are held
      - The RX_SEGMENT packets in the NIC's retry buffer are dropped and counted as delivered, so the held ACKs are sent.
    * - ACK or REJECT of a connection that was just replaced
