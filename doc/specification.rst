@@ -596,7 +596,7 @@ The PLL is the upper-right one, fed from ref_clk on its dedicated input, because
 Resets
 ------
 
-The board reset and PLL lock feed one reset synchronizer per domain, with asynchronous assertion and synchronous release. SOFT_RESET requests one domain alone, and the request is stretched to 16 engine cycles by flops outside the engine's own reset. The receive domain of a port is also held in reset while its RXC is missing. No port accepts a transfer while the logic behind it is in reset. Both sides of every asynchronous FIFO and both ends of every handshake reset together through a handshake, and a FIFO whose far side is in reset shows not ready on both sides. Work that crosses into a domain that can be reset alone is kept by the sender until the far side confirms it.
+The board reset and PLL lock feed one reset synchronizer per domain, with asynchronous assertion and synchronous release. SOFT_RESET requests one domain alone. A request for the core, SRAM, engine or a receive domain is stretched to 16 engine cycles by flops outside the engine's own reset, and a request for either host-link physical layer crosses to clk_htx with the NIC grants in a held-value handshake and becomes a 17-cycle pulse there. The receive domain of a port is also held in reset while its RXC is missing. No port accepts a transfer while the logic behind it is in reset. Both sides of every asynchronous FIFO and both ends of every handshake reset together through a handshake, and a FIFO whose far side is in reset shows not ready on both sides. Work that crosses into a domain that can be reset alone is kept by the sender until the far side confirms it.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +611,7 @@ The board reset and PLL lock feed one reset synchronizer per domain, with asynch
      - SRAM contents (scrubbed)
      - The host link starts fresh (fresh = 1), the controller gets error record 4 and then 7
    * - clk_core (SOFT_RESET 0)
-     - Resets the four MAC transmitters, the time counter (to 0) and the clock supervision. phy_rst_n is asserted with it.
+     - Resets the four MAC transmitters and the time counter (to 0). phy_rst_n is asserted with it. The clock supervision runs on clk_core but is reset only by the board reset, so it keeps watching every RXC.
      - Frames not yet written to a transmit FIFO
      - The transmit FIFOs and control queues are not ready and their contents are lost. A frame on the wire is cut, and its bytes are recovered by retransmission. Lost acks are made good by the next ack or the sender's timer.
    * - clk_sram (SOFT_RESET 1)
@@ -623,11 +623,11 @@ The board reset and PLL lock feed one reset synchronizer per domain, with asynch
      - Configuration registers, SRAM contents
      - Every port of the engine is not ready. Held messages are lost without a completion. The NIC begins a fresh start of the host link when the reset ends, and error record 7 follows the scrub.
    * - Host transmit PHY (SOFT_RESET 3)
-     - Resets the ODDRX2F cells for 16 cycles and sends the transmitter back to training
+     - Resets the ODDRX2F cells for 17 clk_htx cycles and sends the transmitter back to training
      - All link-layer state
      - A retrain. No packet is lost.
    * - Host receive PHY (SOFT_RESET 4), retrain, loss of hrx_clk
-     - Resets the receive CLKDIVF, IDDRX2F cells, DELAYF settings and training
+     - Resets the receive CLKDIVF, IDDRX2F cells, DELAYF settings and training. A retrain alone restarts only the DELAYF search and training.
      - All link-layer state
      - A retrain. No packet is lost.
    * - clk_rx[n] (SOFT_RESET 8 to 11, RXC missing)
@@ -635,7 +635,7 @@ The board reset and PLL lock feed one reset synchronizer per domain, with asynch
      - Nothing of partly received frames
      - The engine side finishes the frame it is delivering and flushes the receive FIFO. Lost frames are recovered by the peers' timers.
 
-The transmit CLKDIVF of the host link is reset only by the board reset, because clk_htx comes from it. The receive CLKDIVF is held by a 16-cycle pulse counted in clk_htx, which keeps running while clk_hrx is stopped, so the divider restarts by itself and the receive synchronizers then release on the restarted clk_hrx. An access in the first cycle after any reset ends is either accepted by logic that is out of reset or refused by a not-ready port, never half taken.
+The transmit CLKDIVF of the host link is reset only by the board reset, because clk_htx comes from it. The receive CLKDIVF is held by a pulse of 17 cycles counted in clk_htx, which keeps running while clk_hrx is stopped, so the divider restarts by itself and the receive synchronizers then release on the restarted clk_hrx. An access in the first cycle after any reset ends is either accepted by logic that is out of reset or refused by a not-ready port, never half taken.
 
 The SRAM-side reset is asserted asynchronously, so no flop with a synchronous reset takes it directly. The controller, its restart notice and the SRAM pad registers use rst_sram_sync, a copy that is asserted and released through two flops of clk_sram, and the asynchronous reset of the SRAM side's FIFOs and handshakes is held until that copy releases, so every flop of the domain leaves reset on the same edge. The pad registers take one more flop (pad_reset), and the SRAM pins change only on clk_sram edges. From the fourth clk_sram edge after the reset is asserted (the fifth when the assertion falls in the setup window of the first), CE#, WE#, OE# and BW# are high and DQ is released. The pads leave reset one edge after the controller, while its command registers still hold their idle values, so no command is lost. A write whose command had left the pads before the reset gets no data, and its line is written again after the restart because it was never confirmed.
 
