@@ -670,7 +670,7 @@ Every domain reset comes from a three-flop synchronizer with asynchronous assert
 
 The configuration registers and the soft-reset stretch take rst_engine_board, and the clock supervision takes rst_core_board. Both come from synchronizers of their own that see only the board reset and PLL lock, with no replica.
 
-The flops of a crossing leave reset later than the table gives, because both sides are released through the joint reset. The read side of a FIFO, or the destination of a handshake, leaves reset three cycles of its own clock after the write side's reset has ended, and the write side three cycles of its own clock after the read side, so the write side is always released last.
+The flops of a crossing leave reset later than the table gives, because both sides are released through the joint reset. The read side of a FIFO, or the destination of a handshake, leaves reset three cycles of its own clock after the reset of the write side (the source) has ended, and the write side three cycles of its own clock after the read side, so the write side is always released last.
 
 Clock crossings
 ---------------
@@ -853,6 +853,11 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
    * - Asynchronous
      - clk_engine
      - PLL lock and RXC present for STATUS
+     - Two flops
+     -
+   * - mdio pins
+     - clk_engine
+     - MDIO read data from the PHYs
      - Two flops
      -
    * - Board reset, PLL lock, soft requests
