@@ -84,7 +84,7 @@ The host link pairs are on A/B pairs, the only sites with true LVDS outputs on t
 RGMII and management
 --------------------
 
-PHY 0 and PHY 1 sit on the left beside the host receive pairs, and PHY 2 and PHY 3 on the right beside the transmit pairs. Each RXC is on a PCLK pin of its own bank (PCLKT7_0, PCLKT6_0, PCLKT2_0, PCLKT3_0), so the receive clock reaches its IDDRX1F cells on the bank's own clock tree. The transmit outputs use fast slew. RGMII and management use C/D pins, and A/B pins only of pairs that the host link leaves free (TXC and TX_CTL of PHY 0 at F4 and E3 and of PHY 2 at H18 and H17, and the PHY resets at M5 and T16).
+PHY 0 and PHY 1 sit on the left beside the host receive pairs, and PHY 2 and PHY 3 on the right beside the transmit pairs. Each RXC is on a PCLK pin of its own bank (PCLKT7_0, PCLKT6_0, PCLKT2_0, PCLKT3_0), so each receive clock enters the primary clock network at its own pin and reaches its IDDRX1F cells through it. The transmit outputs use fast slew. RGMII and management use C/D pins, and A/B pins only of pairs that the host link leaves free (TXC and TX_CTL of PHY 0 at F4 and E3 and of PHY 2 at H18 and H17, and the PHY resets at M5 and T16).
 
 .. list-table::
    :header-rows: 1
