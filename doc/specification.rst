@@ -591,7 +591,7 @@ Clocks
      - rgmii_rxc of each PHY
      - RGMII receive and MAC receive of that port
 
-The PLL is the upper-right one, fed from ref_clk on its dedicated input, because only the URC and LRC PLLs reach the right side's edge clocks directly. We treat every pair of clocks as asynchronous, including outputs of the one PLL, because nextpnr does not time paths between PLL outputs by their phase. Each gearing cell gets its divided clock from the CLKDIVF of its own edge clock, so at every divided-clock boundary the fabric side runs on that divided clock with a fixed phase to the edge clock. The PHYs are strapped for RGMII-ID, the FPGA launches transmit data with ODDRX1F and forwards TXC edge aligned, and receive data passes a DELAYG in SCLK_CENTERED mode and is captured with IDDRX1F on RXC.
+The PLL is the upper-right one, fed from ref_clk on its dedicated input, because only the URC and LRC PLLs reach the right side's edge clocks directly. clk_sram passes a DCCA instantiated in the RTL, because nextpnr routes the clock buffers it inserts itself first and hands out the globals that reach fabric inputs (0 to 7) in that order. Eight clocks drive block RAM clock pins, which count as fabric inputs, so clk_sram, which clocks flops only, is left to take global 8. We treat every pair of clocks as asynchronous, including outputs of the one PLL, because nextpnr does not time paths between PLL outputs by their phase. Each gearing cell gets its divided clock from the CLKDIVF of its own edge clock, so at every divided-clock boundary the fabric side runs on that divided clock with a fixed phase to the edge clock. The PHYs are strapped for RGMII-ID, the FPGA launches transmit data with ODDRX1F and forwards TXC edge aligned, and receive data passes a DELAYG in SCLK_CENTERED mode and is captured with IDDRX1F on RXC.
 
 Resets
 ------
