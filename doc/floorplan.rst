@@ -21,7 +21,7 @@ The SRAM is across the top, the host receive pairs and PHYs 0 and 1 on the left,
      - (60, 20) to (124, 94)
      - Everything under ``ports[2].`` and ``ports[3].``
 
-The host link, work queues, registers and clock logic are not constrained. Regions for the host link's receive side at the left pins, its transmit side at the right pins, and the work queues and registers in the middle routed worse and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md), so we left them out. Region corners are inclusive, so the two port regions share seven columns in the middle (x = 60 to 66), and the cache region overlaps both between y = 20 and 34, where the engine logic of the ports meets the cache's client buses.
+The SRAM pad registers match ``cache.`` as well, but the packer has already bound them to the I/O logic of their pins (y = 0, and x = 0 or 126 for A[18:14]), outside the region, so the region does not move them. The host link, work queues, registers and clock logic are not constrained. Regions for the host link's receive side at the left pins, its transmit side at the right pins, and the work queues and registers in the middle routed worse and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md), so we left them out. Region corners are inclusive, so the two port regions share seven columns in the middle (x = 60 to 66), and the cache region overlaps both between y = 20 and 34, where the engine logic of the ports meets the cache's client buses.
 
 A flop takes the region of the LUT that drives its D input, and the region of its own name only when no LUT drives it. A flop driven by a LUT outside every region is left free as well. The packer can place a LUT and the flop it drives in one slice, and Yosys often names a flop after a net of another unit, so a pair constrained to two regions could only sit where they overlap. Without the rule, a change of the regions could leave the static placer in strict legalisation for more than half an hour, and the committed regions routed worse on two of three seeds (runs/pnr-full-5.md).
 
