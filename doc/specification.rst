@@ -855,7 +855,7 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
      - PLL lock and RXC present for STATUS
      - Two flops
      -
-   * - mdio pins
+   * - Asynchronous (mdio pins)
      - clk_engine
      - MDIO read data from the PHYs
      - Two flops
