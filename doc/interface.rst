@@ -106,7 +106,7 @@ The pins are those of constraints/pins.lpf. An LVDS port is declared on its P pi
      - M5, T16
      - 3, 6
      - LVCMOS25
-     - clk_engine
+     - clk_core
    * - sram_dq[35:0]
      - inout
      - E6, D6, E7, D7, C6, C7, E8, D8, C8, B8, A7, A8, D9, E9, C9, D10, E10, B9, D14, E14, A15, B15, C15, D15, E15, A16, B16, C16, D16, B17, C17, A17, B18, A18, B19, B20
@@ -161,7 +161,7 @@ Port n of the RGMII buses uses rgmii_txd[4n+3:4n] and rgmii_rxd[4n+3:4n]. mdc[0]
 Registers
 ---------
 
-The register bus is reached through REG_WRITE and REG_READ packets. Addresses are 16-bit word addresses and data is 32 bits. One access is served at a time, and every access gets a response, writes included (a REG_READ_DATA packet is formed only for reads). The request is registered as it arrives and decoded in the next cycle, so a write is answered two engine cycles after it is accepted and a read four cycles after, except for the TIME_SEC_LO wait below. An address outside the map returns status 1 with data 0, for a read or a write. A write to a read-only register is accepted with status 0 and has no effect. Write-only registers read 0 with status 0. Bits above a register's width read 0. The configuration registers are cleared only by the board reset or a PLL unlock, so a SOFT_RESET of the engine keeps them.
+The register bus is reached through REG_WRITE and REG_READ packets. Addresses are 16-bit word addresses and data is 32 bits. One access is served at a time, and every access gets a response, writes included (a REG_READ_DATA packet is formed only for reads). The request is registered as it arrives and decoded in the next cycle, so a write is answered two engine cycles after it is accepted and a read four cycles after, except for the TIME_SEC_LO wait below. An address outside the map returns status 1 with data 0, for a read or a write. A write to a read-only register is accepted with status 0 and has no effect. Write-only registers read 0 with status 0. Bits above a register's width read 0. The configuration registers (0x0020 to 0x0025 and the port addresses) are cleared only by the board reset or a PLL unlock, so a SOFT_RESET of the engine keeps them. Every other stored value, CTX_DATA and CTX_INDEX included, is cleared by an engine reset as well.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - SOFT_RESET
      - WO
      - 0
-     - A 1 in a bit resets one domain alone: bit 0 core, 1 SRAM, 2 engine, 3 host transmit physical layer, 4 host receive physical layer, 8 to 11 receive domain of port 0 to 3. Other bits are ignored. The request is held for 16 engine cycles. The response to a write of bit 2 can be lost, because the engine reset also resets the register bus.
+     - A 1 in a bit resets one domain alone: bit 0 core, 1 SRAM, 2 engine, 3 host transmit physical layer, 4 host receive physical layer, 8 to 11 receive domain of port 0 to 3. Other bits are ignored. Bits 0 to 2 and 8 to 11 are held for 16 engine cycles, and bits 3 and 4 start a reset pulse of 17 clk_htx cycles in the host link. The response to a write of bit 2 can be lost, because the engine reset also resets the register bus.
    * - 0x0003
      - STATUS
      - RO
@@ -348,7 +348,7 @@ Each direction has ten LVDS lanes at 500 Mb/s and a forwarded 250 MHz clock. IDD
 
 Example beats: IDLE of counter 0 with value 64 and ack 0 is 0x150004003C, RDY with expected 0, fresh and locked is 0x8E000300A5, RDY with expected 0, locked and cleared is 0xCF000600A5, and NAK of sequence 5 is 0xA00000055A.
 
-A packet is a header beat, ceil(length / 5) payload beats and a trailer beat. Payload bytes are little-endian in the beat and the last beat is zero padded. At least one beat outside a packet separates two packets (the NIC itself leaves six).
+A packet is a header beat, ceil(length / 5) payload beats and a trailer beat. Payload bytes are little-endian in the beat and the last beat is zero padded. At least one beat outside a packet separates two packets (the NIC itself leaves five).
 
 .. list-table:: Packet beats
    :header-rows: 1
@@ -522,7 +522,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - Free and abort of the same block in one cycle
      - Must not happen (the work queues abort only the block they are filling). It is not detected.
    * - Free of a block that is not committed
-     - Ignored and reported on free_error.
+     - Ignored and flagged on the replay buffer's free_error, which no register shows.
    * - A payload packet and the descriptor of the previous message on one port
      - The blocks filled since the previous descriptor belong to the next descriptor of that port, so a payload packet that arrives first goes to the next message.
    * - Payload credit returned while the controller uses it
@@ -532,7 +532,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - Credit return in the cycle of a peer fresh start
      - A return in the cycle before the fresh start is in the new grant. One in the fresh cycle itself is added in the next cycle.
    * - A target's ACK and the RX_SEGMENT packets it covers
-     - The ACK reaches the MAC only after the controller's link layer has acknowledged the last of those packets. A REJECT made later can reach the MAC first.
+     - The ACK reaches the MAC only after the controller's link layer has acknowledged the last of those packets. A REJECT made later can reach the MAC first. Each target engine holds 17 ACKs (16 queued and the head), and an ACK made while all 17 are held is dropped. No register counts these drops, and the next ACK or the sender's timer makes the lost one good.
    * - A fresh start begun by the controller while ACKs are held
      - The RX_SEGMENT packets in the NIC's retry buffer are dropped and counted as delivered, so the held ACKs are sent.
    * - ACK or REJECT of a connection that was just replaced
