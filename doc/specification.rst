@@ -534,7 +534,7 @@ Packets carry an 8-bit sequence number, and at most 63 are unacknowledged. The s
 
 The transmit side also counts the RX_SEGMENT packets of each port that the controller has acknowledged. Each stored packet leaves a 3-bit tag (RX_SEGMENT and port, from type 0x61 in bits 7:0 and the port in bits 9:8 of its first word) in a 64-entry table at the slot of its sequence number. A pointer walks one slot a cycle behind una and adds each tagged packet to its port's 10-bit count, and a new packet is stored only while fewer than 63 packets lie between the pointer and the next sequence, so no tag is written over before it is counted. A clear for a fresh peer sets each count to the number of that port's segments ever stored, and an engine reset zeroes the counts until our own clear (section Delivery). The four counts cross to clk_engine as one 40-bit held value and reach the target engines as seg_delivered.
 
-Credits are cumulative 12-bit counters in packets, sent round robin in IDLE beats. The architecture also put them in header beats, but a header has no spare field, so they travel only in IDLE beats. Between two packets the NIC leaves at least six IDLE or NAK beats, so its ten counters all go out within two packet gaps unless NAK beats take their place.
+Credits are cumulative 12-bit counters in packets, sent round robin in IDLE beats. The architecture also put them in header beats, but a header has no spare field, so they travel only in IDLE beats. Between two packets the NIC leaves at least five IDLE or NAK beats, so its ten counters all go out within two packet gaps unless NAK beats take their place.
 
 Retrain and fresh start
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,7 +552,7 @@ Records toward the controller
 
 RX_SEGMENT packets carry received data as described above, and their first and last flags mark the message's first and last blocks. The controller grants them with counter 0.
 
-A COMPLETION is posted for every descriptor, as delivered (status 0) when the message's last byte is acknowledged or as failed (status 1) with a reason. Completions are taken from the four initiators in round robin into a 512-entry FIFO. ERROR_RECORD packets come from the context cache, the work queues, the host link and the clock supervision through a 32-entry log, and each source holds one pending event. An event that finds its source's slot full is dropped and counted.
+A COMPLETION is posted for every descriptor, as delivered (status 0) when the message's last byte is acknowledged or as failed (status 1) with a reason. Completions are taken from the four initiators in round robin into a 512-entry FIFO. ERROR_RECORD packets come from the context cache, the work queues, the host link and the clock supervision through a 32-entry log, and each source holds one pending event. The log takes a record only while at most 29 were stored in the cycle before, because its room flag is registered, so it fills to 31 entries at most. An event that finds its source's slot full is dropped and counted.
 
 Both records carry hardware time in the format of the White Rabbit PTP Core FAQ, section "WR PTP core internals": 48 bits of TAI seconds and a count of 8 ns cycles of the 125 MHz reference, which wraps from 124,999,999 to 0 as the seconds advance. The counter runs in clk_core and is set from the registers through a handshake. The engine stamps records from a copy that is refreshed continuously through a held-value handshake, so a stamp lags the counter by at most one round trip (112 ns measured in tb/unit/reg). A core reset clears the time to 0.
 
@@ -881,7 +881,7 @@ We work the rates at 256-byte messages with all four ports sending and receiving
 
 On the host link toward the NIC the payload is 2.35 Gb/s. A 256-byte PAYLOAD packet is 1 + 52 + 1 = 54 beats and a DESCRIPTOR 1 + 4 + 1 = 6 beats, and with one gap beat after each the link carries 62 beats of 40 bits per 2,048 payload bits, 2.85 Gb/s of 5.0 (57%). With 1,280-byte frames sent one way only the payload is 4 × 0.934 = 3.74 Gb/s when every frame is full. A 16 KB message is twelve full frames and one of 1,024 bytes, 16,384 bytes in 17,554 bytes of wire time, so the rates cases can reach at most 4 × 0.933 Gb/s, and at 55 beats per block (descriptors of long messages negligible) the link runs at 4.02 Gb/s (80%).
 
-Toward the controller, an RX_SEGMENT of 256 bytes is 1 + 55 + 1 = 57 beats and a COMPLETION 1 + 5 + 1 = 7 beats, and the NIC leaves six beats after each packet. At 256-byte messages that is 63 + 13 = 76 beats per message, 3.49 Gb/s (70%). With all four ports receiving 1,280-byte frames the segments alone need 3.74 × 63 × 40 ÷ 2,048 = 4.60 Gb/s (92%). The architecture's figure of 3.0 Gb/s did not count the record and gap beats. The link still carries it, and this is the tightest host-side figure.
+Toward the controller, an RX_SEGMENT of 256 bytes is 1 + 55 + 1 = 57 beats and a COMPLETION 1 + 5 + 1 = 7 beats, and we count six beats after each packet, one more than the NIC's least gap of five. At 256-byte messages that is 63 + 13 = 76 beats per message, 3.49 Gb/s (70%). With all four ports receiving 1,280-byte frames the segments alone need 3.74 × 63 × 40 ÷ 2,048 = 4.60 Gb/s (92%). The architecture's figure of 3.0 Gb/s did not count the record and gap beats. The link still carries it, and this is the tightest host-side figure.
 
 Buffers:
 
