@@ -31,12 +31,12 @@ Figures name the run record and the commit that made them. Release 1.0 has not b
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 21 passed, 0 failed in 16 minutes | .ci/run, 90eb4a4 |
+| `make ci` from a fresh clone with an empty HOME | met | 22 passed, 0 failed in 40 minutes with four place-and-route runs on the machine (16 minutes on an idle machine at 90eb4a4) | .ci/run, eb68c04 |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Unit tests | met | common 9, ctx 65, hl 27, ini 22, mac 954, rb 44, reg 69, tgt 30,083, wq 60 checks, 0 failed | tb/unit/*, 3debbcf |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke`, b94db63 |
-| Long top-level cases | met | 44 passed, 0 failed (22 cases with their reference checks), 0 SRAM contention cycles | runs/tb-long-9.md, bc93707 |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in .ci/run, eb68c04 |
+| Long top-level cases | met | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles | runs/tb-long-10.md, d7b7b32 |
 | Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
 | Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met but for the SRAM figure of the all-miss case | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12 | runs/rates-1.md, d332339 |
 | Rates, cases 2 and 3 (16 KB messages) | missed | 0.929 and 0.928 Gb/s a port against 0.934 (0.933 is the most a 16 KB message allows), host link 80 % and 90 % | runs/rates-1.md, d332339 |
@@ -46,21 +46,22 @@ Figures name the run record and the commit that made them. Release 1.0 has not b
 | Four-state power-up run | met on an older tree | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (not rerun) |
 | Gate-level smoke run on the synthesized netlist | met on an older tree | 13 passed, 0 failed | runs/gate-smoke.md, 2b65094 (not rerun) |
 | Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 131.53 to 133.01, target engine 149.54 to 160.82, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 169.55 to 190.88, clk_htx 171.88 to 185.32); the context cache 111.14 and 112.13 MHz on the two seeds that placed | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md |
-| Whole device placed and routed | missed on clk_engine by one endpoint | seed 1: clk_engine 82.02 MHz against 83.33, clk_core 149.08, clk_sram 169.58, clk_hrx 141.40, clk_htx 141.88, clk_rx 171.44 to 190.15 MHz; 55 % of the logic cells | runs/pnr-full-7.md, netlist of 6cecc4b |
-| Hold and crossings of the whole device | met on seed 1 | 0 hold violations on 214,294 endpoints (worst slack 359 ps), 26 clock pairs, none over its bound | runs/pnr-full-7.md, 6cecc4b |
-| Release gate | in place, seen to fail | fails unless the committed seed and one other pass every check | runs/release-gate.md, d80f0f0 |
+| Whole device placed and routed, every clock | met on seeds 1, 3 and 4 | clk_engine 92.95, 95.09 and 89.13 MHz against 83.33; clk_core 142.45 to 152.70, clk_sram 167.00 to 184.54, clk_hrx 141.02 to 142.21, clk_htx 138.27 to 147.99, clk_rx 149.37 to 192.68 MHz against 125; 57 % of the logic cells, 190 of 208 EBRs | runs/pnr-full-8.md, d7b7b32 |
+| Hold and crossings of the whole device | met on seeds 1, 3 and 4 | 0 hold violations on 224,206 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/pnr-full-8.md, d7b7b32 |
+| Release gate | met | committed seed 1 and seeds 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 | runs/pnr-full-8.md, d7b7b32; runs/release-gate.md |
 
 ## Known issues
 
 Missed targets:
 
-- **Timing on the whole device.** The last routed run (seed 1 only, netlist of 6cecc4b) misses clk_engine at 82.02 MHz through one endpoint, the initiator's operation priority reset by the cache's ready, which the next commit removed (runs/pnr-full-7.md). No seed of the current netlist has been routed, so no seed is yet shown to meet every clock, and the release gate has not passed.
+- **Seed 2 not yet reported.** Seeds 1, 3 and 4 meet every clock and hold, and seed 2 was still routing when run record 8 was written (runs/pnr-full-8.md). Router1 needed 74 to 99 minutes per seed with other runs on the machine.
 - **Payload of 16 KB messages.** 0.929 (sending) and 0.928 Gb/s (receiving) a port against the specification's 0.934. A message of twelve 1,280-byte frames and one 1,024-byte frame allows at most 0.933 Gb/s, and the rest is lost to frames cut at the sender's window edges (runs/rates-1.md).
 - **SRAM load of the all-miss case.** 52.5 % of bus cycles at the pins against the 49.5 % that counts command cycles only, because read data trails each read by two cycles. It is below the customer's 70 % limit (runs/rates-1.md).
 - **Out-of-context margin of the context cache.** 111.14 and 112.13 MHz against 111 on the two seeds that placed; seeds 1, 3 and 5 did not finish placing (RAM overlap stuck at 23.5 %) (runs/reg-ooc.md).
+- **Regions for the host link, work queues and registers.** They were tried and routed worse than the committed cache and port regions (runs/pnr-full-7.md), so the floorplan has none.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
-Checks not run on the current RTL: line coverage, the four-state power-up run and the gate-level smoke run (last on 201009e and 2b65094), a release from a clean checkout, and the long cases after the initiator change of b94db63 (unit tests and smoke cases only).
+Checks not run on the current RTL: line coverage, the four-state power-up run and the gate-level smoke run (last on 201009e and 2b65094) and a release from a clean checkout.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
@@ -77,6 +78,8 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER (runs/mac-start-rule.md).
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
+- On seed 1, 50 LUTs and one replay-buffer EBR lie outside the regions that constraints/floorplan.py gives them, for a reason not yet found, and the script's comment gives the port regions' overlap as six columns where it is seven.
+- Yosys warns of conflicting drivers on a loop variable that four blocks of ctx_sram.v share.
 
 ## Tools
 
