@@ -30,4 +30,4 @@ The script fails when a region matches no cell, which happens when the hierarchy
 Routing
 -------
 
-With these regions, seed 1 routes with router1 (runs/pnr-full-6.md). Router2 levels off near 10,400 overused nodes on the same placement. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
+With these regions, seeds 1, 3 and 4 of the current netlist route with router1 and meet every clock and hold, in 74 to 99 minutes each with four seeds on the machine (runs/pnr-full-8.md). Regions of their own for the host link, the work queues and the registers left more arcs unrouted after the same time and lowered the placer's estimates of clk_htx and clk_core, so they were dropped (runs/pnr-full-7.md). Router2 levels off near 10,400 overused nodes on the same placement. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
