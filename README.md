@@ -46,15 +46,15 @@ Figures name the run record and the commit that made them. Release 1.0 has not b
 | Four-state power-up run | met on an older tree | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (not rerun) |
 | Gate-level smoke run on the synthesized netlist | met on an older tree | 13 passed, 0 failed | runs/gate-smoke.md, 2b65094 (not rerun) |
 | Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 131.53 to 133.01, target engine 149.54 to 160.82, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 169.55 to 190.88, clk_htx 171.88 to 185.32); the context cache 111.14 and 112.13 MHz on the two seeds that placed | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md |
-| Whole device placed and routed, every clock | met on seeds 1, 3 and 4 | clk_engine 92.95, 95.09 and 89.13 MHz against 83.33; clk_core 142.45 to 152.70, clk_sram 167.00 to 184.54, clk_hrx 141.02 to 142.21, clk_htx 138.27 to 147.99, clk_rx 149.37 to 192.68 MHz against 125; 57 % of the logic cells, 190 of 208 EBRs | runs/pnr-full-8.md, d7b7b32 |
-| Hold and crossings of the whole device | met on seeds 1, 3 and 4 | 0 hold violations on 224,206 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/pnr-full-8.md, d7b7b32 |
-| Release gate | met | committed seed 1 and seeds 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 | runs/pnr-full-8.md, d7b7b32; runs/release-gate.md |
+| Whole device placed and routed, every clock | met on all four seeds | clk_engine 92.95 (committed seed 1), 94.67, 95.09 and 89.13 MHz against 83.33; clk_core 142.45 to 156.25, clk_sram 167.00 to 184.54, clk_hrx 131.54 to 142.21, clk_htx 138.27 to 151.72, clk_rx 143.78 to 197.43 MHz against 125; 57 % of the logic cells, 190 of 208 EBRs | runs/pnr-full-8.md, d7b7b32 |
+| Hold and crossings of the whole device | met on all four seeds | 0 hold violations on 224,206 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/pnr-full-8.md, d7b7b32 |
+| Release gate | met | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 | runs/pnr-full-8.md, d7b7b32; runs/release-gate.md |
 
 ## Known issues
 
 Missed targets:
 
-- **Seed 2 not yet reported.** Seeds 1, 3 and 4 meet every clock and hold, and seed 2 was still routing when run record 8 was written (runs/pnr-full-8.md). Router1 needed 74 to 99 minutes per seed with other runs on the machine.
+- **Routing time.** Router1 needed 74 to 158 minutes per seed with four seeds and other runs on the machine (runs/pnr-full-8.md), so `make release` takes about three hours.
 - **Payload of 16 KB messages.** 0.929 (sending) and 0.928 Gb/s (receiving) a port against the specification's 0.934. A message of twelve 1,280-byte frames and one 1,024-byte frame allows at most 0.933 Gb/s, and the rest is lost to frames cut at the sender's window edges (runs/rates-1.md).
 - **SRAM load of the all-miss case.** 52.5 % of bus cycles at the pins against the 49.5 % that counts command cycles only, because read data trails each read by two cycles. It is below the customer's 70 % limit (runs/rates-1.md).
 - **Out-of-context margin of the context cache.** 111.14 and 112.13 MHz against 111 on the two seeds that placed; seeds 1, 3 and 5 did not finish placing (RAM overlap stuck at 23.5 %) (runs/reg-ooc.md).
