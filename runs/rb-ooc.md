@@ -107,3 +107,7 @@ Frequencies are nextpnr's routed figures in MHz at 111 MHz, from `make -C tb/uni
 The unit test has two more checks (44), and its waits after a free, an abort and a write before a read grew by the added register. The work queues' test waits two cycles longer before its two payload grant checks. `make -C tb/unit/rb`, `make -C tb/unit/wq`, `make -C tb/unit/ini`, `make lint` and `make tb-smoke` pass.
 
 Not checked: the whole device was not synthesized or placed with this change, hold was not analysed, and the race of an abort with a fresh start was not tested. An abort still gives no credit, so an aborted block that reaches free_count just after a fresh start stays out of the grants until the next one, as it did before within one cycle.
+
+## Initiator priority change
+
+After the initiator began to drop its operation priority a cycle after the request (b94db63), `make -C tb/unit/ini ooc-pair` was run again on commit 246838a, on seeds 1 and 2, beside other runs on the machine. The pair (4,014 TRELLIS_COMB, 2,157 FF, 22 EBR) reaches 129.50 and 118.81 MHz against 111, where it reached 133.01 and 131.53 before. The placer's estimate on seed 2 was 107.23 MHz, and routing recovered it. Hold was not analysed.

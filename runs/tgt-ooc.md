@@ -71,3 +71,14 @@ Both rows were synthesized and placed with the same tools and commands (111 MHz,
 `make -C tb/unit/tgt ooc` on the same netlist (nextpnr's default seed) gives 151.38 MHz and 0 hold violations.
 
 Four instances save 1,284 LUT4-equivalents and 208 TRELLIS_DPR16X4 and take 12 more of the device's EBRs, 189 of 208 in all. The whole device was synthesized and packed with this change (runs/rb-ooc.md) but not placed or routed.
+
+## Held-ack queue
+
+With the held-ack queue of 16 entries and a head per target (review row M7), `make -C tb/unit/tgt ooc` was run again on commit 246838a, on seeds 1 and 2, one after the other, beside other runs on the machine.
+
+| Version | TRELLIS_COMB | FF | TRELLIS_RAMW | EBR | Seeds 1 and 2 |
+|---|---|---|---|---|---|
+| Records in block RAM | 728 | 638 | 16 | 7 | 160.82, 151.33 |
+| Held-ack queue | 1,242 | 989 | 61 | 7 | 162.87, 151.31 |
+
+flow/check_hold.py gives 0 hold violations over 438 endpoints on both seeds. The unit still meets 111 MHz by more than a third.
