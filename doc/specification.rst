@@ -988,11 +988,11 @@ Model checking
 
 We model-checked the transport and the context pipeline in Murphi (``make -C model``). The results and their run records are runs/model-protocol.md and runs/model-pipeline.md.
 
-The protocol model has one initiator context and one target context, two messages of two blocks and one block, a network of two frames each way that loses, duplicates and lets a frame be overtaken by at most two later frames, a staging buffer of two blocks, a held-ack queue of one entry, reclaims, and an engine reset on either side with the SRAM copy one write behind. Connection numbers use the design's 16 values and 1..7 rule and the scrub step of 4. A reject that leaves ahead of a held ack counts as overtaking it, so an ack is overtaken by at most two later frames between the target engine and the initiator. It checks that no frame leaves beyond the window or outside the held bytes, that a replay resends the held bytes from una in order, that no block is delivered twice or out of order within one connection, that a frame older than the open connection never opens another, that a completion comes only after every byte was accepted, that a failure needs some fault, and that every message can still complete or fail. The run with a target engine reset and no network faults (held_end_to_end) also checks that every byte of a delivered message has reached the controller. It leaves out sequence wrap, frames of more than one block, windows above two blocks, more than two messages, a held-ack queue of more than one entry, source address checks and ECC. The fault budgets are split over four runs, so no run combines a reclaim with an engine reset.
+The protocol model has one initiator context and one target context, two messages of two blocks and one block, a network of two frames each way that loses, duplicates and lets a frame be overtaken by at most two later frames, a staging buffer of two blocks, a held-ack queue of one entry, reclaims, and an engine reset on either side with the SRAM copy one write behind. Connection numbers use the design's 16 values and 1..7 rule and the scrub step of 4. A reject that leaves ahead of a held ack counts as overtaking it, so an ack is overtaken by at most two later frames between the target engine and the initiator. It checks that no frame leaves beyond the window or outside the held bytes, that a replay resends the held bytes from una in order, that no block is delivered twice or out of order within one connection, that a frame older than the open connection never opens another, that a completion comes only after every byte was accepted, that a failure needs some fault, and that every message can still complete or fail. The run with a target engine reset and no network faults (held_end_to_end) also checks that every byte of a delivered message has reached the controller. It leaves out sequence wrap, frames of more than one block, windows above two blocks, more than two messages, a held-ack queue of more than one entry, source address checks and ECC. The fault budgets are split over five runs, so no run combines a reclaim with an engine reset. Only the runs with one loss and one duplicate, or one loss and one reclaim, let a frame be overtaken by two later frames. The runs with two losses and a duplicate, with a duplicate and a reclaim, and with engine resets allow one, because two took them to the five-minute limit on a loaded machine.
 
-Every run holds acks as the design does, except the one with an engine reset on each side (protocol_reset), which sends them at once because held acks take it past five minutes, and two findings. finding_end_to_end repeats held_end_to_end with acks sent at once and shows the loss that held acks fix. finding_unbounded_delay lets the network delay a frame without bound, as before.
+Every run holds acks as the design does, except two findings. finding_end_to_end repeats held_end_to_end with acks sent at once and shows the loss that held acks fix. finding_unbounded_delay lets the network delay a frame without bound, as before.
 
-The pipeline model steps the stages cycle by cycle with three clients and three targets in one set of two ways, the stall, the bypass, three recent writes, the miss queue, a writeback queue of three lines, fills served from it, victim choice and one double-bit error. Its first case is X, Y, X. It checks ownership, the newest value, per-target order, the quarantine and deadlock. It leaves out more than one set, more than four operations, single-bit corrections, fill priority (fills are served in any order) and the SRAM command sequence. The model chooses the victim at A with T to W busy, which is stricter than the choice at H in the design.
+The pipeline model steps the stages cycle by cycle with three clients and three targets in one set of two ways, the stall, the bypass, three recent writes, the miss queue, a writeback queue of three lines, fills served from it, victim choice and one double-bit error. Its first case is X, Y, X. It checks ownership, the newest value, per-target order, the quarantine and deadlock. It leaves out more than one set, more than four operations, a double-bit error with more than three operations, single-bit corrections, fill priority (fills are served in any order) and the SRAM command sequence. The model chooses the victim at A with T to W busy, which is stricter than the choice at H in the design.
 
 What the models decided:
 

@@ -9,16 +9,20 @@ CFLAGS = -std=c11 -O2 -mcx16
 
 # One configuration per line: name, model, constant overrides.
 # Fault budgets are split across configurations to keep each run under five minutes.
-# The reset run sends acks at once, because held acks take it past the limit.
+# Runs with two losses and a duplicate, a reclaim and a duplicate, or engine resets
+# let a frame be overtaken by one later frame only, because two took them to the limit
+# on a loaded machine.
 PROTOCOL_RUNS = \
-  protocol_net:protocol:MAX_LOSS=2,MAX_DUP=1,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0 \
+  protocol_net:protocol:MAX_LOSS=2,MAX_DUP=1,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0,MAX_PASS=1 \
+  protocol_net_pass2:protocol:MAX_LOSS=1,MAX_DUP=1,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0 \
   protocol_reclaim:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=1,MAX_INI_RESET=0,MAX_TGT_RESET=0 \
-  protocol_reclaim_dup:protocol:MAX_LOSS=0,MAX_DUP=1,MAX_RECLAIM=1,MAX_INI_RESET=0,MAX_TGT_RESET=0 \
-  protocol_reset:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=1,MAX_TGT_RESET=1,HOLD_ACKS=false
+  protocol_reclaim_dup:protocol:MAX_LOSS=0,MAX_DUP=1,MAX_RECLAIM=1,MAX_INI_RESET=0,MAX_TGT_RESET=0,MAX_PASS=1 \
+  protocol_reset:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=1,MAX_TGT_RESET=1,MAX_PASS=1
 
 PIPELINE_RUNS = \
   pipeline_xyx:pipeline:FIRST_CASE=true,MAXOPS=3,MAX_ECC=0 \
-  pipeline_all:pipeline:MAXOPS=4
+  pipeline_all:pipeline:MAXOPS=4,MAX_ECC=0 \
+  pipeline_ecc:pipeline:MAXOPS=3,MAX_ECC=1
 
 # Each seeded fault must make its configuration fail.
 NET = MAX_LOSS=2,MAX_DUP=1,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0

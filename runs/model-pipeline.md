@@ -60,3 +60,14 @@ The X, Y, X seed without the bypass is the distance-two case of the design revie
 - Fill priority of a SEND that starts a message (fills are served in any order, which includes it).
 - The SRAM command sequence, turnaround cycles and the crossing to clk_sram. An engine reset and the scrub are in the protocol model only.
 - An operation is an increment; the compare and update rules of each operation are not modelled here.
+
+## Split after the release run
+
+`make model` on commit 8b28f23, beside two place-and-route seeds, took 278 s for pipeline_all (5,130,132 states), close to the 300 s limit, and the release run of ff4cd5e stopped before it. The run is now split in two: four operations without a double-bit error, and three operations with one.
+
+| Run | Operations | Double-bit errors | States | Time | Result |
+|---|---|---|---|---|---|
+| pipeline_all | 4 | 0 | 831,756 | 41 s | no error |
+| pipeline_ecc | 3 | 1 | 611,637 | 28 s | no error |
+
+The runs leave out a double-bit error together with four operations. The seeded faults keep their configurations.

@@ -94,3 +94,19 @@ The scrub_gen fault passed in the reset configuration without a duplicate. It fa
 - Source address checks, ECC errors and CONFIG writes of the context.
 - The send-side idle limit is a free choice of the model, and the receive reclaim happens at any time the receive state is open.
 - The host link, including the fresh flag of the ready beats.
+
+## Cut down after the release run
+
+In the release run of ff4cd5e, `make model` ran beside four place-and-route seeds, line coverage and the gate-level run. protocol_net took 283.55 s and protocol_reclaim_dup was stopped at the 300 s limit (status 124), so the step failed and the runs after it did not start. protocol_reclaim_dup took 272 s with four threads on the same machine, so more threads do not save it.
+
+The runs that combine two faults with two overtakes are now cut to one overtake (MAX_PASS = 1), and one loss with one duplicate keeps two. With one overtake, the engine-reset run finishes with held acks, so every run now holds acks as the design does. `make model` on commit 8b28f23 with the new table, beside two place-and-route seeds:
+
+| Run | Faults | Overtakes | States | Time | Result |
+|---|---|---|---|---|---|
+| protocol_net | 2 losses, 1 duplicate | 1 | 888,463 | 19 s | no error |
+| protocol_net_pass2 | 1 loss, 1 duplicate | 2 | 4,729,308 | 108 s | no error |
+| protocol_reclaim | 1 loss, 1 reclaim | 2 | 3,395,893 | 76 s | no error |
+| protocol_reclaim_dup | 1 duplicate, 1 reclaim | 1 | 1,405,763 | 28 s | no error |
+| protocol_reset | 1 loss, engine reset on each side | 1 | 4,613,841 | 79 s | no error |
+
+The runs now leave out a frame overtaken by two later frames together with two losses and a duplicate, a duplicate and a reclaim, or an engine reset. The seeded faults and findings keep their configurations.
