@@ -44,15 +44,21 @@ chain() {
 }
 # The long and rates cases share one testbench binary, built here first.
 run_step tb-top make -C tb top
-steps=(tb-long gate-sim fourstate rates model coverage)
+steps=(tb-long gate-sim fourstate rates coverage)
 rm -f build/release/*.verdict
 chain tb-long gate-sim fourstate &
 chains=$!
-chain rates model &
+chain rates &
 chains="$chains $!"
 chain coverage &
 chains="$chains $!"
 wait $chains
+
+# MODELS
+# The Murphi runs are held to five minutes each, so they start once the other
+# simulations are done and share the machine with place and route only.
+steps+=(model)
+chain model
 for step in "${steps[@]}"; do
     if grep -q '^PASS' build/release/$step.verdict 2> /dev/null; then
         passed=$((passed + 1))
