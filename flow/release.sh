@@ -58,7 +58,8 @@ wait $chains
 # The Murphi runs are held to five minutes each, so they start once the other
 # simulations are done and share the machine with place and route only.
 steps+=(model)
-chain model
+chain model &
+wait $!
 for step in "${steps[@]}"; do
     if grep -q '^PASS' build/release/$step.verdict 2> /dev/null; then
         passed=$((passed + 1))
