@@ -67,7 +67,7 @@ The X, Y, X seed without the bypass is the distance-two case of the design revie
 
 | Run | Operations | Double-bit errors | States | Time | Result |
 |---|---|---|---|---|---|
-| pipeline_all | 4 | 0 | 831,756 | 41 s | no error |
-| pipeline_ecc | 3 | 1 | 611,637 | 28 s | no error |
+| pipeline_all | 4 | 0 | 831,756 | 41 to 50 s | no error |
+| pipeline_ecc | 3 | 1 | 611,637 | 28 to 41 s | no error |
 
-The runs leave out a double-bit error together with four operations. The seeded faults keep their configurations.
+The figures are from a trial run and from `make model` on commit 1a58bf2. The runs leave out a double-bit error together with four operations. The seeded faults keep their configurations and were not run again.

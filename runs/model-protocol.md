@@ -99,14 +99,14 @@ The scrub_gen fault passed in the reset configuration without a duplicate. It fa
 
 In the release run of ff4cd5e, `make model` ran beside four place-and-route seeds, line coverage and the gate-level run. protocol_net took 283.55 s and protocol_reclaim_dup was stopped at the 300 s limit (status 124), so the step failed and the runs after it did not start. protocol_reclaim_dup took 272 s with four threads on the same machine, so more threads do not save it.
 
-The runs that combine two faults with two overtakes are now cut to one overtake (MAX_PASS = 1), and one loss with one duplicate keeps two. With one overtake, the engine-reset run finishes with held acks, so every run now holds acks as the design does. `make model` on commit 8b28f23 with the new table, beside two place-and-route seeds:
+The runs that combine two faults with two overtakes are now cut to one overtake (MAX_PASS = 1), and one loss with one duplicate keeps two. With one overtake, the engine-reset run finishes with held acks, so every run now holds acks as the design does. `make model` was run twice with the new table (the second time on commit 1a58bf2), beside two place-and-route seeds, the gate-level run and the four-state run of the release:
 
 | Run | Faults | Overtakes | States | Time | Result |
 |---|---|---|---|---|---|
-| protocol_net | 2 losses, 1 duplicate | 1 | 888,463 | 19 s | no error |
-| protocol_net_pass2 | 1 loss, 1 duplicate | 2 | 4,729,308 | 108 s | no error |
-| protocol_reclaim | 1 loss, 1 reclaim | 2 | 3,395,893 | 76 s | no error |
-| protocol_reclaim_dup | 1 duplicate, 1 reclaim | 1 | 1,405,763 | 28 s | no error |
-| protocol_reset | 1 loss, engine reset on each side | 1 | 4,613,841 | 79 s | no error |
+| protocol_net | 2 losses, 1 duplicate | 1 | 888,463 | 19 to 21 s | no error |
+| protocol_net_pass2 | 1 loss, 1 duplicate | 2 | 4,729,308 | 108 to 185 s | no error |
+| protocol_reclaim | 1 loss, 1 reclaim | 2 | 3,395,893 | 76 to 94 s | no error |
+| protocol_reclaim_dup | 1 duplicate, 1 reclaim | 1 | 1,405,763 | 28 to 48 s | no error |
+| protocol_reset | 1 loss, engine reset on each side | 1 | 4,613,841 | 79 to 84 s | no error |
 
-The runs now leave out a frame overtaken by two later frames together with two losses and a duplicate, a duplicate and a reclaim, or an engine reset. The seeded faults and findings keep their configurations.
+The runs now leave out a frame overtaken by two later frames together with two losses and a duplicate, a duplicate and a reclaim, or an engine reset. protocol_net_pass2 is the slowest and varies most with the load. The release script now starts the models after the other simulations. The seeded faults and findings keep their configurations and were not run again.
