@@ -41,7 +41,7 @@ Figures name the run record and the commit that made them. Release 1.0 has not b
 | Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met but for the SRAM figure of the all-miss case | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12 | runs/rates-1.md, d332339 |
 | Rates, cases 2 and 3 (16 KB messages) | missed | 0.929 and 0.928 Gb/s a port against 0.934 (0.933 is the most a 16 KB message allows), host link 80 % and 90 % | runs/rates-1.md, d332339 |
 | 2 µs latency, idle port, other ports loaded | met in simulation | 1,828.3, 1,852.7 and 1,957.2 ns | runs/rates-1.md, d332339 |
-| Murphi models | met | five protocol configurations up to 14.5 M states, held acks in four of them, each under 5 minutes; 15 seeded bugs caught | runs/model-protocol.md, 778491d; runs/model-pipeline.md |
+| Murphi models | met | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, each under 190 s on a loaded machine; 15 seeded bugs caught | `make model` on 1a58bf2 (runs/model-protocol.md, runs/model-pipeline.md); seeded bugs on 1c093c4 |
 | Line coverage of the RTL | met on an older tree | 96.4 % of 4,040 lines | runs/coverage-release.md, 201009e (not rerun on the current RTL) |
 | Four-state power-up run | met on an older tree | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (not rerun) |
 | Gate-level smoke run on the synthesized netlist | met on an older tree | 13 passed, 0 failed | runs/gate-smoke.md, 2b65094 (not rerun) |
@@ -68,7 +68,7 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - With unbounded frame delay, connection numbers can come round and one message fails (M5, open). A reject that overtakes held acks can bring it back, and the protocol model bounds it the way it bounds the network.
 - Held acks: a controller that withholds segment credits for longer than RETRY_LIMIT retransmit timeouts (9 ms with the reset values) makes its senders fail their messages with reason 1, and a fresh start begun by the controller alone drops the segments in the NIC's retry buffer while the sender completes them as delivered.
 - The ack round-trip bound of 42 µs assumes 1.4 µs for the controller's link-layer ack, and the network monitor's resend window of 58.3 µs is wider than the 56.5 µs it replaced, because it rests on the data FIFO ahead of the control queue.
-- The protocol model's engine-reset configuration still sends acks at once, because with held acks it took 347 s against the five-minute limit.
+- To stay under five minutes, the protocol runs with two losses and a duplicate, a duplicate and a reclaim, or engine resets let a frame be overtaken by one later frame only, and the pipeline run with a double-bit error has three operations (runs/model-protocol.md, runs/model-pipeline.md).
 - The SRAM load passes the customer's 70 % figure below 95-byte messages, and with the write-through cache an all-hit load of 1-byte messages reaches 100 % (R7, accepted with its arithmetic).
 - 0.78 % of wrong SRAM addresses go undetected by SECDED (none with fewer than four wrong bits), and a wrong A[0] is not covered.
 - No top-level case puts an SRAM read within 64 ns before a write, so a missing read-to-write idle cycle is caught only by the model checks of tb_models and the context cache's unit test.
