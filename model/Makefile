@@ -56,7 +56,7 @@ HELD_RUNS = \
 FINDING_RUNS = \
   finding_end_to_end:protocol:$(END_TO_END),HOLD_ACKS=false \
   finding_unbounded_delay:protocol:MAX_LOSS=1,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=0,MAX_PASS=40,HOLD_ACKS=false \
-  finding_held_delay:protocol:MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,HELD_PASS=16
+  finding_held_delay:protocol:MAX_LOSS=0,MAX_DUP=0,MAX_RECLAIM=0,MAX_INI_RESET=0,MAX_TGT_RESET=1,HELD_PASS=16,MAX_PASS=1
 
 name = $(word 1,$(subst :, ,$(1)))
 model = $(word 2,$(subst :, ,$(1)))

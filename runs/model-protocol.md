@@ -109,4 +109,4 @@ The runs that combine two faults with two overtakes are now cut to one overtake 
 | protocol_reclaim_dup | 1 duplicate, 1 reclaim | 1 | 1,405,763 | 28 to 48 s | no error |
 | protocol_reset | 1 loss, engine reset on each side | 1 | 4,613,841 | 79 to 84 s | no error |
 
-The runs now leave out a frame overtaken by two later frames together with two losses and a duplicate, a duplicate and a reclaim, or an engine reset. protocol_net_pass2 is the slowest and varies most with the load. The release script now starts the models after the other simulations. The seeded faults and findings keep their configurations and were not run again.
+The runs now leave out a frame overtaken by two later frames together with two losses and a duplicate, a duplicate and a reclaim, or an engine reset. protocol_net_pass2 is the slowest and varies most with the load. The release script now starts the models after the other simulations. `make -C model seeded findings` on commit 1c093c4 caught all 15 seeded faults, finding_end_to_end and finding_unbounded_delay, but finding_held_delay (HELD_PASS = 16) reached the 300 s limit without its counterexample (status 124). With one overtake in the network (MAX_PASS = 1) it stops on "message failed without any fault" after 11,621,721 states in 117 s, so the finding now runs that way. held_end_to_end passes (1,002,195 states, 27 s).
