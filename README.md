@@ -18,50 +18,53 @@ Outside CI:
 | `make rates` | the full-length rates cases (tests/cases/rates_*.txt), counted at the pins and compared with the specification's budgets in build/rates/rates.md |
 | `make model` | the two Murphi models (Debian's rumur, C compiled with -O2 -mcx16) |
 | `make pnr` | place and route on the committed seed, then the routed check, timing summary, hold check, crossing check and placement picture |
-| `make pnr-seeds` | the committed seed and seeds 2 to 4 side by side, then the release gate, which fails unless the committed seed and at least one other pass every check |
+| `make pnr-seeds` | the committed seed and the first three others side by side, then the release gate, which fails unless the committed seed and at least one other pass every check |
 | `make bit` | ecppack on the committed seed |
 | `make gate-sim`, `make fourstate`, `make coverage` | smoke cases on the synthesized netlist, the Icarus power-up run, line coverage |
-| `make release` | all of the above, ending with `N passed, M failed` |
+| `make release` | all of the above, with the seeds beside CI and the simulations, ending with `N passed, M failed`; it needs Debian's rumur and takes about three hours |
 
 The build folder is build/. Stages rebuild when the content of their inputs changes.
 
 ## Status
 
-Figures name the run record and the commit that made them. Release 1.0 has not been made.
+Figures name the run record and the commit that made them.
+
+Release 1.0 is commit ff4cd5e. `make release` ran once on it from a fresh clone with build/ empty and ended `12 passed, 1 failed` in 183 minutes: every clock and hold met on all four seeds and the bitstream packed, and the Murphi step failed on the five-minute limit (runs/release-1.0.md). The commits after it change documents, run records, the Murphi run table and the release script's step order, and leave the RTL, constraints and synthesis script as they are.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 22 passed, 0 failed in 40 minutes with four place-and-route runs on the machine (16 minutes on an idle machine at 90eb4a4) | .ci/run, eb68c04 |
+| `make ci` from a fresh clone with an empty HOME | met | 22 passed, 0 failed in 40 minutes with four place-and-route runs on the machine (16 minutes on an idle machine at 90eb4a4); 22 passed, 0 failed inside the release | .ci/run, eb68c04; runs/release-1.0.md, ff4cd5e |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Unit tests | met | common 9, ctx 65, hl 27, ini 22, mac 954, rb 44, reg 69, tgt 30,083, wq 60 checks, 0 failed | tb/unit/*, 3debbcf |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in .ci/run, eb68c04 |
-| Long top-level cases | met | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles | runs/tb-long-10.md, d7b7b32 |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, ff4cd5e |
+| Long top-level cases | met | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles | runs/tb-long-10.md, d7b7b32; runs/release-1.0.md, ff4cd5e |
 | Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
-| Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met but for the SRAM figure of the all-miss case | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12 | runs/rates-1.md, d332339 |
-| Rates, cases 2 and 3 (16 KB messages) | missed | 0.929 and 0.928 Gb/s a port against 0.934 (0.933 is the most a 16 KB message allows), host link 80 % and 90 % | runs/rates-1.md, d332339 |
-| 2 µs latency, idle port, other ports loaded | met in simulation | 1,828.3, 1,852.7 and 1,957.2 ns | runs/rates-1.md, d332339 |
-| Murphi models | met | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, each under 190 s on a loaded machine; 15 seeded bugs caught | `make model` on 1a58bf2 (runs/model-protocol.md, runs/model-pipeline.md); seeded bugs on 1c093c4 |
-| Line coverage of the RTL | met on an older tree | 96.4 % of 4,040 lines | runs/coverage-release.md, 201009e (not rerun on the current RTL) |
-| Four-state power-up run | met on an older tree | 110 passed, 0 failed | `bash flow/fourstate.sh`, 2b65094 (not rerun) |
-| Gate-level smoke run on the synthesized netlist | met on an older tree | 13 passed, 0 failed | runs/gate-smoke.md, 2b65094 (not rerun) |
-| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 131.53 to 133.01, target engine 149.54 to 160.82, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 169.55 to 190.88, clk_htx 171.88 to 185.32); the context cache 111.14 and 112.13 MHz on the two seeds that placed | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md |
-| Whole device placed and routed, every clock | met on all four seeds | clk_engine 92.95 (committed seed 1), 94.67, 95.09 and 89.13 MHz against 83.33; clk_core 142.45 to 156.25, clk_sram 167.00 to 184.54, clk_hrx 131.54 to 142.21, clk_htx 138.27 to 151.72, clk_rx 143.78 to 197.43 MHz against 125; 57 % of the logic cells, 190 of 208 EBRs | runs/pnr-full-8.md, d7b7b32 |
-| Hold and crossings of the whole device | met on all four seeds | 0 hold violations on 224,206 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/pnr-full-8.md, d7b7b32 |
-| Release gate | met | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 | runs/pnr-full-8.md, d7b7b32; runs/release-gate.md |
+| Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met but for the SRAM figure of the all-miss case | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12 | runs/rates-1.md, d332339; same figures in runs/release-1.0.md, ff4cd5e |
+| Rates, cases 2 and 3 (16 KB messages) | missed | 0.929 and 0.928 Gb/s a port against 0.934 (0.933 is the most a 16 KB message allows), host link 80 % and 90 % | runs/rates-1.md, d332339; runs/release-1.0.md, ff4cd5e |
+| 2 µs latency, idle port, other ports loaded | met in simulation | 1,828.3, 1,852.7 and 1,957.2 ns | runs/rates-1.md, d332339; runs/release-1.0.md, ff4cd5e |
+| Murphi models | met after the release, failed in it | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, each under 190 s on a loaded machine; 15 seeded bugs caught | `make model` on 1a58bf2 (runs/model-protocol.md, runs/model-pipeline.md); seeded bugs on 1c093c4; the release's run stopped at 300 s on ff4cd5e (runs/release-1.0.md) |
+| Line coverage of the RTL | met | 96.4 % of 4,412 lines over the smoke and long cases | runs/release-1.0.md, ff4cd5e |
+| Four-state power-up run | met | 110 passed, 0 failed | runs/release-1.0.md, ff4cd5e |
+| Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.0.md, ff4cd5e |
+| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 118.81 to 129.50, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 169.55 to 190.88, clk_htx 171.88 to 185.32); the context cache 111.14 and 112.13 MHz on the two seeds that placed | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md |
+| Whole device placed and routed, every clock | met on all four seeds | clk_engine 92.95 (committed seed 1), 94.67, 95.09 and 89.13 MHz against 83.33; clk_core 142.45 to 156.25, clk_sram 167.00 to 184.54, clk_hrx 131.54 to 142.21, clk_htx 138.27 to 151.72, clk_rx 143.78 to 197.43 MHz against 125; 57 % of the logic cells, 190 of 208 EBRs | runs/pnr-full-8.md, d7b7b32; runs/release-1.0.md, ff4cd5e |
+| Hold and crossings of the whole device | met on all four seeds | 0 hold violations on 224,206 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/pnr-full-8.md, d7b7b32; runs/release-1.0.md, ff4cd5e |
+| Release gate | met | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 | runs/release-1.0.md, ff4cd5e; runs/release-gate.md |
+| Bitstream | met | packs from seed 1 (1,607,539 bytes) | runs/release-1.0.md, ff4cd5e |
 
 ## Known issues
 
 Missed targets:
 
-- **Routing time.** Router1 needed 74 to 158 minutes per seed with four seeds and other runs on the machine (runs/pnr-full-8.md), so `make release` takes about three hours.
+- **Murphi step of the release.** In the release run protocol_reclaim_dup was stopped at the 300 s limit beside four place-and-route seeds and the other simulations, so the step failed and the runs after it did not start. The runs were cut down afterwards and `make model` passes on 1a58bf2, and the release script now runs the models last. No release has run them since (runs/release-1.0.md).
 - **Payload of 16 KB messages.** 0.929 (sending) and 0.928 Gb/s (receiving) a port against the specification's 0.934. A message of twelve 1,280-byte frames and one 1,024-byte frame allows at most 0.933 Gb/s, and the rest is lost to frames cut at the sender's window edges (runs/rates-1.md).
 - **SRAM load of the all-miss case.** 52.5 % of bus cycles at the pins against the 49.5 % that counts command cycles only, because read data trails each read by two cycles. It is below the customer's 70 % limit (runs/rates-1.md).
 - **Out-of-context margin of the context cache.** 111.14 and 112.13 MHz against 111 on the two seeds that placed; seeds 1, 3 and 5 did not finish placing (RAM overlap stuck at 23.5 %) (runs/reg-ooc.md).
 - **Regions for the host link, work queues and registers.** They were tried and routed worse than the committed cache and port regions (runs/pnr-full-7.md), so the floorplan has none.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
-Checks not run on the current RTL: line coverage, the four-state power-up run and the gate-level smoke run (last on 201009e and 2b65094) and a release from a clean checkout.
+Checks not run: the release after the Murphi cut-down, the hand-off documents' board and data-sheet figures (runs/release-1.0.md lists them), and the bitstream on a device. `make release` takes about three hours, because router1 needs 74 to 153 minutes a seed with four seeds and the simulations on one machine.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
