@@ -36,7 +36,7 @@ Release 1.0 is commit ff4cd5e. `make release` ran once on it from a fresh clone 
 | `make ci` from a fresh clone with an empty HOME | met | 22 passed, 0 failed in 40 minutes with four place-and-route runs on the machine (16 minutes on an idle machine at 90eb4a4); 22 passed, 0 failed inside the release | .ci/run, eb68c04; runs/release-1.0.md, ff4cd5e |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Unit tests | met | common 9, ctx 65, hl 27, ini 22, mac 954, rb 44, reg 69, tgt 30,083, wq 60 checks, 0 failed | tb/unit/*, 3debbcf |
+| Unit tests | met | common 9, ctx 65, hl 27, ini 22, mac 954, rb 44, reg 69, tgt 30,083, wq 60 checks, 0 failed | tb/unit/*, 3debbcf; every unit passes in the release's CI, ff4cd5e |
 | Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, ff4cd5e |
 | Long top-level cases | met | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles | runs/tb-long-10.md, d7b7b32; runs/release-1.0.md, ff4cd5e |
 | Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
@@ -55,7 +55,7 @@ Release 1.0 is commit ff4cd5e. `make release` ran once on it from a fresh clone 
 
 ## Known issues
 
-Missed targets:
+Missed targets and failed steps:
 
 - **Murphi step of the release.** In the release run protocol_reclaim_dup was stopped at the 300 s limit beside four place-and-route seeds and the other simulations, so the step failed and the runs after it did not start. The runs were cut down afterwards and `make model` passes on 1a58bf2, and the release script now runs the models last. No release has run them since (runs/release-1.0.md).
 - **Payload of 16 KB messages.** 0.929 (sending) and 0.928 Gb/s (receiving) a port against the specification's 0.934. A message of twelve 1,280-byte frames and one 1,024-byte frame allows at most 0.933 Gb/s, and the rest is lost to frames cut at the sender's window edges (runs/rates-1.md).
