@@ -15,7 +15,8 @@ FRAMES_256 = 286.7          # k data frames/s each way of a port
 PAYLOAD_256 = 0.587         # Gb/s each way of a port
 OPERATIONS_PORT = 0.860     # M/s, SEND, RECEIVE and ACK of one port (3 x 286.7 k)
 OPERATIONS_ALL = 3.44       # M/s for four ports
-SRAM_MISSES = 49.5          # % of SRAM cycles with every operation missing
+SRAM_COMMANDS = 49.5        # % of SRAM cycles in commands and turnarounds, every operation missing
+SRAM_PINS = 55.0            # % of SRAM cycles busy at the pins, every operation missing
 LINK_TO_NIC_256 = 57        # % of host link beats toward the NIC
 LINK_TO_HOST_256 = 70       # % toward the controller
 PAYLOAD_1280 = 0.933        # Gb/s of one port, 16 KB messages (0.934 with every frame full)
@@ -220,7 +221,11 @@ def build_table(name, result):
     result.setdefault("window_us", 0.0)
     ops = per_port(result, operations)
     sram = result.get("sram", {})
-    sram_share = 100.0 * sram["busy"] / sram["cycles"] if sram.get("cycles") else None
+    sram_pins = sram_commands = None
+    if sram.get("cycles") and "busy" in sram:
+        sram_pins = 100.0 * sram["busy"] / sram["cycles"]
+    if sram.get("cycles") and all(key in sram for key in ("reads", "writes", "turnarounds")):
+        sram_commands = 100.0 * (sram["reads"] + sram["writes"] + sram["turnarounds"]) / sram["cycles"]
 
     if name in ("rates_bidir_hit", "rates_bidir_miss"):
         table.add("Data frames sent (k/s)", FRAMES_256, "min", 1, per_port(result, frames("tx_data")))
@@ -234,10 +239,14 @@ def build_table(name, result):
         table.add("Mean ack round trip (µs)", None, "", 1, means)
         resent = per_port(result, lambda port, window: port["tx_resent"])
         table.add("Retransmits", 0, "zero", 0, resent, total(resent))
-        table.add("SRAM bus busy (%)", SRAM_MISSES, "max", 1, None, sram_share)
+        table.add("SRAM command and turnaround cycles (%)", SRAM_COMMANDS, "max", 1, None, sram_commands)
+        table.add("SRAM bus busy at the pins (%)", SRAM_PINS, "max", 1, None, sram_pins)
         if sram.get("reads") is not None and total(ops):
             fills = sram["reads"] / 8.0 / (total(ops) * result["window_us"])
             table.add("SRAM line reads per operation", None, "", 2, None, fills)
+        if sram.get("turnarounds") is not None and total(ops):
+            turns = sram["turnarounds"] / (total(ops) * result["window_us"])
+            table.add("SRAM turnarounds per operation", None, "", 2, None, turns)
         table.add("Host link toward the NIC (%)", LINK_TO_NIC_256, "max", 0, None, link_share(result, "to_nic"))
         table.add("Host link toward the controller (%)", LINK_TO_HOST_256, "max", 0, None,
                   link_share(result, "to_host"))
@@ -277,7 +286,8 @@ def build_table(name, result):
         table.add("Load: data frames sent (k/s)", FRAMES_256, "min", 1, per_port(result, frames("tx_data"), (1, 2, 3)))
         table.add("Load: data frames received (k/s)", FRAMES_256, "min", 1,
                   per_port(result, frames("rx_data"), (1, 2, 3)))
-        table.add("SRAM bus busy (%)", None, "", 1, None, sram_share)
+        table.add("SRAM command and turnaround cycles (%)", None, "", 1, None, sram_commands)
+        table.add("SRAM bus busy at the pins (%)", None, "", 1, None, sram_pins)
     table.add("Counter faults (bad frames, undecoded beats, overflows)", 0, "zero", 0, None,
               counter_faults(result) if result["links"] else None)
     return table

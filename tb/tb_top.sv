@@ -1518,7 +1518,11 @@ module rate_link #(
 endmodule
 
 // SRAM bus cycles counted at the pins while the window is open. A cycle is busy when it
-// carries a command or data, or lies in the idle gap of a turnaround.
+// carries a command or the data of one, which follows its command by two cycles on a
+// pipelined NoBL part, reads and writes alike. A turnaround is the idle command cycle
+// between a read and a write in either order. It always carries the data of the earlier
+// command, and the idle data cycle that it makes always carries a command of the later
+// burst, so turnarounds are counted on their own and never add to busy.
 module rate_sram (
     input wire open,
     input wire clk,
@@ -1526,43 +1530,25 @@ module rate_sram (
     input wire we_n,
     input wire adv_ld_n
 );
-    localparam int DEPTH = 8;
-
     longint cycles = 0;
     longint busy = 0;
     longint reads = 0;
     longint writes = 0;
     longint turnarounds = 0;
 
-    // History of the last cycles, index 0 the newest
-    bit command [0:DEPTH-1];
-    bit command_write [0:DEPTH-1];
-    bit marked [0:DEPTH-1];
-    bit counted [0:DEPTH-1];
+    // Last three cycles, index 0 the newest
+    bit command [0:2] = '{3{1'b0}};
+    bit command_write [0:2] = '{3{1'b0}};
+    bit counted [0:2] = '{3{1'b0}};
     bit burst_active = 1'b0;
     bit burst_write = 1'b0;
 
-    initial
-        for (int i = 0; i < DEPTH; i++) begin
-            command[i] = 1'b0;
-            command_write[i] = 1'b0;
-            marked[i] = 1'b0;
-            counted[i] = 1'b0;
-        end
-
     always @(posedge clk) begin
         bit take, write;
-        int last_data;
 
-        // The cycle leaving the history is final
-        if (counted[DEPTH-1]) begin
-            cycles++;
-            if (marked[DEPTH-1]) busy++;
-        end
-        for (int i = DEPTH - 1; i > 0; i--) begin
+        for (int i = 2; i > 0; i--) begin
             command[i] = command[i-1];
             command_write[i] = command_write[i-1];
-            marked[i] = marked[i-1];
             counted[i] = counted[i-1];
         end
 
@@ -1581,27 +1567,18 @@ module rate_sram (
         end
         command[0] = take;
         command_write[0] = write;
-        marked[0] = take || command[2];
         counted[0] = open;
 
-        // Data of the command two edges back, and the idle cycles of a turnaround before it
-        if (command[2]) begin
-            if (open) begin
-                if (command_write[2]) writes++;
-                else reads++;
-            end
-            last_data = 0;
-            for (int j = 1; j <= 3; j++)
-                if (command[j+2]) begin
-                    last_data = j;
-                    break;
-                end
-            if (last_data > 1 && command_write[last_data+2] != command_write[2])
-                for (int i = 1; i < last_data; i++) begin
-                    if (!marked[i] && counted[i]) turnarounds++;
-                    marked[i] = 1'b1;
-                end
+        if (open) begin
+            cycles++;
+            if (take || command[2]) busy++;
+            if (command[2] && command_write[2]) writes++;
+            if (command[2] && !command_write[2]) reads++;
         end
+
+        // One idle cycle between commands of opposite direction
+        if (counted[1] && take && !command[1] && command[2] && write != command_write[2])
+            turnarounds++;
     end
 
 endmodule
