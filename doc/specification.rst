@@ -875,7 +875,7 @@ We work the rates at 256-byte messages with all four ports sending and receiving
 
 - A data frame takes 8 + 14 + 20 + 8 + 24 + 256 + 4 + 12 = 346 bytes of wire time and an ack 8 + 70 + 12 = 90 bytes. Each direction of a port therefore carries 125 MB/s ÷ 436 B = 286.7 k data frames/s, 0.587 Gb/s of payload.
 - The engine runs SEND, RECEIVE and ACK per frame, 3 × 286.7 k × 4 = 3.44 M operations/s against 83.33 M issue slots (4.1%).
-- With every operation missing the cache, each costs a line read, a line write and two turnaround cycles, 18 SRAM cycles: 61.9 M of 125 M cycles/s (49.5%), which is the requirement's "about half". These are command cycles. Counted at the pins with the read data that trails each read burst by two cycles, the bus is busy 52.5% of the time in rates_bidir_miss (about 19.1 cycles an operation), because a burst's data tail overlaps the next command only when another read follows at once. The 55.0 M words moved are 63% of the 87.5 M words/s that the requirement's 70% efficiency allows. With write-through a hit also writes its line, 9 cycles with its turnaround, so hits never cost more than misses.
+- With every operation missing the cache, each operation is a line read and a line write of eight commands each, and the controller holds one idle command cycle at each change of direction. An operation that follows another at once therefore takes 8 + 1 + 8 + 1 = 18 command cycles, 61.9 M of 125 M cycles/s (49.5%) at 3.44 M operations/s, which is the requirement's "about half". The pins also carry the data of every command two cycles behind it, for reads and writes alike. The idle command cycle of a turnaround carries the last data of the burst ahead of it, and the idle data cycle after it carries the second command of the next burst, so back-to-back operations keep the pins busy for the same 18 cycles. A burst with no command right behind it leaves a data tail of two cycles. An isolated operation is therefore busy for 8 + 1 + 8 + 2 = 19 cycles at the pins (52.3%), and a fill and a writeback more than one cycle apart for 2 × (8 + 2) = 20 cycles (55.0%), the most that an operation can take. Fills that run ahead of their writebacks share turnarounds and can bring the figure below 49.5%, but never below the 44.0% of the 16 words alone. We hold the command and turnaround cycles to 49.5% and the busy cycles at the pins to 55.0%. rates_bidir_miss measures 45.5% and 52.5% (runs/rates-3.md), 16.5 and 19.1 cycles an operation, because most changes of direction fall in idle time and more than half of the bursts keep their whole data tail. The 55.0 M words/s are 63% of the 87.5 M words/s that the requirement's 70% efficiency allows. At the pins an operation moves 16 words in at most 20 busy cycles, an efficiency of 80% or better, so even the worst case of 55.0% stays 7.9 points below the 62.9% of cycles that 70% efficiency would need for the same words. With write-through a hit also writes its line, at most 9 command cycles with its turnaround and 10 at the pins, so hits never cost more than misses.
 - The scrub after an engine reset needs 65,536 × 18 cycles × 8 ns = 9.4 ms of SRAM time. It runs one context at a time and takes longer (section Scrub after an engine reset).
 - The engine's shared 64-bit paths carry 5.33 Gb/s each way against at most 3.9 Gb/s.
 
