@@ -321,6 +321,7 @@ def main():
                                 options.fault)
 
     failed = 0
+    missed = 0
     text = []
     for name in options.cases:
         result = read_log(options.logs, name)
@@ -335,13 +336,14 @@ def main():
             text.append("Case failed to run: %s.\n" % ", ".join(result["problems"]))
         text.append(table.text() + "\n")
         if table.missed():
+            missed += 1
             text.append("Missed: %s.\n" % ", ".join(table.missed()))
     output = "\n".join(text)
     print(output)
     with open(os.path.join(options.logs, "rates.md"), "w") as handle:
         handle.write(output + "\n")
-    print("%d of %d cases ran" % (len(options.cases) - failed, len(options.cases)))
-    return 1 if failed else 0
+    print("%d of %d cases ran, %d with a missed figure" % (len(options.cases) - failed, len(options.cases), missed))
+    return 1 if failed or missed else 0
 
 
 if __name__ == "__main__":

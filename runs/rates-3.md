@@ -33,6 +33,8 @@ As a cross-check of the counter, the shortened case below was run once more with
 
 ## Checks on bad inputs
 
+flow/rates.py also exits with status 1 when any row of any case is missed, so `make rates` and the release's rates step fail on a missed figure, where they passed before with only a case that failed to run counted. On the unchanged release logs it exits 0.
+
 | Input | SRAM line or result | Rows |
 |---|---|---|
 | `--fault sram` (+rate_fault_sram, every cycle a command), shortened case | busy 37500 of 37500, reads 29236, writes 8264, turnarounds 0 | 100.0 % and 100.0 %, both missed |
@@ -40,13 +42,13 @@ As a cross-check of the counter, the shortened case below was run once more with
 | Release log without the SRAM line | | both rows missed (not measured) |
 | Release log without the turnaround field | | command row missed (not measured) |
 | Release log with busy edited to 328x34 | | script stops with ValueError, exit status 1 |
+| Release logs, `--report-only`, busy edited to 350000 | 56.0 % at the pins | exit status 1, "5 of 5 cases ran, 1 with a missed figure" |
 
 The shortened case is a copy of rates_bidir_miss in the build folder with a warm-up of 300 µs and a window of 300 µs, and it is not committed. Its port 3 received 286.0 k frames/s, so the frame and payload rows of those runs were missed too, and they count for nothing here.
 
 ## Not checked
 
 - Only rates_bidir_miss was run with the new counter. rates_bidir_hit, rates_oneway, rates_receive and rates_latency were not rerun, and the command row of rates_latency on the release logs lacks its turnarounds. The run was on the worktree, not on a fresh clone, and not through `make rates`.
-- flow/rates.py exits with status 0 when a row is missed, so `make rates` and the release's rates step pass with a missed figure. Only a case that fails to run fails the step.
 - The command row would pass a counter that misses every turnaround, as the old one did. Only the trace cross-check shows that the new counter finds them.
 - No check holds the pin figure above its floor of 44.0 % (16 words an operation).
 - The trace of the shortened case shows one write command at 285 ns, before the first clock edge that resets the pads in Verilator's two-state start. It falls outside every window and was not looked into.
