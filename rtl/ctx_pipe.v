@@ -70,7 +70,6 @@ module ctx_pipe #(
     // so no more than ten entries are ever live.
     localparam MISS_SLOTS = 12;
 
-    integer i;
     genvar  g, j;
 
     // INITIALISATION AND SCRUB
@@ -226,7 +225,8 @@ module ctx_pipe #(
     reg  [3:0]  re_pick;
     reg  [3:0]  re_pick_client;
     wire [15:0] re_pick_target;
-    always @(*) begin
+    always @(*) begin : re_pick_select
+        integer i;
         re_pick = 4'd0;
         re_pick_client = 4'd0;
         for (i = 0; i < MISS_SLOTS; i = i + 1)
@@ -251,7 +251,8 @@ module ctx_pipe #(
     reg                offer_valid;
     reg  [CLIENTS-1:0] request;
     reg  [15:0]        request_target [0:CLIENTS-1];
-    always @(*) begin
+    always @(*) begin : request_vector
+        integer i;
         for (i = 0; i < 8; i = i + 1)
             request[i] = op_valid[i] && !busy_arbiter[i] && !offer[i] && admit;
         request[8] = op_valid[8] && !busy_arbiter[8] && !offer[8] && admit_config;
@@ -285,7 +286,8 @@ module ctx_pipe #(
     reg  [2:0]  grant_code;
     reg  [15:0] grant_target;
     reg         grant_prio;
-    always @(*) begin
+    always @(*) begin : grant_select
+        integer i;
         grant_client = 4'd0;
         grant_code = OP_SCRUB;
         grant_target = 16'd0;
@@ -355,7 +357,8 @@ module ctx_pipe #(
     // Argument capture
     // An idle client's registers follow its inputs, so they hold the
     // accepted operation from the cycle op_ready is asserted until its result.
-    always @(posedge clk) begin
+    always @(posedge clk) begin : client_arguments
+        integer i;
         for (i = 0; i < 9; i = i + 1)
             if (!busy[i]) begin
                 client_code[i] <= op_code[3*i +: 3];
@@ -499,7 +502,8 @@ module ctx_pipe #(
         end
     endgenerate
 
-    always @(*) begin
+    always @(*) begin : lock_vector
+        integer i;
         t_locked = 2'b00;
         for (i = 0; i < MISS_SLOTS; i = i + 1)
             if (t_lock_hit[i])
@@ -606,7 +610,8 @@ module ctx_pipe #(
     wire       h_fill_go = h_valid && h_fill && |h_free;
     wire       h_victim = (h_free == 2'b11) ? (!h_tag_valid0 ? 1'b0 : !h_tag_valid1 ? 1'b1 : !mru_q) : h_free[1];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : execute_stage
+        integer i;
         if (rst)
             e_valid <= 1'b0;
         else
@@ -672,16 +677,19 @@ module ctx_pipe #(
     // three more cycles, so that an operation on its target issued before
     // that re-entry still parks behind it and keeps the order. Its line is
     // locked against eviction for as long as the entry is live.
-    always @(*)
+    always @(*) begin : miss_liveness
+        integer i;
         for (i = 0; i < MISS_SLOTS; i = i + 1)
             miss_live[i] = miss_state[i] != MISS_FREE &&
                          !(miss_state[i] == MISS_FILLED && miss_count[i] == 4'd0 && miss_drain[i] == 2'd0 &&
                            !(park_now && park_slot == i[3:0]));
+    end
 
     reg        e_miss_found;
     reg  [3:0] e_miss_slot;
     reg  [3:0] e_free_slot;
-    always @(*) begin
+    always @(*) begin : miss_search
+        integer i;
         e_miss_found = 1'b0;
         e_miss_slot = 4'd0;
         e_free_slot = 4'd0;
@@ -698,7 +706,8 @@ module ctx_pipe #(
 
     // AND-OR select of the argument registers
     reg [159:0] e_args;
-    always @(*) begin
+    always @(*) begin : argument_select
+        integer i;
         e_args = 160'd0;
         for (i = 0; i < 8; i = i + 1)
             if (e_select[i])
@@ -1136,7 +1145,8 @@ module ctx_pipe #(
 
     // busy gates the argument registers of its client, and that fan-out
     // slowed the grant loop, so the arbiter reads its own copy.
-    always @(posedge clk) begin
+    always @(posedge clk) begin : client_busy
+        integer i;
         if (rst) begin
             busy <= {CLIENTS{1'b0}};
             busy_arbiter <= {CLIENTS{1'b0}};
@@ -1226,7 +1236,8 @@ module ctx_pipe #(
     reg  [3:0]  newer_slot, match_slot;
     wire [15:0] below_tail = (16'd1 << writeback_tail[3:0]) - 16'd1;
 
-    always @(*) begin
+    always @(*) begin : writeback_search
+        integer i;
         newer_slot = 4'd0;
         match_slot = 4'd0;
         for (i = 0; i < 16; i = i + 1) begin
@@ -1265,19 +1276,22 @@ module ctx_pipe #(
     wire        pick_prio_next;
     wire [MISS_SLOTS-1:0] pick_first = new_vector & (~new_vector + 1'b1);
     wire        pick_found = |new_vector;
-    always @(*) begin
+    always @(*) begin : prio_search
+        integer i;
         new_prio_waiting = 1'b0;
         for (i = 0; i < MISS_SLOTS; i = i + 1)
             if (miss_state[i] == MISS_NEW && miss_prio[i])
                 new_prio_waiting = 1'b1;
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : new_slots
+        integer i;
         for (i = 0; i < MISS_SLOTS; i = i + 1)
             new_vector[i] <= !rst && miss_state[i] == MISS_NEW && (miss_prio[i] || !new_prio_waiting);
     end
 
-    always @(*) begin
+    always @(*) begin : pick_search
+        integer i;
         pick_slot = 4'd0;
         for (i = 0; i < MISS_SLOTS; i = i + 1)
             if (pick_first[i])
@@ -1386,7 +1400,8 @@ module ctx_pipe #(
 
     // A fill handed over in the restart cycle still carries the old epoch,
     // so its entry goes back to NEW with those already sent.
-    always @(posedge clk) begin
+    always @(posedge clk) begin : miss_states
+        integer i;
         if (rst) begin
             for (i = 0; i < MISS_SLOTS; i = i + 1)
                 miss_state[i] <= MISS_FREE;
@@ -1410,7 +1425,8 @@ module ctx_pipe #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : miss_fields
+        integer i;
         for (i = 0; i < MISS_SLOTS; i = i + 1) begin
             if (park_alloc && park_slot == i[3:0]) begin
                 miss_target[i] <= park_target;
@@ -1421,7 +1437,8 @@ module ctx_pipe #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : miss_ready_flags
+        integer i;
         if (rst) begin
             miss_ready <= {MISS_SLOTS{1'b0}};
         end else begin
@@ -1436,7 +1453,8 @@ module ctx_pipe #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : miss_counts
+        integer i;
         if (rst) begin
             for (i = 0; i < MISS_SLOTS; i = i + 1) begin
                 miss_count[i] <= 4'd0;
@@ -1456,7 +1474,8 @@ module ctx_pipe #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : miss_heads
+        integer i;
         for (i = 0; i < MISS_SLOTS; i = i + 1) begin
             if (park_now && park_slot == i[3:0]) begin
                 if (park_alloc || miss_count[i] == 4'd0 || (pop_now && pop_slot == i[3:0] && miss_count[i] == 4'd1))
@@ -1619,7 +1638,8 @@ module ctx_pipe #(
             writeback_room <= writeback_room_next;
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : writeback_queue
+        integer i;
         if (rst) begin
             writeback_tail <= 5'd0;
             writeback_head <= 5'd0;
