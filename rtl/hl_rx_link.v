@@ -125,12 +125,18 @@ module hl_rx_link (
     reg        trailer_mark;
     reg        seq_now;               // header seq equals expected
     reg        seq_after;             // header seq equals expected + 1
+    reg        behind_now;            // header seq 128..255 behind expected
+    reg        behind_after;          // header seq 128..255 behind expected + 1
     reg        seq_zero;
     reg        length_zero;
     reg        advanced;              // expected moved on at the last edge
     reg        cleared;               // expected cleared at the last edge
 
     wire [7:0] kind_in  = early[7:0];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0] seq_lead       = early[15:8] - expected;
+    wire [7:0] seq_lead_after = early[15:8] + ~expected;          // seq - (expected + 1)
+    /* verilator lint_on UNUSEDSIGNAL */
     wire       check_in = (check_low ^ check_high) == early[39:32];
 
     always @(posedge clk or posedge rst) begin
@@ -146,6 +152,8 @@ module hl_rx_link (
             trailer_mark <= 1'b0;
             seq_now      <= 1'b0;
             seq_after    <= 1'b0;
+            behind_now   <= 1'b0;
+            behind_after <= 1'b0;
             seq_zero     <= 1'b0;
             length_zero  <= 1'b0;
         end else begin
@@ -161,6 +169,8 @@ module hl_rx_link (
             trailer_mark <= early[39:32] == 8'hC3;
             seq_now      <= early[15:8] == expected;
             seq_after    <= early[15:8] == expected + 8'd1;
+            behind_now   <= seq_lead[7];
+            behind_after <= seq_lead_after[7];
             seq_zero     <= early[15:8] == 8'd0;
             length_zero  <= early[32:24] == 9'd0;
         end
@@ -301,12 +311,14 @@ module hl_rx_link (
     reg        crc_failed;
     reg        nak_requested;
 
-    // The sequence compare is made in the decode stage against the expected
+    // The sequence compares are made in the decode stage against the expected
     // number of that cycle, and corrected here if a check or a fresh start
-    // changed it at the edge in between.
+    // changed it at the edge in between. The duplicate test takes the same
+    // correction, so a copy of the packet just taken is dropped without a NAK.
     wire       advance;
-    wire [7:0] seq_diff   = b[15:8] - expected;
-    wire       in_order   = !awaiting && (cleared ? seq_zero : ((advance || advanced) ? seq_after : seq_now));
+    wire       moved      = advance || advanced;
+    wire       in_order   = !awaiting && (cleared ? seq_zero : (moved ? seq_after : seq_now));
+    wire       behind     = cleared ? b[15] : (moved ? behind_after : behind_now);
     wire [8:0] length     = b[32:24];
     wire [2:0] header_take = reached({2'd0, length}, 5) ? 3'd5 : length[2:0];
     wire [63:0] header_word = {39'd0, length, 6'd0, b[34:33], kind};
@@ -439,7 +451,7 @@ module hl_rx_link (
                 word        <= header_word;
                 lost        <= 1'b0;
                 accepting   <= in_order && room;
-                disposition <= in_order ? IN_ORDER : (seq_diff >= 8'd128 || awaiting ? DUPLICATE : AHEAD);
+                disposition <= in_order ? IN_ORDER : (behind || awaiting ? DUPLICATE : AHEAD);
                 framing     <= length_zero ? TRAILER : PAYLOAD;
             end
 
