@@ -95,6 +95,14 @@ A target whose staging is full acks with a zero window instead of rejecting. The
 
 Each in-flight target has a retransmit timer of RETX_TIMEOUT engine cycles, restarted at entry creation, on ack progress, on a replay and on every resend. An expiry with fewer than RETRY_LIMIT resends so far rewinds the cursor to una and resends under the same connection number, starting with CONNECT_DATA (which an open target handles as DATA), or sends a probe when the window is zero. The expiry after RETRY_LIMIT resends fails every held message of the target with reason 1 (timeout), or 2 (link down) when the port's RXC is missing at that moment. A failure closes the send state, sets the chain empty and una to nxt, so the next message starts with CONNECT_DATA under a new number. With RETRY_LIMIT = 8 a dead target gets eight resends and fails at the ninth expiry, 9 ms after the last progress with the reset values.
 
+The timers are compared one entry per engine cycle, so each entry is compared once in 128 cycles. The scan stands still while a found expiry waits, and the two entries behind it in the read and compare stages are compared as soon as it is taken. When a timer expiry and an ack or reject wait together, the initiator takes them in turn, so a due expiry waits for at most one ack or reject job. No descriptor or frame job starts while an expiry waits. With no other expiry found first, the TIMEOUT job of an entry therefore starts at most RETX_TIMEOUT + 1,842 engine cycles after its restart (22.1 µs beyond the timeout), plus what the two jobs ahead of it wait for their context results, for the payload stream and at the completion output. The terms are:
+
+- 128 cycles until the expiry is seen. The first compare after the count reaches RETX_TIMEOUT falls within 128 cycles, and the expiry reaches the sequencer in the next cycle. A value below 3 gives 131 cycles, because the first compare of a new start time comes three cycles after the restart at the earliest.
+- 782 cycles for the rest of the job under way, which started at least one cycle before the expiry was seen. An ACK or REJECT under way is already the one ack job, so the longest here is the TIMEOUT of another entry that fails 128 one-block messages, 13 cycles for the entry and the operation, 2 for the free walk and 6 for each block freed with its completion.
+- 932 cycles for one ACK or REJECT job. The longest is an ACK that covers 128 one-block messages, 19 cycles for the target lookup, 6 for the entry load, 128 for the block walk, 6 for each block freed with its completion and 11 for the other steps.
+
+A descriptor job takes at most 519 cycles and a frame job 22, so neither sets the bound. Each expiry found first adds at most its own TIMEOUT job, one more ACK or REJECT job and the job under way when it was found.
+
 A frame can wait behind a full transmit FIFO and the control frames sent ahead of it, up to 56.3 µs (section Budgets), before it reaches the wire. A resend asked for just before an ack reached the initiator can therefore leave after that ack and after the completion it caused. Its payload was read from the replay buffer when the frame was built, so it is still the message's own data.
 
 Target

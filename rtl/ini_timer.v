@@ -33,7 +33,7 @@ module ini_timer (
         .wr_addr (restart_index),
         .wr_data (now),
         .rd_clk  (clk),
-        .rd_en   (1'b1),
+        .rd_en   (!expired),
         .rd_addr (scan),
         .rd_data (started)
     );
@@ -53,6 +53,9 @@ module ini_timer (
     // The start time is registered once more before the compare, because the
     // block RAM output is slow. A restart of an entry that is being read or
     // compared cancels its check, since the value in flight predates the write.
+    // While an expiry waits, the scan, the read (the RAM holds its output) and
+    // the compare all stand still, so the two entries behind it are compared
+    // once it is taken instead of waiting for the next scan.
     // The initiator restarts an entry whenever its valid bit changes, so the
     // bit is read only once, at the scan.
     always @(posedge clk) begin
@@ -70,16 +73,16 @@ module ini_timer (
             now <= now + 24'd1;
 
             if (!expired) begin
-                scan       <= scan + 7'd1;
-                read       <= scan_row[scan[2:0]] && !(restart && restart_index == scan);
-                read_index <= scan;
+                scan        <= scan + 7'd1;
+                read        <= scan_row[scan[2:0]] && !(restart && restart_index == scan);
+                read_index  <= scan;
+                check       <= read && !(restart && restart_index == read_index);
+                check_index <= read_index;
+                check_start <= started;
             end else begin
-                read <= 1'b0;
+                read  <= read && !(restart && restart_index == read_index);
+                check <= check && !(restart && restart_index == check_index);
             end
-
-            check       <= read && !(restart && restart_index == read_index);
-            check_index <= read_index;
-            check_start <= started;
 
             if (take || (restart && restart_index == expired_index))
                 expired <= 1'b0;

@@ -266,6 +266,7 @@ module initiator #(
     // RETRANSMIT TIMERS
     reg         tmr_restart;
     reg         tmr_take;
+    reg         expiry_turn;    // an ack or reject was taken last
     wire        tmr_expired;
     wire [6:0]  tmr_index;
 
@@ -499,6 +500,7 @@ module initiator #(
             cam_wr_en      <= 1'b0;
             tmr_restart    <= 1'b0;
             tmr_take       <= 1'b0;
+            expiry_turn    <= 1'b0;
             strm_start     <= 1'b0;
             scan           <= 7'd0;
             pick_valid     <= 1'b0;
@@ -575,8 +577,11 @@ module initiator #(
             end
 
             // DISPATCH
+            // An expiry and an ack or reject that wait together are taken in
+            // turn, so a due expiry waits for at most one ack or reject job.
             S_IDLE: begin
-                if (rxa_valid) begin
+                if (rxa_valid && !(tmr_expired && expiry_turn)) begin
+                    expiry_turn <= 1'b1;
                     rxa_ready  <= 1'b1;
                     r_opcode   <= rxa_thdr[3:0];
                     r_conn     <= rxa_thdr[11:8];
@@ -592,6 +597,7 @@ module initiator #(
                     job        <= rxa_thdr[3:0] == 4'd4 ? JOB_REJECT : JOB_ACK;
                     state      <= S_RX_FIND;
                 end else if (tmr_expired) begin
+                    expiry_turn <= 1'b0;
                     tmr_take  <= 1'b1;
                     job       <= JOB_TIMEOUT;
                     e_idx     <= tmr_index;
