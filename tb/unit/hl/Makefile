@@ -4,15 +4,19 @@ RTL := $(addprefix $(ROOT)/rtl/,host_link.v hl_core.v hl_rx_phy.v hl_tx_phy.v hl
 	hl_tx_link.v hl_crc32.v hl_pad.v hl_fifo.v cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
 MODELS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ODDRX2F.v CLKDIVF.v ECLKSYNCB.v ECLKBRIDGECS.v)
 TB := tb_host_link.v hl_tb_source.v hl_tb_sink.v
+DUPLICATE_RTL := $(addprefix $(ROOT)/rtl/,hl_rx_link.v hl_crc32.v hl_pad.v)
 
 # Icarus, because the wire skews and DELAYF need transport delays longer than a bit.
 all:
 	@mkdir -p $(BUILD)
 	@iverilog -g2012 -s tb_host_link -o $(BUILD)/tb_host_link.vvp $(TB) $(RTL) $(MODELS)
 	@vvp -n $(BUILD)/tb_host_link.vvp | tee $(BUILD)/run.txt | grep -v finish
+	@iverilog -g2012 -s tb_rx_duplicate -o $(BUILD)/tb_rx_duplicate.vvp tb_rx_duplicate.v $(DUPLICATE_RTL)
+	@vvp -n $(BUILD)/tb_rx_duplicate.vvp | tee $(BUILD)/duplicate.txt | grep -v finish
 	@python3 hl_crc_gen.py $(BUILD) && cmp -s $(BUILD)/hl_crc32.v $(ROOT)/rtl/hl_crc32.v \
 		|| { echo "FAIL hl_crc32.v differs from its generator"; exit 1; }
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/run.txt
+	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/duplicate.txt
 
 # Place and route of the edge clocks and I/O cells on the board pins (not in CI).
 prim:
