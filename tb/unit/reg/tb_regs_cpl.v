@@ -226,6 +226,41 @@ module tb_regs_cpl;
         end
     end
 
+    // STEADY-STATE SNAPSHOT LAG
+    // The lag is taken in whole counts across the seconds, so a wrap inside
+    // the window is measured like any other edge.
+    localparam LAG_LIMIT = 14;                  // counts, interface specification
+    localparam [63:0] CYCLES_PER_SECOND = 64'd125000000;
+    reg         steady_on = 0;
+    reg  [63:0] copy_total;
+    reg  [63:0] counter_total;
+    reg  [63:0] lag;
+    reg  [26:0] copy_previous;
+    integer     steady_samples = 0;
+    integer     steady_snapshots = 0;
+    integer     steady_over = 0;
+    integer     steady_max = 0;
+    integer     steady_min = 1000;
+
+    always @(posedge clk_engine) begin
+        if (steady_on) begin
+            copy_total    = dut.time_counter.seconds * CYCLES_PER_SECOND + dut.time_counter.cycles;
+            counter_total = dut.time_counter.core_seconds * CYCLES_PER_SECOND + dut.time_counter.core_cycles;
+            lag = counter_total - copy_total;
+            if (lag[63] || lag > LAG_LIMIT) begin
+                steady_over = steady_over + 1;
+                if (steady_over <= 4)
+                    $display("%t snapshot lag %0d counts", $time, $signed(lag));
+            end
+            if (!lag[63] && lag < 1000 && lag > steady_max) steady_max = lag;
+            if (!lag[63] && lag < steady_min) steady_min = lag;
+            if (dut.time_counter.cycles != copy_previous)
+                steady_snapshots = steady_snapshots + 1;
+            steady_samples = steady_samples + 1;
+        end
+        copy_previous <= dut.time_counter.cycles;
+    end
+
     // CONTEXT CACHE MODEL
     reg [2:0]   seen_code;
     reg [15:0]  seen_target;
@@ -636,6 +671,24 @@ module tb_regs_cpl;
         repeat (10) tick;
         read_reg(16'h0150);
         check(read_value == 0, "completion count after the clear");
+
+        // SNAPSHOT LAG LONG AFTER RESET
+        // The time is set 8 us before a wrap, and the lag is then sampled at
+        // every engine edge for 60 us from 2 us after the set.
+        write_reg(16'h0010, 32'h00000005);
+        write_reg(16'h0011, 32'h00000001);
+        write_reg(16'h0012, 32'd124999000);
+        write_reg(16'h0013, 32'h00000001);
+        repeat (170) tick;
+        steady_on = 1;
+        repeat (5000) tick;
+        steady_on = 0;
+        $display("steady-state snapshot lag %0d to %0d counts over %0d snapshots, %0d samples above %0d",
+                 steady_min, steady_max, steady_snapshots, steady_over, LAG_LIMIT);
+        check(steady_over == 0 && steady_snapshots >= 400 && steady_samples == 5000,
+              "snapshot lag within the bound long after reset");
+        read_reg(16'h0010);
+        check(read_value == 6, "steady-state window crossed a wrap");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
