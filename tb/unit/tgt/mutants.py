@@ -35,6 +35,8 @@ FAULTS = [
     ("last record lost when the next header is waiting", "target_engine.v",
      "            if (block_done)\n                record_wr <= record_wr + 6'd1;",
      "            if (block_done && !(rxd_pay_last && rxd_valid))\n                record_wr <= record_wr + 6'd1;"),
+    ("record written after the frame's last word", "target_engine.v",
+     "(block_done && !rxd_pay_last);", "(block_done);"),
 ]
 
 

@@ -270,6 +270,37 @@ module tb_tgt;
         free_history[0] = 32 - staged_blocks;
     end
 
+    // RECORD STORE WATCH
+    // Every accepted block must have its segment record written exactly once.
+    // An extra write lands in a slot that no port shows until it is read, so
+    // the record store's write port is watched directly.
+    integer record_writes = 0;
+    integer record_blocks = 0;
+    integer record_mismatches = 0;
+    integer record_frames = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            record_writes = 0;
+            record_blocks = 0;
+        end else begin
+            if (rxd_valid && rxd_ready) begin
+                record_frames = record_frames + 1;
+                if (record_writes != record_blocks) begin
+                    record_mismatches = record_mismatches + 1;
+                    if (record_mismatches <= 4)
+                        $display("%t record store: %0d writes for %0d accepted blocks", $time, record_writes,
+                                 record_blocks);
+                    record_writes = record_blocks;
+                end
+            end
+            if (res_valid && res_status == ST_ACCEPT && f_len != 11'd0)
+                record_blocks = record_blocks + (f_len + 255) / 256;
+            if (dut.records.wr_en)
+                record_writes = record_writes + 1;
+        end
+    end
+
     // DELIVERY MODEL
     // The controller's link layer acknowledges each segment deliver_delay
     // cycles after its last word leaves the engine. deliver_hold stops it.
@@ -871,6 +902,10 @@ module tb_tgt;
         reply_fast  = 1'b0;
         check(replies == cnt_acks + cnt_rejects && cnt_drops == stream_drops && drop_events == 1 &&
               cnt_acks_dropped == expected_drops, "stream replies and drops counted");
+        $display("record store: %0d frames, %0d with more or fewer record writes than accepted blocks",
+                 record_frames, record_mismatches);
+        check(record_mismatches == 0 && record_writes == record_blocks && record_frames > 2000,
+              "segment record written once per accepted block");
         $display("streams: %0d frames, %0d accepted with payload, %0d segments", stream_frames, stream_accepts,
                  seg_checked);
 
