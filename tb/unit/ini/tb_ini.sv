@@ -405,6 +405,7 @@ module tb_ini;
     int          p_window;           // advertised window in blocks
     bit          p_closed;           // staging full
     bit          p_dead;             // nothing arrives
+    bit          p_silent [NT];      // nothing arrives for this target
     int          drop_acks;          // acks lost on the way
     int          loss_percent;
     int          ack_every;          // ack only every n-th accepted frame
@@ -478,7 +479,7 @@ module tb_ini;
     task automatic peer_receive(input int t, input int op, input logic [3:0] conn, input logic [11:0] gen,
                                 input logic [23:0] seq, input int len, input int msgid, input int offset,
                                 input bit last);
-        if (p_dead)
+        if (p_dead || p_silent[t])
             return;
         if (loss_percent > 0 && $urandom_range(0, 99) < loss_percent)
             return;
@@ -787,6 +788,49 @@ module tb_ini;
     end
 
 
+    // EXPIRY WATCH
+    // Cycles from the last SEND or TIMEOUT result of the watched target to
+    // the next TIMEOUT it issues, and the longest ack job of a stream, taken
+    // between two rxa handshakes with no TIMEOUT issued in between.
+    int     watch_target;
+    longint watch_result, watch_expiry;
+    bit     ack_stream;
+    longint stream_take;
+    longint stream_job_max;
+    int     stream_jobs;
+    bit     stream_timeout_between;
+
+    always @(posedge clk) begin
+        if (watch_target >= 0) begin
+            if (res_valid && int'(q_target) == watch_target && (q_code == 3'd1 || q_code == 3'd4) &&
+                watch_expiry < 0)
+                watch_result = cycle;
+            if (op_valid && op_ready && !ctx_busy && op_code == 3'd4 && int'(op_target) == watch_target &&
+                watch_expiry < 0)
+                watch_expiry = cycle;
+        end
+        if (op_valid && op_ready && !ctx_busy && op_code == 3'd4)
+            stream_timeout_between = 1;
+        if (ack_stream && rxa_valid && rxa_ready) begin
+            if (stream_take >= 0 && !stream_timeout_between && cycle - stream_take > stream_job_max)
+                stream_job_max = cycle - stream_take;
+            stream_take = cycle;
+            stream_jobs++;
+            stream_timeout_between = 0;
+        end
+    end
+
+    // Window update for a target with held bytes: current connection and
+    // generation, ack at una, so every one runs an ACK operation.
+    function automatic logic [191:0] window_update(input int t);
+        logic [191:0] h = ack_header(t, 0, c_conn[t], 24'd0, 12'd0);
+        h[95:88]   = c_una[t][23:16];
+        h[103:96]  = c_una[t][15:8];
+        h[111:104] = c_una[t][7:0];
+        h[119:112] = 8'(p_window);
+        return h;
+    endfunction
+
     // TEST CONTROL
     task automatic reset_all();
         rst = 1'b1;
@@ -809,6 +853,7 @@ module tb_ini;
             c_una[t] = 24'hFFF000 + 24'(t * 7); c_nxt[t] = c_una[t];
             c_head[t] = 0; c_tail[t] = 0; c_tgen[t] = 12'(t); c_window[t] = 0;
             p_gen[t] = 12'(t); p_open[t] = 0; p_conn[t] = 0; p_exp[t] = 0; ack_count[t] = 0;
+            p_silent[t] = 0;
         end
         first_window = 8;
         p_window = 8; p_closed = 0; p_dead = 0;
@@ -818,6 +863,8 @@ module tb_ini;
         frame_log.delete(); held_q.delete(); hold_acks = 0; check_open_rule = 0;
         prio_seen = 0; replays_seen = 0;
         desc_cycle = -1; first_frame_cycle = -1; op_cycles = 0;
+        watch_target = -1; watch_result = -1; watch_expiry = -1;
+        ack_stream = 0; stream_take = -1; stream_job_max = 0; stream_jobs = 0; stream_timeout_between = 0;
         retx_timeout_cycles = 24'd3000;
         retry_limit = 4'd8;
         port_link_up = 1'b1;
@@ -1359,6 +1406,77 @@ module tb_ini;
         hold_acks = 0;
         release_acks(held_q.size());
         wait_done(50000);
+        finish_test();
+
+        // EXPIRY AGAINST AN ACK STREAM
+        // Window updates for target 43 are held on rxa without a gap while the
+        // timer of target 42 runs out. A due expiry may wait for one ack job,
+        // so the TIMEOUT of 42 must issue within RETX_TIMEOUT, one scan of the
+        // 128 entries, one ack job and EXPIRY_MARGIN cycles of its SEND result.
+        // EXPIRY_MARGIN covers the restart after that result (4 cycles), the
+        // timer's read and compare (3), the entry load and TIMEOUT issue (9)
+        // and op_ready stalls of the context model (8).
+        // ACK_JOB_CYCLES is the longest window-update job of this stream, 32
+        // cycles in 312 jobs on the RTL that starves the expiry, with 16 more
+        // for the random context delay, and the case fails if a job takes longer. Target 43 starts 1000 cycles
+        // after 42, so its own expiry does not fall inside the bound of 42.
+        test_name = "expiry_during_back_to_back_acks";
+        reset_all();
+        begin
+            localparam int RETX = 2000;
+            localparam int SCAN_CYCLES = 128;
+            localparam int EXPIRY_MARGIN = 24;
+            localparam int ACK_JOB_CYCLES = 48;
+            localparam int EXPIRY_BOUND = RETX + SCAN_CYCLES + EXPIRY_MARGIN + ACK_JOB_CYCLES;
+            longint stream_start;
+            retx_timeout_cycles = 24'(RETX);
+            retry_limit = 4'd15;
+            p_silent[42] = 1;
+            p_silent[43] = 1;
+            watch_target = 42;
+            send_message(42, 256, 3101);
+            for (int i = 0; i < 20000 && frames_sent < 1; i++)
+                @(posedge clk);
+            repeat (1000) @(posedge clk);
+            @(negedge clk);
+            send_message(43, 256, 3100);
+            for (int i = 0; i < 20000 && frames_sent < 2; i++)
+                @(posedge clk);
+            if (frames_sent < 2)
+                fail("first frames of targets 42 and 43 were not sent");
+            @(negedge clk);
+            ack_stream = 1;
+            stream_start = cycle;
+            fork
+                while (ack_stream) begin
+                    while (ack_q.size() < 2)
+                        ack_q.push_back('{cycle, window_update(43)});
+                    @(negedge clk);
+                end
+            join_none
+            while (watch_expiry < 0 && cycle < watch_result + 4 * EXPIRY_BOUND)
+                @(posedge clk);
+            ack_stream = 0;
+            $display("  expiry of 42 after %0d cycles (bound %0d), %0d acks of 43 taken, longest ack job %0d cycles",
+                     watch_expiry < 0 ? -1 : watch_expiry - watch_result, EXPIRY_BOUND, stream_jobs,
+                     stream_job_max);
+            if (watch_expiry < 0)
+                fail($sformatf("no TIMEOUT for 42 within %0d cycles of its SEND result while %0d acks of 43 were taken",
+                               4 * EXPIRY_BOUND, stream_jobs));
+            else if (watch_expiry - watch_result > EXPIRY_BOUND)
+                fail($sformatf("TIMEOUT for 42 issued %0d cycles after its SEND result, bound %0d",
+                               watch_expiry - watch_result, EXPIRY_BOUND));
+            if (watch_result < 0 || watch_result >= stream_start)
+                fail("no SEND result of 42 before the ack stream began");
+            if (stream_jobs < 20)
+                fail($sformatf("only %0d acks of 43 taken in the stream", stream_jobs));
+            if (stream_job_max > ACK_JOB_CYCLES)
+                fail($sformatf("an ack job took %0d cycles, longer than the %0d in the bound", stream_job_max,
+                               ACK_JOB_CYCLES));
+            p_silent[42] = 0;
+            p_silent[43] = 0;
+            wait_done(200000);
+        end
         finish_test();
 
         $display("%0d passed, %0d failed", passed, failed);
