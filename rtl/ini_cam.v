@@ -80,7 +80,10 @@ module ini_cam (
     // SEARCH
     // Stage one reads and compares a row, stage two decides. A miss ends once
     // no later row holds a valid entry and a free entry is known, which keeps
-    // a lightly loaded table to a few cycles.
+    // a lightly loaded table to a few cycles. A miss in a full table ends at
+    // the last row with free_index stale, which only an ack or reject for an
+    // unknown target can meet, since a descriptor for a new target needs a
+    // free block and so a free entry.
     wire free_here = free_found || valid_q != 8'hff;
 
     always @(posedge clk) begin
@@ -121,7 +124,7 @@ module ini_cam (
                     busy      <= 1'b0;
                     hit       <= 1'b1;
                     hit_index <= {row_q, first_set(match_q)};
-                end else if ((row_q == 4'd15 || rest_empty_q) && free_here) begin
+                end else if (row_q == 4'd15 || (rest_empty_q && free_here)) begin
                     busy <= 1'b0;
                 end
             end
