@@ -33,7 +33,9 @@ The run takes 8 s.
 
 ## Early record write after the last word
 
-The record of a frame's next block is written with the last word of the block before it. The guard `!rxd_pay_last` in record_we stops that write after the frame's last word. A copy without the guard passes all 27,619 checks, stream cases included. We also ran it in lockstep with the design on the same inputs for the whole test, and no output or taken record differed in 307,644 cycles. The extra write goes to the slot of the next frame's first record. The engine takes the next header only in S_IDLE, so the next ACCEPT rewrites that slot at least 4 cycles later, and the slot becomes readable only when that frame's first block is complete. The staging accounting also keeps the slot clear of unread records. With 32 blocks and at most 31 records pending beside the one held in tgt_segment, the slot is at worst the held record's, which the streams reached. The fault is therefore equivalent, and so is dropping `len != 11'd0` from the ACCEPT write (same result). The guard stays so that each block is written once.
+The record of a frame's next block is written with the last word of the block before it. The guard `!rxd_pay_last` in record_we stops that write after the frame's last word. A copy without the guard passes all 27,619 checks, stream cases included. We also ran it in lockstep with the design on the same inputs for the whole test, and no output or taken record differed in 307,644 cycles. The extra write goes to the slot of the next frame's first record. The engine takes the next header only in S_IDLE, so the next ACCEPT rewrites that slot at least 4 cycles later, and the slot becomes readable only when that frame's first block is complete. The staging accounting also keeps the slot clear of unread records. With 32 blocks and at most 31 records pending beside the one held in tgt_segment, the slot is at worst the held record's, which the streams reached. The fault is therefore equivalent at the ports, and so is dropping `len != 11'd0` from the ACCEPT write (same result). The guard stays so that each block is written once.
+
+Because no port shows the extra write, the case `segment record written once per accepted block` was added later. It watches the write port of the record store and requires exactly one write for each accepted block. The RTL passes it (30,084 passed, 0 failed, 2,349 frames), and the copy without the guard fails it (30,083 passed, 1 failed, 1,629 frames with one write too many). That copy is also a row of the unit's mutants.py. The case reads an internal port of the engine, the only one in this test that does.
 
 ## Not covered
 
