@@ -10,12 +10,13 @@ IODB := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 DEVICE := --85k --package CABGA381 --speed 8
 LPF := constraints/pins.lpf constraints/timing.lpf
 FLOORPLAN := constraints/floorplan.py
+REGION_REPAIR := flow/region_repair.py
 SEED := $(shell cat flow/seed)
 RELEASE_SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
 
 .PHONY: all ci lint synth pack pincheck pincheck-selftest unit tb-smoke tb-long model model-selftest host-loopback host-interop gate-sim fourstate coverage \
-        pnr pnr-routes pnr-seeds release-gate-selftest routed-selftest bit release hold crossings mutants rates clean FORCE
+        pnr pnr-routes pnr-seeds release-gate-selftest routed-selftest regions-selftest bit release hold crossings mutants rates clean FORCE
 
 all: bit
 
@@ -111,16 +112,19 @@ rates:
 # PLACE AND ROUTE
 # A seed reruns when the netlist, constraints or floorplan change in content.
 # nextpnr's exit status is kept beside its reports, so that a run that failed
-# timing can still be read and the checks below fail on it.
+# timing can still be read and the checks below fail on it. The floorplan writes
+# its cell-to-region assignment into the seed's folder, and the region repair
+# and the region check read it from there.
 define pnr_rule
 $(BUILD)/pnr/seed$(1)/inputs.sha: FORCE
 	@mkdir -p $(BUILD)/pnr/seed$(1)
-	@python3 flow/content_stamp.py $$@ $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN)
+	@python3 flow/content_stamp.py $$@ $(BUILD)/synth/rnic.json $(LPF) $(FLOORPLAN) $(REGION_REPAIR)
 
 $(BUILD)/pnr/seed$(1)/nextpnr.status: $(BUILD)/pnr/seed$(1)/inputs.sha $(BUILD)/synth/rnic.json
-	@rm -f $(BUILD)/pnr/seed$(1)/report.json $$@
+	@rm -f $(BUILD)/pnr/seed$(1)/report.json $(BUILD)/pnr/seed$(1)/regions.json $$@
+	REGION_ASSIGNMENT=$(BUILD)/pnr/seed$(1)/regions.json \
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/rnic.json $(addprefix --lpf ,$(LPF)) --placer static --pre-place $(FLOORPLAN) \
-	    --router router1 --seed $(1) --report $(BUILD)/pnr/seed$(1)/report.json --detailed-timing-report \
+	    --pre-route $(REGION_REPAIR) --router router1 --seed $(1) --report $(BUILD)/pnr/seed$(1)/report.json --detailed-timing-report \
 	    --write $(BUILD)/pnr/seed$(1)/routed.json --textcfg $(BUILD)/pnr/seed$(1)/rnic.config \
 	    --sdf $(BUILD)/pnr/seed$(1)/rnic.sdf --log $(BUILD)/pnr/seed$(1)/pnr.log > /dev/null 2>&1; \
 	  echo $$$$? > $$@; echo "seed $(1): nextpnr exit $$$$(cat $$@)"
@@ -136,6 +140,7 @@ pnr: $(PNR_DIR)/nextpnr.status
 	python3 flow/timing_summary.py $(PNR_DIR) || status=1; \
 	python3 flow/check_hold.py $(PNR_DIR)/rnic.sdf || status=1; \
 	python3 flow/check_crossings.py $(PNR_DIR)/rnic.sdf $(PNR_DIR)/report.json || status=1; \
+	python3 flow/check_regions.py $(PNR_DIR)/regions.json $(PNR_DIR)/routed.json || status=1; \
 	python3 flow/plot_placement.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png || status=1; \
 	exit $$status
 
@@ -150,6 +155,9 @@ release-gate-selftest:
 
 routed-selftest:
 	bash flow/check_routed_selftest.sh $(BUILD)/routed_selftest
+
+regions-selftest:
+	bash flow/check_regions_selftest.sh $(BUILD)/regions_selftest
 
 $(BUILD)/rnic.bit: $(BUILD)/pnr/seed$(SEED)/nextpnr.status
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/rnic.config $@

@@ -2,6 +2,8 @@
 # Coordinates are tile columns (x, 0 at the left pins) and rows (y, 0 at the
 # top pins) of the LFE5U-85F. The two port regions overlap by seven columns so
 # that the middle of the die is shared.
+import json
+import os
 
 REGIONS = {
     "cache": (16, 2, 110, 34),
@@ -54,4 +56,10 @@ for cell_name, region in assign.items():
 for region, count in counts.items():
     if count == 0:
         raise SystemExit(f"floorplan: no cell matched region {region}")
+# The region repair and the region check read the assignment from here, so that
+# the flop rule above is the only copy of it.
+with open(os.environ["REGION_ASSIGNMENT"], "w") as handle:
+    json.dump({"regions": REGIONS, "cells": {name: region for name, region in assign.items() if region is not None}},
+              handle, indent=0, sort_keys=True)
+
 print("floorplan:", ", ".join(f"{region} {count} cells" for region, count in counts.items()))
