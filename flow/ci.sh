@@ -45,6 +45,7 @@ run_check tb-smoke make tb-smoke
 run_check synth make synth
 run_check pack make pack
 run_check routed-selftest make routed-selftest
+run_check regions-selftest make regions-selftest
 run_check release-gate-selftest make release-gate-selftest
 
 # PLANTED BUGS

@@ -5,6 +5,7 @@ import subprocess
 import sys
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
+CHECKS = ("routed", "timing", "hold", "crossings", "regions")
 
 
 def run(name, command, log):
@@ -22,17 +23,18 @@ def check_seed(folder, log):
     except (OSError, ValueError):
         status = None
     results["nextpnr"] = status == 0
-    inputs = [os.path.join(folder, name) for name in ("routed.json", "pnr.log", "rnic.sdf", "report.json")]
+    inputs = [os.path.join(folder, name) for name in ("routed.json", "pnr.log", "rnic.sdf", "report.json", "regions.json")]
     missing = [name for name in inputs if not os.path.exists(name)]
     if missing:
         log.write(f"==== {folder}: missing {', '.join(missing)}\n")
-        for check in ("routed", "timing", "hold", "crossings"):
+        for check in CHECKS:
             results[check] = False
         return status, results
     results["routed"] = run("routed", [sys.executable, f"{FLOW}/check_routed.py", inputs[0], inputs[1]], log)
     results["timing"] = run("timing", [sys.executable, f"{FLOW}/timing_summary.py", folder], log)
     results["hold"] = run("hold", [sys.executable, f"{FLOW}/check_hold.py", inputs[2]], log)
     results["crossings"] = run("crossings", [sys.executable, f"{FLOW}/check_crossings.py", inputs[2], inputs[3]], log)
+    results["regions"] = run("regions", [sys.executable, f"{FLOW}/check_regions.py", inputs[4], inputs[0]], log)
     return status, results
 
 
@@ -50,13 +52,13 @@ def main():
 
     passed = {}
     with open(args.log, "w") as log:
-        print(f"{'seed':>6} {'nextpnr':>8} {'routed':>7} {'timing':>7} {'hold':>5} {'crossings':>10}  verdict")
+        print(f"{'seed':>6} {'nextpnr':>8} {'routed':>7} {'timing':>7} {'hold':>5} {'crossings':>10} {'regions':>8}  verdict")
         for seed in args.seeds:
             status, results = check_seed(os.path.join(args.build, f"seed{seed}"), log)
             passed[seed] = all(results.values())
-            cells = ["pass" if results[name] else "FAIL" for name in ("routed", "timing", "hold", "crossings")]
+            cells = ["pass" if results[name] else "FAIL" for name in CHECKS]
             shown = "none" if status is None else str(status)
-            print(f"{seed:>6} {shown:>8} {cells[0]:>7} {cells[1]:>7} {cells[2]:>5} {cells[3]:>10}  "
+            print(f"{seed:>6} {shown:>8} {cells[0]:>7} {cells[1]:>7} {cells[2]:>5} {cells[3]:>10} {cells[4]:>8}  "
                   f"{'pass' if passed[seed] else 'FAIL'}")
 
     others = [seed for seed in args.seeds if seed != args.committed and passed[seed]]
