@@ -85,7 +85,7 @@ Initiator
 
 A send to a target with no open connection goes out as CONNECT_DATA at the sequence of the first held byte under a new connection number. The initiator does not wait for a reply and goes on with DATA frames under the same number while the window allows. The window of a new connection is the FIRST_WINDOW register, and every ack replaces it. A block may be sent only while its position in the held chain, counted from the head block, is below the window. A frame is limited to five blocks, the message's last block and the end of the chain. A frame leaves only if at least five blocks or half the window are open, and otherwise waits for the next ack or the timer. With nothing in flight the whole window is open, so a window under five blocks still lets frames out. A window edge therefore cuts no frame of a long message below five blocks unless the window is under ten blocks.
 
-Acks and rejects that do not echo the current connection number are counted and ignored. For the current connection:
+Acks and rejects that do not echo the current connection number are counted and ignored, and so are those of a target without an in-flight entry. The target lookup ends after its 16 rows even when all 128 entries are valid, so such an ack takes no longer than one that finds its entry in the last row. For the current connection:
 
 - An ACK under target_gen whose ack lies after una and not after nxt advances una, frees the covered blocks and posts a delivered completion for each message whose last byte it covers. The retry count is cleared and the timer restarts.
 - An ACK equal to una only replaces the window (a window update). The retry count is cleared and the timer is not restarted, so probes go on.
