@@ -25,9 +25,18 @@ The SRAM pad registers match ``cache.`` as well, but the packer has already boun
 
 A flop takes the region of the LUT that drives its D input, and the region of its own name only when no LUT drives it. A flop driven by a LUT outside every region is left free as well. The packer can place a LUT and the flop it drives in one slice, and Yosys often names a flop after a net of another unit, so a pair constrained to two regions could only sit where they overlap. Without the rule, a change of the regions could leave the static placer in strict legalisation for more than half an hour, and the committed regions routed worse on two of three seeds (runs/pnr-full-5.md).
 
-The script fails when a region matches no cell, which happens when the hierarchy names change.
+The script fails when a region matches no cell, which happens when the hierarchy names change. It writes its cell-to-region assignment to ``regions.json`` in the seed's folder (the path comes from ``REGION_ASSIGNMENT``, set by the place-and-route rule of the Makefile), so the flop rule exists only in the floorplan.
+
+Region repair and check
+-----------------------
+
+After the static placer, nextpnr refines the placement with placer1. Its single-cell move draws the new bel inside the moving cell's region, but the cell it displaces is moved to the old bel without a region test. A clustered cell (carry chain, wide LUT, distributed RAM, LUT with its flop in one slice) can never leave its region, while a single LUT or a flop fed through M can be pushed out by a neighbour. On the four release seeds 31 to 44 LUTs, up to 14 flops and up to two EBRs were outside their regions, by at most 22 tiles (runs/floorplan-escape.md, runs/pnr-regions.md).
+
+flow/region_repair.py runs as nextpnr's ``--pre-route`` script. It reads the assignment, moves every assigned cell that lies outside its region to the nearest free bel inside it that passes nextpnr's bel validity test, and writes each move to ``region_repair.log`` beside the assignment. Cells bound with user strength stay where they are. The cache's EBR row at y = 22 also holds port RAMs, and on seeds 1 and 2 it had no free site left for the cache RAMs that had escaped to x = 10 to 15. When no free bel is left, the cell therefore trades places with the nearest occupant that may stand on the vacated bel (an unassigned cell, or one whose own region contains that bel). The run fails when a cell outside its region is clustered, because moving one member alone leaves an arc that cannot be routed, and when no bel or trade is found.
+
+flow/check_regions.py reads the assignment and the routed design and fails on an assigned cell outside its region that is not user-bound, on a cell without a bel, on an assigned cell missing from the design, on a region with no cell, and on an input it cannot read. It lists the user-bound cells outside their regions, which are the 72 SRAM pad cells. It runs in ``make pnr`` and for every seed of the release gate, and ``make regions-selftest`` (a CI check) shows it failing on damaged copies of a small placed design and the repair moving lone cells into a region the placer was not given.
 
 Routing
 -------
 
-With these regions, seeds 1, 3 and 4 of the current netlist route with router1 and meet every clock and hold, in 74 to 99 minutes each with four seeds on the machine (runs/pnr-full-8.md). Regions of their own for the host link, the work queues and the registers left more arcs unrouted after the same time and lowered the placer's estimates of clk_htx and clk_core, so they were dropped (runs/pnr-full-7.md). Router2 levels off near 10,400 overused nodes on the same placement. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
+With these regions and the region repair, seeds 1 and 2 of the release netlist route with router1 in 5,808 and 5,167 s, meet every clock and hold and pass the region check (runs/pnr-regions.md). Regions of their own for the host link, the work queues and the registers left more arcs unrouted after the same time and lowered the placer's estimates of clk_htx and clk_core, so they were dropped (runs/pnr-full-7.md). Router2 levels off near 10,400 overused nodes on the same placement. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).

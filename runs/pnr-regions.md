@@ -1,0 +1,77 @@
+# Region repair and host-link regions
+
+The release netlist of 1.0 (build/synth/rnic.json, SHA-256 2d741658…) was placed and routed with the nextpnr options of the Makefile's place-and-route rule and the new `--pre-route flow/region_repair.py`, four runs side by side on the shared machine. nextpnr was started by hand with the command that `make -n` prints, because the synthesis stamp of the build folder did not match and `make` would have synthesized again.
+
+## Region check on the release seeds
+
+flow/check_regions.py fails all four seeds of release 1.0, which were routed without the repair. The assignment is the one the floorplan writes for this netlist, and the seeds' input stamps equal the stamp of the release netlist, LPF files and floorplan. The release gate, run on the same folders, now fails every seed on the region check alone (routed, timing, hold and crossings pass).
+
+| Release seed | Cells outside | LUTs | Flops | EBRs | Farthest |
+|---|---|---|---|---|---|
+| 1 | 39 | 31 | 6 | 2 | 22 tiles |
+| 2 | 43 | 42 | 0 | 1 | 14 tiles |
+| 3 | 50 | 36 | 13 | 1 | 16 tiles |
+| 4 | 58 | 44 | 14 | 0 | 17 tiles |
+
+The 72 SRAM pad cells are listed as user-bound on every seed and do not fail the check.
+
+## Repair
+
+The first runs of the repair stopped at the pre-route step on seeds 1 and 2 and on seed 2 of the host-link regions:
+
+    region repair: no free legal DP16KD bel in cache for cache.pipe.writeback_lines_fill.unchecked.mem.0.6
+
+The cache's RAMs had escaped to x = 10 to 15 of the row at y = 22, and every site of that row inside the cache region held a port RAM, which the port regions allow there. The repair now trades places with the nearest occupant that may stand on the vacated bel, and the self-test has a case for it. On these two seeds the placement before the repair equals the release placement (the same 39 and 43 cells, and the same placer estimates), so the repair is the only change.
+
+    region repair: cache.pipe.writeback_lines_fill.unchecked.mem.0.6 (DP16KD) X10/Y22/EBR3 -> X19/Y22/EBR3, 6 tiles outside cache, moved 9, ports[0].initiator.entries.unchecked.mem.0.1 moved to X10/Y22/EBR3
+    region repair: 39 cells moved (2 by trading places), largest move 23 tiles, 72 user-bound cells outside their region left in place
+
+## Host link, work queues and registers
+
+In the netlist every flop of host_link.core.rx_train and rx_link is on clk_hrx and every flop of tx_link on clk_htx, while the FIFOs and handshakes between them and the engine (rx_buffer, tx_crossing, the status crossings) hold both clocks. Only the link layers were given regions, and the work queues and registers got regions around their present place in release seed 1 (centroids x = 69, y = 75 and x = 63, y = 39):
+
+| Region | Tiles (x, y) | Cells | Outside it in release seed 1 |
+|---|---|---|---|
+| host_receive | (2, 30) to (64, 94) | rx_train, rx_link, receive resets | 871 of 2,756 (rx_link) |
+| host_transmit | (80, 28) to (124, 94) | tx_link, transmit reset | 124 of 2,740 |
+| work_queues | (48, 52) to (104, 94) | work_queues | 61 of 2,827 |
+| registers | (40, 4) to (96, 74) | registers | 458 of 7,362 |
+
+Router1's arcs left at about 1,100 s:
+
+| Run | Arcs left | Router1 |
+|---|---|---|
+| Release seed 1 (no repair, machine loaded) | 82,718 | 8,197 s |
+| Committed regions, repair, seed 1 | 67,253 | 5,808 s |
+| Host-link regions, repair, seed 1 | 100,041 | not finished (10,517 left at 7,873 s) |
+| Release seed 2 | 89,272 | 8,125 s |
+| Committed regions, repair, seed 2 | 72,235 | 5,167 s |
+| Host-link regions, repair, seed 2 | 60,416 | 3,804 s |
+
+Seed 1 of the host-link regions routed about half again slower than seed 1 of the committed regions, and seed 2 faster than seed 2. Its placer estimate of clk_engine was 68.88 MHz against 73.65 on the committed regions. It was left running, because a new variant could not have finished in the time available.
+
+## Results
+
+| Figure | Release seed 1 | Repair, seed 1 | Release seed 2 | Repair, seed 2 | Host-link regions, seed 2 |
+|---|---|---|---|---|---|
+| clk_engine (83.33) | 91.89 | 90.17 | 89.35 | 89.49 | 92.34 |
+| clk_core (125) | 148.99 | 143.37 | 161.34 | 161.16 | 137.70 |
+| clk_sram (125) | 176.96 | 177.71 | 190.51 | 186.74 | 181.62 |
+| clk_hrx (125) | 158.81 | 154.77 | 151.65 | 149.75 | 161.79 |
+| clk_htx (125) | 157.48 | 150.99 | 156.52 | 157.06 | 167.28 |
+| clk_rx[0..3] (125) | 163.88 to 194.21 | 179.69 to 189.72 | 167.39 to 196.23 | 168.75 to 190.33 | 167.81 to 184.64 |
+| Hold, 224,206 endpoints | 0 | 0, worst 317 ps | 0 | 0, worst 359 ps | 0, worst 359 ps |
+| Crossings, 2,696 endpoints in 26 pairs | 0 over | 0 over | 0 over | 0 over | 0 over |
+| Region check | fails, 39 | passes | fails, 43 | passes | passes |
+| Cells moved by the repair | | 39, at most 23 tiles | | 43, at most 15 tiles | 67, at most 22 tiles |
+
+check_routed passed every finished run. The placement of seed 1 with the repair is runs/pnr-regions-placement.png.
+
+We keep the committed regions with the repair for the release. Both seeds meet every clock and hold and pass the region check, and clk_engine stays within 1.7 MHz of the release. The host-link regions met every clock on seed 2, but one seed is not enough to adopt them, and seed 1 routed slower.
+
+## Not checked
+
+- Seed 1 of the host-link regions had not finished routing when this record was written, and no check ran on it.
+- Seeds 3 and 4 were not run with the repair, and `make pnr` and the release gate were not run end to end on the new rule.
+- No bitstream was made from these runs.
+- The host-link floorplan is not committed. Its regions are in the table above.
