@@ -43,35 +43,34 @@ Router1's arcs left at about 1,100 s:
 |---|---|---|
 | Release seed 1 (no repair, machine loaded) | 82,718 | 8,197 s |
 | Committed regions, repair, seed 1 | 67,253 | 5,808 s |
-| Host-link regions, repair, seed 1 | 100,041 | not finished (10,517 left at 7,873 s) |
+| Host-link regions, repair, seed 1 | 100,041 | 8,844 s |
 | Release seed 2 | 89,272 | 8,125 s |
 | Committed regions, repair, seed 2 | 72,235 | 5,167 s |
 | Host-link regions, repair, seed 2 | 60,416 | 3,804 s |
 
-Seed 1 of the host-link regions routed about half again slower than seed 1 of the committed regions, and seed 2 faster than seed 2. Its placer estimate of clk_engine was 68.88 MHz against 73.65 on the committed regions. It was left running, because a new variant could not have finished in the time available.
+Seed 1 of the host-link regions routed about half again slower than seed 1 of the committed regions, and seed 2 faster than seed 2. Its placer estimate of clk_engine was 68.88 MHz against 73.65 on the committed regions. It was left running, because a new variant could not have finished in the time available, and it met every clock at 85.27 MHz on clk_engine, 2.3 % above the target.
 
 ## Results
 
-| Figure | Release seed 1 | Repair, seed 1 | Release seed 2 | Repair, seed 2 | Host-link regions, seed 2 |
-|---|---|---|---|---|---|
-| clk_engine (83.33) | 91.89 | 90.17 | 89.35 | 89.49 | 92.34 |
-| clk_core (125) | 148.99 | 143.37 | 161.34 | 161.16 | 137.70 |
-| clk_sram (125) | 176.96 | 177.71 | 190.51 | 186.74 | 181.62 |
-| clk_hrx (125) | 158.81 | 154.77 | 151.65 | 149.75 | 161.79 |
-| clk_htx (125) | 157.48 | 150.99 | 156.52 | 157.06 | 167.28 |
-| clk_rx[0..3] (125) | 163.88 to 194.21 | 179.69 to 189.72 | 167.39 to 196.23 | 168.75 to 190.33 | 167.81 to 184.64 |
-| Hold, 224,206 endpoints | 0 | 0, worst 317 ps | 0 | 0, worst 359 ps | 0, worst 359 ps |
-| Crossings, 2,696 endpoints in 26 pairs | 0 over | 0 over | 0 over | 0 over | 0 over |
-| Region check | fails, 39 | passes | fails, 43 | passes | passes |
-| Cells moved by the repair | | 39, at most 23 tiles | | 43, at most 15 tiles | 67, at most 22 tiles |
+| Figure | Release seed 1 | Repair, seed 1 | Release seed 2 | Repair, seed 2 | Host-link regions, seed 1 | Host-link regions, seed 2 |
+|---|---|---|---|---|---|---|
+| clk_engine (83.33) | 91.89 | 90.17 | 89.35 | 89.49 | 85.27 | 92.34 |
+| clk_core (125) | 148.99 | 143.37 | 161.34 | 161.16 | 152.95 | 137.70 |
+| clk_sram (125) | 176.96 | 177.71 | 190.51 | 186.74 | 167.48 | 181.62 |
+| clk_hrx (125) | 158.81 | 154.77 | 151.65 | 149.75 | 148.77 | 161.79 |
+| clk_htx (125) | 157.48 | 150.99 | 156.52 | 157.06 | 156.30 | 167.28 |
+| clk_rx[0..3] (125) | 163.88 to 194.21 | 179.69 to 189.72 | 167.39 to 196.23 | 168.75 to 190.33 | 165.65 to 182.98 | 167.81 to 184.64 |
+| Hold, 224,206 endpoints | 0 | 0, worst 317 ps | 0 | 0, worst 359 ps | 0 | 0, worst 359 ps |
+| Crossings, 2,696 endpoints in 26 pairs | 0 over | 0 over | 0 over | 0 over | 0 over | 0 over |
+| Region check | fails, 39 | passes | fails, 43 | passes | passes | passes |
+| Cells moved by the repair | | 39, at most 23 tiles | | 43, at most 15 tiles | 42, at most 19 tiles | 67, at most 22 tiles |
 
 check_routed passed every finished run. The placement of seed 1 with the repair is runs/pnr-regions-placement.png.
 
-We keep the committed regions with the repair for the release. Both seeds meet every clock and hold and pass the region check, and clk_engine stays within 1.7 MHz of the release. The host-link regions met every clock on seed 2, but one seed is not enough to adopt them, and seed 1 routed slower.
+We keep the committed regions with the repair for the release. Both seeds meet every clock and hold and pass the region check, and clk_engine stays within 1.7 MHz of the release. The host-link regions met every clock on both seeds, but seed 1 routed 52 % slower and its clk_engine (85.27 MHz) has the least margin of the four runs, so they need more seeds before they can replace the committed floorplan.
 
 ## Not checked
 
-- Seed 1 of the host-link regions had not finished routing when this record was written, and no check ran on it.
 - Seeds 3 and 4 were not run with the repair, and `make pnr` and the release gate were not run end to end on the new rule.
 - No bitstream was made from these runs.
 - The host-link floorplan is not committed. Its regions are in the table above.
