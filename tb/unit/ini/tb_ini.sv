@@ -233,7 +233,7 @@ module tb_ini;
     endtask
 
     // CONTEXT MODEL
-    localparam int NT = 48;
+    localparam int NT = 160;
     logic [47:0] c_mac   [NT];
     logic [15:0] c_udp   [NT];
     logic [31:0] c_ip    [NT];
@@ -1476,6 +1476,108 @@ module tb_ini;
             p_silent[42] = 0;
             p_silent[43] = 0;
             wait_done(200000);
+        end
+        finish_test();
+
+        // FULL IN-FLIGHT TABLE
+        // 128 one-block messages to 128 targets use every block and every
+        // entry. Only target 77 answers, and its ack is held. A stray ack and a
+        // stray reject for targets outside the table must each be counted and
+        // ignored within STRAY_JOB_BOUND cycles of being taken, measured to the
+        // next rxa handshake, because the lookup stops after its 16 rows.
+        // STRAY_JOB_BOUND is the 16 rows and two lookup stages, with margin for
+        // dispatch and the registered rxa_ready.
+        test_name = "stray_acks_with_full_table";
+        reset_all();
+        begin
+            localparam int KEPT = 77;
+            localparam int STRAY_ACK = 140;
+            localparam int STRAY_REJECT = 150;
+            localparam int STRAY_JOB_BOUND = 48;
+            logic [191:0] stray [3];
+            longint taken [3];
+            int ignored_at [3];
+            int ignored_base;
+            retx_timeout_cycles = 24'd1000000;
+            hold_acks = 1;
+            for (int t = 0; t < 128; t++) begin
+                p_silent[t] = t != KEPT;
+                send_message(t, 64 + t, 3200 + t);
+            end
+            for (int i = 0; i < 100000 && frames_sent < 128; i++)
+                @(posedge clk);
+            repeat (200) @(posedge clk);
+            if (frames_sent != 128 || free_q.size() != 0)
+                fail($sformatf("%0d frames sent and %0d blocks free after filling, expected 128 and 0",
+                               frames_sent, free_q.size()));
+            if (held_q.size() != 1)
+                fail($sformatf("%0d acks held for target %0d, expected one", held_q.size(), KEPT));
+            begin
+                int entries = 0;
+                for (int e = 0; e < 128; e++)
+                    if (dut.status_rows.mem[e[6:3]][e[2:0]])
+                        entries++;
+                if (entries != 128)
+                    fail($sformatf("%0d in-flight entries valid, expected 128", entries));
+            end
+
+            stray[0] = ack_header(STRAY_ACK, 0, c_conn[STRAY_ACK], 24'd0, 12'd0);
+            stray[1] = ack_header(STRAY_REJECT, 1, c_conn[STRAY_REJECT], c_nxt[STRAY_REJECT],
+                                  c_tgen[STRAY_REJECT]);
+            stray[2] = '0;
+            if (held_q.size() != 0)
+                stray[2] = held_q.pop_front();
+            ignored_base = cnt_ignored;
+            @(negedge clk);
+            foreach (stray[i])
+                ack_q.push_back('{cycle, stray[i]});
+            foreach (taken[i]) begin
+                taken[i] = -1;
+                for (int k = 0; k < 1000 && taken[i] < 0; k++) begin
+                    @(posedge clk);
+                    if (rxa_valid && rxa_ready)
+                        taken[i] = cycle;
+                end
+                ignored_at[i] = cnt_ignored;
+            end
+            $display("  stray ack job %0d cycles, stray reject job %0d cycles (bound %0d), ignored %0d",
+                     taken[0] < 0 || taken[1] < 0 ? -1 : taken[1] - taken[0],
+                     taken[1] < 0 || taken[2] < 0 ? -1 : taken[2] - taken[1], STRAY_JOB_BOUND,
+                     int'(cnt_ignored) - ignored_base);
+            if (taken[0] < 0)
+                fail("stray ack was not taken");
+            if (taken[1] < 0)
+                fail("stray reject was not taken within 1000 cycles of the stray ack");
+            else if (taken[0] >= 0 && taken[1] - taken[0] > STRAY_JOB_BOUND)
+                fail($sformatf("stray ack job took %0d cycles, bound %0d", taken[1] - taken[0], STRAY_JOB_BOUND));
+            if (taken[2] < 0)
+                fail("ack of target 77 was not taken within 1000 cycles of the stray reject");
+            else if (taken[1] >= 0 && taken[2] - taken[1] > STRAY_JOB_BOUND)
+                fail($sformatf("stray reject job took %0d cycles, bound %0d", taken[2] - taken[1],
+                               STRAY_JOB_BOUND));
+            if (ignored_at[1] != ignored_base + 1 || ignored_at[2] != ignored_base + 2)
+                fail($sformatf("ignored count rose by %0d after the stray ack and %0d after the stray reject, expected 1 and 2",
+                               ignored_at[1] - ignored_base, ignored_at[2] - ignored_base));
+
+            // the held ack completes its message
+            for (int i = 0; i < 2000 && !completed.exists(3200 + KEPT); i++)
+                @(posedge clk);
+            if (!completed.exists(3200 + KEPT))
+                fail($sformatf("message %0d of target %0d did not complete after its ack", 3200 + KEPT, KEPT));
+            if (completed.size() != 1)
+                fail($sformatf("%0d messages completed, expected one", completed.size()));
+            if (int'(cnt_ignored) != ignored_base + 2)
+                fail($sformatf("ignored count rose by %0d, expected 2", int'(cnt_ignored) - ignored_base));
+
+            // Drain the rest through replays. One round of 127 TIMEOUT jobs and
+            // replays takes longer than the usual timeout, so the timeout is set
+            // above one round to keep the retry counts low.
+            hold_acks = 0;
+            for (int t = 0; t < 128; t++)
+                p_silent[t] = 0;
+            retry_limit = 4'd15;
+            retx_timeout_cycles = 24'd50000;
+            wait_done(1000000);
         end
         finish_test();
 
