@@ -249,3 +249,21 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - With blocks in flight a frame leaves only if five blocks or half the window are open (specification, section Initiator).
      - tb/unit/ini sending-rule cases (four fail on the earlier rule). rates_oneway counts short frames inside a message (283 on the earlier rule) and both 16 KB cases hold payload to 0.933 Gb/s.
      - closed (0 short frames and 0.933 Gb/s a port in rates_oneway and rates_receive, runs/rates-2.md and the release run of runs/release-1.0.md)
+   * - R16
+     - The host link's receiver classed a copy of the packet it had just taken as ahead of the expected sequence when the copy's header came in the check cycle of the original, so it sent a NAK and drew a needless replay.
+     - low
+     - The duplicate test is made in the decode stage against the expected number and the one after it, and corrected in the same way as the in-order test.
+     - tb/unit/hl copies of an accepted packet after one to six gap beats, each dropped without a NAK or a second write (the copy after one gap beat fails on the earlier receiver).
+     - closed (tb/unit/hl passes)
+   * - R17
+     - The initiator took a timer expiry only while no ack or reject waited, so a steady ack stream could hold back every retransmit, and RETX_TIMEOUT had no bound under load.
+     - medium
+     - An expiry and a waiting ack or reject are taken in turn, and the timer scan holds while an expiry waits. The TIMEOUT job then starts at most RETX_TIMEOUT + 1,842 engine cycles after its restart, plus the waits of the two jobs ahead of it (specification, section Initiator).
+     - tb/unit/ini expiry_during_back_to_back_acks (no TIMEOUT in 8,800 cycles and 312 acks on the earlier initiator).
+     - closed (tb/unit/ini passes). The resend frame itself is a frame job and still waits behind acks and expiries.
+   * - R18
+     - With all 128 in-flight entries valid, an ack or reject for a target without an entry kept the target lookup busy for good, and the initiator took nothing more.
+     - high
+     - A lookup ends after its 16 rows whether or not a free entry was found. A descriptor for a new target always finds one, because it needs a free block.
+     - tb/unit/ini stray_acks_with_full_table (nothing taken after the stray ack, 0 of 128 messages completed on the earlier lookup).
+     - closed (tb/unit/ini passes)
