@@ -146,3 +146,17 @@ The host link was run again on the tree of 7c05f1c, which adds the per-port deli
 | 5 | 176.34 | 178.64 | 193.99 |
 
 The worst clk_htx path on seeds 1, 2, 3 and 5 ends at the retry buffer's used count, from next_seq through four LUT levels and the 10-bit subtraction. A version that took the base of that count a cycle early raised clk_htx to 176.52 MHz at the lowest, but it rests on an argument that no simulation at a full retry buffer checks, so it was not kept. The lowest margin is clk_hrx on seed 4 (1.5%).
+
+## With the duplicate test corrected (4fc38c9)
+
+hl_rx_link now decides duplicate or ahead from two flops set in the decode stage (the sign of the sequence against the expected number and against the one after it), where the header decision used to subtract. `make -C tb/unit/hl ooc SEED=n` was run on seeds 1 to 5 of 4fc38c9. The figures of 7c05f1c above were repeated on seeds 1 and 2 of c493c92, whose host-link sources are the same, and are taken from the table for seeds 3 to 5.
+
+| Seed | clk_hrx (167), 7c05f1c | clk_hrx, 4fc38c9 | clk_htx (167), 7c05f1c | clk_htx, 4fc38c9 | clk_engine (111), 4fc38c9 |
+|---|---|---|---|---|---|
+| 1 | 190.88 | 175.87 | 171.88 | 176.12 | 192.01 |
+| 2 | 176.74 | 172.65 | 175.47 | 185.84 | 188.75 |
+| 3 | 181.00 | 182.82 | 185.32 | 169.46 | 197.78 |
+| 4 | 169.55 | 172.35 | 173.04 | 168.32 | 180.67 |
+| 5 | 178.64 | 186.01 | 176.34 | 182.78 | 182.98 |
+
+Every clock meets its target on every seed. The worst clk_hrx paths are in the training sequencer and the word packer, not in the sequence logic, and the lowest margin is clk_htx on seed 4 (0.8 %). Hold was not reported.
