@@ -8,7 +8,7 @@ The design is described in doc/specification.rst, its ports, registers and packe
 
     bash .ci/run        # installs what it needs, then make ci
 
-`make ci` lints the RTL, runs every unit testbench, the reference model's self-test, the host model against itself and against the host-link RTL, the top-level smoke cases in Verilator (each checked by the testbench and by the reference model), synthesizes the whole design, packs it with nextpnr and checks the pin file, runs the self-tests of the routed-design check and of the release gate, and runs the planted-bug check. It ends with `N passed, M failed`.
+`make ci` lints the RTL, runs every unit testbench, the reference model's self-test, the host model against itself and against the host-link RTL, the top-level smoke cases in Verilator (each checked by the testbench and by the reference model), synthesizes the whole design, packs it with nextpnr and checks the pin file, runs the self-tests of the routed-design check, the region check and the release gate, and runs the planted-bug check. It ends with `N passed, M failed`.
 
 Outside CI:
 
@@ -17,7 +17,7 @@ Outside CI:
 | `make tb-long` | every top-level case in tests/cases/ except the rates cases, with its reference check, four at a time (`JOBS=n` to change) |
 | `make rates` | the full-length rates cases (tests/cases/rates_*.txt), counted at the pins and compared with the specification's budgets in build/rates/rates.md |
 | `make model` | the two Murphi models (Debian's rumur, C compiled with -O2 -mcx16) |
-| `make pnr` | place and route on the committed seed, then the routed check, timing summary, hold check, crossing check and placement picture |
+| `make pnr` | place and route on the committed seed with the region repair before routing, then the routed check, timing summary, hold check, crossing check, region check and placement picture |
 | `make pnr-seeds` | the committed seed and the first three others side by side, then the release gate, which fails unless the committed seed and at least one other pass every check |
 | `make bit` | ecppack on the committed seed |
 | `make gate-sim`, `make fourstate`, `make coverage` | smoke cases on the synthesized netlist, the Icarus power-up run, line coverage |
@@ -29,40 +29,41 @@ The build folder is build/. Stages rebuild when the content of their inputs chan
 
 Figures name the run record and the commit that made them.
 
-Release 1.0 is commit 4e4b99d. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 163 minutes: every clock and hold met on all four seeds, the bitstream packed, and every simulation, model and rates case ran (runs/release-1.0.md). An earlier release run on ff4cd5e ended `12 passed, 1 failed` on the Murphi step's time limit. The commits after 4e4b99d change documents, run records and the context cache's out-of-context target (tb/unit/ctx, which neither CI nor the release runs), and leave the RTL, tests, constraints and flow as they are.
+Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The commits after fa91023 add the initiator's full-table unit case, run records and documents, and leave the RTL, constraints and flow as they are.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 22 passed, 0 failed through .ci/run in 31 minutes on the machine alone; 22 passed, 0 failed in 26 minutes inside the release | .ci/run, ceabf82; runs/release-1.0.md, 4e4b99d |
+| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 35 minutes beside the release run; 23 passed, 0 failed in 22 minutes inside the release | .ci/run, 60f6e42; runs/release-1.1.md, fa91023 |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Unit tests | met | common 9, ctx 65, hl 27, ini 30, mac 954, rb 44, reg 69, tgt 30,083, wq 60 checks, 0 failed | tb/unit/*, 3debbcf; tb/unit/ini with the sending-rule cases, a6940de; every unit passes in the release's CI, 4e4b99d |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, 4e4b99d |
-| Long top-level cases | met | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles | runs/tb-long-10.md, d7b7b32; runs/release-1.0.md, 4e4b99d |
+| Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 32 with the full-table case | release CI, fa91023; tb/unit/ini, 64640c9 |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, fa91023 |
+| Long top-level cases | met | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles | runs/release-1.1.md, fa91023 |
 | Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
-| Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met but for the SRAM figure of the all-miss case | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12, SRAM 52.5 % against 49.5 % | runs/rates-1.md, d332339; same figures in runs/release-1.0.md, 4e4b99d |
-| Rates, cases 2 and 3 (16 KB messages) | met | 0.933 Gb/s a port sending and receiving against 0.933 (the most a 16 KB message allows, 0.934 with every frame full), no short frame inside a message, host link 80 % and 91 %; 0.929 and 0.928 Gb/s before the sending rule | runs/rates-2.md, a0dabc6; runs/release-1.0.md, 4e4b99d; runs/rates-1.md, d332339 |
-| 2 µs latency, idle port, other ports loaded | met in simulation | 1,828.3, 1,852.7 and 1,957.2 ns | runs/rates-1.md, d332339; runs/release-1.0.md, 4e4b99d |
-| Murphi models | met | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, 0.07 to 120.50 s each; 15 seeded bugs caught | runs/release-1.0.md, 4e4b99d; runs/model-protocol.md, runs/model-pipeline.md; seeded bugs on 1c093c4 and fa70a6d |
-| Line coverage of the RTL | met | 96.4 % of 4,415 lines over the smoke and long cases | runs/release-1.0.md, 4e4b99d |
-| Four-state power-up run | met | 110 passed, 0 failed | runs/release-1.0.md, 4e4b99d |
-| Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.0.md, 4e4b99d |
-| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 118.81 to 129.50, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 169.55 to 190.88, clk_htx 171.88 to 185.32); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound out of context | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ctx-ooc.md |
-| Whole device placed and routed, every clock | met on all four seeds | clk_engine 91.89 (committed seed 1), 89.35, 93.73 and 92.15 MHz against 83.33; clk_core 148.99 to 162.65, clk_sram 165.02 to 191.28, clk_hrx 137.76 to 172.77, clk_htx 152.60 to 157.48, clk_rx 163.88 to 196.23 MHz against 125; 58 % of the logic cells, 190 of 208 EBRs | runs/release-1.0.md, 4e4b99d (placement of seed 1 in runs/release-1.0-placement.png) |
-| Hold and crossings of the whole device | met on all four seeds | 0 hold violations on 224,206 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/release-1.0.md, 4e4b99d |
-| Release gate | met | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 | runs/release-1.0.md, 4e4b99d; runs/release-gate.md |
-| Bitstream | met | packs from seed 1 (1,606,982 bytes) | runs/release-1.0.md, 4e4b99d |
+| Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12; all-miss SRAM 45.5 % of cycles in commands and turnarounds against 49.5 % and 52.5 % busy at the pins against 55.0 % | runs/rates-3.md, 9a5e8e6; runs/release-1.1.md, fa91023 |
+| Rates, cases 2 and 3 (16 KB messages) | met | 0.933 Gb/s a port sending and receiving against 0.933 (the most a 16 KB message allows, 0.934 with every frame full), no short frame inside a message, host link 80 % and 91 % | runs/rates-2.md, a0dabc6; runs/release-1.1.md, fa91023 |
+| 2 µs latency, idle port, other ports loaded | met in simulation | 1,828.3, 1,852.7 and 1,957.2 ns | runs/release-1.1.md, fa91023 |
+| Murphi models | met | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, 0.06 to 156.13 s each; 15 seeded bugs caught | runs/release-1.1.md, fa91023; runs/model-protocol.md, runs/model-pipeline.md; seeded bugs on 1c093c4 and fa70a6d |
+| Line coverage of the RTL | met | 96.4 % of 4,444 lines over the smoke and long cases | runs/release-1.1.md, fa91023 |
+| Four-state power-up run | met | 110 passed, 0 failed | runs/release-1.1.md, fa91023 |
+| Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.1.md, fa91023 |
+| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 116.39 and 113.43 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound; the initiator alone misses on three of five seeds (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md and runs/ini-ooc.md (7d98d6c), runs/ctx-ooc.md |
+| Whole device placed and routed, every clock | met on all four seeds | clk_engine 92.68 (committed seed 1), 89.68, 93.31 and 92.85 MHz against 83.33; clk_core 131.65 to 155.23, clk_sram 173.70 to 188.25, clk_hrx 131.91 to 147.10, clk_htx 142.27 to 148.81, clk_rx 152.35 to 200.96 MHz against 125; 58 % of the logic cells, 190 of 208 EBRs | runs/release-1.1.md, fa91023 (placement of seed 1 in runs/release-1.1-placement.png) |
+| Hold and crossings of the whole device | met on all four seeds | 0 hold violations on 224,494 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/release-1.1.md, fa91023 |
+| Placement regions | met on all four seeds | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out) | runs/release-1.1.md, fa91023; runs/pnr-regions.md |
+| Release gate | met | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.1.md, fa91023; runs/release-gate.md |
+| Bitstream | met | packs from seed 1 (1,609,457 bytes) | runs/release-1.1.md, fa91023 |
 
 ## Known issues
 
 Missed targets and failed steps:
 
-- **SRAM load of the all-miss case.** 52.5 % of bus cycles at the pins against the 49.5 % that counts command cycles only, because read data trails each read by two cycles. It is below the customer's 70 % limit (runs/rates-1.md, and the same figure in runs/release-1.0.md).
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md).
-- **Regions for the host link, work queues and registers.** They were tried and routed worse than the committed cache and port regions (runs/pnr-full-7.md), so the floorplan has none.
+- **Out-of-context margin of the initiator alone.** 118.69, 108.25, 110.10, 108.84 and 109.95 MHz on seeds 1 to 5 of 7d98d6c against 111, and three of five missed before the expiry turn as well. Every worst path runs from the working copy's window and sent count into the sendable rows, the test that the sending rule lengthened. With the replay buffer it meets 111 MHz on seeds 1 and 2 (runs/ini-ooc.md), and the whole device meets 83.33 MHz.
+- **Regions for the host link, work queues and registers.** Three floorplans were tried. Whole-unit regions and host-only regions routed far slower (runs/pnr-full-7.md). Regions for the link layers on their own clocks, with work-queue and register regions around their present place, met every clock and hold on seeds 1 and 2 of the release 1.0 netlist (clk_engine 85.27 and 92.34 MHz), but seed 1 routed half again slower than the committed floorplan with 2.3 % margin (runs/pnr-regions.md). They are not adopted, so the floorplan has regions for the cache and the ports only.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
-Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` takes about three hours, because router1 needs 86 to 137 minutes a seed with four seeds and the simulations on one machine.
+Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` takes about three hours, because router1 needs more than an hour a seed with four seeds and the simulations on one machine.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
@@ -73,18 +74,16 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - The SRAM load passes the customer's 70 % figure below 95-byte messages, and with the write-through cache an all-hit load of 1-byte messages reaches 100 % (R7, accepted with its arithmetic).
 - 0.78 % of wrong SRAM addresses go undetected by SECDED (none with fewer than four wrong bits), and a wrong A[0] is not covered.
 - No top-level case puts an SRAM read within 64 ns before a write, so a missing read-to-write idle cycle is caught only by the model checks of tb_models and the context cache's unit test.
+- The rates check of SRAM command and turnaround cycles would pass a counter that misses every turnaround, as the earlier one did. Only a cross-check against the SRAM model's trace shows that the counter finds them (runs/rates-3.md).
 - The replay buffer's block-table read is exempt from the registered-boundary rule, and the work queues' egress leaves idle cycles at packet boundaries (3 to 6 %).
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
-- A target-engine record written early after a frame's last word lands in a slot that the next ACCEPT writes again before it can be read. A copy without the guard passes every unit check, so the guard is not tested (runs/tgt-unit.md).
+- The bound on a timer expiry (RETX_TIMEOUT + 1,842 engine cycles and the waits of two jobs) ends where the TIMEOUT job starts. The resend frame is a frame job, which acks and expiries still go ahead of, so a steady stream of acks can hold it back.
+- The full-table case of the initiator's unit test fails the earlier lookup only through the hang. Its 48-cycle limit on a stray ack was never seen to fail, and strays with a stale connection number in a full table are not tested.
+- By reading hl_rx_link: a RDY with fresh = 1 in the gap beat right after a good trailer clears the expected sequence a cycle before that trailer's check advances it, which would leave it at 1. The training rules put TS beats ahead of any fresh RDY, so a peer that follows them cannot send it there. Not simulated.
 - A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER (runs/mac-start-rule.md).
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
-- On the four seeds of the release, 39 to 58 single cells (31 to 44 LUTs, up to 14 flops and up to two EBRs) lie up to 22 tiles outside the regions that constraints/floorplan.py gives them. nextpnr's annealing refinement moves a cell it displaces without testing its region, and most of these cells connect mainly to another unit. No check in the flow looks at regions, and the counts come from a scratch script (runs/floorplan-escape.md, runs/release-1.0.md).
-- Yosys warns of drivers conflicting with a constant on the loop variable that the clocked blocks of ctx_pipe.v share, the warning that ctx_sram.v no longer gives.
-- The host link's receiver compares a packet's sequence with the expected one before it counts a packet taken in the same cycle, so a copy of the packet just taken that arrives one beat later draws a NAK and a needless replay instead of being dropped. Seen in a scratch simulation of hl_rx_link, not fixed.
-- The initiator takes a timer expiry only while no ack or reject waits, so under a steady ack stream the timer scan can pause without bound, and RETX_TIMEOUT has no bound that holds under every load (interface specification, RETX_TIMEOUT).
 - The protocol model's windows of at most two blocks always have half the window open, so the model does not exercise the sending rule at window edges, and a remote sender that cuts frames at the window edge still gets 0.928 Gb/s into the NIC (runs/rates-2.md).
-- The register unit test's snapshot-age check reads the start-up after reset, so a rise of the stamp lag in steady state would pass it (runs/time-stamp-lag.md).
 
 ## Tools
 
