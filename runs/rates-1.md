@@ -25,7 +25,7 @@ The host model posts payload ahead of descriptors, keeps up to 64 packets unackn
 
 ## Misses
 
-SRAM. The specification's 49.5 % counts the 18 command cycles of a line read, a line write and two turnarounds. The pins also carry the read data two cycles behind each read command, and that tail overlaps the next command only when another read follows at once, so the bus is busy about 19.1 cycles an operation. The specification now gives both figures. The customer's "about half" is still met, and the load is far from the 70 % efficiency limit.
+SRAM. The specification's 49.5 % counts the 18 command cycles of a line read, a line write and two turnarounds. The pins also carry the read data two cycles behind each read command, and that tail overlaps the next command only when another read follows at once, so the bus is busy about 19.1 cycles an operation. The specification now gives both figures. Write data trails its command by two cycles as well, and the later arithmetic of runs/rates-3.md takes both tails into account. The customer's "about half" is still met, and the load is far from the 70 % efficiency limit.
 
 Payload of 16 KB messages. 0.934 Gb/s assumes every frame is full. A 16 KB message is twelve frames of 1,280 bytes and one of 1,024, which allows at most 16,384 bytes in 17,554 bytes of wire time, 0.933 Gb/s, so the figure cannot be reached. The specification now says so. The rest of the shortfall comes from frames cut below 1,280 bytes inside a message at the window edges of the sender (70 or 71 a port in case 2), with no retransmit, no drop and no zero-window ack.
 
