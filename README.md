@@ -60,7 +60,7 @@ Missed targets and failed steps:
 
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md).
 - **Out-of-context margin of the initiator alone.** 118.69, 108.25, 110.10, 108.84 and 109.95 MHz on seeds 1 to 5 of 7d98d6c against 111, and three of five missed before the expiry turn as well. Every worst path runs from the working copy's window and sent count into the sendable rows, the test that the sending rule lengthened. With the replay buffer it meets 111 MHz on seeds 1 and 2 (runs/ini-ooc.md), and the whole device meets 83.33 MHz.
-- **Regions for the host link, work queues and registers.** Three floorplans were tried. Whole-unit regions and host-only regions routed far slower (runs/pnr-full-7.md). Regions for the link layers on their own clocks, with work-queue and register regions around their present place, met every clock and hold on seeds 1 and 2 of the release 1.0 netlist (clk_engine 85.27 and 92.34 MHz), but seed 1 routed half again slower than the committed floorplan with 2.3 % margin (runs/pnr-regions.md). They are not adopted, so the floorplan has regions for the cache and the ports only.
+- **Regions for the host link, work queues and registers.** Three floorplans were tried. Whole-unit regions and host-only regions routed far slower (runs/pnr-full-7.md). Regions for the link layers on their own clocks, with work-queue and register regions around their present place, met every clock and hold on seeds 1 and 2 of the release 1.0 netlist (clk_engine 85.27 and 92.34 MHz) and on seed 3 of the release 1.1 netlist (92.07 MHz), but seed 1 routed half again slower than the committed floorplan with 2.3 % margin, seed 3 took 5,268 s against 4,050, and seed 4 did not finish in time (runs/pnr-regions.md). They are not adopted, because no full set of four seeds has been run with them, so the floorplan has regions for the cache and the ports only.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
 Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` takes about three hours, because router1 needs more than an hour a seed with four seeds and the simulations on one machine.

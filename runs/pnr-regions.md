@@ -74,3 +74,26 @@ We keep the committed regions with the repair for the release. Both seeds meet e
 - Seeds 3 and 4 were not run with the repair, and `make pnr` and the release gate were not run end to end on the new rule.
 - No bitstream was made from these runs.
 - The host-link floorplan is not committed. Its regions are in the table above.
+
+## Host-link regions on the release 1.1 netlist
+
+The same host-link floorplan, with the region repair, was run on seeds 3 and 4 of the netlist of release 1.1 (fa91023), beside the release run, with the command of the Makefile's rule and the floorplan copy in a scratch folder. Seed 3 finished and passed the routed, hold, crossing and region checks:
+
+    Info: Max frequency for clock        '$glbnet$clk_engine': 92.07 MHz (PASS at 83.33 MHz)
+    Info: Router1 time 5267.89s
+    check_hold: 85960 cells, 224494 checked endpoints, 0 hold violations
+    region repair: 36 cells moved (0 by trading places), largest move 15 tiles, 72 user-bound cells outside their region left in place
+
+| Figure | Release 1.1, seed 3 | Host-link regions, seed 3 |
+|---|---|---|
+| clk_engine (83.33) | 93.31 | 92.07 |
+| clk_core (125) | 146.69 | 148.94 |
+| clk_sram (125) | 173.70 | 204.71 |
+| clk_hrx (125) | 142.82 | 137.91 |
+| clk_htx (125) | 142.27 | 158.93 |
+| clk_rx[0..3] (125) | 156.49 to 200.96 | 149.43 to 191.09 |
+| Hold, worst slack | 0 violations, 317 ps | 0 violations, 359 ps |
+| Crossings | 0 over | 0 over |
+| Router1 | 4,050 s | 5,268 s |
+
+Seed 4 was still routing when this record was written (11,112 arcs left after 5,105 s) and was not checked. Over the three finished seeds the host-link regions meet every clock and hold, with clk_engine at 85.27, 92.34 and 92.07 MHz, but two of the three routed slower than the committed floorplan on the same seed, and the seeds span two netlists.
