@@ -63,7 +63,7 @@ Missed targets and failed steps:
 - **Regions for the host link, work queues and registers.** Three floorplans were tried. Whole-unit regions and host-only regions routed far slower (runs/pnr-full-7.md). Regions for the link layers on their own clocks, with work-queue and register regions around their present place, met every clock and hold on seeds 1 and 2 of the release 1.0 netlist (clk_engine 85.27 and 92.34 MHz) and on seed 3 of the release 1.1 netlist (92.07 MHz), but seed 1 routed half again slower than the committed floorplan with 2.3 % margin, seed 3 took 5,268 s against 4,050, and seed 4 did not finish in time (runs/pnr-regions.md). They are not adopted, because no full set of four seeds has been run with them, so the floorplan has regions for the cache and the ports only.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
-Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` takes about three hours, because router1 needs more than an hour a seed with four seeds and the simulations on one machine.
+Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
