@@ -32,7 +32,7 @@ make -j4 -k pnr-routes > build/release/nextpnr.log 2>&1 &
 nextpnr_job=$!
 
 # CONTINUOUS INTEGRATION
-run_step ci make ci
+run_step ci env CI_JOBS=3 make ci
 
 # SIMULATIONS
 # Three chains run side by side. Each step leaves its verdict in a file, read back below,
