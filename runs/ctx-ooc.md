@@ -378,3 +378,15 @@ Seeds 2 and 4 of the old netlist repeat the figures of the earlier runs. With th
 - The static placer does not report cell positions, so which RAMs form each stacked pair comes from the netlist and from the binding ending the stall, not from the dump itself.
 - The sites of the binding were chosen once. Other rows or orders were not tried, and they were not compared with where the whole device places the data RAMs in row 22.
 - Hold was not reported, the IO_CELLS = 1 build was not placed, and the whole device was not run again, since its flow did not change.
+
+## The whole device's cache region out of context
+
+To replace the hand-chosen RAM sites with the constraint the cache has in the whole device, the netlist of `make -C tb/unit/ctx ooc-synth` on 385cb5c was placed with every cell in the cache region of constraints/floorplan.py, (16, 2) to (110, 34), instead of ooc_place.py. The command was the ooc target's, with a scratch pre-place script in place of ooc_place.py, on seeds 1 to 3.
+
+| Seed | clk_engine (111) | clk_sram (167) | Worst clk_engine path |
+|---|---|---|---|
+| 1 | 110.52 (fail) | 160.98 (fail) | data_way0 RAM output to e_syndrome, 4.98 ns logic and 4.06 ns routing |
+| 2 | 108.59 (fail) | 182.08 | writeback_room to rr_mask, 2.67 ns logic and 6.54 ns routing |
+| 3 | 104.48 (fail) | 194.82 | data_way1 RAM output to e_syndrome, 4.82 ns logic and 4.13 ns routing |
+
+The region is 95 columns wide and 33 rows high, so the pipeline spreads along it and its paths get longer than with the bound RAMs. Every seed missed clk_engine and seed 1 also clk_sram, so the ooc target keeps ooc_place.py. The RAM output to e_syndrome path (the way select and the syndrome trees behind an unregistered block RAM output) is the one that a lower routing share cannot fix. Only an output register on the data RAMs, which adds a stage to the cache's pipeline, removes it, and that was not tried.
