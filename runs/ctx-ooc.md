@@ -387,6 +387,6 @@ To replace the hand-chosen RAM sites with the constraint the cache has in the wh
 |---|---|---|---|
 | 1 | 110.52 (fail) | 160.98 (fail) | data_way0 RAM output to e_syndrome, 4.98 ns logic and 4.06 ns routing |
 | 2 | 108.59 (fail) | 182.08 | writeback_room to rr_mask, 2.67 ns logic and 6.54 ns routing |
-| 3 | 104.48 (fail) | 194.82 | data_way1 RAM output to e_syndrome, 4.82 ns logic and 4.13 ns routing |
+| 3 | 111.81 | 200.08 | data_way1 RAM output to e_syndrome, 4.82 ns logic and 4.13 ns routing |
 
-The region is 95 columns wide and 33 rows high, so the pipeline spreads along it and its paths get longer than with the bound RAMs. Every seed missed clk_engine and seed 1 also clk_sram, so the ooc target keeps ooc_place.py. The RAM output to e_syndrome path (the way select and the syndrome trees behind an unregistered block RAM output) is the one that a lower routing share cannot fix. Only an output register on the data RAMs, which adds a stage to the cache's pipeline, removes it, and that was not tried.
+The region is 95 columns wide and 33 rows high, so the pipeline spreads along it and its paths get longer than with the bound RAMs. Seeds 1 and 2 missed clk_engine and seed 1 also clk_sram, and seed 3 passed by 0.7 %, so the ooc target keeps ooc_place.py. Figures are from each run's report.json. The RAM output to e_syndrome path (the way select and the syndrome trees behind an unregistered block RAM output) is the one that a lower routing share cannot fix. Only an output register on the data RAMs, which adds a stage to the cache's pipeline, removes it, and that was not tried.
