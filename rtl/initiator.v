@@ -414,12 +414,32 @@ module initiator #(
         end
     endfunction
 
-    wire        wk_hit      = wk_left[23:9] == 15'd0 && wk_left[8:0] == bt_len;
-    wire [7:0]  window_room = e_window - e_sent;
     // A frame cut short by the window waits for an ack while bytes are in flight, unless
     // half the window is open, so window edges do not split a message into short frames.
-    wire        e_room_ok   = e_sent < e_window &&
-                              (window_room >= 8'd5 || e_sent == 8'd0 || window_room >= {1'b0, e_window[7:1]});
+    function room;
+        input [7:0] window;
+        input [7:0] sent;
+        reg   [7:0] open;
+        begin
+            open = window - sent;
+            room = sent < window && (open >= 8'd5 || sent == 8'd0 || open >= {1'b0, window[7:1]});
+        end
+    endfunction
+
+    // WINDOW TEST
+    // The test is kept in a register, so its carry chains stay off the status rows.
+    // Every write of e_window or e_sent loads it with the test of the new values.
+    // ack_room and frame_room are two-cycle paths. They are read in S_FREE_END and at
+    // the S_FHDR handshake, at least four cycles after their operands last change.
+    wire [7:0]  window_room = e_window - e_sent;
+    wire        room_now    = room(e_window, e_sent);
+    reg         e_room_ok;      // room_now of the previous cycle or of the values just written
+    reg  [7:0]  ack_sent;       // e_sent after the ack
+    reg         ack_room;
+    reg  [7:0]  frame_sent;     // e_sent after the frame
+    reg         frame_room;
+
+    wire        wk_hit      = wk_left[23:9] == 15'd0 && wk_left[8:0] == bt_len;
     wire        e_sendable  = (e_cur_valid && e_room_ok) || e_probe;
     // Frame and message both start on a block boundary, and the low bytes never borrow.
     wire [7:0]  f_offset    = e_cur_seq[15:8] - f_msg_seq;
@@ -540,6 +560,12 @@ module initiator #(
             // least two cycles before S_RX_CHECK reads it.
             r_match <= r_src_mac == e_peer_mac && r_src_ip == e_peer_ip &&
                        r_src_port == e_peer_udp && r_conn == e_send_conn;
+
+            e_room_ok  <= room_now;
+            ack_sent   <= e_sent >= wk_count ? e_sent - wk_count : 8'd0;
+            ack_room   <= room(c_window, ack_sent);
+            frame_sent <= e_sent + {5'd0, f_count};
+            frame_room <= room(e_window, frame_sent);
 
             if (status_wr) begin
                 rows_valid[status_row]    <= status_valid != 8'd0;
@@ -798,18 +824,21 @@ module initiator #(
                     e_cur_seq    <= e_una;
                     e_cur_valid  <= 1'b1;
                     e_sent       <= 8'd0;
+                    e_room_ok    <= e_window != 8'd0;
                     e_connect    <= 1'b1;
                     e_retry      <= 4'd0;
                     e_restart    <= 1'b1;
                     cnt_replays  <= cnt_replays + 32'd1;
                 end else if (job == JOB_ACK && r_status == ST_WINDOW) begin
-                    e_window <= c_window;
-                    e_retry  <= 4'd0;
+                    e_window  <= c_window;
+                    e_room_ok <= room(c_window, e_sent);
+                    e_retry   <= 4'd0;
                 end else if (job == JOB_TIMEOUT && r_status == ST_OK) begin
                     e_cur_block <= e_head;
                     e_cur_seq   <= e_una;
                     e_cur_valid <= 1'b1;
                     e_sent      <= 8'd0;
+                    e_room_ok   <= e_window != 8'd0;
                     e_connect   <= e_connect || e_window != 8'd0 || e_sent != 8'd0;
                     e_probe     <= e_window == 8'd0;
                     e_retry     <= e_retry + 4'd1;
@@ -913,6 +942,7 @@ module initiator #(
                     e_head    <= new_head[6:0];
                     e_head_par <= ^new_head[6:0];
                     e_remove  <= !new_head[7];
+                    e_room_ok <= ack_room;
                     if (e_sent >= wk_count) begin
                         e_sent <= e_sent - wk_count;
                     end else begin
@@ -1032,6 +1062,7 @@ module initiator #(
                         e_cur_seq    <= c_una;
                         e_cur_valid  <= 1'b1;
                         e_sent       <= 8'd0;
+                        e_room_ok    <= c_window != 8'd0;
                         e_retry      <= 4'd0;
                         e_connect    <= r_flags[0] || !r_flags[1];
                         e_probe      <= 1'b0;
@@ -1057,6 +1088,7 @@ module initiator #(
                     e_cur_seq   <= e_una;
                     e_cur_valid <= 1'b1;
                     e_sent      <= 8'd0;
+                    e_room_ok   <= c_window != 8'd0;
                     e_connect   <= 1'b1;
                 end else if (!e_cur_valid) begin
                     e_cur_block <= d_first;
@@ -1168,6 +1200,7 @@ module initiator #(
                     strm_start  <= f_len != 11'd0;
                     e_cur_seq   <= e_cur_seq + {13'd0, f_len};
                     e_sent      <= e_sent + {5'd0, f_count};
+                    e_room_ok   <= frame_room;
                     e_cur_block <= f_next_block;
                     e_cur_valid <= f_next_valid;
                     e_connect   <= 1'b0;
@@ -1188,5 +1221,12 @@ module initiator #(
                 op_valid <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // STALE WINDOW TEST
+    always @(posedge clk_engine)
+        if (!rst_engine && ((state == S_STORE && step == 3'd0) || state == S_FCHECK) && e_room_ok != room_now)
+            $fatal(1, "initiator: stale window test in state %0d", state);
+`endif
 
 endmodule
