@@ -101,7 +101,15 @@ The timers are compared one entry per engine cycle, so each entry is compared on
 - 782 cycles for the rest of the job under way, which started at least one cycle before the expiry was seen. An ACK or REJECT under way is already the one ack job, so the longest here is the TIMEOUT of another entry that fails 128 one-block messages, 13 cycles for the entry and the operation, 2 for the free walk and 6 for each block freed with its completion.
 - 932 cycles for one ACK or REJECT job. The longest is an ACK that covers 128 one-block messages, 19 cycles for the target lookup, 6 for the entry load, 128 for the block walk, 6 for each block freed with its completion and 11 for the other steps.
 
-A descriptor job takes at most 519 cycles and a frame job 22, so neither sets the bound. Each expiry found first adds at most its own TIMEOUT job, one more ACK or REJECT job and the job under way when it was found.
+A descriptor job takes at most 519 cycles and a frame job 22, so neither sets the bound. The turn of a ready frame (below) holds back only acks and rejects, and a frame never starts while an expiry waits, so it adds nothing here. Each expiry found first adds at most its own TIMEOUT job, one more ACK or REJECT job and the job under way when it was found.
+
+After an ACK or REJECT job, a frame that is ready goes before the next ACK or REJECT. A frame is ready when the sendable scan has picked its entry, the payload stream is idle and no header waits at the MAC. With acks arriving back to back, a ready frame therefore waits for at most one ACK or REJECT job, plus an expiry or descriptor job by the rules above. With no expiry found after it is ready, its frame job starts at most 2,233 engine cycles (26.8 µs) after it is ready, plus what the jobs ahead of it wait for their context results, for the payload stream and at the completion output. The terms are:
+
+- 782 cycles for the rest of the job under way. An ACK or REJECT under way is already the one ack job and leaves the frame its turn, so the longest here is a TIMEOUT job, as above.
+- 932 cycles for one ACK or REJECT job.
+- 519 cycles for one descriptor job, when it is the descriptors' turn.
+
+Each expiry found meanwhile adds its own TIMEOUT job. An ack or reject held back for a ready frame also waits for those expiries, so acks and expiries strictly alternate only while no frame is ready.
 
 A frame can wait behind a full transmit FIFO and the control frames sent ahead of it, up to 56.3 µs (section Budgets), before it reaches the wire. A resend asked for just before an ack reached the initiator can therefore leave after that ack and after the completion it caused. Its payload was read from the replay buffer when the frame was built, so it is still the message's own data.
 

@@ -267,6 +267,7 @@ module initiator #(
     reg         tmr_restart;
     reg         tmr_take;
     reg         expiry_turn;    // an ack or reject was taken last
+    reg         frame_turn;     // an ack or reject was taken since the last frame
     wire        tmr_expired;
     wire [6:0]  tmr_index;
 
@@ -338,7 +339,8 @@ module initiator #(
         end
     endfunction
 
-    wire tx_idle = rows_sendable == 16'd0 && !strm_busy && !txi_valid;
+    wire tx_idle     = rows_sendable == 16'd0 && !strm_busy && !txi_valid;
+    wire frame_ready = pick_valid && !strm_busy && !txi_valid;
 
     // RECEIVED HEADER
     reg  [3:0]  r_opcode;
@@ -521,6 +523,7 @@ module initiator #(
             tmr_restart    <= 1'b0;
             tmr_take       <= 1'b0;
             expiry_turn    <= 1'b0;
+            frame_turn     <= 1'b0;
             strm_start     <= 1'b0;
             scan           <= 7'd0;
             pick_valid     <= 1'b0;
@@ -605,9 +608,12 @@ module initiator #(
             // DISPATCH
             // An expiry and an ack or reject that wait together are taken in
             // turn, so a due expiry waits for at most one ack or reject job.
+            // A ready frame also goes before the next ack or reject, so acks
+            // arriving back to back cannot hold a resend back.
             S_IDLE: begin
-                if (rxa_valid && !(tmr_expired && expiry_turn)) begin
+                if (rxa_valid && !(tmr_expired && expiry_turn) && !(frame_ready && frame_turn)) begin
                     expiry_turn <= 1'b1;
+                    frame_turn  <= 1'b1;
                     rxa_ready  <= 1'b1;
                     r_opcode   <= rxa_thdr[3:0];
                     r_conn     <= rxa_thdr[11:8];
@@ -630,7 +636,7 @@ module initiator #(
                     ret_state <= S_TIMER;
                     step      <= 3'd0;
                     state     <= S_LOAD;
-                end else if (desc_valid && (!serve_frame || !pick_valid || strm_busy || txi_valid)) begin
+                end else if (desc_valid && (!serve_frame || !frame_ready)) begin
                     desc_ready  <= 1'b1;
                     serve_frame <= 1'b1;
                     d_target    <= desc_target;
@@ -642,8 +648,9 @@ module initiator #(
                     d_empty     <= desc_empty;
                     job         <= JOB_SEND;
                     state       <= S_DESC;
-                end else if (pick_valid && !strm_busy && !txi_valid) begin
+                end else if (frame_ready) begin
                     serve_frame <= 1'b0;
+                    frame_turn  <= 1'b0;
                     pick_take   <= 1'b1;
                     e_idx       <= pick;
                     ret_state   <= S_FCHECK;
