@@ -82,3 +82,52 @@ The initiator alone was run with `make -C tb/unit/ini ooc SEED=n` on seeds 1 to 
 | With the replay buffer | 2 | 115.29 | 113.43 |
 
 The initiator alone misses 111 MHz on three of five seeds on both trees. Every worst path, before and after, runs from e_window or e_sent into rows_sendable, the window test that the sending rule of a0dabc6 lengthened (blocks open against five and against half the window). The pair with the replay buffer meets 111 MHz on both seeds it was run on, and the whole device meets 83.33 MHz. The timer paths changed here are not on any worst path, and no separate report of them was read. Hold was not reported.
+
+## Window test registered (06a4c31) and frames in turn with acks (91d954d)
+
+The seeds above were run on 7d98d6c. The target lookup change (9d80889) has since moved the placement, so all five seeds and the pair were run again on 385cb5c before the change. Seed 3 missed 111 MHz there, again on the window test:
+
+    Info:   clk-to-q  0.40  0.40 Source e_window_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  9.23 Source rows_sendable_TRELLIS_FF_Q_3.DI
+    Info: 2.97 ns logic, 6.26 ns routing
+    ERROR: Max frequency for clock 'clk_engine': 108.28 MHz (FAIL at 111.00 MHz)
+
+The path runs through the subtract and the two compares of the window test, then through the sendable bit, the new status row and its reduction into rows_sendable. The test only reads e_window and e_sent, so we now keep it in a register (e_room_ok). Every cycle it takes the test of the current values, and in the cycle that writes e_window or e_sent it takes the test of the values being written:
+
+- e_window != 0 after a replay or a resend from una, which clear e_sent
+- c_window != 0 for a new entry or a new connection
+- the test of c_window and e_sent after a window update
+- ack_room after an accepted ack and frame_room after a frame, both registered every cycle
+
+ack_room and frame_room are two-cycle paths. They are read in S_FREE_END and at the S_FHDR handshake, at least four cycles after their operands last change. A simulation-only check in the initiator stops the run if e_room_ok differs from the test of the current values in S_STORE or S_FCHECK, the only states that read it. With the load of frame_room at S_FHDR removed from a copy of the RTL, the unit test stopped at once:
+
+    [7938000] %Fatal: initiator.v:1229: Assertion failed in tb_ini.dut: initiator: stale window test in state 2
+
+No cycle is added and the behaviour is unchanged. A copy of the unit testbench that writes every port of the initiator each cycle was built against 385cb5c and 06a4c31, and the two traces are equal for all 245,163 cycles (32 passed, 0 failed on both). Synthesis grows from 2,018 to 2,062 LUT4, 205 to 241 CCU2C and 1,895 to 1,914 flip-flops, and the placed design from 2,890 to 3,042 TRELLIS_COMB. On 06a4c31 the worst path of every seed starts at the state register and ends at a clock enable:
+
+    Info:   clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  6.95 Source e_cur_block_TRELLIS_FF_Q_6.CE
+    Info: Max frequency for clock 'clk_engine': 143.78 MHz (PASS at 111.00 MHz)
+
+91d954d then lets a ready frame go before the next ack or reject after an ack or reject job (frame_turn). It adds 26 LUT4 and one flip-flop in synthesis and was run on the same seeds.
+
+| Run | Seed | 385cb5c | 06a4c31 | 91d954d |
+|---|---|---|---|---|
+| Initiator alone | 1 | 116.96 | 138.01 | 142.80 |
+| Initiator alone | 2 | 114.32 | 140.00 | 141.82 |
+| Initiator alone | 3 | 108.28 (fail) | 143.78 | 139.26 |
+| Initiator alone | 4 | 118.39 | 139.24 | 138.60 |
+| Initiator alone | 5 | 118.78 | 135.39 | 140.15 |
+| With the replay buffer | 1 | 119.90 | 138.08 | 130.79 |
+| With the replay buffer | 2 | 113.51 | 134.41 | 130.04 |
+
+Every seed meets 111 MHz, the lowest by 17% (130.04 MHz). On seeds 1 to 3 of 91d954d the window test is the worst path again, now ending at its own register with 1.8 ns to spare:
+
+    Info:   clk-to-q  0.40  0.40 Source e_window_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.18 Source e_room_ok_TRELLIS_FF_Q.DI
+    Info: Max frequency for clock 'clk_engine': 139.26 MHz (PASS at 111.00 MHz)
+ With the replay buffer the worst paths of 91d954d run from the initiator's rd_block into the block table's read register (7.65 ns, seed 1) and inside the replay buffer into its LUT RAM (7.69 ns, seed 2).
+
+The unit test gives 32 passed, 0 failed on both commits. `make tb-smoke` gives 11 passed, 0 failed on 91d954d, with the first payload byte of smoke_latency 1,828.3 to 1,851.8 ns after the descriptor trailer beat.
+
+Hold was not reported. The paths into ack_room and frame_room were not reported on their own, because neither is the worst path on any seed. The smoke and long top-level runs were made on 91d954d only, not on 06a4c31 alone.
