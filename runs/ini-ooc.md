@@ -126,10 +126,11 @@ Every seed meets 111 MHz, the lowest by 17% (130.04 MHz). On seeds 1 to 3 of 91d
     Info:   clk-to-q  0.40  0.40 Source e_window_TRELLIS_FF_Q.Q
     Info:      setup  0.00  7.18 Source e_room_ok_TRELLIS_FF_Q.DI
     Info: Max frequency for clock 'clk_engine': 139.26 MHz (PASS at 111.00 MHz)
- With the replay buffer the worst paths of 91d954d run from the initiator's rd_block into the block table's read register (7.65 ns, seed 1) and inside the replay buffer into its LUT RAM (7.69 ns, seed 2).
+
+With the replay buffer the worst paths of 91d954d run from the initiator's rd_block into the block table's read register (7.65 ns, seed 1) and inside the replay buffer into its LUT RAM (7.69 ns, seed 2).
 
 The unit test gives 32 passed, 0 failed on both commits. `make tb-smoke` gives 11 passed, 0 failed on 91d954d, with the first payload byte of smoke_latency 1,828.3 to 1,851.8 ns after the descriptor trailer beat. Four long cases that carry acks, rejects, dropped and duplicated acks and held acks were run on 91d954d with `JOBS=4 bash flow/run_cases.sh build/tb/top/Vtb_top build/tb/long4 7200` and the case files long_peer, long_cache, model_fail_then_send and model_reconnect_reclaim, and gave 8 passed, 0 failed with their reference checks. No case name contains rate (other than the rates cases), ack, retransmit or loss.
 
-The unit test has no case yet that holds rxa_valid with acks while a frame is ready. A copy of the testbench that counts the dispatches showed that in the 32 existing cases a ready frame went ahead of a waiting ack 214 times, and that a ready frame waited at most 334 cycles while an ack waited.
+No unit case holds rxa_valid with acks while a frame is ready. A copy of the testbench that counts the dispatches showed that in the 32 existing cases a ready frame went ahead of a waiting ack 214 times, and that a ready frame waited at most 334 cycles while an ack waited.
 
 Hold was not reported. The paths into ack_room and frame_room were not reported on their own, because neither is the worst path on any seed. The smoke and long top-level runs were made on 91d954d only, not on 06a4c31 alone.
