@@ -540,7 +540,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - ACK covering bytes beyond a rewound send cursor
      - The cursor moves to the new head, so nothing acknowledged is sent again after the ack is seen.
    * - A timer expiry and an ack or reject at one initiator
-     - When a timer expiry and an ack or reject wait together, the initiator takes them in turn, so a due expiry waits for at most one ack or reject job. Descriptor and frame jobs wait behind both.
+     - When a timer expiry and an ack or reject wait together, the initiator takes them in turn, so a due expiry waits for at most one ack or reject job. No descriptor or frame job starts while an expiry waits. After an ack or reject job, a frame that is ready goes before the next ack or reject. A descriptor waits behind every waiting ack, reject and expiry.
    * - An ack or reject and data frames waiting in one MAC
      - At the builder the ack is taken first when the control queue has room. On the wire it goes at the next frame boundary, ahead of data frames already in the transmit FIFO, unless three control frames have gone ahead of ready data within the last 96 data entries. A frame that has started is never interrupted.
    * - PORT_MAC, PORT_IP or PORT_UDP write while a frame is sent
