@@ -267,6 +267,7 @@ module initiator #(
     reg         tmr_restart;
     reg         tmr_take;
     reg         expiry_turn;    // an ack or reject was taken last
+    reg         frame_turn;     // an ack or reject was taken since the last frame
     wire        tmr_expired;
     wire [6:0]  tmr_index;
 
@@ -338,7 +339,8 @@ module initiator #(
         end
     endfunction
 
-    wire tx_idle = rows_sendable == 16'd0 && !strm_busy && !txi_valid;
+    wire tx_idle     = rows_sendable == 16'd0 && !strm_busy && !txi_valid;
+    wire frame_ready = pick_valid && !strm_busy && !txi_valid;
 
     // RECEIVED HEADER
     reg  [3:0]  r_opcode;
@@ -414,12 +416,32 @@ module initiator #(
         end
     endfunction
 
-    wire        wk_hit      = wk_left[23:9] == 15'd0 && wk_left[8:0] == bt_len;
-    wire [7:0]  window_room = e_window - e_sent;
     // A frame cut short by the window waits for an ack while bytes are in flight, unless
     // half the window is open, so window edges do not split a message into short frames.
-    wire        e_room_ok   = e_sent < e_window &&
-                              (window_room >= 8'd5 || e_sent == 8'd0 || window_room >= {1'b0, e_window[7:1]});
+    function room;
+        input [7:0] window;
+        input [7:0] sent;
+        reg   [7:0] open;
+        begin
+            open = window - sent;
+            room = sent < window && (open >= 8'd5 || sent == 8'd0 || open >= {1'b0, window[7:1]});
+        end
+    endfunction
+
+    // WINDOW TEST
+    // The test is kept in a register, so its carry chains stay off the status rows.
+    // Every write of e_window or e_sent loads it with the test of the new values.
+    // ack_room and frame_room are two-cycle paths. They are read in S_FREE_END and at
+    // the S_FHDR handshake, at least four cycles after their operands last change.
+    wire [7:0]  window_room = e_window - e_sent;
+    wire        room_now    = room(e_window, e_sent);
+    reg         e_room_ok;      // room_now of the previous cycle or of the values just written
+    reg  [7:0]  ack_sent;       // e_sent after the ack
+    reg         ack_room;
+    reg  [7:0]  frame_sent;     // e_sent after the frame
+    reg         frame_room;
+
+    wire        wk_hit      = wk_left[23:9] == 15'd0 && wk_left[8:0] == bt_len;
     wire        e_sendable  = (e_cur_valid && e_room_ok) || e_probe;
     // Frame and message both start on a block boundary, and the low bytes never borrow.
     wire [7:0]  f_offset    = e_cur_seq[15:8] - f_msg_seq;
@@ -501,6 +523,7 @@ module initiator #(
             tmr_restart    <= 1'b0;
             tmr_take       <= 1'b0;
             expiry_turn    <= 1'b0;
+            frame_turn     <= 1'b0;
             strm_start     <= 1'b0;
             scan           <= 7'd0;
             pick_valid     <= 1'b0;
@@ -541,6 +564,12 @@ module initiator #(
             r_match <= r_src_mac == e_peer_mac && r_src_ip == e_peer_ip &&
                        r_src_port == e_peer_udp && r_conn == e_send_conn;
 
+            e_room_ok  <= room_now;
+            ack_sent   <= e_sent >= wk_count ? e_sent - wk_count : 8'd0;
+            ack_room   <= room(c_window, ack_sent);
+            frame_sent <= e_sent + {5'd0, f_count};
+            frame_room <= room(e_window, frame_sent);
+
             if (status_wr) begin
                 rows_valid[status_row]    <= status_valid != 8'd0;
                 rows_sendable[status_row] <= status_sendable != 8'd0;
@@ -579,9 +608,12 @@ module initiator #(
             // DISPATCH
             // An expiry and an ack or reject that wait together are taken in
             // turn, so a due expiry waits for at most one ack or reject job.
+            // A ready frame also goes before the next ack or reject, so acks
+            // arriving back to back cannot hold a resend back.
             S_IDLE: begin
-                if (rxa_valid && !(tmr_expired && expiry_turn)) begin
+                if (rxa_valid && !(tmr_expired && expiry_turn) && !(frame_ready && frame_turn)) begin
                     expiry_turn <= 1'b1;
+                    frame_turn  <= 1'b1;
                     rxa_ready  <= 1'b1;
                     r_opcode   <= rxa_thdr[3:0];
                     r_conn     <= rxa_thdr[11:8];
@@ -604,7 +636,7 @@ module initiator #(
                     ret_state <= S_TIMER;
                     step      <= 3'd0;
                     state     <= S_LOAD;
-                end else if (desc_valid && (!serve_frame || !pick_valid || strm_busy || txi_valid)) begin
+                end else if (desc_valid && (!serve_frame || !frame_ready)) begin
                     desc_ready  <= 1'b1;
                     serve_frame <= 1'b1;
                     d_target    <= desc_target;
@@ -616,8 +648,9 @@ module initiator #(
                     d_empty     <= desc_empty;
                     job         <= JOB_SEND;
                     state       <= S_DESC;
-                end else if (pick_valid && !strm_busy && !txi_valid) begin
+                end else if (frame_ready) begin
                     serve_frame <= 1'b0;
+                    frame_turn  <= 1'b0;
                     pick_take   <= 1'b1;
                     e_idx       <= pick;
                     ret_state   <= S_FCHECK;
@@ -798,18 +831,21 @@ module initiator #(
                     e_cur_seq    <= e_una;
                     e_cur_valid  <= 1'b1;
                     e_sent       <= 8'd0;
+                    e_room_ok    <= e_window != 8'd0;
                     e_connect    <= 1'b1;
                     e_retry      <= 4'd0;
                     e_restart    <= 1'b1;
                     cnt_replays  <= cnt_replays + 32'd1;
                 end else if (job == JOB_ACK && r_status == ST_WINDOW) begin
-                    e_window <= c_window;
-                    e_retry  <= 4'd0;
+                    e_window  <= c_window;
+                    e_room_ok <= room(c_window, e_sent);
+                    e_retry   <= 4'd0;
                 end else if (job == JOB_TIMEOUT && r_status == ST_OK) begin
                     e_cur_block <= e_head;
                     e_cur_seq   <= e_una;
                     e_cur_valid <= 1'b1;
                     e_sent      <= 8'd0;
+                    e_room_ok   <= e_window != 8'd0;
                     e_connect   <= e_connect || e_window != 8'd0 || e_sent != 8'd0;
                     e_probe     <= e_window == 8'd0;
                     e_retry     <= e_retry + 4'd1;
@@ -913,6 +949,7 @@ module initiator #(
                     e_head    <= new_head[6:0];
                     e_head_par <= ^new_head[6:0];
                     e_remove  <= !new_head[7];
+                    e_room_ok <= ack_room;
                     if (e_sent >= wk_count) begin
                         e_sent <= e_sent - wk_count;
                     end else begin
@@ -1032,6 +1069,7 @@ module initiator #(
                         e_cur_seq    <= c_una;
                         e_cur_valid  <= 1'b1;
                         e_sent       <= 8'd0;
+                        e_room_ok    <= c_window != 8'd0;
                         e_retry      <= 4'd0;
                         e_connect    <= r_flags[0] || !r_flags[1];
                         e_probe      <= 1'b0;
@@ -1057,6 +1095,7 @@ module initiator #(
                     e_cur_seq   <= e_una;
                     e_cur_valid <= 1'b1;
                     e_sent      <= 8'd0;
+                    e_room_ok   <= c_window != 8'd0;
                     e_connect   <= 1'b1;
                 end else if (!e_cur_valid) begin
                     e_cur_block <= d_first;
@@ -1168,6 +1207,7 @@ module initiator #(
                     strm_start  <= f_len != 11'd0;
                     e_cur_seq   <= e_cur_seq + {13'd0, f_len};
                     e_sent      <= e_sent + {5'd0, f_count};
+                    e_room_ok   <= frame_room;
                     e_cur_block <= f_next_block;
                     e_cur_valid <= f_next_valid;
                     e_connect   <= 1'b0;
@@ -1188,5 +1228,12 @@ module initiator #(
                 op_valid <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // STALE WINDOW TEST
+    always @(posedge clk_engine)
+        if (!rst_engine && ((state == S_STORE && step == 3'd0) || state == S_FCHECK) && e_room_ok != room_now)
+            $fatal(1, "initiator: stale window test in state %0d", state);
+`endif
 
 endmodule
