@@ -820,6 +820,41 @@ module tb_ini;
         end
     end
 
+    // FRAME TURN WATCH
+    // Headers and last payload words of the watched target's frames, and
+    // every ack or reject taken, by cycle.
+    int     turn_target;
+    longint turn_headers [$];
+    longint turn_ends [$];
+    longint ack_takes [$];
+
+    always @(posedge clk) begin
+        if (turn_target >= 0) begin
+            if (txi_valid && txi_ready && ((hb(txi_thdr, 4) << 8) | hb(txi_thdr, 5)) == turn_target)
+                turn_headers.push_back(cycle);
+            if (txi_pay_valid && txi_pay_ready && txi_pay_last && frame_target == turn_target)
+                turn_ends.push_back(cycle);
+            if (rxa_valid && rxa_ready)
+                ack_takes.push_back(cycle);
+        end
+    end
+
+    // OPERATION WATCH
+    // ACK and REJECT operations issued for the targets marked in op_watched.
+    bit op_watched [NT];
+    int watched_ops;
+
+    always @(posedge clk) begin
+        if (op_valid && op_ready && !ctx_busy && (op_code == 3'd2 || op_code == 3'd3) && int'(op_target) < NT &&
+            op_watched[int'(op_target)]) begin
+            string kind;
+            kind = op_code == 3'd2 ? "ACK" : "REJECT";
+            watched_ops++;
+            fail($sformatf("%s operation issued for target %0d with connection %0d", kind, op_target,
+                           op_args[3:0]));
+        end
+    end
+
     // Window update for a target with held bytes: current connection and
     // generation, ack at una, so every one runs an ACK operation.
     function automatic logic [191:0] window_update(input int t);
@@ -865,6 +900,9 @@ module tb_ini;
         desc_cycle = -1; first_frame_cycle = -1; op_cycles = 0;
         watch_target = -1; watch_result = -1; watch_expiry = -1;
         ack_stream = 0; stream_take = -1; stream_job_max = 0; stream_jobs = 0; stream_timeout_between = 0;
+        turn_target = -1; turn_headers.delete(); turn_ends.delete(); ack_takes.delete();
+        watched_ops = 0;
+        for (int t = 0; t < NT; t++) op_watched[t] = 0;
         retx_timeout_cycles = 24'd3000;
         retry_limit = 4'd8;
         port_link_up = 1'b1;
@@ -994,6 +1032,32 @@ module tb_ini;
         hold_acks = 1;
         check_open_rule = 1;
         retx_timeout_cycles = 24'd1000000;
+    endtask
+
+    // 128 one-block messages to targets 0 to 127 use every block and every
+    // in-flight entry. Only the kept target answers, and its ack is held.
+    task automatic fill_table(input int kept);
+        int entries;
+        retx_timeout_cycles = 24'd1000000;
+        hold_acks = 1;
+        for (int t = 0; t < 128; t++) begin
+            p_silent[t] = t != kept;
+            send_message(t, 64 + t, 3200 + t);
+        end
+        for (int i = 0; i < 100000 && frames_sent < 128; i++)
+            @(posedge clk);
+        repeat (200) @(posedge clk);
+        if (frames_sent != 128 || free_q.size() != 0)
+            fail($sformatf("%0d frames sent and %0d blocks free after filling, expected 128 and 0",
+                           frames_sent, free_q.size()));
+        if (held_q.size() != 1)
+            fail($sformatf("%0d acks held for target %0d, expected one", held_q.size(), kept));
+        entries = 0;
+        for (int e = 0; e < 128; e++)
+            if (dut.status_rows.mem[e[6:3]][e[2:0]])
+                entries++;
+        if (entries != 128)
+            fail($sformatf("%0d in-flight entries valid, expected 128", entries));
     endtask
 
     initial begin
@@ -1480,46 +1544,25 @@ module tb_ini;
         finish_test();
 
         // FULL IN-FLIGHT TABLE
-        // 128 one-block messages to 128 targets use every block and every
-        // entry. Only target 77 answers, and its ack is held. A stray ack and a
+        // Every entry is in use, and only target 77 answers. A stray ack and a
         // stray reject for targets outside the table must each be counted and
         // ignored within STRAY_JOB_BOUND cycles of being taken, measured to the
         // next rxa handshake, because the lookup stops after its 16 rows.
-        // STRAY_JOB_BOUND is the 16 rows and two lookup stages, with margin for
-        // dispatch and the registered rxa_ready.
+        // STRAY_JOB_BOUND is the 19 cycles of a lookup, one dispatch cycle with
+        // the registered rxa_ready and 4 cycles of margin. The job takes 20
+        // cycles and calls no context operation, so it does not vary.
         test_name = "stray_acks_with_full_table";
         reset_all();
         begin
             localparam int KEPT = 77;
             localparam int STRAY_ACK = 140;
             localparam int STRAY_REJECT = 150;
-            localparam int STRAY_JOB_BOUND = 48;
+            localparam int STRAY_JOB_BOUND = 24;
             logic [191:0] stray [3];
             longint taken [3];
             int ignored_at [3];
             int ignored_base;
-            retx_timeout_cycles = 24'd1000000;
-            hold_acks = 1;
-            for (int t = 0; t < 128; t++) begin
-                p_silent[t] = t != KEPT;
-                send_message(t, 64 + t, 3200 + t);
-            end
-            for (int i = 0; i < 100000 && frames_sent < 128; i++)
-                @(posedge clk);
-            repeat (200) @(posedge clk);
-            if (frames_sent != 128 || free_q.size() != 0)
-                fail($sformatf("%0d frames sent and %0d blocks free after filling, expected 128 and 0",
-                               frames_sent, free_q.size()));
-            if (held_q.size() != 1)
-                fail($sformatf("%0d acks held for target %0d, expected one", held_q.size(), KEPT));
-            begin
-                int entries = 0;
-                for (int e = 0; e < 128; e++)
-                    if (dut.status_rows.mem[e[6:3]][e[2:0]])
-                        entries++;
-                if (entries != 128)
-                    fail($sformatf("%0d in-flight entries valid, expected 128", entries));
-            end
+            fill_table(KEPT);
 
             stray[0] = ack_header(STRAY_ACK, 0, c_conn[STRAY_ACK], 24'd0, 12'd0);
             stray[1] = ack_header(STRAY_REJECT, 1, c_conn[STRAY_REJECT], c_nxt[STRAY_REJECT],
@@ -1578,6 +1621,236 @@ module tb_ini;
             retry_limit = 4'd15;
             retx_timeout_cycles = 24'd50000;
             wait_done(1000000);
+        end
+        finish_test();
+
+        // Acks and rejects for targets in the full table that echo another
+        // connection number than their entry's. The entry holds the number, so
+        // each must be counted and ignored without a context operation, and the
+        // context, the blocks and the completions must stay as they were. Taken
+        // at face value, the first two would complete their messages, and the
+        // reject and the ack under a new generation would start replays. The
+        // held ack of 77 follows them and completes its message.
+        test_name = "stale_connection_with_full_table";
+        reset_all();
+        begin
+            localparam int KEPT = 77;
+            int           targets [4] = '{0, 127, 64, 100};
+            logic [3:0]   conns [4];
+            logic [191:0] stale [5];
+            longint       taken [5];
+            logic [23:0]  una_before [4], nxt_before [4];
+            logic [7:0]   head_before [4];
+            logic [3:0]   conn_before [4];
+            logic [11:0]  gen_before [4];
+            int           ignored_base, replays_base, ignored_at_kept;
+
+            fill_table(KEPT);
+            foreach (targets[i]) begin
+                int t;
+                t = targets[i];
+                una_before[i]  = c_una[t];
+                nxt_before[i]  = c_nxt[t];
+                head_before[i] = c_head[t];
+                conn_before[i] = c_conn[t];
+                gen_before[i]  = c_tgen[t];
+                op_watched[t]  = 1;
+            end
+            conns = '{c_conn[0] - 4'd1, c_conn[127] + 4'd1, c_conn[64] + 4'd8, c_conn[100] - 4'd1};
+
+            // ack of the whole message under the previous connection
+            stale[0] = ack_header(0, 0, conns[0], 24'd0, 12'd0);
+            {stale[0][95:88], stale[0][103:96], stale[0][111:104]} = c_nxt[0];
+            // the same under a later connection, entry in the last row
+            stale[1] = ack_header(127, 0, conns[1], 24'd0, 12'd0);
+            {stale[1][95:88], stale[1][103:96], stale[1][111:104]} = c_nxt[127];
+            // reject of a frame that was sent
+            stale[2] = ack_header(64, 1, conns[2], c_una[64], c_tgen[64]);
+            // ack under a new generation
+            stale[3] = ack_header(100, 0, conns[3], 24'd0, 12'd0);
+            {stale[3][95:88], stale[3][103:96], stale[3][111:104]} = c_una[100];
+            {stale[3][55:48], stale[3][63:56]} = {4'd0, c_tgen[100] + 12'd1};
+            stale[4] = '0;
+            if (held_q.size() != 0)
+                stale[4] = held_q.pop_front();
+
+            ignored_base = cnt_ignored;
+            replays_base = cnt_replays;
+            @(negedge clk);
+            foreach (stale[i])
+                ack_q.push_back('{cycle, stale[i]});
+            foreach (taken[i]) begin
+                taken[i] = -1;
+                for (int k = 0; k < 1000 && taken[i] < 0; k++) begin
+                    @(posedge clk);
+                    if (rxa_valid && rxa_ready)
+                        taken[i] = cycle;
+                end
+                if (taken[i] < 0)
+                    fail($sformatf("ack or reject %0d of 5 was not taken within 1000 cycles", i));
+            end
+            ignored_at_kept = cnt_ignored;
+            for (int i = 0; i < 2000 && !completed.exists(3200 + KEPT); i++)
+                @(posedge clk);
+            repeat (100) @(posedge clk);
+            $display("  stale acks: ignored %0d, ACK or REJECT operations %0d, completions %0d, replays %0d",
+                     ignored_at_kept - ignored_base, watched_ops, completed.size(), int'(cnt_replays) - replays_base);
+
+            if (ignored_at_kept - ignored_base != 4)
+                fail($sformatf("ignored count rose by %0d over the four stale acks and rejects, expected 4",
+                               ignored_at_kept - ignored_base));
+            if (int'(cnt_ignored) - ignored_base != 4)
+                fail($sformatf("ignored count rose by %0d in all, expected 4", int'(cnt_ignored) - ignored_base));
+            foreach (targets[i]) begin
+                int t;
+                t = targets[i];
+                if (c_una[t] != una_before[i] || c_nxt[t] != nxt_before[i] || c_head[t] != head_before[i] ||
+                    c_conn[t] != conn_before[i] || c_tgen[t] != gen_before[i])
+                    fail($sformatf("context %0d changed after an ack or reject with connection %0d (current %0d)",
+                                   t, conns[i], conn_before[i]));
+                if (completed.exists(3200 + t))
+                    fail($sformatf("message %0d of target %0d completed on a stale ack", 3200 + t, t));
+            end
+            if (!completed.exists(3200 + KEPT))
+                fail($sformatf("message %0d of target %0d did not complete after its ack", 3200 + KEPT, KEPT));
+            if (completed.size() != 1)
+                fail($sformatf("%0d messages completed, expected one", completed.size()));
+            if (int'(cnt_replays) != replays_base || replays_seen != 0)
+                fail($sformatf("%0d replays counted, %0d seen by the context, expected none",
+                               int'(cnt_replays) - replays_base, replays_seen));
+            if (frames_sent != 128)
+                fail($sformatf("%0d frames sent, expected the 128 of the fill and no replay", frames_sent));
+            if (free_q.size() != 1)
+                fail($sformatf("%0d blocks free, expected only the block of target %0d", free_q.size(), KEPT));
+
+            foreach (targets[i])
+                op_watched[targets[i]] = 0;
+            hold_acks = 0;
+            for (int t = 0; t < 128; t++)
+                p_silent[t] = 0;
+            retry_limit = 4'd15;
+            retx_timeout_cycles = 24'd50000;
+            wait_done(1000000);
+        end
+        finish_test();
+
+        // FRAMES AGAINST AN ACK STREAM
+        // Window updates for target 45 are held on rxa without a gap while
+        // target 44 resends its 15 blocks in three frames after its timer ran
+        // out. After an ACK or REJECT job a ready frame goes before the next
+        // one, so the first resend frame must be taken within FRAME_TURN_BOUND
+        // cycles of the TIMEOUT issue, and each later one within as many cycles
+        // of the previous frame's last payload word. FRAME_TURN_BOUND is the
+        // longest ACK job (932 cycles), the rest of the TIMEOUT job (13 cycles
+        // for the entry and the operation and 24 for the context model's delay
+        // and stalls), the frame job (22) and 32 cycles for MAC stalls. The
+        // acks must go on meanwhile, with no gap between two taken longer than
+        // the same bound. Target 45 starts 3000 cycles after 44, so its own
+        // expiry stays clear of the measurement.
+        test_name = "frame_turn_under_ack_stream";
+        reset_all();
+        begin
+            localparam int RETX = 6000;
+            localparam int ACK_JOB_CYCLES = 932;
+            localparam int TIMEOUT_REST = 37;
+            localparam int FRAME_JOB_CYCLES = 22;
+            localparam int FRAME_TURN_BOUND = ACK_JOB_CYCLES + TIMEOUT_REST + FRAME_JOB_CYCLES + 32;
+            localparam int RESEND_FRAMES = 3;
+            longint resend_headers [$], resend_ends [$];
+            longint watch_end, wait_cycles, longest_wait, longest_gap;
+            int     acks_after;
+
+            retx_timeout_cycles = 24'(RETX);
+            retry_limit = 4'd15;
+            first_window = 16;
+            p_window = 16;
+            p_silent[44] = 1;
+            p_silent[45] = 1;
+            send_message(44, 4096, 3500);
+            for (int i = 0; i < 20000 && frames_sent < RESEND_FRAMES; i++)
+                @(posedge clk);
+            repeat (3000) @(posedge clk);
+            @(negedge clk);
+            send_message(45, 256, 3501);
+            for (int i = 0; i < 20000 && frames_sent < RESEND_FRAMES + 1; i++)
+                @(posedge clk);
+            if (frames_sent != RESEND_FRAMES + 1)
+                fail($sformatf("%0d first frames of targets 44 and 45, expected %0d", frames_sent,
+                               RESEND_FRAMES + 1));
+
+            @(negedge clk);
+            watch_target = 44;
+            turn_target = 44;
+            ack_stream = 1;
+            fork
+                while (ack_stream) begin
+                    while (ack_q.size() < 2)
+                        ack_q.push_back('{cycle, window_update(45)});
+                    @(negedge clk);
+                end
+            join_none
+            for (int i = 0; i < RETX + 4000 && watch_expiry < 0; i++)
+                @(posedge clk);
+            if (watch_expiry < 0) begin
+                fail("no TIMEOUT for 44 while the acks of 45 streamed");
+                watch_end = cycle;
+            end else begin
+                watch_end = watch_expiry + RESEND_FRAMES * (FRAME_TURN_BOUND + 400);
+                while (cycle < watch_end) begin
+                    int frames;
+                    frames = 0;
+                    foreach (turn_ends[i])
+                        if (turn_ends[i] > watch_expiry)
+                            frames++;
+                    if (frames >= RESEND_FRAMES)
+                        break;
+                    @(posedge clk);
+                end
+                repeat (200) @(posedge clk);
+            end
+            ack_stream = 0;
+
+            foreach (turn_headers[i])
+                if (watch_expiry >= 0 && turn_headers[i] > watch_expiry)
+                    resend_headers.push_back(turn_headers[i]);
+            foreach (turn_ends[i])
+                if (watch_expiry >= 0 && turn_ends[i] > watch_expiry)
+                    resend_ends.push_back(turn_ends[i]);
+            longest_wait = 0;
+            for (int i = 0; i < resend_headers.size() && i < RESEND_FRAMES; i++) begin
+                if (i > 0 && i - 1 >= resend_ends.size())
+                    break;
+                wait_cycles = resend_headers[i] - (i == 0 ? watch_expiry : resend_ends[i - 1]);
+                if (wait_cycles > longest_wait)
+                    longest_wait = wait_cycles;
+                if (wait_cycles > FRAME_TURN_BOUND)
+                    fail($sformatf("resend frame %0d of 44 waited %0d cycles, bound %0d", i, wait_cycles,
+                                   FRAME_TURN_BOUND));
+            end
+            longest_gap = 0;
+            acks_after = 0;
+            for (int i = 1; i < ack_takes.size(); i++)
+                if (ack_takes[i] - ack_takes[i - 1] > longest_gap)
+                    longest_gap = ack_takes[i] - ack_takes[i - 1];
+            foreach (ack_takes[i])
+                if (resend_headers.size() != 0 && ack_takes[i] > resend_headers[resend_headers.size() - 1])
+                    acks_after++;
+            $display("  %0d of %0d resend frames of 44 while %0d acks of 45 were taken, longest frame wait %0d cycles (bound %0d), longest ack gap %0d",
+                     resend_headers.size(), RESEND_FRAMES, stream_jobs, longest_wait, FRAME_TURN_BOUND, longest_gap);
+            if (resend_headers.size() < RESEND_FRAMES)
+                fail($sformatf("%0d of %0d resend frames of 44 left within %0d cycles of its TIMEOUT while %0d acks of 45 were taken",
+                               resend_headers.size(), RESEND_FRAMES, watch_end - watch_expiry, stream_jobs));
+            if (longest_gap > FRAME_TURN_BOUND)
+                fail($sformatf("%0d cycles between two acks taken, bound %0d", longest_gap, FRAME_TURN_BOUND));
+            if (stream_jobs < 20)
+                fail($sformatf("only %0d acks of 45 taken in the stream", stream_jobs));
+            if (resend_headers.size() != 0 && acks_after < 3)
+                fail($sformatf("%0d acks taken after the last resend frame of 44", acks_after));
+
+            p_silent[44] = 0;
+            p_silent[45] = 0;
+            turn_target = -1;
+            wait_done(200000);
         end
         finish_test();
 
