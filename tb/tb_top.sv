@@ -162,17 +162,20 @@ module tb_top;
     // RATE COUNTERS
     // +rate_fault_sram, +rate_fault_link and +rate_fault_rgmii feed counters a wrong signal
     // (every SRAM cycle a command, the lanes toward the NIC rotated, port 0 RX_CTL and port 1
-    // TX_CTL held low), to show that their figures then go wrong.
+    // TX_CTL held low), and +rate_fault_turns stops the SRAM counter's turnaround count, to
+    // show that their figures then go wrong.
     bit      rate_open = 1'b0;
     realtime rate_opened = 0.0;
     bit      fault_sram = 1'b0;
     bit      fault_link = 1'b0;
     bit      fault_rgmii = 1'b0;
+    bit      fault_turns = 1'b0;
 
     initial begin
         fault_sram = $test$plusargs("rate_fault_sram");
         fault_link = $test$plusargs("rate_fault_link");
         fault_rgmii = $test$plusargs("rate_fault_rgmii");
+        fault_turns = $test$plusargs("rate_fault_turns");
     end
 
     for (genvar p = 0; p < 4; p++) begin : gen_rate
@@ -192,7 +195,10 @@ module tb_top;
 
     rate_sram rate_bus (
         .open(rate_open), .clk(sram_clk_board), .ce_n(sram_ce_n && !fault_sram), .we_n(sram_we_n),
-        .adv_ld_n(sram_adv_ld_n));
+        .adv_ld_n(sram_adv_ld_n), .miss_turns(fault_turns));
+
+    sram_turn_watch turn_watch (
+        .open(rate_open), .clk(sram_clk_board), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld_n(sram_adv_ld_n));
 
     task automatic rate_report(input real window_us);
         $display("RATE window %0.3f", window_us);
@@ -205,6 +211,11 @@ module tb_top;
                  rate_to_host.errors);
         $display("RATE sram cycles %0d busy %0d reads %0d writes %0d turnarounds %0d", rate_bus.cycles,
                  rate_bus.busy, rate_bus.reads, rate_bus.writes, rate_bus.turnarounds);
+        $display("RATE sram_pins turnarounds %0d changes %0d read_write %0d", turn_watch.window_turnarounds,
+                 turn_watch.window_changes, turn_watch.window_read_write);
+        check(rate_bus.turnarounds == turn_watch.window_turnarounds,
+              $sformatf("SRAM turnarounds in the window: %0d counted, %0d from direction changes at the pins",
+                        rate_bus.turnarounds, turn_watch.window_turnarounds));
         $display("RATE net dropped %0d phy_overflows %0d", net.frames_dropped,
                  gen_phy[0].phy.queue_overflows + gen_phy[1].phy.queue_overflows +
                  gen_phy[2].phy.queue_overflows + gen_phy[3].phy.queue_overflows);
@@ -1009,6 +1020,12 @@ module tb_top;
                 // Acks of the last frames in the window are let in before the report
                 #100000;
                 rate_report(window_us);
+
+                // "rates_close read_write" asks for an SRAM read followed by a write within 64 ns
+                if (words.size() > 1 && words[1] == "read_write")
+                    check(turn_watch.window_read_write > 0,
+                          $sformatf("SRAM read followed by a write within 64 ns %0d times in the window (shortest %0d ns)",
+                                    turn_watch.window_read_write, 8 * turn_watch.shortest_read_write));
             end
             "latency": begin
                 realtime trailer;
@@ -1110,6 +1127,9 @@ module tb_top;
                         phy_tx_er));
         check(dq_pad_probes == 36, $sformatf("FPGA drive watched on %0d of 36 DQ pads", dq_pad_probes));
         check(sram.contentions == 0, $sformatf("SRAM bus contention in %0d cycles", sram.contentions));
+        check(turn_watch.no_idle == 0,
+              $sformatf("SRAM direction changes without an idle cycle: %0d of %0d (%0d reads followed by a write within 64 ns)",
+                        turn_watch.no_idle, turn_watch.changes, turn_watch.read_write));
         check(sram.timing_errors == 0, $sformatf("SRAM setup or hold violated %0d times", sram.timing_errors));
         check(host.credit_violations == 0 && host.protocol_errors == 0,
               $sformatf("host link: %0d credit violations, %0d protocol errors", host.credit_violations,
@@ -1528,7 +1548,8 @@ module rate_sram (
     input wire clk,
     input wire ce_n,
     input wire we_n,
-    input wire adv_ld_n
+    input wire adv_ld_n,
+    input wire miss_turns
 );
     longint cycles = 0;
     longint busy = 0;
@@ -1577,8 +1598,76 @@ module rate_sram (
         end
 
         // One idle cycle between commands of opposite direction
-        if (counted[1] && take && !command[1] && command[2] && write != command_write[2])
+        if (counted[1] && take && !command[1] && command[2] && write != command_write[2] && !miss_turns)
             turnarounds++;
+    end
+
+endmodule
+
+// Changes of direction between SRAM commands at the pins, kept apart from rate_sram as a
+// second count of its turnarounds. The gap is in clk_sram edges from the last command of one
+// direction to the first of the other, so one idle cycle gives a gap of 2. The window
+// counts follow rate_sram's and take a change whose cycle before the new command was open.
+module sram_turn_watch (
+    input wire open,
+    input wire clk,
+    input wire ce_n,
+    input wire we_n,
+    input wire adv_ld_n
+);
+    longint edges = 0;
+    longint last_command = -1;
+    bit     last_write = 1'b0;
+    bit     in_burst = 1'b0;
+    bit     burst_write = 1'b0;
+    bit     open_before = 1'b0;
+
+    int changes = 0;
+    int no_idle = 0;                   // no idle cycle at the change
+    int read_write = 0;                // read followed by a write within 8 cycles (64 ns)
+    int shortest_read_write = 0;
+    int window_changes = 0;
+    int window_turnarounds = 0;        // exactly one idle cycle
+    int window_read_write = 0;
+
+    always @(posedge clk) begin
+        bit     command, write;
+        longint gap;
+
+        // NoBL decode: a load with CE# low starts a burst, an advance continues it
+        command = 1'b0;
+        write = 1'b0;
+        if (adv_ld_n === 1'b0) begin
+            in_burst = ce_n === 1'b0;
+            burst_write = we_n === 1'b0;
+            command = in_burst;
+            write = burst_write;
+        end else if (adv_ld_n === 1'b1 && in_burst) begin
+            command = 1'b1;
+            write = burst_write;
+        end
+
+        if (command && last_command >= 0 && write != last_write) begin
+            gap = edges - last_command;
+            changes++;
+            if (gap < 2) no_idle++;
+            if (write && gap <= 8) begin
+                if (read_write == 0 || gap < shortest_read_write) shortest_read_write = int'(gap);
+                read_write++;
+            end
+            if (open_before) begin
+                window_changes++;
+                if (gap == 2) window_turnarounds++;
+                if (write && gap <= 8) window_read_write++;
+            end
+        end
+        if (command) begin
+            last_command = edges;
+            last_write = write;
+        end
+
+        open_before = open;
+        edges++;
     end
 
 endmodule
