@@ -91,7 +91,7 @@ def read_log(logs, name):
             result["ports"][int(words[2])] = pairs(words[3:])
         elif words[1] == "link":
             result["links"][words[2]] = pairs(words[3:])
-        elif words[1] in ("sram", "net"):
+        elif words[1] in ("sram", "sram_pins", "net"):
             result[words[1]] = pairs(words[2:])
     result["summary"] = summary
     if summary is None:
@@ -288,6 +288,15 @@ def build_table(name, result):
                   per_port(result, frames("rx_data"), (1, 2, 3)))
         table.add("SRAM command and turnaround cycles (%)", None, "", 1, None, sram_commands)
         table.add("SRAM bus busy at the pins (%)", None, "", 1, None, sram_pins)
+
+    # Turnarounds of the SRAM counter against a second count from direction changes at the pins
+    pins = result.get("sram_pins", {})
+    turns_apart = None
+    if "turnarounds" in sram and "turnarounds" in pins:
+        turns_apart = abs(sram["turnarounds"] - pins["turnarounds"])
+    table.add("SRAM turnarounds, counter against the pins", 0, "zero", 0, None, turns_apart)
+    if name == "rates_bidir_miss":
+        table.add("SRAM turnarounds in the window", 1, "min", 0, None, sram.get("turnarounds"))
     table.add("Counter faults (bad frames, undecoded beats, overflows)", 0, "zero", 0, None,
               counter_faults(result) if result["links"] else None)
     return table
@@ -302,7 +311,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--cases-dir", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--fault", default="", help="sram, link, rgmii or a list: counters fed a wrong signal")
+    parser.add_argument("--fault", default="", help="sram, turns, link, rgmii or a list: counters fed a wrong signal")
     parser.add_argument("--report-only", action="store_true", help="tables from the logs of an earlier run")
     options = parser.parse_args()
 
