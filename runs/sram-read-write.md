@@ -36,6 +36,6 @@ The monitor shows 8 reads followed by a write within 64 ns in long_cache on this
 
 ## Not checked
 
-- Only the three cases above were run on the new testbench. `make tb-long` and `make tb-smoke` were not run, so the global idle-cycle check has not been seen on the other cases, and it would fail any case whose traffic changes direction without an idle cycle.
+- The four smoke cases were also run on the new testbench through flow/run_cases.sh (8 passed, 0 failed with their reference checks, 0 direction changes without an idle cycle, 2 to 14 changes a case). `make tb-long` and `make tb-smoke` were not run, so the other long and model cases have not been seen with the new idle-cycle check.
 - The write-to-read direction and an enable that turns on a cycle early were not planted in this run.
 - The read-then-write count depends on the load timing. A change of the cache or the traffic could bring it to zero, and the case would then fail on it rather than pass silently.
