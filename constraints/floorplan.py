@@ -9,6 +9,10 @@ REGIONS = {
     "cache": (16, 2, 110, 34),
     "ports_left": (2, 20, 66, 94),
     "ports_right": (60, 20, 124, 94),
+    "host_receive": (2, 30, 64, 94),
+    "host_transmit": (80, 28, 124, 94),
+    "work_queues": (48, 52, 104, 94),
+    "registers": (40, 4, 96, 74),
 }
 
 PREFIXES = [
@@ -17,6 +21,14 @@ PREFIXES = [
     ("ports[1].", "ports_left"),
     ("ports[2].", "ports_right"),
     ("ports[3].", "ports_right"),
+    ("host_link.core.rx_train.", "host_receive"),
+    ("host_link.core.rx_link.", "host_receive"),
+    ("host_link.core.hrx_reset.", "host_receive"),
+    ("host_link.core.hrx_phy_reset.", "host_receive"),
+    ("host_link.core.tx_link.", "host_transmit"),
+    ("host_link.core.htx_reset.", "host_transmit"),
+    ("work_queues.", "work_queues"),
+    ("registers.", "registers"),
 ]
 
 for name, (x0, y0, x1, y1) in REGIONS.items():

@@ -3,7 +3,7 @@ Floorplan
 
 The die of the LFE5U-85F is 127 tile columns by 96 rows, with the left pins at x = 0, the right pins at x = 126, the top pins at y = 0 and the bottom pins at y = 95. Its 208 block RAMs sit in four rows (y = 22, 46, 70 and 82) of 52 sites each. The design uses 190 of them, so every row is close to full, and the cache's 34 take most of the row at y = 22.
 
-The SRAM is across the top, the host receive pairs and PHYs 0 and 1 on the left, and the host transmit pairs and PHYs 2 and 3 on the right. The floorplan follows the pins. constraints/floorplan.py runs as nextpnr's ``--pre-place`` script and creates three regions:
+The SRAM is across the top, the host receive pairs and PHYs 0 and 1 on the left, and the host transmit pairs and PHYs 2 and 3 on the right. The floorplan follows the pins. constraints/floorplan.py runs as nextpnr's ``--pre-place`` script and creates seven regions:
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,20 @@ The SRAM is across the top, the host receive pairs and PHYs 0 and 1 on the left,
    * - ports_right
      - (60, 20) to (124, 94)
      - Everything under ``ports[2].`` and ``ports[3].``
+   * - host_receive
+     - (2, 30) to (64, 94)
+     - The host link's receive training and link layer and their resets (``host_link.core.rx_train.``, ``rx_link.``, ``hrx_reset.``, ``hrx_phy_reset.``)
+   * - host_transmit
+     - (80, 28) to (124, 94)
+     - The host link's transmit link layer and its reset (``host_link.core.tx_link.``, ``htx_reset.``)
+   * - work_queues
+     - (48, 52) to (104, 94)
+     - Everything under ``work_queues.``
+   * - registers
+     - (40, 4) to (96, 74)
+     - Everything under ``registers.``
 
-The SRAM pad registers match ``cache.`` as well, but the packer has already bound them to the I/O logic of their pins (y = 0, and x = 0 or 126 for A[18:14]), outside the region, so the region does not move them. The host link, work queues, registers and clock logic are not constrained. Regions for the host link's receive side at the left pins, its transmit side at the right pins, and the work queues and registers in the middle routed worse and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md), so we left them out. Region corners are inclusive, so the two port regions share seven columns in the middle (x = 60 to 66), and the cache region overlaps both between y = 20 and 34, where the engine logic of the ports meets the cache's client buses.
+The SRAM pad registers match ``cache.`` as well, but the packer has already bound them to the I/O logic of their pins (y = 0, and x = 0 or 126 for A[18:14]), outside the region, so the region does not move them. The host link's two link layers run on their own clocks from the pins, so they sit beside their pairs, receive on the left and transmit on the right. The rest of the host link (its engine-side buffers and crossings) and the clock logic are not constrained, and the work-queue and register regions lie around the middle of the die, where they were placed without regions. Regions for the whole host link routed worse and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md). Region corners are inclusive, so the two port regions share seven columns in the middle (x = 60 to 66), and the cache region overlaps both between y = 20 and 34, where the engine logic of the ports meets the cache's client buses.
 
 A flop takes the region of the LUT that drives its D input, and the region of its own name only when no LUT drives it. A flop driven by a LUT outside every region is left free as well. The packer can place a LUT and the flop it drives in one slice, and Yosys often names a flop after a net of another unit, so a pair constrained to two regions could only sit where they overlap. Without the rule, a change of the regions could leave the static placer in strict legalisation for more than half an hour, and the committed regions routed worse on two of three seeds (runs/pnr-full-5.md).
 
