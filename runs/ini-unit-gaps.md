@@ -25,7 +25,7 @@ The context model of the testbench ignores a wrong connection itself, as the cac
 
 frame_turn_under_ack_stream holds window updates for target 45 on rxa without a gap (every one an ACK job with status WINDOW) while target 44, silent, runs out its timer with 15 blocks in flight in a 16-block window. After the TIMEOUT, 44 has three 5-block resend frames to send. The case checks the rule that the dispatch is to follow: after an ACK or REJECT job a ready frame goes before the next ACK or REJECT. The first resend frame must be taken on txi within 1,023 cycles of the TIMEOUT issue, and each later one within 1,023 cycles of the previous frame's last payload word. The bound is the longest ACK job of the specification (932 cycles), the rest of the TIMEOUT job (37), the frame job (22) and 32 cycles for MAC stalls. The acks must go on too: at least 20 taken, no gap between two takes above the same bound, and at least 3 taken after the last resend frame. Target 45 starts 3,000 cycles after 44 with RETX_TIMEOUT at 6,000, so its own expiry stays out of the measurement.
 
-The initiator of this tree serves an ack whenever one waits (an expiry gets every other turn), so the case fails on it, which is expected until the dispatch takes the rule. The specification does not state the rule yet.
+The initiator of 385cb5c serves an ack whenever one waits (an expiry gets every other turn), so the case fails on it.
 
 ```
   0 of 3 resend frames of 44 while 280 acks of 45 were taken, longest frame wait 0 cycles (bound 1023), longest ack gap 49
@@ -40,7 +40,7 @@ To show that the case can pass, a scratch copy of the initiator outside the repo
 
 ## Runs
 
-`make -C tb/unit/ini` on this tree (Verilator 5.046):
+`make -C tb/unit/ini` on 385cb5c with the new cases (Verilator 5.046):
 
 ```
   stray ack job 20 cycles, stray reject job 20 cycles (bound 24), ignored 2
@@ -63,9 +63,19 @@ Planted faults, each selected by a plusarg in scratch copies of ini_cam and the 
 
 With the connection compare dropped, the ignored count still rose by 4, because the context model answered each stray operation with IGNORED and the initiator counted that. Only the operation watch caught it.
 
+## With the frame turn of the initiator
+
+The initiator of 91d954d takes the rule (doc/specification.rst, section Initiator). With the cases merged onto it, `make -C tb/unit/ini` gives 34 passed, 0 failed:
+
+```
+  3 of 3 resend frames of 44 while 131 acks of 45 were taken, longest frame wait 23 cycles (bound 1023), longest ack gap 59
+PASS frame_turn_under_ack_stream (frames 12, connects 5, replays 0, ignored 0)
+34 passed, 0 failed
+```
+
 ## Not checked
 
 - The lookup limit was tightened on one planted fault. A lookup that is slower by 4 cycles or less passes.
-- The frame-turn case was run only on the initiator of this tree and on the scratch copy with the one-bit turn. It does not cover a frame that waits behind a REJECT job or behind an expiry and an ack together.
+- The frame-turn case was run on the initiator of 385cb5c, on the scratch copy with the one-bit turn and on 91d954d. It does not cover a frame that waits behind a REJECT job or behind an expiry and an ack together.
 - The ack-gap bound is as loose as the frame bound, so it would pass an ack that waits for several short frame jobs. Only a continuous supply of ready frames could show that acks are starved, and this case has three frames.
 - The planted faults are not rows of tb/unit/ini/mutants.sh.
