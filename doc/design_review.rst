@@ -79,7 +79,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - With every output registered at the pads, the write-to-read change left 0.6 ns of margin and the read-to-write change depended on the SRAM turn-off time.
      - medium
      - One idle cycle at each turnaround.
-     - SRAM interface budget (I/O timing budget, section SRAM), the contention check of tb/unit/ctx at every turnaround, the SRAM model checks of tb_models (write straight after a read, read straight after a write) and the top-level contention check, which catches a missing write-to-read idle cycle in long_cache (runs/sram-contention-check.md).
+     - SRAM interface budget (I/O timing budget, section SRAM), the contention check of tb/unit/ctx at every turnaround, the SRAM model checks of tb_models (write straight after a read, read straight after a write) and the top-level contention check, which catches a missing write-to-read idle cycle in long_cache (runs/sram-contention-check.md). long_sram_turnaround puts reads within 64 ns before writes at the top level and fails without the read-to-write idle cycle, and every top-level case fails on a change of direction without an idle cycle at the pins (runs/sram-read-write.md).
      - closed
    * - C1
      - DATA overtakes its CONNECT_DATA at connect, draws a reject, and the replay under a new number delivers the first blocks of the message a second time.
@@ -260,10 +260,16 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - medium
      - An expiry and a waiting ack or reject are taken in turn, and the timer scan holds while an expiry waits. The TIMEOUT job then starts at most RETX_TIMEOUT + 1,842 engine cycles after its restart, plus the waits of the two jobs ahead of it (specification, section Initiator).
      - tb/unit/ini expiry_during_back_to_back_acks (no TIMEOUT in 8,800 cycles and 312 acks on the earlier initiator).
-     - closed (tb/unit/ini passes). The resend frame itself is a frame job and still waits behind acks and expiries.
+     - closed (tb/unit/ini passes). The resend frame is a frame job, which row R19 bounds.
    * - R18
      - With all 128 in-flight entries valid, an ack or reject for a target without an entry kept the target lookup busy for good, and the initiator took nothing more.
      - high
      - A lookup ends after its 16 rows whether or not a free entry was found. A descriptor for a new target always finds one, because it needs a free block.
-     - tb/unit/ini stray_acks_with_full_table (nothing taken after the stray ack, 0 of 128 messages completed on the earlier lookup).
+     - tb/unit/ini stray_acks_with_full_table (nothing taken after the stray ack, 0 of 128 messages completed on the earlier lookup, and a lookup at half speed fails its 24-cycle limit) and stale_connection_with_full_table (runs/ini-unit-gaps.md).
      - closed (tb/unit/ini passes)
+   * - R19
+     - Acks and rejects went ahead of every frame job, so acks arriving back to back could hold a resend frame back after its TIMEOUT job without bound.
+     - medium
+     - After an ACK or REJECT job a ready frame goes before the next ACK or REJECT, so a ready frame waits at most 2,233 engine cycles with no expiry found (specification, section Initiator).
+     - tb/unit/ini frame_turn_under_ack_stream (0 of 3 resend frames while 280 acks were taken on the earlier initiator).
+     - closed (tb/unit/ini passes). A descriptor still waits behind every waiting ack and reject.
