@@ -97,3 +97,31 @@ The same host-link floorplan, with the region repair, was run on seeds 3 and 4 o
 | Router1 | 4,050 s | 5,268 s |
 
 Seed 4 was still routing when this record was written (11,112 arcs left after 5,105 s) and was not checked. Over the three finished seeds the host-link regions meet every clock and hold, with clk_engine at 85.27, 92.34 and 92.07 MHz, but two of the three routed slower than the committed floorplan on the same seed, and the seeds span two netlists.
+
+## Host-link regions on all four seeds of the release 1.1 netlist
+
+Seeds 1, 2 and 4 of the same netlist were then run with the host-link floorplan and the region repair, side by side on an otherwise lightly loaded machine, with the command of the Makefile's rule and copies of the floorplan and the repair in a scratch folder. Every seed finished and passed the routed, hold, crossing and region checks:
+
+    Info: Max frequency for clock        '$glbnet$clk_engine': 92.35 MHz (PASS at 83.33 MHz)
+    Info: Router1 time 7550.21s
+    check_hold: 85960 cells, 224494 checked endpoints, 0 hold violations
+    check_crossings: 0 endpoints over their bound, 0 clock pairs without a frequency
+    PASS every assigned cell lies in its region (cache 15039, host_receive 2794, host_transmit 2745, ports_left 25652, ports_right 25472, registers 7346, work_queues 2722 cells assigned, 72 user-bound cells outside)
+
+| Figure | Seed 1 | Seed 2 | Seed 3 (above) | Seed 4 |
+|---|---|---|---|---|
+| clk_engine (83.33) | 89.14 | 94.70 | 92.07 | 92.35 |
+| clk_core (125) | 143.95 | 154.82 | 148.94 | 131.89 |
+| clk_sram (125) | 188.08 | 193.87 | 204.71 | 198.61 |
+| clk_hrx (125) | 148.02 | 143.84 | 137.91 | 154.77 |
+| clk_htx (125) | 154.92 | 155.79 | 158.93 | 158.50 |
+| clk_rx[0..3] (125) | 168.46 to 191.94 | 164.39 to 183.15 | 149.43 to 191.09 | 153.78 to 171.44 |
+| Hold, worst slack | 0 violations, 317 ps | 0 violations, 359 ps | 0 violations, 359 ps | 0 violations, 359 ps |
+| Cells moved by the repair | 27, at most 23 tiles | 45, at most 22 tiles | 36, at most 15 tiles | 45, at most 15 tiles |
+| Router1 | 6,417 s | 4,085 s | 5,268 s | 7,550 s |
+| Router1, release 1.1 on the committed floorplan | 5,541 s | 4,881 s | 4,050 s | 6,946 s |
+
+The release 1.1 seeds ran beside CI and the simulations, and these three on a machine with only the helpers' smaller runs beside them, so the router times are not measured alike. With the four seeds met on one netlist, and seeds 1 and 2 of the release 1.0 netlist before them, the host-link regions replace the committed floorplan. The cost is router time, 6 to 30 % more on three of four seeds and 16 % less on seed 2.
+
+Not checked: no bitstream was made from these runs, and `make pnr-seeds` with its gate was not run on them.
+
