@@ -121,7 +121,7 @@ Seeds 1, 2 and 4 of the same netlist were then run with the host-link floorplan 
 | Router1 | 6,417 s | 4,085 s | 5,268 s | 7,550 s |
 | Router1, release 1.1 on the committed floorplan | 5,541 s | 4,881 s | 4,050 s | 6,946 s |
 
-The release 1.1 seeds ran beside CI and the simulations, and these three on a machine with only the helpers' smaller runs beside them, so the router times are not measured alike. With the four seeds met on one netlist, and seeds 1 and 2 of the release 1.0 netlist before them, the host-link regions replace the committed floorplan. The cost is router time, 6 to 30 % more on three of four seeds and 16 % less on seed 2.
+The release 1.1 seeds ran beside CI and the simulations, and these three beside out-of-context and unit runs only, so the router times are not measured alike. With the four seeds met on one netlist, and seeds 1 and 2 of the release 1.0 netlist before them, the host-link regions replace the committed floorplan. The cost is router time, 6 to 30 % more on three of four seeds and 16 % less on seed 2.
 
 Not checked: no bitstream was made from these runs, and `make pnr-seeds` with its gate was not run on them.
 
