@@ -950,12 +950,13 @@ The ack round trip of a data frame adds its own wire time (at most 10.86 µs), t
 Resends from an old first unacknowledged byte. A timeout resend that the initiator asked for just before an ack reached it is built from the first unacknowledged byte that the ack replaced. The wire monitor of the top-level testbench must accept such a frame for as long as it can still be queued after the ack was seen at the sending port's pins:
 
 - the ack reaches the initiator 2.0 µs after the pins (assumed, as above)
+- after an ACK or REJECT job the ack waits there for the frame job of a ready frame and, when it is the descriptors' turn, one descriptor job (section Initiator), so the ready frame can be the resend, 519 + 22 = 541 engine cycles, 6.49 µs
 - three acks can be built ahead of the resend, 0.65 µs
 - at most 512 data entries are ahead of it, because the frame in the builder was taken with room and the FIFO holds 512, and no data entry takes longer than 80 ns on the wire (a zero-length probe is nine entries and 90 bytes), 40.96 µs
 - control frames sent ahead of ready data are limited by the credit to (96 + 512) ÷ 32 = 19, and one more may be on the wire or go while no data frame is ready, 20 × 0.72 = 14.4 µs
 - the resend's own 12 entries and the crossing to its first byte, 0.28 µs
 
-The sum is 2.0 + 0.65 + 40.96 + 14.4 + 0.28 = 58.3 µs, which replaces the monitor's earlier (512 + 169) × 80 ns + 2 µs = 56.5 µs. The earlier figure counted 169 entries for a frame stalled in the builder, which cannot happen now, and no control frames, because acks were queued in the FIFO as data.
+The sum is 2.0 + 6.49 + 0.65 + 40.96 + 14.4 + 0.28 = 64.8 µs. An expiry found while the ack waits adds its TIMEOUT job, which the sum leaves out. The monitor's earlier window of 58.3 µs had no wait at the initiator, because an ack then went ahead of every frame, and long_resets saw a resend 59.2 µs after the ack that covered it once the ready frame took its turn.
 
 Latency of a new 256-byte message on an idle port with the other ports at full load, from the descriptor's last word at the host pins to the first payload byte at the RGMII pins:
 

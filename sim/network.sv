@@ -4,11 +4,11 @@
 module network
     import network_pkg::*;
 #(
-    // A frame can reach the wire long after the initiator asked for it, behind a full transmit
-    // FIFO (512 entries) and one 1,280-byte frame (169 entries) at up to 80 ns of wire time an
-    // entry, and an ack needs about 2 us from the pins to the initiator. Within this time a
-    // frame may still follow a first unacknowledged byte that a later ack has replaced.
-    parameter real RESEND_WINDOW_NS = 2000.0 + 650.0 + 512.0 * 80.0 + 20.0 * 720.0 + 280.0
+    // A frame can reach the wire long after the initiator asked for it, and may still follow a
+    // first unacknowledged byte that a later ack has replaced. The terms are those of the
+    // specification's resend window, the ack's wait behind a descriptor and a ready frame at
+    // the initiator (541 engine cycles of 12 ns) among them.
+    parameter real RESEND_WINDOW_NS = 2000.0 + 650.0 + 541.0 * 12.0 + 512.0 * 80.0 + 20.0 * 720.0 + 280.0
 ) (
     input  wire        nic_tx_toggle [0:3],
     input  wire [15:0] nic_tx_len [0:3],
