@@ -222,8 +222,8 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
    * - R11
      - An ack went ahead of data only when the MAC took the request, not once data frames were in the 4 KB transmit FIFO, so a loaded round trip reached 73 µs.
      - medium
-     - Each MAC has a control-frame queue of three frames, sent at the next frame boundary ahead of queued data, with a credit that bounds how long control frames can hold data back. The loaded round trip is bounded at 42 µs (specification, section Budgets). The network monitor's resend window is 58.3 µs, slightly wider than the 56.5 µs before, because it rests on the data FIFO, which the control queue does not shorten. With the frame turn of row R19 it is 64.8 µs.
-     - tb/unit/mac control-queue checks (25 of 25 planted faults caught). rates_bidir_hit and rates_bidir_miss (largest round trip). Every long case under the 58.3 µs window (runs/tb-long-9.md), and under the 64.8 µs window since row R19 (runs/tb-long-11.md).
+     - Each MAC has a control-frame queue of three frames, sent at the next frame boundary ahead of queued data, with a credit that bounds how long control frames can hold data back. The loaded round trip is bounded at 42 µs (specification, section Budgets). The network monitor's resend window is 58.3 µs, slightly wider than the 56.5 µs before, because it rests on the data FIFO, which the control queue does not shorten. With the frame turn of row R19 it is 67.9 µs.
+     - tb/unit/mac control-queue checks (25 of 25 planted faults caught). rates_bidir_hit and rates_bidir_miss (largest round trip). Every long case under the 58.3 µs window (runs/tb-long-9.md), and under the 67.9 µs window since row R19 (runs/tb-long-11.md).
      - closed (round trip 11.6 and 14.3 µs at the most, runs/rates-1.md, and every long case passes on bc93707)
    * - R12
      - The miss queue has 12 entries on a written argument, and nothing in the RTL detected an overflow.
@@ -258,7 +258,7 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
    * - R17
      - The initiator took a timer expiry only while no ack or reject waited, so a steady ack stream could hold back every retransmit, and RETX_TIMEOUT had no bound under load.
      - medium
-     - An expiry and a waiting ack or reject are taken in turn, and the timer scan holds while an expiry waits. The TIMEOUT job then starts at most RETX_TIMEOUT + 1,842 engine cycles after its restart, plus the waits of the two jobs ahead of it (specification, section Initiator).
+     - An expiry and a waiting ack or reject are taken in turn, and the timer scan holds while an expiry waits. The TIMEOUT job then starts at most RETX_TIMEOUT + 1,864 engine cycles after its restart, plus the waits of the three jobs ahead of it (specification, section Initiator).
      - tb/unit/ini expiry_during_back_to_back_acks (no TIMEOUT in 8,800 cycles and 312 acks on the earlier initiator).
      - closed (tb/unit/ini passes). The resend frame is a frame job, which row R19 bounds.
    * - R18
@@ -270,6 +270,6 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
    * - R19
      - Acks and rejects went ahead of every frame job, so acks arriving back to back could hold a resend frame back after its TIMEOUT job without bound.
      - medium
-     - After an ACK or REJECT job a ready frame goes before the next ACK or REJECT, so a ready frame waits at most 2,233 engine cycles with no expiry found (specification, section Initiator). The frame that goes ahead of a waiting ack can be a resend from the first unacknowledged byte that the ack replaces, so the monitor's resend window gained the ack's wait at the initiator, 6.49 µs (specification, section Budgets).
-     - tb/unit/ini frame_turn_under_ack_stream (0 of 3 resend frames while 280 acks were taken on the earlier initiator). long_resets under the new window (it saw a resend 59.2 µs after its ack under the 58.3 µs window).
+     - After an ACK or REJECT job a ready frame goes before the next ACK or REJECT, so a ready frame waits at most 2,233 engine cycles with no expiry found (specification, section Initiator). The frame that goes ahead of a waiting ack can be a resend from the first unacknowledged byte that the ack replaces, so while an ack waits for it no descriptor and no second expiry goes first, and the monitor's resend window gained the ack's wait at the initiator, 9.65 µs (specification, section Budgets).
+     - tb/unit/ini frame_turn_under_ack_stream (0 of 3 resend frames while 280 acks were taken on the earlier initiator). long_resets (a resend 67.8 µs after its ack when descriptors and expiries could also go ahead of a waiting ack).
      - closed (tb/unit/ini passes). A descriptor still waits behind every waiting ack and reject.

@@ -220,7 +220,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - RETX_TIMEOUT
      - RW
      - 83,333
-     - Retransmit timeout in engine cycles ([23:0], 1 ms at reset). Each in-flight entry is compared with it once per scan of the 128 entries, which takes 128 cycles and stands still while a found expiry waits for the initiator. With no other expiry found first, the TIMEOUT job starts at most RETX_TIMEOUT + 1,842 cycles after the restart, plus what the job under way and one ACK or REJECT job wait for their context results, the payload stream and the completion output. An expiry is seen only if a compare falls while the 24-bit count since the restart lies between this value and 2^24 − 1, and is otherwise seen 2^24 cycles (201 ms) later. The value must therefore be at most 2^24 minus the longest scan. The scan stands still for at most 1,716 cycles and the same waits for each expiry it finds, so a scan that finds 127 expiries takes at most 218,060 cycles plus those waits. A value below the loaded round trip is legal and causes resends that were not needed.
+     - Retransmit timeout in engine cycles ([23:0], 1 ms at reset). Each in-flight entry is compared with it once per scan of the 128 entries, which takes 128 cycles and stands still while a found expiry waits for the initiator. With no other expiry found first, the TIMEOUT job starts at most RETX_TIMEOUT + 1,864 cycles after the restart, plus what the job under way, one frame job and one ACK or REJECT job wait for their context results, the payload stream and the completion output. An expiry is seen only if a compare falls while the 24-bit count since the restart lies between this value and 2^24 − 1, and is otherwise seen 2^24 cycles (201 ms) later. The value must therefore be at most 2^24 minus the longest scan. The scan stands still for at most 1,716 cycles and the same waits for each expiry it finds, so a scan that finds 127 expiries takes at most 218,060 cycles plus those waits. A value below the loaded round trip is legal and causes resends that were not needed.
    * - 0x0022
      - RETRY_LIMIT
      - RW
@@ -540,7 +540,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - ACK covering bytes beyond a rewound send cursor
      - The cursor moves to the new head, so nothing acknowledged is sent again after the ack is seen.
    * - A timer expiry and an ack or reject at one initiator
-     - When a timer expiry and an ack or reject wait together, the initiator takes them in turn, so a due expiry waits for at most one ack or reject job. No descriptor or frame job starts while an expiry waits. After an ack or reject job, a frame that is ready goes before the next ack or reject. A descriptor waits behind every waiting ack, reject and expiry.
+     - When a timer expiry and an ack or reject wait together, the initiator takes them in turn, so a due expiry waits for at most one ack or reject job. After an ack or reject job, a frame that is ready goes before the next ack or reject, and while an ack waits for that frame nothing else goes ahead of it. No descriptor job starts while an expiry waits, and a frame job only as such a turn. A descriptor waits behind every waiting ack, reject and expiry.
    * - An ack or reject and data frames waiting in one MAC
      - At the builder the ack is taken first when the control queue has room. On the wire it goes at the next frame boundary, ahead of data frames already in the transmit FIFO, unless three control frames have gone ahead of ready data within the last 96 data entries. A frame that has started is never interrupted.
    * - PORT_MAC, PORT_IP or PORT_UDP write while a frame is sent

@@ -95,13 +95,14 @@ A target whose staging is full acks with a zero window instead of rejecting. The
 
 Each in-flight target has a retransmit timer of RETX_TIMEOUT engine cycles, restarted at entry creation, on ack progress, on a replay and on every resend. An expiry with fewer than RETRY_LIMIT resends so far rewinds the cursor to una and resends under the same connection number, starting with CONNECT_DATA (which an open target handles as DATA), or sends a probe when the window is zero. The expiry after RETRY_LIMIT resends fails every held message of the target with reason 1 (timeout), or 2 (link down) when the port's RXC is missing at that moment. A failure closes the send state, sets the chain empty and una to nxt, so the next message starts with CONNECT_DATA under a new number. With RETRY_LIMIT = 8 a dead target gets eight resends and fails at the ninth expiry, 9 ms after the last progress with the reset values.
 
-The timers are compared one entry per engine cycle, so each entry is compared once in 128 cycles. The scan stands still while a found expiry waits, and the two entries behind it in the read and compare stages are compared as soon as it is taken. When a timer expiry and an ack or reject wait together, the initiator takes them in turn, so a due expiry waits for at most one ack or reject job. No descriptor or frame job starts while an expiry waits. With no other expiry found first, the TIMEOUT job of an entry therefore starts at most RETX_TIMEOUT + 1,842 engine cycles after its restart (22.1 µs beyond the timeout), plus what the two jobs ahead of it wait for their context results, for the payload stream and at the completion output. The terms are:
+The timers are compared one entry per engine cycle, so each entry is compared once in 128 cycles. The scan stands still while a found expiry waits, and the two entries behind it in the read and compare stages are compared as soon as it is taken. When a timer expiry and an ack or reject wait together, the initiator takes them in turn, so a due expiry waits for at most one ack or reject job. No descriptor job starts while an expiry waits, and a frame job only when a waiting ack gives it its turn (below). With no other expiry found first, the TIMEOUT job of an entry therefore starts at most RETX_TIMEOUT + 1,864 engine cycles after its restart (22.4 µs beyond the timeout), plus what the three jobs ahead of it wait for their context results, for the payload stream and at the completion output. The terms are:
 
 - 128 cycles until the expiry is seen. The first compare after the count reaches RETX_TIMEOUT falls within 128 cycles, and the expiry reaches the sequencer in the next cycle. A value below 3 gives 131 cycles, because the first compare of a new start time comes three cycles after the restart at the earliest.
 - 782 cycles for the rest of the job under way, which started at least one cycle before the expiry was seen. An ACK or REJECT under way is already the one ack job, so the longest here is the TIMEOUT of another entry that fails 128 one-block messages, 13 cycles for the entry and the operation, 2 for the free walk and 6 for each block freed with its completion.
+- 22 cycles for the frame job of a ready frame that the ack gives its turn to.
 - 932 cycles for one ACK or REJECT job. The longest is an ACK that covers 128 one-block messages, 19 cycles for the target lookup, 6 for the entry load, 128 for the block walk, 6 for each block freed with its completion and 11 for the other steps.
 
-A descriptor job takes at most 519 cycles and a frame job 22, so neither sets the bound. The turn of a ready frame (below) holds back only acks and rejects, and a frame never starts while an expiry waits, so it adds nothing here. Each expiry found first adds at most its own TIMEOUT job, one more ACK or REJECT job and the job under way when it was found.
+A descriptor job takes at most 519 cycles, and none starts while an expiry waits. Each expiry found first adds at most its own TIMEOUT job, one more ACK or REJECT job and the job under way when it was found.
 
 After an ACK or REJECT job, a frame that is ready goes before the next ACK or REJECT. A frame is ready when the sendable scan has picked its entry, the payload stream is idle and no header waits at the MAC. With acks arriving back to back, a ready frame therefore waits for at most one ACK or REJECT job, plus an expiry or descriptor job by the rules above. With no expiry found after it is ready, its frame job starts at most 2,233 engine cycles (26.8 µs) after it is ready, plus what the jobs ahead of it wait for their context results, for the payload stream and at the completion output. The terms are:
 
@@ -109,7 +110,7 @@ After an ACK or REJECT job, a frame that is ready goes before the next ACK or RE
 - 932 cycles for one ACK or REJECT job.
 - 519 cycles for one descriptor job, when it is the descriptors' turn.
 
-Each expiry found meanwhile adds its own TIMEOUT job. An ack or reject held back for a ready frame also waits for those expiries, so acks and expiries strictly alternate only while no frame is ready.
+Each expiry found meanwhile adds its own TIMEOUT job. While an ack or reject waits for a ready frame, no descriptor starts and no expiry whose turn it is not, because the frame can carry bytes that the ack covers (section Budgets). An ack or reject therefore waits for at most one TIMEOUT job and one frame job beyond the job under way.
 
 A frame can wait behind a full transmit FIFO and the control frames sent ahead of it, up to 56.3 µs (section Budgets), before it reaches the wire. A resend asked for just before an ack reached the initiator can therefore leave after that ack and after the completion it caused. Its payload was read from the replay buffer when the frame was built, so it is still the message's own data.
 
@@ -950,13 +951,13 @@ The ack round trip of a data frame adds its own wire time (at most 10.86 µs), t
 Resends from an old first unacknowledged byte. A timeout resend that the initiator asked for just before an ack reached it is built from the first unacknowledged byte that the ack replaced. The wire monitor of the top-level testbench must accept such a frame for as long as it can still be queued after the ack was seen at the sending port's pins:
 
 - the ack reaches the initiator 2.0 µs after the pins (assumed, as above)
-- after an ACK or REJECT job the ack waits there for the frame job of a ready frame and, when it is the descriptors' turn, one descriptor job (section Initiator), so the ready frame can be the resend, 519 + 22 = 541 engine cycles, 6.49 µs
+- the ack waits there for at most one TIMEOUT job and the frame job of a ready frame (section Initiator), and that frame can be a resend from the first unacknowledged byte that the TIMEOUT job rewound to, 782 + 22 = 804 engine cycles, 9.65 µs
 - three acks can be built ahead of the resend, 0.65 µs
 - at most 512 data entries are ahead of it, because the frame in the builder was taken with room and the FIFO holds 512, and no data entry takes longer than 80 ns on the wire (a zero-length probe is nine entries and 90 bytes), 40.96 µs
 - control frames sent ahead of ready data are limited by the credit to (96 + 512) ÷ 32 = 19, and one more may be on the wire or go while no data frame is ready, 20 × 0.72 = 14.4 µs
 - the resend's own 12 entries and the crossing to its first byte, 0.28 µs
 
-The sum is 2.0 + 6.49 + 0.65 + 40.96 + 14.4 + 0.28 = 64.8 µs. An expiry found while the ack waits adds its TIMEOUT job, which the sum leaves out. The monitor's earlier window of 58.3 µs had no wait at the initiator, because an ack then went ahead of every frame, and long_resets saw a resend 59.2 µs after the ack that covered it once the ready frame took its turn.
+The sum is 2.0 + 9.65 + 0.65 + 40.96 + 14.4 + 0.28 = 67.9 µs. The monitor's earlier window of 58.3 µs had no wait at the initiator, because an ack then went ahead of every frame. Once a ready frame took its turn ahead of acks while descriptors and any number of expiries could also go first, long_resets saw a resend 67.8 µs after the ack that covered it.
 
 Latency of a new 256-byte message on an idle port with the other ports at full load, from the descriptor's last word at the host pins to the first payload byte at the RGMII pins:
 

@@ -12,10 +12,11 @@ FRAME_BLOCKS = 5
 CYCLES_PER_SECOND = 125_000_000
 
 # A frame can reach the wire long after the initiator asked for it: 2 us for the ack from the
-# pins to the initiator, three acks built ahead, a full transmit FIFO (512 entries at up to
-# 80 ns each), 20 control frames sent ahead under the MAC's credit, and the frame's own start.
+# pins to the initiator, its wait there behind a TIMEOUT job and a ready frame (804 engine
+# cycles of 12 ns), three acks built ahead, a full transmit FIFO (512 entries at up to 80 ns
+# each), 20 control frames sent ahead under the MAC's credit, and the frame's own start.
 # Until then a frame may still follow the first unacknowledged byte that a later ack replaced.
-REQUEST_LAG_NS = 2000 + 650 + 512 * 80 + 20 * 720 + 280
+REQUEST_LAG_NS = 2000 + 804 * 12 + 650 + 512 * 80 + 20 * 720 + 280
 
 # A core reset loses the frames in the transmit FIFOs, so the next frame of a target may start
 # beyond the last one seen

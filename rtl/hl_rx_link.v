@@ -493,7 +493,9 @@ module hl_rx_link (
                     accepting <= 1'b0;
                 if (crc_ok)
                     peer_ack <= header_ack;
-                if (advance) begin
+                // A fresh RDY in the gap beat has just cleared expected, and the
+                // packet it follows must not move it off zero.
+                if (advance && !cleared) begin
                     expected        <= expected + 8'd1;
                     nak_outstanding <= 1'b0;
                 end

@@ -341,6 +341,7 @@ module initiator #(
 
     wire tx_idle     = rows_sendable == 16'd0 && !strm_busy && !txi_valid;
     wire frame_ready = pick_valid && !strm_busy && !txi_valid;
+    wire ack_gives_turn = frame_ready && frame_turn;
 
     // RECEIVED HEADER
     reg  [3:0]  r_opcode;
@@ -609,9 +610,11 @@ module initiator #(
             // An expiry and an ack or reject that wait together are taken in
             // turn, so a due expiry waits for at most one ack or reject job.
             // A ready frame also goes before the next ack or reject, so acks
-            // arriving back to back cannot hold a resend back.
+            // arriving back to back cannot hold a resend back. While an ack
+            // waits for that frame, nothing else goes ahead of the ack, because
+            // the frame can still carry bytes the ack covers.
             S_IDLE: begin
-                if (rxa_valid && !(tmr_expired && expiry_turn) && !(frame_ready && frame_turn)) begin
+                if (rxa_valid && !(tmr_expired && expiry_turn) && !ack_gives_turn) begin
                     expiry_turn <= 1'b1;
                     frame_turn  <= 1'b1;
                     rxa_ready  <= 1'b1;
@@ -628,7 +631,7 @@ module initiator #(
                     cam_key    <= {rxa_thdr[23:16], rxa_thdr[31:24]};
                     job        <= rxa_thdr[3:0] == 4'd4 ? JOB_REJECT : JOB_ACK;
                     state      <= S_RX_FIND;
-                end else if (tmr_expired) begin
+                end else if (tmr_expired && !(rxa_valid && !expiry_turn)) begin
                     expiry_turn <= 1'b0;
                     tmr_take  <= 1'b1;
                     job       <= JOB_TIMEOUT;
@@ -636,7 +639,7 @@ module initiator #(
                     ret_state <= S_TIMER;
                     step      <= 3'd0;
                     state     <= S_LOAD;
-                end else if (desc_valid && (!serve_frame || !frame_ready)) begin
+                end else if (desc_valid && !(rxa_valid && ack_gives_turn) && (!serve_frame || !frame_ready)) begin
                     desc_ready  <= 1'b1;
                     serve_frame <= 1'b1;
                     d_target    <= desc_target;

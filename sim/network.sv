@@ -7,8 +7,8 @@ module network
     // A frame can reach the wire long after the initiator asked for it, and may still follow a
     // first unacknowledged byte that a later ack has replaced. The terms are those of the
     // specification's resend window, the ack's wait behind a descriptor and a ready frame at
-    // the initiator (541 engine cycles of 12 ns) among them.
-    parameter real RESEND_WINDOW_NS = 2000.0 + 650.0 + 541.0 * 12.0 + 512.0 * 80.0 + 20.0 * 720.0 + 280.0
+    // the initiator behind a TIMEOUT job and a ready frame (804 engine cycles of 12 ns) among them.
+    parameter real RESEND_WINDOW_NS = 2000.0 + 650.0 + 804.0 * 12.0 + 512.0 * 80.0 + 20.0 * 720.0 + 280.0
 ) (
     input  wire        nic_tx_toggle [0:3],
     input  wire [15:0] nic_tx_len [0:3],
