@@ -18,6 +18,18 @@ all:
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/run.txt
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/duplicate.txt
 
+# Fresh ready beat in the gap beat after a good trailer (not in CI). A failing
+# case is a fault of hl_rx_link, so the target exits non-zero.
+PROBE_RX_LINK ?= $(ROOT)/rtl/hl_rx_link.v
+
+probe-fresh-gap:
+	@mkdir -p $(BUILD)
+	@iverilog -g2012 -s tb_rx_fresh_gap -o $(BUILD)/tb_rx_fresh_gap.vvp tb_rx_fresh_gap.v $(PROBE_RX_LINK) \
+		$(ROOT)/rtl/hl_crc32.v $(ROOT)/rtl/hl_pad.v
+	@vvp -n $(BUILD)/tb_rx_fresh_gap.vvp | tee $(BUILD)/fresh_gap.txt | grep -v finish
+	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/fresh_gap.txt \
+		|| { echo "FAIL probe-fresh-gap, see $(BUILD)/fresh_gap.txt"; exit 1; }
+
 # Place and route of the edge clocks and I/O cells on the board pins (not in CI).
 prim:
 	@mkdir -p $(BUILD)/prim
@@ -49,4 +61,4 @@ ooc:
 		> $(OOC)/nextpnr.log 2>&1; status=$$?; grep -E "Max frequency" $(OOC)/nextpnr.log | tail -3; \
 		exit $$status
 
-.PHONY: all prim ooc
+.PHONY: all prim ooc probe-fresh-gap
