@@ -15,6 +15,19 @@ $(OBJ)/Vtb_ini: $(SRC) tb_ini.sv
 run: $(OBJ)/Vtb_ini
 	$(OBJ)/Vtb_ini
 
+# Descriptor wait under an ack stream (not in CI). PROBE_INITIATOR may name a
+# copy of the initiator, and PROBE_ARGS may set +spacing=N.
+PROBE_INITIATOR ?= $(RTL)/initiator.v
+PROBE_SRC := $(RTL)/ram_sdp.v $(RTL)/ram_sdp_lut.v $(RTL)/ini_cam.v $(RTL)/ini_timer.v $(RTL)/ini_stream.v \
+       $(PROBE_INITIATOR)
+PROBE_OBJ := $(OUT)/obj_desc_wait
+
+probe-descriptor-wait:
+	mkdir -p $(PROBE_OBJ)
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+		--top-module tb_ini_desc_wait --Mdir $(PROBE_OBJ) -o Vtb_ini_desc_wait $(PROBE_SRC) tb_ini_desc_wait.sv
+	$(PROBE_OBJ)/Vtb_ini_desc_wait $(PROBE_ARGS)
+
 lint:
 	verilator --lint-only -Wall --top-module initiator $(SRC)
 
@@ -44,4 +57,4 @@ mutants:
 clean:
 	rm -rf $(OBJ)
 
-.PHONY: all run lint ooc ooc-pair mutants clean
+.PHONY: all run probe-descriptor-wait lint ooc ooc-pair mutants clean
