@@ -58,4 +58,4 @@ A stream like case c cannot last. Acks that free blocks come no faster than the 
 
 ## Not run
 
-The ACK job lengths come from the testbench's context model, not from the context cache, whose hit and miss latencies differ. Only one Verilator seed was run, and the phases are the only variation of the arrival times. REJECT jobs, expiries, ready frames of other targets and more than one descriptor were not part of the stream, and the 128-block burst was not run. The default `make -C tb/unit/ini` target was not rerun, since tb_ini.sv and the initiator are unchanged.
+The ACK job lengths come from the testbench's context model, not from the context cache, whose hit and miss latencies differ. Only one Verilator seed was run, and the phases are the only variation of the arrival times. REJECT jobs, expiries, ready frames of other targets and more than one descriptor were not part of the stream, and the 128-block burst was not run. The default `make -C tb/unit/ini` target, with tb_ini.sv and the initiator unchanged, was run with the new Makefile and passed (34 passed, 0 failed).
