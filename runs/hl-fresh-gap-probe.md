@@ -49,4 +49,4 @@ A peer that follows the training rules cannot produce this sequence, for two rea
 
 ## Not run
 
-The probe was not run in Verilator or against the full host_link with its training state machine and transmit side, so how a lone fresh RDY would reach the receiver through training was not examined. The default `make -C tb/unit/hl` target, whose files are unchanged, was run with the new Makefile and passed (30 passed, 0 failed).
+The probe was not run in Verilator or against the full host_link with its training state machine and transmit side, so how a lone fresh RDY would reach the receiver through training was not examined. The default `make -C tb/unit/hl` target, whose files are unchanged, was run with the new Makefile and passed (tb_host_link 27 passed, tb_rx_duplicate 30 passed, 0 failed in each).
