@@ -259,8 +259,9 @@ module tb_ini;
     logic [15:0] q_target;
     logic [255:0] q_args;
     bit          ctx_stall;
+    bit          ctx_hold;           // op_ready held low by the test
 
-    assign op_ready = !rst && !ctx_busy && !ctx_stall;
+    assign op_ready = !rst && !ctx_busy && !ctx_stall && !ctx_hold;
 
     function automatic logic [255:0] pack_ctx(input int t);
         logic [255:0] w = 0;
@@ -855,6 +856,34 @@ module tb_ini;
         end
     end
 
+    // ACK TURN WATCH
+    // Rxa, descriptor and frame handshakes, TIMEOUT issues and cycles with no
+    // descriptor offered, by cycle.
+    bit     gap_watch;
+    longint gap_takes [$];
+    longint gap_descs [$];
+    longint gap_frames [$];
+    longint gap_unoffered [$];
+    longint gap_timeouts [$];
+    int     gap_timeout_targets [$];
+
+    always @(posedge clk) begin
+        if (gap_watch) begin
+            if (rxa_valid && rxa_ready)
+                gap_takes.push_back(cycle);
+            if (desc_valid && desc_ready)
+                gap_descs.push_back(cycle);
+            if (!desc_valid)
+                gap_unoffered.push_back(cycle);
+            if (txi_valid && txi_ready)
+                gap_frames.push_back(cycle);
+            if (op_valid && op_ready && op_code == 3'd4) begin
+                gap_timeouts.push_back(cycle);
+                gap_timeout_targets.push_back(int'(op_target));
+            end
+        end
+    end
+
     // Window update for a target with held bytes: current connection and
     // generation, ack at una, so every one runs an ACK operation.
     function automatic logic [191:0] window_update(input int t);
@@ -903,6 +932,10 @@ module tb_ini;
         turn_target = -1; turn_headers.delete(); turn_ends.delete(); ack_takes.delete();
         watched_ops = 0;
         for (int t = 0; t < NT; t++) op_watched[t] = 0;
+        ctx_hold = 0;
+        gap_watch = 0;
+        gap_takes.delete(); gap_descs.delete(); gap_frames.delete(); gap_unoffered.delete();
+        gap_timeouts.delete(); gap_timeout_targets.delete();
         retx_timeout_cycles = 24'd3000;
         retry_limit = 4'd8;
         port_link_up = 1'b1;
@@ -1850,6 +1883,124 @@ module tb_ini;
             p_silent[44] = 0;
             p_silent[45] = 0;
             turn_target = -1;
+            wait_done(200000);
+        end
+        finish_test();
+
+        // ACK HELD FOR ONE FRAME
+        // Targets 70 to 73 are silent and fall due while op_ready is held low
+        // under the ACK job of a window update for target 74, which opens the
+        // window of 74's held bytes. A second window update then waits at rxa
+        // with a frame ready in its turn, four expiries due and the descriptor
+        // of target 75 offered. Until that ack is taken, at most one TIMEOUT,
+        // exactly one frame and no descriptor may go ahead of it. Target 74
+        // starts RETX / 2 after the others, so its own expiry falls after the
+        // measurement.
+        test_name = "ack_waits_for_one_frame_only";
+        reset_all();
+        begin
+            localparam int RETX = 3000;
+            localparam int FIRST_EXPIRING = 70;
+            localparam int EXPIRING = 4;
+            localparam int FRAME_TARGET = 74;
+            localparam int DESC_TARGET = 75;
+            localparam int DUE_MARGIN = 400;
+            localparam int SERVE_BOUND = 3000;
+            longint created, released, first_take, second_take;
+            int timeouts_ahead, frames_ahead, descs_ahead, unoffered_ahead, descs_after;
+            bit early_expiry;
+            bit expiry_served [int];
+
+            retx_timeout_cycles = 24'(RETX);
+            retry_limit = 4'd15;
+            first_window = 1;
+            p_window = 8;
+            for (int t = FIRST_EXPIRING; t < FIRST_EXPIRING + EXPIRING; t++) begin
+                p_silent[t] = 1;
+                send_message(t, 256, 3600 + t);
+            end
+            for (int i = 0; i < 20000 && frames_sent < EXPIRING; i++)
+                @(posedge clk);
+            created = cycle;
+            repeat (RETX / 2) @(posedge clk);
+            @(negedge clk);
+            p_silent[FRAME_TARGET] = 1;
+            send_message(FRAME_TARGET, 2048, 3600 + FRAME_TARGET);
+            for (int i = 0; i < 20000 && frames_sent < EXPIRING + 1; i++)
+                @(posedge clk);
+            if (frames_sent != EXPIRING + 1)
+                fail($sformatf("%0d first frames, expected %0d", frames_sent, EXPIRING + 1));
+            repeat (200) @(posedge clk);
+
+            // first ack held in its job until every expiry is due
+            @(negedge clk);
+            gap_watch = 1;
+            ctx_hold = 1;
+            ack_q.push_back('{cycle, window_update(FRAME_TARGET)});
+            ack_q.push_back('{cycle, window_update(FRAME_TARGET)});
+            while (cycle < created + RETX + DUE_MARGIN)
+                @(posedge clk);
+            @(negedge clk);
+            send_message(DESC_TARGET, 256, 3600 + DESC_TARGET);
+            @(negedge clk);
+            ctx_hold = 0;
+            released = cycle;
+            for (int i = 0; i < 5000 && gap_takes.size() < 2; i++)
+                @(posedge clk);
+            repeat (SERVE_BOUND) @(posedge clk);
+            gap_watch = 0;
+
+            if (gap_takes.size() < 2) begin
+                fail($sformatf("%0d of the two window updates taken", gap_takes.size()));
+            end else begin
+                first_take = gap_takes[0];
+                second_take = gap_takes[1];
+                if (first_take >= created + RETX)
+                    fail("first window update taken after the expiries fell due");
+                foreach (gap_timeouts[i]) begin
+                    if (gap_timeouts[i] <= first_take)
+                        early_expiry = 1;
+                    else if (gap_timeouts[i] < second_take)
+                        timeouts_ahead++;
+                    if (gap_timeouts[i] > first_take && gap_timeouts[i] <= second_take + SERVE_BOUND &&
+                        gap_timeout_targets[i] >= FIRST_EXPIRING &&
+                        gap_timeout_targets[i] < FIRST_EXPIRING + EXPIRING)
+                        expiry_served[gap_timeout_targets[i]] = 1;
+                end
+                foreach (gap_frames[i])
+                    if (gap_frames[i] > first_take && gap_frames[i] < second_take)
+                        frames_ahead++;
+                foreach (gap_descs[i])
+                    if (gap_descs[i] > first_take && gap_descs[i] < second_take)
+                        descs_ahead++;
+                    else if (gap_descs[i] >= second_take)
+                        descs_after++;
+                foreach (gap_unoffered[i])
+                    if (gap_unoffered[i] >= released && gap_unoffered[i] < second_take)
+                        unoffered_ahead++;
+                $display("  ahead of the held ack: %0d TIMEOUT, %0d frames, %0d descriptors in %0d cycles; afterwards %0d of %0d expiries and %0d descriptors served",
+                         timeouts_ahead, frames_ahead, descs_ahead, second_take - first_take,
+                         expiry_served.size(), EXPIRING, descs_after);
+                if (early_expiry)
+                    fail("a TIMEOUT was issued before the first window update was taken");
+                if (unoffered_ahead != 0)
+                    fail($sformatf("descriptor not offered for %0d cycles while the ack waited", unoffered_ahead));
+                if (descs_ahead != 0)
+                    fail($sformatf("%0d descriptors taken ahead of the held ack", descs_ahead));
+                if (timeouts_ahead > 1)
+                    fail($sformatf("%0d TIMEOUT jobs ahead of the held ack, at most one allowed", timeouts_ahead));
+                if (frames_ahead != 1)
+                    fail($sformatf("%0d frames ahead of the held ack, expected exactly one", frames_ahead));
+                if (expiry_served.size() != EXPIRING)
+                    fail($sformatf("%0d of %0d expiries served within %0d cycles of the held ack",
+                                   expiry_served.size(), EXPIRING, SERVE_BOUND));
+                if (descs_after != 1)
+                    fail($sformatf("%0d descriptors taken within %0d cycles after the held ack, expected one",
+                                   descs_after, SERVE_BOUND));
+            end
+
+            for (int t = FIRST_EXPIRING; t <= DESC_TARGET; t++)
+                p_silent[t] = 0;
             wait_done(200000);
         end
         finish_test();
