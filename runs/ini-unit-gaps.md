@@ -82,7 +82,7 @@ PASS frame_turn_under_ack_stream (frames 12, connects 5, replays 0, ignored 0)
 
 ## One frame ahead of a held ack
 
-The dispatch now also limits what goes ahead of an ack that gives its turn to a ready frame. While the ack or reject waits for that frame, no descriptor starts and no expiry whose turn it is not, because the frame can carry bytes that the ack covers. The ack therefore waits for at most one TIMEOUT job and one frame job beyond the job under way (specification, section Initiator). The initiator of main (a125ce9) let a descriptor and every expiry found meanwhile go first.
+The dispatch now also limits what goes ahead of an ack that gives its turn to a ready frame. While the ack or reject waits for that frame, no descriptor starts and no expiry whose turn it is not, because the frame can carry bytes that the ack covers. The ack therefore waits for at most one TIMEOUT job and one frame job beyond the job under way (specification, section Initiator). The initiator of a125ce9 let a descriptor and every expiry found meanwhile go first.
 
 ack_waits_for_one_frame_only sends one-block messages to the silent targets 70 to 73 with a first window of one block, and 1,500 cycles later a 2,048-byte message to target 74, which sends its first block and then holds seven blocks outside its window. Two window updates for 74 are then offered together. The testbench holds op_ready low under the first one's ACK operation until 400 cycles past the RETX_TIMEOUT (3,000 cycles) of the four entries, and offers the descriptor of target 75 meanwhile. When that ACK job ends, the second window update waits at rxa with 74's frame ready in its turn, four expiries due and the descriptor offered. Between the two rxa handshakes the case requires:
 
@@ -91,12 +91,12 @@ ack_waits_for_one_frame_only sends one-block messages to the silent targets 70 t
 - no descriptor taken, with desc_valid high from the release of op_ready,
 - no TIMEOUT before the first window update is taken.
 
-Within 3,000 cycles of the second handshake every one of the four expiring targets must have had its TIMEOUT and the descriptor must have been taken. The old initiator was built from `git show main:rtl/initiator.v` in a scratch folder outside the repository, with the other sources and the testbench of the working tree and the Verilator command of tb/unit/ini/Makefile. A second scratch copy of the working-tree initiator ties ack_gives_turn low, so that the ack no longer waits for the frame.
+Within 3,000 cycles of the second handshake every one of the four expiring targets must have had its TIMEOUT and the descriptor must have been taken. The old initiator was built from the initiator of a125ce9 in a scratch folder outside the repository, with the other sources and the testbench of ed0dddb and the Verilator command of tb/unit/ini/Makefile. A second scratch copy of the initiator of ed0dddb ties ack_gives_turn low, so that the ack no longer waits for the frame.
 
 | Initiator | TIMEOUT ahead | Frames ahead | Descriptors ahead | Unit test |
 |---|---|---|---|---|
 | Working tree, `make -B -C tb/unit/ini` | 1 | 1 | 0 | 35 passed, 0 failed |
-| main (a125ce9), scratch copy | 4 | 1 | 1 | 34 passed, 1 failed |
+| a125ce9, scratch copy | 4 | 1 | 1 | 34 passed, 1 failed |
 | Working tree with ack_gives_turn tied low, scratch copy | 1 | 0 | 0 | 33 passed, 2 failed |
 
 Working tree:
@@ -107,7 +107,7 @@ PASS ack_waits_for_one_frame_only (frames 18, connects 16, replays 0, ignored 0)
 35 passed, 0 failed
 ```
 
-Initiator of main:
+Initiator of a125ce9:
 
 ```
   ahead of the held ack: 4 TIMEOUT, 1 frames, 1 descriptors in 1781 cycles; afterwards 4 of 4 expiries and 0 descriptors served
@@ -119,9 +119,9 @@ FAIL ack_waits_for_one_frame_only (4 errors)
 34 passed, 1 failed
 ```
 
-With ack_gives_turn tied low the case fails with `0 frames ahead of the held ack, expected exactly one`, and frame_turn_under_ack_stream fails too. The working-tree run used -B because the object folder held a binary built before the case was added. The cycle counts above run from the first handshake, so they include the 1,500 or so cycles of the held op_ready.
+With ack_gives_turn tied low the case fails with `0 frames ahead of the held ack, expected exactly one`, and frame_turn_under_ack_stream fails too. The run on ed0dddb used -B because the object folder held a binary built before the case was added. The cycle counts above run from the first handshake, so they include the 1,500 or so cycles of the held op_ready.
 
-The scratch copies of the working tree were also run with `+verilator+seed+2` to `+verilator+seed+4`, and the copy of main with seeds 2 and 3. Every working-tree run passed with 1 TIMEOUT, 1 frame and no descriptor ahead of the ack, and both runs of main failed with 4 TIMEOUT and 1 descriptor ahead.
+The scratch copies of ed0dddb were also run with `+verilator+seed+2` to `+verilator+seed+4`, and the copy of a125ce9 with seeds 2 and 3. Every run of ed0dddb passed with 1 TIMEOUT, 1 frame and no descriptor ahead of the ack, and both runs of a125ce9 failed with 4 TIMEOUT and 1 descriptor ahead.
 
 ## Not checked in the held-ack case
 
