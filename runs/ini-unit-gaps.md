@@ -95,9 +95,9 @@ Within 3,000 cycles of the second handshake every one of the four expiring targe
 
 | Initiator | TIMEOUT ahead | Frames ahead | Descriptors ahead | Unit test |
 |---|---|---|---|---|
-| Working tree, `make -B -C tb/unit/ini` | 1 | 1 | 0 | 35 passed, 0 failed |
+| ed0dddb, `make -B -C tb/unit/ini` | 1 | 1 | 0 | 35 passed, 0 failed |
 | a125ce9, scratch copy | 4 | 1 | 1 | 34 passed, 1 failed |
-| Working tree with ack_gives_turn tied low, scratch copy | 1 | 0 | 0 | 33 passed, 2 failed |
+| ed0dddb with ack_gives_turn tied low, scratch copy | 1 | 0 | 0 | 33 passed, 2 failed |
 
 Working tree:
 
