@@ -17,9 +17,9 @@ all:
 		|| { echo "FAIL hl_crc32.v differs from its generator"; exit 1; }
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/run.txt
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/duplicate.txt
+	@$(MAKE) --no-print-directory probe-fresh-gap
 
-# Fresh ready beat in the gap beat after a good trailer (not in CI). A failing
-# case is a fault of hl_rx_link, so the target exits non-zero.
+# Fresh ready beat in the gap beat after a good trailer. PROBE_RX_LINK runs it on another copy.
 PROBE_RX_LINK ?= $(ROOT)/rtl/hl_rx_link.v
 
 probe-fresh-gap:

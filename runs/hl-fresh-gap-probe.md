@@ -50,3 +50,14 @@ A peer that follows the training rules cannot produce this sequence, for two rea
 ## Not run
 
 The probe was not run in Verilator or against the full host_link with its training state machine and transmit side, so how a lone fresh RDY would reach the receiver through training was not examined. The default `make -C tb/unit/hl` target, whose files are unchanged, was run with the new Makefile and passed (tb_host_link 27 passed, tb_rx_duplicate 30 passed, 0 failed in each).
+
+## Fix
+
+hl_rx_link no longer advances the expected sequence in the check cycle that follows a fresh RDY (`advance && !cleared`), so the fresh start leaves it at 0 and the good packet before it is still written with ok = 1. On ed0dddb the probe gives 12 passed, 0 failed, and the default `make -C tb/unit/hl` target now runs it after the two unit testbenches (27, 30 and 12 passed, 0 failed). The probe on the hl_rx_link.v of a125ce9, through `PROBE_RX_LINK`, still fails with the two gap-beat checks. The host link alone was placed out of context on seeds 1 and 2 with `make -C tb/unit/hl ooc` and meets every clock:
+
+| Seed | clk_hrx (167) | clk_htx (167) | clk_engine (111) |
+|---|---|---|---|
+| 1 | 181.29 | 177.90 | 179.18 |
+| 2 | 175.35 | 174.40 | 184.30 |
+
+Seeds 3 to 5 were not run.
