@@ -21,6 +21,7 @@ Outside CI:
 | `make pnr-seeds` | the committed seed and the first three others side by side, then the release gate, which fails unless the committed seed and at least one other pass every check |
 | `make bit` | ecppack on the committed seed |
 | `make gate-sim`, `make fourstate`, `make coverage` | smoke cases on the synthesized netlist, the Icarus power-up run, line coverage |
+| `make -C tb/unit/ini probe-descriptor-wait` | a descriptor offered while acks stream in, back to back and at wire spacing; it fails while acks that free several blocks each can hold the descriptor (runs/ini-descriptor-wait-probe.md) |
 | `make release` | all of the above, with the seeds beside CI and the simulations, ending with `N passed, M failed`; it needs Debian's rumur and takes about three hours |
 
 The build folder is build/. Stages rebuild when the content of their inputs changes.
@@ -29,28 +30,35 @@ The build folder is build/. Stages rebuild when the content of their inputs chan
 
 Figures name the run record and the commit that made them.
 
-Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The commits after fa91023 add the initiator's full-table unit case, run records and documents, and leave the RTL, constraints and flow as they are.
+Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The tree after it (f54229a) changes the RTL, floorplan and flow, and its release run is under way:
+
+- The initiator keeps its window test in a register, which takes the test off the path into the sendable rows, and gives a ready frame its turn after an ack or reject job, so acks arriving back to back cannot hold a resend back. While an ack waits for that frame, nothing else goes ahead of it, and the resend window of the network monitor and the reference model grew from 58.3 to 67.9 µs by that wait (specification, section Budgets).
+- The host link receiver keeps the expected sequence at 0 when a fresh RDY falls in the gap beat after a good trailer.
+- The floorplan has regions for the host link's link layers, the work queues and the registers beside the cache and port regions.
+- CI runs its checks side by side (runs/ci-parallel.md), and new cases cover a stray ack's lookup time, stale connection numbers, frames and acks in turn, an SRAM read just before a write at the top level and the rate counter's turnarounds.
+
+Two release runs on the way there were stopped (runs/release-1.2-first.md). On d3fdf9e the region self-test had no cell for the new regions. On 78505e4 long_resets failed on a resend 67.8 µs after its ack, which the dispatch of ed0dddb fixed, and the third latency probe took 2,005.1 ns.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 35 minutes beside the release run; 23 passed, 0 failed in 22 minutes inside the release | .ci/run, 60f6e42; runs/release-1.1.md, fa91023 |
+| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed in 685 s inside the stopped release run; 23 passed, 0 failed in 10 minutes with the checks side by side, against 22 to 41 minutes one after another | runs/release-1.2-first.md, 78505e4; runs/ci-parallel.md, 284860e |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 32 with the full-table case | release CI, fa91023; tb/unit/ini, 64640c9 |
+| Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |
 | Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, fa91023 |
-| Long top-level cases | met | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles | runs/release-1.1.md, fa91023 |
+| Long top-level cases | met on fa91023, open on f54229a | 47 passed, 0 failed (22 cases with their reference checks and the model checks), 0 SRAM contention cycles; 47 passed, 2 failed on 78505e4 (long_resets), which passes on ed0dddb; long_sram_turnaround puts 80 SRAM reads within 64 ns before a write and fails without the read-to-write idle cycle | runs/release-1.1.md, fa91023; runs/release-1.2-first.md; runs/sram-read-write.md, c817c15 |
 | Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
 | Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.3 µs against 42 µs, 0 retransmits, miss queue at most 5 of 12; all-miss SRAM 45.5 % of cycles in commands and turnarounds against 49.5 % and 52.5 % busy at the pins against 55.0 % | runs/rates-3.md, 9a5e8e6; runs/release-1.1.md, fa91023 |
 | Rates, cases 2 and 3 (16 KB messages) | met | 0.933 Gb/s a port sending and receiving against 0.933 (the most a 16 KB message allows, 0.934 with every frame full), no short frame inside a message, host link 80 % and 91 % | runs/rates-2.md, a0dabc6; runs/release-1.1.md, fa91023 |
-| 2 µs latency, idle port, other ports loaded | met in simulation | 1,828.3, 1,852.7 and 1,957.2 ns | runs/release-1.1.md, fa91023 |
+| 2 µs latency, idle port, other ports loaded | missed on 78505e4 | 1,828.3, 1,852.7 and 1,957.2 ns on fa91023; 1,828.3, 1,836.7 and 2,005.1 ns on 78505e4 | runs/release-1.1.md, fa91023; runs/release-1.2-first.md, 78505e4 |
 | Murphi models | met | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, 0.06 to 156.13 s each; 15 seeded bugs caught | runs/release-1.1.md, fa91023; runs/model-protocol.md, runs/model-pipeline.md; seeded bugs on 1c093c4 and fa70a6d |
 | Line coverage of the RTL | met | 96.4 % of 4,444 lines over the smoke and long cases | runs/release-1.1.md, fa91023 |
 | Four-state power-up run | met | 110 passed, 0 failed | runs/release-1.1.md, fa91023 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.1.md, fa91023 |
-| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator with replay buffer 116.39 and 113.43 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound; the initiator alone misses on three of five seeds (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md and runs/ini-ooc.md (7d98d6c), runs/ctx-ooc.md |
+| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 138.60 to 142.80 MHz on seeds 1 to 5 and with the replay buffer 130.79 and 130.04 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (91d954d), runs/ctx-ooc.md |
 | Whole device placed and routed, every clock | met on all four seeds | clk_engine 92.68 (committed seed 1), 89.68, 93.31 and 92.85 MHz against 83.33; clk_core 131.65 to 155.23, clk_sram 173.70 to 188.25, clk_hrx 131.91 to 147.10, clk_htx 142.27 to 148.81, clk_rx 152.35 to 200.96 MHz against 125; 58 % of the logic cells, 190 of 208 EBRs | runs/release-1.1.md, fa91023 (placement of seed 1 in runs/release-1.1-placement.png) |
 | Hold and crossings of the whole device | met on all four seeds | 0 hold violations on 224,494 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/release-1.1.md, fa91023 |
-| Placement regions | met on all four seeds | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out) | runs/release-1.1.md, fa91023; runs/pnr-regions.md |
+| Placement regions | met on all four seeds | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions of f54229a, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) | runs/release-1.1.md, fa91023; runs/pnr-regions.md |
 | Release gate | met | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.1.md, fa91023; runs/release-gate.md |
 | Bitstream | met | packs from seed 1 (1,609,457 bytes) | runs/release-1.1.md, fa91023 |
 
@@ -58,9 +66,8 @@ Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with 
 
 Missed targets and failed steps:
 
-- **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md).
-- **Out-of-context margin of the initiator alone.** 118.69, 108.25, 110.10, 108.84 and 109.95 MHz on seeds 1 to 5 of 7d98d6c against 111, and three of five missed before the expiry turn as well. Every worst path runs from the working copy's window and sent count into the sendable rows, the test that the sending rule lengthened. With the replay buffer it meets 111 MHz on seeds 1 and 2 (runs/ini-ooc.md), and the whole device meets 83.33 MHz.
-- **Regions for the host link, work queues and registers.** Three floorplans were tried. Whole-unit regions and host-only regions routed far slower (runs/pnr-full-7.md). Regions for the link layers on their own clocks, with work-queue and register regions around their present place, met every clock and hold on seeds 1 and 2 of the release 1.0 netlist (clk_engine 85.27 and 92.34 MHz) and on seed 3 of the release 1.1 netlist (92.07 MHz), but seed 1 routed half again slower than the committed floorplan with 2.3 % margin, seed 3 took 5,268 s against 4,050, and seed 4 did not finish in time (runs/pnr-regions.md). They are not adopted, because no full set of four seeds has been run with them, so the floorplan has regions for the cache and the ports only.
+- **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md). With every cell in the whole device's cache region instead, seeds 1 to 3 give 110.52, 108.59 and 111.81 MHz. The worst path runs from the unregistered data RAM output through the way select and the syndrome trees, and only an output register, a stage more in the cache's pipeline, would remove it.
+- **2 µs latency under the all-miss load.** On 78505e4 the third probe of rates_latency took 2,005.1 ns. Its SEND miss took 684 ns against 516 for the other probes, waiting behind the SRAM traffic of the three loaded ports, whose new messages carry the same fill priority. Nothing in the design bounds that wait (runs/release-1.2-first.md).
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
 Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine.
@@ -69,18 +76,17 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 
 - With unbounded frame delay, connection numbers can come round and one message fails (M5, open). A reject that overtakes held acks can bring it back, and the protocol model bounds it the way it bounds the network.
 - Held acks: a controller that withholds segment credits for longer than RETRY_LIMIT retransmit timeouts (9 ms with the reset values) makes its senders fail their messages with reason 1, and a fresh start begun by the controller alone drops the segments in the NIC's retry buffer while the sender completes them as delivered.
-- The ack round-trip bound of 42 µs assumes 1.4 µs for the controller's link-layer ack, and the network monitor's resend window of 58.3 µs is wider than the 56.5 µs it replaced, because it rests on the data FIFO ahead of the control queue.
+- The ack round-trip bound of 42 µs assumes 1.4 µs for the controller's link-layer ack, and the network monitor's resend window of 67.9 µs is wider than the 56.5 µs of the design before the control queue, because it rests on the data FIFO ahead of the control queue and on an ack's wait for a ready frame at the initiator.
 - To stay under five minutes, the protocol runs with two losses and a duplicate, a duplicate and a reclaim, or engine resets let a frame be overtaken by one later frame only, and the pipeline run with a double-bit error has three operations (runs/model-protocol.md, runs/model-pipeline.md).
 - The SRAM load passes the customer's 70 % figure below 95-byte messages, and with the write-through cache an all-hit load of 1-byte messages reaches 100 % (R7, accepted with its arithmetic).
 - 0.78 % of wrong SRAM addresses go undetected by SECDED (none with fewer than four wrong bits), and a wrong A[0] is not covered.
-- No top-level case puts an SRAM read within 64 ns before a write, so a missing read-to-write idle cycle is caught only by the model checks of tb_models and the context cache's unit test.
-- The rates check of SRAM command and turnaround cycles would pass a counter that misses every turnaround, as the earlier one did. Only a cross-check against the SRAM model's trace shows that the counter finds them (runs/rates-3.md).
+- The rate counter's turnarounds are checked against a second count at the SRAM pins, but both use the same command decode, so a fault in that decode would move both counts alike (runs/rates-turnaround-check.md).
 - The replay buffer's block-table read is exempt from the registered-boundary rule, and the work queues' egress leaves idle cycles at packet boundaries (3 to 6 %).
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
-- The bound on a timer expiry (RETX_TIMEOUT + 1,842 engine cycles and the waits of two jobs) ends where the TIMEOUT job starts. The resend frame is a frame job, which acks and expiries still go ahead of, so a steady stream of acks can hold it back.
-- The full-table case of the initiator's unit test fails the earlier lookup only through the hang. Its 48-cycle limit on a stray ack was never seen to fail, and strays with a stale connection number in a full table are not tested.
-- By reading hl_rx_link: a RDY with fresh = 1 in the gap beat right after a good trailer clears the expected sequence a cycle before that trailer's check advances it, which would leave it at 1. The training rules put TS beats ahead of any fresh RDY, so a peer that follows them cannot send it there. Not simulated.
+- A descriptor waits behind every waiting ack, reject and expiry. Acks arrive at most once in 56 engine cycles, so the queue empties while ACK jobs are shorter than that, but acks that each free three or four blocks held a descriptor for up to 765 cycles in the probe of runs/ini-descriptor-wait-probe.md (`make -C tb/unit/ini probe-descriptor-wait`, outside CI, 26 passed and 5 failed), and a stream of acks that never stops holds it for good. No bound is stated.
+- The stray-ack limit of the full-table case is 24 cycles against 20 measured, so a lookup up to 4 cycles slower passes (runs/ini-unit-gaps.md).
 - A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER (runs/mac-start-rule.md).
+- A ready frame that goes ahead of a waiting ack can resend bytes that the ack covers, which the target drops as duplicates.
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
 - Pause frames (IEEE 802.3x) are not built.
 - The protocol model's windows of at most two blocks always have half the window open, so the model does not exercise the sending rule at window edges, and a remote sender that cuts frames at the window edge still gets 0.928 Gb/s into the NIC (runs/rates-2.md).
