@@ -55,7 +55,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 | Line coverage of the RTL | met | 96.4 % of 4,444 lines over the smoke and long cases | runs/release-1.1.md, fa91023 |
 | Four-state power-up run | met | 110 passed, 0 failed | runs/release-1.1.md, fa91023 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.1.md, fa91023 |
-| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 138.60 to 142.80 MHz on seeds 1 to 5 and with the replay buffer 130.79 and 130.04 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (91d954d), runs/ctx-ooc.md |
+| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 134.55 to 144.22 MHz on seeds 1 to 5 and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md |
 | Whole device placed and routed, every clock | met on all four seeds | clk_engine 92.68 (committed seed 1), 89.68, 93.31 and 92.85 MHz against 83.33; clk_core 131.65 to 155.23, clk_sram 173.70 to 188.25, clk_hrx 131.91 to 147.10, clk_htx 142.27 to 148.81, clk_rx 152.35 to 200.96 MHz against 125; 58 % of the logic cells, 190 of 208 EBRs | runs/release-1.1.md, fa91023 (placement of seed 1 in runs/release-1.1-placement.png) |
 | Hold and crossings of the whole device | met on all four seeds | 0 hold violations on 224,494 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/release-1.1.md, fa91023 |
 | Placement regions | met on all four seeds | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions of f54229a, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) | runs/release-1.1.md, fa91023; runs/pnr-regions.md |

@@ -134,3 +134,19 @@ The unit test gives 32 passed, 0 failed on both commits. `make tb-smoke` gives 1
 No unit case holds rxa_valid with acks while a frame is ready. A copy of the testbench that counts the dispatches showed that in the 32 existing cases a ready frame went ahead of a waiting ack 214 times, and that a ready frame waited at most 334 cycles while an ack waited.
 
 Hold was not reported. The paths into ack_room and frame_room were not reported on their own, because neither is the worst path on any seed. The smoke and long top-level runs were made on 91d954d only, not on 06a4c31 alone.
+
+## Dispatch of ed0dddb
+
+ed0dddb keeps a descriptor and any expiry out of turn from going ahead of an ack that waits for a ready frame. `make -C tb/unit/ini ooc SEED=n` was run on its initiator for n = 1 to 5 and `make -C tb/unit/ini ooc-pair SEED=n` for n = 1 and 2, beside the release run of f54229a for the last four.
+
+| Run | Seed | 91d954d | ed0dddb |
+|---|---|---|---|
+| Initiator alone | 1 | 142.80 | 134.55 |
+| Initiator alone | 2 | 141.82 | 137.08 |
+| Initiator alone | 3 | 139.26 | 144.22 |
+| Initiator alone | 4 | 138.60 | 138.47 |
+| Initiator alone | 5 | 140.15 | 136.86 |
+| With the replay buffer | 1 | 130.79 | 136.11 |
+| With the replay buffer | 2 | 130.04 | 131.54 |
+
+Every run meets 111 MHz, the lowest by 18 % (131.54 MHz). The worst paths were not read, and hold was not reported.
