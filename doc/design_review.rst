@@ -273,3 +273,9 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - After an ACK or REJECT job a ready frame goes before the next ACK or REJECT, so a ready frame waits at most 2,233 engine cycles with no expiry found (specification, section Initiator). The frame that goes ahead of a waiting ack can be a resend from the first unacknowledged byte that the ack replaces, so while an ack waits for it no descriptor and no second expiry goes first, and the monitor's resend window gained the ack's wait at the initiator, 9.65 µs (specification, section Budgets).
      - tb/unit/ini frame_turn_under_ack_stream (0 of 3 resend frames while 280 acks were taken on the earlier initiator). long_resets (a resend 67.8 µs after its ack when descriptors and expiries could also go ahead of a waiting ack).
      - closed (tb/unit/ini passes). A descriptor still waits behind every waiting ack and reject.
+   * - R20
+     - A RDY with fresh = 1 in the gap beat right after a good trailer cleared the host link receiver's expected sequence a cycle before the trailer's check advanced it, so the fresh peer's packet 0 was dropped without a NAK and later acknowledged. A peer that follows the training rules sends TS beats and at least 16 fresh RDY beats first, so it cannot send a lone fresh RDY there.
+     - low
+     - The check does not advance the expected sequence in the cycle after a fresh RDY.
+     - tb/unit/hl tb_rx_fresh_gap (packet 0 dropped and the expected sequence left at 1 on the earlier receiver).
+     - closed (tb/unit/hl passes)
