@@ -992,7 +992,7 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
      - 1,662 ns of 2,000
      -
 
-We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case rates_latency, with ports 1 to 3 at the load of rates_bidir_miss and three probes that miss the cache, measured 1,828.3, 1,852.7 and 1,957.2 ns on the initiator of release 1.1 (runs/rates-1.md), and smoke_latency 1,828.3 to 1,844.9 ns (runs/tb-long-9.md). With the frame turn of the initiator the third probe takes 2,005.1 ns and misses the limit by 5.1 ns (runs/release-1.2-first.md). Its SEND miss takes 684 ns against 516 ns in the other probes, because the fill waits behind the SRAM traffic of the loaded ports, whose own SEND fills carry the same priority, and nothing in the design bounds that wait. On the tree before the MAC control queue the steps of the probes were timed one by one (runs/rates-latency-stamp.md): the initiator and its SEND miss take 720 to 792 ns against the 560 ns above, because the miss-queue pick and writeback lookup (84 ns), the two crossings beyond the burst (about 150 ns) and the fill write with its re-entry (180 ns) are longer than the 220 ns assumed, and a fill that finds a write burst on the bus waits up to 72 ns for it and its turnaround.
+We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case rates_latency, with ports 1 to 3 at the load of rates_bidir_miss and three probes that miss the cache, measured 1,828.3, 1,852.7 and 1,957.2 ns on the initiator of release 1.1 (runs/rates-1.md), and smoke_latency 1,828.3 to 1,844.9 ns (runs/tb-long-9.md). On the trees with the initiator's frame turn (78505e4 and f54229a) the third probe takes 2,005.1 ns and misses the limit by 5.1 ns (runs/release-1.2-first.md). Its SEND miss takes 684 ns against 516 ns in the other probes, because the fill waits behind the SRAM traffic of the loaded ports, whose own SEND fills carry the same priority, and nothing in the design bounds that wait. On the tree before the MAC control queue the steps of the probes were timed one by one (runs/rates-latency-stamp.md): the initiator and its SEND miss take 720 to 792 ns against the 560 ns above, because the miss-queue pick and writeback lookup (84 ns), the two crossings beyond the burst (about 150 ns) and the fill write with its re-entry (180 ns) are longer than the 220 ns assumed, and a fill that finds a write burst on the bus waits up to 72 ns for it and its turnaround.
 
 Recovery
 --------
