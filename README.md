@@ -41,7 +41,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed in 685 s inside the stopped release run; 23 passed, 0 failed in 10 minutes with the checks side by side, against 22 to 41 minutes one after another | runs/release-1.2-first.md, 78505e4; runs/ci-parallel.md, 284860e |
+| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 10 minutes 33 seconds beside the release run, with the checks side by side (22 to 41 minutes one after another before); 23 passed, 0 failed in 778 s inside the release run of f54229a | .ci/run, adf50df; release run of f54229a; runs/ci-parallel.md |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |

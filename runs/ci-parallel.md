@@ -19,4 +19,8 @@ On 385cb5c with the change, in /work/main with build/ kept from earlier runs exc
 
 The summary was seen to fail in a scratch clone whose `make` was replaced by a stub that failed synthesis and killed the chain of the replay buffer's unit test: it printed `FAIL synth`, `FAIL unit-rb` with "no result", `21 passed, 2 failed`, and exited 1.
 
-Not checked: a fresh clone with build/ empty, and a machine with fewer cores than this one.
+Not checked: a machine with fewer cores than this one.
+
+## From a fresh clone
+
+`bash .ci/run` on adf50df, from a fresh clone with build/ empty and an empty HOME, beside the release run of f54229a (four seeds routing and the gate-level run), ended `23 passed, 0 failed` in 10 minutes 33 seconds (real 10m33.175s, user 52m23.219s). Synthesis took 607 s, the initiator's unit test 330 s, tb-smoke 331 s and the planted-bug check 276 s.
