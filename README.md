@@ -32,7 +32,7 @@ Figures name the run record and the commit that made them.
 
 Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The tree after it changes the RTL, floorplan and flow. `make release` on f54229a finished every step but the place-and-route seeds, which were still routing when its record was written, and failed the rates step on one latency probe (runs/release-1.2.md). The whole device has no figures on that netlist, so the place-and-route rows below are those of release 1.1 and of the seven-region floorplan on the release 1.1 netlist. The changes are:
 
-- The initiator keeps its window test in a register, which takes the test off the path into the sendable rows, and gives a ready frame its turn after an ack or reject job, so acks arriving back to back cannot hold a resend back. While an ack waits for that frame, nothing else goes ahead of it, and the resend window of the network monitor and the reference model grew from 58.3 to 67.9 µs by that wait (specification, section Budgets).
+- The initiator keeps its window test in a register, which takes the test off the path into the sendable rows, and gives a ready frame its turn after an ack or reject job, so acks arriving back to back cannot hold a resend back. While an ack waits for that frame, no descriptor and no expiry out of turn goes ahead of it, and the resend window of the network monitor and the reference model grew from 58.3 to 67.9 µs by that wait (specification, section Budgets).
 - The host link receiver keeps the expected sequence at 0 when a fresh RDY falls in the gap beat after a good trailer.
 - The floorplan has regions for the host link's link layers, the work queues and the registers beside the cache and port regions.
 - CI runs its checks side by side (runs/ci-parallel.md), and new cases cover a stray ack's lookup time, stale connection numbers, frames and acks in turn, an SRAM read just before a write at the top level and the rate counter's turnarounds.
@@ -71,7 +71,7 @@ Missed targets and failed steps:
 - **Whole device on f54229a.** The four seeds of the release run were still routing after 6,760 to 6,870 s of router1, with 13,164 to 28,768 arcs left, so this netlist has no timing, hold, crossing or region figures and no bitstream. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s (runs/release-1.2.md, runs/pnr-regions.md).
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
-Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine.
+Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed, with the simulations finished after 100 minutes.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
