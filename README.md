@@ -71,7 +71,7 @@ Missed targets and failed steps:
 - **Whole device on f54229a.** The four seeds of the release run were still routing after 6,760 to 6,870 s of router1, with 13,164 to 28,768 arcs left, so this netlist has no timing, hold, crossing or region figures and no bitstream. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s (runs/release-1.2.md, runs/pnr-regions.md).
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
-Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed, with the simulations finished after 100 minutes.
+Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed without finishing, and the simulation steps took 138 minutes, the gate-level run alone 91.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
