@@ -1,6 +1,6 @@
 # Release run on f54229a
 
-`make release` was run on commit f54229a, from a fresh clone with build/ empty and an empty HOME, on one machine of 15 cores, starting at 19:34. It holds the initiator's registered window test, frame turn and turn-limited dispatch, the host link receiver's fresh-gap fix, the seven-region floorplan and CI with its checks side by side. Every step but the place-and-route seeds finished. The rates step failed on one figure, the third latency probe. The seeds were still routing when this record was written, so the run has no final count, and the whole device has no figures on this netlist.
+`make release` was run on commit f54229a, from a fresh clone with build/ empty and an empty HOME, on one machine of 15 cores, starting at 19:34. It holds the initiator's registered window test, frame turn and turn-limited dispatch, the host link receiver's fresh-gap fix, the seven-region floorplan and CI with its checks side by side. Every step but the place-and-route seeds finished, and the rates step failed on one figure, the third latency probe. Seeds 1 (committed) and 4 finished and pass every check. Seeds 2 and 3 were still routing when this record was written, so `make release` has no final count. The release gate, the placement picture and ecppack were run by hand on seeds 1 and 4, with the commands of the Makefile.
 
 | Step | Result | Time |
 |---|---|---|
@@ -14,7 +14,10 @@
 | gate-sim | pass, 13 passed, 0 failed | 5,466 s |
 | fourstate | pass, 110 passed, 0 failed | 59 s |
 | model | pass, five protocol runs and three pipeline runs | 665 s |
-| pnr-seeds, placement, bit | not finished | router1 past 6,760 s on every seed at 21:56 |
+| nextpnr, seeds 1 and 4 | exit 0, routed, timing, hold, crossing and region checks pass | router1 8,890 and 8,472 s |
+| nextpnr, seeds 2 and 3 | not finished | router1 past 8,800 s with 15,431 and 19,371 arcs left at 22:30 |
+| release gate on seeds 1 and 4, by hand | `committed seed 1 passes, 1 other seeds pass (4); gate met` | |
+| bitstream from seed 1, by hand | packs, 1,613,267 bytes | |
 
 ## Figures against their targets
 
@@ -44,18 +47,29 @@ The third latency probe takes exactly as long as on 78505e4. Its SEND miss waits
 
 ## Seeds
 
-Placement ended and router1 started about 20:03 on all four seeds. At 21:56 they stood as follows:
+| Figure | Target | Seed 1 (committed) | Seed 4 |
+|---|---|---|---|
+| clk_engine | 83.33 MHz | 85.27 | 84.62 |
+| clk_core | 125 MHz | 157.58 | 164.18 |
+| clk_sram | 125 MHz | 173.34 | 179.05 |
+| clk_hrx | 125 MHz | 154.92 | 152.56 |
+| clk_htx | 125 MHz | 146.07 | 149.52 |
+| clk_rx[0..3] | 125 MHz | 158.63 to 198.29 | 164.15 to 180.44 |
+| Hold | 0 violations | 0 on 224,822 endpoints, worst 359 ps | 0, worst 317 ps |
+| Clock crossings | none over its bound | 2,696 endpoints in 26 pairs, 0 over | 0 over |
+| Cells outside their regions | 0 besides the SRAM pads | 0, 72 pad cells listed | 0 |
+| Cells moved by the region repair | | 63, at most 24 tiles | 27, one EBR 65 tiles |
+| Router1 | | 8,890 s | 8,472 s |
 
-| Seed | Router1 time | Arcs left |
-|---|---|---|
-| 1 (committed) | 6,824 s | 14,383 |
-| 2 | 6,760 s | 28,142 |
-| 3 | 6,870 s | 28,768 |
-| 4 | 6,850 s | 13,164 |
+    Info: Max frequency for clock        '$glbnet$clk_engine': 85.27 MHz (PASS at 83.33 MHz)
+    check_hold: 86648 cells, 224822 checked endpoints, 0 hold violations
+    PASS every assigned cell lies in its region (cache 14844, host_receive 2775, host_transmit 2399, ports_left 25998, ports_right 25760, registers 7377, work_queues 2799 cells assigned, 72 user-bound cells outside)
+    release_gate: committed seed 1 passes, 1 other seeds pass (4); gate met
 
-On the release 1.1 netlist the seven-region floorplan finished its four seeds in 4,085 to 7,550 s, and release 1.1 with the cache and port regions in 4,050 to 6,946 s. This netlist routes slower than both, and the cause was not looked into.
+clk_engine has 2.3 % and 1.5 % of margin, against 7.6 to 12.0 % on release 1.1. The worst path of seed 1 runs from the cache's w_client into a record RAM of port 3's target engine, and that of seed 4 from the cache's t_target to port 3's initiator op_valid, both with about 10 ns of routing against 2 ns of logic. Both cross from the cache region at the top to port 3 on the right. The repair moved a replay-buffer RAM of port 2 65 tiles on seed 4, from two tiles outside ports_right to row 82. Router1 took 8,472 to 8,890 s against 4,085 to 7,550 s for the same floorplan on the release 1.1 netlist and 4,050 to 6,946 s for release 1.1 on its own floorplan, and seeds 2 and 3 had not finished after 8,800 s, so this netlist routes slower with the seven regions. Why was not looked into. The placement of seed 1 is runs/release-1.2-placement.png.
 
 ## Not checked
 
-- No seed of f54229a finished routing, so the release gate, the crossing, hold and region checks, the placement picture and the bitstream were not run on this netlist. The seven-region floorplan met every clock, hold and region on all four seeds of the release 1.1 netlist (runs/pnr-regions.md).
+- Seeds 2 and 3 did not finish, so only two of the four seeds are reported, and `make release` itself has no count.
+- The bitstream was packed by hand and not loaded into a device.
 - The hand-off documents were not read again against a routed design.
