@@ -30,7 +30,7 @@ The build folder is build/. Stages rebuild when the content of their inputs chan
 
 Figures name the run record and the commit that made them.
 
-Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The tree after it changes the RTL, floorplan and flow. `make release` on f54229a finished every step but the place-and-route seeds, which were still routing when its record was written, and failed the rates step on one latency probe (runs/release-1.2.md). The whole device has no figures on that netlist, so the place-and-route rows below are those of release 1.1 and of the seven-region floorplan on the release 1.1 netlist. The changes are:
+Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The tree after it changes the RTL, floorplan and flow. `make release` on f54229a finished every step but two of its four seeds, which were still routing when its record was written, and failed the rates step on one latency probe (runs/release-1.2.md). Seeds 1 (committed) and 4 meet every clock, hold, crossing and region, and the release gate, run by hand on those two, passes. The changes are:
 
 - The initiator keeps its window test in a register, which takes the test off the path into the sendable rows, and gives a ready frame its turn after an ack or reject job, so acks arriving back to back cannot hold a resend back. While an ack waits for that frame, no descriptor and no expiry out of turn goes ahead of it, and the resend window of the network monitor and the reference model grew from 58.3 to 67.9 µs by that wait (specification, section Budgets).
 - The host link receiver keeps the expected sequence at 0 when a fresh RDY falls in the gap beat after a good trailer.
@@ -56,11 +56,11 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 | Four-state power-up run | met | 110 passed, 0 failed | runs/release-1.2.md, f54229a |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.2.md, f54229a |
 | Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 134.55 to 144.22 MHz on seeds 1 to 5 and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md |
-| Whole device placed and routed, every clock | met on all four seeds of fa91023, open on f54229a | clk_engine 92.68 (committed seed 1), 89.68, 93.31 and 92.85 MHz against 83.33; clk_core 131.65 to 155.23, clk_sram 173.70 to 188.25, clk_hrx 131.91 to 147.10, clk_htx 142.27 to 148.81, clk_rx 152.35 to 200.96 MHz against 125; 58 % of the logic cells, 190 of 208 EBRs | runs/release-1.1.md, fa91023 (placement of seed 1 in runs/release-1.1-placement.png) |
-| Hold and crossings of the whole device | met on all four seeds of fa91023, open on f54229a | 0 hold violations on 224,494 endpoints (worst slack 317 ps), 26 clock pairs, none over its bound | runs/release-1.1.md, fa91023 |
+| Whole device placed and routed, every clock | met on seeds 1 and 4 of f54229a, seeds 2 and 3 unfinished | clk_engine 85.27 (committed seed 1) and 84.62 MHz against 83.33; clk_core 157.58 and 164.18, clk_sram 173.34 and 179.05, clk_hrx 154.92 and 152.56, clk_htx 146.07 and 149.52, clk_rx 158.63 to 198.29 MHz against 125; 49,048 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/release-1.2.md, f54229a (placement of seed 1 in runs/release-1.2-placement.png); runs/release-1.1.md, fa91023 |
+| Hold and crossings of the whole device | met on seeds 1 and 4 of f54229a | 0 hold violations on 224,822 endpoints (worst slack 317 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/release-1.2.md, f54229a |
 | Placement regions | met on all four seeds | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions of f54229a, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) | runs/release-1.1.md, fa91023; runs/pnr-regions.md |
-| Release gate | met on fa91023, not run on f54229a | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.1.md, fa91023; runs/release-gate.md |
-| Bitstream | met on fa91023, not made on f54229a | packs from seed 1 (1,609,457 bytes) | runs/release-1.1.md, fa91023 |
+| Release gate | met on fa91023 and, by hand on seeds 1 and 4, on f54229a | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.1.md, fa91023; runs/release-gate.md |
+| Bitstream | met | packs from seed 1 of f54229a (1,613,267 bytes, ecppack by hand) and of fa91023 (1,609,457 bytes) | runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023 |
 
 ## Known issues
 
@@ -68,7 +68,7 @@ Missed targets and failed steps:
 
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md). With every cell in the whole device's cache region instead, seeds 1 to 3 give 110.52, 108.59 and 111.81 MHz. The worst path runs from the unregistered data RAM output through the way select and the syndrome trees, and only an output register, a stage more in the cache's pipeline, would remove it.
 - **2 µs latency under the all-miss load.** On 78505e4 and f54229a the third probe of rates_latency took 2,005.1 ns. Its SEND miss took 684 ns against 516 for the other probes, waiting behind the SRAM traffic of the three loaded ports, whose new messages carry the same fill priority. Nothing in the design bounds that wait (runs/release-1.2-first.md).
-- **Whole device on f54229a.** The four seeds of the release run were still routing after 6,760 to 6,870 s of router1, with 13,164 to 28,768 arcs left, so this netlist has no timing, hold, crossing or region figures and no bitstream. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s (runs/release-1.2.md, runs/pnr-regions.md).
+- **Whole device on f54229a.** Seeds 2 and 3 of the release run had not finished after 8,800 s of router1 (15,431 and 19,371 arcs left), so two of the four seeds are reported and `make release` has no final count. Seeds 1 and 4 took 8,890 and 8,472 s and keep 2.3 and 1.5 % of margin on clk_engine, on paths from the cache to port 3 with about 10 ns of routing. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s with 6.9 to 13.6 % (runs/release-1.2.md, runs/pnr-regions.md). Why this netlist routes slower was not looked into.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
 Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed without finishing, and the simulation steps took 138 minutes, the gate-level run alone 91.
