@@ -58,7 +58,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 | Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 134.55 to 144.22 MHz on seeds 1 to 5 and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md |
 | Whole device placed and routed, every clock | met on seeds 1 and 4 of f54229a, seeds 2 and 3 unfinished | clk_engine 85.27 (committed seed 1) and 84.62 MHz against 83.33; clk_core 157.58 and 164.18, clk_sram 173.34 and 179.05, clk_hrx 154.92 and 152.56, clk_htx 146.07 and 149.52, clk_rx 158.63 to 198.29 MHz against 125; 49,048 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/release-1.2.md, f54229a (placement of seed 1 in runs/release-1.2-placement.png); runs/release-1.1.md, fa91023 |
 | Hold and crossings of the whole device | met on seeds 1 and 4 of f54229a | 0 hold violations on 224,822 endpoints (worst slack 317 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/release-1.2.md, f54229a |
-| Placement regions | met on all four seeds | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions of f54229a, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) | runs/release-1.1.md, fa91023; runs/pnr-regions.md |
+| Placement regions | met on every seed run | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) and every cell inside its region on seeds 1 and 4 of f54229a (63 and 27 cells moved) | runs/release-1.1.md, fa91023; runs/pnr-regions.md; runs/release-1.2.md, f54229a |
 | Release gate | met on fa91023 and, by hand on seeds 1 and 4, on f54229a | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.1.md, fa91023; runs/release-gate.md |
 | Bitstream | met | packs from seed 1 of f54229a (1,613,267 bytes, ecppack by hand) and of fa91023 (1,609,457 bytes) | runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023 |
 
@@ -68,7 +68,7 @@ Missed targets and failed steps:
 
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md). With every cell in the whole device's cache region instead, seeds 1 to 3 give 110.52, 108.59 and 111.81 MHz. The worst path runs from the unregistered data RAM output through the way select and the syndrome trees, and only an output register, a stage more in the cache's pipeline, would remove it.
 - **2 µs latency under the all-miss load.** On 78505e4 and f54229a the third probe of rates_latency took 2,005.1 ns. Its SEND miss took 684 ns against 516 for the other probes, waiting behind the SRAM traffic of the three loaded ports, whose new messages carry the same fill priority. Nothing in the design bounds that wait (runs/release-1.2-first.md).
-- **Whole device on f54229a.** Seeds 2 and 3 of the release run had not finished after 8,800 s of router1 (15,431 and 19,371 arcs left), so two of the four seeds are reported and `make release` has no final count. Seeds 1 and 4 took 8,890 and 8,472 s and keep 2.3 and 1.5 % of margin on clk_engine, on paths from the cache to port 3 with about 10 ns of routing. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s with 6.9 to 13.6 % (runs/release-1.2.md, runs/pnr-regions.md). Why this netlist routes slower was not looked into.
+- **Whole device on f54229a.** Seeds 2 and 3 of the release run had not finished after 8,800 s of router1 (15,431 and 19,371 arcs left), so two of the four seeds are reported and `make release` has no final count. Seeds 1 and 4 took 8,890 and 8,472 s and keep 2.3 and 1.5 % of margin on clk_engine, on paths from the cache to port 3 with about 10 ns of routing. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s with 7.0 to 13.6 % (runs/release-1.2.md, runs/pnr-regions.md). Why this netlist routes slower was not looked into.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
 Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed without finishing, and the simulation steps took 138 minutes, the gate-level run alone 91.
