@@ -51,4 +51,4 @@ flow/check_regions.py reads the assignment and the routed design and fails on an
 Routing
 -------
 
-With the seven regions and the region repair, the four seeds of the release 1.1 netlist route with router1 in 4,085 to 7,550 s, meet every clock and hold and pass the region check, with clk_engine at 89.14 to 94.70 MHz (runs/pnr-regions.md). On the same netlist the cache and port regions alone took 4,050 to 6,946 s. Regions for the whole host link, the work queues and the registers left more arcs unrouted after the same time and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md), so only the link layers have regions of their own. Router2 levels off near 10,400 overused nodes on the placement of the cache and port regions. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
+With the seven regions and the region repair, the four seeds of the release 1.1 netlist route with router1 in 4,085 to 7,550 s, meet every clock and hold and pass the region check, with clk_engine at 89.14 to 94.70 MHz (runs/pnr-regions.md). On the same netlist the cache and port regions alone took 4,050 to 6,946 s. On the netlist of f54229a seeds 1 and 4 took 8,890 and 8,472 s and met every clock with 2.3 and 1.5 % on clk_engine, on paths from the cache to port 3, and seeds 2 and 3 had not finished after 8,800 s (runs/release-1.2.md). Regions for the whole host link, the work queues and the registers left more arcs unrouted after the same time and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md), so only the link layers have regions of their own. Router2 levels off near 10,400 overused nodes on the placement of the cache and port regions. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
