@@ -343,6 +343,23 @@ module initiator #(
     wire frame_ready = pick_valid && !strm_busy && !txi_valid;
     wire ack_gives_turn = frame_ready && frame_turn;
 
+    // IDLE PORT
+    // A SEND gets fill priority only after reset or 512 cycles with nothing to
+    // send and no SEND issued. A loaded port that runs dry between frames for a
+    // moment would otherwise share the priority and delay an idle port's fill.
+    localparam [9:0] IDLE_PRIO_CYCLES = 10'd512;
+    reg  [9:0] idle_cycles;
+    wire       idle_port = idle_cycles == IDLE_PRIO_CYCLES;
+
+    always @(posedge clk_engine) begin
+        if (rst_engine)
+            idle_cycles <= IDLE_PRIO_CYCLES;
+        else if (!tx_idle || (op_valid && op_code == OP_SEND))
+            idle_cycles <= 10'd0;
+        else if (!idle_port)
+            idle_cycles <= idle_cycles + 10'd1;
+    end
+
     // RECEIVED HEADER
     reg  [3:0]  r_opcode;
     reg  [3:0]  r_conn;
@@ -1023,7 +1040,7 @@ module initiator #(
                     op_code   <= OP_SEND;
                     op_target <= d_target;
                     op_args   <= {225'd0, d_last, 1'b0, d_first, 1'b0, d_len};
-                    op_prio   <= tx_idle;
+                    op_prio   <= tx_idle && idle_port;
                     op_valid  <= 1'b1;
                     state     <= S_RES;
                 end
