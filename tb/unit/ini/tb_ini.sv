@@ -856,6 +856,53 @@ module tb_ini;
         end
     end
 
+    // PRIORITY WATCH
+    // Each SEND when first offered, with op_prio and the cycles since the port
+    // last offered a SEND or had a frame in hand. Reset counts as long idle.
+    localparam longint LONG_IDLE = 1000000;
+    longint port_active_cycle;
+    bit     send_offered;
+    int     send_prio [$];
+    longint send_gap [$];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            port_active_cycle <= cycle - LONG_IDLE;
+            send_offered      <= 1'b0;
+        end else begin
+            if (op_valid && op_code == 3'd1 && !send_offered) begin
+                send_prio.push_back(int'(op_prio));
+                send_gap.push_back(cycle - port_active_cycle);
+            end
+            send_offered <= op_valid && op_code == 3'd1;
+            if (txi_valid || txi_pay_valid || h_busy || (op_valid && op_code == 3'd1))
+                port_active_cycle <= cycle;
+        end
+    end
+
+    // Priority is judged 16 cycles clear of 512 either side, because the
+    // initiator sees its own transmit side go busy before the first header
+    // is offered and go idle a cycle or two after the last word.
+    localparam int IDLE_CYCLES = 512;
+    localparam int IDLE_SLACK = 16;
+
+    task automatic check_send_priority(input int first);
+        for (int i = first; i < send_prio.size(); i++) begin
+            $display("  SEND %0d: %0d cycles idle, op_prio %0d", i, send_gap[i], send_prio[i]);
+            if (send_gap[i] < IDLE_CYCLES - IDLE_SLACK && send_prio[i] != 0)
+                fail($sformatf("SEND %0d asked for fill priority after %0d idle cycles", i, send_gap[i]));
+            if (send_gap[i] >= IDLE_CYCLES + IDLE_SLACK && send_prio[i] != 1)
+                fail($sformatf("SEND %0d did not ask for fill priority after %0d idle cycles", i, send_gap[i]));
+        end
+    endtask
+
+    task automatic wait_sends(input int n);
+        for (int i = 0; i < 20000 && send_prio.size() < n; i++)
+            @(posedge clk);
+        if (send_prio.size() < n)
+            fail($sformatf("%0d SEND operations offered, expected %0d", send_prio.size(), n));
+    endtask
+
     // ACK TURN WATCH
     // Rxa, descriptor and frame handshakes, TIMEOUT issues and cycles with no
     // descriptor offered, by cycle.
@@ -936,6 +983,7 @@ module tb_ini;
         gap_watch = 0;
         gap_takes.delete(); gap_descs.delete(); gap_frames.delete(); gap_unoffered.delete();
         gap_timeouts.delete(); gap_timeout_targets.delete();
+        send_prio.delete(); send_gap.delete();
         retx_timeout_cycles = 24'd3000;
         retry_limit = 4'd8;
         port_link_up = 1'b1;
@@ -2003,6 +2051,102 @@ module tb_ini;
                 p_silent[t] = 0;
             wait_done(200000);
         end
+        finish_test();
+
+        // A SEND asks for fill priority only after reset or 512 cycles with
+        // the transmit side idle and no SEND offered. The second message goes
+        // as soon as the first has left, and the later ones are spread across
+        // the limit.
+        test_name = "idle_priority_spacing";
+        reset_all();
+        send_message(40, 256, 4000);
+        wait_sends(1);
+        for (int i = 0; i < 20000 && frames_sent < 1; i++)
+            @(posedge clk);
+        @(negedge clk);
+        send_message(41, 256, 4001);
+        wait_sends(2);
+        begin
+            int spacing [] = '{300, 480, 490, 500, 510, 520, 530, 540, 560, 800};
+            int below, above;
+            foreach (spacing[i]) begin
+                while (cycle - port_active_cycle < spacing[i])
+                    @(posedge clk);
+                @(negedge clk);
+                send_message(42 + i, 256, 4002 + i);
+                wait_sends(3 + i);
+            end
+            wait_done(50000);
+            if (send_prio.size() > 0 && send_prio[0] != 1)
+                fail("first SEND after reset did not ask for fill priority");
+            if (send_gap.size() > 1 && send_gap[1] >= IDLE_CYCLES)
+                fail($sformatf("second SEND came %0d cycles after the first, so it does not test the limit",
+                               send_gap[1]));
+            check_send_priority(1);
+            foreach (send_gap[i]) begin
+                below += i > 0 && send_gap[i] >= IDLE_CYCLES - 3 * IDLE_SLACK && send_gap[i] < IDLE_CYCLES - IDLE_SLACK;
+                above += send_gap[i] >= IDLE_CYCLES + IDLE_SLACK && send_gap[i] < IDLE_CYCLES + 3 * IDLE_SLACK;
+            end
+            if (below == 0 || above == 0)
+                fail($sformatf("limit not probed closely (%0d SENDs just below, %0d just above)", below, above));
+        end
+        finish_test();
+
+        // The second SEND comes long after the first, while the first message
+        // still has frames to send.
+        test_name = "idle_priority_while_sending";
+        reset_all();
+        first_window = 64;
+        p_window = 64;
+        send_message(50, 16384, 5000);
+        wait_sends(1);
+        for (int i = 0; i < 20000 && frames_sent < 1; i++)
+            @(posedge clk);
+        repeat (IDLE_CYCLES + 100) @(posedge clk);
+        @(negedge clk);
+        send_message(51, 256, 5001);
+        wait_sends(2);
+        if (completed.exists(5000) || frames_sent >= 13)
+            fail("the 16 KB message left no frames to send during the second SEND");
+        wait_done(200000);
+        check_send_priority(0);
+        if (send_prio.size() != 2 || send_prio[0] != 1 || send_prio[1] != 0)
+            fail("SEND during a frame stream asked for fill priority, or the first SEND did not");
+        finish_test();
+
+        // A SEND that ends in an error sends no frame, and still holds the
+        // next SEND off priority.
+        test_name = "idle_priority_send_without_frame";
+        reset_all();
+        c_enabled[70] = 0;
+        send_message(70, 256, 7000, 1, 6);
+        wait_sends(1);
+        repeat (200) @(posedge clk);
+        @(negedge clk);
+        send_message(71, 256, 7001);
+        wait_sends(2);
+        wait_done(20000);
+        if (frames_sent != 1)
+            fail($sformatf("%0d frames sent, expected one for the second message only", frames_sent));
+        check_send_priority(0);
+        if (send_prio.size() != 2 || send_prio[0] != 1 || send_prio[1] != 0)
+            fail("SEND 200 cycles after a SEND without a frame asked for fill priority");
+        finish_test();
+
+        // An engine reset gives the next SEND priority at once.
+        test_name = "idle_priority_after_engine_reset";
+        reset_all();
+        send_message(60, 256, 6000);
+        wait_sends(1);
+        for (int i = 0; i < 20000 && frames_sent < 1; i++)
+            @(posedge clk);
+        engine_reset();
+        send_message(61, 256, 6001);
+        wait_sends(2);
+        wait_done(20000);
+        if (send_prio.size() != 2 || send_prio[0] != 1 || send_prio[1] != 1)
+            fail("SEND right after an engine reset did not ask for fill priority");
+        check_send_priority(0);
         finish_test();
 
         $display("%0d passed, %0d failed", passed, failed);
