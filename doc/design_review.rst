@@ -49,8 +49,8 @@ The models are run with ``make -C model`` (runs/model-protocol.md and runs/model
      - The descriptor waited behind a payload packet buffered for its CRC, and the SEND miss waited behind eight fills, for 2,050 to 2,150 ns.
      - high
      - Payload is written into its replay block as it arrives, and the SEND that starts a message on an idle port has fill priority. The budget is 1,676 ns with the measured unit times (specification, section Budgets).
-     - smoke_latency (2,000 ns limit with three ports loaded and a cache miss).
-     - closed
+     - smoke_latency and rates_latency (2,000 ns limit with three ports loaded and a cache miss). tb/unit/ini idle_priority cases for the idle-port rule.
+     - open (rates_latency probe 3 at 2,005.1 ns on 7eb80a8, smoke_latency 1,828.3 to 1,851.8 ns, runs/idle-port-priority.md)
    * - 7
      - A cached line with its codes is 288 bits, and eight EBRs cannot read both ways in one cycle.
      - medium
