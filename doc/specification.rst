@@ -994,7 +994,7 @@ Latency of a new 256-byte message on an idle port with the other ports at full l
      - 1,662 ns of 2,000
      -
 
-We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case rates_latency, with ports 1 to 3 at the load of rates_bidir_miss and three probes that miss the cache, measured 1,828.3, 1,852.7 and 1,957.2 ns on the initiator of release 1.1 (runs/rates-1.md), and smoke_latency 1,828.3 to 1,844.9 ns (runs/tb-long-9.md). On the trees with the initiator's frame turn (78505e4 and f54229a) the third probe took 2,005.1 ns (runs/release-1.2-first.md). With the idle-port rule of 7eb80a8 the probes measure 1,828.3, 1,836.7 and 2,005.1 ns, so the third still misses the limit by 5.1 ns, and smoke_latency measures 1,844.9, 1,828.3 and 1,851.8 ns (runs/idle-port-priority.md). The rule takes priority away from the loaded ports, but no loaded port held it at the third probe on that tree either. Its SEND miss takes 684 ns against 516 ns in the other probes because two fills without priority started their bursts while its own command was handed on, and their lines pass the line buffer ahead of its line. On the tree before the MAC control queue the steps of the probes were timed one by one (runs/rates-latency-stamp.md): the initiator and its SEND miss take 720 to 792 ns against the 560 ns above, because the miss-queue pick and writeback lookup (84 ns), the two crossings beyond the burst (about 150 ns) and the fill write with its re-entry (180 ns) are longer than the 220 ns assumed, and a fill that finds a write burst on the bus waits up to 72 ns for it and its turnaround.
+We keep the requirement's 2 µs. The architecture's budget of 1,402 ns allowed 150 ns from the frame request to the MAC start. The MAC starts a frame once 12 entries (the headers and 24 payload bytes) are in its transmit FIFO, because the FIFO fills at 5.3 Gb/s against 1 Gb/s on the wire, and that takes 280 ns. With the measured initiator and work-queue times the total is 1,662 ns, a margin of 338 ns. A start at 32 entries would have cost 240 ns more. The top-level case rates_latency, with ports 1 to 3 at the load of rates_bidir_miss and three probes that miss the cache, measured 1,828.3, 1,852.7 and 1,957.2 ns on the initiator of release 1.1 (runs/rates-1.md), and smoke_latency 1,828.3 to 1,844.9 ns (runs/tb-long-9.md). On the trees with the initiator's frame turn (78505e4 and f54229a) the third probe took 2,005.1 ns (runs/release-1.2-first.md). With the idle-port rule of 7eb80a8 the probes measure 1,828.3, 1,836.7 and 2,005.1 ns, so the third still misses the limit by 5.1 ns, and smoke_latency measures 1,844.9, 1,828.3 and 1,851.8 ns (runs/idle-port-priority.md). A trace of the third probe shows the loaded ports' SENDs without priority, but the probe's SEND miss still takes 684 ns against 516 ns in the other probes. Two fills without priority started their bursts while its own command was handed on, one of them port 2's SEND miss held in the hand-off stage of the miss queue, and their lines pass the line buffer ahead of its line. On the tree before the MAC control queue the steps of the probes were timed one by one (runs/rates-latency-stamp.md): the initiator and its SEND miss take 720 to 792 ns against the 560 ns above, because the miss-queue pick and writeback lookup (84 ns), the two crossings beyond the burst (about 150 ns) and the fill write with its re-entry (180 ns) are longer than the 220 ns assumed, and a fill that finds a write burst on the bus waits up to 72 ns for it and its turnaround.
 
 A priority fill can still wait for the following, read from the miss queue and line buffer of the context pipeline and the scheduler of the SRAM controller:
 
@@ -1003,7 +1003,7 @@ A priority fill can still wait for the following, read from the miss queue and l
 - Priority fills of other idle ports queued ahead of ours. A port raises at most one in 6.1 µs, so there are at most three, 192 ns of bursts. In the case of the requirement the other ports are loaded and raise none.
 - Every line whose burst started before ours. Fill data is taken into the single line buffer in the order it returns, and a line holds the buffer for 11 or 12 engine cycles (132 to 144 ns in the third probe, for four data pairs, the issue and the write at W).
 
-From the park of the SEND to its command at the SRAM side takes 134 to 138 ns (pick and lookup 84 ns, crossing 50 to 54 ns, runs/rates-latency-stamp.md). Once the command is held no low-priority burst starts, so the lines ahead of ours are those already read or being read. A fill starts only while the return FIFO holds seven data pairs or fewer (the check is registered), which keeps about three lines between the SRAM and the buffer, so with the line in the buffer about four lines can be ahead of ours. We have not counted this cycle by cycle. With the other ports loaded, a priority fill can then wait 72 ns at the SRAM and 576 ns in the line buffer, 648 ns over a probe that finds the bus and the buffer free (1,828.3 ns), which is more than the 2 µs allow. Three other idle ports would add 192 ns of bursts and 432 ns of lines. The bound is loose, because the lines ahead are taken in while ours is read (the third probe had two lines ahead and took 168 ns more than the others), but the design does not keep the probe within 2 µs. It also leaves out two waits that we have not bounded. A low-priority entry in the hand-off stage whose line is in the writeback queue is copied into the line buffer only when the buffer is free and no fill data is waiting, and low-priority bursts go on starting meanwhile, up to the other entries of the miss queue. A fill that returns while the FIFO room check holds waits with it, and that check depends on the same line buffer.
+From the park of the SEND to its command at the SRAM side takes 134 to 138 ns (pick and lookup 84 ns, crossing 50 to 54 ns, runs/rates-latency-stamp.md). Once the command is held no low-priority burst starts, so the lines ahead of ours are those already read or being read. A fill starts only while the return FIFO holds seven data pairs or fewer (the check is registered), which keeps about three lines between the SRAM and the buffer, so with the line in the buffer about four lines can be ahead of ours. We have not counted this cycle by cycle. With the other ports loaded, a priority fill can then wait 72 ns at the SRAM and 576 ns in the line buffer, 648 ns over a probe that finds the bus and the buffer free (1,828.3 ns), or 2,476 ns in all. Three other idle ports would add 192 ns of bursts and 432 ns of lines. The bound is loose, because the lines ahead are taken in while ours is read (the third probe had two lines ahead and took 168 ns more than the others), but the design does not keep the probe within 2 µs. It also leaves out two waits that we have not bounded. A low-priority entry in the hand-off stage whose line is in the writeback queue is copied into the line buffer only when the buffer is free and no fill data is waiting, and low-priority bursts go on starting meanwhile, up to the other entries of the miss queue. A fill also waits at the SRAM side while the return FIFO holds more than seven data pairs, and the FIFO drains only as fast as the same line buffer.
 
 Recovery
 --------
