@@ -499,7 +499,7 @@ The bound of ten live entries (section Budgets) is checked in the hardware. A pa
 
 A fill takes the newest copy of its line from the writeback queue, or the SRAM when the line is not queued, and enters A like an operation. It chooses its victim at H, an invalid way first and otherwise the way not most recently used. A way is busy while an operation from E to W is on it, and a way whose line still has parked operations waiting to re-enter is locked. A fill waits while neither way is free. An operation that hit a way which a fill ahead of it has chosen, or has written since the operation's read, is sent to the miss path at E and raises a fill for its target even if the line is still cached.
 
-A SEND raises op_prio only when its port is idle. The initiator counts the engine cycles in which its transmit side is idle (no target sendable, no frame streaming and no frame request) and no SEND is offered. The engine reset sets the count to 512, any other cycle clears it, and it stops at 512. A SEND asks for priority when the transmit side is idle and the count stands at 512, which is after reset or after 6.1 µs without a frame or a SEND. A loaded port that runs dry for a moment between frames therefore sends without priority, and a port raises at most one priority fill in any 6.1 µs.
+A SEND raises op_prio only when its port is idle. The initiator counts the engine cycles in which its transmit side is idle (no target sendable, no frame streaming and no frame request) and no SEND is offered. The engine reset sets the count to 512, a cycle with transmit work or a SEND offered clears it, and it stops at 512. A SEND asks for priority when the transmit side is idle and the count stands at 512, which is after reset or after 6.1 µs without a frame or a SEND. A loaded port that runs dry for a moment between frames therefore sends without priority, and a port raises at most one priority fill in any 6.1 µs.
 
 A priority SEND's miss-queue entry is handed to the SRAM side ahead of older waiting misses, and its fill goes into the high-priority fill queue, which goes ahead of the writeback queue whatever its level. What the fill can still wait for is worked out in section Budgets.
 
