@@ -52,4 +52,6 @@ run_mutant window_update_dropped 'e_window  <= c_window;' 'e_window  <= e_window
 run_mutant sweep_skipped 'state          <= S_CLEAR;' 'state          <= S_IDLE;' || status=1
 run_mutant removal_keeps_timer 'tmr_restart <= e_restart || e_remove;' 'tmr_restart <= e_restart \&\& !e_remove;' || status=1
 run_mutant slot_is_first_block 'bt_slot_value  <= d_last;' 'bt_slot_value  <= d_first;' || status=1
+run_mutant idle_count_ignores_send 'else if (!tx_idle || (op_valid \&\& op_code == OP_SEND))' 'else if (!tx_idle)' || status=1
+run_mutant idle_limit_short 'IDLE_PRIO_CYCLES = 10'"'"'d512;' 'IDLE_PRIO_CYCLES = 10'"'"'d256;' || status=1
 exit $status

@@ -33,6 +33,8 @@ The same testbench was built by hand with three copies of the initiator in build
 
     ERROR [4008114000] idle_priority_spacing: SEND 1 asked for fill priority after 6 idle cycles
 
+The two planted faults are now rows idle_count_ignores_send and idle_limit_short of `make -C tb/unit/ini mutants`. Those two rows were run alone and both are caught (one test fails each). The other twelve rows were not run again.
+
 ## Out of context
 
 `make -C tb/unit/ini ooc SEED=n` on the initiator of 7eb80a8, seeds 1 to 3 side by side. Synthesis gives 2,088 LUT4, 246 CCU2C, 1,925 flip-flops and 4 DP16KD.
