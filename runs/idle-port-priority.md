@@ -47,7 +47,7 @@ The two planted faults are now rows idle_count_ignores_send and idle_limit_short
 
     Info: Max frequency for clock 'clk_engine': 137.80 MHz (PASS at 111.00 MHz)
 
-Every seed meets 111 MHz. The worst paths end at e_room_ok, rd_block and e_window, and none goes through the idle count. The pair with the replay buffer was not run.
+Every seed meets 111 MHz. The worst paths end at e_room_ok, rd_block and e_window, and none goes through the idle count. With the replay buffer (`make -C tb/unit/ini ooc-pair SEED=n`) seeds 1 and 2 route at 131.29 and 132.36 MHz, against 136.11 and 131.54 on ed0dddb. Their worst paths run from rd_block into the block table's length register and from e_window into e_room_ok.
 
 ## Rates
 
@@ -95,6 +95,6 @@ The specification (section Budgets) now works out what a priority fill can wait 
 
 - Probe 3 still misses by 5.1 ns. Nothing here fixes it.
 - Only rates_latency, rates_bidir_miss and rates_bidir_hit were run, not rates_oneway and rates_receive, and the long cases, CI and the whole device were not run on 7eb80a8.
-- The initiator was not placed with the replay buffer (ooc-pair), and hold was not reported.
+- Hold was not reported out of context.
 - The line count of the bound in the specification (about four lines ahead) is read from the RTL, not counted cycle by cycle or measured, and two waits are left unbounded there.
 - The trace was taken on probe 3 only. Probes 1 and 2 were not traced again.
