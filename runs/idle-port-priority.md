@@ -87,7 +87,12 @@ A scratch copy of tb_top that prints the SEND handshakes of the four initiators,
     4615176000 re_issue target 812
     4615248000 port 0 result
 
-Port 2's SEND miss for 8320 sat in the hand-off stage of the miss queue when the probe parked, and was handed on first. The low fill of 15808 started after the write burst in progress, and 8320's burst started before the probe's command was held, so the probe's burst came third. On the return path, fill data enters the single line buffer in order, and each line holds it for 11 or 12 engine cycles (132 to 144 ns). The probe's line (slot 2) entered the buffer 276 ns after the line of 15808 (slot 0), and about 100 ns after its own data had come back, and its SEND result came 684 ns after the SEND was accepted. Under the old rule port 2's SEND would have carried priority and, in the lower slot, gone first as well, so the probe takes the same 2,005.1 ns on both trees.
+Port 2's SEND miss for 8320 sat in the hand-off stage of the miss queue when the probe parked, and was handed on first. The low fill of 15808 started after the write burst in progress, and 8320's burst started before the probe's command was held, so the probe's burst came third. On the return path, fill data enters the single line buffer in order, and each line holds it for 11 or 12 engine cycles (132 to 144 ns). The probe's line (slot 2) entered the buffer 276 ns after the line of 15808 (slot 0), and about 100 ns after its own data had come back, and its SEND result came 684 ns after the SEND was accepted. The same trace on a copy of the tree with the initiator of 7eb80a8^ shows port 2's SEND to 8320 and port 3's to 12864 with op_prio 1. 8320 was already in the hand-off stage and went first as a priority fill, 12864 parked after the probe, and every burst and line of the probe falls in the same cycle as on 7eb80a8, so the probe takes 2,005.1 ns on both trees:
+
+    4614540000 park slot 1 target 8320 prio 1
+    4614693750 burst read 1 hi 1 lo 0 index 8320
+    4614757750 burst read 1 hi 1 lo 0 index 812
+
 
 The specification (section Budgets) now works out what a priority fill can wait for and shows that the design does not keep the probe within 2 µs. Priority would have to reach the line buffer and the hand-off stage for the probe to be bounded near its budget.
 
