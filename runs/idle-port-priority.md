@@ -79,8 +79,8 @@ A scratch copy of tb_top that prints the SEND handshakes of the four initiators,
     4614612000 new_done slot 1 target 8320 prio 0
     4614629750 burst read 1 hi 0 lo 1 index 15808
     4614693750 burst read 1 hi 0 lo 1 index 8320
-    4614757750 burst read 1 hi 1 lo 0 index 812
     4614756000 ret_take slot 0 pair 0
+    4614757750 burst read 1 hi 1 lo 0 index 812
     4614900000 ret_take slot 1 pair 0
     4615032000 ret_take slot 2 pair 0
     4615080000 fill_issue target 812
@@ -93,8 +93,7 @@ Port 2's SEND miss for 8320 sat in the hand-off stage of the miss queue when the
     4614693750 burst read 1 hi 1 lo 0 index 8320
     4614757750 burst read 1 hi 1 lo 0 index 812
 
-
-The specification (section Budgets) now works out what a priority fill can wait for and shows that the design does not keep the probe within 2 µs. Priority would have to reach the line buffer and the hand-off stage for the probe to be bounded near its budget.
+The scratch testbench is not committed. The specification (section Budgets) now works out what a priority fill can wait for and shows that the design does not keep the probe within 2 µs. Priority would have to reach the line buffer and the hand-off stage for the probe to be bounded near its budget.
 
 ## Not run or not checked
 
