@@ -67,7 +67,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 Missed targets and failed steps:
 
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md). With every cell in the whole device's cache region instead, seeds 1 to 3 give 110.52, 108.59 and 111.81 MHz. The worst path runs from the unregistered data RAM output through the way select and the syndrome trees, and only an output register, a stage more in the cache's pipeline, would remove it.
-- **2 µs latency under the all-miss load.** On 78505e4 and f54229a the third probe of rates_latency took 2,005.1 ns. Its SEND miss took 684 ns against 516 for the other probes, waiting behind the SRAM traffic of the three loaded ports, whose new messages carry the same fill priority. Nothing in the design bounds that wait (runs/release-1.2-first.md).
+- **2 µs latency under the all-miss load.** The third probe of rates_latency takes 2,005.1 ns on 78505e4, f54229a and 7eb80a8. Since 7eb80a8 only a SEND on a port idle for 6.1 µs has fill priority, so the loaded ports' SENDs no longer share it, and the probe is unchanged. A trace of the probe shows why its SEND miss takes 684 ns against 516 for the other probes: two fills without priority, one of them held in the miss queue's hand-off stage, started their bursts while its command was handed on, and the cache takes returning lines into its one line buffer in arrival order at 132 to 144 ns a line. The wait derived from the RTL reaches about 2,476 ns in all, so the design does not keep an idle port's message within 2 µs under this load (specification, section Budgets; runs/idle-port-priority.md).
 - **Whole device on f54229a.** Seeds 2 and 3 of the release run had not finished after 8,800 s of router1 (15,431 and 19,371 arcs left), so two of the four seeds are reported and `make release` has no final count. Seeds 1 and 4 took 8,890 and 8,472 s and keep 2.3 and 1.5 % of margin on clk_engine, on paths from the cache to port 3 with about 10 ns of routing. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s with 7.0 to 13.6 % (runs/release-1.2.md, runs/pnr-regions.md). Why this netlist routes slower was not looked into.
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
