@@ -220,7 +220,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - RETX_TIMEOUT
      - RW
      - 83,333
-     - Retransmit timeout in engine cycles ([23:0], 1 ms at reset). Each in-flight entry is compared with it once per scan of the 128 entries, which takes 128 cycles and stands still while a found expiry waits for the initiator. With no other expiry found first, the TIMEOUT job starts at most RETX_TIMEOUT + 1,864 cycles after the restart, plus what the job under way, one frame job and one ACK or REJECT job wait for their context results, the payload stream and the completion output. An expiry is seen only if a compare falls while the 24-bit count since the restart lies between this value and 2^24 − 1, and is otherwise seen 2^24 cycles (201 ms) later. The value must therefore be at most 2^24 minus the longest scan. The scan stands still for at most 1,716 cycles and the same waits for each expiry it finds, so a scan that finds 127 expiries takes at most 218,060 cycles plus those waits. A value below the loaded round trip is legal and causes resends that were not needed.
+     - Retransmit timeout in engine cycles ([23:0], 1 ms at reset). Each in-flight entry is compared with it once per scan of the 128 entries, which takes 128 cycles and stands still while a found expiry waits for the initiator. With no other expiry found first, the TIMEOUT job starts at most RETX_TIMEOUT + 1,864 cycles after the restart, plus what the job under way, one frame job and one ACK or REJECT job wait for their context results, the payload stream and the completion output. An expiry is seen only if a compare falls while the 24-bit count since the restart lies between this value and 2^24 − 1, and is otherwise seen 2^24 cycles (201 ms) later. The value must therefore be at most 2^24 minus the longest scan. The scan stands still for at most 1,738 cycles and the same waits for each expiry it finds, so a scan that finds 127 expiries takes at most 220,854 cycles plus those waits. A value below the loaded round trip is legal and causes resends that were not needed.
    * - 0x0022
      - RETRY_LIMIT
      - RW
