@@ -179,7 +179,7 @@ TXD and TX_CTL leave through ODDRX1F on clk_core, and TXC leaves through the sam
 SRAM
 ----
 
-The SRAM is a pipelined NoBL 512K×36 part at 125 MHz (T = 8.000). The controller (ctx_sram) and its pad registers (ctx_sram_io) run on clk_sram, and sram_clk leaves through an ODDRX1F on clk_core with D0 = 1 and D1 = 0. The phase between the two clocks is derived below. Address, control, write data and the DQ output enables are registered in the I/O cells, and read data is captured in the DQ input registers. Those registers use a synchronous clear or preset (OFS1P3IX, OFS1P3JX and IFS1P3IX) from a copy of the SRAM-side reset registered on clk_sram. A reset of that domain alone therefore moves the pins on a clk_sram edge, and the margins below hold through it.
+The SRAM is a pipelined NoBL 512K×36 part at 125 MHz (T = 8.000). The controller (ctx_sram) and its pad registers (ctx_sram_io) run on clk_sram, and sram_clk leaves through an ODDRX1F on clk_core with D0 = 1 and D1 = 0. The phase between the two clocks is derived below. Address, control, write data and the DQ output enables are registered in the I/O cells, and read data is captured in the DQ input registers. The address registers (OFS1P3DX) have no reset and follow the command register, which holds 0 outside a burst. The others use a synchronous clear or preset (OFS1P3IX, OFS1P3JX and IFS1P3IX) from a copy of the SRAM-side reset registered on clk_sram. A reset of that domain alone therefore moves the pins on a clk_sram edge, and the margins below hold through it.
 
 Times below are measured from the edge at which a command leaves its pad registers (time 0, one edge after the command register). θ is the time from a command's change at our pins to the sram_clk rising edge that is meant to take it, also at our pins.
 
@@ -364,7 +364,7 @@ What was run
 
 A check build with yosys, nextpnr-ecp5 0.11.1 and ecppack placed a DELAYG in SCLK_CENTERED mode ahead of an IDDRX1F on H5 (rgmii_rxd[0] of PHY 0, clock from F2), and an ODDRX1F with an 88-tap output DELAYG on D11 (sram_clk). nextpnr packed both delays into the I/O logic of their pins, gave SCLK_CENTERED 39 taps, and ecppack accepted the result. The check build is not kept.
 
-The smoke cases of the top-level testbench (``make tb-smoke``, 11 of 11 passed) run the RTL with the DELAYG on every receive pin and sram_clk on clk_core. The SRAM model's setup, hold and bus contention checks report none in every case, where the clk_sram clocking gave 4,113 to 14,906 setup or hold violations a case. The SRAM model takes the FPGA's DQ enable from probes on the 36 DQ pad buffers and counts every clk_sram cycle in which both sides drive, the SRAM from 1.3 ns after a read's edge to 3.0 ns after the edge that ends it. It catches DQ driven all the time in every smoke case and a missing write-to-read idle cycle in long_cache (runs/sram-contention-check.md). No top-level case puts a read within 64 ns before a write, so the read-to-write idle cycle rests on the model checks of tb_models and on the contention check of tb/unit/ctx.
+The smoke cases of the top-level testbench (``make tb-smoke``, 11 of 11 passed, runs/sram-contention-check.md) run the RTL with the DELAYG on every receive pin and sram_clk on clk_core. The SRAM model's setup, hold and bus contention checks report none in every case, where the clk_sram clocking gave 3,861 to 14,906 setup or hold violations a case (runs/ctx-ooc.md, section SRAM clock). The SRAM model takes the FPGA's DQ enable from probes on the 36 DQ pad buffers and counts every clk_sram cycle in which both sides drive, the SRAM from 1.3 ns after a read's edge to 3.0 ns after the edge that ends it. It catches DQ driven all the time in every smoke case and a missing write-to-read idle cycle in long_cache (runs/sram-contention-check.md). The case long_sram_turnaround puts 80 reads within 64 ns before a write in its rate window and fails if it finds none. With the read-to-write idle cycle removed from a copy of ctx_sram it fails on 290 contention cycles, and every case now fails on a change of direction without an idle cycle (runs/sram-read-write.md).
 
 Nothing else here has been checked by a tool or measured on a board, and none of the pad margins is seen by nextpnr.
 
