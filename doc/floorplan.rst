@@ -33,7 +33,7 @@ The SRAM is across the top, the host receive pairs and PHYs 0 and 1 on the left,
      - (40, 4) to (96, 74)
      - Everything under ``registers.``
 
-The SRAM pad registers match ``cache.`` as well, but the packer has already bound them to the I/O logic of their pins (y = 0, and x = 0 or 126 for A[18:14]), outside the region, so the region does not move them. The host link's two link layers run on their own clocks from the pins, so they sit beside their pairs, receive on the left and transmit on the right. The rest of the host link (its engine-side buffers and crossings) and the clock logic are not constrained, and the work-queue and register regions lie around the middle of the die, where they were placed without regions. Regions for the whole host link routed worse and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md). Region corners are inclusive, so the two port regions share seven columns in the middle (x = 60 to 66), and the cache region overlaps both between y = 20 and 34, where the engine logic of the ports meets the cache's client buses.
+Of the SRAM pads only the DQ pads match ``cache.``, because their buffers (BB) are instantiated in the cache. Their 36 I/O buffers and the 36 I/O logic cells that hold their registers are bound to their pins at y = 0 by the packer, outside the region, so the region does not move them. The address and control pad registers are packed into I/O logic cells that take the names of their pins and match no region. The host link's two link layers run on their own clocks from the pins, so they sit beside their pairs, receive on the left and transmit on the right. The rest of the host link (its engine-side buffers and crossings) and the clock logic are not constrained, and the work-queue and register regions lie around the middle of the die, where they were placed without regions. Regions for the whole host link routed worse and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md). Region corners are inclusive, so the two port regions share seven columns in the middle (x = 60 to 66), and the cache region overlaps both between y = 20 and 34, where the engine logic of the ports meets the cache's client buses.
 
 A flop takes the region of the LUT that drives its D input, and the region of its own name only when no LUT drives it. A flop driven by a LUT outside every region is left free as well. The packer can place a LUT and the flop it drives in one slice, and Yosys often names a flop after a net of another unit, so a pair constrained to two regions could only sit where they overlap. Without the rule, a change of the regions could leave the static placer in strict legalisation for more than half an hour, and the committed regions routed worse on two of three seeds (runs/pnr-full-5.md).
 
