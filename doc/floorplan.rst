@@ -42,13 +42,13 @@ The script fails when a region matches no cell, which happens when the hierarchy
 Region repair and check
 -----------------------
 
-After the static placer, nextpnr refines the placement with placer1. Its single-cell move draws the new bel inside the moving cell's region, but the cell it displaces is moved to the old bel without a region test. A clustered cell (carry chain, wide LUT, distributed RAM, LUT with its flop in one slice) can never leave its region, while a single LUT or a flop fed through M can be pushed out by a neighbour. On the four release seeds 31 to 44 LUTs, up to 14 flops and up to two EBRs were outside their regions, by at most 22 tiles (runs/floorplan-escape.md, runs/pnr-regions.md).
+After the static placer, nextpnr refines the placement with placer1. Its single-cell move draws the new bel inside the moving cell's region, but the cell it displaces is moved to the old bel without a region test. A clustered cell (carry chain, wide LUT, distributed RAM, LUT with its flop in one slice) can never leave its region, while a single LUT or a flop fed through M can be pushed out by a neighbour. On the four seeds of release 1.0 31 to 44 LUTs, up to 14 flops and up to two EBRs were outside their regions, by at most 22 tiles (runs/floorplan-escape.md, runs/pnr-regions.md).
 
-flow/region_repair.py runs as nextpnr's ``--pre-route`` script. It reads the assignment, moves every assigned cell that lies outside its region to the nearest free bel inside it that passes nextpnr's bel validity test, and writes each move to ``region_repair.log`` beside the assignment. Cells bound with user strength stay where they are. The cache's EBR row at y = 22 also holds port RAMs, and on seeds 1 and 2 it had no free site left for the cache RAMs that had escaped to x = 10 to 15. When no free bel is left, the cell therefore trades places with the nearest occupant that may stand on the vacated bel (an unassigned cell, or one whose own region contains that bel). The run fails when a cell outside its region is clustered, because moving one member alone leaves an arc that cannot be routed, and when no bel or trade is found.
+flow/region_repair.py runs as nextpnr's ``--pre-route`` script. It reads the assignment, moves every assigned cell that lies outside its region to the nearest free bel inside it that passes nextpnr's bel validity test, and writes each move to ``region_repair.log`` beside the assignment. Cells bound with user strength stay where they are. The cache's EBR row at y = 22 also holds port RAMs, and on seeds 1 and 2 of release 1.0 it had no free site left for the cache RAMs that had escaped to x = 10 to 15 (runs/pnr-regions.md). When no free bel is left, the cell therefore trades places with the nearest occupant that may stand on the vacated bel (an unassigned cell, or one whose own region contains that bel). The run fails when a cell outside its region is clustered, because moving one member alone leaves an arc that cannot be routed, and when no bel or trade is found.
 
 flow/check_regions.py reads the assignment and the routed design and fails on an assigned cell outside its region that is not user-bound, on a cell without a bel, on an assigned cell missing from the design, on a region with no cell, and on an input it cannot read. It lists the user-bound cells outside their regions, which are the 72 SRAM pad cells. It runs in ``make pnr`` and for every seed of the release gate, and ``make regions-selftest`` (a CI check) shows it failing on damaged copies of a small placed design and the repair moving lone cells into a region the placer was not given.
 
 Routing
 -------
 
-With the seven regions and the region repair, the four seeds of the release 1.1 netlist route with router1 in 4,085 to 7,550 s, meet every clock and hold and pass the region check, with clk_engine at 89.14 to 94.70 MHz (runs/pnr-regions.md). On the same netlist the cache and port regions alone took 4,050 to 6,946 s. On the netlist of f54229a seeds 1 and 4 took 8,890 and 8,472 s and met every clock with 2.3 and 1.5 % on clk_engine, on paths from the cache to port 3, and seeds 2 and 3 had not finished after 8,800 s (runs/release-1.2.md). Regions for the whole host link, the work queues and the registers left more arcs unrouted after the same time and lowered the placer's estimates of clk_htx and clk_core (runs/pnr-full-7.md), so only the link layers have regions of their own. Router2 levels off near 10,400 overused nodes on the placement of the cache and port regions. Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
+With the seven regions and the region repair, the four seeds of the release 1.1 netlist route with router1 in 4,085 to 7,550 s, meet every clock and hold and pass the region check, with clk_engine at 89.14 to 94.70 MHz (runs/pnr-regions.md). On the same netlist the cache and port regions alone took 4,050 to 6,946 s. On the netlist of f54229a seeds 1 and 4 took 8,890 and 8,472 s and met every clock with 2.3 and 1.5 % on clk_engine, on paths from the cache to port 3, and seeds 2 and 3 had not finished after 8,800 s (runs/release-1.2.md). Regions for the whole host link at the pins left more arcs unrouted after the same time than the cache and port regions and lowered the placer's estimates of clk_htx and clk_core, and with regions for the work queues and registers added router1 still had 44,343 arcs left after 1,758 s (runs/pnr-full-7.md). Of the host link only the link layers therefore have regions, and the work-queue and register regions lie where those units were placed without one (runs/pnr-regions.md). Router2 on the placement of the cache and port regions with the flop rule stood at 11,015 overused nodes at iteration 65 of seed 1 (runs/pnr-full-5.md). Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
