@@ -13,7 +13,7 @@ The hand-off documents had last been read against the design at ff4cd5e (runs/re
 | I/O timing budget | rtl/hl_rx_train.v, rtl/hl_tx_phy.v, rtl/mac.v, rtl/ctx_sram.v, rtl/ctx_sram_io.v, rtl/reg_mdio.v, the I/O logic parameters of the packed netlist and the run records it cites |
 | Interface specification | rtl/reg_file.v, rtl/regs_cpl.v, rtl/cpl_collect.v, rtl/cpl_errlog.v, rtl/hl_tx_link.v, rtl/hl_rx_link.v, rtl/hl_rx_train.v, rtl/wq_ingress.v, rtl/work_queues.v, rtl/tgt_segment.v, rtl/target_engine.v, rtl/ctx_pipe.v, rtl/reg_mdio.v, the pin file and the specification's section Initiator |
 
-The netlist is /var/cache/rnic/exp/rnic_ab22c28.json (Yosys, synthesized from ab22c28). Four place-and-route runs of it were under way while we read: router1 and router2 on seeds 2 and 3 (r1s2, r1s3, r2s2, r2s3), with the options of the Makefile's rule otherwise. None had finished when this record was written, so no routed.json or report.json was read. From their logs we read the PLL site, the edge clock promotion, the global clock network of every clock, the region assignment and the region repair. For the sites of the clock cells and the EBRs we placed the same netlist with seed 2 and `--no-route` in the build folder. Its placement checksum (0x6004b54b) equals that of r1s2 and r2s2 before the repair, so it is their placement. A `--pack-only` run gave the I/O logic of every pin.
+The netlist is /var/cache/rnic/exp/rnic_ab22c28.json (Yosys, synthesized from ab22c28). Four place-and-route runs of it were started for this reading: router1 and router2 on seeds 2 and 3 (r1s2, r1s3, r2s2, r2s3), with the options of the Makefile's rule otherwise. They were stopped while routing, about 35 minutes in, to leave the machine to a release run (router1 of seed 2 at 49,843 arcs left after 1,549 s, seed 3 at 80,130 after 615 s, router2 at iteration 10 to 11), so no routed.json or report.json of this netlist was read. From their logs we read the PLL site, the edge clock promotion, the global clock network of every clock, the region assignment and the region repair. For the sites of the clock cells and the EBRs we placed the same netlist with seed 2 and `--no-route` in the build folder. Its placement checksum (0x6004b54b) equals that of r1s2 and r2s2 before the repair, so it is their placement. A `--pack-only` run gave the I/O logic of every pin.
 
     Info: placed PLL 'clocks.pll' at bel 'X125/Y4/EHXPLL_UR'
     Info: Promoted 'host_link.tx_phy.eclk_htx' to bank 2 ECLK0.
@@ -63,7 +63,7 @@ Nothing in the RTL or the constraints was found wrong against the documents. reg
 
 ## Not checked
 
-- No routed design of ab22c28 was read. The four runs had not finished, so their timing, hold, crossing delays and region check, and a bitstream, are not in this record. The placement figures above come from the seed 2 placement before the repair, and the repair moved one cache and one port EBR on it.
+- No routed design of ab22c28 was read. The four runs were stopped before routing finished, so their timing, hold, crossing delays and region check, and a bitstream, are not in this record. The placement figures above come from the seed 2 placement before the repair, and the repair moved one cache and one port EBR on it.
 - The board figures of the I/O timing budget and the pin plan (PHY straps and MDIO addresses, trace mismatches, flight times, the controller's termination and capture) are assumed and cannot be checked here. The device figures not found in the data sheet stay marked as not checked.
 - In the interface's table of meeting requests, only the RETX_TIMEOUT bound and the figures above were worked again. The other rows (block reuse from the fourth cycle, the 17 held ACKs, the stamp lag, the miss-queue flags) were read against the RTL but not derived again cycle by cycle.
 - The order of error records 4 and 7 after a board reset, and the SRAM-side reset timing, were read from the RTL and not simulated in this reading.
