@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die of the LFE5U-85F is 127 tile columns by 96 rows, with the left pins at x = 0, the right pins at x = 126, the top pins at y = 0 and the bottom pins at y = 95. Its 208 block RAMs sit in four rows (y = 22, 46, 70 and 82) of 52 sites each. The design uses 190 of them. In the placement of seed 2 of the ab22c28 netlist (runs/handoff-reading.md) the rows at y = 22, 46 and 70 are full and the row at y = 82 holds 34, and the cache's 34 take most of the row at y = 22.
+The die of the LFE5U-85F is 127 tile columns by 96 rows, with the left pins at x = 0, the right pins at x = 126, the top pins at y = 0 and the bottom pins at y = 95. Its 208 block RAMs sit in four rows (y = 22, 46, 70 and 82) of 52 sites each. The design uses 190 of them. The rows at y = 22 and 46 are full, and the rows at y = 70 and 82 hold 52 and 34 in the placement of seed 2 of ab22c28 and 50 and 36 in the routed seed 3 of c8d0f59 (runs/handoff-reading.md). The cache's 34 take most of the row at y = 22.
 
 The SRAM is across the top, the host receive pairs and PHYs 0 and 1 on the left, and the host transmit pairs and PHYs 2 and 3 on the right. The floorplan follows the pins. constraints/floorplan.py runs as nextpnr's ``--pre-place`` script and creates seven regions:
 

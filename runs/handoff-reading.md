@@ -15,6 +15,8 @@ The hand-off documents had last been read against the design at ff4cd5e (runs/re
 
 The netlist is /var/cache/rnic/exp/rnic_ab22c28.json (Yosys, synthesized from ab22c28). Four place-and-route runs of it were started for this reading: router1 and router2 on seeds 2 and 3 (r1s2, r1s3, r2s2, r2s3), with the options of the Makefile's rule otherwise. They were stopped while routing, about 35 minutes in, to leave the machine to a release run (router1 of seed 2 at 49,843 arcs left after 1,549 s, seed 3 at 80,130 after 615 s, router2 at iteration 10 to 11), so no routed.json or report.json of this netlist was read. From their logs we read the PLL site, the edge clock promotion, the global clock network of every clock, the region assignment and the region repair. For the sites of the clock cells and the EBRs we placed the same netlist with seed 2 and `--no-route` in the build folder. Its placement checksum (0x6004b54b) equals that of r1s2 and r2s2 before the repair, so it is their placement. A `--pack-only` run gave the I/O logic of every pin.
 
+Before the deadline one routed design became available, seed 3 of the release run of c8d0f59 (the next commit, whose netlist differs only in the initiator's fill-priority rule for an idle port), linked into the r1s2 folder. Router1 took 4,495 s, every clock met (clk_engine 88.14 MHz), and flow/check_regions.py passes on it (72 user-bound cells outside, all DQ pad cells at y = 0). On it the PLL, both ECLKBRIDGECS, ECLKSYNCB and CLKDIVF, the clk_sram DCCA and globals 0 to 8 are on the same sites and networks as in the table below, the cache's 34 EBRs are all inside the region at y = 22, the I/O logic counts are the same, and the EBR rows hold 52, 52, 50 and 36.
+
     Info: placed PLL 'clocks.pll' at bel 'X125/Y4/EHXPLL_UR'
     Info: Promoted 'host_link.tx_phy.eclk_htx' to bank 2 ECLK0.
     Info: Promoted 'host_link.rx_phy.eclk_hrx' to bank 7 ECLK1.
@@ -43,7 +45,7 @@ The netlist is /var/cache/rnic/exp/rnic_ab22c28.json (Yosys, synthesized from ab
 | I/O timing budget | What was run | The clk_sram clocking gave 4,113 to 14,906 violations a case, no run named | 3,861 to 14,906, runs/ctx-ooc.md (section SRAM clock), the 11 of 11 smoke result named as runs/sram-contention-check.md | runs/ctx-ooc.md |
 | I/O timing budget | What was run | No top-level case puts a read within 64 ns before a write | long_sram_turnaround puts 80 such reads in its window and fails without the read-to-write idle cycle | runs/sram-read-write.md |
 | Floorplan | Regions | The SRAM pad registers match ``cache.``, bound at y = 0 and at x = 0 or 126 for A[18:14] | Only the 36 DQ buffers and their 36 I/O logic cells match (the 72 user-bound cells), all at y = 0. The address and control pad registers sit in I/O logic named after their pins (sram_a[12]$tr_io$IOL) and match no region | Region assignment of r1s2, packed netlist |
-| Floorplan | Introduction | 190 of 208 EBRs, every row close to full | Rows y = 22, 46 and 70 full, y = 82 holds 34, in the placement of seed 2 | Placement above |
+| Floorplan | Introduction | 190 of 208 EBRs, every row close to full | Rows y = 22 and 46 full, y = 70 and 82 hold 52 and 34 (seed 2 placement of ab22c28) or 50 and 36 (routed seed 3 of c8d0f59) | Placement above, routed seed 3 of c8d0f59 |
 | Floorplan | Region repair and check | Release seeds with cells outside, the full EBR row of seeds 1 and 2, no release or run named | Named as the four seeds of release 1.0 and runs/pnr-regions.md | runs/pnr-regions.md |
 | Floorplan | Routing | Regions for the whole host link, work queues and registers routed worse, so only the link layers have regions | The host regions at the pins left more arcs and lowered the clk_htx and clk_core estimates, and with work-queue and register regions added 44,343 arcs were left after 1,758 s. The committed work-queue and register regions lie where those units were placed without one | runs/pnr-full-7.md, runs/pnr-regions.md |
 | Floorplan | Routing | Router2 levels off near 10,400 overused nodes | 11,015 overused nodes at iteration 65 of seed 1 with the flop rule. No run record holds 10,400 | runs/pnr-full-5.md |
@@ -63,7 +65,7 @@ Nothing in the RTL or the constraints was found wrong against the documents. reg
 
 ## Not checked
 
-- No routed design of ab22c28 was read. The four runs were stopped before routing finished, so their timing, hold, crossing delays and region check, and a bitstream, are not in this record. The placement figures above come from the seed 2 placement before the repair, and the repair moved one cache and one port EBR on it.
+- No routed design of ab22c28 was read, only the routed seed 3 of c8d0f59. Its timing report, hold and crossing delays were not checked here. The four runs were stopped before routing finished, so their timing, hold, crossing delays and region check, and a bitstream, are not in this record. The placement figures above come from the seed 2 placement before the repair, and the repair moved one cache and one port EBR on it.
 - The board figures of the I/O timing budget and the pin plan (PHY straps and MDIO addresses, trace mismatches, flight times, the controller's termination and capture) are assumed and cannot be checked here. The device figures not found in the data sheet stay marked as not checked.
 - In the interface's table of meeting requests, only the RETX_TIMEOUT bound and the figures above were worked again. The other rows (block reuse from the fourth cycle, the 17 held ACKs, the stamp lag, the miss-queue flags) were read against the RTL but not derived again cycle by cycle.
 - The order of error records 4 and 7 after a board reset, and the SRAM-side reset timing, were read from the RTL and not simulated in this reading.
