@@ -69,4 +69,5 @@ Nothing in the RTL or the constraints was found wrong against the documents. reg
 - The board figures of the I/O timing budget and the pin plan (PHY straps and MDIO addresses, trace mismatches, flight times, the controller's termination and capture) are assumed and cannot be checked here. The device figures not found in the data sheet stay marked as not checked.
 - In the interface's table of meeting requests, only the RETX_TIMEOUT bound and the figures above were worked again. The other rows (block reuse from the fourth cycle, the 17 held ACKs, the stamp lag, the miss-queue flags) were read against the RTL but not derived again cycle by cycle.
 - The order of error records 4 and 7 after a board reset, and the SRAM-side reset timing, were read from the RTL and not simulated in this reading.
+- c8d0f59, on main after this tree, gives a SEND fill priority only after reset or 512 idle cycles. The documents were not read against it.
 - The specification outside its sections Clocks, Resets, Reset distribution and Clock crossings, the design review and the README were not read. The design review's row that states RETX_TIMEOUT + 1,864 agrees with the specification.
