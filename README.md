@@ -30,37 +30,38 @@ The build folder is build/. Stages rebuild when the content of their inputs chan
 
 Figures name the run record and the commit that made them.
 
-Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The tree after it changes the RTL, floorplan and flow. `make release` on f54229a finished every step but two of its four seeds, which were still routing when its record was written, and failed the rates step on one latency probe (runs/release-1.2.md). Seeds 1 (committed) and 4 meet every clock, hold, crossing and region, and the release gate, run by hand on those two, passes. The changes are:
+Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The last release run is that of c8d0f59 (runs/release-1.3.md), from a fresh clone with build/ empty and an empty HOME. Every simulation step passed except rates, which misses on the third latency probe. Seeds 1 (committed), 3 and 4 meet every clock, hold, crossing and region check, and the release gate, run by hand on them, passes. Seed 2 had not finished routing when the record was written, so the run has no final count and only three of the four seeds are reported. The tree after fa91023 changes the RTL, floorplan and flow:
 
 - The initiator keeps its window test in a register, which takes the test off the path into the sendable rows, and gives a ready frame its turn after an ack or reject job, so acks arriving back to back cannot hold a resend back. While an ack waits for that frame, no descriptor and no expiry out of turn goes ahead of it, and the resend window of the network monitor and the reference model grew from 58.3 to 67.9 µs by that wait (specification, section Budgets).
 - The host link receiver keeps the expected sequence at 0 when a fresh RDY falls in the gap beat after a good trailer.
 - The floorplan has regions for the host link's link layers, the work queues and the registers beside the cache and port regions.
 - CI runs its checks side by side (runs/ci-parallel.md), and new cases cover a stray ack's lookup time, stale connection numbers, frames and acks in turn, an SRAM read just before a write at the top level and the rate counter's turnarounds.
+- A SEND asks for fill priority only when its port has been idle for 512 engine cycles or has just left reset, so the loaded ports' SENDs no longer share the priority with an idle port's (runs/idle-port-priority.md). It does not change the latency probes.
 
-Two release runs on the way there were stopped (runs/release-1.2-first.md). On d3fdf9e the region self-test had no cell for the new regions. On 78505e4 long_resets failed on a resend 67.8 µs after its ack, which the dispatch of ed0dddb fixed, and the third latency probe took 2,005.1 ns.
+Two release runs on the way there were stopped (runs/release-1.2-first.md). On d3fdf9e the region self-test had no cell for the new regions. On 78505e4 long_resets failed on a resend 67.8 µs after its ack, which the dispatch of ed0dddb fixed, and the third latency probe took 2,005.1 ns. The run on f54229a finished seeds 1 and 4 only (runs/release-1.2.md).
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 10 minutes 33 seconds beside the release run, with the checks side by side (22 to 41 minutes one after another before); 23 passed, 0 failed in 778 s inside the release run of f54229a | .ci/run, adf50df; release run of f54229a; runs/ci-parallel.md |
+| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 4 minutes 27 seconds on c9bf496; 23 passed, 0 failed in 389 s inside the release run of c8d0f59 | .ci/run, c9bf496; runs/release-1.3.md, c8d0f59; runs/ci-parallel.md |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |
-| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, fa91023 |
-| Long top-level cases | met | 49 passed, 0 failed (23 cases with their reference checks and the model checks) on f54229a, 47 passed, 0 failed on fa91023; 47 passed, 2 failed on 78505e4 (long_resets), which passes since ed0dddb; long_sram_turnaround puts 80 SRAM reads within 64 ns before a write and fails without the read-to-write idle cycle | runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023; runs/release-1.2-first.md; runs/sram-read-write.md, c817c15 |
+| Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, ini 39 with the idle-port cases (runs/idle-port-priority.md, e26b761), hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |
+| Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, c8d0f59 |
+| Long top-level cases | met | 49 passed, 0 failed (23 cases with their reference checks and the model checks) on c8d0f59 and f54229a, 47 passed, 0 failed on fa91023; 47 passed, 2 failed on 78505e4 (long_resets), which passes since ed0dddb; long_sram_turnaround puts 80 SRAM reads within 64 ns before a write and fails without the read-to-write idle cycle | runs/release-1.3.md, c8d0f59; runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023; runs/release-1.2-first.md; runs/sram-read-write.md, c817c15 |
 | Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
-| Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.0 µs against 42 µs, 0 retransmits, miss queue at most 4 of 12; all-miss SRAM 45.4 % of cycles in commands and turnarounds against 49.5 % and 52.6 % busy at the pins against 55.0 %, turnarounds of the counter equal to those at the pins | runs/release-1.2.md, f54229a; runs/rates-3.md, 9a5e8e6 |
-| Rates, cases 2 and 3 (16 KB messages) | met | 0.933 Gb/s a port sending and receiving against 0.933 (the most a 16 KB message allows, 0.934 with every frame full), no short frame inside a message, host link 80 % and 91 % | runs/rates-2.md, a0dabc6; runs/release-1.2.md, f54229a |
-| 2 µs latency, idle port, other ports loaded | missed by one probe | 1,828.3, 1,836.7 and 2,005.1 ns on 78505e4 and f54229a; 1,828.3, 1,852.7 and 1,957.2 ns on fa91023 | runs/release-1.2.md, f54229a; runs/release-1.2-first.md; runs/release-1.1.md, fa91023 |
-| Murphi models | met | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, 0.06 to 156.13 s each on fa91023 and up to 170 s on f54229a; 15 seeded bugs caught | runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023; runs/model-protocol.md, runs/model-pipeline.md; seeded bugs on 1c093c4 and fa70a6d |
-| Line coverage of the RTL | met | 96.3 % of 4,466 lines over the smoke and long cases | runs/release-1.2.md, f54229a |
-| Four-state power-up run | met | 110 passed, 0 failed | runs/release-1.2.md, f54229a |
-| Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.2.md, f54229a |
+| Rates, case 1 (256-byte messages, four ports both ways, hit and all-miss) | met | 286.7 k frames/s and 0.587 Gb/s each way per port, 3.44 M context operations/s, host link 57 % and 69 %, largest ack round trip 11.6 and 14.0 µs against 42 µs, 0 retransmits, miss queue at most 4 of 12; all-miss SRAM 45.4 % of cycles in commands and turnarounds against 49.5 % and 52.6 % busy at the pins against 55.0 %, turnarounds of the counter equal to those at the pins | runs/release-1.3.md, c8d0f59; runs/release-1.2.md, f54229a; runs/rates-3.md, 9a5e8e6 |
+| Rates, cases 2 and 3 (16 KB messages) | met | 0.933 Gb/s a port sending and receiving against 0.933 (the most a 16 KB message allows, 0.934 with every frame full), no short frame inside a message, host link 80 % and 91 % | runs/rates-2.md, a0dabc6; runs/release-1.3.md, c8d0f59; runs/release-1.2.md, f54229a |
+| 2 µs latency, idle port, other ports loaded | missed by one probe | 1,828.3, 1,836.7 and 2,005.1 ns on c8d0f59, 7eb80a8, f54229a and 78505e4; 1,828.3, 1,852.7 and 1,957.2 ns on fa91023 | runs/release-1.3.md, c8d0f59; runs/idle-port-priority.md, 7eb80a8; runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023 |
+| Murphi models | met | five protocol runs with held acks (up to 4.7 M states) and three pipeline runs, 0.06 to 156.13 s each on fa91023 up to 170 s on f54229a and up to 96.86 s on c8d0f59; 15 seeded bugs caught | runs/release-1.3.md, c8d0f59; runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023; runs/model-protocol.md, runs/model-pipeline.md; seeded bugs on 1c093c4 and fa70a6d |
+| Line coverage of the RTL | met | 96.3 % of the RTL's lines over the smoke and long cases | runs/release-1.3.md, c8d0f59 |
+| Four-state power-up run | met | pass | runs/release-1.3.md, c8d0f59 |
+| Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.3.md, c8d0f59 |
 | Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 134.55 to 144.22 MHz on seeds 1 to 5 and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md |
-| Whole device placed and routed, every clock | met on seeds 1 and 4 of f54229a, seeds 2 and 3 unfinished | clk_engine 85.27 (committed seed 1) and 84.62 MHz against 83.33; clk_core 157.58 and 164.18, clk_sram 173.34 and 179.05, clk_hrx 154.92 and 152.56, clk_htx 146.07 and 149.52, clk_rx 158.63 to 198.29 MHz against 125; 49,048 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/release-1.2.md, f54229a (placement of seed 1 in runs/release-1.2-placement.png); runs/release-1.1.md, fa91023 |
-| Hold and crossings of the whole device | met on seeds 1 and 4 of f54229a | 0 hold violations on 224,822 endpoints (worst slack 317 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/release-1.2.md, f54229a |
+| Whole device placed and routed, every clock | met on seeds 1, 3 and 4 of c8d0f59, seed 2 unfinished | clk_engine 90.34 (committed seed 1), 88.14 and 89.70 MHz against 83.33; clk_core 144.13 to 159.67, clk_sram 168.92 to 196.97, clk_hrx 137.01 to 145.88, clk_htx 149.10 to 152.23, clk_rx 158.76 to 199.92 MHz against 125; 49,107 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/release-1.3.md, c8d0f59 (placement of seed 1 in runs/release-1.3-placement.png); runs/release-1.1.md, fa91023 |
+| Hold and crossings of the whole device | met on seeds 1, 3 and 4 of c8d0f59 | 0 hold violations on 225,062 endpoints (worst slack 317 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/release-1.3.md, c8d0f59 |
 | Placement regions | met on every seed run | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) and every cell inside its region on seeds 1 and 4 of f54229a (63 and 27 cells moved) | runs/release-1.1.md, fa91023; runs/pnr-regions.md; runs/release-1.2.md, f54229a |
-| Release gate | met on fa91023 and, by hand on seeds 1 and 4, on f54229a | committed seed 1 and seeds 2, 3 and 4 pass every check; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.1.md, fa91023; runs/release-gate.md |
-| Bitstream | met | packs from seed 1 of f54229a (1,613,267 bytes, ecppack by hand) and of fa91023 (1,609,457 bytes) | runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023 |
+| Release gate | met on fa91023 and, by hand on seeds 1, 3 and 4, on c8d0f59 | committed seed 1 and seeds 3 and 4 pass every check on c8d0f59, all four seeds on fa91023; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023; runs/release-gate.md |
+| Bitstream | met | packs from seed 1 of c8d0f59 (1,623,431 bytes, ecppack by hand) and of fa91023 (1,609,457 bytes) | runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023 |
 
 ## Known issues
 
@@ -68,10 +69,10 @@ Missed targets and failed steps:
 
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md). With every cell in the whole device's cache region instead, seeds 1 to 3 give 110.52, 108.59 and 111.81 MHz. The worst path runs from the unregistered data RAM output through the way select and the syndrome trees, and only an output register, a stage more in the cache's pipeline, would remove it.
 - **2 µs latency under the all-miss load.** The third probe of rates_latency takes 2,005.1 ns on 78505e4, f54229a and 7eb80a8. Since 7eb80a8 only a SEND on a port idle for 6.1 µs has fill priority, so the loaded ports' SENDs no longer share it, and the probe is unchanged. A trace of the probe shows why its SEND miss takes 684 ns against 516 for the other probes: two fills without priority, one of them held in the miss queue's hand-off stage, started their bursts while its command was handed on, and the cache takes returning lines into its one line buffer in arrival order at 132 to 144 ns a line. The wait derived from the RTL reaches about 2,476 ns in all, so the design does not keep an idle port's message within 2 µs under this load (specification, section Budgets; runs/idle-port-priority.md).
-- **Whole device on f54229a.** Seeds 2 and 3 of the release run had not finished after 8,800 s of router1 (15,431 and 19,371 arcs left), so two of the four seeds are reported and `make release` has no final count. Seeds 1 and 4 took 8,890 and 8,472 s and keep 2.3 and 1.5 % of margin on clk_engine, on paths from the cache to port 3 with about 10 ns of routing. The same floorplan routed the four seeds of the release 1.1 netlist in 4,085 to 7,550 s with 7.0 to 13.6 % (runs/release-1.2.md, runs/pnr-regions.md). Why this netlist routes slower was not looked into.
+- **Whole device, seed 2 of c8d0f59.** Router1 had not finished seed 2 of the release run after 10,494 s, with 31,764 arcs left, so three of the four seeds are reported and `make release` has no final count. It fell to 54,078 arcs in 3,927 s and then stalled, with each batch of 1,000 arcs taking 30 to 90 s, although the simulations had finished and left the machine to the seeds. Seeds 2 and 3 of f54229a stalled the same way (runs/release-1.2.md). A router2 heat map of the f54229a netlist puts the overuse where the regions overlap, and router2 itself levels off near 20,000 overused nodes (runs/router2-heatmap-ab22c28.md). No floorplan without overlaps was tried, so the cause is not found (runs/release-1.3.md).
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
-Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed without finishing, and the simulation steps took 138 minutes, the gate-level run alone 91.
+Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed without finishing, and the simulation steps took 138 minutes, the gate-level run alone 91. On c8d0f59 the simulation steps took about 80 minutes, the gate-level run 41, and router1 75 to 170 minutes on the seeds that finished. The hand-off documents were read again against the RTL, the constraints and the routed seed 3 of c8d0f59 (runs/handoff-reading.md), but their timing reports and crossing delays were not, and they were not read against the idle-port rule.
 
 Weaknesses found by reasoning or by the models and reviews (rows of doc/design_review.rst):
 
