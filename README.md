@@ -22,7 +22,7 @@ Outside CI:
 | `make bit` | ecppack on the committed seed |
 | `make gate-sim`, `make fourstate`, `make coverage` | smoke cases on the synthesized netlist, the Icarus power-up run, line coverage |
 | `make -C tb/unit/ini probe-descriptor-wait` | a descriptor offered while acks stream in, back to back and at wire spacing; it fails while acks that free several blocks each can hold the descriptor (runs/ini-descriptor-wait-probe.md) |
-| `make release` | all of the above, with the seeds beside CI and the simulations, ending with `N passed, M failed`; it needs Debian's rumur and takes about three hours |
+| `make release` | all of the above, with the seeds beside CI and the simulations, ending with `N passed, M failed`; it needs Debian's rumur and takes three hours or more, because router1 took up to 170 minutes a seed on c8d0f59 and stalled on one (runs/release-1.3.md) |
 
 The build folder is build/. Stages rebuild when the content of their inputs changes.
 
