@@ -12,7 +12,7 @@ REGIONS = {
     "host_receive": (2, 30, 64, 94),
     "host_transmit": (80, 28, 124, 94),
     "work_queues": (48, 52, 104, 94),
-    "registers": (40, 4, 96, 74),
+    "registers": (40, 36, 96, 74),
 }
 
 PREFIXES = [

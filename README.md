@@ -37,6 +37,7 @@ Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with 
 - The floorplan has regions for the host link's link layers, the work queues and the registers beside the cache and port regions.
 - CI runs its checks side by side (runs/ci-parallel.md), and new cases cover a stray ack's lookup time, stale connection numbers, frames and acks in turn, an SRAM read just before a write at the top level and the rate counter's turnarounds.
 - A SEND asks for fill priority only when its port has been idle for 512 engine cycles or has just left reset, so the loaded ports' SENDs no longer share the priority with an idle port's (runs/idle-port-priority.md). It does not change the latency probes.
+- After the release run of c8d0f59, the register region starts at y = 36, below the cache region, instead of y = 4. On the netlist of c8d0f59 all four seeds then route in 3,268 to 5,171 s and meet every clock, hold, crossing and region check, and the release gate passes on them (runs/floorplan-registers.md). `make release` was not run again with it.
 
 Two release runs on the way there were stopped (runs/release-1.2-first.md). On d3fdf9e the region self-test had no cell for the new regions. On 78505e4 long_resets failed on a resend 67.8 µs after its ack, which the dispatch of ed0dddb fixed, and the third latency probe took 2,005.1 ns. The run on f54229a finished seeds 1 and 4 only (runs/release-1.2.md).
 
@@ -57,10 +58,10 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 | Four-state power-up run | met | pass | runs/release-1.3.md, c8d0f59 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.3.md, c8d0f59 |
 | Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 134.55 to 144.22 MHz on seeds 1 to 5 and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md |
-| Whole device placed and routed, every clock | met on seeds 1, 3 and 4 of c8d0f59, seed 2 unfinished | clk_engine 90.34 (committed seed 1), 88.14 and 89.70 MHz against 83.33; clk_core 144.13 to 159.67, clk_sram 168.92 to 196.97, clk_hrx 137.01 to 145.88, clk_htx 149.10 to 152.23, clk_rx 158.76 to 199.92 MHz against 125; 49,107 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/release-1.3.md, c8d0f59 (placement of seed 1 in runs/release-1.3-placement.png); runs/release-1.1.md, fa91023 |
-| Hold and crossings of the whole device | met on seeds 1, 3 and 4 of c8d0f59 | 0 hold violations on 225,062 endpoints (worst slack 317 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/release-1.3.md, c8d0f59 |
+| Whole device placed and routed, every clock | met on all four seeds with the committed floorplan; on seeds 1, 3 and 4 of the release run of c8d0f59, seed 2 unfinished | committed floorplan on the c8d0f59 netlist: clk_engine 90.96 (committed seed 1), 89.92, 85.16 and 86.45 MHz against 83.33; clk_core 132.45 to 157.85, clk_sram 177.24 to 200.72, clk_hrx 125.06 to 159.69, clk_htx 141.94 to 148.70, clk_rx 164.42 to 193.42 MHz against 125. Release run with the register region from y = 4: clk_engine 90.34, 88.14 and 89.70 MHz on seeds 1, 3 and 4; 49,107 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/floorplan-registers.md, c8d0f59 netlist (placement of seed 1 in runs/floorplan-registers-placement.png); runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023 |
+| Hold and crossings of the whole device | met on all four seeds with the committed floorplan and on seeds 1, 3 and 4 of the release run | 0 hold violations on 225,062 endpoints (worst slack 263 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/floorplan-registers.md; runs/release-1.3.md, c8d0f59 |
 | Placement regions | met on every seed run | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) and every cell inside its region on seeds 1 and 4 of f54229a (63 and 27 cells moved) | runs/release-1.1.md, fa91023; runs/pnr-regions.md; runs/release-1.2.md, f54229a |
-| Release gate | met on fa91023 and, by hand on seeds 1, 3 and 4, on c8d0f59 | committed seed 1 and seeds 3 and 4 pass every check on c8d0f59, all four seeds on fa91023; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023; runs/release-gate.md |
+| Release gate | met on all four seeds with the committed floorplan and on fa91023; by hand on seeds 1, 3 and 4 of the release run of c8d0f59 | committed seed 1 and seeds 2, 3 and 4 pass every check with the committed floorplan on the c8d0f59 netlist; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/floorplan-registers.md; runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023; runs/release-gate.md |
 | Bitstream | met | packs from seed 1 of c8d0f59 (1,623,431 bytes, ecppack by hand) and of fa91023 (1,609,457 bytes) | runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023 |
 
 ## Known issues
@@ -69,7 +70,7 @@ Missed targets and failed steps:
 
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md). With every cell in the whole device's cache region instead, seeds 1 to 3 give 110.52, 108.59 and 111.81 MHz. The worst path runs from the unregistered data RAM output through the way select and the syndrome trees, and only an output register, a stage more in the cache's pipeline, would remove it.
 - **2 µs latency under the all-miss load.** The third probe of rates_latency takes 2,005.1 ns on 78505e4, f54229a and 7eb80a8. Since 7eb80a8 only a SEND on a port idle for 6.1 µs has fill priority, so the loaded ports' SENDs no longer share it, and the probe is unchanged. A trace of the probe shows why its SEND miss takes 684 ns against 516 for the other probes: two fills without priority, one of them held in the miss queue's hand-off stage, started their bursts while its command was handed on, and the cache takes returning lines into its one line buffer in arrival order at 132 to 144 ns a line. The wait derived from the RTL reaches about 2,476 ns in all, so the design does not keep an idle port's message within 2 µs under this load (specification, section Budgets; runs/idle-port-priority.md).
-- **Whole device, seed 2 of c8d0f59.** Router1 had not finished seed 2 of the release run after 10,494 s, with 31,764 arcs left, so three of the four seeds are reported and `make release` has no final count. It fell to 54,078 arcs in 3,927 s and then stalled, with each batch of 1,000 arcs taking 30 to 90 s, although the simulations had finished and left the machine to the seeds. Seeds 2 and 3 of f54229a stalled the same way (runs/release-1.2.md). A router2 heat map of the f54229a netlist puts the overuse where the regions overlap, and router2 itself levels off near 20,000 overused nodes (runs/router2-heatmap-ab22c28.md). No floorplan without overlaps was tried, so the cause is not found (runs/release-1.3.md).
+- **Whole device, release run of c8d0f59.** Router1 had not finished seed 2 of the release run after 16,598 s, with 19,457 arcs left, so that run reports three of the four seeds and has no final count. It fell to 54,078 arcs in 3,927 s and then stalled, with each batch of 1,000 arcs taking 30 to 90 s. With the register region moved below the cache band, the same netlist routed on all four seeds in 3,268 to 5,171 s (runs/floorplan-registers.md), but `make release` has not run with that floorplan, so the bitstream and simulations of the tree rest on the release run of c8d0f59, whose netlist is the same. Seed 3 keeps 2.2 % on clk_engine and seed 2 0.05 % on clk_hrx with the new region (runs/release-1.3.md).
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
 
 Checks not run: the board figures of the hand-off documents (marked there as assumed), the data-sheet figures that doc/io_timing.rst marks as not checked, and the bitstream on a device. `make release` took 140 and 163 minutes on releases 1.1 and 1.0, because router1 needs 68 to 137 minutes a seed with four seeds and the simulations on one machine. On f54229a router1 had run more than 117 minutes on every seed without finishing, and the simulation steps took 138 minutes, the gate-level run alone 91. On c8d0f59 the simulation steps took about 80 minutes, the gate-level run 41, and router1 75 to 170 minutes on the seeds that finished. The hand-off documents were read again against the RTL, the constraints and the routed seed 3 of c8d0f59 (runs/handoff-reading.md), but their timing reports and crossing delays were not, and they were not read against the idle-port rule.
