@@ -1,6 +1,6 @@
 # Register region below the cache band
 
-In the release run of c8d0f59 router1 took 8,982 and 10,223 s on seeds 1 and 4 and stalled on seed 2 with about 30,000 arcs left (runs/release-1.3.md). A router2 heat map of the same floorplan on the netlist of ab22c28 put 14.8 % of the overuse where the cache region and the register region overlap and 11.1 % where the left port region joins them (runs/router2-heatmap-ab22c28.md). The register region ran from (40, 4) to (96, 74), so the register file, error log, MDIO master and completion collector could spread into the cache's band at the top of the die, where the cache's client buses meet the ports.
+In the release run of c8d0f59 router1 took 8,982 and 10,223 s on seeds 1 and 4 and stalled on seed 2, which still had 19,457 arcs left after 16,598 s (runs/release-1.3.md). A router2 heat map of the same floorplan on the netlist of ab22c28 put 14.8 % of the overuse where the cache region and the register region overlap and 11.1 % where the left port region joins them (runs/router2-heatmap-ab22c28.md). The register region ran from (40, 4) to (96, 74), so the register file, error log, MDIO master and completion collector could spread into the cache's band at the top of the die, where the cache's client buses meet the ports.
 
 We moved the top of the register region from y = 4 to y = 36, just below the cache region's bottom edge at y = 34, and changed nothing else. The netlist is that of `make synth` on c8d0f59 (the RTL of the tree since, which changes only tests and documents), and nextpnr ran with the flags of the Makefile's place-and-route rule, the new constraints/floorplan.py and the region repair, on seeds 1 to 4 side by side, while seed 2 of the release run was still routing. The routed, timing, hold, crossing and region checks and the release gate ran on each finished seed with the Makefile's commands.
 

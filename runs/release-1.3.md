@@ -1,6 +1,6 @@
 # Release run on c8d0f59
 
-`make release` was run on commit c8d0f59, from a fresh clone with build/ empty and an empty HOME, on one machine of 15 cores, starting at 23:41. Its RTL is that of f54229a with the initiator's idle-port rule for fill priority (the same change as 7eb80a8, runs/idle-port-priority.md). Debian's rumur was installed first, because a first start on this machine failed its tools step on the missing rumur and was stopped. Every simulation step finished within about 80 minutes, and the rates step failed on one figure, the third latency probe. Seeds 1 (committed) and 3 finished and pass every check, and so does seed 4. Seed 2 was still routing when this record was written, with 31,764 arcs left after 10,494 s of router1, so `make release` has no final count. The release gate, the placement picture and ecppack were run by hand with the commands of the Makefile.
+`make release` was run on commit c8d0f59, from a fresh clone with build/ empty and an empty HOME, on one machine of 15 cores, starting at 23:41. Its RTL is that of f54229a with the initiator's idle-port rule for fill priority (the same change as 7eb80a8, runs/idle-port-priority.md). Debian's rumur was installed first, because a first start on this machine failed its tools step on the missing rumur and was stopped. Every simulation step finished within about 80 minutes, and the rates step failed on one figure, the third latency probe. Seeds 1 (committed) and 3 finished and pass every check, and so does seed 4. Router1 stalled on seed 2, and after 16,598 s with 19,457 arcs left its nextpnr was stopped by hand, so that the run could go on to the gate, the placement picture and the bitstream. The run then ended `12 passed, 1 failed` (the rates step) after 293.5 minutes, with seed 2 counted as failed by the gate (nextpnr exit 143).
 
 | Step | Result | Time |
 |---|---|---|
@@ -17,9 +17,10 @@
 | nextpnr, seed 1 | exit 0, routed, timing, hold, crossing and region checks pass | router1 8,982 s |
 | nextpnr, seed 3 | exit 0, every check passes | router1 4,495 s |
 | nextpnr, seed 4 | exit 0, every check passes | router1 10,223 s |
-| nextpnr, seed 2 | not finished, 31,764 arcs left after 10,494 s of router1 | |
-| release gate by hand on the finished seeds | `committed seed 1 passes, 2 other seeds pass (3, 4); gate met` | |
-| bitstream from seed 1, by hand | packs, 1,623,431 bytes | 3 s |
+| nextpnr, seed 2 | stopped by hand, 19,457 arcs left after 16,598 s of router1 | |
+| pnr-seeds (release gate on seeds 1 to 4) | pass, `committed seed 1 passes, 2 other seeds pass (3, 4); gate met`, seed 2 failed | 123 s |
+| placement | pass | 4 s |
+| bit | pass, 1,623,431 bytes from seed 1 | 4 s |
 
 ## Figures against their targets
 
@@ -72,9 +73,9 @@ clk_engine keeps 8.4 % of margin on seed 1 and 5.8 % on seed 3, against 2.3 and 
 
 clk_engine keeps 7.6 % of margin on seed 4, whose worst path runs from a cache data RAM of way 1 at (78, 22) to the syndrome register at (45, 17), with 6.33 ns of routing against 4.82 ns of logic, the path that limits the cache out of context (runs/ctx-ooc.md).
 
-Router1 took 4,495 to 10,223 s on the three seeds that finished, and seed 2 stalls. It fell from 186,124 arcs to 54,078 in the first 3,927 s and then to 38,139 at 8,446 s and 31,764 at 10,494 s, with batches of 1,000 arcs that took 1 to 6 s early on now taking 30 to 90 s. The seeds of f54229a stalled the same way, and a router2 heat map of that netlist put the overuse where the regions overlap (runs/router2-heatmap-ab22c28.md). The simulations finished after 80 minutes, so the seeds had the machine nearly to themselves after that, and seed 2 still did not converge. Why this placement does not converge was not found.
+Router1 took 4,495 to 10,223 s on the three seeds that finished, and seed 2 stalls. It fell from 186,124 arcs to 54,078 in the first 3,927 s and then to 38,139 at 8,446 s, 31,764 at 10,494 s and 19,457 at 16,598 s, with batches of 1,000 arcs that took 1 to 6 s early on now taking 30 to 90 s. The seeds of f54229a stalled the same way, and a router2 heat map of that netlist put the overuse where the regions overlap (runs/router2-heatmap-ab22c28.md). The simulations finished after 80 minutes, so the seeds had the machine nearly to themselves after that, and seed 2 still did not converge. Why this placement does not converge was not found.
 
 ## Not checked
 
-- The bitstream was packed by hand and not loaded into a device.
-- Seed 2 did not finish, so three of the four seeds are reported and `make release` itself has no count. The gate was run on seeds 1, 3 and 4, and again with seed 2 listed, where it counts seed 2 as failed and is met on the other three.
+- The bitstream was not loaded into a device.
+- Seed 2 did not finish, so three of the four seeds are reported with figures. The same netlist with the register region below the cache band routed all four seeds (runs/floorplan-registers.md).
