@@ -43,7 +43,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 4 minutes 27 seconds on c9bf496; 23 passed, 0 failed in 389 s inside the release run of c8d0f59 | .ci/run, c9bf496; runs/release-1.3.md, c8d0f59; runs/ci-parallel.md |
+| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 5 minutes 40 seconds on 5ff9416 and 4 minutes 27 seconds on c9bf496; 23 passed, 0 failed in 389 s inside the release run of c8d0f59 | .ci/run, 5ff9416 and c9bf496; runs/release-1.3.md, c8d0f59; runs/ci-parallel.md |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, ini 39 with the idle-port cases (runs/idle-port-priority.md, e26b761), hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |
@@ -60,7 +60,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 | Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 134.55 to 144.22 MHz on seeds 1 to 5 and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md |
 | Whole device placed and routed, every clock | met on all four seeds with the committed floorplan; on seeds 1, 3 and 4 of the release run of c8d0f59, seed 2 unfinished | committed floorplan on the c8d0f59 netlist: clk_engine 90.96 (committed seed 1), 89.92, 85.16 and 86.45 MHz against 83.33; clk_core 132.45 to 157.85, clk_sram 177.24 to 200.72, clk_hrx 125.06 to 159.69, clk_htx 141.94 to 148.70, clk_rx 164.42 to 193.42 MHz against 125. Release run with the register region from y = 4: clk_engine 90.34, 88.14 and 89.70 MHz on seeds 1, 3 and 4; 49,107 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/floorplan-registers.md, c8d0f59 netlist (placement of seed 1 in runs/floorplan-registers-placement.png); runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023 |
 | Hold and crossings of the whole device | met on all four seeds with the committed floorplan and on seeds 1, 3 and 4 of the release run | 0 hold violations on 225,062 endpoints (worst slack 263 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/floorplan-registers.md; runs/release-1.3.md, c8d0f59 |
-| Placement regions | met on every seed run | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) and every cell inside its region on seeds 1 and 4 of f54229a (63 and 27 cells moved) | runs/release-1.1.md, fa91023; runs/pnr-regions.md; runs/release-1.2.md, f54229a |
+| Placement regions | met on every seed run | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) and every cell inside its region on seeds 1 and 4 of f54229a (63 and 27 cells moved), on seeds 1, 3 and 4 of the release run of c8d0f59 (38 to 69 moved) and on all four seeds with the committed register region (45 to 66 moved) | runs/release-1.1.md, fa91023; runs/pnr-regions.md; runs/release-1.2.md, f54229a; runs/release-1.3.md, c8d0f59; runs/floorplan-registers.md |
 | Release gate | met on all four seeds with the committed floorplan and on fa91023; by hand on seeds 1, 3 and 4 of the release run of c8d0f59 | committed seed 1 and seeds 2, 3 and 4 pass every check with the committed floorplan on the c8d0f59 netlist; the gate was seen to fail on the seeds of run 6 and, on the region check alone, on the seeds of release 1.0 | runs/floorplan-registers.md; runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023; runs/release-gate.md |
 | Bitstream | met | packs from seed 1 of c8d0f59 (1,623,431 bytes, `make bit` in the release run) and of fa91023 (1,609,457 bytes) | runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023 |
 
