@@ -227,6 +227,8 @@ module hl_tx_link #(
     wire       last_beat = !reached({1'b0, bytes_left}, 6);
     wire       start_packet;
     wire       leave_run;
+    wire       self_clear;
+    reg        peer_left;             // registered in RUN only, never stale at RUN entry
     wire [2:0] length_pad;
 
     hl_pad head_pad_of (.length(head_length), .pad(length_pad));
@@ -324,9 +326,14 @@ module hl_tx_link #(
     reg  [3:0]  idle_index;
     reg  [11:0] idle_value;
 
+    // Grants are formed only in RUN. The fresh-start count steps at RUN entry, so
+    // in READY a snapshot from before a fresh start still looks current, and the
+    // beats formed there are the first to leave in RUN.
+    wire grant_now = grant_valid && link_state == RUN && !self_pending;
+
     always @(posedge clk) begin
-        idle_index <= (grant_valid && !self_pending) ? grant_index : 4'hF;
-        idle_value <= (grant_valid && !self_pending) ? grant[12*grant_index +: 12] : 12'd0;
+        idle_index <= grant_now ? grant_index : 4'hF;
+        idle_value <= grant_now ? grant[12*grant_index +: 12] : 12'd0;
     end
 
     wire [31:0] ready_word = {13'd0, cleared, 1'b1, fresh, expected, 8'hA5};
@@ -374,13 +381,14 @@ module hl_tx_link #(
     assign nak_now      = link_state == RUN && !leave_run && control_slot && nak_wanted;
     // Whether a packet waits is registered, and used only if snd was not written
     // in the cycle before. A stale compare could otherwise start a packet that is
-    // not stored yet. A start in the cycle that leaves RUN moves only snd, which
-    // is set again on the way back into RUN.
+    // not stored yet. No packet starts in a cycle that leaves RUN, because the
+    // link-state change to NONE would be overridden and the prepared header sent
+    // on the next entry to RUN, after a clear.
     reg unsent;
     reg snd_steady;
 
-    assign start_packet = link_state == RUN && send_state == NONE && !nak_wanted && unsent && snd_steady
-                          && !self_pending;
+    assign start_packet = link_state == RUN && !leave_run && !peer_left && !self_clear && send_state == NONE
+                          && !nak_wanted && unsent && snd_steady && !self_pending;
 
     reg  [39:0] other_beat;
 
@@ -454,10 +462,9 @@ module hl_tx_link #(
     reg        self_requested;
     reg        peer_clear;
     reg        self_ready;
-    reg        peer_left;             // registered in RUN only, never stale at RUN entry
 
     wire peer_fresh = fresh_count != fresh_seen;
-    wire self_clear = self_ready;
+    assign self_clear = self_ready;
     assign clear    = peer_clear || self_clear;
 
     always @(posedge clk or posedge rst) begin
