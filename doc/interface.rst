@@ -215,7 +215,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - FIRST_WINDOW
      - RW
      - 8
-     - Window in blocks given to a new connection ([7:0]).
+     - Window in blocks given to a new connection and to a replay ([7:0]). A value of 0 is stored as 1.
    * - 0x0021
      - RETX_TIMEOUT
      - RW
@@ -463,7 +463,7 @@ The NIC drops a packet of an unknown type or with the wrong length for its type 
 
 A sender may start a packet of a class while (limit − sent) mod 4096 lies in 1..2047. Other counter indexes are ignored, and the NIC sends index 15 with value 0 until its first grant snapshot after a reset.
 
-Completion reasons are 0 none, 1 timeout, 2 link down, 3 context error, 4 engine reset, 5 bad descriptor and 6 context disabled or wrong port. Error record codes are 1 ECC corrected (detail is the word), 2 ECC uncorrectable, 3 bad descriptor (detail is the message id), 4 fresh start of the host link, 5 RX clock lost, 6 RX clock back, 7 engine reset done (scrub finished), 8 frame dropped for a bad source and 9 miss-queue overflow. Record 9 is posted once when the overflow bit of MISS_QUEUE sets, with port, context index and detail 0, and again only after an engine reset has cleared it. The scrub posts no record for a single context. Its record 7 carries the number of uncorrectable contexts in detail [15:0] and of corrected contexts in [31:16], each held at 65,535 once reached. Time fields follow the White Rabbit PTP Core FAQ, section "WR PTP core internals": TAI seconds and a count of 8 ns cycles that wraps after 124,999,999.
+Completion reasons are 0 none, 1 timeout, 2 link down, 3 context error, 4 engine reset, 5 bad descriptor and 6 context disabled or wrong port. Error record codes are 1 ECC corrected (detail is the word), 2 ECC uncorrectable, 3 bad descriptor (detail is the message id), 4 fresh start of the host link, 5 RX clock lost, 6 RX clock back, 7 engine reset done (scrub finished), 8 frame dropped for a bad source and 9 miss-queue overflow. Record 9 is posted once when the overflow bit of MISS_QUEUE sets, with port, context index and detail 0, and again only after an engine reset has cleared it. The scrub posts no record for a single context. Its record 7 carries the number of uncorrectable contexts in detail [15:0] and of the other contexts that it corrected in [31:16], each held at 65,535 once reached. Time fields follow the White Rabbit PTP Core FAQ, section "WR PTP core internals": TAI seconds and a count of 8 ns cycles that wraps after 124,999,999.
 
 Training and start
 ~~~~~~~~~~~~~~~~~~

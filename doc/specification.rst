@@ -83,15 +83,15 @@ The target's local generation (local_gen) rises when it drops receive state, and
 Initiator
 ~~~~~~~~~
 
-A send to a target with no open connection goes out as CONNECT_DATA at the sequence of the first held byte under a new connection number. The initiator does not wait for a reply and goes on with DATA frames under the same number while the window allows. The window of a new connection is the FIRST_WINDOW register, and every ack replaces it. A block may be sent only while its position in the held chain, counted from the head block, is below the window. A frame is limited to five blocks, the message's last block and the end of the chain. A frame leaves only if at least five blocks or half the window are open, and otherwise waits for the next ack or the timer. With nothing in flight the whole window is open, so a window under five blocks still lets frames out. A window edge therefore cuts no frame of a long message below five blocks unless the window is under ten blocks.
+A send to a target with no open connection goes out as CONNECT_DATA at the sequence of the first held byte under a new connection number. The initiator does not wait for a reply and goes on with DATA frames under the same number while the window allows. The window of a new connection, opened by a send or by a replay, is the FIRST_WINDOW register. Every ack of the current connection and target_gen replaces it, also when nothing is in flight. A block may be sent only while its position in the held chain, counted from the head block, is below the window. A frame is limited to five blocks, the message's last block and the end of the chain. A frame leaves only if at least five blocks or half the window are open, and otherwise waits for the next ack or the timer. With nothing in flight the whole window is open, so a window under five blocks still lets frames out. A window edge therefore cuts no frame of a long message below five blocks unless the window is under ten blocks.
 
-Acks and rejects that do not echo the current connection number are counted and ignored, and so are those of a target without an in-flight entry. The target lookup ends after its 16 rows even when all 128 entries are valid, so such an ack takes no longer than one that finds its entry in the last row. For the current connection:
+Acks and rejects that do not echo the current connection number are counted and ignored, and so are rejects of a target without an in-flight entry. An ACK of such a target goes to its context as a window update (ACK with the old-head flag clear), so the next send starts from the target's last window. It applies only if it echoes the current connection and target_gen and equals una, and is otherwise counted and ignored. Its source address is not compared, because no entry holds the peer's address. The target lookup ends after its 16 rows even when all 128 entries are valid, so such an ack takes no longer than one that finds its entry in the last row. For the current connection:
 
 - An ACK under target_gen whose ack lies after una and not after nxt advances una, frees the covered blocks and posts a delivered completion for each message whose last byte it covers. The retry count is cleared and the timer restarts.
 - An ACK equal to una only replaces the window (a window update). The retry count is cleared and the timer is not restarted, so probes go on.
-- The first REJECT, or ACK under another generation, makes the initiator take the target's generation, move send_conn on by one and replay every held byte from una in order, starting with CONNECT_DATA. Later rejects of the old connection no longer match, so one lost connection costs one replay.
+- The first REJECT, or ACK under another generation, makes the initiator take the target's generation, move send_conn on by one, set the window to FIRST_WINDOW and replay every held byte from una in order, starting with CONNECT_DATA. Later rejects of the old connection no longer match, so one lost connection costs one replay.
 
-A target whose staging is full acks with a zero window instead of rejecting. The initiator then waits for a window update or probes on its timer with a zero-length frame at una, which carries the head block's message id and offset and sends no byte beyond the window.
+A target whose staging is full acks with a zero window instead of rejecting. The initiator then waits for a window update or probes on its timer with a zero-length DATA frame at una, which carries the head block's message id and offset and sends no byte beyond the window. No probe carries payload, and a probe is DATA even when a CONNECT_DATA is owed. A zero window can only come from an ack of the current connection, so the target has that connection open.
 
 Each in-flight target has a retransmit timer of RETX_TIMEOUT engine cycles, restarted at entry creation, on ack progress, on a replay and on every resend. An expiry with fewer than RETRY_LIMIT resends so far rewinds the cursor to una and resends under the same connection number, starting with CONNECT_DATA (which an open target handles as DATA), or sends a probe when the window is zero. The expiry after RETRY_LIMIT resends fails every held message of the target with reason 1 (timeout), or 2 (link down) when the port's RXC is missing at that moment. A failure closes the send state, sets the chain empty and una to nxt, so the next message starts with CONNECT_DATA under a new number. With RETRY_LIMIT = 8 a dead target gets eight resends and fails at the ninth expiry, 9 ms after the last progress with the reset values.
 
@@ -434,10 +434,10 @@ Clients 0 to 3 are the initiators of ports 0 to 3, 4 to 7 the target engines and
      - If send_state is closed, or the chain is empty and the context has been idle beyond SEND_IDLE_LIMIT: send_conn + 1, send_state open, window = FIRST_WINDOW, flag new connection. If the chain is empty: head = first, una = nxt, flag chain empty. Then aux = {old tail, message sequence = nxt}, nxt + length, tail = last, activity stamped. OK.
    * - ACK (2)
      - Echoed connection, generation, ack, window, new head, old head
-     - Connection differs or send state closed: IGNORED. Generation differs from target_gen: target_gen = generation, send_conn + 1, REPLAY with new connection. Old head differs from head: STALE. Ack equal to una: window updated, WINDOW. Ack after una and not after nxt: una = ack, head = new head (tail invalid if the new head is), window updated, activity stamped, OK. Otherwise IGNORED.
+     - Connection differs or send state closed: IGNORED. Generation differs from target_gen: target_gen = generation, send_conn + 1, window = FIRST_WINDOW, REPLAY with new connection. Old head differs from head: STALE. Ack equal to una: window updated, WINDOW. Ack after una and not after nxt: una = ack, head = new head (tail invalid if the new head is), window updated, activity stamped, OK. Otherwise IGNORED. With the old-head flag clear (a target without an in-flight entry) a generation that differs gives IGNORED, a valid head STALE, and only an ack equal to una changes the context.
    * - REJECT (3)
      - Echoed connection, echoed generation, current generation
-     - Connection differs, send state closed, or echoed generation differs from target_gen: IGNORED. Otherwise target_gen = current, send_conn + 1, REPLAY with new connection.
+     - Connection differs, send state closed, or echoed generation differs from target_gen: IGNORED. Otherwise target_gen = current, send_conn + 1, window = FIRST_WINDOW, REPLAY with new connection.
    * - TIMEOUT (4)
      - Fail
      - Fail 0: OK, no change. Fail 1: send state closed, head and tail invalid, una = nxt, FAILED.
@@ -518,7 +518,7 @@ Scrub after an engine reset
 
 After any engine reset the cache scrubs SCRUB_CONTEXTS contexts (65,536, fewer in the testbench) before it accepts operations from clients 0 to 7. The register bus is served meanwhile. Each context is read, and unless it is uncorrectable it is written back with send_state and recv_state closed, head and tail invalid, una = nxt, local_gen + 2048 and send_conn + 4. One context is scrubbed at a time, about 44 engine cycles each in tb/unit/ctx, so 65,536 contexts take about 34 ms.
 
-The scrub posts no event for a single context, because after power-up nearly every context is unreadable and a record for each would bury the record that ends the scrub. It counts the contexts it found uncorrectable and those it corrected. When it ends, STATUS bit 12 rises and error record 7 is posted with both counts (interface specification, section Host link).
+The scrub posts no event for a single context, because after power-up nearly every context is unreadable and a record for each would bury the record that ends the scrub. It counts the contexts it found uncorrectable and, of the others, those it corrected, so a context is counted once at most. When it ends, STATUS bit 12 rises and error record 7 is posted with both counts (interface specification, section Host link).
 
 The scrub makes every context safe whatever the reset lost. The closed send state means the next message opens a new connection at nxt. The step of 4 in send_conn keeps the new number ahead of any number the lost writes may have used, and the step of 2048 in local_gen rejects every frame of the old generation, including a reclaim that was lost.
 
@@ -842,7 +842,7 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a toggle handsh
    * - clk_engine
      - clk_sram
      - Writeback queue half full
-     - Two flops
+     - Two flops, fed from a clk_engine register
      -
    * - clk_sram
      - clk_engine

@@ -180,6 +180,7 @@ module ctx_pipe #(
     reg          u_enabled, u_port_ok;
     reg          u_send_closed, u_head_valid, u_send_idle;
     reg          u_conn_eq, u_send_open, u_gen_eq, u_old_head_eq, u_ack_eq_una, u_ack_ahead, u_ack_in_range;
+    reg          u_window_only;     // ACK of a target without an in-flight entry
     reg          u_src_ok, u_recv_open, u_recv_idle, u_gen_local, u_gen_local_next;
     reg          u_recv_conn_eq, u_recv_conn_new, u_seq_eq, u_seq_behind;
 
@@ -811,7 +812,8 @@ module ctx_pipe #(
         u_conn_eq <= c_args[3:0] == c_send_conn;
         u_send_open <= c_send_state == 2'd1;
         u_gen_eq <= c_args[15:4] == c_target_gen;
-        u_old_head_eq <= c_args[63:56] == c_head;
+        u_old_head_eq <= c_args[63] ? c_args[63:56] == c_head : !c_head[7];
+        u_window_only <= !c_args[63];
         u_ack_eq_una <= c_ack == c_una;
         u_ack_ahead <= c_ack_past_una != 24'd0 && !c_ack_past_una[23];
         u_ack_in_range <= c_ack_behind_nxt;
@@ -893,11 +895,12 @@ module ctx_pipe #(
                     next_dirty = 1'b1;
                 end
                 OP_ACK: begin
-                    if (!u_conn_eq || !u_send_open) begin
+                    if (!u_conn_eq || !u_send_open || (!u_gen_eq && u_window_only)) begin
                         next_status = ST_IGNORED;
                     end else if (!u_gen_eq) begin
                         ctx_next[227:216] = u_args[15:4];
                         ctx_next[121:118] = u_send_conn + 4'd1;
+                        ctx_next[247:240] = first_window;
                         next_status = ST_REPLAY;
                         next_flags = 4'b0001;
                         next_dirty = 1'b1;
@@ -907,7 +910,7 @@ module ctx_pipe #(
                         ctx_next[247:240] = u_args[47:40];
                         next_status = ST_WINDOW;
                         next_dirty = 1'b1;
-                    end else if (u_ack_ahead && u_ack_in_range) begin
+                    end else if (u_ack_ahead && u_ack_in_range && !u_window_only) begin
                         ctx_next[151:128] = u_args[39:16];
                         ctx_next[255:248] = u_args[55:48];
                         if (!u_args[55])
@@ -925,6 +928,7 @@ module ctx_pipe #(
                     end else begin
                         ctx_next[227:216] = u_args[27:16];
                         ctx_next[121:118] = u_send_conn + 4'd1;
+                        ctx_next[247:240] = first_window;
                         next_status = ST_REPLAY;
                         next_flags = 4'b0001;
                         next_dirty = 1'b1;
@@ -1107,7 +1111,7 @@ module ctx_pipe #(
         end else if (w_valid && w_scrub) begin
             if (w_status == ST_ECC_ERROR && scrub_fatal_count != 16'hffff)
                 scrub_fatal_count <= scrub_fatal_count + 16'd1;
-            if (w_corrected && scrub_fixed_count != 16'hffff)
+            if (w_corrected && w_status != ST_ECC_ERROR && scrub_fixed_count != 16'hffff)
                 scrub_fixed_count <= scrub_fixed_count + 16'd1;
         end
     end
@@ -1629,7 +1633,18 @@ module ctx_pipe #(
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(new_queue_slot), .rd_data(writeback_read_line)
     );
 
-    assign wb_urgent = writeback_count >= 5'd8;
+    // The level is registered, because its synchronizer in clk_sram must not see
+    // the subtractor settle.
+    reg writeback_half;
+
+    always @(posedge clk) begin
+        if (rst)
+            writeback_half <= 1'b0;
+        else
+            writeback_half <= writeback_count >= 5'd8;
+    end
+
+    assign wb_urgent = writeback_half;
 
     always @(posedge clk) begin
         if (rst)

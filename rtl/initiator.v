@@ -371,6 +371,7 @@ module initiator #(
     reg  [31:0] r_src_ip;
     reg  [15:0] r_src_port;
     reg         r_match;        // source and connection agree with the working copy
+    reg         r_no_entry;     // ack of a target without an in-flight entry
 
     // ACK WALK
     reg  [6:0]  wk_block;
@@ -413,6 +414,7 @@ module initiator #(
 
     // FRAME
     reg  [2:0]  f_limit;
+    reg  [2:0]  limit_ahead;    // frame limit of the current window, one cycle old
     reg  [2:0]  f_count;
     reg  [18:0] f_sum;          // folded into ones' complement at the header
     reg  [6:0]  f_slot;
@@ -451,6 +453,8 @@ module initiator #(
     // Every write of e_window or e_sent loads it with the test of the new values.
     // ack_room and frame_room are two-cycle paths. They are read in S_FREE_END and at
     // the S_FHDR handshake, at least four cycles after their operands last change.
+    // The frame limit is registered the same way and read in S_FCHECK, which every
+    // path enters at least one cycle after the last write of e_window or e_sent.
     wire [7:0]  window_room = e_window - e_sent;
     wire        room_now    = room(e_window, e_sent);
     reg         e_room_ok;      // room_now of the previous cycle or of the values just written
@@ -463,10 +467,6 @@ module initiator #(
     wire        e_sendable  = (e_cur_valid && e_room_ok) || e_probe;
     // Frame and message both start on a block boundary, and the low bytes never borrow.
     wire [7:0]  f_offset    = e_cur_seq[15:8] - f_msg_seq;
-    // A probe that owes a CONNECT_DATA carries one block at una, because the MAC
-    // receive check drops a CONNECT_DATA without payload. Only a probe with nothing
-    // sent past una goes out as a zero-length DATA frame.
-    wire        probe_connect = e_probe && e_connect && e_window == 8'd0;
 
     // STATUS ROWS
     wire [7:0]  valid_row;      // row of e_idx
@@ -557,6 +557,7 @@ module initiator #(
             e_fresh        <= 1'b0;
             cnt_replays    <= 32'd0;
             cnt_ignored    <= 32'd0;
+            r_no_entry     <= 1'b0;
             cnt_parity     <= 32'd0;
         end else begin
             desc_ready     <= 1'b0;
@@ -587,6 +588,7 @@ module initiator #(
             ack_room   <= room(c_window, ack_sent);
             frame_sent <= e_sent + {5'd0, f_count};
             frame_room <= room(e_window, frame_sent);
+            limit_ahead <= window_room > 8'd5 ? 3'd5 : window_room[2:0];
 
             if (status_wr) begin
                 rows_valid[status_row]    <= status_valid != 8'd0;
@@ -747,6 +749,14 @@ module initiator #(
                             e_restart <= 1'b0;
                             state     <= S_RX_CHECK;
                         end
+                    end else if (!cam_hit && r_opcode == 4'd3) begin
+                        // window update for the next send, old head flag clear
+                        r_no_entry <= 1'b1;
+                        op_code    <= OP_ACK;
+                        op_target  <= cam_key;
+                        op_args    <= {192'd0, 16'd0, r_window, r_ack, r_gen, r_conn};
+                        op_valid   <= 1'b1;
+                        state      <= S_RES;
                     end else begin
                         cnt_ignored <= cnt_ignored + 32'd1;
                         state       <= S_IDLE;
@@ -831,7 +841,12 @@ module initiator #(
             S_RESULT: begin
                 state <= S_STORE;
                 step  <= 3'd0;
-                if (r_status == ST_ECC) begin
+                if (r_no_entry) begin
+                    r_no_entry <= 1'b0;
+                    state      <= S_IDLE;
+                    if (r_status != ST_WINDOW)
+                        cnt_ignored <= cnt_ignored + 32'd1;
+                end else if (r_status == ST_ECC) begin
                     fw_reason <= RSN_CONTEXT;
                     state     <= S_FREE0;
                     fw_mode   <= FREE_ALL;
@@ -851,7 +866,8 @@ module initiator #(
                     e_cur_seq    <= e_una;
                     e_cur_valid  <= 1'b1;
                     e_sent       <= 8'd0;
-                    e_room_ok    <= e_window != 8'd0;
+                    e_window     <= c_window;
+                    e_room_ok    <= c_window != 8'd0;
                     e_connect    <= 1'b1;
                     e_retry      <= 4'd0;
                     e_restart    <= 1'b1;
@@ -1137,14 +1153,14 @@ module initiator #(
 
             // FRAME BUILD
             S_FCHECK: begin
-                f_limit  <= probe_connect ? 3'd1 : window_room > 8'd5 ? 3'd5 : window_room[2:0];
+                f_limit  <= limit_ahead;
                 f_count  <= 3'd0;
                 f_len    <= 11'd0;
                 f_sum    <= 19'd0;
                 f_last   <= 1'b0;
                 f_blocks <= 35'd0;
                 wk_block <= e_cur_block;
-                if (e_cur_valid && (e_room_ok || probe_connect)) begin
+                if (e_cur_valid && e_room_ok) begin
                     rd_follow <= 1'b1;
                     state     <= S_FWALK;
                 end
@@ -1221,7 +1237,7 @@ module initiator #(
                                      e_target[7:0], e_target[15:8],
                                      e_peer_index[7:0], e_peer_index[15:8],
                                      f_last, 3'd0, e_send_conn,
-                                     4'd1, e_connect ? 4'd1 : 4'd2};
+                                     4'd1, e_connect && f_len != 11'd0 ? 4'd1 : 4'd2};
                 end else if (txi_ready) begin
                     txi_valid   <= 1'b0;
                     strm_start  <= f_len != 11'd0;
@@ -1230,7 +1246,7 @@ module initiator #(
                     e_room_ok   <= frame_room;
                     e_cur_block <= f_next_block;
                     e_cur_valid <= f_next_valid;
-                    e_connect   <= 1'b0;
+                    e_connect   <= e_connect && f_len == 11'd0;
                     e_probe     <= 1'b0;
                     step        <= 3'd0;
                     state       <= S_STORE;
@@ -1254,6 +1270,10 @@ module initiator #(
     always @(posedge clk_engine)
         if (!rst_engine && ((state == S_STORE && step == 3'd0) || state == S_FCHECK) && e_room_ok != room_now)
             $fatal(1, "initiator: stale window test in state %0d", state);
+
+    always @(posedge clk_engine)
+        if (!rst_engine && state == S_FCHECK && limit_ahead != (window_room > 8'd5 ? 3'd5 : window_room[2:0]))
+            $fatal(1, "initiator: stale frame limit");
 `endif
 
 endmodule

@@ -327,7 +327,7 @@ module reg_file (
                     default: ;
                 endcase
             case (request_addr)
-                A_FIRST_WIN: first_window        <= request_wdata[7:0];
+                A_FIRST_WIN: first_window        <= request_wdata[7:0] == 8'd0 ? 8'd1 : request_wdata[7:0];
                 A_RETX:      retx_timeout_cycles <= request_wdata[23:0];
                 A_RETRY:     retry_limit         <= request_wdata[3:0];
                 A_SEND_IDLE: send_idle_limit     <= request_wdata[7:0];

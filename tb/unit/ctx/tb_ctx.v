@@ -210,19 +210,20 @@ module tb_ctx;
                         m_ctx[191:184] = coarse_time;
                     end
                     3'd2: begin
-                        if (args[3:0] != send_conn || send_state != 2'd1)
+                        if (args[3:0] != send_conn || send_state != 2'd1 || (args[15:4] != target_gen && !args[63]))
                             m_status = 4'd1;
                         else if (args[15:4] != target_gen) begin
                             m_ctx[227:216] = args[15:4];
                             m_ctx[121:118] = send_conn + 1;
+                            m_ctx[247:240] = first_window;
                             m_status = 4'd2;
                             m_flags = 4'd1;
-                        end else if (args[63:56] != head)
+                        end else if (args[63] ? args[63:56] != head : head[7])
                             m_status = 4'd12;
                         else if (args[39:16] == una) begin
                             m_ctx[247:240] = args[47:40];
                             m_status = 4'd3;
-                        end else if (seq_before(una, args[39:16]) && !seq_before(nxt, args[39:16])) begin
+                        end else if (args[63] && seq_before(una, args[39:16]) && !seq_before(nxt, args[39:16])) begin
                             m_ctx[151:128] = args[39:16];
                             m_ctx[255:248] = args[55:48];
                             if (!args[55])
@@ -238,6 +239,7 @@ module tb_ctx;
                         else begin
                             m_ctx[227:216] = args[27:16];
                             m_ctx[121:118] = send_conn + 1;
+                            m_ctx[247:240] = first_window;
                             m_status = 4'd2;
                             m_flags = 4'd1;
                         end
