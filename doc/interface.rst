@@ -255,7 +255,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - CTX_CMD
      - WO
      -
-     - 1 reads the context into CTX_DATA (corrected words, or the raw words if uncorrectable). 2 writes CTX_DATA as the context with fresh check bits, which ends a quarantine. The send state and chain fields are not taken from CTX_DATA (specification, section Context operations). Ignored while busy.
+     - Only bits 1:0 are decoded. 1 reads the context into CTX_DATA (corrected words, or the raw words if uncorrectable). 2 writes CTX_DATA as the context with fresh check bits, which ends a quarantine. The send state and chain fields are not taken from CTX_DATA (specification, section Context operations). Other values of bits 1:0 are ignored, and so is a write while busy.
    * - 0x004A
      - CTX_STATUS
      - RO
@@ -315,7 +315,7 @@ The register bus is reached through REG_WRITE and REG_READ packets. Addresses ar
      - Port counters
      - RO
      - 0
-     - In address order: frames sent, frames received, frames dropped, FCS errors, acks sent, rejects sent, replays, completions delivered, completions failed. 32 bits, wrapping, cleared by an engine reset. The two completion counters are cleared in the eight engine cycles after the reset ends and read 0 until then.
+     - In address order: frames sent, frames received, frames dropped, FCS errors, acks sent, rejects sent, replays, completions delivered, completions failed. Frames sent counts every frame that the builder writes whole, data, ACK and REJECT alike. Each frame received after its SFD is counted once: as an FCS error if its FCS is bad or RX_ER was asserted in it, as dropped if it fails another receive check (specification, section Frames) or finds the receive FIFO without room or flushing, and as received otherwise. 32 bits, wrapping, cleared by an engine reset. A frame that reaches a port shortly before or during an engine reset can be counted after the reset has cleared the counters. The two completion counters are cleared in the eight engine cycles after the reset ends and read 0 until then.
 
 The counters and time registers are read through the same single-access bus, so a set of counters is not one snapshot.
 
@@ -423,7 +423,7 @@ The receiver takes a packet only at its expected sequence, judged from the heade
      - to controller
      - 8 bytes: [0:1] address, [2] tag, [3] status (0 ok, 1 no such register), [4:7] data
 
-The NIC drops a packet of an unknown type or with the wrong length for its type (PAYLOAD 1 to 256, DESCRIPTOR 16, REG_WRITE 8, REG_READ 4) and acts on nothing before the trailer has passed its CRC.
+The NIC drops a packet of a type meant for the controller (0x61 to 0x64) or with the wrong length for its type (PAYLOAD 1 to 256, DESCRIPTOR 16, REG_WRITE 8, REG_READ 4) and acts on nothing before the trailer has passed its CRC.
 
 .. list-table:: Credit counters (12-bit, cumulative, carried in IDLE beats)
    :header-rows: 1
@@ -463,7 +463,7 @@ The NIC drops a packet of an unknown type or with the wrong length for its type 
 
 A sender may start a packet of a class while (limit − sent) mod 4096 lies in 1..2047. Other counter indexes are ignored, and the NIC sends index 15 with value 0 until its first grant snapshot after a reset.
 
-Completion reasons are 0 none, 1 timeout, 2 link down, 3 context error, 4 engine reset, 5 bad descriptor and 6 context disabled or wrong port. Error record codes are 1 ECC corrected (detail is the word), 2 ECC uncorrectable, 3 bad descriptor (detail is the message id), 4 fresh start of the host link, 5 RX clock lost, 6 RX clock back, 7 engine reset done (scrub finished), 8 frame dropped for a bad source and 9 miss-queue overflow. Record 9 is posted once when the overflow bit of MISS_QUEUE sets, with port, context index and detail 0, and again only after an engine reset has cleared it. The scrub posts no record for a single context. Its record 7 carries the number of uncorrectable contexts in detail [15:0] and of corrected contexts in [31:16], each held at 65,535 once reached. Time fields follow the White Rabbit PTP Core FAQ, section "WR PTP core internals": TAI seconds and a count of 8 ns cycles that wraps after 124,999,999.
+Completion reasons are 0 none, 1 timeout, 2 link down, 3 context error, 4 engine reset, 5 bad descriptor and 6 context disabled or wrong port. Error record codes are 1 ECC corrected (detail is the word number, 0 to 3, the lowest if several were corrected), 2 ECC uncorrectable, 3 bad descriptor (detail is the message id), 4 fresh start of the host link, 5 RX clock lost, 6 RX clock back, 7 engine reset done (scrub finished), 8 frame dropped for a bad source and 9 miss-queue overflow. Record 9 is posted once when the overflow bit of MISS_QUEUE sets, with port, context index and detail 0, and again only after an engine reset has cleared it. The scrub posts no record for a single context. Its record 7 carries the number of uncorrectable contexts in detail [15:0] and of corrected contexts in [31:16], each held at 65,535 once reached. Time fields follow the White Rabbit PTP Core FAQ, section "WR PTP core internals": TAI seconds and a count of 8 ns cycles that wraps after 124,999,999.
 
 Training and start
 ~~~~~~~~~~~~~~~~~~
@@ -514,7 +514,7 @@ Each row gives the outcome when two requests reach one address or resource toget
    * - Time read (TIME_SEC_LO) and a time set in flight
      - The read waits until no set is in flight and the time copy shows every set, so a read after TIME_SET returns the new time. After 255 engine cycles it returns the copy as it is with status 0, so a core domain held in reset cannot hold the bus.
    * - Write to TIME_SEC_LO, TIME_SEC_HI or TIME_CYCLES while a set is in flight
-     - Ignored (about 100 ns after TIME_SET).
+     - Ignored while the set waits to enter its crossing, which is at most 5 engine cycles after TIME_SET is accepted while clk_core is out of reset. The set waits only for the acknowledge of the set before it. That set can enter in the cycle in which TIME_SET is accepted, and its acknowledge is back at most 4 cycles later (two clk_core synchronizer flops and the acknowledge flop, 24 ns, then two clk_engine synchronizer flops). With the crossing free the set enters in the next cycle, before the bus can take another write. During a clk_core reset the set waits until the reset has ended.
    * - Completion stamp and a time set
      - A record is stamped from the engine's copy of the time, which lags the counter by at most 14 counts (112 ns). That is one round trip of the snapshot handshake plus its forward crossing, with every synchronizer wait at its longest. A simulation of reg_time at every phase of the two clocks gives at most 12 counts (96 ns, runs/time-stamp-lag.md). Until the first snapshot after an engine reset arrives, the copy reads 0. A record stamped before the copy shows a set can carry the old time, and in the same simulation the copy showed a set at most 132.3 ns after the set entered its crossing.
    * - A replay block freed and reallocated

@@ -151,7 +151,7 @@ The target engine runs RECEIVE for each data frame. The decision, in order:
      - ACK
    * - Sequence equal to expected, no room
      - ZERO_WINDOW
-     - ACK with window 0
+     - ACK whose window is the free staging space when it is released, 0 while staging is still full
    * - Sequence before expected
      - DUPLICATE
      - ACK
@@ -516,7 +516,7 @@ A single-bit error is corrected at E, the event is reported (error record 1 with
 Scrub after an engine reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After any engine reset the cache scrubs SCRUB_CONTEXTS contexts (65,536, fewer in the testbench) before it accepts operations from clients 0 to 7. The register bus is served meanwhile. Each context is read, and unless it is uncorrectable it is written back with send_state and recv_state closed, head and tail invalid, una = nxt, local_gen + 2048 and send_conn + 4. One context is scrubbed at a time, about 44 engine cycles each in tb/unit/ctx, so 65,536 contexts take about 34 ms.
+After any engine reset the cache scrubs SCRUB_CONTEXTS contexts (65,536, fewer in the testbench) before it accepts operations from clients 0 to 7. The register bus is served meanwhile. Each context is read, and unless it is uncorrectable it is written back with send_state and recv_state closed, head and tail invalid, una = nxt, local_gen + 2048 and send_conn + 4. An uncorrectable context is written back poisoned, with its correctable words corrected, when one of its words was corrected, and is left as it is otherwise. One context is scrubbed at a time, about 44 engine cycles each in tb/unit/ctx, so 65,536 contexts take about 34 ms.
 
 The scrub posts no event for a single context, because after power-up nearly every context is unreadable and a record for each would bury the record that ends the scrub. It counts the contexts it found uncorrectable and those it corrected. When it ends, STATUS bit 12 rises and error record 7 is posted with both counts (interface specification, section Host link).
 
@@ -564,7 +564,7 @@ A side that has been reset alone restarts its sequence numbers, which the other 
 
 On the NIC every fresh start pulses link_fresh_evt in clk_engine and posts error record 4. The work queues then set each NIC grant to the room free at that moment and clear their egress sent counts, because the controller clears its own counters too. The blocks of a payload chain without its descriptor are marked so the next descriptor of the port fails with reason 5 and frees them.
 
-Every engine reset ends in a fresh start begun by the NIC. While the reset lasts, the transmit side drops a half-written packet, starts no packet and sends IDLE beats without grants. When it ends, the receive side clears its expected sequence, NAK state and credit valid bits, and the transmit side clears its sequence state and sends fresh ready beats, so both ends restart every counter together. Packets in flight on the link at the reset are lost in both directions, and the controller learns of it from error record 7.
+Every engine reset ends in a fresh start begun by the NIC. While the reset lasts, the transmit side drops a half-written packet, starts no packet and sends IDLE beats without grants. When it ends, the receive side clears its expected sequence, NAK state and credit valid bits, and the transmit side clears its sequence state and sends fresh ready beats, so both ends restart every counter together. Between the receive side's clear and the first fresh RDY beat, the NIC's IDLE beats (and RDY beats, if the link is out of RUN) carry ack 0. The controller may ignore that ack, because the fresh start that follows clears its retry buffer. Packets in flight on the link at the reset are lost in both directions, and the controller learns of it from error record 7.
 
 Records toward the controller
 -----------------------------
@@ -640,7 +640,7 @@ The board reset and PLL lock feed one reset synchronizer per domain, with asynch
    * - clk_engine (SOFT_RESET 2)
      - Resets work queues, initiators, target engines, replay buffers, cache, completions and the register bus logic, then runs the scrub
      - Configuration registers, SRAM contents
-     - Every port of the engine is not ready. Held messages are lost without a completion. The NIC begins a fresh start of the host link when the reset ends, and error record 7 follows the scrub.
+     - Every port of the engine is not ready. Held messages are lost without a completion. Both sides of the transmit FIFOs and control queues are reset, so a frame on the wire is cut, with TX_ER or inside its preamble or FCS. The NIC begins a fresh start of the host link when the reset ends, and error record 7 follows the scrub.
    * - Host transmit PHY (SOFT_RESET 3)
      - Resets the ODDRX2F cells for 17 clk_htx cycles and sends the transmitter back to training
      - All link-layer state
