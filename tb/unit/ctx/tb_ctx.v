@@ -1061,6 +1061,86 @@ module tb_ctx;
     endtask
 
     // ======================================================================
+    // ACK AND REJECT RULES ON ONE CONTEXT
+    // ======================================================================
+
+    localparam [15:0] RULE_TARGET = 16'h0070;
+
+    reg [255:0] rule_before;
+    reg         rule_setup_ok;
+
+    // The context is written closed. An open one then holds blocks 10 and 11
+    // (head 8a) with its window set by a window update, and an empty one has
+    // had both blocks acknowledged by an ACK that leaves empty_head.
+    task automatic rule_setup;
+        input       open;
+        input       empty;
+        input [7:0] empty_head;
+        input [7:0] window;
+        reg [255:0] c;
+        begin
+            run_op(8, 3'd6, RULE_TARGET, make_ctx(RULE_TARGET, 2'd0, 1'b1));
+            rule_setup_ok = got_status[8] == 4'd0 && got_ctx[8][115:114] == 2'd0;
+            c = got_ctx[8];
+            if (open) begin
+                run_op(0, 3'd1, RULE_TARGET, {225'd0, 7'd11, 1'b0, 7'd10, 1'b0, 15'd512});
+                c = got_ctx[0];
+                rule_setup_ok = rule_setup_ok && got_status[0] == 4'd0 && c[115:114] == 2'd1 &&
+                                c[255:248] == 8'h8a && c[151:128] == 24'h001000 && c[175:152] == 24'h001200;
+                if (empty)
+                    run_op(0, 3'd2, RULE_TARGET, {192'd0, 8'h8a, empty_head, window, c[175:152], c[227:216], c[121:118]});
+                else
+                    run_op(0, 3'd2, RULE_TARGET, {192'd0, 8'h8a, 8'h8a, window, c[151:128], c[227:216], c[121:118]});
+                c = got_ctx[0];
+                rule_setup_ok = rule_setup_ok && got_status[0] == (empty ? 4'd0 : 4'd3) && c[247:240] == window &&
+                                c[255:248] == (empty ? empty_head : 8'h8a) && (!empty || c[151:128] == c[175:152]);
+            end
+            rule_before = c;
+
+            repeat (8) @(posedge clk_engine);
+            run_op(8, 3'd7, RULE_TARGET, 256'd0);
+            rule_setup_ok = rule_setup_ok && got_status[8] == 4'd0 && got_ctx[8] == c;
+        end
+    endtask
+
+    // Window-only ACK, whose old head has its valid bit clear
+    function [255:0] window_ack;
+        input [3:0]  conn;
+        input [11:0] generation;
+        input [23:0] ack;
+        input [7:0]  window;
+        begin
+            window_ack = {192'd0, 8'h00, 8'h00, window, ack, generation, conn};
+        end
+    endfunction
+
+    // The operation under test comes from client 0. Its result and the
+    // context read back some cycles later must both equal expected.
+    task automatic rule_case;
+        input [2:0]      code;
+        input [255:0]    args;
+        input [3:0]      status;
+        input [3:0]      flags;
+        input [255:0]    expected;
+        input [8*96-1:0] name;
+        reg result_ok, stored_ok;
+        begin
+            run_op(0, code, RULE_TARGET, args);
+            result_ok = got_status[0] == status && got_flags[0] == flags && got_ctx[0] == expected;
+            repeat (8) @(posedge clk_engine);
+            run_op(8, 3'd7, RULE_TARGET, 256'd0);
+            stored_ok = got_status[8] == 4'd0 && got_ctx[8] == expected;
+            if (!(rule_setup_ok && result_ok && stored_ok))
+                $display("%0s: setup %b, status %0d expected %0d, flags %h/%h, conn %h/%h, target_gen %h/%h, window %0d/%0d, head %h/%h, una %h/%h, context equal %b, stored equal %b",
+                         name, rule_setup_ok, got_status[0], status, got_flags[0], flags,
+                         got_ctx[0][121:118], expected[121:118], got_ctx[0][227:216], expected[227:216],
+                         got_ctx[0][247:240], expected[247:240], got_ctx[0][255:248], expected[255:248],
+                         got_ctx[0][151:128], expected[151:128], got_ctx[0] == expected, stored_ok);
+            check(rule_setup_ok && result_ok && stored_ok, name);
+        end
+    endtask
+
+    // ======================================================================
     // TESTS
     // ======================================================================
 
@@ -1167,6 +1247,106 @@ module tb_ctx;
         run_op(5, 3'd5, x_target, 256'd0);
         check(got_status[5] == 4'd10, "operation from another port is DISABLED");
         check(model_errors == errors_before, "directed operations agree with the model");
+
+        // ACK and REJECT rules
+        // The target is outside the reference model, so every case states its
+        // expected status and context in full.
+        code_index = RULE_TARGET;
+        #1;
+        for (s = 0; s < 4; s = s + 1)
+            sram.mem[{RULE_TARGET, 3'd0} + 2 * s + 1] = {code_check[8*s +: 8], 28'd0};
+
+        // Replay window
+        rule_setup(1'b1, 1'b0, 8'h00, 8'd0);
+        expected_ctx = rule_before;
+        expected_ctx[121:118] = rule_before[121:118] + 4'd1;
+        expected_ctx[227:216] = 12'h055;
+        expected_ctx[247:240] = 8'd8;
+        rule_case(3'd2, {192'd0, 8'h8a, 8'h8a, 8'd6, rule_before[151:128], 12'h055, rule_before[121:118]},
+                  4'd2, 4'd1, expected_ctx, "ACK under another generation replays with window FIRST_WINDOW 8, not 0");
+
+        rule_setup(1'b1, 1'b0, 8'h00, 8'd0);
+        first_window = 8'd13;
+        expected_ctx = rule_before;
+        expected_ctx[121:118] = rule_before[121:118] + 4'd1;
+        expected_ctx[227:216] = 12'h055;
+        expected_ctx[247:240] = 8'd13;
+        rule_case(3'd2, {192'd0, 8'h8a, 8'h8a, 8'd6, rule_before[151:128], 12'h055, rule_before[121:118]},
+                  4'd2, 4'd1, expected_ctx, "ACK under another generation replays with window FIRST_WINDOW 13");
+        first_window = 8'd8;
+
+        rule_setup(1'b1, 1'b0, 8'h00, 8'd0);
+        expected_ctx = rule_before;
+        expected_ctx[121:118] = rule_before[121:118] + 4'd1;
+        expected_ctx[227:216] = 12'h066;
+        expected_ctx[247:240] = 8'd8;
+        rule_case(3'd3, {228'd0, 12'h066, rule_before[227:216], rule_before[121:118]},
+                  4'd2, 4'd1, expected_ctx, "REJECT replays with window FIRST_WINDOW 8, not 0");
+
+        rule_setup(1'b1, 1'b0, 8'h00, 8'd0);
+        first_window = 8'd5;
+        expected_ctx = rule_before;
+        expected_ctx[121:118] = rule_before[121:118] + 4'd1;
+        expected_ctx[227:216] = 12'h066;
+        expected_ctx[247:240] = 8'd5;
+        rule_case(3'd3, {228'd0, 12'h066, rule_before[227:216], rule_before[121:118]},
+                  4'd2, 4'd1, expected_ctx, "REJECT replays with window FIRST_WINDOW 5");
+        first_window = 8'd8;
+
+        // Window-only ACK
+        rule_setup(1'b1, 1'b1, 8'h00, 8'd4);
+        rule_case(3'd2, window_ack(rule_before[121:118] + 4'd3, rule_before[227:216], rule_before[151:128], 8'd6),
+                  4'd1, 4'd0, rule_before, "window-only ACK of another connection is IGNORED");
+
+        rule_setup(1'b0, 1'b0, 8'h00, 8'd0);
+        rule_case(3'd2, window_ack(rule_before[121:118], rule_before[227:216], rule_before[151:128], 8'd6),
+                  4'd1, 4'd0, rule_before, "window-only ACK with send state closed is IGNORED");
+
+        rule_setup(1'b1, 1'b1, 8'h00, 8'd4);
+        rule_case(3'd2, window_ack(rule_before[121:118], 12'h055, rule_before[151:128], 8'd6),
+                  4'd1, 4'd0, rule_before, "window-only ACK under another generation is IGNORED, no replay");
+
+        rule_setup(1'b1, 1'b0, 8'h00, 8'd4);
+        rule_case(3'd2, window_ack(rule_before[121:118], rule_before[227:216], rule_before[151:128], 8'd6),
+                  4'd12, 4'd0, rule_before, "window-only ACK with blocks held is STALE");
+
+        // An ACK that empties the chain leaves the last block's next field
+        // as the invalid head, so the head is tried both as 00 and as 2a.
+        rule_setup(1'b1, 1'b1, 8'h00, 8'd4);
+        expected_ctx = rule_before;
+        expected_ctx[247:240] = 8'd6;
+        rule_case(3'd2, window_ack(rule_before[121:118], rule_before[227:216], rule_before[151:128], 8'd6),
+                  4'd3, 4'd0, expected_ctx, "window-only ACK at una with head 00 is WINDOW");
+
+        rule_setup(1'b1, 1'b1, 8'h2a, 8'd4);
+        expected_ctx = rule_before;
+        expected_ctx[247:240] = 8'd6;
+        rule_case(3'd2, window_ack(rule_before[121:118], rule_before[227:216], rule_before[151:128], 8'd6),
+                  4'd3, 4'd0, expected_ctx, "window-only ACK at una with head 2a (invalid) is WINDOW");
+
+        rule_setup(1'b1, 1'b1, 8'h00, 8'd4);
+        rule_case(3'd2, window_ack(rule_before[121:118], rule_before[227:216], rule_before[151:128] + 24'd256, 8'd6),
+                  4'd1, 4'd0, rule_before, "window-only ACK ahead of una with head 00 is IGNORED");
+
+        rule_setup(1'b1, 1'b1, 8'h2a, 8'd4);
+        rule_case(3'd2, window_ack(rule_before[121:118], rule_before[227:216], rule_before[151:128] + 24'd256, 8'd6),
+                  4'd1, 4'd0, rule_before, "window-only ACK ahead of una with head 2a (invalid) is IGNORED");
+
+        // ACK with the old head valid
+        rule_setup(1'b1, 1'b0, 8'h00, 8'd4);
+        expected_ctx = rule_before;
+        expected_ctx[247:240] = 8'd6;
+        rule_case(3'd2, {192'd0, 8'h8a, 8'h8a, 8'd6, rule_before[151:128], rule_before[227:216], rule_before[121:118]},
+                  4'd3, 4'd0, expected_ctx, "ACK at una with blocks held is WINDOW");
+
+        rule_setup(1'b1, 1'b0, 8'h00, 8'd4);
+        expected_ctx = rule_before;
+        expected_ctx[151:128] = rule_before[151:128] + 24'd256;
+        expected_ctx[255:248] = 8'h8b;
+        expected_ctx[247:240] = 8'd6;
+        expected_ctx[191:184] = coarse_time;
+        rule_case(3'd2, {192'd0, 8'h8a, 8'h8b, 8'd6, rule_before[151:128] + 24'd256, rule_before[227:216],
+                  rule_before[121:118]}, 4'd0, 4'd0, expected_ctx, "ACK of the first held block is OK");
 
         // CONFIG_WRITE never restores a replay chain
         expected_ctx = model_ctx[10];
