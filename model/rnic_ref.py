@@ -327,7 +327,8 @@ def parse_scenario(text):
         elif command == "reg_write":
             address, data = value(0), value(1)
             if address == REG_FIRST_WINDOW:
-                case["first_window"] = data
+                # the register keeps 8 bits and stores 0 as 1
+                case["first_window"] = max(data & 0xFF, 1)
             elif address == REG_SOFT_RESET and data & SOFT_RESET_ENGINE:
                 engine_reset = True
             elif address in (REG_COARSE_TICK, REG_RECV_IDLE_LIMIT):
@@ -887,6 +888,7 @@ class Checker:
                 self.fail("replay order", "replay to target %d starts at %d conn %d gen %d, expected CONNECT_DATA "
                           "at %d gen %d" % (target, seq, event["conn"], event["gen"], state.una, state.pending_gen))
             state.conn, state.gen, state.pending_gen = event["conn"], event["gen"], None
+            state.window = p.first_window
         elif event["op"] == CONNECT_DATA and event["conn"] == (state.conn + 1) % 16 and state.una == state.end:
             state.conn, state.gen, state.una, state.window = event["conn"], event["gen"], seq, p.first_window
         elif event["conn"] != state.conn:
@@ -916,13 +918,13 @@ class Checker:
             self.fail("replay order", "frame to target %d resends acknowledged byte %d (first unacknowledged %d)"
                       % (target, seq, state.una))
 
-        # window, counted in whole blocks from the block that holds una
+        # window, counted in whole blocks from the block that holds una. Only the empty probe
+        # above may go into a zero window.
         first_block = self._block_position(state, port, target, seq)
         fits = False
         for una, window in views:
             used = first_block + blocks_of(length) - self._block_position(state, port, target, una)
-            probe = window == 0 and seq == una and blocks_of(length) == 1
-            fits = fits or used <= window or probe
+            fits = fits or used <= window
         if not fits:
             used = first_block + blocks_of(length) - self._block_position(state, port, target, state.una)
             self.fail("window", "frame to target %d at %d uses %d blocks of a %d-block window"

@@ -163,6 +163,46 @@ def generation_log(replay_gen):
     return log.events
 
 
+ZERO_WINDOW_CASE = dict(CASE, ack_grace_ns=2000, first_window=4, host_messages=CASE["host_messages"][:2],
+                        peer_messages=[])
+
+
+def zero_window_log(probe_op, probe_length):
+    """Target 9 acks message 100 with window 0, the NIC probes at una and the next ack opens
+    the window."""
+    log = Log()
+    log.host_message(0, 9, 100, 300)
+    log.host_message(0, 9, 101, 1500)
+    log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, 1000, 100, 0, 300, 1)
+    log.ack(0, 9, 1, 0, 1300, window=0)
+    log.completion(0, 9, 100, 300)
+    log.sent(probe_op, 0, 9, 1, 0, 1300, 101, 0, probe_length, 0)
+    log.ack(0, 9, 1, 0, 1300, window=8)
+    log.sent(ref.DATA, 0, 9, 1, 0, 1300, 101, 0, 1280, 0)
+    log.sent(ref.DATA, 0, 9, 1, 0, 2580, 101, 5, 220, 1)
+    log.ack(0, 9, 1, 0, 2800)
+    log.completion(0, 9, 101, 1500)
+    return log.events
+
+
+def zero_window_replay_log(replay_length):
+    """Target 9 acks message 100 with window 0 and then rejects, and the replay of message 101
+    starts with replay_length bytes."""
+    log = Log()
+    log.host_message(0, 9, 100, 300)
+    log.host_message(0, 9, 101, 1500)
+    log.sent(ref.CONNECT_DATA, 0, 9, 1, 0, 1000, 100, 0, 300, 1)
+    log.ack(0, 9, 1, 0, 1300, window=0)
+    log.completion(0, 9, 100, 300)
+    log.reject(0, 9, 1, 0, 1, 1300)
+    log.sent(ref.CONNECT_DATA, 0, 9, 2, 1, 1300, 101, 0, replay_length, 0)
+    log.ack(0, 9, 2, 1, (1300 + replay_length) % ref.SEQ_MOD, window=8)
+    log.sent(ref.DATA, 0, 9, 2, 1, 1300 + replay_length, 101, replay_length // 256, 1500 - replay_length, 1)
+    log.ack(0, 9, 2, 1, 2800)
+    log.completion(0, 9, 101, 1500)
+    return log.events
+
+
 def run(events, case=CASE):
     checker = ref.Checker(ref.Prediction(case))
     checker.run(sorted(events, key=lambda event: event["t"]))
@@ -302,6 +342,21 @@ class WrongLogs(unittest.TestCase):
         errors = run(events[:index] + [zero] + events[index:], case).errors
         self.assertFalse([text for text in errors if "at 1300" in text], errors)
         self.assertTrue([text for text in errors if "at 2580" in text], errors)
+
+    def test_empty_probe_into_zero_window(self):
+        self.assertEqual(run(zero_window_log(ref.DATA, 0), ZERO_WINDOW_CASE).errors, [])
+
+    def test_one_block_probe_into_zero_window(self):
+        self.assertFails(zero_window_log(ref.CONNECT_DATA, 256), "window", ZERO_WINDOW_CASE)
+        self.assertFails(zero_window_log(ref.DATA, 256), "window", ZERO_WINDOW_CASE)
+
+    def test_replay_after_zero_window_under_first_window(self):
+        self.assertEqual(run(zero_window_replay_log(1024), ZERO_WINDOW_CASE).errors, [])
+        self.assertFails(zero_window_replay_log(1280), "window", ZERO_WINDOW_CASE)
+
+    def test_first_window_written_as_zero(self):
+        case = ref.parse_scenario("reg_write 0x0020 0\n")
+        self.assertEqual(case["first_window"], 1)
 
     def test_replay_not_from_first_unacknowledged(self):
         self.assertFails(replay_log(1300), "replay order")

@@ -253,6 +253,12 @@ module tb_ini;
     int          prio_seen;
     int          replays_seen;
 
+    typedef struct {
+        int target;
+        int status;
+    } window_op_t;
+    window_op_t  window_only_ops [$];
+
     logic        ctx_busy;
     int          ctx_delay;
     logic [2:0]  q_code;
@@ -316,13 +322,28 @@ module tb_ini;
             end
             3'd2: begin
                 logic [23:0] ack = q_args[39:16];
-                if (q_args[3:0] != c_conn[t] || !c_open[t])
+                if (!q_args[63]) begin
+                    // window only, for a target without an in-flight entry
+                    if (q_args[63:48] != 16'd0)
+                        fail("window-only ACK carries a head");
+                    if (q_args[3:0] != c_conn[t] || !c_open[t] || q_args[15:4] != c_tgen[t])
+                        status = 1;
+                    else if (c_head[t][7])
+                        status = 12;
+                    else if (ack == c_una[t]) begin
+                        c_window[t] = q_args[47:40];
+                        status      = 3;
+                    end else
+                        status = 1;
+                    window_only_ops.push_back('{t, status});
+                end else if (q_args[3:0] != c_conn[t] || !c_open[t])
                     status = 1;
                 else if (q_args[15:4] != c_tgen[t]) begin
-                    c_tgen[t] = q_args[15:4];
-                    c_conn[t] = c_conn[t] + 1;
-                    status    = 2;
-                    flags[0]  = 1;
+                    c_tgen[t]   = q_args[15:4];
+                    c_conn[t]   = c_conn[t] + 1;
+                    c_window[t] = first_window;
+                    status      = 2;
+                    flags[0]    = 1;
                 end else if (q_args[63:56] != c_head[t])
                     status = 12;
                 else if (ack == c_una[t]) begin
@@ -343,10 +364,11 @@ module tb_ini;
                 if (q_args[3:0] != c_conn[t] || !c_open[t] || q_args[15:4] != c_tgen[t])
                     status = 1;
                 else begin
-                    c_tgen[t] = q_args[27:16];
-                    c_conn[t] = c_conn[t] + 1;
-                    status    = 2;
-                    flags[0]  = 1;
+                    c_tgen[t]   = q_args[27:16];
+                    c_conn[t]   = c_conn[t] + 1;
+                    c_window[t] = first_window;
+                    status      = 2;
+                    flags[0]    = 1;
                 end
             end
             3'd4: begin
@@ -592,6 +614,18 @@ module tb_ini;
     frame_log_t   frame_log [$];
     bit           check_open_rule;
 
+    // Every header taken, with or without payload
+    typedef struct {
+        longint cycle;
+        int target;
+        int op;
+        logic [23:0] seq;
+        int len;
+        logic [3:0] conn;
+    } header_log_t;
+    header_log_t  header_log [$];
+    int           window_violations;
+
     always @(posedge clk) mac_stall <= ($urandom_range(0, 4) == 0);
     assign txi_ready     = !rst && !h_busy && !mac_stall;
     assign txi_pay_ready = !rst && h_busy && !mac_stall;
@@ -648,10 +682,17 @@ module tb_ini;
             end
             blk = bt_next[blk];
         end
-        // a probe that owes a CONNECT_DATA carries one block at una
-        if (len != 0 && count > c_window[t] &&
-            !(c_window[t] == 0 && count == 1 && seq == c_una[t] && hb(h, 0) == 8'h11))
-            fail($sformatf("frame ends at block %0d of the chain, window is %0d", count, c_window[t]));
+        // WINDOW WATCH
+        // Applies to every frame of every case. Into a zero window only the
+        // zero-length DATA probe at una may go.
+        if (len != 0 && count > c_window[t]) begin
+            window_violations++;
+            fail($sformatf("%0s of %0d bytes at %h ends at block %0d of the chain, window is %0d",
+                           hb(h, 0) == 8'h11 ? "CONNECT_DATA" : "DATA", len, seq, count, c_window[t]));
+        end
+        if (len == 0 && seq != c_una[t])
+            fail($sformatf("zero-length frame at %h, una is %h", seq, c_una[t]));
+        header_log.push_back('{cycle, t, hb(h, 0) & 15, seq, len, 4'(hb(h, 1))});
         if (count > max_blocks_in_window)
             max_blocks_in_window = count;
 
@@ -841,11 +882,21 @@ module tb_ini;
     end
 
     // OPERATION WATCH
-    // ACK and REJECT operations issued for the targets marked in op_watched.
+    // ACK and REJECT operations issued for the targets marked in op_watched,
+    // and a log of every ACK and REJECT operation.
     bit op_watched [NT];
     int watched_ops;
 
+    typedef struct {
+        int target;
+        int code;
+        bit head_valid;
+    } ack_op_t;
+    ack_op_t ack_ops [$];
+
     always @(posedge clk) begin
+        if (op_valid && op_ready && !ctx_busy && (op_code == 3'd2 || op_code == 3'd3))
+            ack_ops.push_back('{int'(op_target), int'(op_code), op_args[63]});
         if (op_valid && op_ready && !ctx_busy && (op_code == 3'd2 || op_code == 3'd3) && int'(op_target) < NT &&
             op_watched[int'(op_target)]) begin
             string kind;
@@ -972,6 +1023,7 @@ module tb_ini;
         accepted = 0; replay_old_ack = 0; frames_sent = 0; connects_sent = 0; probes_sent = 0; empty_frames = 0;
         max_blocks_in_window = 0;
         frame_log.delete(); held_q.delete(); hold_acks = 0; check_open_rule = 0;
+        header_log.delete(); window_only_ops.delete(); window_violations = 0; ack_ops.delete();
         prio_seen = 0; replays_seen = 0;
         desc_cycle = -1; first_frame_cycle = -1; op_cycles = 0;
         watch_target = -1; watch_result = -1; watch_expiry = -1;
@@ -1141,6 +1193,127 @@ module tb_ini;
             fail($sformatf("%0d in-flight entries valid, expected 128", entries));
     endtask
 
+    // ZERO WINDOW HELPERS
+    // Index of the first header of target t at or after index first, or -1.
+    function automatic int header_after(input int t, input int first);
+        for (int i = first; i < header_log.size(); i++)
+            if (header_log[i].target == t)
+                return i;
+        return -1;
+    endfunction
+
+    task automatic wait_header(input int t, input int first, input int max_cycles, output int index);
+        index = header_after(t, first);
+        for (int i = 0; i < max_cycles && index < 0; i++) begin
+            @(posedge clk);
+            index = header_after(t, first);
+        end
+    endtask
+
+    // Every header of target t from index first on must be the zero-length
+    // DATA probe at una.
+    task automatic expect_probes_only(input int t, input int first, input string reason, output int probes);
+        probes = 0;
+        for (int i = first; i < header_log.size(); i++) begin
+            if (header_log[i].target != t)
+                continue;
+            if (header_log[i].len != 0 || header_log[i].op != 2)
+                fail($sformatf("%0s of %0d bytes at %h left although %0s",
+                               header_log[i].op == 1 ? "CONNECT_DATA" : "DATA", header_log[i].len,
+                               header_log[i].seq, reason));
+            else
+                probes++;
+        end
+    endtask
+
+    task automatic wait_acks_taken(input int settle);
+        for (int i = 0; i < 20000 && ack_q.size() != 0; i++)
+            @(posedge clk);
+        if (ack_q.size() != 0)
+            fail($sformatf("%0d acks or rejects not taken", ack_q.size()));
+        repeat (settle) @(posedge clk);
+    endtask
+
+    function automatic int entries_valid();
+        int entries = 0;
+        for (int e = 0; e < 128; e++)
+            if (dut.status_rows.mem[e[6:3]][e[2:0]])
+                entries++;
+        return entries;
+    endfunction
+
+    // The first frame fills the peer's staging, so its ack takes the window
+    // to 0 with ten blocks still held. A reject, or an ack under a new
+    // generation, then starts a replay. The new connection must start under
+    // FIRST_WINDOW at once, with a CONNECT_DATA at una that carries payload,
+    // and not wait for the timer.
+    task automatic replay_after_zero_window(input int t, input bit by_reject, input int msgid);
+        localparam int RETX = 30000;
+        localparam int CONNECT_BOUND = 2000;
+        logic [191:0] h;
+        longint replay_cycle;
+        int replays_base, first, index;
+        first_window = 2;
+        p_window = 4;
+        close_after = 1;
+        retx_timeout_cycles = 24'(RETX);
+        retry_limit = 4'd15;
+        send_message(t, 3072, msgid);
+        for (int i = 0; i < 20000 && frames_sent < 1; i++)
+            @(posedge clk);
+        for (int i = 0; i < 20000 && c_window[t] != 0; i++)
+            @(posedge clk);
+        repeat (300) @(posedge clk);
+        if (frames_sent != 1 || c_window[t] != 0 || !c_head[t][7]) begin
+            fail($sformatf("%0d frames sent and window %0d before the replay, expected one frame and a zero window",
+                           frames_sent, c_window[t]));
+            return;
+        end
+
+        // new generation at the peer
+        p_gen[t]  = p_gen[t] + 1;
+        p_open[t] = 0;
+        if (by_reject)
+            h = ack_header(t, 1, c_conn[t], c_una[t], c_tgen[t]);
+        else
+            h = ack_header(t, 0, c_conn[t], 24'd0, 12'd0);
+        first = header_log.size();
+        replays_base = replays_seen;
+        @(negedge clk);
+        ack_q.push_back('{cycle, h});
+        replay_cycle = -1;
+        for (int i = 0; i < 20000 && replay_cycle < 0; i++) begin
+            @(posedge clk);
+            if (replays_seen != replays_base)
+                replay_cycle = cycle;
+        end
+        if (replay_cycle < 0) begin
+            fail("the context gave no REPLAY");
+            return;
+        end
+        wait_header(t, first, CONNECT_BOUND, index);
+        if (index < 0)
+            fail($sformatf("no frame within %0d cycles of the REPLAY, window %0d", CONNECT_BOUND, c_window[t]));
+        else begin
+            $display("  first frame %0d cycles after the REPLAY: op %0d, %0d bytes at %h, una %h",
+                     header_log[index].cycle - replay_cycle, header_log[index].op, header_log[index].len,
+                     header_log[index].seq, c_una[t]);
+            if (header_log[index].op != 1 || header_log[index].len == 0 ||
+                header_log[index].len > int'(first_window) * 256 || header_log[index].seq != c_una[t] ||
+                header_log[index].conn != c_conn[t])
+                fail($sformatf("replay starts with op %0d of %0d bytes at %h conn %0d, expected CONNECT_DATA of 1 to %0d blocks at %h conn %0d",
+                               header_log[index].op, header_log[index].len, header_log[index].seq,
+                               header_log[index].conn, first_window, c_una[t], c_conn[t]));
+        end
+
+        p_closed = 0;
+        wait_done(400000);
+        if (replays_seen != replays_base + 1)
+            fail($sformatf("%0d replays, expected one", replays_seen - replays_base));
+        if (window_violations != 0)
+            fail($sformatf("%0d frames beyond the window", window_violations));
+    endtask
+
     initial begin
         int m;
         cycle = 0;
@@ -1207,7 +1380,8 @@ module tb_ini;
         finish_test();
 
         // The peer reclaims while its window is closed. The reject starts a new
-        // connection, which a zero-length DATA probe cannot open.
+        // connection under FIRST_WINDOW, so its CONNECT_DATA carries payload
+        // although the old window was zero.
         test_name = "reject_while_window_closed";
         reset_all();
         first_window = 4;
@@ -1630,8 +1804,11 @@ module tb_ini;
         // ignored within STRAY_JOB_BOUND cycles of being taken, measured to the
         // next rxa handshake, because the lookup stops after its 16 rows.
         // STRAY_JOB_BOUND is the 19 cycles of a lookup, one dispatch cycle with
-        // the registered rxa_ready and 4 cycles of margin. The job takes 20
-        // cycles and calls no context operation, so it does not vary.
+        // the registered rxa_ready and 4 cycles of margin. The reject job calls
+        // no context operation. The stray ack may run a window-only ACK, which
+        // the closed send state of its context ignores, so the cycles with an
+        // operation outstanding are left out of its job, and OPERATION_STEPS
+        // more are allowed to issue it and take its result.
         test_name = "stray_acks_with_full_table";
         reset_all();
         begin
@@ -1639,8 +1816,10 @@ module tb_ini;
             localparam int STRAY_ACK = 140;
             localparam int STRAY_REJECT = 150;
             localparam int STRAY_JOB_BOUND = 24;
+            localparam int OPERATION_STEPS = 8;
             logic [191:0] stray [3];
             longint taken [3];
+            int operation_cycles [3];
             int ignored_at [3];
             int ignored_base;
             fill_table(KEPT);
@@ -1657,23 +1836,29 @@ module tb_ini;
                 ack_q.push_back('{cycle, stray[i]});
             foreach (taken[i]) begin
                 taken[i] = -1;
+                operation_cycles[i] = 0;
                 for (int k = 0; k < 1000 && taken[i] < 0; k++) begin
                     @(posedge clk);
                     if (rxa_valid && rxa_ready)
                         taken[i] = cycle;
+                    else if (op_valid || ctx_busy)
+                        operation_cycles[i]++;
                 end
                 ignored_at[i] = cnt_ignored;
             end
-            $display("  stray ack job %0d cycles, stray reject job %0d cycles (bound %0d), ignored %0d",
-                     taken[0] < 0 || taken[1] < 0 ? -1 : taken[1] - taken[0],
+            $display("  stray ack job %0d cycles and %0d at the context (bound %0d), stray reject job %0d cycles (bound %0d), ignored %0d",
+                     taken[0] < 0 || taken[1] < 0 ? -1 : taken[1] - taken[0] - operation_cycles[1],
+                     operation_cycles[1], STRAY_JOB_BOUND + OPERATION_STEPS,
                      taken[1] < 0 || taken[2] < 0 ? -1 : taken[2] - taken[1], STRAY_JOB_BOUND,
                      int'(cnt_ignored) - ignored_base);
             if (taken[0] < 0)
                 fail("stray ack was not taken");
             if (taken[1] < 0)
                 fail("stray reject was not taken within 1000 cycles of the stray ack");
-            else if (taken[0] >= 0 && taken[1] - taken[0] > STRAY_JOB_BOUND)
-                fail($sformatf("stray ack job took %0d cycles, bound %0d", taken[1] - taken[0], STRAY_JOB_BOUND));
+            else if (taken[0] >= 0 && taken[1] - taken[0] - operation_cycles[1] > STRAY_JOB_BOUND + OPERATION_STEPS)
+                fail($sformatf("stray ack job took %0d cycles besides %0d at the context, bound %0d",
+                               taken[1] - taken[0] - operation_cycles[1], operation_cycles[1],
+                               STRAY_JOB_BOUND + OPERATION_STEPS));
             if (taken[2] < 0)
                 fail("ack of target 77 was not taken within 1000 cycles of the stray reject");
             else if (taken[1] >= 0 && taken[2] - taken[1] > STRAY_JOB_BOUND)
@@ -2147,6 +2332,189 @@ module tb_ini;
         if (send_prio.size() != 2 || send_prio[0] != 1 || send_prio[1] != 1)
             fail("SEND right after an engine reset did not ask for fill priority");
         check_send_priority(0);
+        finish_test();
+
+        // ZERO WINDOW AFTER FRAMES WERE SENT
+        // The peer's staging is full from the start. The CONNECT_DATA opens the
+        // connection and draws an ack at una with window 0 while its four
+        // blocks are out. Every expiry after that must send the zero-length
+        // DATA probe at una, never payload.
+        test_name = "probe_after_zero_window_with_frames_out";
+        reset_all();
+        begin
+            localparam int T = 82;
+            localparam int RETX = 3000;
+            int first, index, probes;
+            first_window = 4;
+            p_window = 4;
+            p_closed = 1;
+            retx_timeout_cycles = 24'(RETX);
+            retry_limit = 4'd15;
+            send_message(T, 2048, 8200);
+            for (int i = 0; i < 20000 && frames_sent < 1; i++)
+                @(posedge clk);
+            for (int i = 0; i < 20000 && c_window[T] != 0; i++)
+                @(posedge clk);
+            first = header_log.size();
+            if (first != 1 || c_window[T] != 0)
+                fail($sformatf("%0d frames and window %0d after the first ack, expected one frame and a zero window",
+                               first, c_window[T]));
+            wait_header(T, first, 2 * RETX, index);
+            if (index < 0)
+                fail($sformatf("no frame within %0d cycles of the zero-window ack", 2 * RETX));
+            else begin
+                $display("  after the zero-window ack: op %0d, %0d bytes at %h, una %h", header_log[index].op,
+                         header_log[index].len, header_log[index].seq, c_una[T]);
+                if (header_log[index].op != 2 || header_log[index].len != 0 || header_log[index].seq != c_una[T])
+                    fail($sformatf("expiry sent op %0d of %0d bytes at %h, expected the zero-length DATA probe at %h",
+                                   header_log[index].op, header_log[index].len, header_log[index].seq, c_una[T]));
+            end
+            repeat (2 * RETX) @(posedge clk);
+            expect_probes_only(T, first, "the window is 0", probes);
+            if (probes < 2)
+                fail($sformatf("%0d probes within two timeouts of the first expiry, expected at least two", probes));
+            p_closed = 0;
+            wait_done(200000);
+            if (window_violations != 0)
+                fail($sformatf("%0d frames beyond the window", window_violations));
+        end
+        finish_test();
+
+        // REPLAY AFTER A ZERO WINDOW
+        test_name = "replay_by_reject_after_zero_window";
+        reset_all();
+        replay_after_zero_window(83, 1, 8300);
+        finish_test();
+
+        test_name = "replay_by_generation_after_zero_window";
+        reset_all();
+        replay_after_zero_window(83, 0, 8310);
+        finish_test();
+
+        // WINDOW UPDATE WITHOUT AN IN-FLIGHT ENTRY
+        // A 1-byte message is acked in full, which removes its entry. Acks of
+        // the target then go to its context as window-only ACK operations. One
+        // under the old connection, one under a new generation and one below
+        // una are ignored and counted, without a replay, and a reject is
+        // counted without an operation. A duplicate ack at una with window 0
+        // then replaces the context's window without being counted, so the next
+        // message sends no payload until a probe is answered with an open window.
+        // An ack at una that finds a chain in the context gets STALE and is
+        // counted.
+        test_name = "ack_without_entry_ignored";
+        reset_all();
+        begin
+            localparam int T = 84;
+            localparam int RETX = 3000;
+            logic [191:0] h [4];
+            logic [23:0]  una_before;
+            logic [3:0]   conn_before;
+            logic [11:0]  gen_before;
+            int ignored_base, ops_base, first, probes;
+            int ops [4];
+
+            first_window = 4;
+            p_window = 4;
+            retx_timeout_cycles = 24'(RETX);
+            retry_limit = 4'd15;
+            send_message(T, 1, 8400);
+            for (int i = 0; i < 20000 && !completed.exists(8400); i++)
+                @(posedge clk);
+            repeat (500) @(posedge clk);
+            if (!completed.exists(8400) || c_head[T][7] || c_window[T] != 4 || entries_valid() != 0)
+                fail($sformatf("after the first message: completed %0d, chain %0d, window %0d, %0d entries; expected 1, 0, 4, 0",
+                               completed.exists(8400), c_head[T][7], c_window[T], entries_valid()));
+            una_before  = c_una[T];
+            conn_before = c_conn[T];
+            gen_before  = c_tgen[T];
+
+            h[0] = ack_header(T, 0, c_conn[T] - 4'd1, 24'd0, 12'd0);
+            h[1] = ack_header(T, 0, c_conn[T], 24'd0, 12'd0);
+            {h[1][55:48], h[1][63:56]} = {4'd0, c_tgen[T] + 12'd1};
+            h[2] = ack_header(T, 0, c_conn[T], 24'd0, 12'd0);
+            {h[2][95:88], h[2][103:96], h[2][111:104]} = c_una[T] - 24'd256;
+            h[3] = ack_header(T, 1, c_conn[T], c_una[T], c_tgen[T]);
+            for (int i = 0; i < 3; i++)
+                h[i][119:112] = 8'd0;
+            ignored_base = cnt_ignored;
+            ops_base = ack_ops.size();
+            window_only_ops.delete();
+            @(negedge clk);
+            foreach (h[i])
+                ack_q.push_back('{cycle, h[i]});
+            wait_acks_taken(500);
+
+            ops = '{0, 0, 0, 0};
+            for (int i = ops_base; i < ack_ops.size(); i++)
+                if (ack_ops[i].target == T)
+                    ops[ack_ops[i].code == 3 ? 3 : ack_ops[i].head_valid ? 2 : 0]++;
+            foreach (window_only_ops[i])
+                if (window_only_ops[i].target == T && window_only_ops[i].status == 1)
+                    ops[1]++;
+            $display("  ignored %0d, window-only ACK operations %0d (%0d IGNORED), other ACK %0d, REJECT %0d",
+                     int'(cnt_ignored) - ignored_base, ops[0], ops[1], ops[2], ops[3]);
+            if (int'(cnt_ignored) - ignored_base != 4)
+                fail($sformatf("ignored count rose by %0d, expected 4", int'(cnt_ignored) - ignored_base));
+            if (ops[0] != 3 || ops[1] != 3)
+                fail($sformatf("%0d window-only ACK operations for target %0d with %0d IGNORED, expected 3 and 3",
+                               ops[0], T, ops[1]));
+            if (ops[2] != 0 || ops[3] != 0)
+                fail($sformatf("%0d ACK operations with the old-head flag set and %0d REJECT operations, expected none",
+                               ops[2], ops[3]));
+            if (replays_seen != 0 || c_conn[T] != conn_before || c_tgen[T] != gen_before || c_una[T] != una_before ||
+                c_window[T] != 4)
+                fail($sformatf("context changed: %0d replays, conn %0d, gen %0d, window %0d",
+                               replays_seen, c_conn[T], c_tgen[T], c_window[T]));
+
+            // The context is made to hold a chain that has no entry here, so
+            // an ack at una gets STALE, which is counted.
+            c_head[T] = 8'h85;
+            h[0] = ack_header(T, 0, c_conn[T], 24'd0, 12'd0);
+            h[0][119:112] = 8'd0;
+            ignored_base = cnt_ignored;
+            window_only_ops.delete();
+            @(negedge clk);
+            ack_q.push_back('{cycle, h[0]});
+            wait_acks_taken(500);
+            c_head[T] = 8'h00;
+            if (window_only_ops.size() != 1 || window_only_ops[0].status != 12 || c_window[T] != 4 ||
+                int'(cnt_ignored) != ignored_base + 1)
+                fail($sformatf("ack at una with a chain in the context: %0d window-only results (first %0d), window %0d, ignored count rose by %0d; expected one STALE, window 4 and 1",
+                               window_only_ops.size(), window_only_ops.size() != 0 ? window_only_ops[0].status : -1,
+                               c_window[T], int'(cnt_ignored) - ignored_base));
+
+            next_check("ack_without_entry_updates_window");
+            p_closed = 1;
+            h[0] = ack_header(T, 0, c_conn[T], 24'd0, 12'd0);
+            ignored_base = cnt_ignored;
+            window_only_ops.delete();
+            @(negedge clk);
+            ack_q.push_back('{cycle, h[0]});
+            wait_acks_taken(500);
+            $display("  duplicate ack at una with window 0: ignored %0d, window-only results %0d, window %0d",
+                     int'(cnt_ignored) - ignored_base, window_only_ops.size(), c_window[T]);
+            if (window_only_ops.size() != 1 || window_only_ops[0].target != T || window_only_ops[0].status != 3)
+                fail($sformatf("%0d window-only ACK operations, expected one for target %0d with result WINDOW",
+                               window_only_ops.size(), T));
+            if (int'(cnt_ignored) != ignored_base)
+                fail($sformatf("ignored count rose by %0d, expected 0", int'(cnt_ignored) - ignored_base));
+            if (c_window[T] != 0)
+                fail($sformatf("context window %0d, expected 0", c_window[T]));
+
+            next_check("no_payload_into_zero_window_without_entry");
+            first = header_log.size();
+            send_message(T, 1024, 8401);
+            repeat (2 * RETX + 1000) @(posedge clk);
+            expect_probes_only(T, first, "the target's last window was 0", probes);
+            $display("  %0d headers of the second message while the window is 0, %0d of them probes",
+                     header_log.size() - first, probes);
+            if (probes == 0)
+                fail("no probe while the window is 0");
+            p_closed = 0;
+            wait_done(200000);
+            if (window_violations != 0)
+                fail($sformatf("%0d frames beyond the window", window_violations));
+        end
         finish_test();
 
         $display("%0d passed, %0d failed", passed, failed);

@@ -424,6 +424,10 @@ module tb_regs_cpl;
         write_reg(16'h0020, 32'h0000_0010);
         write_reg(16'h0022, 32'h0000_0003);
         check(first_window == 16 && retry_limit == 3, "config outputs");
+        write_reg(16'h0020, 32'h0000_0000);
+        read_reg(16'h0020);
+        check(read_value == 1 && first_window == 1, "FIRST_WINDOW 0 stored as 1");
+        write_reg(16'h0020, 32'h0000_0010);
 
         // PORT COUNTERS
         errors = 0;
