@@ -18,6 +18,7 @@ all:
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/run.txt
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/duplicate.txt
 	@$(MAKE) --no-print-directory probe-fresh-gap
+	@$(MAKE) --no-print-directory fresh-restart
 
 # Fresh ready beat in the gap beat after a good trailer. PROBE_RX_LINK runs it on another copy.
 PROBE_RX_LINK ?= $(ROOT)/rtl/hl_rx_link.v
@@ -29,6 +30,18 @@ probe-fresh-gap:
 	@vvp -n $(BUILD)/tb_rx_fresh_gap.vvp | tee $(BUILD)/fresh_gap.txt | grep -v finish
 	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/fresh_gap.txt \
 		|| { echo "FAIL probe-fresh-gap, see $(BUILD)/fresh_gap.txt"; exit 1; }
+
+# Restarts of the controller and the engine swept across packet starts. The lane
+# training is left out, and the testbench gives aligned beats in its place.
+FRESH_RTL ?= $(addprefix $(ROOT)/rtl/,hl_core.v hl_rx_link.v hl_tx_link.v hl_crc32.v hl_pad.v hl_fifo.v \
+	cdc_handshake.v reset_sync.v sync_bit.v ram_sdp.v ram_sdp_lut.v)
+
+fresh-restart:
+	@mkdir -p $(BUILD)
+	@iverilog -g2012 -s tb_fresh_restart -o $(BUILD)/tb_fresh_restart.vvp tb_fresh_restart.v hl_tb_source.v $(FRESH_RTL)
+	@vvp -n $(BUILD)/tb_fresh_restart.vvp | tee $(BUILD)/fresh_restart.txt | grep -v finish
+	@grep -q "^[0-9]* passed, 0 failed" $(BUILD)/fresh_restart.txt \
+		|| { echo "FAIL fresh-restart, see $(BUILD)/fresh_restart.txt"; exit 1; }
 
 # Place and route of the edge clocks and I/O cells on the board pins (not in CI).
 prim:
@@ -61,4 +74,4 @@ ooc:
 		> $(OOC)/nextpnr.log 2>&1; status=$$?; grep -E "Max frequency" $(OOC)/nextpnr.log | tail -3; \
 		exit $$status
 
-.PHONY: all prim ooc probe-fresh-gap
+.PHONY: all prim ooc probe-fresh-gap fresh-restart
