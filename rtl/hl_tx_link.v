@@ -482,9 +482,15 @@ module hl_tx_link #(
 
     assign leave_run = !rx_locked || peer_training || force_train;
     wire go_ready   = peer_left && (send_state == NONE || (send_state == PREPARE && !header_slot));
+
+    reg       ready_hit;
+    reg [7:0] ready_value;
+
+    // RUN is entered only once the registered ready decision has caught up with
+    // the peer's last RDY sequence, so the replay starts where that RDY asks.
     wire enter_run  = link_state == READY && rx_locked && !force_train && !peer_training
                       && ready_ok && ready_sent >= 5'd16 && !peer_fresh && !self_pending
-                      && (!fresh || cleared_ok);
+                      && (!fresh || cleared_ok) && ready_value == peer_ready_seq;
 
     wire [7:0] ack_ahead   = peer_ack - una;
     wire       ack_valid   = ack_ahead != 8'd0 && ack_ahead <= span;
@@ -500,8 +506,6 @@ module hl_tx_link #(
     reg [7:0] ack_value;
     reg       nak_hit;
     reg [7:0] nak_value;
-    reg       ready_hit;
-    reg [7:0] ready_value;
     reg       una_steady;
 
     always @(posedge clk or posedge rst) begin

@@ -652,7 +652,7 @@ module network
             for (int h = 0; h < HISTORY && h < ack_count[port][index]; h++) begin
                 if (!seq_before(ack_seq[port][index][h] + 24'(256 * ack_window[port][index][h]), frame_end))
                     legal = 1'b1;
-                if (ack_window[port][index][h] == 8'd0 && info.seq == ack_seq[port][index][h] && info.pay_len <= 256)
+                if (ack_window[port][index][h] == 8'd0 && info.seq == ack_seq[port][index][h] && info.pay_len == 0)
                     legal = 1'b1;
             end
         end

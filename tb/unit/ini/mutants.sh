@@ -40,13 +40,15 @@ run_mutant() {
 
 # the unit test must fail on every mutant
 status=0
-run_mutant window_ignored 'if (e_cur_valid \&\& (e_window > e_sent || probe_connect))' 'if (e_cur_valid)' || status=1
+run_mutant window_ignored 'if (e_cur_valid \&\& e_room_ok) begin' 'if (e_cur_valid) begin' || status=1
 run_mutant failure_as_delivery 'cpl_status      <= fw_mode != FREE_ACK;' 'cpl_status      <= 1'"'"'b0;' || status=1
 run_mutant replay_not_rewound 'e_cur_block  <= e_head;' 'e_cur_block  <= e_cur_block;' || status=1
 run_mutant sum_not_folded 'txi_sum      <= oc_add(f_sum\[15:0\], {13'"'"'d0, f_sum\[18:16\]});' 'txi_sum      <= f_sum[15:0];' || status=1
 run_mutant walk_stops_early 'if (wk_hit) begin' 'if (wk_hit || wk_count == 8'"'"'d0) begin' || status=1
 run_mutant empty_descriptor_walked 'state     <= d_empty ? S_MSG_CPL : S_FREE_RD;' 'state     <= S_FREE_RD;' || status=1
-run_mutant probe_without_payload 'probe_connect = e_probe \&\& e_connect \&\& e_window == 8'"'"'d0;' 'probe_connect = 1'"'"'b0;' || status=1
+run_mutant probe_as_connect 'e_connect \&\& f_len != 11'"'"'d0 ? 4'"'"'d1 : 4'"'"'d2' 'e_connect ? 4'"'"'d1 : 4'"'"'d2' || status=1
+run_mutant replay_keeps_window '^                    e_window     <= c_window;' '                    e_window     <= e_window;' || status=1
+run_mutant ack_without_entry_ignored 'end else if (!cam_hit \&\& r_opcode == 4'"'"'d3) begin' 'end else if (1'"'"'b0) begin' || status=1
 run_mutant timeout_always_connects 'e_connect   <= e_connect || e_window != 8'"'"'d0 || e_sent != 8'"'"'d0;' 'e_connect   <= 1'"'"'b1;' || status=1
 run_mutant window_update_dropped 'e_window  <= c_window;' 'e_window  <= e_window;' || status=1
 run_mutant sweep_skipped 'state          <= S_CLEAR;' 'state          <= S_IDLE;' || status=1
