@@ -16,7 +16,8 @@ RELEASE_SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 UNIT_TESTS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
 
 .PHONY: all ci lint synth pack pincheck pincheck-selftest unit tb-smoke tb-long model model-selftest host-loopback host-interop gate-sim fourstate coverage \
-        pnr pnr-routes pnr-seeds release-gate-selftest routed-selftest regions-selftest bit release hold crossings mutants rates clean FORCE
+        pnr pnr-routes pnr-seeds release-gate-selftest routed-selftest regions-selftest sync-inputs sync-inputs-selftest bit release \
+        hold crossings mutants rates clean FORCE
 
 all: bit
 
@@ -38,6 +39,13 @@ $(BUILD)/synth/rnic.json: $(BUILD)/synth/inputs.sha
 
 synth: $(BUILD)/synth/rnic.json
 	@grep -A40 "=== design hierarchy ===\|Number of cells" $(BUILD)/synth/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4|MULT18" | tail -8
+
+# SYNCHRONIZER INPUTS
+sync-inputs: $(BUILD)/synth/rnic.json
+	python3 flow/check_sync_inputs.py $<
+
+sync-inputs-selftest:
+	bash flow/check_sync_inputs_selftest.sh $(BUILD)/sync_inputs_selftest
 
 # PACK ONLY
 $(BUILD)/pack/pack.log: $(BUILD)/synth/rnic.json $(LPF)

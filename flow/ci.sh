@@ -35,9 +35,10 @@ run_check tools bash flow/check_tools.sh
 # The longest chains start first.
 implementation() {
     run_check synth make synth
+    run_check sync-inputs make sync-inputs
     run_check pack make pack
 }
-order+=(synth pack)
+order+=(synth sync-inputs pack)
 
 unit_dirs=()
 for dir in tb/unit/*/; do
@@ -55,9 +56,10 @@ static() {
     run_check pincheck-selftest make pincheck-selftest
     run_check routed-selftest make routed-selftest
     run_check regions-selftest make regions-selftest
+    run_check sync-inputs-selftest make sync-inputs-selftest
     run_check release-gate-selftest make release-gate-selftest
 }
-order+=(lint pincheck pincheck-selftest routed-selftest regions-selftest release-gate-selftest)
+order+=(lint pincheck pincheck-selftest routed-selftest regions-selftest sync-inputs-selftest release-gate-selftest)
 
 host() {
     run_check model-selftest make model-selftest

@@ -1061,12 +1061,130 @@ module tb_ctx;
     endtask
 
     // ======================================================================
-    // TESTS
+    // SCRUB COUNTS
     // ======================================================================
 
     reg  [15:0] code_index;
     wire [31:0] code_check;
     ctx_ecc_index code_of_index (.index(code_index), .check(code_check));
+
+    // Zero contexts with a valid code under every scrubbed index
+    task automatic plant_clean;
+        integer index, word;
+        begin
+            for (index = 0; index < SCRUB_CONTEXTS; index = index + 1) begin
+                code_index = index;
+                #1;
+                for (word = 0; word < 4; word = word + 1) begin
+                    sram.mem[{code_index, 3'd0} + 2 * word] = 36'd0;
+                    sram.mem[{code_index, 3'd0} + 2 * word + 1] = {code_check[8*word +: 8], 28'd0};
+                end
+            end
+        end
+    endtask
+
+    // Bit 0 to 63 of a word is data and 64 to 71 its check bits
+    task automatic flip_bit;
+        input integer index;
+        input integer word;
+        input integer position;
+        reg [18:0] address;
+        begin
+            address = {index[15:0], 3'd0} + 2 * word;
+            if (position < 36)
+                sram.mem[address] = sram.mem[address] ^ (36'd1 << position);
+            else
+                sram.mem[address + 1] = sram.mem[address + 1] ^ (36'd1 << (position - 36));
+        end
+    endtask
+
+    task automatic flip_two;
+        input integer index;
+        input integer word;
+        input integer first;
+        input integer second;
+        begin
+            flip_bit(index, word, first);
+            flip_bit(index, word, (second % 71 + first + 1) % 72);
+        end
+    endtask
+
+    // A reset of both sides as at power-up, then the whole scrub. The scrub's
+    // own writebacks are drained before the SRAM is planted again.
+    task automatic power_up_scrub;
+        integer k;
+        begin
+            wait_drain;
+            @(negedge clk_engine);
+            op_valid = 9'd0;
+            rst_sram = 1'b1;
+            rst_engine = 1'b1;
+            repeat (4) @(posedge clk_engine);
+            for (k = 0; k < 9; k = k + 1)
+                pending[k] = 1'b0;
+            #100;
+            rst_sram = 1'b0;
+            #50;
+            rst_engine = 1'b0;
+            k = 0;
+            while (!scrub_done && k < 200000) begin
+                @(posedge clk_engine);
+                k = k + 1;
+            end
+            repeat (5) @(posedge clk_engine);
+            wait_drain;
+        end
+    endtask
+
+    // Random errors in every scrubbed context. Each word takes no error, one
+    // flipped bit or two, and the expected counts follow from the SECDED
+    // code alone.
+    integer plant_seed = 20;
+    integer plant_fatal, plant_fixed;
+    integer events_before, scrub_over;
+
+    task automatic plant_random;
+        integer index, word, pick, first, second;
+        reg fatal, fixed;
+        begin
+            plant_clean;
+            plant_fatal = 0;
+            plant_fixed = 0;
+            for (index = 0; index < SCRUB_CONTEXTS; index = index + 1) begin
+                fatal = 1'b0;
+                fixed = 1'b0;
+                for (word = 0; word < 4; word = word + 1) begin
+                    pick = $random(plant_seed) & 7;
+                    first = ($random(plant_seed) & 32'h7fffffff) % 72;
+                    second = $random(plant_seed) & 32'h7fffffff;
+                    if (pick == 5 || pick == 6) begin
+                        flip_bit(index, word, first);
+                        fixed = 1'b1;
+                    end else if (pick == 7) begin
+                        flip_two(index, word, first, second);
+                        fatal = 1'b1;
+                    end
+                end
+                if (fatal)
+                    plant_fatal = plant_fatal + 1;
+                else if (fixed)
+                    plant_fixed = plant_fixed + 1;
+            end
+        end
+    endtask
+
+    // Random SRAM contents, as power-up can leave them
+    task automatic plant_noise;
+        integer address;
+        begin
+            for (address = 0; address < 8 * SCRUB_CONTEXTS; address = address + 1)
+                sram.mem[address] = {$random(plant_seed), $random(plant_seed)};
+        end
+    endtask
+
+    // ======================================================================
+    // TESTS
+    // ======================================================================
 
     integer t, s, count_base, errors_before, order_a, order_b;
     reg ok;
@@ -1570,6 +1688,68 @@ module tb_ctx;
                      sweep_length);
             check(sweep_run == WRITE_OFFSETS && sweep_sram == WRITE_OFFSETS, sweep_name);
         end
+
+        // Scrub counts after a power-up
+        // Every scrubbed context is clean except three with a single-bit error
+        // and two with a double-bit error in word 1 and a single-bit error in
+        // word 2. The contexts with a double-bit error count as uncorrectable
+        // and never as corrected.
+        model_on = 1'b0;
+        wait_drain;
+        plant_clean;
+        flip_bit(1, 0, 5);
+        flip_bit(6, 3, 40);
+        flip_bit(11, 2, 67);
+        flip_bit(3, 1, 2);
+        flip_bit(3, 1, 50);
+        flip_bit(3, 2, 17);
+        flip_bit(12, 1, 63);
+        flip_bit(12, 1, 70);
+        flip_bit(12, 2, 0);
+        count_base = evt_scrub;
+        events_before = evt_corrected + evt_uncorrectable;
+        power_up_scrub;
+        $display("power-up scrub: event 7 detail %h, events 1 and 2 %0d", scrub_detail,
+                 evt_corrected + evt_uncorrectable - events_before);
+        check(scrub_done && evt_scrub == count_base + 1 && scrub_detail[15:0] == 16'd2 &&
+              evt_corrected + evt_uncorrectable == events_before,
+              "power-up scrub counts two contexts with a double-bit error as uncorrectable in event 7");
+        check(scrub_done && scrub_detail[31:16] == 16'd3,
+              "power-up scrub counts only the three with single-bit errors as corrected in event 7");
+
+        // Random errors in every scrubbed context
+        ok = 1'b1;
+        scrub_over = 0;
+        for (trial = 0; trial < 8; trial = trial + 1) begin
+            plant_random;
+            count_base = evt_scrub;
+            power_up_scrub;
+            $display("random scrub %0d: expected %0d uncorrectable %0d corrected, event 7 detail %h", trial,
+                     plant_fatal, plant_fixed, scrub_detail);
+            if (!scrub_done || evt_scrub != count_base + 1 || scrub_detail[15:0] != plant_fatal ||
+                scrub_detail[31:16] != plant_fixed)
+                ok = 1'b0;
+            if (scrub_detail[15:0] + scrub_detail[31:16] > SCRUB_CONTEXTS)
+                scrub_over = scrub_over + 1;
+        end
+        check(ok, "scrub counts agree with the errors planted at eight random power-ups");
+        for (trial = 0; trial < 4; trial = trial + 1) begin
+            plant_noise;
+            power_up_scrub;
+            $display("random SRAM contents %0d: event 7 detail %h", trial, scrub_detail);
+            if (scrub_detail[15:0] + scrub_detail[31:16] > SCRUB_CONTEXTS)
+                scrub_over = scrub_over + 1;
+        end
+        check(scrub_over == 0,
+              "uncorrectable and corrected counts never exceed the contexts scrubbed in twelve power-ups");
+
+        // Contexts written again from the reference
+        plant_clean;
+        power_up_scrub;
+        model_on = 1'b1;
+        for (t = 0; t < TARGETS; t = t + 1)
+            if (target_list[t] < SCRUB_CONTEXTS)
+                run_op(8, 3'd6, target_list[t], model_ctx[t]);
 
         // Bus checks
         check(sram.contention == 0, "no bus contention at any turnaround");
