@@ -32,6 +32,9 @@ Figures name the run record and the commit that made them.
 
 Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with build/ empty and an empty HOME and ended `13 passed, 0 failed` in 140 minutes (runs/release-1.1.md). It holds the fixes made after release 1.0 (4e4b99d, runs/release-1.0.md): the host link's duplicate test, the initiator's turn between timer expiries and acks, the target lookup in a full in-flight table, the region repair and region check of the floorplan, and the SRAM counter and figures of the rates cases. The last release run is that of c8d0f59 (runs/release-1.3.md), from a fresh clone with build/ empty and an empty HOME. Every simulation step passed except rates, which misses on the third latency probe. Seeds 1 (committed), 3 and 4 meet every clock, hold, crossing and region check, and the release gate, run by hand on them, passes. Router1 stalled on seed 2, which was stopped after 16,598 s, and the run ended `12 passed, 1 failed` (rates) in 293.5 minutes, with three of the four seeds reported. The tree after fa91023 changes the RTL, floorplan and flow:
 
+- efbcd31 mends seven defects seen at the pins or found by the new host-link testbench (runs/fresh-start-window-defects.md). No packet starts in a cycle that leaves RUN, so nothing prepared before a fresh start goes out after it. Idle grants are formed only in RUN, so none from before a fresh start leaves. RUN is entered only once the ready decision has caught up with the peer's last RDY sequence. A REPLAY sets the window to FIRST_WINDOW, and no probe carries payload. An ACK of a target without an in-flight entry updates the context's window. The scrub counts a context as corrected only if it was not uncorrectable, and the writeback-half-full level is registered before its synchronizer. Every mend has a case that fails on 1071139 and passes on efbcd31, and CI gained a structural check that every synchronizer takes its input straight from a flip-flop. `make release` was started on efbcd31 and has not finished at this commit. The figures below that name earlier commits come from the RTL before these mends.
+- The specification and interface state the scrub's write-back of an uncorrectable context, the ack carried between an engine reset's clear and the fresh RDY, the frames an engine reset cuts, what each port counter counts, the word number of error record 1, the TIME_SET window (5 engine cycles), the ACK window of the no-room row, the packet types the NIC drops and the CTX_CMD decode.
+
 - The initiator keeps its window test in a register, which takes the test off the path into the sendable rows, and gives a ready frame its turn after an ack or reject job, so acks arriving back to back cannot hold a resend back. While an ack waits for that frame, no descriptor and no expiry out of turn goes ahead of it, and the resend window of the network monitor and the reference model grew from 58.3 to 67.9 µs by that wait (specification, section Budgets).
 - The host link receiver keeps the expected sequence at 0 when a fresh RDY falls in the gap beat after a good trailer.
 - The floorplan has regions for the host link's link layers, the work queues and the registers beside the cache and port regions.
@@ -43,10 +46,10 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 23 passed, 0 failed through .ci/run in 5 minutes 40 seconds on 5ff9416 and 4 minutes 27 seconds on c9bf496; 23 passed, 0 failed in 389 s inside the release run of c8d0f59 | .ci/run, 5ff9416 and c9bf496; runs/release-1.3.md, c8d0f59; runs/ci-parallel.md |
+| `make ci` from a fresh clone with an empty HOME | met | 25 passed, 0 failed in 6 minutes 28 seconds on efbcd31 (`make ci` in the working tree, not a fresh clone); 23 passed, 0 failed through .ci/run in 5 minutes 40 seconds on 5ff9416 and 4 minutes 27 seconds on c9bf496; 23 passed, 0 failed in 389 s inside the release run of c8d0f59 | runs/fresh-start-window-defects.md, efbcd31; .ci/run, 5ff9416 and c9bf496; runs/release-1.3.md, c8d0f59; runs/ci-parallel.md |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
-| Unit tests | met | common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, ini 39 with the idle-port cases (runs/idle-port-priority.md, e26b761), hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |
+| Unit tests | met | on efbcd31: ctx 83, hl 27, 30, 12 and 14 (fresh restarts), ini 45, reg 72 checks, 0 failed, each new case failing on 1071139 (runs/fresh-start-window-defects.md); before: common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, ini 39 with the idle-port cases (runs/idle-port-priority.md, e26b761), hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |
 | Top-level smoke cases with reference model | met | 11 passed, 0 failed | `make tb-smoke` in the release's CI, c8d0f59 |
 | Long top-level cases | met | 49 passed, 0 failed (23 cases with their reference checks and the model checks) on c8d0f59 and f54229a, 47 passed, 0 failed on fa91023; 47 passed, 2 failed on 78505e4 (long_resets), which passes since ed0dddb; long_sram_turnaround puts 80 SRAM reads within 64 ns before a write and fails without the read-to-write idle cycle | runs/release-1.3.md, c8d0f59; runs/release-1.2.md, f54229a; runs/release-1.1.md, fa91023; runs/release-1.2-first.md; runs/sram-read-write.md, c817c15 |
 | Delivery across a receiver reset (review row M7) | closed | model_target_reset_staged and model_target_reset_retry fail on b51db13 and pass with held acks | runs/tb-long-9.md, bc93707 |
@@ -57,7 +60,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 | Line coverage of the RTL | met | 96.3 % of the RTL's lines over the smoke and long cases | runs/release-1.3.md, c8d0f59 |
 | Four-state power-up run | met | pass | runs/release-1.3.md, c8d0f59 |
 | Gate-level smoke run on the synthesized netlist | met | 13 passed, 0 failed, every smoke case with the same check results as the RTL | runs/release-1.3.md, c8d0f59 |
-| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 134.55 to 144.22 MHz on seeds 1 to 5 and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below) | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md |
+| Units alone out of context, a third faster than their clocks | partly met | work queues 152.14 to 159.26 MHz, registers 125.96 to 128.45, replay buffer 152.28 to 161.58, initiator alone 135.21 to 143.99 MHz on seeds 1 to 4 of efbcd31 (134.55 to 144.22 before on seeds 1 to 5) and with the replay buffer 136.11 and 131.54 on seeds 1 and 2, target engine with its held-ack queue 151.31 to 162.87, MAC all three clocks on three seeds, host link all three clocks on five seeds (clk_hrx 172.35 to 186.01, clk_htx 168.32 to 185.84); the context cache 116.55 to 118.19 MHz on seeds 1 to 5 with its data RAMs bound (below), 117.62 and 117.08 MHz on seeds 1 and 2 of efbcd31 | runs/wq-ooc.md, runs/reg-ooc.md, runs/rb-ooc.md, runs/tgt-ooc.md, runs/mac-ooc.md, runs/hl-ooc.md, runs/ini-ooc.md (ed0dddb), runs/ctx-ooc.md; runs/fresh-start-window-defects.md, efbcd31 |
 | Whole device placed and routed, every clock | met on all four seeds with the committed floorplan; on seeds 1, 3 and 4 of the release run of c8d0f59, seed 2 unfinished | committed floorplan on the c8d0f59 netlist: clk_engine 90.96 (committed seed 1), 89.92, 85.16 and 86.45 MHz against 83.33; clk_core 132.45 to 157.85, clk_sram 177.24 to 200.72, clk_hrx 125.06 to 159.69, clk_htx 141.94 to 148.70, clk_rx 164.42 to 193.42 MHz against 125. Release run with the register region from y = 4: clk_engine 90.34, 88.14 and 89.70 MHz on seeds 1, 3 and 4; 49,107 of 83,640 logic cells, 190 of 208 EBRs. Release 1.1: every clock on all four seeds, clk_engine 89.68 to 93.31 MHz | runs/floorplan-registers.md, c8d0f59 netlist (placement of seed 1 in runs/floorplan-registers-placement.png); runs/release-1.3.md, c8d0f59; runs/release-1.1.md, fa91023 |
 | Hold and crossings of the whole device | met on all four seeds with the committed floorplan and on seeds 1, 3 and 4 of the release run | 0 hold violations on 225,062 endpoints (worst slack 263 ps), 2,696 endpoints in 26 clock pairs, none over its bound | runs/floorplan-registers.md; runs/release-1.3.md, c8d0f59 |
 | Placement regions | met on every seed run | every assigned cell inside its region after the region repair (22 to 48 cells moved a seed); the check fails all four seeds of release 1.0 (39 to 58 cells out); with the seven regions, every clock, hold and region met on all four seeds of the release 1.1 netlist (clk_engine 89.14 to 94.70 MHz) and every cell inside its region on seeds 1 and 4 of f54229a (63 and 27 cells moved), on seeds 1, 3 and 4 of the release run of c8d0f59 (38 to 69 moved) and on all four seeds with the committed register region (45 to 66 moved) | runs/release-1.1.md, fa91023; runs/pnr-regions.md; runs/release-1.2.md, f54229a; runs/release-1.3.md, c8d0f59; runs/floorplan-registers.md |
@@ -87,7 +90,11 @@ Weaknesses found by reasoning or by the models and reviews (rows of doc/design_r
 - The replay buffer's block-table read is exempt from the registered-boundary rule, and the work queues' egress leaves idle cycles at packet boundaries (3 to 6 %).
 - After an engine reset each initiator clears its status RAM for 16 cycles and takes no descriptor or ack meanwhile. Only engine_reset_mid_traffic of the initiator's unit test and the smoke cases exercise that window.
 - A descriptor waits behind every waiting ack, reject and expiry. Acks arrive at most once in 56 engine cycles, so the queue empties while ACK jobs are shorter than that, but acks that each free three or four blocks held a descriptor for up to 765 cycles in the probe of runs/ini-descriptor-wait-probe.md (`make -C tb/unit/ini probe-descriptor-wait`, outside CI, 26 passed and 5 failed), and a stream of acks that never stops holds it for good. No bound is stated.
-- The stray-ack limit of the full-table case is 24 cycles against 20 measured, so a lookup up to 4 cycles slower passes (runs/ini-unit-gaps.md).
+- The stray-ack limit of the full-table case is 24 cycles against 20 measured, so a lookup up to 4 cycles slower passes (runs/ini-unit-gaps.md). A stray ACK now also runs a context operation, whose cycles at the context are left out of its measure, and the 8 cycles allowed for issuing it and taking the result are an estimate (22 measured against 32).
+- An ACK of a target without an in-flight entry costs a context operation, which can be a cache miss, where it used to cost a 20-cycle lookup, and its source address is not compared because no entry holds the peer's address. Connection, target_gen and una must match before its window is applied.
+- A REPLAY sends up to FIRST_WINDOW blocks under the new connection, even to a target whose last window on the old connection was 0.
+- A TIME_SET accepted in the same cycle as a waiting set enters its crossing sends the same value again about 60 ns later, so the time counter is loaded a second time with the older value. The Where requests meet table has no row for it.
+- The descriptor-wait probe of tb/unit/ini (outside CI) keeps its own context model with the REPLAY window of before efbcd31.
 - A MAC frame that has started runs dry if its payload source stops for 66 engine cycles or more after word 3, and goes out with TX_ER (runs/mac-start-rule.md).
 - A ready frame that goes ahead of a waiting ack can resend bytes that the ack covers, which the target drops as duplicates.
 - A single reordered data frame costs a full retransmit timeout (1 ms by default), because a frame ahead of the expected byte is dropped without a reply.
