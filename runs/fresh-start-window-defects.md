@@ -47,6 +47,19 @@ The structural check finds synchronizers by their async_reg nets and passed the 
 | ctx_cache, clk_sram | 167 MHz | 208.20 | 191.50 | | |
 | hl_core, clk_htx, before the enter_run mend | 167 MHz | 177.59 | 175.87 | | |
 | hl_core, clk_hrx, before the enter_run mend | 167 MHz | 180.25 | 170.53 | | |
+| hl_core, clk_htx (efbcd31) | 167 MHz | 178.35 | 175.38 | | |
+| hl_core, clk_hrx (efbcd31) | 167 MHz | 180.51 | 178.38 | | |
+
+## Planted faults
+
+Four rows of `make -C tb/unit/ini mutants` follow the new rules or lines that changed, and were run alone on efbcd31. The other rows were not run.
+
+| Row | Fault | Result |
+|---|---|---|
+| probe_as_connect | a probe owed a CONNECT_DATA goes out as CONNECT_DATA | caught, 3 tests fail |
+| replay_keeps_window | a REPLAY keeps the old window | caught by the initiator's stale-window assertion, which stops the run before any case fails |
+| ack_without_entry_ignored | an ACK without an in-flight entry is ignored | caught, 3 tests fail |
+| window_ignored | frames leave whatever the window test says | caught, 5 tests fail |
 
 ## Not run or open
 
