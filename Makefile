@@ -167,7 +167,8 @@ routed-selftest:
 regions-selftest:
 	bash flow/check_regions_selftest.sh $(BUILD)/regions_selftest
 
-$(BUILD)/rnic.bit: $(BUILD)/pnr/seed$(SEED)/nextpnr.status
+# A change of the committed seed packs the bitstream again.
+$(BUILD)/rnic.bit: $(BUILD)/pnr/seed$(SEED)/nextpnr.status flow/seed
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/rnic.config $@
 
 bit: $(BUILD)/rnic.bit
