@@ -51,4 +51,4 @@ flow/check_regions.py reads the assignment and the routed design and fails on an
 Routing
 -------
 
-With the seven regions and the region repair, the four seeds of the release 1.1 netlist route with router1 in 4,085 to 7,550 s, meet every clock and hold and pass the region check, with clk_engine at 89.14 to 94.70 MHz (runs/pnr-regions.md). On the same netlist the cache and port regions alone took 4,050 to 6,946 s. On the netlist of f54229a seeds 1 and 4 took 8,890 and 8,472 s and met every clock with 2.3 and 1.5 % on clk_engine, on paths from the cache to port 3, and seeds 2 and 3 had not finished after 8,800 s (runs/release-1.2.md). On the netlist of c8d0f59, with the register region from y = 4, router1 took 4,495 to 10,223 s on seeds 1, 3 and 4 and stalled on seed 2 with 19,457 arcs left after 16,598 s (runs/release-1.3.md). With the register region from y = 36 it took 3,268 to 5,171 s on all four seeds, which meet every clock, hold, crossing and region check, with clk_engine at 85.16 to 90.96 MHz and clk_hrx down to 125.06 MHz on seed 2 (runs/floorplan-registers.md). Regions for the whole host link at the pins left more arcs unrouted after the same time than the cache and port regions and lowered the placer's estimates of clk_htx and clk_core, and with regions for the work queues and registers added router1 still had 44,343 arcs left after 1,758 s (runs/pnr-full-7.md). Of the host link only the link layers therefore have regions, and the work-queue and register regions lie where those units were placed without one (runs/pnr-regions.md). Router2 on the placement of the cache and port regions with the flop rule stood at 11,015 overused nodes at iteration 65 of seed 1 (runs/pnr-full-5.md). Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
+With the seven regions and the region repair, the four seeds of the release 1.1 netlist route with router1 in 4,085 to 7,550 s, meet every clock and hold and pass the region check, with clk_engine at 89.14 to 94.70 MHz (runs/pnr-regions.md). On the same netlist the cache and port regions alone took 4,050 to 6,946 s. On the netlist of f54229a seeds 1 and 4 took 8,890 and 8,472 s and met every clock with 2.3 and 1.5 % on clk_engine, on paths from the cache to port 3, and seeds 2 and 3 had not finished after 8,800 s (runs/release-1.2.md). On the netlist of c8d0f59, with the register region from y = 4, router1 took 4,495 to 10,223 s on seeds 1, 3 and 4 and stalled on seed 2 with 19,457 arcs left after 16,598 s (runs/release-1.3.md). With the register region from y = 36 it took 3,268 to 5,171 s on all four seeds, which meet every clock, hold, crossing and region check, with clk_engine at 85.16 to 90.96 MHz and clk_hrx down to 125.06 MHz on seed 2 (runs/floorplan-registers.md). On the netlist of efbcd31 it took 2,483 to 3,071 s, and seeds 1 and 4 missed clk_rx[2] and clk_core on paths of port 2's MAC that the placer stretched across the ports_right region, because no region keeps a MAC's pin-side logic near its pins (runs/release-efbcd31.md). Regions for the whole host link at the pins left more arcs unrouted after the same time than the cache and port regions and lowered the placer's estimates of clk_htx and clk_core, and with regions for the work queues and registers added router1 still had 44,343 arcs left after 1,758 s (runs/pnr-full-7.md). Of the host link only the link layers therefore have regions, and the work-queue and register regions lie where those units were placed without one (runs/pnr-regions.md). Router2 on the placement of the cache and port regions with the flop rule stood at 11,015 overused nodes at iteration 65 of seed 1 (runs/pnr-full-5.md). Before the flop rule its overuse covered the block from x = 20 to 100 and y = 12 to 60, where the cache's pipeline, its 256-bit result broadcast and the client arguments meet the initiators, MACs and target engines. Moving the registers or the target engines to the bottom of the die, or the cache's pipeline to the middle, made router2's overuse worse (runs/pnr-full-5.md).
