@@ -41,7 +41,7 @@ Both misses are on port 2's MAC, on paths that the placer stretched away from th
 
 On seed 4 the transmit FIFO's read side in clk_core goes from (117, 24) to a LUT at (82, 30) and back to the serializer's data register at (105, 20), with 6.72 ns of routing against 1.48 ns of logic. Neither unit changed after c8d0f59, on whose netlist the same floorplan met clk_rx and clk_core on all four seeds (runs/floorplan-registers.md), so the misses come from the placement of a slightly different netlist. No region holds a MAC's pin-side logic near its pins.
 
-After this run the committed seed became 2 (a2989d8), the seed with the most clk_engine margin of the two that pass. The placement of seed 1 of this run was not committed.
+After this run the committed seed became 2 (a2989d8), the seed with the most clk_engine margin of the two that pass. The placement of seed 1 is runs/release-efbcd31-placement.png.
 
 ## Not checked
 
