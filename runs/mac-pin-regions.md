@@ -11,7 +11,7 @@ Seeds 1 and 4 of the efbcd31 netlist miss clk_rx[2] and clk_core on port 2's MAC
 
 The pins lie at x = 0 and x = 126. Port 0 receives at y = 38 to 44 and sends at y = 20 to 35, port 1 receives at y = 47 to 53 and sends at y = 56 to 86, and ports 2 and 3 mirror them on the right.
 
-Seeds 1 and 4 were run on the netlist of efbcd31 with nextpnr as `make pnr` runs it.
+Seeds 1 and 4 were run on the netlist of efbcd31 with the nextpnr options of `make pnr`, without the configuration output.
 
 | Figure | Target | Seed 4, committed floorplan | Seed 4, trial |
 |---|---|---|---|
@@ -23,4 +23,4 @@ Seeds 1 and 4 were run on the netlist of efbcd31 with nextpnr as `make pnr` runs
 | Hold, crossings, regions | | pass | pass (0 hold violations on 225,140 endpoints) |
 | Router1 | | 2,483 s | 2,298 s |
 
-Seed 1 never left the static placer's strict legalisation (`Strict legalising 54801 cells...`) and was stopped after more than 30 minutes there, so the trial was not adopted. Why the legaliser did not finish was not looked into, and seeds 2 and 3 were not run.
+Seed 1 never left the static placer's strict legalisation (`Strict legalising 54801 cells...`) and was stopped after at least 16 minutes there (about 33 minutes after its start), so the trial was not adopted. Why the legaliser did not finish was not looked into, and seeds 2 and 3 were not run.
