@@ -34,19 +34,18 @@ Release 1.1 is commit fa91023. `make release` ran on it from a fresh clone with 
 
 - efbcd31 mends seven defects seen at the pins or found by the new host-link testbench (runs/fresh-start-window-defects.md). No packet starts in a cycle that leaves RUN, so nothing prepared before a fresh start goes out after it. Idle grants are formed only in RUN, so none from before a fresh start leaves. RUN is entered only once the ready decision has caught up with the peer's last RDY sequence. A REPLAY sets the window to FIRST_WINDOW, and no probe carries payload. An ACK of a target without an in-flight entry updates the context's window. The scrub counts a context as corrected only if it was not uncorrectable, and the writeback-half-full level is registered before its synchronizer. Every mend has a case that fails on 1071139 and passes on efbcd31, and CI gained a structural check that every synchronizer takes its input straight from a flip-flop. `make release` on efbcd31 ended `11 passed, 2 failed` in 78.8 minutes (runs/release-efbcd31.md): every simulation step passed but rates (the third latency probe), all four seeds routed in 2,483 to 3,071 s, seeds 2 and 3 met every check, and the gate failed because the committed seed 1 missed clk_rx[2] and seed 4 clk_core, both on port 2's MAC. The committed seed is 2 since a2989d8, whose netlist is that of efbcd31. The figures below that name commits before efbcd31 come from the RTL before these mends.
 - The specification and interface state the scrub's write-back of an uncorrectable context, the ack carried between an engine reset's clear and the fresh RDY, the frames an engine reset cuts, what each port counter counts, the word number of error record 1, the TIME_SET window (5 engine cycles), the ACK window of the no-room row, the packet types the NIC drops and the CTX_CMD decode.
-
 - The initiator keeps its window test in a register, which takes the test off the path into the sendable rows, and gives a ready frame its turn after an ack or reject job, so acks arriving back to back cannot hold a resend back. While an ack waits for that frame, no descriptor and no expiry out of turn goes ahead of it, and the resend window of the network monitor and the reference model grew from 58.3 to 67.9 µs by that wait (specification, section Budgets).
 - The host link receiver keeps the expected sequence at 0 when a fresh RDY falls in the gap beat after a good trailer.
 - The floorplan has regions for the host link's link layers, the work queues and the registers beside the cache and port regions.
 - CI runs its checks side by side (runs/ci-parallel.md), and new cases cover a stray ack's lookup time, stale connection numbers, frames and acks in turn, an SRAM read just before a write at the top level and the rate counter's turnarounds.
 - A SEND asks for fill priority only when its port has been idle for 512 engine cycles or has just left reset, so the loaded ports' SENDs no longer share the priority with an idle port's (runs/idle-port-priority.md). It does not change the latency probes.
-- After the release run of c8d0f59, the register region starts at y = 36, below the cache region, instead of y = 4. On the netlist of c8d0f59 all four seeds then route in 3,268 to 5,171 s and meet every clock, hold, crossing and region check, and the release gate passes on them (runs/floorplan-registers.md). `make release` was not run again with it.
+- After the release run of c8d0f59, the register region starts at y = 36, below the cache region, instead of y = 4. On the netlist of c8d0f59 all four seeds then route in 3,268 to 5,171 s and meet every clock, hold, crossing and region check, and the release gate passes on them (runs/floorplan-registers.md). The release runs of efbcd31 and a2989d8 use it.
 
 Two release runs on the way there were stopped (runs/release-1.2-first.md). On d3fdf9e the region self-test had no cell for the new regions. On 78505e4 long_resets failed on a resend 67.8 µs after its ack, which the dispatch of ed0dddb fixed, and the third latency probe took 2,005.1 ns. The run on f54229a finished seeds 1 and 4 only (runs/release-1.2.md).
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| `make ci` from a fresh clone with an empty HOME | met | 25 passed, 0 failed in 6 minutes 28 seconds on efbcd31 (`make ci` in the working tree, not a fresh clone); 23 passed, 0 failed through .ci/run in 5 minutes 40 seconds on 5ff9416 and 4 minutes 27 seconds on c9bf496; 23 passed, 0 failed in 389 s inside the release run of c8d0f59 | runs/fresh-start-window-defects.md, efbcd31; .ci/run, 5ff9416 and c9bf496; runs/release-1.3.md, c8d0f59; runs/ci-parallel.md |
+| `make ci` from a fresh clone with an empty HOME | met | 25 passed, 0 failed through .ci/run in 6 minutes 2 seconds on e6370ab; 25 passed, 0 failed in 405 s inside the release run of a2989d8 and in 6 minutes 28 seconds on efbcd31 (`make ci` in the working tree, not a fresh clone); 23 passed, 0 failed through .ci/run in 5 minutes 40 seconds on 5ff9416 and 4 minutes 27 seconds on c9bf496; 23 passed, 0 failed in 389 s inside the release run of c8d0f59 | .ci/run, e6370ab; runs/release-a2989d8.md, a2989d8; runs/fresh-start-window-defects.md, efbcd31; .ci/run, 5ff9416 and c9bf496; runs/release-1.3.md, c8d0f59; runs/ci-parallel.md |
 | Pin file, 164 pins at 2.5 V | met | pin check passes, six damaged copies caught | runs/io-proof.md, b05ada4 |
 | I/O cells, PLL and edge clocks on the pins | met on the proof design | every clock on dedicated routing, 0 hold violations | runs/io-proof.md, b05ada4 |
 | Unit tests | met | on efbcd31: ctx 83, hl 27, 30, 12 and 14 (fresh restarts), ini 45, reg 72 checks, 0 failed, each new case failing on 1071139 (runs/fresh-start-window-defects.md); before: common 9, ctx 65, hl 27 and 30, ini 31, mac 954, rb 44, reg 71, tgt 30,084, wq 60 checks, 0 failed; ini 35 with the lookup-time, stale-connection and frame-turn cases, ini 39 with the idle-port cases (runs/idle-port-priority.md, e26b761), hl 27, 30 and 12 with the fresh-gap probe | release CI, fa91023; runs/ini-unit-gaps.md, 65215a8; runs/hl-fresh-gap-probe.md, f54229a |
