@@ -23,4 +23,13 @@ Seeds 1 and 4 were run on the netlist of efbcd31 with the nextpnr options of `ma
 | Hold, crossings, regions | | pass | pass (0 hold violations on 225,140 endpoints) |
 | Router1 | | 2,483 s | 2,298 s |
 
-Seed 1 never left the static placer's strict legalisation (`Strict legalising 54801 cells...`) and was stopped after at least 16 minutes there (about 33 minutes after its start), so the trial was not adopted. Why the legaliser did not finish was not looked into, and seeds 2 and 3 were not run.
+Seed 1 never left the static placer's strict legalisation (`Strict legalising 54801 cells...`), which it reached about two minutes after its start, and was stopped about 34 minutes later.
+
+Two more variants were run on all four seeds, and every seed stopped in the same place:
+
+| Variant | Change from the first trial | Result |
+|---|---|---|
+| B | Regions only 14 columns wide (x = 2 to 15 and 111 to 124), clear of the cache region's columns | all four seeds still in strict legalisation after 10 minutes, stopped |
+| C | As B, and no carry or RAM cell in a MAC region; a flop fed by a carry cell keeps its old region, and a flop moved to a MAC region takes the LUT that drives its D input with it | all four seeds still in strict legalisation after 12 minutes, stopped |
+
+So regions for the MACs' pin-side logic were not adopted, and the committed floorplan is unchanged. Why the legaliser does not finish with them was not found.

@@ -40,7 +40,7 @@ The rates tables are those of the release run of efbcd31 line for line, wall tim
 
 Seeds 1, 3 and 4 placed and routed as in the release run of efbcd31, with the same router progress at the lines compared (one line a seed) and the same final figures. Seed 2 did not. Its static placer started from another initial density penalty (0.000141 against 0.000216) on the same netlist and constraints, and it ended with clk_engine at 86.76 MHz against 92.94 MHz in the efbcd31 run. Two placement-only runs of seed 2 with `--threads 1` on this netlist both repeat the placement of this run (initial density penalty 0.000141, HPWL 601,886 after legalisation), so the seed 2 placement of the efbcd31 run is the one that was not reproduced. Its cause was not found, so a seed's result is not guaranteed to repeat.
 
-clk_engine keeps 4.1 % on the committed seed. Its worst path runs from port 0's receive split (rx_thdr at (27, 38)) to the initiator's rxa_ready logic at (26, 45), with 9.69 ns of routing against 1.84 ns of logic. Seeds 1 and 4 miss clk_rx[2] and clk_core on port 2's MAC as in the efbcd31 run. A trial with regions for each MAC's pin-side logic met every clock on seed 4, but seed 1 did not finish legalising (runs/mac-pin-regions.md).
+clk_engine keeps 4.1 % on the committed seed. Its worst path runs from port 0's receive split (rx_thdr at (27, 38)) to the initiator's rxa_ready logic at (26, 45), with 9.69 ns of routing against 1.84 ns of logic. Seeds 1 and 4 miss clk_rx[2] and clk_core on port 2's MAC as in the efbcd31 run. A trial with regions for each MAC's pin-side logic met every clock on seed 4, but most of its placements did not finish legalising (runs/mac-pin-regions.md).
 
 The netlist uses 49,193 of 83,640 logic cells and 190 of 208 EBRs.
 
