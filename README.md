@@ -71,7 +71,7 @@ Two release runs on the way there were stopped (runs/release-1.2-first.md). On d
 Missed targets and failed steps:
 
 - **Out-of-context margin of the context cache.** `make -C tb/unit/ctx ooc` binds the 16 data RAMs to one block RAM row, because the static placer can leave the two ways' RAMs stacked and never legalise them (seeds 1, 3 and 5 of the netlist of 77c07c5). With the binding the netlist of 3719c4b gives 116.55 to 118.19 MHz against 111 on seeds 1 to 5, a figure that rests on sites chosen once by hand. Without it the placer places every seed of that netlist, seed 1 at 110.17 MHz and the other four at 111.15 to 113.70 (runs/ctx-ooc.md). With every cell in the whole device's cache region instead, seeds 1 to 3 give 110.52, 108.59 and 111.81 MHz. The worst path runs from the unregistered data RAM output through the way select and the syndrome trees, and only an output register, a stage more in the cache's pipeline, would remove it.
-- **2 µs latency under the all-miss load.** The third probe of rates_latency takes 2,005.1 ns on 78505e4, f54229a and 7eb80a8. Since 7eb80a8 only a SEND on a port idle for 6.1 µs has fill priority, so the loaded ports' SENDs no longer share it, and the probe is unchanged. A trace of the probe shows why its SEND miss takes 684 ns against 516 for the other probes: two fills without priority, one of them held in the miss queue's hand-off stage, started their bursts while its command was handed on, and the cache takes returning lines into its one line buffer in arrival order at 132 to 144 ns a line. The wait derived from the RTL reaches about 2,476 ns in all, so the design does not keep an idle port's message within 2 µs under this load (specification, section Budgets; runs/idle-port-priority.md).
+- **2 µs latency under the all-miss load.** The third probe of rates_latency takes 2,005.1 ns on 78505e4, f54229a, 7eb80a8, efbcd31 and a2989d8. Since 7eb80a8 only a SEND on a port idle for 6.1 µs has fill priority, so the loaded ports' SENDs no longer share it, and the probe is unchanged. A trace of the probe shows why its SEND miss takes 684 ns against 516 for the other probes: two fills without priority, one of them held in the miss queue's hand-off stage, started their bursts while its command was handed on, and the cache takes returning lines into its one line buffer in arrival order at 132 to 144 ns a line. The wait derived from the RTL reaches about 2,476 ns in all, so the design does not keep an idle port's message within 2 µs under this load (specification, section Budgets; runs/idle-port-priority.md).
 - **Seeds 1 and 4 of the efbcd31 netlist.** They miss clk_rx[2] (119.55 MHz against 125) and clk_core (122.07 MHz), both on port 2's MAC, whose pin-side logic the placer stretched across the ports_right region (7.25 and 6.72 ns of routing), in the release runs of efbcd31 and a2989d8 alike. No region holds a MAC's pin-side logic near its pins, so the margin of clk_rx and clk_core depends on the seed. Regions beside the pins met every clock on seed 4 in a trial, but seed 1 of that trial and all four seeds of two narrower variants did not finish the placer's strict legalisation (runs/mac-pin-regions.md). The committed seed 2 keeps 4.1 % on clk_engine.
 - **Seed results do not repeat exactly.** Seed 2 placed differently in the release runs of efbcd31 and a2989d8 on the same netlist and constraints (clk_engine 92.94 and 86.76 MHz), while seeds 1, 3 and 4 repeated. The cause was not found (runs/release-a2989d8.md).
 - **Area.** The context cache is at 8,402 LUT4-equivalents against the 6,500 aimed at, and the host link at 3,592 against 3,300. The design uses 190 of 208 EBRs.
